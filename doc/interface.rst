@@ -1,0 +1,278 @@
+.. ----------------------------------------------------------------------
+.. interface.rst    Ports, packets, registers and results of ccal
+.. ----------------------------------------------------------------------
+
+=============================
+Organettor-CCAL interface
+=============================
+
+1 Overview
+==========
+
+The block ``ccal`` takes configuration packets and loopback captures on an
+AXI4-Stream input (``s_axis``), solves for the eight complex responses of each
+group of four antenna chains in each of eight subbands, and sends the
+responses on an AXI4-Stream output (``m_axis``). A status group reports
+progress and errors to the radio controller. Everything is synchronous to
+``clk``. Arithmetic is defined in the specification (Organettor-CCAL
+specification, section 4), and every result is bit-exact against the
+reference model.
+
+2 Ports
+=======
+
+All outputs are driven straight from registers, and all inputs are registered
+before they reach any logic, except ``rst_n``. The ports are listed below.
+
+=================  ===  =====  =====================================================
+Port               Dir  Width  Function
+=================  ===  =====  =====================================================
+``clk``            in   1      Clock, 1,228.8 MHz in functional mode
+``rst_n``          in   1      Asynchronous reset, active low
+``s_axis_tdata``   in   64     Input stream data
+``s_axis_tvalid``  in   1      Input stream valid
+``s_axis_tlast``   in   1      Last beat of a packet
+``s_axis_tready``  out  1      Input stream ready
+``m_axis_tdata``   out  64     Result beat
+``m_axis_tvalid``  out  1      Result valid
+``m_axis_tlast``   out  1      Last beat of a solve (unknown 7)
+``m_axis_tready``  in   1      Result ready
+``sts_busy``       out  1      A set is held somewhere in the block
+``sts_group``      out  4      Group of the last solve that left completely
+``sts_error``      out  4      Sticky error flags (section 6)
+``sts_irq``        out  1      Interrupt, sticky until cleared
+``sts_irq_clear``  in   1      Clears ``sts_irq`` and ``sts_error``
+``scan_en``        in   1      Scan shift enable, 0 in functional mode
+``scan_in``        in   8      Scan chain inputs
+``scan_out``       out  8      Scan chain outputs
+=================  ===  =====  =====================================================
+
+A transfer on either stream takes place at a rising edge of ``clk`` where
+``tvalid`` and ``tready`` are both high. ``s_axis_tready`` may depend on the
+pending beat, so a source must hold ``tvalid`` and the beat stable until the
+transfer. ``m_axis_tvalid`` never falls, and ``m_axis_tdata`` and
+``m_axis_tlast`` never change, before the transfer of the beat.
+
+3 Input packets
+===============
+
+3.1 Header
+----------
+
+Every packet starts with a header beat and ends with ``s_axis_tlast`` on its
+last payload beat. The header fields are given below.
+
+=======  ==========  ===========================================================
+Bits     Field       Meaning
+=======  ==========  ===========================================================
+63:48    sync        Must be ``16'hCA1B``
+47:44    type        1 control, 2 coupler matrix, 3 reference capture,
+                     4 loopback capture; any other value is unknown
+43:40    group       Group g of the antenna chains (0 to 15); ignored for control
+39:16    (unused)    Ignored
+15:0     length      Number of payload beats that follow the header
+=======  ==========  ===========================================================
+
+The required payload lengths are 1 beat for control, 512 for a coupler matrix
+and 256 for each capture. A packet is correct only if its sync word, type and
+length are correct and ``s_axis_tlast`` is high on exactly the last payload
+beat, and on no earlier beat.
+
+3.2 Control packet
+------------------
+
+The payload beat of a control packet holds the control registers. The values
+are held in shadow registers and commit at the transfer of the correct last
+beat. The fields and their values after reset are listed below.
+
+=======  ================  =======  ===================================================
+Bits     Field             Reset    Meaning
+=======  ================  =======  ===================================================
+3:0      ``pivot_shift``   10       m of the relative pivot test (spec section 4.6)
+16:8     ``pilot_seed``    9'h1FF   Start state of the pilot sequence (spec section 4.2)
+32       ``irq_done_en``   1        Interrupt at the end of each group
+33       ``irq_error_en``  1        Interrupt when an error flag is set
+=======  ================  =======  ===================================================
+
+All other bits are ignored. A set takes a copy of the committed ``pivot_shift``
+and ``pilot_seed`` when its coupler header is transferred, and keeps that copy
+through correlation, normal equations and solving. A control packet therefore
+changes only sets whose coupler header arrives after its last beat.
+
+3.3 Coupler matrix packet
+-------------------------
+
+A coupler matrix holds C(p, k) for the 16 paths p and 8 unknowns k of each of
+the 8 subbands s of one group, as Q1.15 complex entries. The 512 payload beats
+form 256 words of 128 bits, two beats a word, low half first. Word
+w = 2 (16 s + p) + h holds unknowns k = 4 h to 4 h + 3. Entry k sits at word
+bits [32 e + 15 : 32 e] (real part) and [32 e + 31 : 32 e + 16] (imaginary
+part), where e = k - 4 h. Payload beat 2 w carries word bits 63:0 and beat
+2 w + 1 carries bits 127:64.
+
+Unknowns 0 to 3 are the transmit responses of chains 4 g to 4 g + 3, and
+unknowns 4 to 7 their receive responses.
+
+3.4 Capture packets
+-------------------
+
+A capture holds 4 tones for each path and subband, as Q1.15 complex samples,
+two tones a beat. Payload beat w = 2 (16 s + p) + h holds tone 2 h at bits 31:0
+and tone 2 h + 1 at bits 63:32, each with the real part in the low 16 bits. The
+reference capture gives the reference correlations r(p, s) and the loopback
+capture the loopback correlations y(p, s).
+
+3.5 Sets and their order
+------------------------
+
+The block solves complete sets only. A set of group g is a correct coupler
+matrix packet of group g, then a correct reference capture of group g, then a
+correct loopback capture of group g. Control packets may stand anywhere, also
+between the packets of a set, and do not disturb it. The ingest keeps the
+following rules.
+
+* A coupler header starts a new set. If a set was in progress it is dropped.
+* A reference capture header continues the set only if the set holds its
+  coupler matrix and nothing more, and the groups match. A loopback capture
+  header continues it only if it also holds the reference capture, and the
+  groups match.
+* A capture header that does not continue a set drops the set in progress, if
+  any, and the packet is discarded.
+* A packet of the set that is not correct (truncated, too long, wrong length
+  field) drops the set.
+
+Dropping a set frees the stores it had taken and sets error flag 1. Only the
+group of the dropped set is lost; a correct later set of any group is solved
+normally.
+
+3.6 Framing, errors and back-pressure
+-------------------------------------
+
+After a reset, and after any error, the ingest discards beats up to and
+including the next beat with ``s_axis_tlast`` high. It then takes a beat as a
+header only if the beat carries the sync word. A beat without the sync word
+where a header is expected is an error, and discarding starts again with that
+beat. A source must therefore send one beat with ``s_axis_tlast`` high (any
+data) after each reset of the block before its first packet.
+
+Error flag 0 is set by: a missing sync word where a header is expected, an
+unknown type, a wrong length field, a header beat with ``s_axis_tlast`` high,
+and a packet that ends early or runs past its length. Discarded beats are
+accepted at full rate and set no flag.
+
+The ingest holds ``s_axis_tready`` low on a header beat that it will accept
+while the store that the packet needs is taken, and releases it when the store
+is free. A coupler matrix needs a free coupler store (the block has two; a
+store is taken from its coupler header until the normal-equation unit has read
+the group for the last time). A reference capture needs both capture buffers,
+which are free once the correlator has read the previous set. Payload beats
+are taken at one a cycle. A header that will be discarded is not held.
+
+4 Results
+=========
+
+Each solve (group g, subband s) produces one packet of eight beats on
+``m_axis``, unknowns 0 to 7 in order, with ``m_axis_tlast`` on unknown 7. Solves
+leave in the order in which their sets completed, subbands in ascending order.
+The result beat is described below.
+
+=======  ==========  =========================================================
+Bits     Field       Meaning
+=======  ==========  =========================================================
+23:0     x_i         Real part of the response, Q3.21, saturated
+47:24    x_q         Imaginary part of the response, Q3.21, saturated
+63:48    tag         Described below
+=======  ==========  =========================================================
+
+The tag fields are listed below.
+
+=======  ====================================================================
+Bits     Meaning
+=======  ====================================================================
+15:12    Group g
+11:9     Subband s
+8:6      Unknown k
+5        A pivot of this solve was flagged (spec section 4.6)
+4        The pivot of unknown k itself was flagged
+3        x_i saturated
+2        x_q saturated
+1        A value of the factorization saturated (E or L)
+0        A value of the substitutions saturated (z, w or x)
+=======  ====================================================================
+
+The block buffers two solves of results (16 beats). With ``m_axis_tready`` low,
+solving stops once the buffer and the solver's own results are full, and the
+input stream stops when its stores are taken. No result is lost or changed by
+back-pressure of any length.
+
+5 Status
+========
+
+The status outputs are registers, described below.
+
+=================  ==========================================================
+Output             Meaning
+=================  ==========================================================
+``sts_busy``       High while any set is in progress at the ingest, waits,
+                   or is being correlated, accumulated or solved, or while
+                   result beats wait in the buffer
+``sts_group``      Group of the last result beat with ``m_axis_tlast`` that
+                   was transferred; 0 after reset
+``sts_error``      Sticky flags: 0 malformed packet, 1 set dropped,
+                   2 pivot flagged, 3 saturation
+``sts_irq``        Sticky interrupt
+=================  ==========================================================
+
+Flags 0 and 1 are set by the ingest in the cycle after the offending beat's
+transfer. Flags 2 and 3 are set in the cycle after the transfer of a result
+beat whose tag bit 5, or any of tag bits 3 to 0, is high. ``sts_irq`` is set
+when a flag rises while ``irq_error_en`` is 1, and when the result beat of
+unknown 7 of subband 7 is transferred while ``irq_done_en`` is 1. While
+``sts_irq_clear`` is high at a rising edge, ``sts_irq`` and ``sts_error`` are
+cleared at that edge, except that an event at the same edge sets its flag and
+the interrupt as usual (the event wins).
+
+6 Reset
+=======
+
+``rst_n`` is asynchronous and active low, and must stay low for at least 8
+rising edges of ``clk`` (specification, section 6.2). During reset and for the
+first two rising edges after ``rst_n`` rises, ``s_axis_tready``,
+``m_axis_tvalid``, ``sts_busy`` and ``sts_irq`` are low, and ``sts_group`` and
+``sts_error`` are 0. ``s_axis_tready`` is high from the fourth rising edge
+after ``rst_n`` rises. A reset drops every set and every result that has not
+left, and clears the control registers to their reset values. The SRAM
+contents are kept but are never used after a reset: every store is marked
+empty.
+
+7 Contention
+============
+
+The table below gives the outcome wherever two requests can meet on one
+resource. None of them is visible at the ports except as timing.
+
+==============================  ============================================================
+Resource                        Outcome
+==============================  ============================================================
+Lane slots                      The solver wins; the normal-equation unit waits a cycle
+Workspace port                  The solver wins; the drain of the next Gram matrix waits
+Workspace halves                A half is written by the drain only after the solver has
+                                passed all eight results of its previous solve to the
+                                output buffer
+Correlation store port          The normal-equation unit's read wins; the correlator waits
+Correlation store contents      The correlator writes subband s of a new group only after
+                                the normal-equation unit has read subband s of the previous
+                                group for the last time
+Coupler store, loading          A coupler matrix is written only into a free store; the
+                                active store is never written
+Capture buffers                 A reference capture is accepted only when both buffers are
+                                free
+Control commit against a set    A set uses the values committed before its coupler header
+``sts_irq_clear`` against event The event wins (section 5)
+Reset against a transfer        No port accepts a transfer while its logic is in reset
+                                (section 6)
+==============================  ============================================================
+
+The order of solves between sets is fixed by the order of the sets. Within a
+solve, the order of internal operations is free, because the results depend
+only on the arithmetic of the specification.

@@ -88,7 +88,7 @@ beat. The fields and their values after reset are listed below.
 =======  ================  =======  ===================================================
 Bits     Field             Reset    Meaning
 =======  ================  =======  ===================================================
-3:0      ``pivot_shift``   10       m of the relative pivot test (spec section 4.6)
+3:0      ``pivot_shift``   6        m of the relative pivot test (spec section 4.6)
 16:8     ``pilot_seed``    9'h1FF   Start state of the pilot sequence (spec section 4.2)
 32       ``irq_done_en``   1        Interrupt at the end of each group
 33       ``irq_error_en``  1        Interrupt when an error flag is set

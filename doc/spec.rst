@@ -132,20 +132,27 @@ most 92,683 in magnitude and fits 18 bits without saturation.
 
 G(j, k) = sum over p of conj(a(p, j)) a(p, k) for 0 <= j <= k <= 7 (36 entries)
 and b(j) = sum over p of conj(a(p, j)) y18(p) (8 entries), accumulated exactly
-in 40-bit registers. Each term is at most 92,683^2 < 2^33.0 in each part, and
-the sum of 16 terms at most 2^37.0, so no 40-bit accumulator overflows for any
-Q1.15 input. The lane accumulates ar br - ai bi and ar bi + ai br in one
-sum each, whose partial sums are bounded by the same figure.
+in 40-bit registers. Each part of a term is at most |a(p, j)| |a(p, k)|, and
+|a| is at most 2^15 sqrt(2) x 2^16 / 2^15 = 2^16.5, so a term is at most 2^33
+and the sum of 16 terms at most 2^37. No 40-bit accumulator overflows for any
+Q1.15 input. The lane accumulates ar br - ai bi and ar bi + ai br in one sum
+each, whose partial sums are bounded by the same figure.
 
 4.5 Block exponent
 ------------------
 
 M is the largest magnitude of the real and imaginary parts of the 36 G entries
 and 8 b entries. The block exponent e is the smallest e >= 0 with
-rnd(M, e) <= 131,071, so that a largest value that rounds up moves to the next
+rnd(M, e) <= 65,535, so that a largest value that rounds up moves to the next
 exponent and never wraps. The rounded system is G18 = rnd(G, e) and
 b18 = rnd(b, e). Since rnd is odd-symmetric, every part of G18 and b18 then lies
-within [-131,071, 131,071]. The exponent scales G and b alike and cancels in
+within [-65,535, 65,535].
+
+The limit keeps one bit of headroom below the 18-bit range, because the
+forward substitution's z = D L^H x is not bounded by b. With the full range,
+about 0.6% of well-conditioned random solves with responses slightly above 1
+saturated z (group 3, subband 3 of the bench's control case reached -131,072
+with every pivot above 25,000). The exponent scales G and b alike and cancels in
 the solution, so it is not sent. The entries below the diagonal are
 G18(i, j) = conj(G18(j, i)).
 
@@ -170,9 +177,20 @@ leaves its column scaled by the largest reciprocal, and the result tag says so.
 The floor of 8 covers the singular case in which the last pivot is a residue
 of rounding. Each entry of G18 carries up to 0.5 LSB of rounding error in each
 part, so the error matrix has a spectral norm of at most 8 x 0.5 sqrt(2) = 5.7
-LSB, and a pivot of a singular G18 can be that large. The floor is the next
-power of two. A test of the relative threshold alone misses a singular G whose
-dependent column is weak, because 2^-m G(j, j) can then fall below one LSB.
+LSB, and a pivot of a singular, well-conditioned G18 stays below that. The
+floor is the next power of two. A test of the relative threshold alone misses
+a singular G whose dependent column is weak, because 2^-m G(j, j) can then
+fall below one LSB.
+
+Neither test is complete. When the leading columns are themselves poorly
+conditioned, the residue of a singular G is magnified, and the rounding of E
+and L adds its own error. Of 3,000 singular draws with seven live paths
+(``few_live_paths`` of the case generator, seeds 100,000 to 102,999), 73 left
+no flag at m = 10, with last pivots up to 2^-6.5 of their diagonal (d(7) = 214
+against G18(7, 7) = 19,310), and none at m = 6. Of 3,000 well-conditioned
+draws (``realistic``, seeds 5,000 to 7,999) the smallest pivot was 2^-2.9 of
+its diagonal, so m = 6 flags none of them. The reset value of m is therefore
+6. A controller that accepts poorer conditioning lowers the margin knowingly.
 
 4.7 Reciprocal
 --------------

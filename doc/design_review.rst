@@ -1,0 +1,172 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Review findings against the ccal plan
+.. ----------------------------------------------------------------------
+
+==============================
+Organettor-CCAL design review
+==============================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the ports and corners, the clock and power plans, and the design's own
+hazards. Each finding below gives the failing case, its severity, the fix that
+the specification now carries, and the test or run that covers it. Bench runs
+are named by their plusargs (``test=NAME``); their status is in the README.
+
+2 Findings
+==========
+
+The findings and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - A gated register never takes the synchronous reset. From a random start
+       with the output buffer count at 5 and its gate enable low, the count
+       survives the reset and five stale beats leave after release.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable, and the
+       gate's latch cycle is part of the minimum reset length (spec 6.2).
+     - Two-state random-start runs of the bench; gate-level runs from random
+       starts in sign-off
+   * - DR-02
+     - Correlations do not fit 18 bits. Four tones of -1 - 1j under a pilot of
+       -1 - 1j sum to 262,144, and four aligned tones at half scale already
+       reach 131,072 and wrap, which flips r(p).
+     - high
+     - Correlations are summed and stored at 20 bits and rounded to 18 bits
+       at the lane input (spec 4.2, 4.3).
+     - ``test=numerics`` (full-scale aligned tones, bit-exact)
+   * - DR-03
+     - After a reset in the middle of a capture, the next sample beat is taken
+       as a header, and sample data can decode as a control or coupler packet.
+     - high
+     - Headers carry a sync word and the length; after a reset or an error
+       the ingest discards through the next tlast and then accepts only a beat
+       with the sync word (interface 3.6).
+     - ``test=reset_packet`` (sample beats built to look like headers)
+   * - DR-04
+     - A truncated coupler packet leaves the loading store half old, half new,
+       and a whole group of results leaves unflagged.
+     - high
+     - A coupler store is complete only with tlast exactly at its last beat,
+       writes stop at word 255, a set is solved only when complete, and
+       control registers commit from shadows at a correct tlast (interface
+       3.2, 3.5).
+     - ``test=malformed`` (matrix cut short and one beat too long, then a
+       correct one)
+   * - DR-05
+     - A singular G (two equal coupler columns) gives a last pivot that is a
+       rounding residue, often small and positive, so it passes a test of zero
+       or negative, and a saturated result leaves unflagged.
+     - medium
+     - Relative pivot test d(j) 2^m < G(j, j), m programmable (spec 4.6).
+     - ``test=numerics`` (equal columns, fewer than eight live paths)
+   * - DR-06
+     - The platform's models of fakeram_256x64 and fakeram_256x128 OR each
+       write into the word and drive X while the chip enable is low, and
+       fakeram7_128x64 has none, so no run of more than one group passes.
+     - high
+     - The project's own overwrite models of the three macros; every reader
+       registers the read data the cycle after its read (spec 3).
+     - ``test=workload`` (16 groups, stores reused), on RTL and netlists
+   * - DR-07
+     - A largest value of 131,071.5 after the block-exponent shift rounds to
+       131,072, so d(0) turns negative and a good solve is flagged.
+     - medium
+     - The exponent is chosen from the rounded magnitude (spec 4.5).
+     - ``test=numerics`` (largest Gram value that rounds up)
+   * - DR-08
+     - Under long m_axis back-pressure the next drain overwrites a workspace
+       half whose results have not left.
+     - medium
+     - A half is released only after the solver has passed its eight results
+       to the output buffer (interface 7).
+     - ``test=backpressure`` (m_axis_tready low for over 1,000 cycles)
+   * - DR-09
+     - Correlating group g + 1 as soon as its captures land overwrites r of
+       group g while its last solves still need it.
+     - medium
+     - The correlator writes subband s of a new group only after the
+       normal-equation unit has read subband s of the previous group for the
+       last time (spec 5.2).
+     - ``test=workload`` (stream never idle, captures early)
+   * - DR-10
+     - Via stacks "up to M8" reach only the rails under an M8 strap, because
+       M8 and the rails are both horizontal, so most rows are unpowered.
+     - high
+     - Stacks rise from every rail and SRAM supply pin to the vertical M9
+       straps, pairs at 10.8 um or less; M8 ties the M9 straps.
+     - Supply connectivity check of the CI flow; sign-off grid and ir
+   * - DR-11
+     - In MY and R0 the coupler read pins sit 50 to 85 um from the lanes, and
+       the band above the pair is about 40 um, not half the height.
+     - medium
+     - u_cpl0 R180 and u_cpl1 MX with the read logic at the north end of the
+       channel; the lanes take the whole band; solver, reciprocal, u_ws and
+       output sit east of the pair.
+     - Placement run record in runs/ (band fill, congestion, coupler-to-lane
+       paths)
+   * - DR-12
+     - The workspace carries about 320 accesses a solve, not 224, and the
+       solver's substitutions are limited by its single port.
+     - low
+     - Budget restated (spec 5.1); the solver makes one workspace access a
+       cycle.
+     - ``FIGURE solve_cycles`` of ``test=workload``, limit 480
+   * - DR-13
+     - Packets are matched by arrival order alone. If group 5's loopback is
+       dropped, both capture buffers end up holding references and the stream
+       stops; if its reference is dropped, its loopback pairs with group 6's
+       reference and every later group carries wrong results under valid tags.
+     - high
+     - Every coupler and capture header carries its group, a set is coupler,
+       reference and loopback of one group in that order, and any header that
+       breaks the order drops the set in progress, frees its stores and sets
+       a flag (interface 3.5).
+     - ``test=malformed`` (group 5's reference truncated, its loopback, then
+       group 6 solved normally)
+   * - DR-14
+     - A control packet that changes the pivot threshold after group g's
+       captures commits while group g still has solves ahead, so which solves
+       see the new value depends on m_axis stalls, and no untimed model can be
+       bit-exact.
+     - medium
+     - A set copies pivot_shift and pilot_seed at its coupler header and
+       carries the copy through every unit (interface 3.2).
+     - ``test=control``
+   * - DR-15
+     - With seven live paths and a weak eighth column (entries 1/32 of the
+       strongest), G is singular but its last pivot is a rounding residue
+       above 2^-m G(j, j) for m = 10, so an arbitrary response leaves
+       unflagged.
+     - medium
+     - A pivot below 8 LSB is also flagged; the floor is derived from the
+       rounding error of G18 (spec 4.6).
+     - ``test=numerics`` (weak-column singular case)
+   * - DR-16
+     - The lanes are shared, so the solver's products and the normal-equation
+       unit's work add up per solve (about 420 lane cycles at LANES = 4), not
+       the larger of the two. Correlating a whole group before its first Gram
+       adds about 290 cycles per group on top, which would exceed 480 a solve.
+     - medium
+     - The correlator reads both captures in parallel and overlaps the
+       previous group subband by subband (spec 5.2).
+     - ``FIGURE solve_cycles`` of ``test=workload``
+   * - DR-17
+     - After a reset the ingest discards through the next tlast, so a source
+       that starts a packet right after the reset loses it.
+     - low
+     - The interface requires one beat with tlast after each reset of the
+       block (interface 3.6); the rule that fixes DR-03 is kept.
+     - ``test=reset_first``

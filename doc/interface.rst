@@ -21,8 +21,11 @@ reference model.
 2 Ports
 =======
 
-All outputs are driven straight from registers, and all inputs are registered
-before they reach any logic, except ``rst_n``. The ports are listed below.
+All outputs are driven from registers, and ``s_axis_tready`` and
+``m_axis_tvalid`` are also forced low while the block is in reset. Inputs are
+registered before they reach any logic, except ``rst_n``, ``m_axis_tready``
+(the load enable of the output register) and ``sts_irq_clear`` (the clear of
+the status registers). The ports are listed below.
 
 =================  ===  =====  =====================================================
 Port               Dir  Width  Function
@@ -236,11 +239,13 @@ the interrupt as usual (the event wins).
 =======
 
 ``rst_n`` is asynchronous and active low, and must stay low for at least 8
-rising edges of ``clk`` (specification, section 6.2). During reset and for the
-first two rising edges after ``rst_n`` rises, ``s_axis_tready``,
-``m_axis_tvalid``, ``sts_busy`` and ``sts_irq`` are low, and ``sts_group`` and
-``sts_error`` are 0. ``s_axis_tready`` is high from the fourth rising edge
-after ``rst_n`` rises. A reset drops every set and every result that has not
+rising edges of ``clk`` (specification, section 6.2). ``s_axis_tready`` and
+``m_axis_tvalid`` fall as soon as ``rst_n`` falls, so no transfer takes place
+at any edge while ``rst_n`` is low. From the second rising edge after ``rst_n``
+falls until the third after it rises, ``sts_busy`` and ``sts_irq`` are low and
+``sts_group`` and ``sts_error`` are 0, and no transfer takes place at the first
+three rising edges after ``rst_n`` rises. ``s_axis_tready`` is high at the
+fourth when the block can take a beat. A reset drops every set and every result that has not
 left, and clears the control registers to their reset values. The SRAM
 contents are kept but are never used after a reset: every store is marked
 empty.

@@ -297,18 +297,24 @@ SRAMs, whose views are typical only.
 6.2 Reset
 ---------
 
-``rst_n`` is synchronized by two flip-flops in ``ccal_reset_sync``. Every
-control register takes the synchronized reset as a synchronous reset, because
-no ASAP7 scan flip-flop has an asynchronous reset. The synchronized reset is
-ORed into the enable of every clock gate, because a gated register would not
-otherwise clock its reset in. Datapath registers whose contents are always
+``rst_n`` is synchronized by two flip-flops in ``ccal_reset_sync``, which
+assert the internal reset asynchronously and release it after the second
+rising edge of ``clk``. They are the only flip-flops with an asynchronous set.
+Every other control register takes the internal reset as a synchronous reset,
+because no ASAP7 scan flip-flop has an asynchronous reset. The internal reset
+is ORed into the enable of every clock gate, because a gated register would
+not otherwise clock its reset in, and it forces ``s_axis_tready`` and
+``m_axis_tvalid`` low at once. Datapath registers whose contents are always
 written before they are read take no reset.
 
-The minimum reset length is the sum of the synchronizer (2 cycles), the clock
-gate's latch (1 cycle) and the register stage that takes the reset (1 cycle),
-which is 4 cycles. The block requires 8, which leaves margin for the
-asynchronous edge. After ``rst_n`` rises, the synchronized reset falls after
-the second rising edge, and ``s_axis_tready`` rises at the third or fourth.
+The minimum reset length is set by the registers that must take the reset at
+an edge. A gated register needs the gate's latch to open (the low phase after
+the first edge) and then an edge, which is 2 rising edges while ``rst_n`` is
+low. Every handshake and pipeline valid bit is a reset register, so nothing
+longer must be cleared. The block requires 8 edges, which leaves margin for
+the asynchronous edge and for the simulator's random start state. After
+``rst_n`` rises, the internal reset falls after the second rising edge, and
+``s_axis_tready`` rises after the third.
 
 7 Floorplan
 ===========

@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------
+// fakeram7_128x64.v    Simulation model of the 128x64 SRAM macro
+// ----------------------------------------------------------------------
+
+// A write replaces the word. Read data changes only on a read and is held
+// otherwise, also while ce_in is low.
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule

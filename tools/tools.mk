@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# tools.mk    Tool commands and options of the ccal flow
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Synthesis (gatesyn)
+# ======================================================================
+
+SYNTH_EXE    ?= gatesyn
+SYNTH_SCRIPT  = $(ROOT)/tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS     = LVT SLVT
+SYNTH_LIBS    = $(foreach vt,$(SYNTH_VTS), \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                $(foreach ram,$(SRAM_MACROS),$(ASAP7_LIB_DIR)/$(ram).lib)
+
+# $(call synthesize,FILE_LIST,SDC,NETLIST,REPORTS)
+synthesize = DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+             SYNTH_FILE_LIST=$(1) SYNTH_SDC=$(2) \
+             SYNTH_LIBS="$(strip $(SYNTH_LIBS))" DONT_USE_CELLS="$(DONT_USE)" \
+             $(SYNTH_EXE) $(SYNTH_SCRIPT) $(3) $(4)
+
+# ======================================================================
+# Place and route (laypnr under the stock flow)
+# ======================================================================
+
+PNR_EXE ?= /usr/local/bin/laypnr
+
+# The stock flow takes the netlist of the synthesis step in place of its
+# own, and runs the router's executable for every OpenROAD step.
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) \
+                 SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
+
+# A script for the router alone: $(call pnr_run,SCRIPT)
+pnr_run = $(PNR_EXE) -no_init -no_splash -exit $(1)

@@ -35,11 +35,13 @@ module ccal #(
   // ======================================================================
 
   wire rst;
+  wire port_hold;
 
   ccal_reset_sync u_reset (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rst       (rst),
+    .port_hold (port_hold)
   );
 
   // The chains are stitched after synthesis.
@@ -266,6 +268,7 @@ module ccal #(
   ccal_ingest u_ingest (
     .clk             (clk),
     .rst             (rst),
+    .port_hold       (port_hold),
     .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
@@ -492,6 +495,7 @@ module ccal #(
   ccal_output u_output (
     .clk           (clk),
     .rst           (rst),
+    .port_hold     (port_hold),
     .scan_en       (scan_en),
     .res_valid     (res_valid),
     .res_ready     (res_ready),

@@ -5,6 +5,7 @@
 module ccal_ingest (
   input          clk,
   input          rst,
+  input          port_hold,
   input          scan_en,
 
   input  [63:0]  s_axis_tdata,
@@ -500,9 +501,9 @@ module ccal_ingest (
   // Outputs
   // ======================================================================
 
-  // The synchronized reset asserts as soon as rst_n falls, so ready
-  // drops at once instead of at the next edge.
-  assign s_axis_tready   = ready_q & ~rst;
+  // The reset copy asserts as soon as rst_n falls, so ready drops at
+  // once instead of at the next edge.
+  assign s_axis_tready   = ready_q & ~port_hold;
 
   assign irq_done_en     = ctrl_irq_done_en;
   assign irq_error_en    = ctrl_irq_error_en;

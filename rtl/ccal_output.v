@@ -5,6 +5,7 @@
 module ccal_output (
   input         clk,
   input         rst,
+  input         port_hold,
   input         scan_en,
 
   input         res_valid,
@@ -131,7 +132,7 @@ module ccal_output (
   assign res_ready     = res_ready_q;
   assign m_axis_tdata  = tdata_q;
   // Cleared at once by the asynchronously asserted reset
-  assign m_axis_tvalid = tvalid_q & ~rst;
+  assign m_axis_tvalid = tvalid_q & ~port_hold;
   assign m_axis_tlast  = tlast_q;
   assign beat_sent     = sent_q;
   assign beat_tag      = sent_tag_q;

@@ -3,17 +3,22 @@
 // ----------------------------------------------------------------------
 
 // Assertion is asynchronous, so the stream ports close as soon as rst_n
-// falls; release is synchronous, two edges after rst_n rises. These two
-// flops are the only ones with an asynchronous set, and no kit scan flop
-// has one, so they stay out of the scan chains.
+// falls; release is synchronous, two edges after rst_n rises. The second
+// pair is a low-fanout copy that gates the two stream handshake outputs,
+// so that path does not wait on the reset tree. These four flops are the
+// only ones with an asynchronous set, and no kit scan flop has one, so
+// they stay out of the scan chains.
 module ccal_reset_sync (
   input  clk,
   input  rst_n,
-  output rst
+  output rst,
+  output port_hold
 );
 
   reg meta;
   reg sync;
+  reg port_meta;
+  reg port_sync;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -26,6 +31,18 @@ module ccal_reset_sync (
     end
   end
 
-  assign rst = sync;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_meta <= 1'b1;
+      port_sync <= 1'b1;
+    end
+    else begin
+      port_meta <= 1'b0;
+      port_sync <= port_meta;
+    end
+  end
+
+  assign rst       = sync;
+  assign port_hold = port_sync;
 
 endmodule

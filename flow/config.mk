@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------
+# config.mk    Layout flow settings of the ccal block
+# ----------------------------------------------------------------------
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ======================================================================
+# Design
+# ======================================================================
+
+export DESIGN_NAME     = ccal
+export DESIGN_NICKNAME = ccal
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(sort $(wildcard $(ROOT_DIR)/rtl/*.v))
+export SDC_FILE        = $(ROOT_DIR)/constraints/ccal_func.sdc
+
+# ======================================================================
+# Libraries and corners
+# ======================================================================
+
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# M8 and M9 carry the supply only and need a resistance for the drop
+# analysis.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# Outline 3:2, sized at the first synthesis for 54 % utilization of the
+# core less the keep-out (implementation notes, floorplan).
+export DIE_AREA  = 0 0 212.22 141.48
+export CORE_AREA = 5.4 5.4 206.82 136.08
+
+# The pins are placed with the floorplan, so the stock flow's pin step
+# after the first placement copies the layout as it is.
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/slices.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+
+export POST_RESIZE_TCL               = $(FLOW_DIR)/repair.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+# ======================================================================
+# Repair margins (ps)
+# ======================================================================
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10

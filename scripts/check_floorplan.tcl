@@ -1,0 +1,484 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl    Placed layout against the floorplan and scan plan
+# ----------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set faults   0
+
+proc fault {text} {
+    global faults
+    incr faults
+    puts "FAIL  $text"
+}
+
+proc pass {text} {
+    puts "ok    $text"
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc box_of {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# ======================================================================
+# Flow settings
+# ======================================================================
+
+set settings {}
+set channel [open $::env(CHECK_CONFIG) r]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $channel
+
+foreach name {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {![dict exists $settings $name]} { error "flow settings lack $name" }
+}
+
+if {[dict get $settings MAX_ROUTING_LAYER] eq "M7" && [dict get $settings MIN_ROUTING_LAYER] in {M1 M2}} {
+    pass "signal routing layers [dict get $settings MIN_ROUTING_LAYER] to M7"
+} else {
+    fault "signal routing layers are [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not within M1 to M7"
+}
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_lef $platform/lef/$sram.lef }
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+lassign [lmap value [dict get $settings DIE_AREA]  {dbu $value}] die_x0 die_y0 die_x1 die_y1
+lassign [lmap value [dict get $settings CORE_AREA] {dbu $value}] core_x0 core_y0 core_x1 core_y1
+
+set die [box_of [$block getDieArea]]
+if {$die ne [list $die_x0 $die_y0 $die_x1 $die_y1]} {
+    fault "die [lmap value $die {microns $value}] differs from the flow's DIE_AREA"
+}
+set ratio [expr {double($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+if {abs($ratio - 1.5) > 0.005} { fault [format "outline is %.3f:1, not 3:2" $ratio] } else { pass "outline 3:2" }
+
+# Keep-out: a quarter of the core height, in whole rows, from the core's
+# southeast corner out to the die edges.
+set row_height [dbu 0.27]
+set site_width [dbu 0.054]
+set side       [expr {round(double($core_y1 - $core_y0) / 4 / $row_height) * $row_height}]
+set keep_west  [expr {$core_x0 + (($core_x1 - $side - $core_x0) / $site_width) * $site_width}]
+set keep_north [expr {$core_y0 + $side}]
+set keepout    [list $keep_west $die_y0 $die_x1 $keep_north]
+
+# ======================================================================
+# Utilization less the keep-out
+# ======================================================================
+
+set cell_area 0.0
+set instances {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area    [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
+set keepout_area [expr {[microns $side] * [microns [expr {$core_x1 - $keep_west}]]}]
+set utilization  [expr {100.0 * $cell_area / ($core_area - $keepout_area)}]
+
+if {$utilization < 50.0 || $utilization > 58.0} {
+    fault [format "utilization less the keep-out is %.1f %%, outside 54 +- 4 %%" $utilization]
+} else {
+    pass [format "utilization less the keep-out %.1f %%" $utilization]
+}
+
+# ======================================================================
+# Threshold voltages
+# ======================================================================
+
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / max($cells, 1)}]
+if {$share > 35.0} {
+    fault [format "SLVT cells are %.1f %% of %d, over 35 %%" $share $cells]
+} else {
+    pass [format "SLVT cells %.1f %% of %d" $share $cells]
+}
+
+# ======================================================================
+# Keep-out empty
+# ======================================================================
+
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[overlaps [box_of [$inst getBBox]] $keepout]} { lappend intruders [$inst getName] }
+}
+if {[llength $intruders]} {
+    fault "[llength $intruders] instances in the keep-out, such as [lrange $intruders 0 2]"
+} else {
+    pass "no instance in the keep-out"
+}
+
+foreach row [$block getRows] {
+    if {[overlaps [box_of [$row getBBox]] $keepout]} { fault "row [$row getName] reaches into the keep-out" }
+}
+
+set low_layers {M1 M2 M3 M4 M5 M6 M7}
+set shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} { set via [$sbox getTechVia] }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$sbox getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                if {$layer in $low_layers && [overlaps [box_of $sbox] $keepout]} { incr shapes }
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set shape [odb::dbShape]
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in $low_layers && [overlaps [box_of $shape] $keepout]} { incr shapes }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] in $low_layers && [overlaps [box_of $box] $keepout]} { incr shapes }
+        }
+    }
+}
+if {$shapes} { fault "$shapes M1 to M7 shapes in the keep-out" } else { pass "no M1 to M7 shape in the keep-out" }
+
+# ======================================================================
+# Supply layers
+# ======================================================================
+
+# Below M8 only the followpin rails (M1, M2) and the pads of via stacks;
+# straps on M8 and M9; supply pins on M9.
+set straps {}
+set wide 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            set layer [[$sbox getTechLayer] getName]
+            set width [expr {min([$sbox getDX], [$sbox getDY])}]
+            set length [expr {max([$sbox getDX], [$sbox getDY])}]
+            if {$layer in {M1 M2}} {
+                if {$width > [dbu 0.018] || [$sbox getDX] < [$sbox getDY]} { incr wide }
+            } elseif {$layer in {M3 M4 M5 M6 M7}} {
+                if {$length > [dbu 2.0]} { incr wide }
+            } else {
+                dict incr straps $layer
+            }
+        }
+    }
+}
+if {$wide} { fault "$wide supply shapes below M8 are neither rails nor via pads" } else { pass "below M8 only rails and via stacks" }
+if {![dict exists $straps M9]} { fault "no M9 supply straps" }
+if {![dict exists $straps M8]} { fault "no M8 supply straps" }
+
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { fault "no supply pin $name"; continue }
+    set layers {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+    }
+    if {[lsort -unique $layers] ne "M9"} { fault "$name pins on [lsort -unique $layers], not M9 only" } else { pass "$name pins on M9" }
+}
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# Orientation, and place: the read and write pins of every SRAM face the
+# logic that uses them.
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[regexp {^(u_\w+)[./]u_macro$} [string map {\\ {}} [$inst getName]] -> wrapper]} {
+        dict set macros $wrapper $inst
+    }
+}
+
+proc macro_box {wrapper} {
+    global macros
+    if {![dict exists $macros $wrapper]} { return {} }
+    box_of [[dict get $macros $wrapper] getBBox]
+}
+
+set core_height [microns [expr {$core_y1 - $core_y0}]]
+set column_x    [expr {$core_x0 + [dbu 5.0]}]
+set expected {u_cap0 MY u_cap1 MY u_corr MY u_cpl0 R180 u_cpl1 MX u_ws R180}
+if {$core_height < 130.0} { dict set expected u_corr MX }
+
+dict for {wrapper orient} $expected {
+    if {![dict exists $macros $wrapper]} { fault "no SRAM in $wrapper"; continue }
+    set inst [dict get $macros $wrapper]
+    if {[$inst getOrient] ne $orient} {
+        fault "$wrapper is [$inst getOrient], not $orient"
+    } else {
+        pass "$wrapper $orient"
+    }
+    set box [box_of [$inst getBBox]]
+    if {[overlaps $box $keepout]} { fault "$wrapper lies in the keep-out" }
+    if {([lindex $box 0] - $core_x0) % $site_width || ([lindex $box 1] - $core_y0) % $row_height} {
+        fault "$wrapper is off the placement grid"
+    }
+}
+
+set in_column {u_cap0 u_cap1}
+if {$core_height >= 130.0} { lappend in_column u_corr }
+foreach wrapper $in_column {
+    set box [macro_box $wrapper]
+    if {$box ne "" && abs([lindex $box 0] - $column_x) > $site_width} { fault "$wrapper is not 5 um from the west edge" }
+}
+if {[llength [macro_box u_cap0]] && [llength [macro_box u_cap1]] && [lindex [macro_box u_cap0] 1] < [lindex [macro_box u_cap1] 1]} {
+    fault "u_cap0 is not north of u_cap1"
+}
+
+set west [macro_box u_cpl0]
+set east [macro_box u_cpl1]
+if {[llength $west] && [llength $east]} {
+    set channel [microns [expr {[lindex $east 0] - [lindex $west 2]}]]
+    if {abs($channel - 12.0) > 0.06} { fault [format "coupler channel is %.3f um, not 12" $channel] } else { pass "coupler channel 12 um" }
+    foreach box [list $west $east] {
+        if {[lindex $box 1] != $core_y0} { fault "a coupler store is off the south edge" }
+    }
+    set workspace [macro_box u_ws]
+    if {[llength $workspace] && ([lindex $workspace 0] < [lindex $east 2] || [lindex $workspace 2] > $keep_west)} {
+        fault "u_ws is not between the coupler pair and the keep-out"
+    }
+}
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+proc edge_of {box} {
+    global die_x0 die_y0 die_x1 die_y1
+    lassign $box x0 y0 x1 y1
+    if {$x0 == $die_x0} { return west }
+    if {$x1 == $die_x1} { return east }
+    if {$y0 == $die_y0} { return south }
+    if {$y1 == $die_y1} { return north }
+    return inside
+}
+
+set capture_south [expr {[llength [macro_box u_cap1]] ? [lindex [macro_box u_cap1] 1] : $die_y1}]
+set capture_north [expr {[llength [macro_box u_cap0]] ? [lindex [macro_box u_cap0] 3] : $die_y0}]
+set misplaced {}
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {VDD VSS}} continue
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} { lappend misplaced "$name unplaced"; continue }
+    set box   [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set shape [box_of $box]
+    set edge  [edge_of $shape]
+    set x [expr {([lindex $shape 0] + [lindex $shape 2]) / 2}]
+    set y [expr {([lindex $shape 1] + [lindex $shape 3]) / 2}]
+
+    switch -glob $name {
+        s_axis_*   { set want west;  set ok [expr {$y >= $capture_south && $y <= $capture_north}] }
+        m_axis_*   { set want east;  set ok [expr {$y >= $keep_north}] }
+        sts_*      -
+        rst_n      { set want north; set ok 1 }
+        clk        { set want north; set ok [expr {abs($x - ($die_x0 + $die_x1) / 2) <= [dbu 0.5]}] }
+        scan_*     { set want south; set ok [expr {$x < $keep_west}] }
+        default    { set want none;  set ok 0 }
+    }
+    set layers [expr {$want in {west east} ? {M4 M6} : {M5 M7}}]
+    if {$edge ne $want || !$ok || $layer ni $layers} {
+        lappend misplaced "$name ($edge, $layer)"
+    }
+}
+if {[llength $misplaced]} {
+    fault "[llength $misplaced] pins off their edge, span or layer, such as [lrange $misplaced 0 3]"
+} else {
+    pass "every pin on its edge and layers"
+}
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+# A buffer or inverter passes the chain on: one signal input, one output.
+proc passes_on {inst} {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]] || [$master isBlock]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        switch [$mterm getIoType] { INPUT { incr inputs } OUTPUT { incr outputs } }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# From a net, through buffers, to the next scan input or the scan output
+# port; returns {flop} or {port NAME} or {} when the chain breaks.
+proc next_link {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[passes_on $inst]} {
+                lappend nets [output_net $inst]
+            }
+        }
+    }
+    return $found
+}
+
+proc samples_reset {inst} {
+    set net [[$inst findITerm D] getNet]
+    foreach step {0 1} {
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] { if {[$bterm getName] eq "rst_n"} { return 1 } }
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL" || ![passes_on $driver]} { return 0 }
+        foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set net [$iterm getNet] } }
+    }
+    return 0
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+
+set lengths {}
+set chained 0
+set chain 0
+while {[set bterm [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+    set links [next_link [$bterm getNet]]
+    set length 0
+    set last ""
+    while {1} {
+        if {[llength $links] != 1} { fault "chain $chain breaks or forks after $length flops"; break }
+        lassign [lindex $links 0] kind item
+        if {$kind eq "port"} {
+            if {$item ne "scan_out\[$chain\]"} { fault "chain $chain ends at $item" }
+            break
+        }
+        incr length
+        if {$length > $scan_flops} { fault "chain $chain loops"; break }
+        set last $item
+        set links [next_link [output_net $item]]
+    }
+    if {$last ne "" && [samples_reset $last]} { fault "chain $chain ends on a synchronizer's first stage" }
+    lappend lengths $length
+    incr chained $length
+    incr chain
+}
+
+if {$chain != 8} { fault "$chain scan chains, not 8" }
+if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    if {$spread > 1} { fault "chains differ by $spread flops: $lengths" } else { pass "$chain chains of $lengths flops" }
+}
+if {$chained != $scan_flops} { fault "$chained of $scan_flops scan flops are chained" }
+
+# scan_en reaches every scan flop and clock gate through a buffer tree.
+set scan_en [[$block findBTerm scan_en] getNet]
+set loads 0
+foreach iterm [$scan_en getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+if {$loads > 64} { fault "scan_en drives $loads pins unbuffered" } else { pass "scan_en buffered ($loads loads at the port)" }
+
+# ======================================================================
+# Sliced registers
+# ======================================================================
+
+set channel [open $::env(CHECK_SLICES) r]
+set moved {}
+set count 0
+foreach line [split [read $channel] "\n"] {
+    set fields [split [string trim $line]]
+    if {[llength $fields] != 4} continue
+    lassign $fields name x y orient
+    incr count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { lappend moved "$name missing"; continue }
+    lassign [$inst getLocation] at_x at_y
+    if {$at_x != [dbu $x] || $at_y != [dbu $y] || [$inst getOrient] ne $orient} {
+        lappend moved "$name at [microns $at_x] [microns $at_y]"
+    }
+}
+close $channel
+if {!$count} { fault "no sliced registers recorded" }
+if {[llength $moved]} {
+    fault "[llength $moved] of $count sliced registers off their sites, such as [lrange $moved 0 2]"
+} else {
+    pass "$count sliced registers on their sites"
+}
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
+if {$faults} {
+    puts "check_floorplan: $faults faults"
+    exit 1
+}
+puts "check_floorplan: passed"

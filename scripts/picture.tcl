@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------
+# picture.tcl    Layout picture of a DEF
+# ----------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_lef $platform/lef/$sram.lef }
+read_def $::env(PICTURE_DEF)
+
+# The supply straps cover the cells in a picture without display
+# controls, so this session drops them before drawing.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+}
+
+save_image -resolution 0.1 $::env(PICTURE_IMAGE)

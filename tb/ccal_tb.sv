@@ -1,0 +1,936 @@
+// ----------------------------------------------------------------------
+// ccal_tb.sv    Self-checking top-level testbench of ccal
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module ccal_tb;
+
+  // ====================================================================
+  // Sizes and limits
+  // ====================================================================
+  localparam int STREAM_MAX    = 65536;
+  localparam int RESULT_MAX    = 8192;
+  localparam int SHOW_MAX      = 8;
+  localparam int REPORT_MAX    = 24;
+  localparam int TAIL_CYCLES   = 300;
+  localparam int IDLE_LIMIT    = 20000;
+  localparam int HOLD_CYCLES   = 1500;
+  localparam int SOLVE_LIMIT   = 1500;
+  localparam int SETTLE_EDGES  = 4;
+  localparam int QUIET_AFTER   = 3;
+  localparam int READY_EDGE    = 5;
+  localparam int DEFAULT_RESET = 12;
+  localparam int MIN_RESET     = 8;
+  localparam int ENABLE_SLACK  = 4;
+  localparam int FILL_BEATS    = 200;
+
+  localparam logic [15:0] SYNC_WORD = 16'hCA1B;
+  localparam logic [31:0] NO_RESET  = 32'hFFFF_FFFF;
+
+  // ====================================================================
+  // Ports
+  // ====================================================================
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+  logic        sts_busy;
+  logic [3:0]  sts_group;
+  logic [3:0]  sts_error;
+  logic        sts_irq;
+  logic        sts_irq_clear;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  ccal dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .sts_busy      (sts_busy),
+    .sts_group     (sts_group),
+    .sts_error     (sts_error),
+    .sts_irq       (sts_irq),
+    .sts_irq_clear (sts_irq_clear),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ====================================================================
+  // Case data
+  // ====================================================================
+  logic [67:0] stream_mem   [0:STREAM_MAX];
+  logic [67:0] expected_mem [0:RESULT_MAX];
+  logic [67:0] pre_mem      [0:RESULT_MAX];
+  logic [31:0] plan_mem     [0:4];
+
+  string       test;
+  string       case_dir;
+  real         period_ns;
+  int          seed;
+
+  int          beat_total;
+  int          expected_total;
+  int          pre_total;
+  logic [31:0] reset_beat;
+  int          reset_delay;
+  int          reset_len;
+  logic [3:0]  final_error;
+  logic [3:0]  final_group;
+  bit          mid_reset;
+  int          first_reset_len;
+
+  // Run settings
+  int          s_gap_pct;
+  int          m_ready_pct;
+  bit          m_hold_run;
+  bit          irq_play;
+  bit          measure;
+
+  // ====================================================================
+  // Checking state
+  // ====================================================================
+  int unsigned cycle;
+  int          errors;
+  int          mismatches;
+  bit          loaded;
+  bit          finished;
+
+  int          low_edges;
+  int          since_release;
+  bit          released_once;
+
+  int          s_index;
+  bit          s_taken;
+  int          results_post;
+  int          results_pre;
+  bit          mid_reset_begun;
+  bit          mid_reset_done;
+
+  bit          m_pending;
+  logic [63:0] m_pending_data;
+  logic        m_pending_last;
+
+  bit          p_valid_sample;
+  bit          p_fire;
+  logic [63:0] p_data;
+  logic        p_last_sample;
+  bit          q_fire;
+  logic [63:0] q_data;
+  logic        q_last_sample;
+  logic        p_m_valid;
+  logic [3:0]  p_error;
+  logic [3:0]  p_group;
+  logic        p_irq;
+  logic        p_clear;
+
+  bit          en_done;
+  bit          en_error;
+  bit          en_done_old;
+  bit          en_error_old;
+  int unsigned en_change_cycle;
+
+  int          parse_state;
+  logic [3:0]  parse_kind;
+  int          parse_len;
+  int          parse_count;
+
+  int unsigned last_progress;
+  int unsigned cycle_limit;
+  int unsigned tail_start;
+  int unsigned busy_low_since;
+  bit          busy_seen;
+  bit          clear_used;
+  logic [3:0]  error_union;
+
+  int unsigned solve_first;
+  int unsigned solve_last;
+  int          solve_count;
+
+  int unsigned hold_start;
+  bit          hold_done;
+  bit          hold_active;
+  int          hold_stall;
+
+  int          event_count;
+  int          irq_tests;
+  int          done_rises;
+  int          error_rises;
+  int          irq_clears;
+  int          groups_done;
+  int          gate_beat;
+
+  // ====================================================================
+  // Helpers
+  // ====================================================================
+  function automatic void report(input string message);
+    errors++;
+    if (errors <= REPORT_MAX)
+      $display("bench: error at cycle %0d: %s", cycle, message);
+    else if (errors == REPORT_MAX + 1)
+      $display("bench: further errors not shown");
+  endfunction
+
+  function automatic string describe(input logic [64:0] beat);
+    logic [15:0] tag;
+    logic signed [23:0] x_i;
+    logic signed [23:0] x_q;
+    tag = beat[63:48];
+    x_i = beat[23:0];
+    x_q = beat[47:24];
+    return $sformatf("g%0d s%0d k%0d piv %b/%b sat i%b q%b f%b s%b  x_i %0d x_q %0d  last %b  (%h)",
+                     tag[15:12], tag[11:9], tag[8:6], tag[5], tag[4], tag[3], tag[2], tag[1], tag[0],
+                     x_i, x_q, beat[64], beat[63:0]);
+  endfunction
+
+  function automatic int required_length(input logic [3:0] kind);
+    case (kind)
+      4'd1:    return 1;
+      4'd2:    return 512;
+      4'd3:    return 256;
+      4'd4:    return 256;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Deterministic generator, the same in every simulator
+  int unsigned rng;
+
+  function automatic int unsigned next_random();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int percent();
+    return int'(next_random() % 100);
+  endfunction
+
+  function automatic bit event_beat(input logic [63:0] data);
+    return (data[56:54] == 3'd7 && data[59:57] == 3'd7) || data[53] || (data[51:48] != 4'd0);
+  endfunction
+
+  // ====================================================================
+  // Interrupt enables in the irq run
+  // ====================================================================
+  // Control packets are added to the stream to switch the interrupt enables. Each repeats the pivot shift and
+  // pilot seed committed before it, so no result changes: the error interrupt is off from the flush beat to the
+  // end of the packet of unknown type, and the group interrupt is turned off once the first group has left.
+  function automatic logic [16:0] settings_before(input int limit);
+    logic [16:0] settings;
+    settings = {9'h1FF, 4'd0, 4'd10};
+    for (int k = 0; k + 1 < limit; k++)
+      if (stream_mem[k + 1][63:48] == SYNC_WORD && stream_mem[k + 1][47:44] == 4'd1 &&
+          stream_mem[k + 1][15:0] == 16'd1 && !stream_mem[k + 1][64] && stream_mem[k + 2][64])
+        settings = stream_mem[k + 2][16:0];
+    return settings;
+  endfunction
+
+  task automatic add_control(input int at, input bit done_en, input bit error_en);
+    logic [16:0] settings;
+    settings = settings_before(at);
+    for (int k = beat_total - 1; k >= at; k--)
+      stream_mem[k + 3] = stream_mem[k + 1];
+    stream_mem[at + 1] = {4'd0, SYNC_WORD, 4'd1, 28'd0, 16'd1};
+    stream_mem[at + 2] = {4'd1, 30'd0, error_en, done_en, 15'd0, settings};
+    beat_total += 2;
+  endtask
+
+  task automatic add_enable_changes();
+    int unknown;
+    int after;
+    unknown = -1;
+    for (int k = 0; k < beat_total && unknown < 0; k++)
+      if (stream_mem[k + 1][63:48] == SYNC_WORD && required_length(stream_mem[k + 1][47:44]) == 0)
+        unknown = k;
+    if (unknown >= 0) begin
+      after = unknown;
+      while (after < beat_total - 1 && !stream_mem[after + 1][64])
+        after++;
+      add_control(after + 1, 1'b1, 1'b1);
+      add_control(1, 1'b1, 1'b0);
+    end
+    gate_beat = beat_total;
+    add_control(beat_total, 1'b0, 1'b1);
+  endtask
+
+  // ====================================================================
+  // Clock
+  // ====================================================================
+  realtime half_period;
+
+  initial begin
+    real period;
+    period = 0.8138;
+    void'($value$plusargs("period_ns=%f", period));
+    half_period = period / 2.0;
+    forever #(half_period) clk = ~clk;
+  end
+
+  // ====================================================================
+  // Case loading and run settings
+  // ====================================================================
+  initial begin
+    int fd;
+
+    rst_n         = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = 64'd0;
+    s_axis_tlast  = 1'b0;
+    m_axis_tready = 1'b0;
+    sts_irq_clear = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = 8'd0;
+
+    cycle          = 0;
+    errors         = 0;
+    mismatches     = 0;
+    loaded         = 1'b0;
+    finished       = 1'b0;
+    low_edges      = 0;
+    since_release  = 0;
+    released_once  = 1'b0;
+    s_index        = 0;
+    s_taken        = 1'b0;
+    results_post   = 0;
+    results_pre    = 0;
+    mid_reset_begun = 1'b0;
+    mid_reset_done = 1'b0;
+    m_pending      = 1'b0;
+    m_pending_data = 64'd0;
+    m_pending_last = 1'b0;
+    p_valid_sample = 1'b0;
+    p_fire         = 1'b0;
+    p_data         = 64'd0;
+    p_last_sample  = 1'b0;
+    q_fire         = 1'b0;
+    q_data         = 64'd0;
+    q_last_sample  = 1'b0;
+    p_m_valid      = 1'b0;
+    p_error        = 4'd0;
+    p_group        = 4'd0;
+    p_irq          = 1'b0;
+    p_clear        = 1'b0;
+    en_done        = 1'b1;
+    en_error       = 1'b1;
+    en_done_old    = 1'b1;
+    en_error_old   = 1'b1;
+    en_change_cycle = 0;
+    parse_state    = 0;
+    parse_kind     = 4'd0;
+    parse_len      = 0;
+    parse_count    = 0;
+    last_progress  = 0;
+    tail_start     = 0;
+    busy_low_since = 0;
+    busy_seen      = 1'b0;
+    clear_used     = 1'b0;
+    error_union    = 4'd0;
+    solve_first    = 0;
+    solve_last     = 0;
+    solve_count    = 0;
+    hold_start     = 0;
+    hold_done      = 1'b0;
+    hold_active    = 1'b0;
+    hold_stall     = 0;
+    event_count    = 0;
+    irq_tests      = 0;
+    done_rises     = 0;
+    error_rises    = 0;
+    irq_clears     = 0;
+    groups_done    = 0;
+    gate_beat      = -1;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    period_ns = 0.8138;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    case_dir = {"tests/cases/", test, "/"};
+
+    // Case files
+    fd = $fopen({case_dir, "stream.hex"}, "r");
+    if (fd == 0) begin
+      $display("bench: cannot open %sstream.hex", case_dir);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(fd);
+    fd = $fopen({case_dir, "expected.hex"}, "r");
+    if (fd == 0) begin
+      $display("bench: cannot open %sexpected.hex", case_dir);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(fd);
+    fd = $fopen({case_dir, "plan.hex"}, "r");
+    if (fd == 0) begin
+      $display("bench: cannot open %splan.hex", case_dir);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(fd);
+
+    stream_mem[0]   = '1;
+    expected_mem[0] = '1;
+    plan_mem[4]     = '1;
+    $readmemh({case_dir, "stream.hex"}, stream_mem);
+    $readmemh({case_dir, "expected.hex"}, expected_mem);
+    $readmemh({case_dir, "plan.hex"}, plan_mem);
+
+    beat_total     = int'(stream_mem[0][31:0]);
+    expected_total = int'(expected_mem[0][31:0]);
+    reset_beat     = plan_mem[0];
+    reset_delay    = int'(plan_mem[1]);
+    reset_len      = int'(plan_mem[2]);
+    final_error    = plan_mem[3][3:0];
+    final_group    = plan_mem[4][3:0];
+
+    if ($isunknown(stream_mem[0]) || stream_mem[0][67:32] != 0 || beat_total < 1 || beat_total > STREAM_MAX - 8 ||
+        $isunknown(expected_mem[0]) || expected_mem[0][67:32] != 0 || expected_total > RESULT_MAX ||
+        $isunknown(plan_mem[4]) || plan_mem[4] == '1) begin
+      $display("bench: case files of %s are missing or malformed", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // The mid-solve reset runs at the minimum length, whatever its plan gives
+    if (test == "reset_solve")
+      reset_len = MIN_RESET;
+    mid_reset       = (reset_beat != NO_RESET) && (reset_beat != 0);
+    first_reset_len = (reset_beat == 0) ? reset_len : DEFAULT_RESET;
+    if (reset_beat != NO_RESET && (reset_len < MIN_RESET || reset_beat > beat_total)) begin
+      $display("bench: reset plan of %s is out of range", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    pre_total = 0;
+    if (mid_reset) begin
+      fd = $fopen({case_dir, "expected_pre.hex"}, "r");
+      if (fd == 0) begin
+        $display("bench: cannot open %sexpected_pre.hex", case_dir);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      $fclose(fd);
+      pre_mem[0] = '1;
+      $readmemh({case_dir, "expected_pre.hex"}, pre_mem);
+      pre_total = int'(pre_mem[0][31:0]);
+      if ($isunknown(pre_mem[0]) || pre_mem[0][67:32] != 0 || pre_total > RESULT_MAX) begin
+        $display("bench: expected_pre.hex of %s is malformed", test);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+
+    // Traffic of each run
+    s_gap_pct   = 10;
+    m_ready_pct = 75;
+    m_hold_run  = 1'b0;
+    irq_play    = 1'b0;
+    measure     = 1'b0;
+    case (test)
+      "workload": begin
+        s_gap_pct   = 0;
+        m_ready_pct = 100;
+        measure     = 1'b1;
+      end
+      "backpressure": begin
+        s_gap_pct   = 20;
+        m_ready_pct = 50;
+        m_hold_run  = 1'b1;
+      end
+      "malformed":    s_gap_pct = 5;
+      "numerics":     m_ready_pct = 90;
+      "control":      s_gap_pct = 30;
+      "reset_first": begin
+        s_gap_pct   = 0;
+        m_ready_pct = 100;
+      end
+      "irq": begin
+        s_gap_pct   = 0;
+        m_ready_pct = 100;
+        irq_play    = 1'b1;
+      end
+      default: ;
+    endcase
+
+    if (irq_play)
+      add_enable_changes();
+
+    rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    for (int i = 0; i < test.len(); i++)
+      rng = (rng ^ {24'd0, test[i]}) * 32'h0100_0193;
+    if (rng == 0)
+      rng = 1;
+
+    cycle_limit = 20000 + 3 * beat_total + SOLVE_LIMIT * ((expected_total + pre_total) / 8)
+                  + (m_hold_run ? HOLD_CYCLES : 0) + (irq_play ? 64 * expected_total : 0);
+
+    $display("bench: test %s, %0d beats, %0d results (%0d before reset), period %0.4f ns",
+             test, beat_total, expected_total, pre_total, period_ns);
+    if (mid_reset)
+      $display("bench: reset before beat %0d after %0d cycles, %0d cycles low", reset_beat, reset_delay, reset_len);
+    loaded = 1'b1;
+  end
+
+  // ====================================================================
+  // Monitor: every check reads the values present at the rising edge
+  // ====================================================================
+  always @(posedge clk) begin
+    bit          live;
+    bit          quiet;
+    bit          model;
+    bit          fire_s;
+    bit          fire_m;
+    bit          done_event;
+    logic [3:0]  kept;
+    logic [3:0]  expect_error;
+    logic [3:0]  rise;
+    logic [3:0]  expect_group;
+    logic        expect_irq;
+    logic        expect_irq_old;
+    logic [64:0] got;
+    logic [64:0] want;
+
+    cycle++;
+
+    // Reset windows
+    // Outputs are judged from the fourth edge of a reset, once the two synchronizer stages and the register that
+    // takes the reset have acted, until the third edge after its release, the first that the released
+    // registers can act on.
+    if (rst_n !== 1'b1) begin
+      low_edges++;
+      since_release = 0;
+      parse_state   = 0;
+      en_done       = 1'b1;
+      en_error      = 1'b1;
+      en_done_old   = 1'b1;
+      en_error_old  = 1'b1;
+    end else begin
+      if (low_edges > 0) begin
+        since_release = 1;
+        released_once = 1'b1;
+      end else if (since_release < 1000000)
+        since_release++;
+      low_edges = 0;
+    end
+    quiet = (rst_n !== 1'b1 && low_edges >= SETTLE_EDGES) || (rst_n === 1'b1 && since_release <= QUIET_AFTER);
+    live  = rst_n === 1'b1 && since_release > QUIET_AFTER;
+    model = live && p_valid_sample;
+
+    if (quiet) begin
+      if (s_axis_tready !== 1'b0)
+        report($sformatf("s_axis_tready is %b in reset", s_axis_tready));
+      if (m_axis_tvalid !== 1'b0)
+        report($sformatf("m_axis_tvalid is %b in reset", m_axis_tvalid));
+      if (sts_busy !== 1'b0 || sts_irq !== 1'b0 || sts_group !== 4'd0 || sts_error !== 4'd0)
+        report($sformatf("status not cleared in reset: busy %b irq %b group %h error %b",
+                         sts_busy, sts_irq, sts_group, sts_error));
+    end
+    if (live && since_release == READY_EDGE && s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
+      report("s_axis_tready not high by the fourth edge after reset");
+
+    // Input stream
+    fire_s = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    if (fire_s && !live)
+      report("s_axis transfer accepted in reset or within three edges of its release");
+    if (fire_s && live) begin
+      if (s_index >= beat_total || s_axis_tdata !== stream_mem[s_index + 1][63:0] ||
+          s_axis_tlast !== stream_mem[s_index + 1][64])
+        report("stream driver out of step");
+
+      // Framing, to follow the interrupt enables
+      case (parse_state)
+        0: if (s_axis_tlast)
+             parse_state = 1;
+        1: begin
+          if (s_axis_tdata[63:48] != SYNC_WORD || required_length(s_axis_tdata[47:44]) == 0 ||
+              int'(s_axis_tdata[15:0]) != required_length(s_axis_tdata[47:44]) || s_axis_tlast)
+            parse_state = s_axis_tlast ? 1 : 0;
+          else begin
+            parse_kind  = s_axis_tdata[47:44];
+            parse_len   = int'(s_axis_tdata[15:0]);
+            parse_count = 0;
+            parse_state = 2;
+          end
+        end
+        default: begin
+          parse_count++;
+          if (s_axis_tlast) begin
+            if (parse_count == parse_len && parse_kind == 4'd1 &&
+                (en_done != s_axis_tdata[32] || en_error != s_axis_tdata[33])) begin
+              en_done_old     = en_done;
+              en_error_old    = en_error;
+              en_done         = s_axis_tdata[32];
+              en_error        = s_axis_tdata[33];
+              en_change_cycle = cycle;
+            end
+            parse_state = 1;
+          end else if (parse_count == parse_len)
+            parse_state = 0;
+        end
+      endcase
+
+      s_index++;
+      s_taken = 1'b1;
+      last_progress = cycle;
+    end
+
+    // Result stream protocol
+    if (rst_n !== 1'b1)
+      m_pending = 1'b0;
+    if (m_pending && live &&
+        (m_axis_tvalid !== 1'b1 || m_axis_tdata !== m_pending_data || m_axis_tlast !== m_pending_last))
+      report($sformatf("m_axis beat changed before its transfer: valid %b, %s, was %s",
+                       m_axis_tvalid, describe({m_axis_tlast, m_axis_tdata}),
+                       describe({m_pending_last, m_pending_data})));
+
+    // Results
+    fire_m = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+    got    = {m_axis_tlast, m_axis_tdata};
+    if (fire_m && !quiet) begin
+      last_progress = cycle;
+      if (mid_reset && (!mid_reset_begun || rst_n !== 1'b1)) begin
+        if (results_pre >= pre_total || got !== pre_mem[results_pre + 1][64:0]) begin
+          mismatches++;
+          if (mismatches <= SHOW_MAX) begin
+            if (results_pre >= pre_total)
+              report($sformatf("result %0d before reset is extra: %s", results_pre, describe(got)));
+            else
+              report($sformatf("result %0d before reset: got %s, expected %s",
+                               results_pre, describe(got), describe(pre_mem[results_pre + 1][64:0])));
+          end
+        end
+        results_pre++;
+      end else begin
+        want = expected_mem[results_post + 1][64:0];
+        if (results_post >= expected_total || got !== want) begin
+          mismatches++;
+          if (mismatches <= SHOW_MAX) begin
+            if (results_post >= expected_total)
+              report($sformatf("result %0d is extra: %s", results_post, describe(got)));
+            else if (got[63:0] === want[63:0])
+              report($sformatf("result %0d: m_axis_tlast %b, expected %b, %s",
+                               results_post, got[64], want[64], describe(got)));
+            else
+              report($sformatf("result %0d: got %s, expected %s", results_post, describe(got), describe(want)));
+          end
+        end
+        results_post++;
+        if (m_axis_tlast === 1'b1) begin
+          if (solve_count == 0)
+            solve_first = cycle;
+          solve_last = cycle;
+          solve_count++;
+        end
+      end
+      if (irq_play && event_beat(m_axis_tdata))
+        event_count++;
+      if (m_axis_tdata[56:54] == 3'd7 && m_axis_tdata[59:57] == 3'd7)
+        groups_done++;
+    end
+    m_pending      = live && m_axis_tvalid === 1'b1 && !fire_m;
+    m_pending_data = m_axis_tdata;
+    m_pending_last = m_axis_tlast;
+
+    // Status: group, flags and interrupt
+    // A result transferred at one edge acts on the status at the next edge, the cycle after the transfer, so a
+    // clear at that next edge meets it.
+    if (model) begin
+      done_event   = q_fire && q_data[56:54] == 3'd7 && q_data[59:57] == 3'd7;
+      expect_group = q_fire && q_last_sample ? q_data[63:60] : p_group;
+      kept         = p_error & ~{4{p_clear}};
+      expect_error[3] = kept[3] | (q_fire && q_data[51:48] != 4'd0);
+      expect_error[2] = kept[2] | (q_fire && q_data[53]);
+      expect_error[1:0] = sts_error[1:0];
+      if ((sts_error[1:0] & kept[1:0]) !== kept[1:0])
+        report($sformatf("sts_error %b lost a flag without a clear (was %b)", sts_error, p_error));
+      if (sts_error[3:2] !== expect_error[3:2])
+        report($sformatf("sts_error %b, expected flags 3:2 = %b after the last result", sts_error, expect_error[3:2]));
+      if (sts_group !== expect_group)
+        report($sformatf("sts_group %0d, expected %0d", sts_group, expect_group));
+
+      rise           = expect_error & ~kept;
+      expect_irq     = (p_irq && !p_clear) || ((rise != 4'd0) && en_error) || (done_event && en_done);
+      expect_irq_old = (p_irq && !p_clear) || ((rise != 4'd0) && en_error_old) || (done_event && en_done_old);
+      if (sts_irq !== expect_irq && !(cycle - en_change_cycle <= ENABLE_SLACK && sts_irq === expect_irq_old))
+        report($sformatf("sts_irq %b, expected %b (clear %b, flags %b to %b, done %b)",
+                         sts_irq, expect_irq, p_clear, p_error, sts_error, done_event));
+
+      if (sts_irq === 1'b1 && !(p_irq === 1'b1 && !p_clear)) begin
+        if (done_event && en_done)
+          done_rises++;
+        if (rise != 4'd0 && en_error)
+          error_rises++;
+      end
+      if (p_irq === 1'b1 && p_clear === 1'b1 && sts_irq === 1'b0)
+        irq_clears++;
+
+      if (m_axis_tvalid === 1'b1 && p_m_valid === 1'b1 && sts_busy !== 1'b1)
+        report("sts_busy low while a result waits");
+    end
+    if (live) begin
+      if (sts_busy === 1'b1)
+        busy_seen = 1'b1;
+      if (sts_busy !== 1'b0)
+        busy_low_since = cycle;
+      error_union = error_union | sts_error;
+    end
+
+    p_valid_sample = live || quiet;
+    q_fire         = p_fire;
+    q_data         = p_data;
+    q_last_sample  = p_last_sample;
+    p_fire         = fire_m && !quiet;
+    p_data         = m_axis_tdata;
+    p_last_sample  = m_axis_tlast === 1'b1;
+    p_m_valid      = m_axis_tvalid;
+    p_error        = sts_error;
+    p_group        = sts_group;
+    p_irq          = sts_irq;
+    p_clear        = sts_irq_clear;
+    if (sts_irq_clear === 1'b1 && live)
+      clear_used = 1'b1;
+
+    // Mid-traffic reset bookkeeping
+    if (mid_reset && !mid_reset_begun && rst_n !== 1'b1 && released_once)
+      mid_reset_begun = 1'b1;
+    if (mid_reset_begun && !mid_reset_done && rst_n === 1'b1)
+      mid_reset_done = 1'b1;
+
+    // Long hold of m_axis_tready
+    if (hold_active) begin
+      if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
+        hold_stall++;
+      last_progress = cycle;
+    end
+
+    // Watchdog
+    if (loaded && !finished && (cycle - last_progress > IDLE_LIMIT || cycle > cycle_limit)) begin
+      report($sformatf("watchdog: %0d of %0d beats sent, %0d of %0d results (%0d before reset), %0d cycles since a transfer",
+                       s_index, beat_total, results_post, expected_total, results_pre, cycle - last_progress));
+      finish_run();
+    end
+
+    // End of the run
+    if (loaded && !finished && tail_start == 0 && s_index == beat_total && results_post >= expected_total &&
+        (!mid_reset || mid_reset_done) && live)
+      tail_start = cycle;
+    if (!finished && tail_start != 0 && cycle - tail_start >= TAIL_CYCLES)
+      finish_run();
+  end
+
+  // ====================================================================
+  // Final checks
+  // ====================================================================
+  task automatic finish_run();
+    finished = 1'b1;
+
+    if (s_index != beat_total)
+      report($sformatf("only %0d of %0d beats were accepted", s_index, beat_total));
+    if (results_post != expected_total)
+      report($sformatf("%0d results, expected %0d", results_post, expected_total));
+    if (mid_reset && !mid_reset_done)
+      report("the planned reset was not applied");
+    if (mismatches > 0)
+      report($sformatf("%0d result beats differ from the reference", mismatches));
+
+    if (tail_start != 0) begin
+      if (sts_busy !== 1'b0 || cycle - busy_low_since < TAIL_CYCLES / 2)
+        report($sformatf("sts_busy is %b at the end, low for %0d cycles", sts_busy, cycle - busy_low_since));
+      if (!busy_seen)
+        report("sts_busy never rose");
+      if (sts_group !== final_group)
+        report($sformatf("sts_group %0d at the end, expected %0d", sts_group, final_group));
+      if (clear_used) begin
+        if (error_union !== final_error || (sts_error & ~final_error) != 4'd0)
+          report($sformatf("sts_error flags seen %b, final %b, expected %b", error_union, sts_error, final_error));
+      end else if (sts_error !== final_error)
+        report($sformatf("sts_error %b at the end, expected %b", sts_error, final_error));
+    end
+
+    if (m_hold_run)
+      $display("bench: m_axis_tready held low %0d cycles from cycle %0d, s_axis stalled %0d of them",
+               HOLD_CYCLES, hold_start, hold_stall);
+    if (irq_play) begin
+      $display("bench: sts_irq rose %0d times on a group, %0d on a flag, cleared %0d times; %0d events met a clear",
+               done_rises, error_rises, irq_clears, irq_tests);
+      if (done_rises == 0 || error_rises == 0 || irq_clears == 0 || irq_tests == 0)
+        report("the interrupt cases were not all reached");
+    end
+    if (measure && solve_count > 1)
+      $display("FIGURE solve_cycles %0d", (solve_last - solve_first + (solve_count - 1) / 2) / (solve_count - 1));
+    $display("bench: %0d cycles, %0d beats in, %0d results out (%0d before reset), %0d errors",
+             cycle, s_index, results_post, results_pre, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ====================================================================
+  // Driver: inputs change on the falling edge
+  // ====================================================================
+  int  delay_count;
+  int  idle_left;
+  int  ready_left;
+  bit  ready_level;
+  int  play_state;
+  int  play_wait;
+  int  pause_left;
+  int  last_event_seen;
+
+  initial begin
+    delay_count     = 0;
+    idle_left       = 0;
+    ready_left      = 0;
+    ready_level     = 1'b1;
+    play_state      = 0;
+    play_wait       = 0;
+    pause_left      = 0;
+    last_event_seen = -1;
+  end
+
+  always @(negedge clk) begin
+    bit send;
+    if (loaded && !finished) begin
+      if (s_taken) begin
+        s_axis_tvalid = 1'b0;
+        s_taken       = 1'b0;
+      end
+
+      // Reset sequence
+      if (rst_n !== 1'b1) begin
+        if (low_edges >= (mid_reset_begun ? reset_len : first_reset_len))
+          rst_n = 1'b1;
+      end else if (mid_reset && !mid_reset_begun && s_index == int'(reset_beat)) begin
+        if (delay_count >= reset_delay)
+          rst_n = 1'b0;
+        delay_count++;
+      end
+
+      // Input stream
+      if (s_axis_tvalid !== 1'b1 && s_index < beat_total) begin
+        send = 1'b1;
+        if (rst_n !== 1'b1)
+          send = low_edges >= SETTLE_EDGES - 1;
+        else if (mid_reset && !mid_reset_begun && s_index == int'(reset_beat))
+          send = 1'b0;
+        else if (pause_left > 0 || (s_index == gate_beat && groups_done == 0))
+          send = 1'b0;
+        else if (since_release >= 16) begin
+          if (idle_left > 0) begin
+            idle_left--;
+            send = 1'b0;
+          end else if (percent() < s_gap_pct) begin
+            idle_left = int'(next_random() % 8);
+            send = 1'b0;
+          end
+        end
+        if (send) begin
+          s_axis_tvalid = 1'b1;
+          s_axis_tdata  = stream_mem[s_index + 1][63:0];
+          s_axis_tlast  = stream_mem[s_index + 1][64];
+        end else begin
+          s_axis_tvalid = 1'b0;
+          s_axis_tdata  = {next_random(), next_random()};
+          s_axis_tlast  = next_random() % 2 == 0;
+        end
+      end
+      if (pause_left > 0)
+        pause_left--;
+
+      // Result stream
+      if (tail_start != 0)
+        m_axis_tready = 1'b1;
+      else if (m_hold_run && !hold_done && (hold_active || results_post >= expected_total / 4)) begin
+        if (!hold_active) begin
+          hold_active = 1'b1;
+          hold_start  = cycle;
+        end
+        if (cycle - hold_start >= HOLD_CYCLES) begin
+          hold_active = 1'b0;
+          hold_done   = 1'b1;
+        end
+        m_axis_tready = hold_done;
+      end else if (mid_reset && !mid_reset_begun && s_index + FILL_BEATS >= int'(reset_beat))
+        m_axis_tready = 1'b0;
+      else if (irq_play)
+        play_interrupt();
+      else begin
+        if (ready_left == 0) begin
+          ready_level = percent() < m_ready_pct;
+          ready_left  = 1 + int'(next_random() % 12);
+        end
+        ready_left--;
+        m_axis_tready = ready_level;
+      end
+    end else if (finished) begin
+      m_axis_tready = 1'b1;
+      s_axis_tvalid = 1'b0;
+    end
+  end
+
+  // Interrupt run: every other event beat is taken at an edge where sts_irq_clear is also high, and the beats
+  // of unknown 7 of subband 7 in between follow a lone clear, so that the interrupt must rise again
+  bit play_meet;
+
+  task automatic play_interrupt();
+    case (play_state)
+      0: begin
+        m_axis_tready = 1'b1;
+        sts_irq_clear = 1'b0;
+        if (rst_n === 1'b1 && since_release > 16 && m_axis_tvalid === 1'b1 && event_beat(m_axis_tdata) &&
+            event_count != last_event_seen) begin
+          last_event_seen = event_count;
+          play_meet = event_count % 2 == 1;
+          if ((play_meet && irq_tests < 8) || (m_axis_tdata[56:54] == 3'd7 && m_axis_tdata[59:57] == 3'd7)) begin
+            m_axis_tready = 1'b0;
+            pause_left    = 12;
+            play_wait     = 0;
+            play_state    = 1;
+          end
+        end else if (rst_n === 1'b1 && since_release > 16 && percent() == 0 && next_random() % 4 == 0)
+          sts_irq_clear = 1'b1;
+      end
+      1: begin
+        play_wait++;
+        m_axis_tready = 1'b0;
+        sts_irq_clear = play_meet ? play_wait >= 9 : play_wait == 6;
+        if (play_wait == 10) begin
+          m_axis_tready = 1'b1;
+          if (play_meet)
+            irq_tests++;
+        end
+        if (play_wait == 11)
+          play_state = 2;
+      end
+      default: begin
+        m_axis_tready = 1'b1;
+        sts_irq_clear = 1'b0;
+        play_state = 0;
+      end
+    endcase
+  endtask
+
+endmodule

@@ -17,13 +17,27 @@
     "rtl/ccal.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8138, "target_ns": 0.8138}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "ccal_tb",
-    "files": ["tb/ccal_tb.sv"],
+    "files": [
+      "tb/ccal_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -34,14 +48,30 @@
       "+test=reset_packet",
       "+test=reset_solve",
       "+test=reset_first",
-      "+test=irq"
+      "+test=irq",
+      "+test=reset_first +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ccal_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ccal_func.sdc"]},
-  "goal": {"figure": "bench_solve_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ccal_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_solve_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

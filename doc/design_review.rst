@@ -170,3 +170,33 @@ The findings and their coverage are listed below.
      - The interface requires one beat with tlast after each reset of the
        block (interface 3.6); the rule that fixes DR-03 is kept.
      - ``test=reset_first``
+   * - DR-18
+     - The block exponent filled the whole 18-bit range, but the forward
+       substitution's z is not bounded by b. About 0.6% of well-conditioned
+       random solves saturated z and left results wrong by up to 0.5 under a
+       saturation flag (group 3, subband 3 of the control case reached
+       -131,072 with every pivot above 25,000).
+     - medium
+     - The exponent keeps one bit of headroom, largest part 65,535
+       (spec 4.5).
+     - ``test=control`` and ``test=workload`` without saturation flags; model
+       test of the exponent step
+   * - DR-19
+     - At the planned pivot threshold m = 10, singular systems whose leading
+       columns are poorly conditioned keep a last pivot far above the
+       rounding residue: 73 of 3,000 draws with seven live paths left no
+       flag.
+     - medium
+     - The reset value of pivot_shift is 6, which flags all 3,000 and none
+       of 3,000 well-conditioned draws (smallest pivot 2^-2.9 of its
+       diagonal). The limits of both tests are stated in spec 4.6.
+     - Draws of the case generator, recorded in spec 4.6; ``test=numerics``
+   * - DR-20
+     - With a synchronous two-flop reset synchronizer, ``s_axis_tready`` stays
+       high for up to two edges after ``rst_n`` falls, so a beat is taken by
+       logic that is about to be reset, and the source counts it as sent.
+     - medium
+     - The synchronizer asserts asynchronously and a low-fanout copy gates
+       ``s_axis_tready`` and ``m_axis_tvalid`` (spec 6.2, interface 6).
+     - ``test=reset_packet``, ``test=reset_solve`` (no transfer while
+       ``rst_n`` is low)

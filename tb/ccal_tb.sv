@@ -176,7 +176,7 @@ module ccal_tb;
   int          gate_beat;
 
   // ====================================================================
-  // Helpers
+  // Functions
   // ====================================================================
   function automatic void report(input string message);
     errors++;
@@ -286,10 +286,17 @@ module ccal_tb;
   // ====================================================================
   // Case loading and run settings
   // ====================================================================
+  // Power-up: rst_n falls just after time 0, so that the reset is seen as
+  // an edge from any start state
+  initial begin
+    #(0.1);
+    rst_n = 1'b0;
+  end
+
   initial begin
     int fd;
 
-    rst_n         = 1'b0;
+    rst_n         = 1'b1;
     s_axis_tvalid = 1'b0;
     s_axis_tdata  = 64'd0;
     s_axis_tlast  = 1'b0;
@@ -536,6 +543,13 @@ module ccal_tb;
     quiet = (rst_n !== 1'b1 && low_edges >= SETTLE_EDGES) || (rst_n === 1'b1 && since_release <= QUIET_AFTER);
     live  = rst_n === 1'b1 && since_release > QUIET_AFTER;
     model = live && p_valid_sample;
+
+    // The stream handshakes close as soon as rst_n falls, so no edge with
+    // rst_n low may see a transfer
+    if (rst_n !== 1'b1 && s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b0)
+      report($sformatf("s_axis_tready is %b while rst_n is low", s_axis_tready));
+    if (rst_n !== 1'b1 && m_axis_tvalid !== 1'b0)
+      report($sformatf("m_axis_tvalid is %b while rst_n is low", m_axis_tvalid));
 
     if (quiet) begin
       if (s_axis_tready !== 1'b0)

@@ -579,7 +579,10 @@ module ccal_neq #(
     assign lane_rd_slot = (engine == E_SCAN) ? scan_ptr : (drain_ready ? next_slot : drain_slot);
 
     // rnd(value, block_exp) of the selected lane
-    wire [79:0]        drain_pick  = lane_rd_data[drain_lane*80 +: 80];
+    // drain_lane is 3 bits wide for any LANES, so the read data is padded
+    // to eight lanes and no index falls outside it.
+    wire [639:0]       drain_all   = {{(8-LANES)*80{1'b0}}, lane_rd_data};
+    wire [79:0]        drain_pick  = drain_all[drain_lane*80 +: 80];
     wire signed [39:0] drain_re    = drain_pick[39:0];
     wire signed [39:0] drain_im    = drain_pick[79:40];
     wire [39:0]        shifted_re  = drain_re >>> block_exp;
@@ -764,8 +767,11 @@ module ccal_neq #(
         if (rst) begin
             busy_q <= 1'b0;
         end else begin
+            // The accepting edge counts as busy, so sts_busy does not drop
+            // for a cycle as a group passes from the correlator.
             busy_q <= read_active | stage_valid | ~(seq_prologue & (seq_step == 2'd0)) | (|track_valid)
-                    | acc_pending | scan_pending | (engine != E_IDLE) | gram_pending | fill_valid;
+                    | acc_pending | scan_pending | (engine != E_IDLE) | gram_pending | fill_valid
+                    | (grp_valid & grp_ready);
         end
     end
 

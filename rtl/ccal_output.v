@@ -106,10 +106,16 @@ module ccal_output (
   end
 
   always @(posedge clk) begin
-    if (pop) begin
+    if (pop)
       tdata_q <= head[63:0];
+  end
+
+  // tlast is a control output, so it is known from reset on
+  always @(posedge clk) begin
+    if (rst)
+      tlast_q <= 1'b0;
+    else if (pop)
       tlast_q <= head[64];
-    end
   end
 
   // transfer event

@@ -363,13 +363,13 @@ def case_malformed():
     # no sync word where a header is expected
     beats += [(0, 0x0000_2300_0000_0200), (0, header(model.TYPE_CONTROL, 0, 1)), (1, 0)]
 
-    # header with tlast
-    beats += [(1, header(model.TYPE_CONTROL, 0, 1))]
-
-    # reference truncated, its loopback, then a complete set
+    # reference truncated, then its loopback
     coupler, reference, loopback = set_packets(5, [realistic(rng) for _ in range(8)],
                                                model.RESET_PILOT_SEED, rng)
     beats += coupler + reference[:100] + [(1, reference[100][1])] + loopback
+
+    # header with tlast, then a complete set that taking it would break
+    beats += [(1, header(model.TYPE_CONTROL, 0, 1))]
     beats += realistic_set(6, rng)
 
     # reference of the wrong group

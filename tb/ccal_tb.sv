@@ -149,6 +149,7 @@ module ccal_tb;
   logic [3:0]  parse_kind;
   int          parse_len;
   int          parse_count;
+  bit          first_set_in;
 
   int unsigned last_progress;
   int unsigned cycle_limit;
@@ -343,6 +344,7 @@ module ccal_tb;
     parse_kind     = 4'd0;
     parse_len      = 0;
     parse_count    = 0;
+    first_set_in   = 1'b0;
     last_progress  = 0;
     tail_start     = 0;
     busy_low_since = 0;
@@ -528,6 +530,7 @@ module ccal_tb;
       low_edges++;
       since_release = 0;
       parse_state   = 0;
+      first_set_in  = 1'b0;
       en_done       = 1'b1;
       en_error      = 1'b1;
       en_done_old   = 1'b1;
@@ -563,6 +566,11 @@ module ccal_tb;
     if (live && since_release == READY_EDGE && s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
       report("s_axis_tready not high by the fourth edge after reset");
 
+    // Until the first loopback capture after a reset is in, no set can be
+    // complete, so no store is held and no header may wait for one
+    if (live && since_release >= READY_EDGE && !first_set_in && s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
+      report("s_axis_tready low before the first set after reset is in");
+
     // Input stream
     fire_s = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
     if (fire_s && !live)
@@ -590,6 +598,8 @@ module ccal_tb;
         default: begin
           parse_count++;
           if (s_axis_tlast) begin
+            if (parse_count == parse_len && parse_kind == 4'd4)
+              first_set_in = 1'b1;
             if (parse_count == parse_len && parse_kind == 4'd1 &&
                 (en_done != s_axis_tdata[32] || en_error != s_axis_tdata[33])) begin
               en_done_old     = en_done;

@@ -273,7 +273,7 @@ Coupler store, loading          A coupler matrix is written only into a free sto
 Capture buffers                 A reference capture is accepted only when both buffers are
                                 free
 Control commit against a set    A set uses the values committed before its coupler header
-``sts_irq_clear`` against event The event wins (section 5)
+Clear against a status event    The event wins (section 5)
 Reset against a transfer        No port accepts a transfer while its logic is in reset
                                 (section 6)
 ==============================  ============================================================

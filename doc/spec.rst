@@ -31,23 +31,27 @@ implementation.
 =======
 
 The block has five functional units, the shared lanes and reciprocal, and the
-wrappers. The units and their planned sizes are listed below.
+wrappers. The units, their planned sizes and their sizes in the first
+synthesis are listed below. The netlist is flat, so each gate is counted with
+the unit of the registers that it feeds, and those counts are estimates.
 
-==================  =====================  ==============================================  ========
-Unit                Module                 Job                                             Cells
-==================  =====================  ==============================================  ========
-Ingest              ``ccal_ingest``        Packet parsing, sets, stores, control           2,500
-Correlator          ``ccal_corr``          Pilot despreading of both captures              1,500
-Normal-equation     ``ccal_neq``           Row scaling, Gram accumulation, drain           4,000
-Lanes               ``ccal_lane``          Complex 18 x 18 multiply-accumulate, LANES      26,000
-Reciprocal          ``ccal_recip``         Pivot reciprocal and pivot test                 6,000
-Solver              ``ccal_solver``        LDL^H, substitutions, results                   (above)
-Output              ``ccal_output``        Result buffer and ``m_axis``                    1,000
-Status              ``ccal_status``        Flags, group, interrupt                         (above)
-Wrappers            ``ccal_sram_*``,       Kit macros and cells
+==================  =====================  ========================================  =======  ===========
+Unit                Module                 Job                                       Planned  Synthesized
+==================  =====================  ========================================  =======  ===========
+Ingest              ``ccal_ingest``        Packet parsing, sets, stores, control     2,500    731
+Correlator          ``ccal_corr``          Pilot despreading of both captures        1,500    2,661
+Normal-equation     ``ccal_neq``           Row scaling, Gram accumulation, drain     4,000    3,991
+Lanes               ``ccal_lane``          Complex 18 x 18 multiply-accumulate       26,000   28,741
+Reciprocal          ``ccal_recip``         Pivot reciprocal and pivot test           6,000    1,748
+Solver              ``ccal_solver``        LDL^H, substitutions, results             (above)  8,360
+Output              ``ccal_output``        Result buffer and ``m_axis``              1,000    2,118
+Status              ``ccal_status``        Flags, group, interrupt                   (above)  about 530
+Wrappers            ``ccal_sram_*``,       Kit macros and cells                      
                     ``ccal_clock_gate``,
                     ``ccal_reset_sync``
-==================  =====================  ==============================================  ========
+Total                                                                                about    48,887
+                                                                                     50,000
+==================  =====================  ========================================  =======  ===========
 
 ``LANES`` is the size parameter of ``ccal``, 4 in this build (3 to 5 are
 accepted). Each lane holds ceil(44 / LANES) Gram accumulators and one for the
@@ -124,17 +128,19 @@ For each path p of subband s:
   [-65,536, 65,536].
 * a(p, k) = rnd(C(p, k) r18, 15) for k = 0 to 7.
 
-|C| <= 32,768 sqrt(2) and |r18| <= 65,536.5, so each part of a(p, k) is at
-most 92,683 in magnitude and fits 18 bits without saturation.
+The magnitude of C is at most 32,768 sqrt(2) and that of r18 at most
+65,536.5, so each part of a(p, k) is at most 92,683 in magnitude and fits 18
+bits without saturation.
 
 4.4 Normal equations
 --------------------
 
 G(j, k) = sum over p of conj(a(p, j)) a(p, k) for 0 <= j <= k <= 7 (36 entries)
 and b(j) = sum over p of conj(a(p, j)) y18(p) (8 entries), accumulated exactly
-in 40-bit registers. Each part of a term is at most |a(p, j)| |a(p, k)|, and
-|a| is at most 2^15 sqrt(2) x 2^16 / 2^15 = 2^16.5, so a term is at most 2^33
-and the sum of 16 terms at most 2^37. No 40-bit accumulator overflows for any
+in 40-bit registers. Each part of a term is at most the product of the
+magnitudes of a(p, j) and a(p, k), and a magnitude is at most
+2^15 sqrt(2) x 2^16 / 2^15 = 2^16.5, so a term is at most 2^33 and the sum of
+16 terms at most 2^37. No 40-bit accumulator overflows for any
 Q1.15 input. The lane accumulates ar br - ai bi and ar bi + ai br in one sum
 each, whose partial sums are bounded by the same figure.
 
@@ -236,27 +242,33 @@ E or L saturated, and any z, w or x saturated.
 
 The normal-equation unit runs one solve ahead of the solver. For each path it
 issues 8 scaling products (2 cycles on four lanes) and 44 accumulations
-(11 cycles), so 208 lane cycles a solve, followed by a scan of 11 cycles for
-the block exponent and 44 workspace writes to drain G18 and b18.
+(11 cycles), then scans the accumulators for the block exponent, mostly in
+the shadow of the last path, and drains G18 and b18 to the workspace in 44
+writes. The next solve's reads and scaling overlap the drain. When the
+exponent found from the OR of the magnitudes is one too small, the drain
+sees a part that rounds to 2^16 and runs again with e + 1.
 
-The solver works through one workspace access a cycle. The factorization
-reads the 36 entries of G and the 84 earlier E values that its sums need,
-and writes back 36 results; the substitutions read b and the 28 values of E
-that make the back substitution's L. That is about 190 accesses. Its 176
-complex products go to the lanes, one a cycle, and take priority over the
-normal-equation unit.
+The solver makes at most one workspace access and issues at most one lane
+operation a cycle. It stores each row of L in place of the row of E that
+made it, and keeps d, R, n, z and x in registers. Its 176 complex products
+go to lanes 0 and 1 and take priority over the normal-equation unit, which
+waits for that cycle.
 
-The budget per solve at LANES = 4 is given below.
+The budget per solve at LANES = 4 and the figures measured on the RTL are
+given below. The unit figures come from the units' own test runs with no
+stalls, the sustained figure from the bench's workload run.
 
-=============================================================  ==========
-Item                                                           Cycles
-=============================================================  ==========
-Normal-equation work, lanes alone                              about 210
-Solver, with 8 pivots at 20 cycles or less                     400 or less
-Sum of both units' lane cycles (the lanes are shared)          about 420
-Group boundary, the last subband's correlation (32 cycles)     about 40 per group
-Average per solve, sustained                                   480 or less
-=============================================================  ==========
+=============================================  ============  ==================
+Item                                           Budget        Measured
+=============================================  ============  ==================
+Normal-equation unit alone                     about 210     258 (304 with a
+                                                             second drain)
+Solver alone, from hand-over to release        400 or less   289
+Solver lane operations                                       176
+Solver workspace accesses                                    202
+Diagonal to reciprocal at the lanes            20 or less    18
+Average per solve, sustained                   480 or less   434
+=============================================  ============  ==================
 
 5.2 Group boundary
 ------------------
@@ -319,7 +331,155 @@ the asynchronous edge and for the simulator's random start state. After
 7 Floorplan
 ===========
 
-The floorplan is derived in the implementation notes from the data flow, west
-to east: capture buffers and correlation store on the west edge, coupler stores
-on the south edge, lanes above them, and the solver, reciprocal, workspace and
-output east of the coupler pair, north of the keep-out in the southeast corner.
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wider than tall, sized at the first
+synthesis so that standard cells with scan flops and the six macros fill 54%
+of the core less the keep-out. The derivation is given below, from the first
+synthesis of the full RTL at LANES = 4.
+
+=======================================  ==============
+Item                                     Value
+=======================================  ==============
+Standard cells after synthesis           7,530.8 um2
+Scan flops in place of plain flops       +849.9 um2
+Six macros (LEF outlines)                5,276.8 um2
+Sum                                      13,657.5 um2
+Core less keep-out at 54%                25,292 um2
+=======================================  ==============
+
+With a core of height H and width 1.5 H + 5.4 um (the die is 3:2 and has a
+5.4 um margin on each side for the supply ring), the core less the keep-out
+is (1.5 H + 5.4) H - (H / 4)^2 = 25,292 um2, which gives H = 130.78 um. The
+fixed figures, snapped to whole rows (0.27 um) and sites (0.054 um), are
+listed below.
+
+=====================  =========================================
+Item                   Value
+=====================  =========================================
+Die                    212.22 x 141.48 um (3:2)
+Core                   201.42 x 130.68 um, 484 rows, from (5.4, 5.4)
+Keep-out               32.67 um square (121 rows), southeast corner
+Core less keep-out     25,254 um2
+Utilization            54.1% at synthesis
+=====================  =========================================
+
+The outline is fixed at RTL freeze.
+
+7.2 Regions
+-----------
+
+The floorplan follows the data flow from west to east. The macros are placed
+by script on the placement grid, on rows that also put their M4 pins on
+tracks. In R0 every fakeram has its signal pins on its west edge, with the
+read data at the south end. The regions are listed below.
+
+================================  ===================================================
+Region                            Contents
+================================  ===================================================
+West column, 5 um in, MY          ``u_cap0`` (north), ``u_cap1``, ``u_corr``, pins
+                                  east toward the ingest and correlator
+South edge, centre                ``u_cpl0`` (R180) and ``u_cpl1`` (MX) facing each
+                                  other across a 12 um channel, read data at the
+                                  north end of the channel, nearest the lanes
+East of the coupler pair          ``u_ws`` (R180), pins east toward the solver
+Band above the coupler pair       The four lanes, with their operand and accumulator
+                                  registers in bit-ordered columns
+East, north of the keep-out       Solver, reciprocal and output
+Southeast corner                  Keep-out: no cells, no rows, no rails, no routing
+                                  on M1 to M7; M8 and M9 may cross
+================================  ===================================================
+
+The keep-out is a hard placement blockage and a routing blockage on M1 to M7,
+and the rows are cut at its edge, so no rail enters it. Each macro has a 2 um
+halo.
+
+7.3 Pins
+--------
+
+The port pins are placed by edge, as listed below.
+
+=============================  ==========  ==========================================
+Ports                          Edge        Layers
+=============================  ==========  ==========================================
+``s_axis_*``                   West        M4, M6, opposite the capture pair
+``m_axis_*``                   East        M4, M6, north of the keep-out
+``clk``, ``rst_n``, ``sts_*``  North       M5, M7; ``clk`` at the centre
+``scan_en``, ``scan_*``        South       M5, M7, west of the keep-out
+=============================  ==========  ==========================================
+
+7.4 Bit slices
+--------------
+
+Each lane's operand registers and accumulator entries are placed by
+``flow/slices.tcl`` before global placement, in columns ordered by bit
+inside the lane's share of the band, and are fixed there. The logic is then
+placed around them. After detailed placement every scripted register must
+still stand on its scripted site, which ``scripts/check_floorplan.tcl``
+checks from the list that the slicing script writes.
+
+8 Power grid
+============
+
+Signals are routed on M1 to M7, and the block's supply is on M8 and M9.
+Below M8 the grid has only the M1 and M2 followpin rails and the via stacks.
+Because M8 runs parallel to the rails, the stacks rise from every rail to the
+vertical M9 straps where these cross it. A full-width M8 strap would cut off
+every rail of the other net beneath it, so M8 is used only in the ring
+around the core, where it ties the M9 straps together. The grid is listed
+below.
+
+=====================  ============================================================
+Item                   Value
+=====================  ============================================================
+Rails                  M1 and M2 followpins, 18 nm
+M9 straps              1.6 um wide, VDD and VSS pairs every 10.8 um, one pair
+                       centred on the coupler channel
+Ring                   M8 and M9, 1.2 um wide, 1.4 um from the core
+Stacks                 Every rail to M9, at most four via columns (M5 and M7
+                       pads of 366 and 374 nm, under the kit's width limits)
+SRAM supply            Each macro's M4 supply pins stacked straight to M9
+Supply pins            The M9 straps
+=====================  ============================================================
+
+The 10.8 um pitch puts both nets across every 16.72 um wide SRAM. Static IR
+drop must stay within 2% of the supply on each rail at SS, with 4 mW for each
+256x128, 2.5 mW for each 256x64 and 1.5 mW for the 128x64 added to the
+workload's power. In a chip the drop of this block adds to that of the levels
+above it, so the share of 2% given here is the block's own.
+
+9 Clock tree and scan
+=====================
+
+9.1 Clock tree
+--------------
+
+The tree is built from the ``clk`` pin with an SLVT BUFx16f root and SLVT
+buffers, clock wires estimated on M5. The SRAM clock pins are taken off the
+clock before the tree is built and then fed from the register tree, each by
+a buffer from the input of the nearest leaf buffer, so that they are clocked
+with the registers rather than on an earlier macro tree. After the tree the
+constraints are read again, so that port budgets count from the mean clock
+arrival, and timing is repaired at both corners.
+
+9.2 Clock gating
+----------------
+
+Every clock gate is ``ccal_clock_gate`` around the kit's ICG cell, with
+``scan_en`` on its test enable and the internal reset ORed into its enable.
+The gated groups are each lane accumulator entry, the lane operand
+registers, the scaled-row register, the capture and coupler assembly
+registers, the solver's registers and the output buffer.
+
+9.3 Scan
+--------
+
+Every flip-flop except the four of the reset synchronizer is replaced by the
+kit's scan flip-flop after the floorplan, of the same drive. ASAP7's scan
+flip-flop has only an inverted output, so chains invert between flops. After
+the first global placement the flops are stitched by location into 8 chains,
+balanced within one flop (1,457 or 1,458 flops), from ``scan_in[i]`` to
+``scan_out[i]``, and ``scan_en`` is buffered as a tree. In shift mode
+``scan_en`` is 1 and ``clk`` runs at 10 ns.
+

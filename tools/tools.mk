@@ -35,7 +35,35 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # The stock flow takes the netlist of the synthesis step in place of its
 # own, and runs the router's executable for every OpenROAD step.
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) \
-                 SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
+                 SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+                 CTS_TREE_LIMITS='$(CTS_TREE_LIMITS)'
+
+# Without a bound the tree builder trades skew for slack, which the port
+# budgets and the SRAM hold margins cannot take. The slew aim keeps the
+# register clock pins under sign-off's limit.
+CTS_TREE_LIMITS = -max_skew 30 -max_slew 50
 
 # A script for the router alone: $(call pnr_run,SCRIPT)
 pnr_run = $(PNR_EXE) -no_init -no_splash -exit $(1)
+
+# ======================================================================
+# Simulation (poppy)
+# ======================================================================
+
+SIM_EXE     ?= poppy
+SIM_THREADS ?= 4
+
+# Four-state, 1 ps where a file sets no unit: $(call simulate,TOP,LOG,ARGUMENTS)
+simulate = $(SIM_EXE) sim --top $(1) --threads $(SIM_THREADS) --timescale 1ps/1ps $(3) > $(2) 2>&1
+
+# ======================================================================
+# Equivalence (eqcheck)
+# ======================================================================
+
+EQUIV_SCRIPT  = $(ROOT)/tools/equiv.sh
+EQUIV_BUDGET ?= 3600
+
+# $(call equivalence,NETLIST,FOLDER)
+equivalence = DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) EQUIV_BUDGET=$(EQUIV_BUDGET) \
+              RTL_LIST=$(RTL_LIST) EQUIV_LIBS="$(strip $(SYNTH_LIBS))" \
+              $(EQUIV_SCRIPT) $(1) $(2)

@@ -34,7 +34,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # shift paths too; sign-off holds it per mode.
 export CCAL_SCAN_EN_FREE = 1
 
-.PHONY: all synth floorplan place ci-flow early-def placed-picture \
+.PHONY: all synth floorplan place cts grt route eco final gds views signoff \
+        ci-flow early-def placed-picture routed-picture \
         check-floorplan check-floorplan-bad clean
 
 all: place
@@ -55,6 +56,67 @@ floorplan:
 
 place:
 	$(FLOW) do-place
+
+cts:
+	$(FLOW) do-cts
+
+grt:
+	$(FLOW) do-grt
+
+route:
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# A repair round on the routed layout; it passes the layout on unchanged
+# when nothing is left. ECO_SPEF_DIR=build/signoff/ccal/parasitics has it
+# repair by sign-off's own extraction. Ends under ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN (ps, set in flow/config.mk) count as left.
+eco:
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))) \
+	    $(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) \
+	    $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) > /dev/null
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+
+final:
+	$(FLOW) do-finish
+
+gds:
+	$(FLOW) do-gds
+
+# ======================================================================
+# Views
+# ======================================================================
+
+VIEWS = $(BUILD)/views
+
+# Each corner's timing view in a session of its own
+views:
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_ss \
+	    VIEW_CORNER=slow VIEW_NAME=ss VIEWS_DIR=$(VIEWS) VIEW_SDC=$(ROOT)/constraints/ccal_func.sdc > /dev/null
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_ff \
+	    VIEW_CORNER=fast VIEW_NAME=ff VIEWS_DIR=$(VIEWS) VIEW_SDC=$(ROOT)/constraints/ccal_func.sdc > /dev/null
+	cp $(FLOW_RESULTS)/6_final.v    $(VIEWS)/$(DESIGN).v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(FLOW_RESULTS)/6_final.sdc  $(VIEWS)/$(DESIGN).sdc
+	cp $(FLOW_RESULTS)/6_final.gds  $(VIEWS)/$(DESIGN).gds
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# From a clean build to the GDS, then the sign-off run and the project's
+# own checks, which OWN_CHECKS names as make targets. Both always run,
+# and either failing fails the target. Sign-off reads the constraints
+# as committed, so scan_en is held in each mode there.
+OWN_CHECKS ?=
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) synth floorplan place cts grt route eco final gds views
+	cd $(ROOT) && status=0; \
+	    env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml || status=1; \
+	    $(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	    exit $$status
 
 # ======================================================================
 # Checks
@@ -84,9 +146,82 @@ check-floorplan-bad:
 	    CHECK_SLICES=$(ROOT)/tests/cases/floorplan_bad/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
+# ======================================================================
+# Scan, reset and equivalence
+# ======================================================================
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad equiv
+
+# The netlist of the shift test and the equivalence check; the final
+# one is NETLIST=$(FLOW_RESULTS)/6_final.v.
+NETLIST ?= $(BUILD)/placed.v
+
+$(BUILD)/placed.v: $(FLOW_RESULTS)/3_place.odb
+	DESIGN_DB=$< NETLIST_OUT=$@ $(call pnr_run,$(ROOT)/scripts/write_netlist.tcl) > $(BUILD)/write_netlist.log 2>&1
+
+CELL_MODELS    = python3 $(ROOT)/tests/scan/cell_models.py
+SCAN_PERIOD_PS = $(shell sed -n 's/^set period *//p' $(ROOT)/constraints/ccal_shift.sdc)
+
+# $(call scan_prepare,NETLIST,FOLDER) and $(call scan_files,NETLIST,FOLDER)
+scan_prepare = mkdir -p $(2) && \
+               $(CELL_MODELS) $(2)/cells.v --liberty $(SYNTH_LIBS) --sources $(1) > /dev/null && \
+               python3 $(ROOT)/tests/scan/trace_chains.py $(1) $(2)/chains.f
+scan_files   = $(ROOT)/tests/scan/scan_tb.sv $(2)/cells.v $(1) $(ROOT)/rtl/models/*.v \
+               -f $(2)/chains.f +period_ps=$(SCAN_PERIOD_PS)
+
+scan-sim: $(NETLIST)
+	$(call scan_prepare,$(NETLIST),$(BUILD)/scan)
+	$(call simulate,scan_tb,$(BUILD)/scan/sim.log,$(call scan_files,$(NETLIST),$(BUILD)/scan)) \
+	    || { tail -n 12 $(BUILD)/scan/sim.log; exit 1; }
+	grep -E '^chain|SCAN' $(BUILD)/scan/sim.log
+
+# A small netlist with crossed, short and cut chains: the test must fail
+# on it, and by its own verdict.
+SCAN_BAD = $(ROOT)/tests/cases/scan_bad/ccal.v
+
+scan-sim-bad:
+	$(call scan_prepare,$(SCAN_BAD),$(BUILD)/scan_bad)
+	! $(call simulate,scan_tb,$(BUILD)/scan_bad/sim.log,$(call scan_files,$(SCAN_BAD),$(BUILD)/scan_bad))
+	grep -E '^chain|flops are|SCAN' $(BUILD)/scan_bad/sim.log
+	grep -q 'SCAN FAIL' $(BUILD)/scan_bad/sim.log
+
+# RTL from an unknown state, idle and with one set of the bench cases
+RTL_SOURCES = $(foreach file,$(shell sed -e 's://.*::' $(RTL_LIST)),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
+reset_files = $(ROOT)/tests/reset/reset_tb.sv $(BUILD)/reset/cells.v $(RTL_SOURCES) $(ROOT)/rtl/models/*.v
+
+# $(call reset_run,NAME,PLUSARGS)
+reset_run = $(call simulate,reset_tb,$(BUILD)/reset/$(1).log,$(reset_files) $(2)) \
+            || { tail -n 15 $(BUILD)/reset/$(1).log; exit 1; }; grep -E '^reset|RESET' $(BUILD)/reset/$(1).log
+
+$(BUILD)/reset/cells.v: $(RTL_SOURCES)
+	mkdir -p $(@D)
+	$(CELL_MODELS) $@ --liberty $(SYNTH_LIBS) --sources $(RTL_SOURCES) > /dev/null
+
+reset-sim: $(BUILD)/reset/cells.v
+	$(call reset_run,idle,+reset_cycles=8)
+	$(call reset_run,stream,+reset_cycles=8 +stream=$(ROOT)/tests/cases/reset_first/stream.hex)
+
+# A reset of one cycle, below the minimum: outputs must stay unknown.
+reset-sim-bad: $(BUILD)/reset/cells.v
+	! $(call simulate,reset_tb,$(BUILD)/reset/short.log,$(reset_files) +reset_cycles=1)
+	grep -E '^reset|RESET' $(BUILD)/reset/short.log
+	grep -q 'RESET FAIL' $(BUILD)/reset/short.log
+
+equiv: $(NETLIST)
+	$(call equivalence,$(NETLIST),$(BUILD)/equiv)
+
 placed-picture: $(BUILD)/placed.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl
+
+# The routed layout, and a copy about 800 pixels wide for the documents
+routed-picture: $(FLOW_RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+	mkdir -p $(ROOT)/doc/figures
+	PICTURE_DEF=$< PICTURE_IMAGE=$(ROOT)/doc/figures/ccal_routed.png PICTURE_RESOLUTION=0.265 \
+	    QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl >> $(BUILD)/routed_picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -83,3 +83,44 @@ export TNS_END_PERCENT        = 100
 
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# A strong SLVT root at the clk pin and SLVT buffers, which keep the
+# insertion delay and with it the derated share of the skew short. The
+# bounds on skew and slew that only some tree builders take come from
+# the tool settings in CTS_TREE_LIMITS.
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                  -sink_clustering_size 24 \
+                  -sink_clustering_max_diameter 40 \
+                  $(CTS_TREE_LIMITS)
+
+# Repair waits for the constraints to be read again on the built tree,
+# and the flow drops SDC_FILE before this stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CCAL_TIMING_SDC        = $(SDC_FILE)
+
+# ======================================================================
+# Repair round on the routed layout (ps)
+# ======================================================================
+
+# Hold at FF from the extracted layout falls a few ps short of the
+# margin that repair aimed at before routing, and a block's registers
+# lose 4 to 6 ps more of it in the flat timing of a top. Ends under
+# 6 ps are therefore repaired once more.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 6
+
+# ======================================================================
+# Finishing
+# ======================================================================
+
+# The fakerams have no layout, so they stay empty cells in the GDS and
+# black boxes at sign-off.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -43,9 +43,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $pitch -offse
     -extend_to_core_ring
 
 # Cut pitches keep the stacked vias within the kit's spacing rules on V6
-# and V8, which the default arrays break.
+# and V8, which the default arrays break. A stack under a 1.6 um strap
+# would leave M5 and M7 pads as wide as the strap, over the kit's width
+# limits of 480 and 640 nm there, so the arrays are held to four columns
+# (pads of 366 and 374 nm, no multiple of the layers' minimum widths).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ======================================================================
@@ -56,4 +59,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # that cross it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo 2.0
 
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4

@@ -9,11 +9,17 @@ foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_lef $platform/lef/$sram.lef }
 read_def $::env(PICTURE_DEF)
 
-# The supply straps cover the cells in a picture without display
-# controls, so this session drops them before drawing.
+# The supply straps and the M9 pins on them cover the cells in a picture
+# without display controls, so this session drops them before drawing.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    }
 }
 
-save_image -resolution 0.1 $::env(PICTURE_IMAGE)
+# Microns a pixel
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+
+save_image -resolution $resolution $::env(PICTURE_IMAGE)

@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 2
 
 [files]
-synth = "build/ccal/synth/ccal_synth.v"
-def   = "build/ccal/final/ccal_final.def"
-gds   = "build/ccal/final/ccal_final.gds"
+synth = "build/ccal/synth/ccal.v"
+def   = "build/ccal/flow/results/asap7/ccal/base/6_final.def"
+gds   = "build/ccal/flow/results/asap7/ccal/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------
+# eco.tcl    Repair round on the routed ccal layout
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block  [ord::get_db_block]
+set output $::env(RESULTS_DIR)/5_4_eco.odb
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+# Sign-off's own extraction of this layout where a run of it is named,
+# so that the round repairs what sign-off saw; else the flow's rules.
+# Sign-off names the corners by their libraries.
+set ::spef_names {slow SS fast FF}
+
+proc read_parasitics {folder} {
+    set extracted $::env(RESULTS_DIR)/5_4_eco.spef
+    foreach corner $::env(CORNERS) {
+        set file [file join $folder [dict get $::spef_names $corner].spef]
+        if {$folder eq "" || ![file exists $file]} {
+            if {![file exists $extracted]} {
+                if {![info exists ::process_corner]} {
+                    define_process_corner -ext_model_index 0 X
+                    set ::process_corner X
+                }
+                extract_parasitics -ext_model_file $::env(RCX_RULES)
+                write_spef $extracted
+            }
+            set file $extracted
+        }
+        read_spef -corner $corner $file
+    }
+}
+
+file delete $::env(RESULTS_DIR)/5_4_eco.spef
+read_parasitics [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+
+# ======================================================================
+# What is left
+# ======================================================================
+
+proc violations {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slew  [sta::max_slew_violation_count]
+    set load  [sta::max_capacitance_violation_count]
+    set fanout [sta::max_fanout_violation_count]
+    puts [format "Setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, fanout %d" \
+        $setup $hold $slew $load $fanout]
+    list $setup $hold [expr {$slew + $load + $fanout}]
+}
+
+# Ends under these margins (ps) count as left; the repair itself aims
+# at the flow's margins.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0}]
+
+lassign [violations] setup hold electrical
+if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0} {
+    puts "ECO: nothing left to repair, the routed layout passes on"
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $output
+    exit
+}
+
+# ======================================================================
+# Layout before the round
+# ======================================================================
+
+# Each cell's master and place, and each net's pins, so that the round
+# reroutes only the nets that it touched.
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+remove_fillers
+
+set cells {}
+foreach inst [$block getInsts] { dict set cells [$inst getName] [cell_state $inst] }
+set pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [net_pins $net]
+}
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+global_route -start_incremental
+
+if {$electrical} { repair_design }
+repair_timing_helper
+
+# Only new and resized cells move in legalization.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_state $inst]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# ======================================================================
+# Wires of the touched nets
+# ======================================================================
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+
+# ======================================================================
+# Routing and fill
+# ======================================================================
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+file delete $::env(RESULTS_DIR)/5_4_eco.spef
+read_parasitics ""
+violations
+
+write_db $output

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# cts_repair.tcl    SRAM clocks, port budgets and repair after the tree
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+
+# ======================================================================
+# Register tree
+# ======================================================================
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# Buffers of the ungated tree whose nets reach register clock pins. The
+# walk stops at the clock gates, because the SRAMs are clocked freely.
+set leaves {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set next [output_of $inst]
+            if {$next ne "NULL"} { lappend nets $next }
+        } elseif {[string match SDFH* $master]} {
+            incr registers
+        }
+    }
+    set driver [driver_of $net]
+    if {$registers && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves $driver
+    }
+}
+if {![llength $leaves]} { error "no buffer of the tree drives registers" }
+puts "Leaf buffers of the ungated tree: [llength $leaves]"
+
+# ======================================================================
+# SRAM clocks onto the register tree
+# ======================================================================
+
+# Each SRAM gets a buffer fed from the input of the nearest leaf buffer,
+# so its clock arrives with the registers'. The SRAM clock pin has 25 fF,
+# more than a leaf's cluster, so the buffer is a BUFx8 of the leaf's
+# threshold. It stands on the pin's side of the macro, beyond the halo.
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne "NULL"} continue
+
+    set box   [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set nearest ""
+    set best    ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best    $distance
+            set nearest $leaf
+        }
+    }
+
+    set master [[ord::get_db] findMaster [regsub {^BUFx\d+f?} [[$nearest getMaster] getName] BUFx8]]
+    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+    set net    [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    set macro [$inst getBBox]
+    if {$pin_x > ([$macro xMin] + [$macro xMax]) / 2} {
+        set x [expr {[$macro xMax] + [dbu 2.5]}]
+    } else {
+        set x [expr {[$macro xMin] - [dbu 2.5] - [$master getWidth]}]
+    }
+    $buffer setLocation [snap_x $x] [snap_y $pin_y]
+    $buffer setPlacementStatus PLACED
+
+    puts [format "SRAM clock: %s from %s (%s), %.1f um away" [$inst getName] \
+        [$nearest getName] [$master getName] [microns $best]]
+    incr index
+}
+global_connect
+
+# ======================================================================
+# Constraints on the built tree
+# ======================================================================
+
+# The port budgets count from the registers' mean clock arrival, which
+# only the built tree gives, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(CCAL_TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# ======================================================================
+# Setup and hold at both corners
+# ======================================================================
+
+estimate_parasitics -placement
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,56 @@
+.. ----------------------------------------------------------------------
+.. README.rst    Layout runs of the ccal block
+.. ----------------------------------------------------------------------
+
+===========
+Layout runs
+===========
+
+1 Flow
+======
+
+The block is laid out by ``make synth floorplan place cts grt route eco
+final gds views``, each stage starting from the database that the stage
+before it saved, and ``make signoff`` runs all of them from a clean build
+folder and then the sign-off run. On 8 threads each stage takes seconds
+and the whole build about two minutes. A full sign-off run takes 9 to 16
+minutes.
+
+2 Runs
+======
+
+The table below lists the runs. Slacks are sign-off's, in ps, for the
+functional mode (setup at SS, hold at FF). Overflow counts the global
+route's edges short of tracks, and in brackets the tracks over the
+capacity less the platform's 25 % reserve. DRC gives the router's
+violations and the markers that sign-off's deck judges. Area is the cell
+area without fill, taps and macros.
+
+===  ===================  ========  ====  =======  ==========  =========  ============  ========
+Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (um2)    Util (%)
+===  ===================  ========  ====  =======  ==========  =========  ============  ========
+1    GDS, timing checks   +25.0     0     +7.9     0 (2,556)   0 / --     9,269 [#]_    --
+2    full sign-off        +19.2     0     +7.2     0 (2,507)   0 / 2,095  9,240         62.9
+3    full sign-off        +18.7     0     +3.4     0 (789)     0 / 0      9,191         62.7
+4    full sign-off        +28.6     0     +8.9     0 (1,093)   0 / 0      9,198         62.8
+===  ===================  ========  ====  =======  ==========  =========  ============  ========
+
+.. [#] The flow's design area less the macros; the deck and the area
+   checks did not run.
+
+3 Records
+=========
+
+Each run that decided something has a record, listed below.
+
+=========================  ==================================================
+Record                     Subject
+=========================  ==================================================
+run01_first_route.rst      SRAM clocks on the register tree, first routed
+                           layout, and a trial of the repair round
+run02_first_signoff.rst    First full sign-off, the M7 width rule at the
+                           supply via stacks
+run03_supply_stacks.rst    Via stacks of four columns, drop and hold
+run04_signoff.rst          Rebuild on the current RTL, sign-off of the
+                           routed layout
+=========================  ==================================================

@@ -108,13 +108,14 @@ views:
 # own checks, which OWN_CHECKS names as make targets. Both always run,
 # and either failing fails the target. Sign-off reads the constraints
 # as committed, so scan_en is held in each mode there.
-OWN_CHECKS ?=
+OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final reset-sim equiv-final
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) synth floorplan place cts grt route eco final gds views
 	cd $(ROOT) && status=0; \
-	    env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml || status=1; \
+	    env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS) || status=1;) \
 	    exit $$status
 
@@ -137,6 +138,11 @@ $(BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 	DESIGN_DB=$< DEF_OUT=$@ $(call pnr_run,$(ROOT)/scripts/write_def.tcl) > $(BUILD)/write_def.log 2>&1
 
 check-floorplan: $(BUILD)/placed.def
+	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+
+# The same check on the final layout, fill and repair buffers included
+check-floorplan-final: $(FLOW_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
@@ -225,3 +231,37 @@ routed-picture: $(FLOW_RESULTS)/6_final.def
 
 clean:
 	rm -rf $(BUILD)
+
+# ======================================================================
+# Final netlist checks
+# ======================================================================
+
+.PHONY: check-floorplan-final scan-sim-final equiv-final ci
+
+scan-sim-final:
+	$(MAKE) scan-sim NETLIST=$(FLOW_RESULTS)/6_final.v
+
+equiv-final:
+	$(MAKE) equiv NETLIST=$(FLOW_RESULTS)/6_final.v
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+# The checks of every landing: model tests; the bench, coverage and
+# mutants; the flow through global placement with its own checks, then
+# placement; the constraints and taps of the placed DEF; the floorplan,
+# scan and reset checks with their failing inputs; and the equivalence of
+# the placed, scan-inserted netlist to the RTL.
+CI_OUT = $(BUILD)/ci
+
+ci:
+	cd $(ROOT) && /usr/bin/python3 -m pytest -q tests
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml \
+	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(MAKE) ci-flow
+	$(MAKE) place early-def
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml --early $(BUILD)/placed.def
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad
+	$(MAKE) equiv

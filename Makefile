@@ -35,6 +35,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export CCAL_SCAN_EN_FREE = 1
 
 .PHONY: all synth floorplan place cts grt route eco final gds views signoff \
+        run-synth run-floorplan run-place run-cts run-grt run-route run-eco run-final run-gds \
         ci-flow early-def placed-picture routed-picture \
         check-floorplan check-floorplan-bad clean
 
@@ -44,43 +45,75 @@ all: place
 # Stages
 # ======================================================================
 
-# Each stage starts from the database that the stage before it saved.
-synth:
+# Each stage starts from the database that the stage before it saved, and
+# runs again only when the content of its inputs has changed: its stamp
+# holds the checksum of its input files and of that database, and a
+# matching stamp skips it.
+STAMPS = $(BUILD)/stamps
+RTL_FILES = $(addprefix $(ROOT)/,$(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_LIST)))
+
+inputs_synth     = $(RTL_LIST) $(RTL_FILES) $(ROOT)/constraints/ccal_func.sdc \
+                   $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
+inputs_floorplan = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(ROOT)/constraints/ccal_func.sdc \
+                   $(addprefix $(ROOT)/flow/,geometry.tcl pins.tcl floorplan.tcl macros.tcl \
+                   tapcell.tcl pdn.tcl layer_rc.tcl)
+inputs_place     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) \
+                   $(addprefix $(ROOT)/flow/,slices.tcl scan_chains.tcl repair.tcl)
+inputs_cts       = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(ROOT)/tools/tools.mk \
+                   $(addprefix $(ROOT)/flow/,cts_prepare.tcl cts_repair.tcl)
+inputs_grt       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG)
+inputs_route     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG)
+inputs_eco       = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) $(ROOT)/eco/eco.tcl \
+                   $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+inputs_final     = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG)
+inputs_gds       = $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG)
+
+checksum = cat $(inputs_$(1)) 2>/dev/null | sha1sum | cut -d' ' -f1
+
+synth floorplan place cts grt route eco final gds:
+	@mkdir -p $(STAMPS); \
+	if [ "$$($(call checksum,$@))" = "$$(cat $(STAMPS)/$@ 2>/dev/null)" ]; then \
+	    echo "$@: inputs unchanged, stage kept"; \
+	else \
+	    rm -f $(STAMPS)/$@ && $(MAKE) --no-print-directory run-$@ && $(call checksum,$@) > $(STAMPS)/$@; \
+	fi
+
+run-synth:
 	mkdir -p $(BUILD)/synth
 	cd $(ROOT) && $(call synthesize,$(RTL_LIST),$(ROOT)/constraints/ccal_func.sdc,$(SYNTH_NETLIST),$(BUILD)/synth) \
 	    > $(BUILD)/synth/synth.log 2>&1
 	$(FLOW) do-yosys do-1_synth
 
-floorplan:
+run-floorplan:
 	$(FLOW) do-floorplan
 
-place:
+run-place:
 	$(FLOW) do-place
 
-cts:
+run-cts:
 	$(FLOW) do-cts
 
-grt:
+run-grt:
 	$(FLOW) do-grt
 
-route:
+run-route:
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # A repair round on the routed layout; it passes the layout on unchanged
 # when nothing is left. ECO_SPEF_DIR=build/signoff/ccal/parasitics has it
 # repair by sign-off's own extraction. Ends under ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN (ps, set in flow/config.mk) count as left.
-eco:
+run-eco:
 	$(FLOW) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))) \
 	    $(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) \
 	    $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) > /dev/null
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 
-final:
+run-final:
 	$(FLOW) do-finish
 
-gds:
+run-gds:
 	$(FLOW) do-gds
 
 # ======================================================================

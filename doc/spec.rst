@@ -483,3 +483,12 @@ balanced within one flop (1,457 or 1,458 flops), from ``scan_in[i]`` to
 ``scan_out[i]``, and ``scan_en`` is buffered as a tree. In shift mode
 ``scan_en`` is 1 and ``clk`` runs at 10 ns.
 
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 3352733, with LANES = 4 and the outline of
+section 7.1 (die 212.22 x 141.48 um, core 201.42 x 130.68 um). The 54%
+starting utilization rests on 8,380.7 um2 of standard cells with scan flops
+and 5,276.8 um2 of macros in 25,254 um2 of core less the keep-out. A later
+change of the RTL needs a reason from a report, a review or a failing test,
+and goes through the same review as the plan.

@@ -29,12 +29,16 @@ area without fill, taps and macros.
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (um2)    Util (%)
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
+0    placement [#]_       +35.1     0     -13.8    -- [#]_     --         --            55.9
 1    GDS, timing checks   +25.0     0     +7.9     0 (2,556)   0 / --     9,269 [#]_    --
 2    full sign-off        +19.2     0     +7.2     0 (2,507)   0 / 2,095  9,240         62.9
 3    full sign-off        +18.7     0     +3.4     0 (789)     0 / 0      9,191         62.7
 4    full sign-off        +28.6     0     +8.9     0 (1,093)   0 / 0      9,198         62.8
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
+.. [#] Ideal clocks, before the tree; after two fixes that took WNS from
+   -113 ps (run 0 record).
+.. [#] Global placement overflow 0.0997; no global route.
 .. [#] The flow's design area less the macros; the deck and the area
    checks did not run.
 
@@ -46,6 +50,8 @@ Each run that decided something has a record, listed below.
 =========================  ==================================================
 Record                     Subject
 =========================  ==================================================
+run00_first_placement.rst  First synthesis, the lane count, the scan enable
+                           at placement
 run01_first_route.rst      SRAM clocks on the register tree, first routed
                            layout, and a trial of the repair round
 run02_first_signoff.rst    First full sign-off, the M7 width rule at the

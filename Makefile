@@ -149,7 +149,7 @@ signoff:
 	$(MAKE) synth floorplan place cts grt route eco final gds views
 	cd $(ROOT) && status=0; \
 	    env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	    exit $$status
 
 # ======================================================================

@@ -168,12 +168,15 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set shape [odb::dbShape]
-        set iterator [odb::dbWireShapeItr]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getName] in $low_layers && [overlaps [box_of $shape] $keepout]} { incr shapes }
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set piece [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set layer [$piece cget -layer]
+                if {$layer ne "NULL" && [$layer getName] in $low_layers && [overlaps [box_of [$piece cget -shape]] $keepout]} { incr shapes }
+            }
         }
     }
 }

@@ -258,9 +258,10 @@ routed-picture: $(FLOW_RESULTS)/6_final.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	mkdir -p $(ROOT)/doc/figures
-	PICTURE_DEF=$< PICTURE_IMAGE=$(ROOT)/doc/figures/ccal_routed.png PICTURE_RESOLUTION=0.265 \
+	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed_small.png PICTURE_RESOLUTION=0.265 \
 	    QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl >> $(BUILD)/routed_picture.log 2>&1
+	convert $(BUILD)/routed_small.png -colors 64 PNG8:$(ROOT)/doc/figures/ccal_routed.png
 
 clean:
 	rm -rf $(BUILD)

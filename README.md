@@ -2,63 +2,79 @@
 
 Organettor-CCAL (`ccal`) is the coupler-network de-embedding calibrator of the
 64T64R digital front end: one flat ASAP7 hard macro at 1,228.8 MHz with six
-SRAMs. It takes loopback captures and coupler matrices on an AXI4-Stream
-input, correlates them against the PRBS pilot, accumulates the normal
-equations of each group of four antenna chains on four shared complex
-18 x 18 lanes, solves them by LDL^H factorization, and sends eight 24-bit
-complex responses per subband on an AXI4-Stream output. It is not signed off
-yet.
+SRAMs and about 56,000 placed instances. It takes loopback captures and
+coupler matrices on an AXI4-Stream input, correlates them against the PRBS
+pilot, accumulates the normal equations of each group of four antenna chains
+on four shared complex 18 x 18 lanes, solves them by LDL^H factorization, and
+sends eight 24-bit complex responses per subband on an AXI4-Stream output.
 
-![Placed ccal](doc/figures/ccal_placed.png)
+![Routed ccal](doc/figures/ccal_routed.png)
 
-Placed layout (commit 2e6de75): capture buffers and correlation store in the
+Routed layout (commit d66e0ab): capture buffers and correlation store in the
 west column, coupler stores facing across a channel on the south edge, the
-workspace east of them, the keep-out in the southeast corner, and the lane
-registers in bit-ordered columns in the band above the coupler pair.
+workspace east of them, and the empty keep-out in the southeast corner.
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest
-measured figure and the run that gave it.
+The table below gives each target of the specification against the figure
+of the recorded full sign-off run of the routed layout, built by
+`make signoff` from a clean build folder at commit d66e0ab, unless the row
+names another run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 813.8 ps, WNS >= 0 | WNS +35 ps, TNS 0 (placed, ideal clocks) | placement, commit 2e6de75 |
-| Hold, FF | >= 0 | -14 ps (placed, before the clock tree) | placement, commit 2e6de75 |
-| Throughput at LANES = 4 | <= 480 cycles a solve | 434 | bench `test=workload`, commit 2e6de75 |
-| Instances | about 50,000 (limit 100,000) | 48,887 synthesized, 54,452 placed | placement, commit 2e6de75 |
-| Utilization less the keep-out | 54% at the start | 54.1% synthesized, 55.9% placed | placement, commit 2e6de75 |
-| SLVT share | <= 35% of cells | 14.6% | placement, commit 2e6de75 |
-| Bench, coverage, mutants | all runs pass, 90%, 26/30 and 14/20 | pass, pass, pass (6 survivors listed) | `signoff --only bench,coverage,mutants`, commit 4010712 |
-| Constraints before routing | signoff `--early` | PARTIAL, every check run passed | placed DEF, commit 2e6de75 |
-| Static IR drop | <= 2% per rail | not measured yet | |
-| DRC, LVS, routing | clean | not routed yet | |
+| Setup, SS 0.63 V 100 C, 5% OCV, extracted | 813.8 ps, slack >= 0 | +28.6 ps, TNS 0 | sign-off slack |
+| Hold, SS and FF | slack >= 0 | +8.9 ps (FF) | sign-off slack |
+| Shift mode at 10 ns | slack >= 0 | +90.2 ps setup (SS) | sign-off slack, run 4 |
+| Port budgets, skew at port registers | locked limits | pass | sign-off sdc, clocks |
+| Slew, capacitance, fanout | Liberty and SDC | pass | sign-off electrical |
+| Throughput at LANES = 4 | <= 480 cycles a solve | 434 | bench `test=workload` |
+| Instances | about 50,000 (limit 100,000) | 49,638 synthesized, 55,901 placed | sign-off size, run 4 |
+| Utilization less the keep-out | 54% at the start | 54.1% synthesized, 57.7% final | `scripts/check_floorplan.tcl` |
+| SLVT share | <= 35% of cells | 8.7% (final, fill included) | `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | <= 2% | 1.53% | sign-off ir, run 4 |
+| DRC, LVS, routing, antennas | clean | clean (antennas: no ASAP7 rules) | sign-off drc, lvs, routing |
+| Keep-out, pins, macros, chains, slices | as planned | pass on the final layout | `scripts/check_floorplan.tcl` |
+| Scan shift through every chain | 8 chains | pass, 1,457 or 1,458 flops each | `make scan-sim-final` |
+| No unknown control output after reset | four-state | pass | `make reset-sim` |
+| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass, pass, 29/30 and 16/20 | sign-off function checks |
+| Power, workload at SS | (recorded) | 58.2 mW | sign-off power |
 
 ## Status
 
-Closed: the specification, the bit-exact model, the full-size RTL, the
-self-checking bench with the sustained workload, the constraints of both
-modes and the flow through placement with scan chains and bit slices.
+The recorded full sign-off run passed every check but `record`, which the
+first recording fails by design; its figures stand in `runs/signoff.csv`,
+and `signoff/pending` lists that one row until a run compares against
+them. The block is not signed off until a run ends in SIGNOFF PASS.
 
-Open: clock tree, routing, GDS and the full sign-off run; the hand-off
-views; the project's own scan-shift and four-state reset simulations;
-better tests for the mutant survivors. Each miss of a sign-off run stands in
-`signoff/pending`.
+The design is flat, so flat timing across a hierarchy does not apply. The
+deck samples 66 of the die's 330 windows each run; a second draw and a
+whole-die run of the M7 width rule also passed, and the other windows are
+unchecked. The SRAMs have typical-only timing views and no layout, so the
+power and IR drop figures are estimates and the macros are black boxes at
+DRC. The equivalence proof of a netlist to the RTL lets an unknown of the
+RTL take any value. Five mutants survive the bench; `tb/README.rst` gives the
+reading of each, and none was proved equivalent by a tool. Hold at FF is
+thin (+3 to +9 ps between runs).
+
+The RTL was frozen at commit 3352733 with LANES = 4 and the outline
+212.22 x 141.48 um (specification, section 10).
 
 ## Building
 
 The flow needs the installed tools that `tools/README.rst` lists (synthesis,
 place and route, simulation and equivalence, with their versions and the
 step each runs), OpenROAD-flow-scripts with the ASAP7 platform at
-`$FLOW_HOME`, and the machine's `signoff` command, which is the project's
-sign-off.
+`$FLOW_HOME`, KLayout, Verilator, and the machine's `signoff` command, which
+is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make synth floorplan place` | Synthesis, floorplan with grid and scan flops, placement with chains |
-| `make ci-flow` | The flow through global placement with its own checks, as CI runs it |
-| `make check-floorplan` | Utilization, keep-out, pins, macros, chains, slices and layers of the placed design |
-| `bash .ci/run` | The CI checks; this is the test command |
+| `make ci` | The checks of every landing (about 5 minutes); `.ci/run` installs what it needs and calls it |
+| `make synth floorplan place cts grt route eco final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change |
+| `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
+| `make signoff` | Clean rebuild to the views, the full sign-off run and the own checks (about 15 minutes) |
+| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv` | The project's own checks; each has a `-bad` or failing-input demonstration |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the model |
 
 The build folder is `build/`, which is not committed.
@@ -67,12 +83,12 @@ The build folder is `build/`, which is not committed.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | RTL, one module per file; `rtl/models` holds the SRAM simulation models |
 | `model/` | Bit-exact reference model and the case generator |
-| `tb/`, `tests/` | Top-level testbench, model tests, generated cases |
+| `tb/`, `tests/` | Top-level testbench, model tests, generated cases, scan and reset benches |
 | `constraints/` | One SDC per mode |
-| `flow/`, `scripts/` | Flow settings, layout scripts and own checks |
+| `flow/`, `eco/`, `scripts/` | Flow settings, layout and ECO scripts, own checks |
 | `tools/` | Tool commands, synthesis script and versions |
 | `signoff/` | Sign-off configuration, locked limits, open items |
-| `runs/` | Run table and records |
+| `runs/` | Run table, run records and the recorded sign-off figures |

@@ -115,8 +115,8 @@ The findings and their coverage are listed below.
      - u_cpl0 R180 and u_cpl1 MX with the read logic at the north end of the
        channel; the lanes take the whole band; solver, reciprocal, u_ws and
        output sit east of the pair.
-     - Placement run record in runs/ (band fill, congestion, coupler-to-lane
-       paths)
+     - Placement and sign-off run records in runs/ (coupler reads into the
+       lanes' register with about 375 ps to spare)
    * - DR-12
      - The workspace carries about 320 accesses a solve, not 224, and the
        solver's substitutions are limited by its single port.

@@ -34,6 +34,7 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 2    full sign-off        +19.2     0     +7.2     0 (2,507)   0 / 2,095  9,240         62.9
 3    full sign-off        +18.7     0     +3.4     0 (789)     0 / 0      9,191         62.7
 4    full sign-off        +28.6     0     +8.9     0 (1,093)   0 / 0      9,198         62.8
+5    SIGNOFF PASS         +28.6     0     +8.9     0 (1,093)   0 / 0      9,198         62.8
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -59,4 +60,6 @@ run02_first_signoff.rst    First full sign-off, the M7 width rule at the
 run03_supply_stacks.rst    Via stacks of four columns, drop and hold
 run04_signoff.rst          Rebuild on the current RTL, sign-off of the
                            routed layout
+run05_signoff_pass.rst     Recorded figures reproduced, SIGNOFF PASS, memory
+                           paths for DR-11
 =========================  ==================================================

@@ -10,16 +10,16 @@ sends eight 24-bit complex responses per subband on an AXI4-Stream output.
 
 ![Routed ccal](doc/figures/ccal_routed.png)
 
-Routed layout (commit d66e0ab): capture buffers and correlation store in the
+Routed layout (commit 9ff92a3): capture buffers and correlation store in the
 west column, coupler stores facing across a channel on the south edge, the
 workspace east of them, and the empty keep-out in the southeast corner.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the recorded full sign-off run of the routed layout, built by
-`make signoff` from a clean build folder at commit d66e0ab, unless the row
-names another run.
+of the full sign-off run of the routed layout, built by `make signoff`
+from a clean build folder at commit 9ff92a3 (the same figures as the
+recorded run at d66e0ab), unless the row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,14 +38,15 @@ names another run.
 | Scan shift through every chain | 8 chains | pass, 1,457 or 1,458 flops each | `make scan-sim-final` |
 | No unknown control output after reset | four-state | pass | `make reset-sim` |
 | Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass, pass, 29/30 and 16/20 | sign-off function checks |
-| Power, workload at SS | (recorded) | 58.2 mW | sign-off power |
+| Power, workload at SS | no limit | 58.2 mW | sign-off power |
 
 ## Status
 
-The recorded full sign-off run passed every check but `record`, which the
-first recording fails by design; its figures stand in `runs/signoff.csv`,
-and `signoff/pending` lists that one row until a run compares against
-them. The block is not signed off until a run ends in SIGNOFF PASS.
+Signed off: a clean `make signoff` at commit 9ff92a3 ended in SIGNOFF PASS
+(29 checks passed, 5 not applicable with their reasons in
+`runs/run05_signoff_pass.rst`), and every own check of the target passed on
+the final layout and netlist. The figures equal those recorded in
+`runs/signoff.csv`, and `signoff/pending` is empty.
 
 The design is flat, so flat timing across a hierarchy does not apply. The
 deck samples 66 of the die's 330 windows each run; a second draw and a
@@ -55,7 +56,7 @@ power and IR drop figures are estimates and the macros are black boxes at
 DRC. The equivalence proof of a netlist to the RTL lets an unknown of the
 RTL take any value. Five mutants survive the bench; `tb/README.rst` gives the
 reading of each, and none was proved equivalent by a tool. Hold at FF is
-thin (+3 to +9 ps between runs).
+thin: +8.9 ps here, and +3 to +9 ps over the layouts of runs 1 to 4.
 
 The RTL was frozen at commit 3352733 with LANES = 4 and the outline
 212.22 x 141.48 um (specification, section 10).

@@ -53,9 +53,10 @@ fi
 # Job
 # ======================================================================
 
-# The reference holds x where the RTL can read past the end of a word
-# (in/ref.findings). Under golden_x free no answer came within 13
-# minutes, so an x of the reference may take any value.
+# About 10,000 datapath registers take no reset, so the reference starts
+# them at x. Under golden_x free the proof found no relation between the
+# registers within 15 minutes (exit 2, inconclusive), so an x of the
+# reference may take any value here.
 cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']

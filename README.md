@@ -53,8 +53,9 @@ deck samples 66 of the die's 330 windows each run; a second draw and a
 whole-die run of the M7 width rule also passed, and the other windows are
 unchecked. The SRAMs have typical-only timing views and no layout, so the
 power and IR drop figures are estimates and the macros are black boxes at
-DRC. The equivalence proof of a netlist to the RTL lets an unknown of the
-RTL take any value. Five mutants survive the bench; `tb/README.rst` gives the
+DRC. The project's equivalence proof of a netlist to the RTL lets an unknown
+of the RTL take any value, because about 10,000 datapath registers take no
+reset; with unknowns held free the proof was inconclusive after 15 minutes. Five mutants survive the bench; `tb/README.rst` gives the
 reading of each, and none was proved equivalent by a tool. Hold at FF is
 thin: +8.9 ps here, and +3 to +9 ps over the layouts of runs 1 to 4.
 

@@ -85,3 +85,9 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_solve_cycles"
 max    = 480
+
+# Outline fixed at RTL freeze: 3:2, 212.22 x 141.48 um, from 54%
+# starting utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max    = 30025.0

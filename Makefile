@@ -87,8 +87,14 @@ run-synth:
 run-floorplan:
 	$(FLOW) do-floorplan
 
+# The placed layout as DEF and netlist, for the early sign-off run and
+# the own checks of every landing
 run-place:
 	$(FLOW) do-place
+	DESIGN_DB=$(FLOW_RESULTS)/3_place.odb DEF_OUT=$(BUILD)/placed.def \
+	    $(call pnr_run,$(ROOT)/scripts/write_def.tcl) > $(BUILD)/write_def.log 2>&1
+	DESIGN_DB=$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(BUILD)/placed.v \
+	    $(call pnr_run,$(ROOT)/scripts/write_netlist.tcl) > $(BUILD)/write_netlist.log 2>&1
 
 run-cts:
 	$(FLOW) do-cts
@@ -164,14 +170,11 @@ ci-flow: synth floorplan
 	    || { tail -30 $(BUILD)/check_flow.log; exit 1; }
 	tail -12 $(BUILD)/check_flow.log
 
-# The placed design as DEF, for the early sign-off run and own checks.
-early-def: $(BUILD)/placed.def
+# The placed design as DEF, which the place stage writes
+early-def: place
 
-$(BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
-	DESIGN_DB=$< DEF_OUT=$@ $(call pnr_run,$(ROOT)/scripts/write_def.tcl) > $(BUILD)/write_def.log 2>&1
-
-check-floorplan: $(BUILD)/placed.def
-	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
+check-floorplan:
+	CHECK_DEF=$(BUILD)/placed.def CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # The same check on the final layout, fill and repair buffers included
@@ -194,9 +197,6 @@ check-floorplan-bad:
 # The netlist of the shift test and the equivalence check; the final
 # one is NETLIST=$(FLOW_RESULTS)/6_final.v.
 NETLIST ?= $(BUILD)/placed.v
-
-$(BUILD)/placed.v: $(FLOW_RESULTS)/3_place.odb
-	DESIGN_DB=$< NETLIST_OUT=$@ $(call pnr_run,$(ROOT)/scripts/write_netlist.tcl) > $(BUILD)/write_netlist.log 2>&1
 
 CELL_MODELS    = python3 $(ROOT)/tests/scan/cell_models.py
 SCAN_PERIOD_PS = $(shell sed -n 's/^set period *//p' $(ROOT)/constraints/ccal_shift.sdc)

@@ -78,4 +78,11 @@ EOF
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep 'Verdict' run.log || tail -n 20 run.log
+
+# The project's own verdict line, which sign-off's fault entry reads
+if [ "$status" -eq 0 ]; then
+    echo "equivalence: PASS"
+else
+    echo "equivalence: FAIL (exit $status)"
+fi
 exit $status

@@ -62,3 +62,58 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in shift the synchronizer flops are chain members; reset is held inactive"
+
+# ----------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------
+
+# Each own check of make signoff, with one fault planted in a copy of
+# the built layout, netlist or RTL, must fail and say why.
+
+[[fault]]
+name    = "sliced_register_off_site"
+build   = "tclsh tests/faults/sliced_off_site.tcl"
+command = "make check-floorplan"
+says    = "sliced registers off their sites"
+needs   = ["build/ccal/placed.def"]
+
+[[fault]]
+name    = "cell_in_keepout"
+build   = "tclsh tests/faults/keepout_cell.tcl"
+command = "make check-floorplan-final"
+says    = "instances in the keep-out"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "wire_in_keepout"
+build   = "tclsh tests/faults/keepout_wire.tcl"
+command = "make check-floorplan-final"
+says    = "M1 to M7 shapes in the keep-out"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "pin_on_wrong_edge"
+build   = "tclsh tests/faults/pin_wrong_edge.tcl"
+command = "make check-floorplan-final"
+says    = "pins off their edge"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "tclsh tests/faults/chain_cut.tcl"
+command = "make scan-sim-final"
+says    = "SCAN FAIL"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]
+
+[[fault]]
+name    = "control_register_without_reset"
+patch   = "tests/faults/irq_without_reset.patch"
+command = "make reset-sim"
+says    = "RESET FAIL"
+
+[[fault]]
+name    = "final_gate_changed"
+build   = "tclsh tests/faults/gate_swapped.tcl"
+command = "make equiv-final"
+says    = "equivalence: FAIL"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------
+# def_edit.tcl    Text edits of a layout DEF or netlist copy
+# ----------------------------------------------------------------------
+
+# Shared by the deliberate test bugs of this folder. Each edit must
+# match exactly once, so that a fault that no longer applies stops the
+# build instead of planting nothing.
+
+proc read_text {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_text {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# Replaces the one match of a regular expression
+proc replace_once {path pattern replacement} {
+    set text [read_text $path]
+    set count [regsub -all -line -- $pattern $text $replacement edited]
+    if {$count != 1} {
+        puts stderr "deliberate test bug: '$pattern' matches $count times in $path, not once"
+        exit 1
+    }
+    write_text $path $edited
+    puts "deliberate test bug planted in $path"
+}
+
+set results build/ccal/flow/results/asap7/ccal/base

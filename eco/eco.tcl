@@ -99,8 +99,39 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-if {$electrical} { repair_design }
-repair_timing_helper
+# With setup and the electrical limits met, only the few hold ends under
+# the margin are left, and each gets one buffer ahead of its capturing
+# pin. A full repair_timing pass there inserted over a thousand buffers
+# for 17 ends (2.6 ps of slack gained).
+set hold_buffer BUFx2_ASAP7_75t_L
+
+proc hold_ends {margin} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        lappend ends [get_full_name [get_property $path_end endpoint]]
+    }
+    lsort -unique $ends
+}
+
+if {$electrical || $setup < $setup_margin} {
+    if {$electrical} { repair_design }
+    repair_timing_helper
+} else {
+    set buffered {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set ends [hold_ends $hold_margin]
+        if {![llength $ends]} break
+        foreach pin $ends {
+            set index [llength $buffered]
+            insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            lappend buffered $pin
+        }
+        puts "ECO: round $round buffered [llength $ends] hold ends"
+    }
+    puts "ECO: [llength $buffered] hold buffers in all"
+}
 
 # Only new and resized cells move in legalization.
 set held {}

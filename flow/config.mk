@@ -110,12 +110,12 @@ export CCAL_TIMING_SDC        = $(SDC_FILE)
 # Repair round on the routed layout (ps)
 # ======================================================================
 
-# Hold at FF from the extracted layout falls a few ps short of the
-# margin that repair aimed at before routing, and a block's registers
-# lose 4 to 6 ps more of it in the flat timing of a top. Ends under
-# 6 ps are therefore repaired once more.
+# Routing takes 1 to 8 ps of hold at FF from the margin that repair
+# aimed at before it, and a block's registers lose 4 to 6 ps more in the
+# flat timing of a top. Ends under the same 10 ps are therefore
+# repaired once more on the routed layout.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 6
+export ECO_HOLD_MARGIN  = 10
 
 # ======================================================================
 # Finishing

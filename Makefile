@@ -236,15 +236,41 @@ $(BUILD)/reset/cells.v: $(RTL_SOURCES)
 	mkdir -p $(@D)
 	$(CELL_MODELS) $@ --liberty $(SYNTH_LIBS) --sources $(RTL_SOURCES) > /dev/null
 
+# The same case offered from the first cycle and checked against its
+# results, with each synchronizer pair released one edge after the
+# other, also on a second reset while a result leaves.
+RESET_CASE  = $(ROOT)/tests/cases/reset_first
+reset_early = +reset_cycles=8 +early +stream=$(RESET_CASE)/stream.hex \
+              +expected=$(RESET_CASE)/expected.hex +plan=$(RESET_CASE)/plan.hex
+
 reset-sim: $(BUILD)/reset/cells.v
 	$(call reset_run,idle,+reset_cycles=8)
 	$(call reset_run,stream,+reset_cycles=8 +stream=$(ROOT)/tests/cases/reset_first/stream.hex)
+	$(call reset_run,early,$(reset_early))
+	$(call reset_run,rst_late,$(reset_early) +late=rst)
+	$(call reset_run,hold_late,$(reset_early) +late=port_hold)
+	$(call reset_run,second_rst_late,$(reset_early) +output_reset +late=rst)
+	$(call reset_run,second_hold_late,$(reset_early) +output_reset +late=port_hold)
 
 # A reset of one cycle, below the minimum: outputs must stay unknown.
+# Then each port opened in reset, a port hold released two edges after
+# the reset, and a port hold raised for two edges on a waiting result:
+# each must fail by its own count.
+# $(call reset_bad,NAME,PLUSARGS,PATTERN)
+reset_bad = ! $(call simulate,reset_tb,$(BUILD)/reset/$(1).log,$(reset_files) $(reset_early) $(2)) && \
+            grep -E '^reset|RESET' $(BUILD)/reset/$(1).log && \
+            grep -q 'RESET FAIL' $(BUILD)/reset/$(1).log && grep -Eq '$(3)' $(BUILD)/reset/$(1).log
+
 reset-sim-bad: $(BUILD)/reset/cells.v
 	! $(call simulate,reset_tb,$(BUILD)/reset/short.log,$(reset_files) +reset_cycles=1)
 	grep -E '^reset|RESET' $(BUILD)/reset/short.log
 	grep -q 'RESET FAIL' $(BUILD)/reset/short.log
+	$(call reset_bad,bad_tready,+fault=tready,tready high at [1-9])
+	$(call reset_bad,bad_tvalid,+fault=tvalid,tvalid high at [1-9])
+	$(call reset_bad,bad_hold_late,+late=port_hold +late_edges=2,disagree at [1-9][0-9]* s_axis)
+	grep -q 'status: sts_error 0001 sts_group 4, expected 0000' $(BUILD)/reset/bad_hold_late.log
+	$(call reset_bad,bad_hold_beat,+fault=port_hold,and [1-9][0-9]* m_axis edges)
+	grep -Eq 'compared, [1-9][0-9]* mismatches' $(BUILD)/reset/bad_hold_beat.log
 
 equiv: $(NETLIST)
 	$(call equivalence,$(NETLIST),$(BUILD)/equiv)

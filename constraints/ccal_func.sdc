@@ -106,7 +106,7 @@ if {[info exists ::env(CCAL_SCAN_EN_FREE)]} {
 # ======================================================================
 
 # rst_n is asynchronous to clk and only drives the asynchronous set of
-# the two synchronizer flops. It takes the budget of the other ports, so
+# the four synchronizer flops. It takes the budget of the other ports, so
 # that every path from it is timed, and the bound of one period from the pin
 # keeps its wire and buffers short enough for the release to land within
 # the cycle counts of the specification.

@@ -73,7 +73,7 @@ set_output_delay {*}$outside -min 0   $other_out
 # ======================================================================
 
 # rst_n is asynchronous to clk and only drives the asynchronous set of
-# the two synchronizer flops. It takes the budget of the other ports, so
+# the four synchronizer flops. It takes the budget of the other ports, so
 # that every path from it is timed. Its wire is the same as in functional
 # mode, so it keeps the bound of one functional period.
 set_input_delay {*}$outside -max 450 [get_ports rst_n]

@@ -85,7 +85,8 @@ again.
 
 The 8 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 10 ns with
 ``scan_en`` high. Chains invert between flops, and each holds 1,457 or 1,458
-flops. The four flops of the reset synchronizer are not on a chain.
+flops. The four flip-flops of the reset synchronizer have an asynchronous
+set and are on no chain. ``rst_n`` is held high while the chains shift.
 
 6 Power
 =======

@@ -245,7 +245,9 @@ at any edge while ``rst_n`` is low. From the second rising edge after ``rst_n``
 falls until the third after it rises, ``sts_busy`` and ``sts_irq`` are low and
 ``sts_group`` and ``sts_error`` are 0, and no transfer takes place at the first
 three rising edges after ``rst_n`` rises. ``s_axis_tready`` is high at the
-fourth when the block can take a beat. A reset drops every set and every result that has not
+fourth when the block can take a beat, or at the fifth where the
+synchronizer's internal reset pair resolves the release an edge after its
+port hold pair. A reset drops every set and every result that has not
 left, and clears the control registers to their reset values. The SRAM
 contents are kept but are never used after a reset: every store is marked
 empty.

@@ -309,15 +309,29 @@ SRAMs, whose views are typical only.
 6.2 Reset
 ---------
 
-``rst_n`` is synchronized by two flip-flops in ``ccal_reset_sync``, which
-assert the internal reset asynchronously and release it after the second
-rising edge of ``clk``. They are the only flip-flops with an asynchronous set.
-Every other control register takes the internal reset as a synchronous reset,
-because no ASAP7 scan flip-flop has an asynchronous reset. The internal reset
-is ORed into the enable of every clock gate, because a gated register would
-not otherwise clock its reset in, and it forces ``s_axis_tready`` and
-``m_axis_tvalid`` low at once. Datapath registers whose contents are always
-written before they are read take no reset.
+``rst_n`` is synchronized in ``ccal_reset_sync`` by two pairs of
+flip-flops of two stages each. Both pairs are set asynchronously while
+``rst_n`` is low and clear after the second rising edge of ``clk`` once it
+has risen. The first pair drives the internal reset. The second pair, the
+port hold, is a low-fanout copy that forces ``s_axis_tready`` and
+``m_axis_tvalid`` low, so that the ports close as soon as ``rst_n`` falls,
+without waiting on the reset tree. The four flip-flops are the kit's
+DFFASRHQNx1 with the reset input tied inactive. They are the only
+flip-flops with an asynchronous set, and they are on no scan chain
+(section 9.3). Every other control register takes the internal reset as a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
+reset. The internal reset is ORed into the enable of every clock gate,
+because a gated register would not otherwise clock its reset in. Datapath
+registers whose contents are always written before they are read take no
+reset.
+
+The two pairs sample the rise of ``rst_n`` independently, so one pair can
+release an edge after the other. Either order is safe. If the internal
+reset is later, ``s_axis_tready`` rises one edge later. If the port hold is
+later, it falls at the edge where the ingest's ready register is first set,
+so the port and the logic still agree on every transfer. A port hold two
+edges late would let the ingest take a beat that was never transferred,
+which needs both stages of one pair to resolve late in a row.
 
 The minimum reset length is set by the registers that must take the reset at
 an edge. A gated register needs the gate's latch to open (the low phase after
@@ -325,8 +339,9 @@ the first edge) and then an edge, which is 2 rising edges while ``rst_n`` is
 low. Every handshake and pipeline valid bit is a reset register, so nothing
 longer must be cleared. The block requires 8 edges, which leaves margin for
 the asynchronous edge and for the simulator's random start state. After
-``rst_n`` rises, the internal reset falls after the second rising edge, and
-``s_axis_tready`` rises after the third.
+``rst_n`` rises, the internal reset falls after the second rising edge and
+``s_axis_tready`` rises after the third, each one edge later where the
+internal reset pair resolves the release late.
 
 7 Floorplan
 ===========
@@ -476,7 +491,10 @@ registers, the solver's registers and the output buffer.
 --------
 
 Every flip-flop except the four of the reset synchronizer is replaced by the
-kit's scan flip-flop after the floorplan, of the same drive. ASAP7's scan
+kit's scan flip-flop after the floorplan, of the same drive. The
+synchronizer's flip-flops keep their asynchronous set, which no scan
+flip-flop has. They are on no chain and hold the internal reset while the
+chains shift. ASAP7's scan
 flip-flop has only an inverted output, so chains invert between flops. After
 the first global placement the flops are stitched by location into 8 chains,
 balanced within one flop (1,457 or 1,458 flops), from ``scan_in[i]`` to

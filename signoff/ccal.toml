@@ -55,13 +55,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset from the chip, synchronized in two stages"
+reason = "asynchronous reset from the chip, synchronized by two pairs of two stages"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "in shift the synchronizer flops are chain members; reset is held inactive"
+reason = "in shift every chain flop takes its scan input; rst_n sets only the four synchronizer flops, which are on no chain"
 
 # ----------------------------------------------------------------------
 # Faults of the own checks

@@ -182,11 +182,67 @@ check-floorplan-final: $(FLOW_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
-# A small layout with faults of every kind: the check must fail on it.
+# A small layout with faults of every kind: the check must fail on it,
+# by its own verdict. Its LVT fill and tap cells would bring the SLVT
+# share under the limit if they were counted as logic.
+FLOORPLAN_BAD_LOG = $(BUILD)/check_floorplan_bad.log
+
 check-floorplan-bad:
+	mkdir -p $(BUILD)
 	! CHECK_DEF=$(ROOT)/tests/cases/floorplan_bad/placed.def \
 	    CHECK_SLICES=$(ROOT)/tests/cases/floorplan_bad/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
-	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_LOG) 2>&1
+	grep -E '^(FAIL|check_floorplan:)' $(FLOORPLAN_BAD_LOG)
+	grep -q '^check_floorplan: [0-9]* faults' $(FLOORPLAN_BAD_LOG)
+	grep -q '^FAIL  utilization less the keep-out' $(FLOORPLAN_BAD_LOG)
+	grep -q '^FAIL  SLVT [0-9]* of [0-9]* logic cells' $(FLOORPLAN_BAD_LOG)
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+.PHONY: clock-tree clock-tree-bad
+
+# Insertion delay, skew and Vt mix of the final tree, one corner a
+# session, on sign-off's extraction where there is one and on the flow's
+# otherwise.
+CLOCK_SPEF_DIR ?= $(if $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics/*.spef),$(ROOT)/build/signoff/$(DESIGN)/parasitics)
+
+corner_libs = $(shell $(FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FLOW_RESULTS)/6_final.spef)
+
+# $(call clock_tree,NAME,CORNER,LIBERTY,SPEF)
+clock_tree = mkdir -p $(BUILD) && rm -f $(BUILD)/clock_tree_$(1).rpt && \
+             CLOCK_CORNER=$(2) CLOCK_LIBS="$(strip $(3))" CLOCK_SPEF=$(4) \
+             CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=$(ROOT)/constraints/ccal_func.sdc \
+             CLOCK_REPORT=$(BUILD)/clock_tree_$(1).rpt \
+             $(call pnr_run,$(ROOT)/scripts/clock_tree.tcl) > $(BUILD)/clock_tree_$(1).log 2>&1
+
+# Every figure of the report must be there and read as a number.
+clock_figures = for group in registers srams all; do for side in late early; do \
+                    grep -Eq "^$$group +$$side +[1-9][0-9]* +([0-9]+[.][0-9]+ +){3}[0-9]+[.][0-9]+\$$" $(1) \
+                    || { echo "$(1): no figures for $$group $$side"; exit 1; }; done; done; \
+                for kind in buffers inverters gates; do \
+                    grep -Eq "^$$kind +([0-9]+ +){3}[0-9]+\$$" $(1) || { echo "$(1): no count of clock $$kind"; exit 1; }; done; \
+                grep -Eq '^SLVT share of clock buffers and inverters [0-9]+[.][0-9] %$$' $(1) \
+                || { echo "$(1): no SLVT share"; exit 1; }
+
+clock-tree: $(FLOW_RESULTS)/6_final.odb
+	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }
+	$(call clock_figures,$(BUILD)/clock_tree_ss.rpt)
+	$(call clock_tree,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF)) || { tail -5 $(BUILD)/clock_tree_ff.log; exit 1; }
+	$(call clock_figures,$(BUILD)/clock_tree_ff.rpt)
+	sed -s -n -e 1p -e '/^group/,$$p' $(BUILD)/clock_tree_ss.rpt $(BUILD)/clock_tree_ff.rpt
+
+# A missing extraction, and a corner whose Liberty lacks the registers
+# and macros, so that it has no clock pins: both must fail.
+clock-tree-bad: $(FLOW_RESULTS)/6_final.odb
+	! { $(call clock_tree,bad_spef,SS,$(call corner_libs,SLOW),$(BUILD)/no_parasitics/SS.spef); }
+	grep -q 'parasitics .* are missing' $(BUILD)/clock_tree_bad_spef.log
+	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS)); }
+	grep -E '^(FAIL|clock_tree:)' $(BUILD)/clock_tree_bad_pins.log
+	grep -q '^FAIL  no register clock pins at SS' $(BUILD)/clock_tree_bad_pins.log
+
 
 # ======================================================================
 # Scan, reset and equivalence

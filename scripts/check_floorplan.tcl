@@ -92,43 +92,72 @@ set keep_north [expr {$core_y0 + $side}]
 set keepout    [list $keep_west $die_y0 $die_x1 $keep_north]
 
 # ======================================================================
+# Cell classes
+# ======================================================================
+
+# A standard cell counts as a logic cell when it has a signal output, so
+# tie cells are logic cells, and fill, decap and tap cells are not.
+proc cell_class {master} {
+    if {[$master isBlock]} { return macro }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] in {OUTPUT INOUT}} { return logic }
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} { return tap }
+    return fill
+}
+
+set classes {}
+foreach class {logic tap fill macro} {
+    dict set count $class 0
+    dict set area  $class 0.0
+    dict set slvt  $class 0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {![dict exists $classes $name]} { dict set classes $name [cell_class $master] }
+    set class [dict get $classes $name]
+    dict incr count $class
+    dict set area $class [expr {[dict get $area $class] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match *_ASAP7_75t_SL $name]} { dict incr slvt $class }
+}
+
+# ======================================================================
 # Utilization less the keep-out
 # ======================================================================
 
-set cell_area 0.0
-set instances {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER}} continue
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
+# Logic and tap cells and the macros' outlines over the core less the
+# keep-out. Fill and decap cells only take up what is left, so they are
+# not counted.
 set core_area    [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
 set keepout_area [expr {[microns $side] * [microns [expr {$core_x1 - $keep_west}]]}]
-set utilization  [expr {100.0 * $cell_area / ($core_area - $keepout_area)}]
+set used_area    [expr {[dict get $area logic] + [dict get $area tap] + [dict get $area macro]}]
+set utilization  [expr {100.0 * $used_area / ($core_area - $keepout_area)}]
 
+set figure [format "utilization less the keep-out %.1f %% = (logic %.1f + taps %.1f + macros %.1f um2) / (core %.1f - keep-out %.1f um2), fill and decap not counted" \
+    $utilization [dict get $area logic] [dict get $area tap] [dict get $area macro] $core_area $keepout_area]
 if {$utilization < 50.0 || $utilization > 58.0} {
-    fault [format "utilization less the keep-out is %.1f %%, outside 54 +- 4 %%" $utilization]
+    fault "$figure, outside 54 +- 4 %"
 } else {
-    pass [format "utilization less the keep-out %.1f %%" $utilization]
+    pass $figure
 }
 
 # ======================================================================
 # Threshold voltages
 # ======================================================================
 
-set cells 0
-set slvt  0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} continue
-    incr cells
-    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
-}
-set share [expr {100.0 * $slvt / max($cells, 1)}]
-if {$share > 35.0} {
-    fault [format "SLVT cells are %.1f %% of %d, over 35 %%" $share $cells]
+set cells     [dict get $count logic]
+set instances [expr {$cells + [dict get $count tap] + [dict get $count fill]}]
+set slvt_all  [expr {[dict get $slvt logic] + [dict get $slvt tap] + [dict get $slvt fill]}]
+set share     [expr {100.0 * [dict get $slvt logic] / max($cells, 1)}]
+set figure [format "SLVT %d of %d logic cells, %.1f %%; of all %d standard-cell instances %.1f %%" \
+    [dict get $slvt logic] $cells $share $instances [expr {100.0 * $slvt_all / max($instances, 1)}]]
+if {!$cells} {
+    fault "no logic cells"
+} elseif {$share > 35.0} {
+    fault "$figure, over 35 % of the logic cells"
 } else {
-    pass [format "SLVT cells %.1f %% of %d" $share $cells]
+    pass $figure
 }
 
 # ======================================================================

@@ -126,18 +126,97 @@ run-gds:
 # Views
 # ======================================================================
 
-VIEWS = $(BUILD)/views
+VIEWS     = $(BUILD)/views
+VIEW_WORK = $(BUILD)/views_work
 
-# Each corner's timing view in a session of its own
+view_libs_slow = $(SYNTH_LIBS)
+view_libs_fast = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
+# $(call write_view,CORNER,NAME,MODE): one corner and mode a session
+write_view = VIEW_CORNER=$(1) VIEW_NAME=$(2) VIEW_MODE=$(3) VIEW_LIBS="$(strip $(view_libs_$(1)))" \
+             VIEW_SDC=$(ROOT)/constraints/ccal_$(3).sdc VIEWS_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) \
+             RESULTS_DIR=$(FLOW_RESULTS) $(call pnr_run,$(ROOT)/scripts/write_views.tcl) \
+             > $(VIEW_WORK)/$(2)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/$(2)_$(3).log; exit 1; }
+
 views:
-	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_ss \
-	    VIEW_CORNER=slow VIEW_NAME=ss VIEWS_DIR=$(VIEWS) VIEW_SDC=$(ROOT)/constraints/ccal_func.sdc > /dev/null
-	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_ff \
-	    VIEW_CORNER=fast VIEW_NAME=ff VIEWS_DIR=$(VIEWS) VIEW_SDC=$(ROOT)/constraints/ccal_func.sdc > /dev/null
+	mkdir -p $(VIEWS) $(VIEW_WORK)
+	$(call write_view,slow,ss,func)
+	$(call write_view,slow,ss,shift)
+	$(call write_view,fast,ff,func)
+	$(call write_view,fast,ff,shift)
 	cp $(FLOW_RESULTS)/6_final.v    $(VIEWS)/$(DESIGN).v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(FLOW_RESULTS)/6_final.sdc  $(VIEWS)/$(DESIGN).sdc
 	cp $(FLOW_RESULTS)/6_final.gds  $(VIEWS)/$(DESIGN).gds
+
+.PHONY: check-lef check-lef-bad check-models check-models-bad
+
+# The abstract against the outline, pin plan, supply pins and keep-out
+LEF_BAD = $(ROOT)/tests/cases/lef_bad
+
+check-lef:
+	CHECK_LEF=$(VIEWS)/$(DESIGN).lef CHECK_CONFIG=$(FLOW_CONFIG) \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_lef.tcl
+
+# A generated abstract with a fault of every kind: the check must fail
+# on it, by each of its rules.
+check-lef-bad:
+	mkdir -p $(VIEW_WORK)
+	! CHECK_LEF=$(LEF_BAD)/ccal.lef CHECK_CONFIG=$(FLOW_CONFIG) \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_lef.tcl > $(VIEW_WORK)/check_lef_bad.log 2>&1
+	grep -E '^(FAIL|LEF)' $(VIEW_WORK)/check_lef_bad.log
+	for rule in outline edge layer supply keep-out cover; do \
+	    grep -q "^FAIL  $$rule" $(VIEW_WORK)/check_lef_bad.log || { echo "no $$rule fault found"; exit 1; }; \
+	done
+
+# Each model against the flat block at its corner and mode. The flat
+# side reads the flop libraries without the clock gates' condition, as
+# sign-off does, since the timer passes no edge through a gate whose
+# test enable is held.
+MODEL_VIEWS  = ss_func ss_shift ff_func ff_shift
+CHECK_MODELS = $(VIEW_WORK)/models
+
+check_libs   = $(patsubst $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_%,$(CHECK_MODELS)/liberty/asap7sc7p5t_SEQ_%,$(view_libs_$(1)))
+check_corner = $(if $(filter ss_%,$(1)),slow,fast)
+check_mode   = $(lastword $(subst _, ,$(1)))
+
+$(CHECK_MODELS)/liberty/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	! grep -q 'when : "(ENA) + (!ENA' $@
+
+$(CHECK_MODELS)/%/flat.tsv: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
+                            $(call check_libs,slow) $(call check_libs,fast)
+	mkdir -p $(@D)
+	CHECK_STEP=flat CHECK_FIGURES=$@ CHECK_LIBS="$(strip $(call check_libs,$(call check_corner,$*)))" \
+	    CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CHECK_SDC=$(ROOT)/constraints/ccal_$(call check_mode,$*).sdc \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_models.tcl > $(@D)/flat.log 2>&1 \
+	    || { rm -f $@; tail -20 $(@D)/flat.log; exit 1; }
+
+# $(call model_run,VIEW,MODE,MODEL,LOG)
+model_run = CHECK_STEP=model CHECK_FIGURES=$(CHECK_MODELS)/$(1)/flat.tsv CHECK_MODEL=$(3) CHECK_WORK=$(dir $(4)) \
+            CHECK_SDC=$(ROOT)/constraints/ccal_$(2).sdc CHECK_ABSTRACT=$(VIEWS)/$(DESIGN).lef \
+            openroad -no_init -no_splash -exit $(ROOT)/scripts/check_models.tcl > $(4) 2>&1
+
+check-models: $(foreach view,$(MODEL_VIEWS),$(CHECK_MODELS)/$(view)/flat.tsv)
+	status=0; \
+	for view in $(MODEL_VIEWS); do \
+	    $(call model_run,$$view,$${view#*_},$(VIEWS)/$(DESIGN)_$$view.lib,$(CHECK_MODELS)/$$view/model.log) || status=1; \
+	    sed -n '/^group/,$$p' $(CHECK_MODELS)/$$view/model.log; \
+	    grep -m 20 '^FAIL' $(CHECK_MODELS)/$$view/model.log; \
+	done; exit $$status
+
+# The slow functional model with a setup moved, a clock-to-output moved,
+# a scan input's checks dropped and a longer clock tree: the check must
+# fail on each.
+check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
+	tclsh $(ROOT)/tests/cases/model_bad/perturb.tcl $(VIEWS)/$(DESIGN)_ss_func.lib $(CHECK_MODELS)/bad/ccal_bad.lib
+	! $(call model_run,ss_func,func,$(CHECK_MODELS)/bad/ccal_bad.lib,$(CHECK_MODELS)/bad/model.log)
+	grep -E '^(FAIL|MODEL)' $(CHECK_MODELS)/bad/model.log
+	grep -q '^FAIL  s_axis_tdata\[5\] setup' $(CHECK_MODELS)/bad/model.log
+	grep -q '^FAIL  m_axis_tvalid out_max' $(CHECK_MODELS)/bad/model.log
+	grep -q '^FAIL  scan_in\[2\] setup: in the flat block only' $(CHECK_MODELS)/bad/model.log
+	grep -q '^FAIL  clk tree_max' $(CHECK_MODELS)/bad/model.log
 
 # ======================================================================
 # Sign-off

@@ -117,3 +117,19 @@ build   = "tclsh tests/faults/gate_swapped.tcl"
 command = "make equiv-final"
 says    = "equivalence: FAIL"
 needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]
+
+[[fault]]
+name    = "keepout_obstructed_in_abstract"
+build   = "tclsh tests/faults/lef_keepout_obstruction.tcl"
+command = "make check-lef"
+says    = "FAIL  keep-out overlapped"
+
+# The clock tree report reads the flow's extraction here, since the
+# fault edits a copy of it.
+[[fault]]
+name    = "clock_net_unextracted"
+build   = "tclsh tests/faults/clock_net_unextracted.tcl"
+command = "make clock-tree CLOCK_SPEF_DIR="
+says    = "clock nets without parasitics"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.spef",
+           "build/ccal/flow/results/asap7/ccal/base/6_final.odb"]

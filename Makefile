@@ -207,8 +207,8 @@ check-models: $(foreach view,$(MODEL_VIEWS),$(CHECK_MODELS)/$(view)/flat.tsv)
 	done; exit $$status
 
 # The slow functional model with a setup moved, a clock-to-output moved,
-# a scan input's checks dropped and a longer clock tree: the check must
-# fail on each.
+# a scan input's checks dropped, a longer clock tree and a hold made
+# optimistic: the check must fail on each.
 check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 	tclsh $(ROOT)/tests/cases/model_bad/perturb.tcl $(VIEWS)/$(DESIGN)_ss_func.lib $(CHECK_MODELS)/bad/ccal_bad.lib
 	! $(call model_run,ss_func,func,$(CHECK_MODELS)/bad/ccal_bad.lib,$(CHECK_MODELS)/bad/model.log)
@@ -217,6 +217,7 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 	grep -q '^FAIL  m_axis_tvalid out_max' $(CHECK_MODELS)/bad/model.log
 	grep -q '^FAIL  scan_in\[2\] setup: in the flat block only' $(CHECK_MODELS)/bad/model.log
 	grep -q '^FAIL  clk tree_max' $(CHECK_MODELS)/bad/model.log
+	grep -q '^FAIL  m_axis_tready hold: .* optimistic' $(CHECK_MODELS)/bad/model.log
 
 # ======================================================================
 # Sign-off

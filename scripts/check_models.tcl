@@ -8,6 +8,12 @@ set figures   $::env(CHECK_FIGURES)
 set work      [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : [file dirname $figures]}]
 set tolerance [expr {[info exists ::env(CHECK_TOLERANCE)] ? $::env(CHECK_TOLERANCE) : 5.0}]
 
+# The router's timer takes up to 14.7 ps off a cell whose two inputs
+# switch together, where sign-off's timer does not, so its models may ask
+# more of the chip than the block needs. That much pessimism is allowed;
+# optimism is held to the tolerance.
+set pessimism [expr {[info exists ::env(CHECK_PESSIMISM)] ? $::env(CHECK_PESSIMISM) : 15.0}]
+
 # Both sides are timed at one input slew and one load, which the model's
 # tables hold, from the clock edge at the clk port.
 set slew 20.0
@@ -236,13 +242,14 @@ if {$step eq "model"} {
             set b [dict get $model_figures $port $kind]
             set difference [expr {$b - $a}]
             puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f" $port $kind $a $b $difference]
-            if {abs($difference) > $tolerance} {
+            switch $kind {
+                setup - hold - out_max { set side [expr {$difference > 0 ? "pessimistic" : "optimistic"}] }
+                out_min                { set side [expr {$difference < 0 ? "pessimistic" : "optimistic"}] }
+                default                { set side "off" }
+            }
+            set allowed [expr {$side eq "pessimistic" ? $pessimism : $tolerance}]
+            if {abs($difference) > $allowed} {
                 incr faults
-                switch $kind {
-                    setup - hold - out_max { set side [expr {$difference > 0 ? "pessimistic" : "optimistic"}] }
-                    out_min                { set side [expr {$difference < 0 ? "pessimistic" : "optimistic"}] }
-                    default                { set side "off" }
-                }
                 puts [format "FAIL  %s %s: model %.2f ps, flat %.2f ps, %s" $port $kind $b $a $side]
             }
             set key [list $group $kind]
@@ -262,8 +269,8 @@ if {$step eq "model"} {
 
     set name [file tail $model]
     if {$faults} {
-        puts "MODEL FAIL  $name: $faults figures differ by more than $tolerance ps or are missing"
+        puts "MODEL FAIL  $name: $faults figures optimistic by more than $tolerance ps, pessimistic by more than $pessimism ps, or missing"
         exit 1
     }
-    puts "MODEL PASS  $name: [tcl::mathop::+ {*}[dict values $counted]] figures within $tolerance ps"
+    puts "MODEL PASS  $name: [tcl::mathop::+ {*}[dict values $counted]] figures within $tolerance ps, or pessimistic within $pessimism ps"
 }

@@ -9,6 +9,7 @@
 #   m_axis_tvalid     clock-to-output 25 ps longer
 #   scan_in[2]        setup check dropped
 #   clk               clock tree delay 20 ps longer
+#   m_axis_tready     hold 10 ps shorter, an optimistic model
 
 lassign $argv source target
 if {$target eq ""} { error "usage: perturb.tcl MODEL.lib BAD.lib" }
@@ -83,6 +84,7 @@ foreach range [timing_groups $text {s_axis_tdata[5]} setup_rising] { set text [s
 foreach range [timing_groups $text m_axis_tvalid rising_edge]      { set text [shift $text $range 25] }
 foreach range [timing_groups $text clk max_clock_tree_path]        { set text [shift $text $range 20] }
 foreach range [timing_groups $text {scan_in[2]} setup_rising]      { set text [string replace $text {*}$range ""] }
+foreach range [timing_groups $text m_axis_tready hold_rising]       { set text [shift $text $range -10] }
 
 file mkdir [file dirname $target]
 set channel [open $target w]

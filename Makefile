@@ -227,7 +227,8 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # own checks, which OWN_CHECKS names as make targets. Both always run,
 # and either failing fails the target. Sign-off reads the constraints
 # as committed, so scan_en is held in each mode there.
-OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final reset-sim equiv-final
+OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final reset-sim equiv-final \
+                check-lef check-models clock-tree
 SIGNOFF_ARGS ?=
 
 signoff:

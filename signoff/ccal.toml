@@ -133,3 +133,11 @@ command = "make clock-tree CLOCK_SPEF_DIR="
 says    = "clock nets without parasitics"
 needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.spef",
            "build/ccal/flow/results/asap7/ccal/base/6_final.odb"]
+
+[[fault]]
+name    = "timing_model_perturbed"
+build   = "tclsh tests/faults/model_perturbed.tcl"
+command = "make check-models"
+says    = "MODEL FAIL  ccal_ss_func.lib"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def",
+           "build/ccal/flow/results/asap7/ccal/base/6_final.spef"]

@@ -25,19 +25,40 @@ checkout. The views are listed below.
 File                    Contents
 ======================  ===========================================================
 ``ccal.gds``            Layout, SRAMs as empty cells of their macro names
-``ccal.lef``            Abstract: outline, pins, obstructions on M1 to M7, M9 straps
-``ccal_ss.lib``         Timing model at SS 0.63 V 100 C, from the extracted layout
-``ccal_ff.lib``         Timing model at FF, from the extracted layout
+``ccal.lef``            Abstract: outline, pins, M9 supply straps, obstructions on
+                        M1 to M9, with the keep-out free below M8
+``ccal_ss_func.lib``    Timing model at SS 0.63 V 100 C, functional mode
+``ccal_ss_shift.lib``   Timing model at SS, shift mode
+``ccal_ff_func.lib``    Timing model at FF, functional mode
+``ccal_ff_shift.lib``   Timing model at FF, shift mode
 ``ccal.v``              Scan-inserted final netlist
 ``ccal.spef``           Parasitics of the final layout
-``ccal.sdc``            Constraints of the final layout (functional mode)
+``ccal_func.sdc``       Constraints of the functional mode, as timed at SS
+``ccal_shift.sdc``      Constraints of the shift mode, as timed at SS
 ======================  ===========================================================
 
-Each timing model is written in a session with its corner alone, from the
-constraints without the driving cell of the clock port, so that the fast
-view keeps the fast clock-to-output times and no driver is counted twice.
-The constraints of each mode stand in ``constraints/``, and
-``flow/slices.tcl`` is the slicing script that places the lane registers.
+Each timing model is written in a session with its corner and mode alone,
+from the constraints without the driving cell of the clock port, so that the
+fast model keeps the fast clock-to-output times and no driver is counted
+twice. The models carry the block's derates in their setup and hold checks
+and none in their delays, so the chip's own 5% OCV derate must apply to the
+instance. ``scan_en`` is held in both modes and has no arc. The scan flop's
+checks on its data and scan inputs do not depend on ``scan_en``, so the two
+modes' models differ only in the clock tree's fall delay and the minimum
+period.
+
+``make check-lef`` holds the abstract to the outline, the pin plan, the
+supply straps and the keep-out. ``make check-models`` times each model in a
+wrapper and the flat block at the same corner and mode, at a 20 ps input
+slew and 4 fF, and compares setup, hold and clock-to-output at every port
+and the insertion delay. No figure of a model may be more than 5 ps
+optimistic. The models ask up to 14 ps (SS) and 8 ps (FF) more hold, and up
+to 8 ps more setup, of ``s_axis_tdata`` than the block needs, because the
+timer that writes them lowers the delay of a cell whose two inputs switch
+together, and the timer of sign-off does not. The check allows up to 15 ps
+of such pessimism. The constraints of each mode stand in ``constraints/``,
+and ``flow/slices.tcl`` is the slicing script that places the lane
+registers.
 
 3 Placement in the chip
 =======================
@@ -46,8 +67,15 @@ The block's outline is 212.22 x 141.48 um. Its supply pins are the M9 straps,
 VDD and VSS pairs every 10.8 um, which the chip's grid should meet with vias
 from its own M9 or above along their length. The keep-out in the southeast
 corner (32.67 um square, 121 rows at the core's corner, and the margin to the
-die edges) holds no cells and no routing on M1 to M7, and is left for the
-process and thermal monitor. The chip's M8 and M9 may cross it.
+die edges, 174.15 to 212.22 um by 0 to 38.07 um of the outline) holds no
+cells and no routing on M1 to M7, and is left for the process and thermal
+monitor. The abstract is free of obstructions below M8 there. The monitor
+is placed as a fixed macro inside the block's outline, so the chip's
+placement check must accept that overlap of the two outlines. Its signal
+routes enter from the south and east edges of the outline, because the
+block's obstructions close the keep-out to the north and west. The block's
+M8 ring and M9 straps cross the keep-out, so the monitor may have no shape
+on M8 or M9 there, and the chip's own M8 and M9 may cross it too.
 
 The port edges follow the data flow: the capture stream on the west edge,
 next to the FFT's output registers, the result stream on the east edge north
@@ -70,9 +98,24 @@ Ports                Input (ps)    Output (ps)   Load, driver
 ===================  ============  ============  ==========================
 
 The chip's clock tree must meet the block's own insertion delay at ``clk``,
-which the timing models carry. ``rst_n`` is asynchronous; its release must
-reach the pin within one clock period of its source, which the block's
-constraints bound from the pin.
+which the timing models carry. The delay from ``clk`` to the 11,661
+register and 6 SRAM clock pins of the final layout is given below, as the
+late arrivals on sign-off's extraction without derates (``make
+clock-tree``). The spread of the SRAM pins alone is 10.6 ps at SS.
+
+=======  ==========  ===========  ==========  ===========
+Corner   Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
+=======  ==========  ===========  ==========  ===========
+SS       153.2       167.1        180.6       27.5
+FF       98.2        110.2        120.8       22.6
+=======  ==========  ===========  ==========  ===========
+
+The tree has 704 buffers, all SLVT, and 82 clock gates, all LVT, and no
+inverter. The models' clock tree paths span 146.7 to 183.7 ps at SS and
+95.6 to 121.3 ps at FF, early to late at a 20 ps slew.
+
+``rst_n`` is asynchronous. Its release must reach the pin within one clock
+period of its source, which the block's constraints bound from the pin.
 
 5 Reset, stream start and scan
 ==============================

@@ -377,9 +377,14 @@ Die                    212.22 x 141.48 um (3:2)
 Core                   201.42 x 130.68 um, 484 rows, from (5.4, 5.4)
 Keep-out               32.67 um square (121 rows), southeast corner
 Core less keep-out     25,254 um2
-Utilization            54.1% at synthesis
+Utilization            54.1% at synthesis, 56.1% placed, 57.7% final
 =====================  =========================================
 
+Utilization is the area of the logic cells (every standard cell with a
+signal output, tie cells included), the tap cells and the six macro
+outlines, over the core less the keep-out. Fill and decap cells are not
+counted. The 54.1% at synthesis has no tap cells yet. Every table of the
+project gives this figure, as ``scripts/check_floorplan.tcl`` computes it.
 The outline is fixed at RTL freeze.
 
 7.2 Regions

@@ -448,8 +448,9 @@ equiv-final:
 # The checks of every landing: model tests; the bench, coverage and
 # mutants; the flow through global placement with its own checks, then
 # placement; the constraints and taps of the placed DEF; the floorplan,
-# scan and reset checks with their failing inputs; and the equivalence of
-# the placed, scan-inserted netlist to the RTL.
+# scan and reset checks with their failing inputs, and the abstract
+# check's; and the equivalence of the placed, scan-inserted netlist to
+# the RTL.
 CI_OUT = $(BUILD)/ci
 
 ci:
@@ -459,6 +460,6 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) place early-def
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml --early $(BUILD)/placed.def
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad
 	$(MAKE) equiv

@@ -375,7 +375,8 @@ $(BUILD)/reset/cells.v: $(RTL_SOURCES)
 
 # The same case offered from the first cycle and checked against its
 # results, with each synchronizer pair released one edge after the
-# other, also on a second reset while a result leaves.
+# other, also on a second reset while a result leaves, and with a second
+# reset inside the coupler packet at each phase of its write pairs.
 RESET_CASE  = $(ROOT)/tests/cases/reset_first
 reset_early = +reset_cycles=8 +early +stream=$(RESET_CASE)/stream.hex \
               +expected=$(RESET_CASE)/expected.hex +plan=$(RESET_CASE)/plan.hex
@@ -388,11 +389,13 @@ reset-sim: $(BUILD)/reset/cells.v
 	$(call reset_run,hold_late,$(reset_early) +late=port_hold)
 	$(call reset_run,second_rst_late,$(reset_early) +output_reset +late=rst)
 	$(call reset_run,second_hold_late,$(reset_early) +output_reset +late=port_hold)
+	$(call reset_run,coupler_reset,$(reset_early) +input_reset=12)
+	$(call reset_run,coupler_reset_odd,$(reset_early) +input_reset=13)
 
 # A reset of one cycle, below the minimum: outputs must stay unknown.
 # Then each port opened in reset, a port hold released two edges after
-# the reset, and a port hold raised for two edges on a waiting result:
-# each must fail by its own count.
+# the reset, a port hold raised for two edges on a waiting result and a
+# store written in reset: each must fail by its own count.
 # $(call reset_bad,NAME,PLUSARGS,PATTERN)
 reset_bad = ! $(call simulate,reset_tb,$(BUILD)/reset/$(1).log,$(reset_files) $(reset_early) $(2)) && \
             grep -E '^reset|RESET' $(BUILD)/reset/$(1).log && \
@@ -408,6 +411,7 @@ reset-sim-bad: $(BUILD)/reset/cells.v
 	grep -q 'status: sts_error 0001 sts_group 4, expected 0000' $(BUILD)/reset/bad_hold_late.log
 	$(call reset_bad,bad_hold_beat,+fault=port_hold,and [1-9][0-9]* m_axis edges)
 	grep -Eq 'compared, [1-9][0-9]* mismatches' $(BUILD)/reset/bad_hold_beat.log
+	$(call reset_bad,bad_store,+fault=store,stores: [1-9][0-9]* writes)
 
 equiv: $(NETLIST)
 	$(call equivalence,$(NETLIST),$(BUILD)/equiv)

@@ -323,7 +323,9 @@ synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
 reset. The internal reset is ORed into the enable of every clock gate,
 because a gated register would not otherwise clock its reset in. Datapath
 registers whose contents are always written before they are read take no
-reset.
+reset. A store may take one write at the first rising edge after ``rst_n``
+falls, of a beat accepted before the reset, and takes none at a later edge
+until the internal reset falls.
 
 The two pairs sample the rise of ``rst_n`` independently, so one pair can
 release an edge after the other. Either order is safe. If the internal

@@ -37,6 +37,11 @@ module reset_tb;
 
   wire [10:0] control = {s_axis_tready, m_axis_tvalid, m_axis_tlast, sts_busy, sts_group, sts_error, sts_irq};
 
+  // Write strobes of the six stores: capture, coupler, correlation, workspace
+  wire [5:0] store_writes = {dut.u_cap0.ce & dut.u_cap0.we, dut.u_cap1.ce & dut.u_cap1.we,
+                             dut.u_cpl0.ce & dut.u_cpl0.we, dut.u_cpl1.ce & dut.u_cpl1.we,
+                             dut.u_corr.ce & dut.u_corr.we, dut.u_ws.ce & dut.u_ws.we};
+
   // ======================================================================
   // Options
   // ======================================================================
@@ -53,13 +58,15 @@ module reset_tb;
   logic [31:0] plan [0:4];
 
   // +early offers the stream from the first cycle, through the reset.
-  // +output_reset resets the block again while the first result leaves.
+  // +output_reset resets the block again while the first result leaves,
+  // and +input_reset=N a quarter period after the N-th stream beat.
   // +late=rst or +late=port_hold releases that pair late_edges edges late.
   // +fault=tready or +fault=tvalid opens that port while rst is high, and
   // +fault=port_hold closes both ports for two edges as the first result
-  // beat comes up.
+  // beat comes up, and +fault=store writes a coupler store in reset.
   bit          early;
   bit          output_reset;
+  int          input_reset;
   string       late;
   int          late_edges = 1;
   string       fault;
@@ -70,12 +77,13 @@ module reset_tb;
     void'($value$plusargs("late=%s", late));
     void'($value$plusargs("late_edges=%d", late_edges));
     void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("input_reset=%d", input_reset));
     early        = $test$plusargs("early");
     output_reset = $test$plusargs("output_reset");
     if ((late != "" && late != "rst" && late != "port_hold") || late_edges < 1)
       $fatal(1, "late=%s late_edges=%0d: expected rst or port_hold and at least 1 edge", late, late_edges);
-    if (fault != "" && fault != "tready" && fault != "tvalid" && fault != "port_hold")
-      $fatal(1, "fault=%s: expected tready, tvalid or port_hold", fault);
+    if (fault != "" && fault != "tready" && fault != "tvalid" && fault != "port_hold" && fault != "store")
+      $fatal(1, "fault=%s: expected tready, tvalid, port_hold or store", fault);
 
     if ($value$plusargs("stream=%s", stream_file)) begin
       $readmemh(stream_file, stream);
@@ -191,9 +199,15 @@ module reset_tb;
   initial begin
     if (fault == "tready") force dut.s_axis_tready = 1'b1;
     if (fault == "tvalid") force dut.m_axis_tvalid = 1'b1;
+    if (fault == "store") begin
+      force dut.u_cpl0.ce = 1'b1;
+      force dut.u_cpl0.we = 1'b1;
+    end
     wait (dut.rst === 1'b0);
     release dut.s_axis_tready;
     release dut.m_axis_tvalid;
+    release dut.u_cpl0.ce;
+    release dut.u_cpl0.we;
   end
 
   initial begin
@@ -242,6 +256,13 @@ module reset_tb;
       #(PERIOD / 4);
       valid_at_second = m_axis_tvalid;
       $display("reset again after %0d result beats, m_axis_tvalid %b", out_beats, m_axis_tvalid);
+    end
+    else if (input_reset > 0) begin
+      wait (sent == input_reset);
+      #(PERIOD / 4);
+      $display("reset again after %0d stream beats", sent);
+    end
+    if (output_reset || input_reset > 0) begin
       rst_n  = 1'b0;
       second = 1'b1;
       repeat (reset_cycles) @(posedge clk);
@@ -289,6 +310,24 @@ module reset_tb;
           $display("at %0t: m_axis_tvalid %b while rst %b", $time, m_axis_tvalid, dut.rst);
       end
     end
+  end
+
+  // A store may take a write at the first edge of a reset, from a beat
+  // accepted before it, and at no later edge until the reset ends.
+  logic rst_seen;
+  int   writes_in_reset;
+
+  always @(posedge clk) begin
+    if (rst_seen === 1'b1) begin
+      for (int store = 0; store < 6; store++) begin
+        if (store_writes[store] === 1'b1) begin
+          writes_in_reset++;
+          if (writes_in_reset <= 5)
+            $display("at %0t: store %0d written at an edge after one in reset", $time, store);
+        end
+      end
+    end
+    rst_seen <= dut.rst;
   end
 
   // Out of reset, the logic takes or gives a beat exactly when its port
@@ -352,6 +391,7 @@ module reset_tb;
              ready_in_reset, valid_in_reset);
     $display("reset transfers: logic and port disagree at %0d s_axis and %0d m_axis edges",
              in_disagree, out_disagree);
+    $display("reset stores: %0d writes after the first edge of a reset", writes_in_reset);
     if (order_wrong != 0)
       $display("reset order: %0d of %0d releases not in the order asked for", order_wrong, releases);
     if (output_reset)
@@ -362,8 +402,8 @@ module reset_tb;
     if (plan_file != "")
       $display("reset status: sts_error %b sts_group %0d, expected %b and %0d%s",
                sts_error, sts_group, plan[3][3:0], plan[4][3:0], second ? " (not compared)" : "");
-    if (unknown != 0 || cycles >= CYCLE_MAX || (beats != 0 && results == 0) ||
-        ready_in_reset != 0 || valid_in_reset != 0 || in_disagree != 0 || out_disagree != 0 ||
+    if (unknown != 0 || cycles >= CYCLE_MAX || (beats != 0 && results == 0 && input_reset == 0) ||
+        ready_in_reset != 0 || valid_in_reset != 0 || in_disagree != 0 || out_disagree != 0 || writes_in_reset != 0 ||
         mismatches != 0 || status_wrong || order_wrong != 0 || releases == 0 ||
         (output_reset && valid_at_second !== 1'b1))
       $error("RESET FAIL");

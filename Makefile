@@ -416,6 +416,34 @@ reset-sim-bad: $(BUILD)/reset/cells.v
 equiv: $(NETLIST)
 	$(call equivalence,$(NETLIST),$(BUILD)/equiv)
 
+# Survivors of the sign-off mutant run that no test can tell apart, each
+# proved equal to its module's RTL from a reset. Mutant 90, which the
+# bench catches, is the input that must fail. Mutant 108 must fail the
+# reset simulation, which follows the stores' write strobes.
+include $(ROOT)/tools/mutants.mk
+
+.PHONY: mutant-proofs
+
+MUTANT_PATCHES = $(ROOT)/tests/mutants
+MUTANT_OUT    ?= $(BUILD)/mutants
+SOLVER_FILES   = rtl/ccal_clock_gate.v rtl/ccal_solver.v
+
+mutant-proofs:
+	mkdir -p $(MUTANT_OUT)
+	$(call mutant_proof,$(MUTANT_PATCHES)/96_solver_row_reset.patch,ccal_solver,$(MUTANT_OUT)/96,$(SOLVER_FILES))
+	status=0; $(call mutant_proof,$(MUTANT_PATCHES)/90_solver_wait_free.patch,ccal_solver,$(MUTANT_OUT)/90,$(SOLVER_FILES)) \
+	    > $(MUTANT_OUT)/90.txt 2>&1 || status=$$?; cat $(MUTANT_OUT)/90.txt; \
+	    test $$status -eq 1 && grep -q '^mutant proof: different' $(MUTANT_OUT)/90.txt \
+	    || { echo "mutant 90: exit $$status, not a difference"; exit 1; }
+	rm -rf $(MUTANT_OUT)/108 && mkdir -p $(MUTANT_OUT)/108
+	cp -r $(ROOT)/rtl $(MUTANT_OUT)/108/rtl
+	patch -p1 -s -d $(MUTANT_OUT)/108 < $(MUTANT_PATCHES)/108_ingest_write_reset.patch
+	sed -e 's://.*::' -e '/^ *$$/d' -e 's:^:$(MUTANT_OUT)/108/:' $(RTL_LIST) > $(MUTANT_OUT)/108/files.f
+	! $(MAKE) --no-print-directory reset-sim RTL_LIST=$(MUTANT_OUT)/108/files.f BUILD=$(MUTANT_OUT)/108 \
+	    > $(MUTANT_OUT)/108/reset.log 2>&1
+	grep -E '^reset stores|RESET FAIL' $(MUTANT_OUT)/108/reset.log
+	grep -q 'stores: [1-9][0-9]* writes' $(MUTANT_OUT)/108/reset.log
+
 placed-picture: $(BUILD)/placed.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl

@@ -208,6 +208,11 @@ solving stops once the buffer and the solver's own results are full, and the
 input stream stops when its stores are taken. No result is lost or changed by
 back-pressure of any length.
 
+After a stall of ``m_axis_tready`` of at least 1,500 cycles, with at least
+four solves waiting on complete sets, the first beat of the fourth solve is
+valid within 300 cycles of the first edge with ``m_axis_tready`` high, as long
+as it stays high (specification, section 5.4).
+
 5 Status
 ========
 

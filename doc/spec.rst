@@ -287,6 +287,33 @@ The path from a diagonal's last accumulate to its reciprocal, back at the
 lane operand registers, takes at most 20 cycles. An RTL assertion in the
 solver measures it on every pivot of every run.
 
+5.4 Solver pace after a stall
+-----------------------------
+
+The solver wins every lane slot and every workspace access, so its schedule
+from hand-over to release depends neither on the data nor on the
+normal-equation unit. It sets the pace of the results where the next Gram
+matrix is already drained, as after a long stall of the result stream. A
+stall of ``m_axis_tready`` of at least 1,500 cycles (the block fills after at
+most three solves of 434 cycles, 475 with a second drain), with at least
+four solves waiting on complete sets, leaves two solves in the output
+buffer, a third held by the solver and the next Gram matrix in the
+workspace. The time from the first edge with ``m_axis_tready`` high to the
+first beat of the fourth solve after it, while ``m_axis_tready`` stays high,
+is built up as listed below.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+Eight transfers give the solver's results room  8
+The solver passes its results on and is freed   2
+Solver, from hand-over to release               289
+Bound on the first beat of the fourth solve     300
+==============================================  ======
+
+The first result of a solve reaches the port before the solver's release,
+so the bound holds with the margin of the sum. The RTL gives 292 cycles.
+
 6 Clocking and reset
 ====================
 

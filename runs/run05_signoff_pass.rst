@@ -28,7 +28,7 @@ the verdict below, and every own check of the target passed.
     check_floorplan: passed          (placed and final layout)
     SCAN PASS                        (final netlist, 8 chains)
     RESET PASS                       (idle and with a stream)
-    Verdict: EQUIVALENT (exit 0)     (final netlist against the RTL)
+    equivalent                       (final netlist against the RTL)
 
 The not-applicable checks are: frozen (no ECO against a frozen start),
 antenna (ASAP7 has no antenna rules), rebuilt (no committed view), levels

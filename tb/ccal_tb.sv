@@ -16,6 +16,10 @@ module ccal_tb;
   localparam int TAIL_CYCLES   = 300;
   localparam int IDLE_LIMIT    = 20000;
   localparam int HOLD_CYCLES   = 1500;
+  localparam int RESUME_CYCLES = 400;
+  localparam int RESUME_LIMIT  = 300;
+  localparam int HELD_BEATS    = 24;
+  localparam int HELD_SOLVES   = 4;
   localparam int SOLVE_LIMIT   = 1500;
   localparam int SETTLE_EDGES  = 4;
   localparam int QUIET_AFTER   = 3;
@@ -150,6 +154,7 @@ module ccal_tb;
   int          parse_len;
   int          parse_count;
   bit          first_set_in;
+  int          sets_in;
 
   int unsigned last_progress;
   int unsigned cycle_limit;
@@ -167,6 +172,11 @@ module ccal_tb;
   bit          hold_done;
   bit          hold_active;
   int          hold_stall;
+
+  int unsigned resume_start;
+  int          resume_beats;
+  bit          resume_open;
+  int          resume_latency;
 
   int          event_count;
   int          irq_tests;
@@ -345,6 +355,7 @@ module ccal_tb;
     parse_len      = 0;
     parse_count    = 0;
     first_set_in   = 1'b0;
+    sets_in        = 0;
     last_progress  = 0;
     tail_start     = 0;
     busy_low_since = 0;
@@ -358,6 +369,10 @@ module ccal_tb;
     hold_done      = 1'b0;
     hold_active    = 1'b0;
     hold_stall     = 0;
+    resume_start   = 0;
+    resume_beats   = 0;
+    resume_open    = 1'b0;
+    resume_latency = -1;
     event_count    = 0;
     irq_tests      = 0;
     done_rises     = 0;
@@ -598,8 +613,10 @@ module ccal_tb;
         default: begin
           parse_count++;
           if (s_axis_tlast) begin
-            if (parse_count == parse_len && parse_kind == 4'd4)
+            if (parse_count == parse_len && parse_kind == 4'd4) begin
               first_set_in = 1'b1;
+              sets_in++;
+            end
             if (parse_count == parse_len && parse_kind == 4'd1 &&
                 (en_done != s_axis_tdata[32] || en_error != s_axis_tdata[33])) begin
               en_done_old     = en_done;
@@ -675,6 +692,29 @@ module ccal_tb;
     m_pending      = live && m_axis_tvalid === 1'b1 && !fire_m;
     m_pending_data = m_axis_tdata;
     m_pending_last = m_axis_tlast;
+
+    // Solver pace after the long stall
+    // The stall leaves two solves in the output buffer and a third in the solver, with the next Gram matrix
+    // drained, so the fourth solve after it depends on the solver alone. Its first beat is timed from the first
+    // edge with m_axis_tready high, and at least four solves must have been waiting on complete sets.
+    if (m_hold_run && hold_done && resume_start == 0 && m_axis_tready === 1'b1) begin
+      resume_start = cycle;
+      resume_open  = 1'b1;
+      if (8 * sets_in - solve_count < HELD_SOLVES)
+        report($sformatf("only %0d solves wait on complete sets when the long stall ends", 8 * sets_in - solve_count));
+    end
+    if (resume_open) begin
+      if (resume_beats == HELD_BEATS && m_axis_tvalid === 1'b1) begin
+        resume_latency = int'(cycle - resume_start);
+        resume_open    = 1'b0;
+      end else if (cycle - resume_start >= RESUME_LIMIT) begin
+        report($sformatf("first beat of the fourth solve after the stall not valid within %0d cycles (%0d beats taken)",
+                         RESUME_LIMIT, resume_beats));
+        resume_open = 1'b0;
+      end
+      if (fire_m)
+        resume_beats++;
+    end
 
     // Status: group, flags and interrupt
     // A result transferred at one edge acts on the status at the next edge, the cycle after the transfer, so a
@@ -792,9 +832,15 @@ module ccal_tb;
         report($sformatf("sts_error %b at the end, expected %b", sts_error, final_error));
     end
 
-    if (m_hold_run)
+    if (m_hold_run) begin
       $display("bench: m_axis_tready held low %0d cycles from cycle %0d, s_axis stalled %0d of them",
                HOLD_CYCLES, hold_start, hold_stall);
+      if (resume_latency >= 0)
+        $display("bench: fourth solve after the stall valid %0d cycles after its end (limit %0d)",
+                 resume_latency, RESUME_LIMIT);
+      else if (resume_start == 0)
+        report("the long stall of m_axis_tready did not end");
+    end
     if (irq_play) begin
       $display("bench: sts_irq rose %0d times on a group, %0d on a flag, cleared %0d times; %0d events met a clear",
                done_rises, error_rises, irq_clears, irq_tests);
@@ -897,7 +943,9 @@ module ccal_tb;
           hold_done   = 1'b1;
         end
         m_axis_tready = hold_done;
-      end else if (mid_reset && !mid_reset_begun && s_index + FILL_BEATS >= int'(reset_beat))
+      end else if (m_hold_run && hold_done && cycle - hold_start < HOLD_CYCLES + RESUME_CYCLES)
+        m_axis_tready = 1'b1;
+      else if (mid_reset && !mid_reset_begun && s_index + FILL_BEATS >= int'(reset_beat))
         m_axis_tready = 1'b0;
       else if (irq_play)
         play_interrupt();

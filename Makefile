@@ -324,6 +324,46 @@ clock-tree-bad: $(FLOW_RESULTS)/6_final.odb
 	grep -E '^(FAIL|clock_tree:)' $(BUILD)/clock_tree_bad_pins.log
 	grep -q '^FAIL  no register clock pins at SS' $(BUILD)/clock_tree_bad_pins.log
 
+# ======================================================================
+# Whole-die DRC
+# ======================================================================
+
+.PHONY: drc-full drc-full-bad
+
+# The flow's KLayout deck over the whole die, where sign-off draws a
+# fifth of its windows. Any marker fails. The deck runs from a copy with
+# DRC_THREADS in place of its eight threads, and without its deep mode,
+# so that it runs flat in the deck's own 1 mm tiles and each marker
+# stands at its place on the die. The latch-up rule grows every device
+# by 30 um at once, a merge that had not ended after 50 minutes, so the
+# copy grows them in 30 steps of 1 um, which gives the same shapes.
+DRC_FULL    ?= $(BUILD)/drc_full
+DRC_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+DRC_THREADS ?= 4
+DRC_CASES    = $(ROOT)/tests/cases/drc_bad
+
+drc-full:
+	mkdir -p $(DRC_FULL)
+	rm -f $(DRC_FULL)/6_drc.lyrdb $(DRC_FULL)/6_drc.log $(DRC_FULL)/rules.txt
+	steps=$$(printf '.sized(1.um)%.0s' $$(seq 30)); \
+	sed -e 's/^threads([0-9]*)/threads($(DRC_THREADS))/' -e 's/^deep\r*$$//' \
+	    -e "s/\.sized(30\.um)/$$steps/g" $(PLATFORM_DIR)/drc/asap7.lydrc > $(DRC_FULL)/asap7.lydrc
+	grep -q '^threads($(DRC_THREADS))' $(DRC_FULL)/asap7.lydrc && ! grep -q '^deep' $(DRC_FULL)/asap7.lydrc
+	[ $$(grep -o 'sized(1.um)' $(DRC_FULL)/asap7.lydrc | wc -l) -eq 60 ] && ! grep -q 'sized(30' $(DRC_FULL)/asap7.lydrc
+	klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(DRC_FULL)/6_drc.lyrdb \
+	    -r $(DRC_FULL)/asap7.lydrc > $(DRC_FULL)/6_drc.log 2>&1 \
+	    || { tail -20 $(DRC_FULL)/6_drc.log; exit 1; }
+	python3 $(ROOT)/scripts/drc_rules.py $(DRC_FULL)/asap7.lydrc $(DRC_FULL)/6_drc.lyrdb \
+	    $(DRC_FULL)/rules.txt
+
+# A clean pair of M4 wires must pass, and the same pair 12 nm apart must
+# fail on M4.S.1 alone.
+drc-full-bad:
+	python3 $(DRC_CASES)/gen_drc_bad.py $(DRC_FULL)/cases
+	$(MAKE) --no-print-directory drc-full DRC_GDS=$(DRC_FULL)/cases/clean.gds DRC_FULL=$(DRC_FULL)/clean
+	! $(MAKE) --no-print-directory drc-full DRC_GDS=$(DRC_FULL)/cases/bad.gds DRC_FULL=$(DRC_FULL)/bad
+	grep -qx 'DRC FAIL: 2 markers in 1 rule' $(DRC_FULL)/bad/rules.txt
+	grep -q '^M4.S.1 ' $(DRC_FULL)/bad/rules.txt
 
 # ======================================================================
 # Scan, reset and equivalence

@@ -331,30 +331,44 @@ clock-tree-bad: $(FLOW_RESULTS)/6_final.odb
 .PHONY: drc-full drc-full-bad
 
 # The flow's KLayout deck over the whole die, where sign-off draws a
-# fifth of its windows. Any marker fails. The deck runs from a copy with
-# DRC_THREADS in place of its eight threads, and without its deep mode,
-# so that it runs flat in the deck's own 1 mm tiles and each marker
-# stands at its place on the die. The latch-up rule grows every device
-# by 30 um at once, a merge that had not ended after 50 minutes, so the
-# copy grows them in 30 steps of 1 um, which gives the same shapes.
+# fifth of its windows. Any marker fails. The deck runs in two copies on
+# DRC_THREADS. The latch-up rule grows every device by 30 um at once, a
+# merge that had not ended after 50 minutes in the deck's deep mode, and
+# flat the whole deck stalled on the well rules. So the main copy runs
+# deep, as the flow runs it, without the latch-up rule, and that rule
+# runs alone and flat, growing the devices in 30 steps of 1 um, which
+# gives the same shapes.
 DRC_FULL    ?= $(BUILD)/drc_full
 DRC_GDS     ?= $(FLOW_RESULTS)/6_final.gds
 DRC_THREADS ?= 4
+DRC_DECK     = $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_CASES    = $(ROOT)/tests/cases/drc_bad
+
+# $(call drc_copy,NAME): the deck's copy of that name against the GDS
+drc_copy = klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(DRC_FULL)/$(1).lyrdb \
+               -r $(DRC_FULL)/$(1).lydrc > $(DRC_FULL)/$(1).log 2>&1 \
+           || { tail -20 $(DRC_FULL)/$(1).log; exit 1; }
 
 drc-full:
 	mkdir -p $(DRC_FULL)
-	rm -f $(DRC_FULL)/6_drc.lyrdb $(DRC_FULL)/6_drc.log $(DRC_FULL)/rules.txt
+	rm -f $(DRC_FULL)/*.lyrdb $(DRC_FULL)/*.log $(DRC_FULL)/*.txt
+	sed -e 's/^threads([0-9]*)/threads($(DRC_THREADS))/' -e '/ACTIVE\.LUP\.1/d' \
+	    $(DRC_DECK) > $(DRC_FULL)/main.lydrc
+	grep -q '^threads($(DRC_THREADS))' $(DRC_FULL)/main.lydrc && grep -q '^deep' $(DRC_FULL)/main.lydrc
 	steps=$$(printf '.sized(1.um)%.0s' $$(seq 30)); \
 	sed -e 's/^threads([0-9]*)/threads($(DRC_THREADS))/' -e 's/^deep\r*$$//' \
-	    -e "s/\.sized(30\.um)/$$steps/g" $(PLATFORM_DIR)/drc/asap7.lydrc > $(DRC_FULL)/asap7.lydrc
-	grep -q '^threads($(DRC_THREADS))' $(DRC_FULL)/asap7.lydrc && ! grep -q '^deep' $(DRC_FULL)/asap7.lydrc
-	[ $$(grep -o 'sized(1.um)' $(DRC_FULL)/asap7.lydrc | wc -l) -eq 60 ] && ! grep -q 'sized(30' $(DRC_FULL)/asap7.lydrc
-	klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(DRC_FULL)/6_drc.lyrdb \
-	    -r $(DRC_FULL)/asap7.lydrc > $(DRC_FULL)/6_drc.log 2>&1 \
-	    || { tail -20 $(DRC_FULL)/6_drc.log; exit 1; }
-	python3 $(ROOT)/scripts/drc_rules.py $(DRC_FULL)/asap7.lydrc $(DRC_FULL)/6_drc.lyrdb \
-	    $(DRC_FULL)/rules.txt
+	    -e '/\.output(/{/ACTIVE\.LUP\.1/!d}' -e "s/\.sized(30\.um)/$$steps/g" \
+	    $(DRC_DECK) > $(DRC_FULL)/latchup.lydrc
+	[ $$(grep -c '\.output(' $(DRC_FULL)/latchup.lydrc) -eq 2 ] && ! grep -q '^deep' $(DRC_FULL)/latchup.lydrc
+	[ $$(grep -o 'sized(1.um)' $(DRC_FULL)/latchup.lydrc | wc -l) -eq 60 ] && ! grep -q 'sized(30' $(DRC_FULL)/latchup.lydrc
+	$(call drc_copy,latchup)
+	$(call drc_copy,main)
+	status=0; \
+	for copy in main latchup; do \
+	    python3 $(ROOT)/scripts/drc_rules.py $(DRC_FULL)/$$copy.lydrc $(DRC_FULL)/$$copy.lyrdb \
+	        $(DRC_FULL)/$$copy.txt || status=1; \
+	done; \
+	cat $(DRC_FULL)/main.txt $(DRC_FULL)/latchup.txt > $(DRC_FULL)/rules.txt; exit $$status
 
 # A clean pair of M4 wires must pass, and the same pair 12 nm apart must
 # fail on M4.S.1 alone.
@@ -362,8 +376,9 @@ drc-full-bad:
 	python3 $(DRC_CASES)/gen_drc_bad.py $(DRC_FULL)/cases
 	$(MAKE) --no-print-directory drc-full DRC_GDS=$(DRC_FULL)/cases/clean.gds DRC_FULL=$(DRC_FULL)/clean
 	! $(MAKE) --no-print-directory drc-full DRC_GDS=$(DRC_FULL)/cases/bad.gds DRC_FULL=$(DRC_FULL)/bad
-	grep -qx 'DRC FAIL: 2 markers in 1 rule' $(DRC_FULL)/bad/rules.txt
-	grep -q '^M4.S.1 ' $(DRC_FULL)/bad/rules.txt
+	grep -qx 'DRC FAIL: 2 markers in 1 rule' $(DRC_FULL)/bad/main.txt
+	grep -q '^M4.S.1 ' $(DRC_FULL)/bad/main.txt
+	grep -q '^DRC PASS' $(DRC_FULL)/bad/latchup.txt
 
 # ======================================================================
 # Scan, reset and equivalence

@@ -336,8 +336,8 @@ clock-tree-bad: $(FLOW_RESULTS)/6_final.odb
 # merge that had not ended after 50 minutes in the deck's deep mode, and
 # flat the whole deck stalled on the well rules. So the main copy runs
 # deep, as the flow runs it, without the latch-up rule, and that rule
-# runs alone and flat, growing the devices in 30 steps of 1 um, which
-# gives the same shapes.
+# runs alone and flat, on the deck's input layers only, growing the
+# devices in 30 steps of 1 um, which gives the same shapes.
 DRC_FULL    ?= $(BUILD)/drc_full
 DRC_GDS     ?= $(FLOW_RESULTS)/6_final.gds
 DRC_THREADS ?= 4
@@ -356,9 +356,9 @@ drc-full:
 	    $(DRC_DECK) > $(DRC_FULL)/main.lydrc
 	grep -q '^threads($(DRC_THREADS))' $(DRC_FULL)/main.lydrc && grep -q '^deep' $(DRC_FULL)/main.lydrc
 	steps=$$(printf '.sized(1.um)%.0s' $$(seq 30)); \
+	sed -n -e '1,/^# DRC section/p' -e '/ACTIVE\.LUP\.1/p' -e '/^<\/text>/,$$p' $(DRC_DECK) | \
 	sed -e 's/^threads([0-9]*)/threads($(DRC_THREADS))/' -e 's/^deep\r*$$//' \
-	    -e '/\.output(/{/ACTIVE\.LUP\.1/!d}' -e "s/\.sized(30\.um)/$$steps/g" \
-	    $(DRC_DECK) > $(DRC_FULL)/latchup.lydrc
+	    -e "s/\.sized(30\.um)/$$steps/g" > $(DRC_FULL)/latchup.lydrc
 	[ $$(grep -c '\.output(' $(DRC_FULL)/latchup.lydrc) -eq 2 ] && ! grep -q '^deep' $(DRC_FULL)/latchup.lydrc
 	[ $$(grep -o 'sized(1.um)' $(DRC_FULL)/latchup.lydrc | wc -l) -eq 60 ] && ! grep -q 'sized(30' $(DRC_FULL)/latchup.lydrc
 	$(call drc_copy,latchup)

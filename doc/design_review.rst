@@ -200,3 +200,127 @@ The findings and their coverage are listed below.
        ``s_axis_tready`` and ``m_axis_tvalid`` (spec 6.2, interface 6).
      - ``test=reset_packet``, ``test=reset_solve`` (no transfer while
        ``rst_n`` is low)
+
+3 Findings on the signed-off layout
+===================================
+
+The signed-off layout of run 5, its hand-off views and the evidence of its
+checks were reviewed in the same way. These findings concern the hand-off and
+the strength of the evidence, not the function, and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-21
+     - The abstract obstructs every occupied layer over the whole outline, so
+       M1 to M7 are closed over the keep-out too, and the chip can neither
+       place the process and thermal monitor there nor route to it.
+     - medium
+     - The abstract is open below M8 over the keep-out and closed elsewhere;
+       the integration notes say how the monitor is placed and reached
+       (integration 3). The kit's technology LEF has no overlap layer, so
+       the outline stays a rectangle.
+     - ``make check-lef`` on the built abstract (outline, pins, supply
+       straps, nothing below M8 in the keep-out), which fails on the old
+       abstract and on ``tests/cases/lef_bad``; sign-off fault
+       ``keepout_obstructed_in_abstract``
+   * - DR-22
+     - The own checks are shown to fail only by hand-run ``-bad`` targets, and
+       sign-off's ``faults`` check has no entry, so a check that stopped
+       catching its fault would pass unnoticed.
+     - medium
+     - One ``[[fault]]`` per own check of ``make signoff`` in the sign-off
+       configuration: a sliced register off its site, a cell and an M3 wire
+       in the keep-out, a pin on the wrong edge, a cut scan chain, the
+       interrupt register without reset, a changed gate in the final
+       netlist, an obstruction in the abstract's keep-out, a perturbed
+       timing model and an unextracted clock net.
+     - Sign-off ``faults``
+   * - DR-23
+     - Five mutants survive the bench and rest on reading alone. Two change
+       behaviour: a solve up to 39 cycles longer, and a store written while
+       the block is in reset.
+     - medium
+     - Mutant 90 is killed by a bound on the solver's pace after a stall
+       (spec 5.4), mutant 108 by the rule that no store is written after the
+       first edge of a reset (spec 6.2), and mutant 96 is proved equal to the
+       solver's RTL from a reset by the equivalence checker. Mutants 4 and
+       104 stay survivors: the checker gave no answer within 900 s, and no
+       test at the ports can tell them apart (``tb/README.rst``, section 3).
+     - Sign-off mutants (29 of 30, 17 of 20); ``test=backpressure``;
+       ``make reset-sim``; ``make mutant-proofs``
+   * - DR-24
+     - The two pairs of the reset synchronizer can resolve one release of
+       ``rst_n`` on different edges, and neither order was run. The
+       documents disagreed on the number of flops and on whether they are
+       chain members.
+     - medium
+     - None in the RTL: in either order no port is open while the logic
+       behind it is in reset (spec 6.2). The specification, interface,
+       integration notes, constraints and the sign-off crossing now say four
+       flip-flops in two pairs, with an asynchronous set, on no chain.
+     - ``make reset-sim``: runs with the internal reset pair and the port
+       hold pair each released one edge late, also on a second reset that
+       meets a waiting result; four bad runs in ``make reset-sim-bad``
+   * - DR-25
+     - The SLVT share of 8.7% counted fill and tap cells in its denominator,
+       well below the share of logic cells that the 35% limit is about.
+     - low
+     - The share counts logic cells only (cells with a signal output); both
+       figures are printed with their denominators: 10.9% of 55,918 logic
+       cells, 8.7% of all standard-cell instances.
+     - ``scripts/check_floorplan.tcl`` on the placed and final layout;
+       ``make check-floorplan-bad``
+   * - DR-26
+     - Utilization was given as 54.1% and 57.7% in the README and as 62.8%
+       and 62.9% in the run table, with no single definition.
+     - low
+     - One definition (spec 7.1): logic, tap and macro area over the core
+       less the keep-out, fill and decap not counted, computed by
+       ``scripts/check_floorplan.tcl`` and used in every table.
+     - ``scripts/check_floorplan.tcl``; README and run table
+   * - DR-27
+     - The sign-off deck checks 66 of the die's 330 windows a run, so four
+       fifths of the die have no DRC record.
+     - low
+     - ``make drc-full`` runs the flow's KLayout deck over the whole die of
+       the final GDS (runs/run06). It finds markers only in rules that
+       sign-off counts as stock: errors of the deck (V5.M6.AUX.2 and
+       V7.M8.AUX.2 on the wrong edges, M8.W.2 on M8 shorter than its range),
+       the via arrays of the supply stacks (V4, V6, V7 AUX.2), tip and
+       parallel-run rules on M4 and M5 that the platform's technology LEF
+       does not give the router, and the kit's own cells. None was fixed:
+       the deck and the cells are the kit's, one-column stacks would
+       quadruple the stacks' resistance against an IR drop of 1.53% of 2%,
+       and the routing rules need a changed technology LEF, which was not
+       tried. Open.
+     - ``runs/run06_full_die_drc.rst``; ``make drc-full-bad``
+   * - DR-28
+     - The timing models were written for the functional mode only and never
+       compared with the block's own timing; the scan ports' arcs, the
+       insertion delay and the port figures were not shown to agree with
+       sign-off, and the hand-off SDC was the functional one.
+     - medium
+     - SS and FF models of both modes, one session each, and the SDC of both
+       modes in the views. The models ask up to 14 ps more hold of the
+       capture stream than sign-off, because their timer lowers the delay
+       of a cell whose two inputs switch together; the check allows that
+       pessimism up to 15 ps and 5 ps of optimism (integration 2).
+     - ``make check-models`` on the four models (325 figures each);
+       ``make check-models-bad``; sign-off fault ``timing_model_perturbed``
+   * - DR-29
+     - Clock insertion delay and skew at SS and FF appeared only in run
+       records, though the chip's clock must be balanced to them.
+     - low
+     - ``scripts/clock_tree.tcl`` measures insertion delay (min, mean, max)
+       and skew over the 11,661 register and 6 SRAM clock pins, and the clock
+       cells by Vt, one corner a session; the figures are in the README and
+       integration 4.
+     - ``make clock-tree`` in ``make signoff``; ``make clock-tree-bad``;
+       sign-off fault ``clock_net_unextracted``

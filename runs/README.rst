@@ -24,17 +24,24 @@ functional mode (setup at SS, hold at FF). Overflow counts the global
 route's edges short of tracks, and in brackets the tracks over the
 capacity less the platform's 25 % reserve. DRC gives the router's
 violations and the markers that sign-off's deck judges. Area is the cell
-area without fill, taps and macros.
+area without fill, taps and macros. Util is the utilization of the
+specification, section 7.1 (logic, tap and macro area over the core less
+the keep-out), as ``scripts/check_floorplan.tcl`` computes it on the final
+layout; the layouts of runs 0 to 3 were not kept, so they have no figure
+of that definition.
 
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (um2)    Util (%)
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
-0    placement [#]_       +35.1     0     -13.8    -- [#]_     --         --            55.9
+0    placement [#]_       +35.1     0     -13.8    -- [#]_     --         --            --
 1    GDS, timing checks   +25.0     0     +7.9     0 (2,556)   0 / --     9,269 [#]_    --
-2    full sign-off        +19.2     0     +7.2     0 (2,507)   0 / 2,095  9,240         62.9
-3    full sign-off        +18.7     0     +3.4     0 (789)     0 / 0      9,191         62.7
-4    full sign-off        +28.6     0     +8.9     0 (1,093)   0 / 0      9,198         62.8
-5    SIGNOFF PASS         +28.6     0     +8.9     0 (1,093)   0 / 0      9,198         62.8
+2    full sign-off        +19.2     0     +7.2     0 (2,507)   0 / 2,095  9,240         --
+3    full sign-off        +18.7     0     +3.4     0 (789)     0 / 0      9,191         --
+4    full sign-off        +28.6     0     +8.9     0 (1,093)   0 / 0      9,198         57.7
+5    SIGNOFF PASS         +28.6     0     +8.9     0 (1,093)   0 / 0      9,198         57.7
+6    whole-die DRC [#]_   --        --    --       --          record     --            --
+7    SIGNOFF PASS         +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
+8    SIGNOFF PASS         +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -42,6 +49,7 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] Global placement overflow 0.0997; no global route.
 .. [#] The flow's design area less the macros; the deck and the area
    checks did not run.
+.. [#] The flow's KLayout deck over the whole die of run 5's layout.
 
 3 Records
 =========
@@ -62,4 +70,9 @@ run04_signoff.rst          Rebuild on the current RTL, sign-off of the
                            routed layout
 run05_signoff_pass.rst     Recorded figures reproduced, SIGNOFF PASS, memory
                            paths for DR-11
+run06_full_die_drc.rst     The flow's DRC deck over the whole die (DR-27)
+run07_hold_at_ff.rst       Hold ends at FF, their spread over runs 1 to 4,
+                           the routed-layout hold round
+run08_release.rst          Sign-off with every fault entry, the release run
+                           and the recorded figures
 =========================  ==================================================

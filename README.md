@@ -10,54 +10,83 @@ sends eight 24-bit complex responses per subband on an AXI4-Stream output.
 
 ![Routed ccal](doc/figures/ccal_routed.png)
 
-Routed layout (commit 9ff92a3): capture buffers and correlation store in the
-west column, coupler stores facing across a channel on the south edge, the
-workspace east of them, and the empty keep-out in the southeast corner.
+Routed layout (run 8, commit 003f6cc): capture buffers and correlation store
+in the west column, coupler stores facing across a channel on the south
+edge, the workspace east of them, and the empty keep-out in the southeast
+corner.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
 of the full sign-off run of the routed layout, built by `make signoff`
-from a clean build folder at commit 9ff92a3 (the same figures as the
-recorded run at d66e0ab), unless the row names another run.
+from a clean build folder at commit 003f6cc (run 8 in `runs/`, figures
+recorded at 15afce0), unless the row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, extracted | 813.8 ps, slack >= 0 | +28.6 ps, TNS 0 | sign-off slack |
-| Hold, SS and FF | slack >= 0 | +8.9 ps (FF) | sign-off slack |
-| Shift mode at 10 ns | slack >= 0 | +90.2 ps setup (SS) | sign-off slack, run 4 |
+| Hold, SS and FF | slack >= 0 | +9.1 ps (FF, scan shift paths), +27.1 ps (SS) | sign-off slack |
+| Shift mode at 10 ns | slack >= 0 | +90.2 ps setup (SS), +9.1 ps hold (FF) | sign-off slack |
 | Port budgets, skew at port registers | locked limits | pass | sign-off sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | pass | sign-off electrical |
 | Throughput at LANES = 4 | <= 480 cycles a solve | 434 | bench `test=workload` |
-| Instances | about 50,000 (limit 100,000) | 49,638 synthesized, 55,901 placed | sign-off size, run 4 |
-| Utilization less the keep-out | 54% at the start | 54.1% synthesized, 57.7% final | `scripts/check_floorplan.tcl` |
-| SLVT share | <= 35% of cells | 8.7% (final, fill included) | `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | <= 2% | 1.53% | sign-off ir, run 4 |
-| DRC, LVS, routing, antennas | clean | clean (antennas: no ASAP7 rules) | sign-off drc, lvs, routing |
-| Keep-out, pins, macros, chains, slices | as planned | pass on the final layout | `scripts/check_floorplan.tcl` |
+| Instances | about 50,000 (limit 100,000) | 49,638 synthesized, 55,918 placed | sign-off size |
+| Outline | 212.22 x 141.48 um, fixed at RTL freeze | 30,024.9 um2 | sign-off goals |
+| Utilization less the keep-out (spec 7.1) | 54% at the start | 54.1% synthesized, 56.1% placed, 57.7% final | `scripts/check_floorplan.tcl` |
+| SLVT share | <= 35% of cells | 10.9% of 55,918 logic cells (8.7% of all 127,930 instances, fill included) | `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | <= 2% | 1.53% (estimate: typical SRAM power) | sign-off ir |
+| DRC, LVS, routing, antennas | clean | clean on sign-off's 66 windows (antennas: no ASAP7 rules) | sign-off drc, lvs, routing |
+| Whole-die DRC, flow's deck | no marker | open: markers of stock classes from M4 up, see `runs/run06_full_die_drc.rst` | `make drc-full` |
+| Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | `scripts/check_floorplan.tcl` |
+| Abstract | keep-out free below M8 | pass | `make check-lef` |
+| Timing models, SS and FF, both modes | agree with the block | pass; capture stream up to 14 ps pessimistic | `make check-models` |
+| Clock insertion, SS (min, mean, max) | none | 153.2, 167.1, 180.6 ps; skew 27.5 ps | `make clock-tree` |
+| Clock insertion, FF (min, mean, max) | none | 98.2, 110.2, 120.8 ps; skew 22.6 ps | `make clock-tree` |
+| Clock cells by Vt | none | 704 buffers, all SLVT; 82 clock gates, LVT | `make clock-tree` |
 | Scan shift through every chain | 8 chains | pass, 1,457 or 1,458 flops each | `make scan-sim-final` |
-| No unknown control output after reset | four-state | pass | `make reset-sim` |
-| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass, pass, 29/30 and 16/20 | sign-off function checks |
-| Power, workload at SS | no limit | 58.2 mW | sign-off power |
+| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass | `make reset-sim` |
+| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass, 99.2% lines and 97.0% branches, 29/30 and 17/20 | sign-off function checks |
+| Faults of the own checks | each caught | 10 of 10 | sign-off faults |
+| Power, workload at SS | no limit | 58.2 mW (estimate: typical SRAM views) | sign-off power |
 
 ## Status
 
-Signed off: a clean `make signoff` at commit 9ff92a3 ended in SIGNOFF PASS
-(29 checks passed, 5 not applicable with their reasons in
-`runs/run05_signoff_pass.rst`), and every own check of the target passed on
-the final layout and netlist. The figures equal those recorded in
+Signed off: a clean `make signoff` at commit 003f6cc ended in SIGNOFF PASS
+(29 checks passed; frozen, antenna, rebuilt and levels not applicable with
+their reasons, and record written rather than compared), with all 10 fault
+entries caught and every own check of the target passing on the final
+layout, netlist and views. `signoff run signoff/ccal.toml --release` then
+passed on the same build at commit 15afce0 (SIGNOFF PASS, 30 checks
+passed, the figures within 2% of those recorded). The figures are recorded in
 `runs/signoff.csv`, and `signoff/pending` is empty.
 
-The design is flat, so flat timing across a hierarchy does not apply. The
-deck samples 66 of the die's 330 windows each run; a second draw and a
-whole-die run of the M7 width rule also passed, and the other windows are
-unchecked. The SRAMs have typical-only timing views and no layout, so the
-power and IR drop figures are estimates and the macros are black boxes at
-DRC. The project's equivalence proof of a netlist to the RTL lets an unknown
-of the RTL take any value, because about 10,000 datapath registers take no
-reset; with unknowns held free the proof was inconclusive after 15 minutes. Five mutants survive the bench; `tb/README.rst` gives the
-reading of each, and none was proved equivalent by a tool. Hold at FF is
-thin: +8.9 ps here, and +3 to +9 ps over the layouts of runs 1 to 4.
+Open or weak:
+
+- The flow's KLayout deck over the whole die finds markers from M4 up in
+  rules that sign-off counts as stock: errors of the deck, the via arrays
+  of the supply stacks, and tip and parallel-run rules on M4 and M5 that
+  the platform's technology LEF does not give the router. None was fixed,
+  and the front-end and V0 to M3 rules did not finish over the whole die
+  (`runs/run06_full_die_drc.rst`). Sign-off's deck, on 66 of the die's 330
+  windows a run, is the verdict.
+- Hold at FF is +9.1 ps, set by scan shift paths; the repair round on the
+  routed layout now holds every end to 10 ps by the flow's extraction, and
+  sign-off reads up to 0.9 ps less (`runs/run07_hold_at_ff.rst`).
+- Mutants 4 and 104 survive the bench; the equivalence checker gave no
+  answer on either within 900 s (`tb/README.rst`, section 3). Mutant 108
+  is caught only by the project's reset simulation, which may read inside
+  the design, so the sign-off mutant run still counts it.
+- The timing models ask up to 14 ps (SS) and 8 ps (FF) more hold of
+  `s_axis_tdata` than the block needs, because their timer lowers the delay
+  of a cell whose two inputs switch together (`doc/integration.rst`,
+  section 2).
+- The SRAMs have typical-only timing views and no layout, so the power and
+  IR drop figures are estimates and the macros are black boxes at DRC.
+- The project's equivalence proof of a netlist to the RTL lets an unknown
+  of the RTL take any value, because about 10,000 datapath registers take
+  no reset; with unknowns held free the proof was inconclusive after 15
+  minutes.
+- The design is flat, so flat timing across a hierarchy does not apply.
 
 The RTL was frozen at commit 3352733 with LANES = 4 and the outline
 212.22 x 141.48 um (specification, section 10).
@@ -74,9 +103,11 @@ is the project's sign-off.
 |---|---|
 | `make ci` | The checks of every landing (about 5 minutes); `.ci/run` installs what it needs and calls it |
 | `make synth floorplan place cts grt route eco final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change |
-| `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
-| `make signoff` | Clean rebuild to the views, the full sign-off run and the own checks (about 15 minutes) |
-| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv` | The project's own checks; each has a `-bad` or failing-input demonstration |
+| `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode |
+| `make signoff` | Clean rebuild to the views, the full sign-off run with its fault entries, and the own checks (about 45 minutes) |
+| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree` | The project's own checks; each has a `-bad` or failing-input demonstration |
+| `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |
+| `make mutant-proofs` | The equivalence proof of mutant 96, and mutants 90 and 108 shown caught |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the model |
 
 The build folder is `build/`, which is not committed.

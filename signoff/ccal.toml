@@ -141,3 +141,21 @@ command = "make check-models"
 says    = "MODEL FAIL  ccal_ss_func.lib"
 needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def",
            "build/ccal/flow/results/asap7/ccal/base/6_final.spef"]
+
+# ----------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------
+
+# make views writes each of them again from the final layout, and they
+# must equal the committed copies (Liberty within 1%).
+[[rebuilt]]
+committed = "views/ccal.lef"
+built     = "build/ccal/views/ccal.lef"
+
+[[rebuilt]]
+committed = "views/ccal_*.lib"
+built     = "build/ccal/views/ccal_*.lib"
+
+[[rebuilt]]
+committed = "views/ccal_*.sdc"
+built     = "build/ccal/views/ccal_*.sdc"

@@ -154,8 +154,14 @@ views:
 	cp $(FLOW_RESULTS)/6_final.v    $(VIEWS)/$(DESIGN).v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(FLOW_RESULTS)/6_final.gds  $(VIEWS)/$(DESIGN).gds
+	$(MAKE) --no-print-directory chains
 
-.PHONY: check-lef check-lef-bad check-models check-models-bad
+.PHONY: check-lef check-lef-bad check-models check-models-bad pin-table
+
+# The pin and supply strap tables of the integration notes, committed
+# with their generator
+pin-table:
+	tclsh $(ROOT)/scripts/pin_table.tcl $(VIEWS)/$(DESIGN).lef $(ROOT)/doc/pin_table.rst
 
 # The abstract against the outline, pin plan, supply pins and keep-out
 LEF_BAD = $(ROOT)/tests/cases/lef_bad
@@ -234,8 +240,8 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # own checks, which OWN_CHECKS names as make targets. Both always run,
 # and either failing fails the target. Sign-off reads the constraints
 # as committed, so scan_en is held in each mode there.
-OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final reset-sim equiv-final \
-                check-lef check-models clock-tree
+OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
+                equiv-final check-lef check-models clock-tree
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -422,6 +428,35 @@ scan-sim-bad:
 	! $(call simulate,scan_tb,$(BUILD)/scan_bad/sim.log,$(call scan_files,$(SCAN_BAD),$(BUILD)/scan_bad))
 	grep -E '^chain|flops are|SCAN' $(BUILD)/scan_bad/sim.log
 	grep -q 'SCAN FAIL' $(BUILD)/scan_bad/sim.log
+
+# Chain description of the final netlist for the chip's test team, held
+# to the lengths and parities that the shift test saw
+.PHONY: chains check-chains check-chains-bad
+
+CHAINS_TXT   = $(VIEWS)/$(DESIGN)_chains.txt
+SCAN_LOG    ?= $(BUILD)/scan/sim.log
+WRITE_CHAINS = python3 $(ROOT)/scripts/write_chains.py
+
+chains: $(CHAINS_TXT)
+
+$(CHAINS_TXT): $(FLOW_RESULTS)/6_final.v $(ROOT)/scripts/write_chains.py $(ROOT)/constraints/ccal_shift.sdc
+	mkdir -p $(@D)
+	$(WRITE_CHAINS) $< $@
+
+check-chains: $(CHAINS_TXT)
+	$(WRITE_CHAINS) --compare $(CHAINS_TXT) $(SCAN_LOG)
+
+# The description with chain 3 one flop longer
+CHAINS_BAD = $(BUILD)/chains_bad
+
+check-chains-bad: $(CHAINS_TXT)
+	mkdir -p $(CHAINS_BAD)
+	awk '/^chain /{chain = $$2} chain == 3 && $$1 == "length" {$$0 = "  length        " $$2 + 1} 1' \
+	    $(CHAINS_TXT) > $(CHAINS_BAD)/$(DESIGN)_chains.txt
+	! $(WRITE_CHAINS) --compare $(CHAINS_BAD)/$(DESIGN)_chains.txt $(SCAN_LOG) > $(CHAINS_BAD)/compare.log 2>&1
+	cat $(CHAINS_BAD)/compare.log
+	grep -q '^chain 3: length [0-9]* described' $(CHAINS_BAD)/compare.log
+	test $$(grep -c '^chain' $(CHAINS_BAD)/compare.log) -eq 1
 
 # RTL from an unknown state, idle and with one set of the bench cases
 RTL_SOURCES = $(foreach file,$(shell sed -e 's://.*::' $(RTL_LIST)),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))

@@ -159,3 +159,16 @@ built     = "build/ccal/views/ccal_*.lib"
 [[rebuilt]]
 committed = "views/ccal_*.sdc"
 built     = "build/ccal/views/ccal_*.sdc"
+
+[[rebuilt]]
+committed = "views/ccal_chains.txt"
+built     = "build/ccal/views/ccal_chains.txt"
+
+# The chain check compares with the shift simulation's log, which the
+# own checks write after the sign-off run, so the fault runs both.
+[[fault]]
+name    = "chain_description_wrong"
+build   = "tclsh tests/faults/chain_description_wrong.tcl"
+command = "make scan-sim-final check-chains"
+says    = "chain 5: length 1458 described"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]

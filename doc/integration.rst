@@ -19,7 +19,11 @@ arithmetic, floorplan and grid in the Organettor-CCAL specification.
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/ccal/views/``, and ``make signoff`` rebuilds them from a clean
-checkout. The views are listed below.
+checkout. The abstract, the timing models, the constraints and the chain
+description are also committed under ``views/``, and sign-off holds each
+committed copy to the one just built (Liberty within 1%). The GDS (86 MB),
+the netlist (7.4 MB) and the parasitics (76 MB) are built only. The views
+are listed below.
 
 ======================  ===========================================================
 File                    Contents
@@ -35,6 +39,7 @@ File                    Contents
 ``ccal.spef``           Parasitics of the final layout
 ``ccal_func.sdc``       Constraints of the functional mode, as timed at SS
 ``ccal_shift.sdc``      Constraints of the shift mode, as timed at SS
+``ccal_chains.txt``     Scan chains: ports, lengths, parities and flop order
 ======================  ===========================================================
 
 Each timing model is written in a session with its corner and mode alone,
@@ -82,6 +87,12 @@ next to the FFT's output registers, the result stream on the east edge north
 of the keep-out, the status group, ``clk`` and ``rst_n`` on the north edge,
 and the scan ports on the south edge west of the keep-out.
 
+The position, layer and direction of every signal pin, and the supply
+straps by net, are tabled in the Organettor-CCAL pin table, which ``make
+pin-table`` writes from the abstract. The 1.6 um straps are those of the
+grid, and the two 1.2 um straps of each net are the vertical sides of the
+ring.
+
 4 Timing
 ========
 
@@ -114,6 +125,11 @@ The tree has 704 buffers, all SLVT, and 82 clock gates, all LVT, and no
 inverter. The models' clock tree paths span 146.7 to 183.7 ps at SS and
 95.6 to 121.3 ps at FF, early to late at a 20 ps slew.
 
+Hold at FF is met with +9.1 ps in the block, set by scan shift paths. Flat
+timing of the block inside a chip loses 4 to 6 ps of this margin on the
+block's registers, so the chip's own flat timing must still show that hold
+met.
+
 ``rst_n`` is asynchronous. Its release must reach the pin within one clock
 period of its source, which the block's constraints bound from the pin.
 
@@ -131,9 +147,34 @@ The 8 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 10 ns with
 flops. The four flip-flops of the reset synchronizer have an asynchronous
 set and are on no chain. ``rst_n`` is held high while the chains shift.
 
+The chain description ``ccal_chains.txt`` is written from the final netlist
+by ``make chains``. Its header gives the block, the shift clock (``clk`` at
+10 ns), ``scan_en`` active high, the number of chains and scan flops, and
+the SHA-256 digest of the netlist that it describes. For each chain it
+lists the ``scan_in`` and ``scan_out`` ports, the length and the parity
+from ``scan_in`` to ``scan_out``, and the flops in order from ``scan_in``,
+each marked where the bit that it holds is the inverse of the bit taken at
+``scan_in``. ``make check-chains`` compares the lengths and parities with
+the shift simulation of the same netlist and fails on any difference.
+
 6 Power
 =======
 
 Static IR drop is held to 2% of the supply on each rail inside the block, fed
-at its M9 straps. The drop of the chip's grid above the block adds to it, so
-the chip's share must be budgeted on top.
+at its M9 straps. The block's own drop is 1.53% on the worse rail, computed
+with ideal supplies at its M9 pins. The 2% limit is shared between the
+levels of the chip, so the chip's grid must hold its own drop, measured at
+the block's M9 pins, within the remaining 0.47% of the supply.
+
+The power of the workload run at SS is 58.2 mW (run 8, bench
+``test=workload``). It is an estimate, because the SRAMs have typical views
+only.
+
+7 SRAM views
+============
+
+The six SRAMs have typical timing views only, which the block's timing uses
+with a 10% derate in place of the 5% OCV, and no layout. In the GDS they are
+empty cells of their macro names, and they are black boxes at DRC and LVS.
+The chip must replace them with the real memories' timing views and layout,
+and run its own DRC, LVS and timing with those.

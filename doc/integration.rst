@@ -80,7 +80,21 @@ placement check must accept that overlap of the two outlines. Its signal
 routes enter from the south and east edges of the outline, because the
 block's obstructions close the keep-out to the north and west. The block's
 M8 ring and M9 straps cross the keep-out, so the monitor may have no shape
-on M8 or M9 there, and the chip's own M8 and M9 may cross it too.
+on M8 or M9 there, and the chip's own M8 and M9 may cross it too. The
+monitor takes its supply from the chip on M1 to M7, from the south or east
+like its signals.
+
+The slicing script ``flow/slices.tcl`` runs in the flow before global
+placement. It finds the lane registers by name (``gen_lane[L].u_lane.WORD[BIT]``
+of the netlist), places each operand and accumulator bit on a free
+site of its lane's columns, fixes it there, and writes every register's
+name, site (x, y in um) and orientation to ``slices.txt`` in the flow's
+results (4,272 registers). ``scripts/check_floorplan.tcl`` reads a DEF of
+the block and that file (``CHECK_DEF``, ``CHECK_SLICES`` and
+``CHECK_CONFIG=flow/config.mk``, run by OpenROAD) and reports every sliced
+register that is missing or off its site, together with the keep-out, pin
+and chain checks. After a chip-level ECO of the block's cells the chip team
+can run it on the block's DEF written from the chip database.
 
 The port edges follow the data flow: the capture stream on the west edge,
 next to the FFT's output registers, the result stream on the east edge north

@@ -10,11 +10,12 @@ Organettor-CCAL 1.0 release notes
 =========
 
 Organettor-CCAL 1.0 is the routed ``ccal`` hard macro, released at commit
-RELEASE_COMMIT. It contains the RTL as frozen at commit 3352733 (LANES = 4,
+a3945e0. It contains the RTL as frozen at commit 3352733 (LANES = 4,
 outline 212.22 x 141.48 um), the layout built from that RTL, and the
-hand-off views of the layout. The layout was built and signed off by
-``make signoff`` from an empty build folder at commit 003f6cc (run 8), and
-its figures were recorded at commit 15afce0. The ports are defined in the
+hand-off views of the layout. At that commit the layout was built and
+signed off by ``make signoff`` from an empty build folder (run 9), and the
+release run of the sign-off passed on the same build. Its figures equal
+those recorded by run 8. The ports are defined in the
 Organettor-CCAL interface document, and the block's placement, timing,
 reset and power in the Organettor-CCAL integration notes.
 
@@ -51,28 +52,31 @@ File                       Contents                                     Check
 positions and supply straps of the abstract are tabled in the
 Organettor-CCAL pin table.
 
-The chain description and ``make check-chains`` were added after run 8,
-so they are not among the checks of that run.
+The abstract, the four timing models, both constraints files and the chain
+description are committed under ``views/``, and sign-off holds each
+committed copy to the one just built (Liberty within 1%).
 
 3 Sign-off
 ==========
 
-Run 8 ended as follows, with every own check of the target passing on
+Run 9 ended as follows, with every own check of the target passing on
 the final layout, netlist and views::
 
-    PASS  faults       10 of 10 items passed, 843 s
-    SIGNOFF PASS ccal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-
-The release run of the sign-off on the same build at commit 15afce0
-compared the figures with those recorded::
-
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 691 s
     PASS  record       16 of 16 items passed, 0 s
-    SIGNOFF PASS ccal: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ccal: 31 passed; not applicable: frozen, antenna, levels
 
-The main figures of run 8 are given below.
+The release run of the sign-off on the same build::
+
+    PASS  faults       11 of 11 items passed, 717 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ccal: 31 passed; not applicable: frozen, antenna, levels
+
+The main figures of run 9 are given below.
 
 =================================  ==================  ================================================
-Figure                             Limit               Run 8
+Figure                             Limit               Run 9
 =================================  ==================  ================================================
 Setup slack, SS 0.63 V 100 C       >= 0 at 813.8 ps    +28.6 ps, TNS 0
 Hold slack, FF                     >= 0                +9.1 ps (scan shift paths)
@@ -90,7 +94,7 @@ Clock insertion, FF                none                98.2 to 120.8 ps, skew 22
 Scan chains                        8                   1,457 or 1,458 flops each
 Coverage, lines and branches       90%                 99.2% and 97.0%
 Mutants caught, all and control    26/30, 14/20        29/30, 17/20
-Fault entries caught               each                10 of 10
+Fault entries caught               each                11 of 11
 =================================  ==================  ================================================
 
 4 Known limitations

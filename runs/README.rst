@@ -42,6 +42,7 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 6    whole-die DRC [#]_   --        --    --       --          record     --            --
 7    SIGNOFF PASS         +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
 8    SIGNOFF PASS         +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
+9    release 1.0          +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -75,4 +76,6 @@ run07_hold_at_ff.rst       Hold ends at FF, their spread over runs 1 to 4,
                            the routed-layout hold round
 run08_release.rst          Sign-off with every fault entry, the release run
                            and the recorded figures
+run09_release_1_0.rst      Release 1.0: committed views, sign-off, release
+                           run and CI at one commit
 =========================  ==================================================

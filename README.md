@@ -10,7 +10,7 @@ sends eight 24-bit complex responses per subband on an AXI4-Stream output.
 
 ![Routed ccal](doc/figures/ccal_routed.png)
 
-Routed layout (run 8, commit 003f6cc): capture buffers and correlation store
+Routed layout (release 1.0, run 9, commit a3945e0): capture buffers and correlation store
 in the west column, coupler stores facing across a channel on the south
 edge, the workspace east of them, and the empty keep-out in the southeast
 corner.
@@ -18,9 +18,9 @@ corner.
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the full sign-off run of the routed layout, built by `make signoff`
-from a clean build folder at commit 003f6cc (run 8 in `runs/`, figures
-recorded at 15afce0), unless the row names another source.
+of the full sign-off run of release 1.0, built by `make signoff` from a
+clean build folder at commit a3945e0 (run 9 in `runs/`, the same figures as
+run 8), unless the row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,19 +46,22 @@ recorded at 15afce0), unless the row names another source.
 | Scan shift through every chain | 8 chains | pass, 1,457 or 1,458 flops each | `make scan-sim-final` |
 | Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass | `make reset-sim` |
 | Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass, 99.2% lines and 97.0% branches, 29/30 and 17/20 | sign-off function checks |
-| Faults of the own checks | each caught | 10 of 10 | sign-off faults |
+| Faults of the own checks | each caught | 11 of 11 | sign-off faults |
+| Committed views (abstract, models, constraints, chains) | equal to the rebuilt ones | 8 of 8 | sign-off rebuilt |
+| Chain description | agrees with the shift simulation | 8 lengths and parities | `make check-chains` |
 | Power, workload at SS | no limit | 58.2 mW (estimate: typical SRAM views) | sign-off power |
 
 ## Status
 
-Signed off: a clean `make signoff` at commit 003f6cc ended in SIGNOFF PASS
-(29 checks passed; frozen, antenna, rebuilt and levels not applicable with
-their reasons, and record written rather than compared), with all 10 fault
-entries caught and every own check of the target passing on the final
-layout, netlist and views. `signoff run signoff/ccal.toml --release` then
-passed on the same build at commit 15afce0 (SIGNOFF PASS, 30 checks
-passed, the figures within 2% of those recorded). The figures are recorded in
-`runs/signoff.csv`, and `signoff/pending` is empty.
+Release 1.0, signed off at commit a3945e0: a clean `make signoff` ended in
+SIGNOFF PASS (31 checks passed; frozen, antenna and levels not applicable
+with their reasons in `runs/run08_release.rst`), with all 11 fault entries
+caught, the committed views equal to the rebuilt ones and every own check
+of the target passing on the final layout, netlist and views.
+`signoff run signoff/ccal.toml --release` then passed on the same build
+(31 checks passed, figures within 2% of those recorded), and `.ci/run`
+passed at the same commit with an empty HOME. The figures are recorded in `runs/signoff.csv`, and
+`signoff/pending` is empty. The release notes are `doc/release_notes.rst`.
 
 Open or weak:
 
@@ -103,7 +106,8 @@ is the project's sign-off.
 |---|---|
 | `make ci` | The checks of every landing (about 5 minutes); `.ci/run` installs what it needs and calls it |
 | `make synth floorplan place cts grt route eco final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change |
-| `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode |
+| `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` |
+| `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |
 | `make signoff` | Clean rebuild to the views, the full sign-off run with its fault entries, and the own checks (about 45 minutes) |
 | `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree` | The project's own checks; each has a `-bad` or failing-input demonstration |
 | `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |
@@ -125,3 +129,4 @@ The build folder is `build/`, which is not committed.
 | `tools/` | Tool commands, synthesis script and versions |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table, run records and the recorded sign-off figures |
+| `views/` | Committed hand-off views: abstract, timing models, constraints, chain description |

@@ -240,7 +240,8 @@ the strength of the evidence, not the function, and are listed below.
        in the keep-out, a pin on the wrong edge, a cut scan chain, the
        interrupt register without reset, a changed gate in the final
        netlist, an obstruction in the abstract's keep-out, a perturbed
-       timing model and an unextracted clock net.
+       timing model, an unextracted clock net and a lengthened chain in the
+       chain description.
      - Sign-off ``faults``
    * - DR-23
      - Five mutants survive the bench and rest on reading alone. Two change

@@ -88,19 +88,28 @@ The payload beat of a control packet holds the control registers. The values
 are held in shadow registers and commit at the transfer of the correct last
 beat. The fields and their values after reset are listed below.
 
-=======  ================  =======  ===================================================
-Bits     Field             Reset    Meaning
-=======  ================  =======  ===================================================
-3:0      ``pivot_shift``   6        m of the relative pivot test (spec section 4.6)
-16:8     ``pilot_seed``    9'h1FF   Start state of the pilot sequence (spec section 4.2)
-32       ``irq_done_en``   1        Interrupt at the end of each group
-33       ``irq_error_en``  1        Interrupt when an error flag is set
-=======  ================  =======  ===================================================
+=======  ==================  =======  ================================================
+Bits     Field               Reset    Meaning
+=======  ==================  =======  ================================================
+3:0      ``pivot_shift``     6        m of the relative pivot test (spec section 4.6)
+16:8     ``pilot_seed``      9'h1FF   Start state of the pilot sequence (spec
+                                      section 4.2)
+32       ``irq_done_en``     1        Interrupt at the end of each group
+33       ``irq_error_en``    1        Interrupt when an error flag rises
+37:34    ``irq_error_mask``  4'b0000  Bit i at 1 keeps a rise of error flag i from
+                                      setting ``sts_irq`` (release 1.1)
+=======  ==================  =======  ================================================
 
-All other bits are ignored. A set takes a copy of the committed ``pivot_shift``
-and ``pilot_seed`` when its coupler header is transferred, and keeps that copy
-through correlation, normal equations and solving. A control packet therefore
-changes only sets whose coupler header arrives after its last beat.
+All other bits are ignored. Release 1.0 ignores bits 37:34 as well, so a
+source that leaves them at 0 sees the block of 1.0, cycle for cycle, and a
+source that wrote other values there sees flags masked in 1.1.
+``irq_done_en``, ``irq_error_en`` and ``irq_error_mask`` are global: they act
+from the edge after their commit, on every set. A set takes a copy of the
+committed ``pivot_shift`` and ``pilot_seed`` when its coupler header is
+transferred, and keeps that copy through correlation, normal equations and
+solving. A control packet therefore changes the arithmetic only of sets whose
+coupler header arrives after its last beat. A control packet that ends early or
+late commits nothing (section 3.6).
 
 3.3 Coupler matrix packet
 -------------------------
@@ -233,12 +242,46 @@ Output             Meaning
 
 Flags 0 and 1 are set by the ingest in the cycle after the offending beat's
 transfer. Flags 2 and 3 are set in the cycle after the transfer of a result
-beat whose tag bit 5, or any of tag bits 3 to 0, is high. ``sts_irq`` is set
-when a flag rises while ``irq_error_en`` is 1, and when the result beat of
-unknown 7 of subband 7 is transferred while ``irq_done_en`` is 1. While
-``sts_irq_clear`` is high at a rising edge, ``sts_irq`` and ``sts_error`` are
-cleared at that edge, except that an event at the same edge sets its flag and
-the interrupt as usual (the event wins).
+beat whose tag bit 5, or any of tag bits 3 to 0, is high. A flag is set in this
+way whatever the interrupt settings. ``sts_irq`` is set when a flag rises while
+``irq_error_en`` is 1 and its bit of ``irq_error_mask`` is 0, and when the
+result beat of unknown 7 of subband 7 is transferred while ``irq_done_en`` is 1.
+A flag rises at an edge where its event occurs and the flag is not already
+set. The enables and the mask are taken as committed before that edge. Only a
+rise interrupts, so unmasking a flag that is already set raises nothing, and
+masking it clears nothing.
+
+While ``sts_irq_clear`` is high at a rising edge, ``sts_irq`` and ``sts_error``
+are cleared at that edge, except that an event at the same edge sets its flag,
+and an unmasked one also sets the interrupt (the event wins). A masked event
+at that edge sets its flag and leaves ``sts_irq`` cleared. The cases are
+summarized below for one edge with ``irq_error_en`` at 1.
+
+========================  ===========  =======  =========================================
+Event at the edge         Flag before  Mask     After the edge
+========================  ===========  =======  =========================================
+None                      any          any      Flag and ``sts_irq`` as before, or
+                                                cleared with ``sts_irq_clear``
+Event                     0            0        Flag set, ``sts_irq`` set
+Event                     0            1        Flag set, ``sts_irq`` unchanged, or
+                                                cleared with ``sts_irq_clear``
+Event                     1            any      Flag stays set, ``sts_irq`` unchanged,
+                                                or with ``sts_irq_clear`` flag set again
+                                                and ``sts_irq`` set if the mask is 0
+========================  ===========  =======  =========================================
+
+5.1 Reading and clearing
+------------------------
+
+``sts_irq_clear`` clears every flag and the interrupt together. A controller
+reads ``sts_error`` when it takes an interrupt and raises ``sts_irq_clear``
+after the read. With flags masked, the done interrupt gives one interrupt for
+each group, at which the masked flags can be read and cleared in the same way.
+An event that sets a flag between the read and the clear is lost, in release
+1.0 as in 1.1. A controller that polls masked flags without an interrupt
+should therefore clear only when it takes an interrupt, not after each poll,
+since a clear after a poll also erases an unmasked flag that rose one edge
+before it.
 
 6 Reset
 =======
@@ -280,7 +323,8 @@ Coupler store, loading          A coupler matrix is written only into a free sto
 Capture buffers                 A reference capture is accepted only when both buffers are
                                 free
 Control commit against a set    A set uses the values committed before its coupler header
-Clear against a status event    The event wins (section 5)
+Clear against a status event    The event wins; a masked event sets only its flag
+                                (section 5)
 Reset against a transfer        No port accepts a transfer while its logic is in reset
                                 (section 6)
 ==============================  ============================================================

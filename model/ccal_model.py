@@ -414,13 +414,23 @@ class Ccal:
         self.pilot_seed = RESET_PILOT_SEED
         self.irq_done_en = 1
         self.irq_error_en = 1
+        self.irq_error_mask = 0
         self.results = []
         self.error = 0
         self.group = 0
+        self.irq = 0
 
     # status
     def flag(self, bit):
+        rise = not self.error & (1 << bit)
         self.error |= 1 << bit
+        if rise and self.irq_error_en and not self.irq_error_mask & (1 << bit):
+            self.irq = 1
+
+    def clear(self):
+        """sts_irq_clear at one edge between two beats."""
+        self.error = 0
+        self.irq = 0
 
     def drop_set(self):
         if self.set is not None:
@@ -439,6 +449,10 @@ class Ccal:
                 self.flag(ERROR_SATURATION)
             if last:
                 self.group = tag >> 12
+
+            # unknown 7 of subband 7
+            if (tag >> 6) & 0x3F == 0x3F and self.irq_done_en:
+                self.irq = 1
         self.results += beats
 
     # input beats
@@ -515,6 +529,7 @@ class Ccal:
             self.pilot_seed = (word >> 8) & 0x1FF
             self.irq_done_en = (word >> 32) & 1
             self.irq_error_en = (word >> 33) & 1
+            self.irq_error_mask = (word >> 34) & 0xF
             return
         self.set[role] = packet["beats"]
         self.set["stage"] = role

@@ -6,6 +6,8 @@ import os
 import random
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 import ccal_model as model
 import gen_cases
@@ -64,3 +66,140 @@ def test_singular_weak_column_flagged_by_floor():
     tags = [model.result_tag(0, 0, k, solution) for k in range(8)]
     assert all(tag & 0x20 for tag in tags)
     assert tags[7] & 0x10
+
+
+# ======================================================================
+# Interrupt and error mask
+# ======================================================================
+
+def control_packet(mask=0, done_en=1, error_en=1):
+    word = gen_cases.control_word(done_en=done_en, error_en=error_en) | (mask << 34)
+    return gen_cases.packet(model.TYPE_CONTROL, 0, [word])
+
+
+def started(mask=0, done_en=1, error_en=1):
+    """Block after a flush beat and one committed control packet."""
+    block = model.Ccal().run(gen_cases.FLUSH + control_packet(mask, done_en, error_en))
+    assert (block.irq_error_mask, block.error, block.irq) == (mask, 0, 0)
+    return block
+
+
+def raise_flag(block, bit):
+    """Drive the event of one error flag and leave the ingest at a header."""
+    if bit == model.ERROR_MALFORMED:
+        block.run([(1, 0)])
+    elif bit == model.ERROR_DROPPED:
+        # reference of another group after a complete coupler matrix
+        block.run(gen_cases.packet(model.TYPE_COUPLER, 0, [0] * 512))
+        block.run([(0, gen_cases.header(model.TYPE_REFERENCE, 1, 256)), (1, 0)])
+    elif bit == model.ERROR_PIVOT:
+        block.deliver([(0, 0x20 << 48)])
+    else:
+        block.deliver([(0, 0x01 << 48)])
+    return block
+
+
+def result_beats(tag_flags):
+    """Group 9, all 64 result beats, with the same tag flags on each."""
+    beats = []
+    for s in range(model.SUBBANDS):
+        for k in range(model.UNKNOWNS):
+            tag = (9 << 12) | (s << 9) | (k << 6) | tag_flags
+            beats.append((int(k == model.UNKNOWNS - 1), tag << 48))
+    return beats
+
+
+@pytest.mark.parametrize("bit", range(4))
+def test_mask_bit_holds_back_its_own_flag(bit):
+    masked = raise_flag(started(mask=1 << bit), bit)
+    assert (masked.error, masked.irq) == (1 << bit, 0)
+
+    others = raise_flag(started(mask=0xF ^ (1 << bit)), bit)
+    assert (others.error, others.irq) == (1 << bit, 1)
+
+
+@pytest.mark.parametrize("bad", ["tlast_on_header", "too_long", "wrong_length"])
+def test_mask_commits_only_at_correct_last_beat(bad):
+    # the rejected packet would unmask every flag
+    word = gen_cases.control_word()
+    header = gen_cases.header(model.TYPE_CONTROL, 0, 1)
+    beats = {"tlast_on_header": [(1, header), (1, word)],
+             "too_long":        [(0, header), (0, word), (1, 0)],
+             "wrong_length":    [(0, gen_cases.header(model.TYPE_CONTROL, 0, 2)),
+                                 (0, word), (1, 0)]}
+
+    block = started(mask=0xF).run(beats[bad])
+    assert block.irq_error_mask == 0xF
+    assert (block.error, block.irq) == (1 << model.ERROR_MALFORMED, 0)
+    raise_flag(block, model.ERROR_PIVOT)
+    assert block.irq == 0
+
+    block.run(control_packet(mask=0))
+    block.clear()
+    raise_flag(block, model.ERROR_PIVOT)
+    assert block.irq == 1
+
+
+def test_error_enable_off_under_every_mask():
+    for error_en in (0, 1):
+        for mask in range(16):
+            for bit in range(4):
+                block = raise_flag(started(mask, error_en=error_en), bit)
+                expected = int(error_en == 1 and not mask & (1 << bit))
+                assert (block.error, block.irq) == (1 << bit, expected)
+
+
+@pytest.mark.parametrize("bit", range(4))
+def test_unmasking_set_flag_raises_nothing(bit):
+    block = raise_flag(started(mask=1 << bit), bit)
+    assert (block.error, block.irq) == (1 << bit, 0)
+
+    block.run(control_packet(mask=0))
+    assert (block.error, block.irq) == (1 << bit, 0)
+    raise_flag(block, bit)
+    assert (block.error, block.irq) == (1 << bit, 0)
+
+    block.clear()
+    raise_flag(block, bit)
+    assert (block.error, block.irq) == (1 << bit, 1)
+
+
+@pytest.mark.parametrize("bit", range(4))
+def test_masking_set_flag_clears_nothing(bit):
+    block = raise_flag(started(mask=0), bit)
+    assert (block.error, block.irq) == (1 << bit, 1)
+
+    block.run(control_packet(mask=0xF))
+    assert (block.error, block.irq) == (1 << bit, 1)
+
+    block.clear()
+    assert (block.error, block.irq) == (0, 0)
+    raise_flag(block, bit)
+    assert (block.error, block.irq) == (1 << bit, 0)
+
+
+def test_done_interrupt_with_all_masks_set():
+    beats = result_beats(0x21)
+    flags = (1 << model.ERROR_PIVOT) | (1 << model.ERROR_SATURATION)
+
+    block = started(mask=0xF)
+    block.deliver(beats[:-1])
+    assert (block.error, block.irq, block.group) == (flags, 0, 9)
+    block.deliver(beats[-1:])
+    assert block.irq == 1
+
+    quiet = started(mask=0xF, done_en=0)
+    quiet.deliver(beats)
+    assert (quiet.error, quiet.irq) == (flags, 0)
+
+
+def test_reset_unmasks_and_clears_interrupt():
+    block = raise_flag(started(mask=0xF), model.ERROR_MALFORMED)
+    assert (block.error, block.irq) == (1 << model.ERROR_MALFORMED, 0)
+    block.deliver(result_beats(0))
+    assert (block.error, block.irq) == (1 << model.ERROR_MALFORMED, 1)
+
+    block.reset()
+    assert (block.irq_error_mask, block.error, block.irq) == (0, 0, 0)
+    raise_flag(block.run(gen_cases.FLUSH), model.ERROR_MALFORMED)
+    assert block.irq == 1

@@ -14,6 +14,13 @@ FLOW_CONFIG  = $(ROOT)/flow/config.mk
 FLOW_WORK    = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 
+# Release 1.1 is the 1.0 layout above with a functional ECO, whose
+# results are those of the release and of every check on the final
+# layout.
+ECO_VARIANT   = eco11
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+FINAL_RESULTS = $(ECO_RESULTS)
+
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
 SRAM_MACROS   = fakeram_256x64 fakeram_256x128 fakeram7_128x64
 
@@ -123,6 +130,81 @@ run-gds:
 	$(FLOW) do-gds
 
 # ======================================================================
+# Release 1.1: functional ECO on the layout of release 1.0
+# ======================================================================
+
+# The stages above rebuild release 1.0 from its frozen RTL and scripts.
+# Release 1.1 patches a copy of the RTL and tests, resynthesizes it, and
+# copies the changed registers' fan-in cones into the routed 1.0 layout.
+ECO_DIR      = $(BUILD)/eco
+ECO_SRC      = $(ECO_DIR)/src
+ECO_PATCHES  = $(sort $(wildcard $(ROOT)/eco/*_1_1.patch))
+ECO_RTL_LIST = $(ECO_SRC)/files.f
+ECO_SYNTH    = $(ECO_DIR)/synth/$(DESIGN).v
+BASE_DIGESTS = $(ROOT)/eco/base_1_0.sha256
+
+.PHONY: eco-src base-check eco-synth eco-layout eco-final \
+        run-eco-synth run-eco-layout run-eco-final
+
+# Patched copy of the RTL, the bench and the reset test, with its own
+# file list of absolute paths
+eco-src:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO_SRC)/
+	cp -r $(ROOT)/tests/reset $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -e 's://.*::' -e '/^ *$$/d' -e 's:^:$(ECO_SRC)/:' $(RTL_LIST) > $(ECO_RTL_LIST)
+	! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
+
+# The rebuilt base must be the layout of release 1.0, as its committed
+# digests record.
+base-check: gds
+	grep -v '^#' $(BASE_DIGESTS) | (cd $(FLOW_RESULTS) && sha256sum --strict -c -)
+
+inputs_eco-synth  = $(ECO_RTL_LIST) $(shell cat $(ECO_RTL_LIST) 2>/dev/null) \
+                    $(ROOT)/constraints/ccal_func.sdc $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
+inputs_eco-layout = $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v \
+                    $(FLOW_CONFIG) $(wildcard $(ROOT)/eco/*.tcl $(ROOT)/eco/*.py)
+inputs_eco-final  = $(ECO_RESULTS)/5_route.odb $(FLOW_CONFIG)
+
+eco-synth: eco-src
+eco-layout: base-check eco-synth
+eco-final: eco-layout
+eco-synth eco-layout eco-final:
+	@mkdir -p $(STAMPS); \
+	if [ "$$($(call checksum,$@))" = "$$(cat $(STAMPS)/$@ 2>/dev/null)" ]; then \
+	    echo "$@: inputs unchanged, stage kept"; \
+	else \
+	    rm -f $(STAMPS)/$@ && $(MAKE) --no-print-directory run-$@ && $(call checksum,$@) > $(STAMPS)/$@; \
+	fi
+
+run-eco-synth:
+	mkdir -p $(dir $(ECO_SYNTH))
+	cd $(ROOT) && $(call synthesize,$(ECO_RTL_LIST),$(ROOT)/constraints/ccal_func.sdc,$(ECO_SYNTH),$(dir $(ECO_SYNTH))) \
+	    > $(dir $(ECO_SYNTH))synth.log 2>&1 || { tail -20 $(dir $(ECO_SYNTH))synth.log; exit 1; }
+
+# The cones of the changed registers, as a plan of cells and pins for
+# the layout, then the patch on a copy of the 1.0 final database
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEF_FILES)
+SRAM_LEF_FILES = $(foreach ram,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ram).lef)
+ECO_PLAN = $(ECO_DIR)/layout/plan.tcl
+
+run-eco-layout:
+	mkdir -p $(ECO_DIR)/layout $(ECO_RESULTS)
+	python3 $(ROOT)/eco/cones.py $(FLOW_RESULTS)/6_final.v $(ECO_SYNTH) $(ECO_LEFS) \
+	    --plan $(ECO_PLAN) --report $(ECO_DIR)/layout/plan.txt
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_base.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/eco/release_1_1.tcl \
+	    RUN_LOG_NAME_STEM=5_5_release_1_1 ECO_PLAN=$(ECO_PLAN) > /dev/null
+
+run-eco-final:
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-finish
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# ======================================================================
 # Views
 # ======================================================================
 
@@ -135,7 +217,7 @@ view_libs_fast = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 # $(call write_view,CORNER,NAME,MODE): one corner and mode a session
 write_view = VIEW_CORNER=$(1) VIEW_NAME=$(2) VIEW_MODE=$(3) VIEW_LIBS="$(strip $(view_libs_$(1)))" \
              VIEW_SDC=$(ROOT)/constraints/ccal_$(3).sdc VIEWS_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) \
-             RESULTS_DIR=$(FLOW_RESULTS) $(call pnr_run,$(ROOT)/scripts/write_views.tcl) \
+             RESULTS_DIR=$(FINAL_RESULTS) $(call pnr_run,$(ROOT)/scripts/write_views.tcl) \
              > $(VIEW_WORK)/$(2)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/$(2)_$(3).log; exit 1; }
 
 # The views that are committed under views/ name their generator in
@@ -151,9 +233,9 @@ views:
 	sed -i 's|^\# generated-by: .*|\# $(VIEW_NOTE)|' $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_*.sdc
 	sed -i 's|^/\* generated-by: .* \*/$$|/* $(VIEW_NOTE) */|' $(VIEWS)/$(DESIGN)_*.lib
 	! grep -l 'generated-by' $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_*.sdc $(VIEWS)/$(DESIGN)_*.lib
-	cp $(FLOW_RESULTS)/6_final.v    $(VIEWS)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(FLOW_RESULTS)/6_final.gds  $(VIEWS)/$(DESIGN).gds
+	cp $(FINAL_RESULTS)/6_final.v    $(VIEWS)/$(DESIGN).v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(FINAL_RESULTS)/6_final.gds  $(VIEWS)/$(DESIGN).gds
 	$(MAKE) --no-print-directory chains
 
 .PHONY: check-lef check-lef-bad check-models check-models-bad pin-table
@@ -197,11 +279,11 @@ $(CHECK_MODELS)/liberty/%.lib: $(ASAP7_LIB_DIR)/%.lib
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 	! grep -q 'when : "(ENA) + (!ENA' $@
 
-$(CHECK_MODELS)/%/flat.tsv: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
+$(CHECK_MODELS)/%/flat.tsv: $(FINAL_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.spef \
                             $(call check_libs,slow) $(call check_libs,fast)
 	mkdir -p $(@D)
 	CHECK_STEP=flat CHECK_FIGURES=$@ CHECK_LIBS="$(strip $(call check_libs,$(call check_corner,$*)))" \
-	    CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CHECK_DEF=$(FINAL_RESULTS)/6_final.def CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	    CHECK_SDC=$(ROOT)/constraints/ccal_$(call check_mode,$*).sdc \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_models.tcl > $(@D)/flat.log 2>&1 \
 	    || { rm -f $@; tail -20 $(@D)/flat.log; exit 1; }
@@ -272,7 +354,7 @@ check-floorplan:
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # The same check on the final layout, fill and repair buffers included
-check-floorplan-final: $(FLOW_RESULTS)/6_final.def
+check-floorplan-final: $(FINAL_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
@@ -303,12 +385,12 @@ check-floorplan-bad:
 CLOCK_SPEF_DIR ?= $(if $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics/*.spef),$(ROOT)/build/signoff/$(DESIGN)/parasitics)
 
 corner_libs = $(shell $(FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
-clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FLOW_RESULTS)/6_final.spef)
+clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS)/6_final.spef)
 
 # $(call clock_tree,NAME,CORNER,LIBERTY,SPEF)
 clock_tree = mkdir -p $(BUILD) && rm -f $(BUILD)/clock_tree_$(1).rpt && \
              CLOCK_CORNER=$(2) CLOCK_LIBS="$(strip $(3))" CLOCK_SPEF=$(4) \
-             CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=$(ROOT)/constraints/ccal_func.sdc \
+             CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(ROOT)/constraints/ccal_func.sdc \
              CLOCK_REPORT=$(BUILD)/clock_tree_$(1).rpt \
              $(call pnr_run,$(ROOT)/scripts/clock_tree.tcl) > $(BUILD)/clock_tree_$(1).log 2>&1
 
@@ -321,7 +403,7 @@ clock_figures = for group in registers srams all; do for side in late early; do 
                 grep -Eq '^SLVT share of clock buffers and inverters [0-9]+[.][0-9] %$$' $(1) \
                 || { echo "$(1): no SLVT share"; exit 1; }
 
-clock-tree: $(FLOW_RESULTS)/6_final.odb
+clock-tree: $(FINAL_RESULTS)/6_final.odb
 	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }
 	$(call clock_figures,$(BUILD)/clock_tree_ss.rpt)
 	$(call clock_tree,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF)) || { tail -5 $(BUILD)/clock_tree_ff.log; exit 1; }
@@ -330,7 +412,7 @@ clock-tree: $(FLOW_RESULTS)/6_final.odb
 
 # A missing extraction, and a corner whose Liberty lacks the registers
 # and macros, so that it has no clock pins: both must fail.
-clock-tree-bad: $(FLOW_RESULTS)/6_final.odb
+clock-tree-bad: $(FINAL_RESULTS)/6_final.odb
 	! { $(call clock_tree,bad_spef,SS,$(call corner_libs,SLOW),$(BUILD)/no_parasitics/SS.spef); }
 	grep -q 'parasitics .* are missing' $(BUILD)/clock_tree_bad_spef.log
 	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS)); }
@@ -400,7 +482,7 @@ drc-full-bad:
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad equiv
 
 # The netlist of the shift test and the equivalence check; the final
-# one is NETLIST=$(FLOW_RESULTS)/6_final.v.
+# one is NETLIST=$(FINAL_RESULTS)/6_final.v.
 NETLIST ?= $(BUILD)/placed.v
 
 CELL_MODELS    = python3 $(ROOT)/tests/scan/cell_models.py
@@ -439,7 +521,7 @@ WRITE_CHAINS = python3 $(ROOT)/scripts/write_chains.py
 
 chains: $(CHAINS_TXT)
 
-$(CHAINS_TXT): $(FLOW_RESULTS)/6_final.v $(ROOT)/scripts/write_chains.py $(ROOT)/constraints/ccal_shift.sdc
+$(CHAINS_TXT): $(FINAL_RESULTS)/6_final.v $(ROOT)/scripts/write_chains.py $(ROOT)/constraints/ccal_shift.sdc
 	mkdir -p $(@D)
 	$(WRITE_CHAINS) $< $@
 
@@ -459,16 +541,21 @@ check-chains-bad: $(CHAINS_TXT)
 	test $$(grep -c '^chain' $(CHAINS_BAD)/compare.log) -eq 1
 
 # RTL from an unknown state, idle and with one set of the bench cases
-RTL_SOURCES = $(foreach file,$(shell sed -e 's://.*::' $(RTL_LIST)),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
-reset_files = $(ROOT)/tests/reset/reset_tb.sv $(BUILD)/reset/cells.v $(RTL_SOURCES) $(ROOT)/rtl/models/*.v
+# The RTL and reset test of the release are the patched copies.
+# ECO_SRC_KEEP=1 runs on a copy as it stands, a mutant's for one.
+RESET_RTL_LIST = $(ECO_RTL_LIST)
+RESET_SOURCES  = $(shell sed -e 's://.*::' $(RESET_RTL_LIST))
+reset_files    = $(ECO_SRC)/tests/reset/reset_tb.sv $(BUILD)/reset/cells.v $(RESET_SOURCES) $(ROOT)/rtl/models/*.v
 
 # $(call reset_run,NAME,PLUSARGS)
 reset_run = $(call simulate,reset_tb,$(BUILD)/reset/$(1).log,$(reset_files) $(2)) \
             || { tail -n 15 $(BUILD)/reset/$(1).log; exit 1; }; grep -E '^reset|RESET' $(BUILD)/reset/$(1).log
 
-$(BUILD)/reset/cells.v: $(RTL_SOURCES)
-	mkdir -p $(@D)
-	$(CELL_MODELS) $@ --liberty $(SYNTH_LIBS) --sources $(RTL_SOURCES) > /dev/null
+.PHONY: reset-cells
+
+reset-cells: $(if $(ECO_SRC_KEEP),,eco-src)
+	mkdir -p $(BUILD)/reset
+	$(CELL_MODELS) $(BUILD)/reset/cells.v --liberty $(SYNTH_LIBS) --sources $(RESET_SOURCES) > /dev/null
 
 # The same case offered from the first cycle and checked against its
 # results, with each synchronizer pair released one edge after the
@@ -478,7 +565,7 @@ RESET_CASE  = $(ROOT)/tests/cases/reset_first
 reset_early = +reset_cycles=8 +early +stream=$(RESET_CASE)/stream.hex \
               +expected=$(RESET_CASE)/expected.hex +plan=$(RESET_CASE)/plan.hex
 
-reset-sim: $(BUILD)/reset/cells.v
+reset-sim: reset-cells
 	$(call reset_run,idle,+reset_cycles=8)
 	$(call reset_run,stream,+reset_cycles=8 +stream=$(ROOT)/tests/cases/reset_first/stream.hex)
 	$(call reset_run,early,$(reset_early))
@@ -498,7 +585,7 @@ reset_bad = ! $(call simulate,reset_tb,$(BUILD)/reset/$(1).log,$(reset_files) $(
             grep -E '^reset|RESET' $(BUILD)/reset/$(1).log && \
             grep -q 'RESET FAIL' $(BUILD)/reset/$(1).log && grep -Eq '$(3)' $(BUILD)/reset/$(1).log
 
-reset-sim-bad: $(BUILD)/reset/cells.v
+reset-sim-bad: reset-cells
 	! $(call simulate,reset_tb,$(BUILD)/reset/short.log,$(reset_files) +reset_cycles=1)
 	grep -E '^reset|RESET' $(BUILD)/reset/short.log
 	grep -q 'RESET FAIL' $(BUILD)/reset/short.log
@@ -532,11 +619,10 @@ mutant-proofs:
 	    > $(MUTANT_OUT)/90.txt 2>&1 || status=$$?; cat $(MUTANT_OUT)/90.txt; \
 	    test $$status -eq 1 && grep -q '^mutant proof: different' $(MUTANT_OUT)/90.txt \
 	    || { echo "mutant 90: exit $$status, not a difference"; exit 1; }
-	rm -rf $(MUTANT_OUT)/108 && mkdir -p $(MUTANT_OUT)/108
-	cp -r $(ROOT)/rtl $(MUTANT_OUT)/108/rtl
-	patch -p1 -s -d $(MUTANT_OUT)/108 < $(MUTANT_PATCHES)/108_ingest_write_reset.patch
-	sed -e 's://.*::' -e '/^ *$$/d' -e 's:^:$(MUTANT_OUT)/108/:' $(RTL_LIST) > $(MUTANT_OUT)/108/files.f
-	! $(MAKE) --no-print-directory reset-sim RTL_LIST=$(MUTANT_OUT)/108/files.f BUILD=$(MUTANT_OUT)/108 \
+	rm -rf $(MUTANT_OUT)/108
+	$(MAKE) --no-print-directory eco-src BUILD=$(MUTANT_OUT)/108 > /dev/null
+	patch -p1 -s -d $(MUTANT_OUT)/108/eco/src < $(MUTANT_PATCHES)/108_ingest_write_reset.patch
+	! $(MAKE) --no-print-directory reset-sim BUILD=$(MUTANT_OUT)/108 ECO_SRC_KEEP=1 \
 	    > $(MUTANT_OUT)/108/reset.log 2>&1
 	grep -E '^reset stores|RESET FAIL' $(MUTANT_OUT)/108/reset.log
 	grep -q 'stores: [1-9][0-9]* writes' $(MUTANT_OUT)/108/reset.log
@@ -546,7 +632,7 @@ placed-picture: $(BUILD)/placed.def
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl
 
 # The routed layout, and a copy about 800 pixels wide for the documents
-routed-picture: $(FLOW_RESULTS)/6_final.def
+routed-picture: $(FINAL_RESULTS)/6_final.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	mkdir -p $(ROOT)/doc/figures
@@ -565,10 +651,11 @@ clean:
 .PHONY: check-floorplan-final scan-sim-final equiv-final ci
 
 scan-sim-final:
-	$(MAKE) scan-sim NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) scan-sim NETLIST=$(FINAL_RESULTS)/6_final.v
 
 equiv-final:
-	$(MAKE) equiv NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) eco-src
+	$(MAKE) equiv NETLIST=$(FINAL_RESULTS)/6_final.v RTL_LIST=$(ECO_RTL_LIST)
 
 # ======================================================================
 # Continuous integration

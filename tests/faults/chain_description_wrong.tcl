@@ -2,11 +2,12 @@
 # chain_description_wrong.tcl    Lengthens one chain in its description
 # ----------------------------------------------------------------------
 
-# deliberate test bug: the built chain description gives chain 5 one
-# flop more than the final netlist holds.
+# deliberate test bug: the built chain description gives chain 2, which
+# the ECO lengthened to 1458 flops, one flop more than the final netlist
+# holds.
 
 source [file join [file dirname [info script]] def_edit.tcl]
 
 replace_once build/ccal/views/ccal_chains.txt \
-    {^(chain 5\n  scan_in       scan_in\[5\]\n  scan_out      scan_out\[5\]\n  length        )1457$} \
-    {\11458}
+    {^(chain 2\n  scan_in       scan_in\[2\]\n  scan_out      scan_out\[2\]\n  length        )1458$} \
+    {\11459}

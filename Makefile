@@ -161,6 +161,20 @@ eco-src:
 base-check: gds
 	grep -v '^#' $(BASE_DIGESTS) | (cd $(FLOW_RESULTS) && sha256sum --strict -c -)
 
+# A base whose DEF has one cell moved by a site must fail the check.
+BASE_BAD = $(ECO_DIR)/base_bad
+
+.PHONY: base-check-bad
+
+base-check-bad:
+	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)
+	cp $(FLOW_RESULTS)/6_final.v $(BASE_BAD)/
+	awk '!done && /^    - _[0-9]+_ .* PLACED \( [0-9]+ / {$$7 = $$7 + 54; done = 1} 1' \
+	    $(FLOW_RESULTS)/6_final.def > $(BASE_BAD)/6_final.def
+	! grep -v '^#' $(BASE_DIGESTS) | (cd $(BASE_BAD) && sha256sum --strict -c -) > $(BASE_BAD)/check.log 2>&1
+	cat $(BASE_BAD)/check.log
+	grep -qx '6_final.def: FAILED' $(BASE_BAD)/check.log && grep -qx '6_final.v: OK' $(BASE_BAD)/check.log
+
 inputs_eco-synth  = $(ECO_RTL_LIST) $(shell cat $(ECO_RTL_LIST) 2>/dev/null) \
                     $(ROOT)/constraints/ccal_func.sdc $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
 inputs_eco-layout = $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v \
@@ -318,17 +332,19 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # Sign-off
 # ======================================================================
 
-# From a clean build to the GDS, then the sign-off run and the project's
-# own checks, which OWN_CHECKS names as make targets. Both always run,
-# and either failing fails the target. Sign-off reads the constraints
-# as committed, so scan_en is held in each mode there.
+# From a clean build to the 1.0 layout, its digests, the release 1.1 ECO
+# on it and the views, then the sign-off run and the project's own
+# checks, which OWN_CHECKS names as make targets. Both always run, and
+# either failing fails the target. Sign-off reads the constraints as
+# committed, so scan_en is held in each mode there.
 OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
                 equiv-final check-lef check-models clock-tree
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) synth floorplan place cts grt route eco final gds views
+	$(MAKE) synth floorplan place cts grt route eco final gds
+	$(MAKE) base-check eco-synth eco-layout eco-final views
 	cd $(ROOT) && status=0; \
 	    env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
@@ -631,15 +647,21 @@ placed-picture: $(BUILD)/placed.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl
 
-# The routed layout, and a copy about 800 pixels wide for the documents
+# The routed layout, and a copy 800 pixels wide for the documents, with
+# a frame round each group of the cells that the release 1.1 ECO added
+ECO_CELLS = $(FINAL_RESULTS)/eco_cells.txt
+
 routed-picture: $(FINAL_RESULTS)/6_final.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	mkdir -p $(ROOT)/doc/figures
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed_small.png PICTURE_RESOLUTION=0.265 \
-	    QT_QPA_PLATFORM=offscreen \
+	    PICTURE_MARK=$(ECO_CELLS) PICTURE_BOXES=$(BUILD)/routed_marks.txt QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl >> $(BUILD)/routed_picture.log 2>&1
-	convert $(BUILD)/routed_small.png -colors 64 PNG8:$(ROOT)/doc/figures/ccal_routed.png
+	grep '^picture:' $(BUILD)/routed_picture.log
+	eval convert $(BUILD)/routed_small.png -fill none -stroke white -strokewidth 3 \
+	    $$(awk '{printf " -draw \"rectangle %s %s\"", $$1, $$2}' $(BUILD)/routed_marks.txt) \
+	    -colors 64 PNG8:$(ROOT)/doc/figures/ccal_routed.png
 
 clean:
 	rm -rf $(BUILD)
@@ -662,7 +684,7 @@ equiv-final:
 # ======================================================================
 
 # The checks of every landing: model tests; the bench, coverage and
-# mutants; the flow through global placement with its own checks, then
+# mutants on the patched RTL and bench of release 1.1; the flow through global placement with its own checks, then
 # placement; the constraints and taps of the placed DEF; the floorplan,
 # scan and reset checks with their failing inputs, and the abstract
 # check's; and the equivalence of the placed, scan-inserted netlist to
@@ -671,6 +693,7 @@ CI_OUT = $(BUILD)/ci
 
 ci:
 	cd $(ROOT) && /usr/bin/python3 -m pytest -q tests
+	$(MAKE) eco-src
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml \
 	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) ci-flow

@@ -249,6 +249,11 @@ def tcl(word):
     return "{" + word + "}"
 
 
+def db_name(name):
+    """An instance name as the layout database holds it, brackets escaped."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
@@ -312,7 +317,7 @@ def main():
         source = sources[net]
         if source[0] == "port":
             return f"port {tcl(source[1])}"
-        return f"pin {tcl(source[1])} {source[2]}"
+        return f"pin {tcl(db_name(source[1]))} {source[2]}"
 
     removed = removable(base, changed)
 
@@ -322,7 +327,7 @@ def main():
         f"# new  {new.digest}",
         "",
         "set eco_removed {",
-        *[f"    {tcl(cell)}" for cell in sorted(removed)],
+        *[f"    {tcl(db_name(cell))}" for cell in sorted(removed)],
         "}",
         "",
         "set eco_nets {",
@@ -332,23 +337,23 @@ def main():
         "# name master: cone cells, then added registers",
         "set eco_cells {",
         *[f"    {{{tcl(cells[cell])} {new.cells[cell][0]}}}" for cell in sorted(cone)],
-        *[f"    {{{tcl(register)} {new.cells[register][0]}}}" for register in added],
+        *[f"    {{{tcl(db_name(register))} {new.cells[register][0]}}}" for register in added],
         "}",
         "set eco_registers {",
-        *[f"    {tcl(register)}" for register in added],
+        *[f"    {tcl(db_name(register))}" for register in added],
         "}",
         "",
         "# instance pin source",
         "set eco_pins {",
     ]
     for cell in sorted(cone) + added:
-        instance = cells.get(cell, cell)
+        instance = cells.get(cell, db_name(cell))
         for pin, net in sorted(new.cells[cell][1].items()):
             if pin == "CLK":
                 continue
             lines.append(f"    {{{tcl(instance)} {pin} {reference(net)}}}")
     for register in changed:
-        lines.append(f"    {{{tcl(register)} D {reference(new.cells[register][1]['D'])}}}")
+        lines.append(f"    {{{tcl(db_name(register))} D {reference(new.cells[register][1]['D'])}}}")
     lines += ["}", ""]
     Path(args.plan).write_text("\n".join(lines))
 

@@ -413,4 +413,106 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# ======================================================================
+# Hold on the routed patch
+# ======================================================================
+
+# The placement estimate misjudged a new scan link by over 10 ps at FF,
+# so hold is checked again on the extracted layout. Each end under the
+# flow's margin on a path that starts or ends at a new cell gets one
+# buffer ahead of its capturing pin, as in the 1.0 repair round.
+proc read_extraction {} {
+    if {![info exists ::process_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner X
+    }
+    set file $::env(RESULTS_DIR)/5_5_eco.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $file
+    foreach corner $::env(CORNERS) { read_spef -corner $corner $file }
+}
+
+# A pin of a cell that the base lacks; ports belong to the base. The
+# timer gives names without the database's escapes of brackets.
+proc new_pin {cells pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} { return 0 }
+    set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    expr {![dict exists $cells $inst]}
+}
+
+proc patch_hold_ends {cells margin} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path_end startpoint]
+        set end   [get_property $path_end endpoint]
+        if {![new_pin $cells $start] && ![new_pin $cells $end]} continue
+        lappend ends $end
+        puts [format "ECO: hold %.1f ps from %s to %s" [get_property $path_end slack] \
+            [get_full_name $start] [get_full_name $end]]
+    }
+    return $ends
+}
+
+read_extraction
+set ends [patch_hold_ends $cells $::env(ECO_HOLD_MARGIN)]
+
+if {[llength $ends]} {
+    remove_fillers
+    set state {}
+    foreach inst [$block getInsts] { dict set state [$inst getName] [cell_state $inst] }
+    global_route -start_incremental
+
+    set index 0
+    foreach pin $ends {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+            -buffer_name eco11_hold_$index -net_name eco11_hold_net_$index
+        incr index
+    }
+    puts "ECO: $index hold buffers"
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $state [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $state [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: [dict size $touched] nets to route again for hold"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -verbose 1
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    read_extraction
+    patch_hold_ends $cells $::env(ECO_HOLD_MARGIN)
+}
+
+# The new cells by name, for the layout picture
+set listing [open $::env(RESULTS_DIR)/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] && ![string match FILLER* [$inst getName]]} {
+        puts $listing [$inst getName]
+    }
+}
+close $listing
+
 write_db $output

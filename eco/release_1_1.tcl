@@ -280,7 +280,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $entry disconnect
     $entry connect [[$inst findITerm QN] getNet]
     puts [format "ECO: %s on chain %d between %s and %s, clock %s" [$inst getName] $index \
-        [$before getName] [$after getName] [[free_leaf $nearest] getName]]
+        [$before getName] [$after getName] [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # ======================================================================

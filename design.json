@@ -49,7 +49,9 @@
       "+test=reset_solve",
       "+test=reset_first",
       "+test=irq",
-      "+test=reset_first +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_first +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=mask_ingest",
+      "+test=mask_result"
     ]
   },
   "spec": "doc/spec.rst",

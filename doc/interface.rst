@@ -84,9 +84,11 @@ beat, and on no earlier beat.
 3.2 Control packet
 ------------------
 
-The payload beat of a control packet holds the control registers. The values
-are held in shadow registers and commit at the transfer of the correct last
-beat. The fields and their values after reset are listed below.
+The payload beat of a control packet holds the control registers. The ingest
+registers each beat before it decodes it (section 2), so the values commit at
+the rising edge after the transfer of the correct last beat, and act from the
+edge after that commit. The fields and their values after reset are listed
+below.
 
 =======  ==================  =======  ================================================
 Bits     Field               Reset    Meaning
@@ -103,8 +105,8 @@ Bits     Field               Reset    Meaning
 All other bits are ignored. Release 1.0 ignores bits 37:34 as well, so a
 source that leaves them at 0 sees the block of 1.0, cycle for cycle, and a
 source that wrote other values there sees flags masked in 1.1.
-``irq_done_en``, ``irq_error_en`` and ``irq_error_mask`` are global: they act
-from the edge after their commit, on every set. A set takes a copy of the
+``irq_done_en``, ``irq_error_en`` and ``irq_error_mask`` are global and act on
+every set. A set takes a copy of the
 committed ``pivot_shift`` and ``pilot_seed`` when its coupler header is
 transferred, and keeps that copy through correlation, normal equations and
 solving. A control packet therefore changes the arithmetic only of sets whose

@@ -132,6 +132,12 @@ command = "make reset-sim"
 says    = "RESET FAIL"
 
 [[fault]]
+name    = "mask_register_without_reset"
+patch   = "tests/faults/mask_without_reset.patch"
+command = "make reset-sim"
+says    = "RESET FAIL"
+
+[[fault]]
 name    = "final_gate_changed"
 build   = "tclsh tests/faults/gate_swapped.tcl"
 command = "make equiv-final"

@@ -325,3 +325,109 @@ the strength of the evidence, not the function, and are listed below.
        integration 4.
      - ``make clock-tree`` in ``make signoff``; ``make clock-tree-bad``;
        sign-off fault ``clock_net_unextracted``
+
+4 Findings on release 1.0 and the release 1.1 plan
+===================================================
+
+Release 1.0 was rebuilt from a clean clone and its power, IR and DRC
+figures were read against what the chip will budget on. The plan of release
+1.1 (specification, section 11) was then read against the interface, the
+status and ingest RTL, the committed views and the sign-off configuration.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-30
+     - The workload power of 58.2 mW counts the six SRAMs twice over: the
+       specification's 17.0 mW for the macros and the clock energy that the
+       placeholder SRAM Liberty charges on every edge (37.6 mW of SRAM in
+       all against 20.5 mW of logic). A chip that budgets on the one figure
+       counts the SRAMs about twice.
+     - medium
+     - The README and integration 6 give sign-off's breakdown (macro,
+       clock, sequential, combinational, leakage), the SRAM part by source,
+       and the block's power with the SRAMs at the specification's figures
+       alone, each with its run, and say what the IR figure was computed
+       with.
+     - Sign-off power figures of the release run (``runs/signoff.csv``),
+       quoted in the README and integration 6
+   * - DR-31
+     - The integration notes split the 2% IR limit between the block and the
+       chip (0.47% left to the chip's grid), which no requirement of the
+       block sets.
+     - low
+     - Integration 6 gives the block's own drop and the conditions under
+       which it was computed, and leaves the chip's budget to the chip.
+     - Integration 6
+   * - DR-32
+     - The flow's whole-die DRC had never ended on the front-end and V0 to
+       M3 rules, so most of the die had no DRC record on those layers.
+     - medium
+     - ``make drc-full`` runs the deck in sections side by side, each to its
+       end, and records each section's time and markers; markers outside
+       the classes of run 6 are traced to their cause.
+     - ``runs/run10_drc_sections.rst``; ``make drc-full-bad``
+   * - DR-33
+     - Four mask registers placed beside their neighbours in the ingest's
+       control group would all join chains 1 and 2, giving chains of 1,459
+       against 1,457, which the balance rule rejects.
+     - high
+     - Each new register joins a different chain among 1 to 7, beside that
+       chain's nearest member (specification 11.3): chains 0 to 4 hold
+       1,458 flops and chains 5 to 7 hold 1,457. The fault on the chain
+       description now lengthens chain 2, which the ECO lengthened.
+     - ``make check-floorplan-final`` (``8 chains of 1458 1458 1458 1458
+       1458 1457 1457 1457 flops``), ``make scan-sim-final``, ``make
+       check-chains``; sign-off fault ``chain_description_wrong``
+   * - DR-34
+     - The plan kept the 1.0 views and checked the base's identity without a
+       committed reference, while the 1.1 SDC views take their port delays
+       from another register and the chains change length and parity, so
+       the chip's 1.0 models, SDC and scan patterns would no longer fit.
+     - high
+     - ``views/`` holds the views of 1.1. The abstract is byte-equal to
+       1.0's. ``eco/base_1_0.sha256`` holds the digests of release 1.0's
+       final DEF and netlist, taken at the 1.0 commit, and the build stops
+       when the rebuilt base differs. The release notes say which views
+       changed and that the chip must take the 1.1 models, SDC and chain
+       description.
+     - ``make base-check`` in ``make signoff``, ``make base-check-bad``
+       (one cell moved by a site); sign-off ``rebuilt`` on the 1.1 views
+   * - DR-35
+     - A mask gate after the rise detection would lengthen the path from the
+       unregistered ``sts_irq_clear`` input to ``irq_q`` and move the
+       model's setup arc.
+     - medium
+     - The mask is applied to the events before the gate that sees the
+       clear (specification 11.1). Synthesis merged the mask into that
+       gate's cone all the same, and the copied cone missed setup by 32 ps
+       at placement; the ECO's repair of the new cells met it.
+     - Sign-off slack and port budgets on the ECO layout; ``make
+       check-models``
+   * - DR-36
+     - A layout comparison written by the project either fails on a correct
+       ECO or, with a list written after the run, cannot fail.
+     - medium
+     - Sign-off's own ``[frozen]`` against the rebuilt base, keeping
+       placement, pins, pin order, outline and clock tree. The exceptions
+       (the 11 removed cells of the old interrupt cone and the four mask
+       registers as new clock sinks) follow from the netlists and are
+       named in the configuration before the run; no project script
+       repeats the comparison.
+     - Sign-off ``frozen``, with its figures in ``runs/run11_release_1_1.rst``
+   * - DR-37
+     - With flags masked, a controller that clears after each poll erases an
+       unmasked event that rose one edge before its clear.
+     - low
+     - The 1.0 clear is kept; interface 5.1 states that a masking
+       controller reads and clears when it takes an interrupt and that an
+       event between read and clear is lost, as in 1.0.
+     - Interface 5.1; bench case of a masked and an unmasked event on
+       adjacent edges around a clear

@@ -19,7 +19,10 @@ arithmetic, floorplan and grid in the Organettor-CCAL specification.
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/ccal/views/``, and ``make signoff`` rebuilds them from a clean
-checkout. The abstract, the timing models, the constraints and the chain
+checkout. The views are those of release 1.1. Its abstract is byte-equal
+to that of 1.0, and its timing models, constraints, netlist, parasitics,
+GDS and chain description replace those of 1.0 (release notes, section
+1.4). The abstract, the timing models, the constraints and the chain
 description are also committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%). The GDS (86 MB),
 the netlist (7.4 MB) and the parasitics (76 MB) are built only. The views
@@ -157,8 +160,9 @@ tlast after a reset. The SRAM contents survive a reset but are never used
 again.
 
 The 8 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 10 ns with
-``scan_en`` high. Chains invert between flops, and each holds 1,457 or 1,458
-flops. The four flip-flops of the reset synchronizer have an asynchronous
+``scan_en`` high. Chains invert between flops. Chains 0 to 4 hold 1,458
+flops and chains 5 to 7 hold 1,457 (1.0: chain 0 held 1,458 and the others
+1,457), so scan patterns must be generated from the 1.1 description. The four flip-flops of the reset synchronizer have an asynchronous
 set and are on no chain. ``rst_n`` is held high while the chains shift.
 
 The chain description ``ccal_chains.txt`` is written from the final netlist
@@ -174,15 +178,39 @@ the shift simulation of the same netlist and fails on any difference.
 6 Power
 =======
 
-Static IR drop is held to 2% of the supply on each rail inside the block, fed
-at its M9 straps. The block's own drop is 1.53% on the worse rail, computed
-with ideal supplies at its M9 pins. The 2% limit is shared between the
-levels of the chip, so the chip's grid must hold its own drop, measured at
-the block's M9 pins, within the remaining 0.47% of the supply.
+The power of the workload run (bench ``test=workload``) at SS in the
+functional mode, as sign-off computes it for release 1.1 (run 11), is
+broken down below. All figures are estimates, because the SRAMs have
+placeholder views.
 
-The power of the workload run at SS is 58.2 mW (run 8, bench
-``test=workload``). It is an estimate, because the SRAMs have typical views
-only.
+====================================================  ========  ===================================
+Part                                                  mW        Source
+====================================================  ========  ===================================
+Clock tree and clock gates                            3.30      Sign-off, clock group
+Registers                                             8.62      Sign-off, sequential group
+Combinational logic                                   8.62      Sign-off, combinational group
+Logic in all (of which leakage 1.88)                  20.55     Sum of the three groups
+SRAMs, clock energy of their placeholder Liberty      20.63     Sign-off, macro group, less the row
+                                                                below
+SRAMs at the specification's figures                  17.00     2 x 4.0 + 3 x 2.5 + 1.5, added by
+                                                                sign-off for each macro
+Sign-off total                                        58.18     Sign-off power
+====================================================  ========  ===================================
+
+The placeholder SRAM Liberty charges clock energy on every edge, and
+sign-off adds the specification's figure of each macro on top of it, so the
+sign-off total counts the SRAMs about twice. The block's power with the
+SRAMs at the specification's figures alone is 20.55 + 17.00 = 37.55 mW,
+which is the figure to budget on until the real memories' views replace the
+placeholders. Release 1.0 gave the same breakdown within 0.03 mW (run 9:
+58.16 mW in all, 20.53 mW of logic).
+
+The static IR drop inside the block is 1.53% of the 0.63 V supply on VDD
+(9.66 mV) and 1.47% on VSS, against the specification's 2%. It is computed
+at SS with the sign-off total above as instance currents, SRAMs included
+with both of their parts, and with ideal supplies at the 21 M9 pin shapes of
+each rail. The chip's grid adds its own drop at those pins, and the chip
+sets its own budget for it.
 
 7 SRAM views
 ============

@@ -1,13 +1,113 @@
 .. ----------------------------------------------------------------------
-.. release_notes.rst    Release notes of Organettor-CCAL 1.0
+.. release_notes.rst    Release notes of Organettor-CCAL
 .. ----------------------------------------------------------------------
 
-==================================
-Organettor-CCAL 1.0 release notes
-==================================
+==============================
+Organettor-CCAL release notes
+==============================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Organettor-CCAL 1.1 adds one control field, ``irq_error_mask``, to the
+routed ``ccal`` hard macro of release 1.0, made as a functional ECO on the
+1.0 layout. The outline, pins, pin order, supply straps, floorplan and
+abstract are those of 1.0, so a chip that holds the 1.0 abstract takes 1.1
+without a change of floorplan. Its layout and views are built and signed off by
+``make signoff`` from an empty build folder (run 11). The ports are defined
+in the Organettor-CCAL interface document, and the ECO in the
+specification, section 11.
+
+1.2 Change at the ports
+-----------------------
+
+Control packet bits 37:34 are ``irq_error_mask`` (reset 4'b0000). Bit i at 1
+keeps a rise of error flag i from setting ``sts_irq``. The flag is still set
+and held, and ``irq_error_en`` and the done interrupt act as before
+(interface, sections 3.2, 5 and 5.1). Release 1.0 ignored these bits. A
+source that leaves them at 0 sees the block of 1.0, cycle for cycle. A
+source that wrote anything else there now masks those flags' interrupts,
+and must write 0 to keep the 1.0 behaviour.
+
+1.3 ECO
+-------
+
+The 1.0 layout is rebuilt from its frozen RTL and scripts and must match
+the digests of release 1.0's final DEF and netlist. The patched RTL is
+synthesized again, and the fan-in cones of the four new mask registers and
+of the interrupt register are copied into the routed layout (specification,
+section 11). Sign-off's preservation check against the rebuilt base gives
+the counts below.
+
+===========================  =====  ===============================================
+Figure                       Count  Note
+===========================  =====  ===============================================
+Cells added                  144    4 mask registers and 140 cells of their cones
+                                    and the interrupt register's cone
+Cells removed                11     The old interrupt cone, left without a load
+Cells resized                0
+Cells moved                  0      Sliced registers on their sites, keep-out empty
+Nets rerouted                288    The patch's nets and the neighbours that the
+                                    router moved for them
+===========================  =====  ===============================================
+
+Each mask register joins a different chain among 1 to 7, so chains 0 to 4
+now hold 1,458 flops and chains 5 to 7 hold 1,457.
+
+1.4 Hand-off views
+------------------
+
+The views of 1.1 are built and checked as those of 1.0 (section 2.2). The
+table below says which changed.
+
+=========================  ========================  ===============================================
+View                       Against 1.0               What the chip must do
+=========================  ========================  ===============================================
+``ccal.lef``               Byte-equal                Nothing
+``ccal.gds``               4 registers, 140 cells,   Take the 1.1 GDS
+                           288 nets changed
+``ccal.v``, ``ccal.spef``  Changed                   Take the 1.1 netlist and parasitics
+``ccal_*.lib`` (4)         Written from the 1.1      Take the 1.1 models
+                           layout
+``ccal_func.sdc``,         Port delays referenced    Take the 1.1 constraints
+``ccal_shift.sdc``         to another register
+``ccal_chains.txt``        Chains 1 to 4 one flop    Generate the scan patterns from the 1.1
+                           longer and no longer      description; 1.0 patterns do not fit
+                           inverting
+=========================  ========================  ===============================================
+
+1.5 Sign-off
+------------
+
+The sign-off of release 1.1 reads the ECO layout, the resynthesized netlist
+and the patched RTL, with a preservation check against the rebuilt 1.0
+layout. Its verdict and figures are given in run 11
+(``runs/run11_release_1_1.rst``).
+
+1.6 Known limitations
+---------------------
+
+The limitations of 1.0 (section 2.4) stand, with the following changes.
+
+* The flow's KLayout deck was run over the whole die section by section
+  (run 10). Its markers lie in the rule classes explained in run 6, and none
+  was fixed.
+* The bench predicts flags 2 and 3 and their interrupts edge by edge, but
+  takes flags 0 and 1 from the block and checks only their interrupts.
+* No mutant of sign-off's draw falls in the mask logic. 21 mutants made by
+  hand there all fail a mask run.
+* The sign-off power of 58.18 mW counts the SRAMs about twice. The block's
+  power with the SRAMs at the specification's figures alone is 37.55 mW
+  (integration notes, section 6).
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Organettor-CCAL 1.0 is the routed ``ccal`` hard macro, released at commit
 a3945e0. It contains the RTL as frozen at commit 3352733 (LANES = 4,
@@ -19,8 +119,8 @@ those recorded by run 8. The ports are defined in the
 Organettor-CCAL interface document, and the block's placement, timing,
 reset and power in the Organettor-CCAL integration notes.
 
-2 Hand-off views
-================
+2.2 Hand-off views
+------------------
 
 ``make views`` writes the views into ``build/ccal/views/``, and ``make
 chains`` adds the scan chain description. Each view and the project's
@@ -56,8 +156,8 @@ The abstract, the four timing models, both constraints files and the chain
 description are committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%).
 
-3 Sign-off
-==========
+2.3 Sign-off
+------------
 
 Run 9 ended as follows, with every own check of the target passing on
 the final layout, netlist and views::
@@ -97,8 +197,8 @@ Mutants caught, all and control    26/30, 14/20        29/30, 17/20
 Fault entries caught               each                11 of 11
 =================================  ==================  ================================================
 
-4 Known limitations
-===================
+2.4 Known limitations
+---------------------
 
 The following items are open in 1.0.
 

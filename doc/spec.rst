@@ -531,9 +531,11 @@ flip-flop has. They are on no chain and hold the internal reset while the
 chains shift. ASAP7's scan
 flip-flop has only an inverted output, so chains invert between flops. After
 the first global placement the flops are stitched by location into 8 chains,
-balanced within one flop (1,457 or 1,458 flops), from ``scan_in[i]`` to
-``scan_out[i]``, and ``scan_en`` is buffered as a tree. In shift mode
-``scan_en`` is 1 and ``clk`` runs at 10 ns.
+balanced within one flop, from ``scan_in[i]`` to ``scan_out[i]``, and
+``scan_en`` is buffered as a tree. In release 1.0 chain 0 holds 1,458 flops
+and chains 1 to 7 hold 1,457. Release 1.1 adds one flop to each of chains 1
+to 4 (section 11.3), so chains 0 to 4 hold 1,458 and chains 5 to 7 hold
+1,457. In shift mode ``scan_en`` is 1 and ``clk`` runs at 10 ns.
 
 10 RTL freeze
 =============
@@ -544,3 +546,74 @@ starting utilization rests on 8,380.7 um2 of standard cells with scan flops
 and 5,276.8 um2 of macros in 25,254 um2 of core less the keep-out. A later
 change of the RTL needs a reason from a report, a review or a failing test,
 and goes through the same review as the plan.
+
+11 Release 1.1
+==============
+
+11.1 Function
+-------------
+
+Release 1.1 adds ``irq_error_mask``, bits 37:34 of the control packet
+(interface, sections 3.2 and 5). Flags 2 (pivot flagged) and 3 (saturation)
+can rise on many solves of a poorly conditioned array, and the mask lets the
+radio controller poll them while malformed packets and dropped sets still
+interrupt. The field is held by four registers in the ingest's control
+group, which commit with ``irq_done_en`` and ``irq_error_en``, take the
+internal reset as a synchronous reset (reset value 0) and are not clock
+gated. In the status unit the mask is applied to each flag's event before
+the gate that sees ``sts_irq_clear``, so the path from that unregistered
+input to the interrupt register is no deeper than in 1.0. With bits 37:34 at
+0 the block is the block of 1.0, cycle for cycle.
+
+The change is made as an ECO on the routed layout of release 1.0, because
+the chip holds the 1.0 abstract and floorplan. The 1.0 RTL stays as frozen,
+and the change is a patch applied to a copy of it.
+
+11.2 ECO
+--------
+
+The steps are listed below. Each is a stage of the build, and the numbers
+of the release are in its run record.
+
+==============  ================================================================
+Step            Action
+==============  ================================================================
+Base            The 1.0 layout is rebuilt from the frozen RTL and scripts. Its
+                final DEF and netlist must match the digests taken from a
+                build at the 1.0 release commit, or the build stops.
+Resynthesis     The patched RTL is synthesized with the 1.0 script.
+Cones           The registers that the new netlist adds, and the base
+                registers that they feed through logic, are found. Their
+                fan-in cones are taken from the new netlist, with cone inputs
+                tied to the base's registers, macros and port buffers of the
+                same names. Base cells left without a load are removed.
+Placement       Fill is taken out. Each new cell starts at the mean place of
+                the cells that it connects to and is legalized with every
+                other cell locked. The sliced registers and the keep-out are
+                therefore untouched.
+Repair          Timing repair may size the new cells and buffer the new nets,
+                and every other cell and net is held. The run lists each cell
+                that repair changed.
+Routing         The nets whose pins changed are routed again incrementally,
+                with their neighbours where the router needs room, and the
+                fill is put back.
+==============  ================================================================
+
+11.3 Scan and clock
+-------------------
+
+The four mask registers are scan flip-flops like every other register.
+Each joins a different chain among 1 to 7, beside that chain's nearest
+member, so that the chains stay balanced within one flop. Each takes its
+clock from the leaf of the nearest register that is not clock gated.
+
+11.4 Preservation
+-----------------
+
+Sign-off compares the final layout with the rebuilt base: no base cell may
+move or be removed, and pins, pin order, outline and clock tree must be
+unchanged. The exceptions are named in the sign-off configuration before
+the run: the base cells of the interrupt register's old cone, which the ECO
+removes, and the four mask registers, which are new sinks of the clock tree.
+The abstract of 1.1 is byte-equal to that of 1.0. The timing models, the
+constraints of both modes and the chain description are those of 1.1.

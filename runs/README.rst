@@ -43,6 +43,8 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 7    SIGNOFF PASS         +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
 8    SIGNOFF PASS         +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
 9    release 1.0          +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
+10   whole-die DRC [#]_   --        --    --       --          record     --            --
+11   release 1.1 ECO      +28.6     0     +9.1     -- [#]_     0 / 0      9,211         57.8
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -51,6 +53,8 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] The flow's design area less the macros; the deck and the area
    checks did not run.
 .. [#] The flow's KLayout deck over the whole die of run 5's layout.
+.. [#] The deck in sections over the final GDS of releases 1.0 and 1.1.
+.. [#] Incremental global route of the ECO's 255 nets only.
 
 3 Records
 =========
@@ -78,4 +82,8 @@ run08_release.rst          Sign-off with every fault entry, the release run
                            and the recorded figures
 run09_release_1_0.rst      Release 1.0: committed views, sign-off, release
                            run and CI at one commit
+run10_drc_sections.rst     The flow's DRC deck over the whole die, section by
+                           section (DR-32)
+run11_release_1_1.rst      Release 1.1: the mask ECO on the rebuilt 1.0
+                           layout, its repair, preservation and sign-off
 =========================  ==================================================

@@ -442,54 +442,106 @@ clock-tree-bad: $(FINAL_RESULTS)/6_final.odb
 .PHONY: drc-full drc-full-bad
 
 # The flow's KLayout deck over the whole die, where sign-off draws a
-# fifth of its windows. Any marker fails. The deck runs in two copies on
-# DRC_THREADS. The latch-up rule grows every device by 30 um at once, a
-# merge that had not ended after 50 minutes in the deck's deep mode, and
-# flat the whole deck stalled on the well rules. So the main copy runs
-# deep, as the flow runs it, without the latch-up rule, and that rule
-# runs alone and flat, on the deck's input layers only, growing the
-# devices in 30 steps of 1 um, which gives the same shapes.
+# fifth of its windows. Any marker fails. The deck runs as copies side by
+# side, one KLayout process each and at most DRC_JOBS at a time. Each
+# section copy keeps the deck's header and layer set-up and only its own
+# rule groups, and every output of the deck must be in exactly one copy.
+# The latch-up rule runs alone and flat on the deck's input layers,
+# growing the devices in 30 steps of 1 um (the same shapes as one step of
+# 30 um, which had not ended after 50 minutes deep).
 DRC_FULL    ?= $(BUILD)/drc_full
-DRC_GDS     ?= $(FLOW_RESULTS)/6_final.gds
-DRC_THREADS ?= 4
+DRC_GDS     ?= $(FINAL_RESULTS)/6_final.gds
+DRC_JOBS    ?= 5
+DRC_TIMEOUT ?= 4h
 DRC_DECK     = $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_CASES    = $(ROOT)/tests/cases/drc_bad
+DRC_RULES    = python3 $(ROOT)/scripts/drc_rules.py
 
-# $(call drc_copy,NAME): the deck's copy of that name against the GDS
-drc_copy = klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(DRC_FULL)/$(1).lyrdb \
-               -r $(DRC_FULL)/$(1).lydrc > $(DRC_FULL)/$(1).log 2>&1 \
-           || { tail -20 $(DRC_FULL)/$(1).log; exit 1; }
+# section rule groups, longest first
+DRC_SECTIONS     = m2 front local m1 m3 m4 top
+drc_groups_m2    = M2 V1
+drc_groups_front = WELL FIN GATE ACTIVE GCUT NSELECT/PSELECT SDT
+drc_groups_local = LISD LIG V0
+drc_groups_m1    = M1
+drc_groups_m3    = M3 V2 V3
+drc_groups_m4    = M4 M5 V4 V5
+drc_groups_top   = M6 M7 V6 V7 M8 M9 V8 V9 GRID
+
+# Modes as measured on the whole die. In tiles, a rule that reaches 1 mm
+# (GATE.AUX.2 sizes the gates by 1 mm, ACTIVE.AUX.3 looks for notches of
+# 1 mm) widens every tile to the whole die and never ends, so the front
+# end runs deep. Below M4 the enclosure and spacing checks run faster in
+# tiles of 20 um than deep, and from M4 up deep ends in minutes. No rule
+# of a tiled section reaches past the deck's 1 um tile border.
+drc_mode_m2      = tiles:20:1
+drc_mode_front   = deep
+drc_mode_local   = tiles:20:1
+drc_mode_m1      = tiles:20:1
+drc_mode_m3      = tiles:20:1
+drc_mode_m4      = deep
+drc_mode_top     = deep
+
+# The M2 section takes two threads, so five copies at a time hold six.
+drc_threads_m2   = 2
+
+DRC_COPIES = $(DRC_SECTIONS) latchup
+drc_script = $(or $(2),$(DRC_FULL))/$(1).$(if $(filter latchup,$(1)),lydrc,drc)
+
+# KLayout ignores a plain kill while a rule runs, so a copy past its time
+# limit is killed outright a minute later.
+$(DRC_FULL)/%.lyrdb:
+	/usr/bin/time -f '%e %M' -o $(DRC_FULL)/$*.time timeout -k 1m $(DRC_TIMEOUT) \
+	    klayout -zz -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$@.part -r $(call drc_script,$*) \
+	    > $(DRC_FULL)/$*.log 2>&1 || { tail -20 $(DRC_FULL)/$*.log; exit 1; }
+	mv $@.part $@
 
 drc-full:
 	mkdir -p $(DRC_FULL)
-	rm -f $(DRC_FULL)/*.lyrdb $(DRC_FULL)/*.log $(DRC_FULL)/*.txt
-	sed -e 's/^threads([0-9]*)/threads($(DRC_THREADS))/' -e '/ACTIVE\.LUP\.1/d' \
-	    $(DRC_DECK) > $(DRC_FULL)/main.lydrc
-	grep -q '^threads($(DRC_THREADS))' $(DRC_FULL)/main.lydrc && grep -q '^deep' $(DRC_FULL)/main.lydrc
+	rm -f $(foreach type,drc lydrc lyrdb part log txt time rpt,$(DRC_FULL)/*.$(type))
+	$(foreach section,$(DRC_SECTIONS),$(DRC_RULES) section $(DRC_DECK) $(drc_mode_$(section)) \
+	    $(or $(drc_threads_$(section)),1) $(drc_groups_$(section)) > $(DRC_FULL)/$(section).drc && ) true
 	steps=$$(printf '.sized(1.um)%.0s' $$(seq 30)); \
 	sed -n -e '1,/^# DRC section/p' -e '/ACTIVE\.LUP\.1/p' -e '/^<\/text>/,$$p' $(DRC_DECK) | \
-	sed -e 's/^threads([0-9]*)/threads($(DRC_THREADS))/' -e 's/^deep\r*$$//' \
+	sed -e 's/^threads([0-9]*)/threads(1)/' -e 's/^deep\r*$$//' \
 	    -e "s/\.sized(30\.um)/$$steps/g" > $(DRC_FULL)/latchup.lydrc
 	[ $$(grep -c '\.output(' $(DRC_FULL)/latchup.lydrc) -eq 2 ] && ! grep -q '^deep' $(DRC_FULL)/latchup.lydrc
 	[ $$(grep -o 'sized(1.um)' $(DRC_FULL)/latchup.lydrc | wc -l) -eq 60 ] && ! grep -q 'sized(30' $(DRC_FULL)/latchup.lydrc
-	$(call drc_copy,latchup)
-	$(call drc_copy,main)
+	$(DRC_RULES) cover $(DRC_DECK) $(foreach copy,$(DRC_COPIES),$(call drc_script,$(copy)))
+
+# copies side by side
+	-$(MAKE) --no-print-directory -k -j$(DRC_JOBS) DRC_FULL=$(DRC_FULL) DRC_GDS=$(DRC_GDS) \
+	    $(DRC_COPIES:%=$(DRC_FULL)/%.lyrdb)
+
+# markers per rule, time and memory per copy
 	status=0; \
-	for copy in main latchup; do \
-	    python3 $(ROOT)/scripts/drc_rules.py $(DRC_FULL)/$$copy.lydrc $(DRC_FULL)/$$copy.lyrdb \
-	        $(DRC_FULL)/$$copy.txt || status=1; \
+	printf '%-8s %-12s %7s %8s %8s  %s\n' copy mode threads wall_s peak_MB result > $(DRC_FULL)/copies.rpt; \
+	for entry in $(foreach copy,$(DRC_COPIES),$(copy):$(or $(drc_threads_$(copy)),1):$(or $(drc_mode_$(copy)),flat)); do \
+	    copy=$${entry%%:*}; rest=$${entry#*:}; \
+	    $(DRC_RULES) count $(DRC_FULL)/$$copy.*drc $(DRC_FULL)/$$copy.lyrdb $(DRC_FULL)/$$copy.txt \
+	        > /dev/null || status=1; \
+	    set -- $$(tail -1 $(DRC_FULL)/$$copy.time 2>/dev/null) - -; \
+	    [ "$$2" = - ] && peak=- || peak=$$(($$2 / 1024)); \
+	    result=$$(tail -1 $(DRC_FULL)/$$copy.txt 2>/dev/null || echo 'no report'); \
+	    printf '%-8s %-12s %7s %8s %8s  %s\n' $$copy $${rest#*:} $${rest%%:*} $$1 $$peak "$$result" \
+	        >> $(DRC_FULL)/copies.rpt; \
 	done; \
-	cat $(DRC_FULL)/main.txt $(DRC_FULL)/latchup.txt > $(DRC_FULL)/rules.txt; exit $$status
+	cat $(DRC_FULL)/copies.rpt; \
+	cat $(DRC_FULL)/*.txt > $(DRC_FULL)/rules.rpt 2>/dev/null; \
+	exit $$status
 
 # A clean pair of M4 wires must pass, and the same pair 12 nm apart must
-# fail on M4.S.1 alone.
+# fail on M4.S.1 alone, in the M4 section. The cover check must fail on a
+# set of copies that lacks a section or holds one twice.
 drc-full-bad:
 	python3 $(DRC_CASES)/gen_drc_bad.py $(DRC_FULL)/cases
 	$(MAKE) --no-print-directory drc-full DRC_GDS=$(DRC_FULL)/cases/clean.gds DRC_FULL=$(DRC_FULL)/clean
+	! $(DRC_RULES) cover $(DRC_DECK) $(foreach copy,$(wordlist 2,99,$(DRC_COPIES)),$(call drc_script,$(copy),$(DRC_FULL)/clean))
+	! $(DRC_RULES) cover $(DRC_DECK) $(foreach copy,$(DRC_COPIES) $(firstword $(DRC_COPIES)),$(call drc_script,$(copy),$(DRC_FULL)/clean))
 	! $(MAKE) --no-print-directory drc-full DRC_GDS=$(DRC_FULL)/cases/bad.gds DRC_FULL=$(DRC_FULL)/bad
-	grep -qx 'DRC FAIL: 2 markers in 1 rule' $(DRC_FULL)/bad/main.txt
-	grep -q '^M4.S.1 ' $(DRC_FULL)/bad/main.txt
-	grep -q '^DRC PASS' $(DRC_FULL)/bad/latchup.txt
+	[ "$$(grep -l '^DRC FAIL' $(DRC_FULL)/bad/*.txt)" = $(DRC_FULL)/bad/m4.txt ]
+	[ $$(grep -l '^DRC PASS' $(DRC_FULL)/bad/*.txt | wc -l) -eq $$(($(words $(DRC_COPIES)) - 1)) ]
+	grep -qx 'DRC FAIL: 2 markers in 1 rule' $(DRC_FULL)/bad/m4.txt
+	grep -q '^M4.S.1 ' $(DRC_FULL)/bad/m4.txt
 
 # ======================================================================
 # Scan, reset and equivalence

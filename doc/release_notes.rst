@@ -16,8 +16,10 @@ Organettor-CCAL 1.1 adds one control field, ``irq_error_mask``, to the
 routed ``ccal`` hard macro of release 1.0, made as a functional ECO on the
 1.0 layout. The outline, pins, pin order, supply straps, floorplan and
 abstract are those of 1.0, so a chip that holds the 1.0 abstract takes 1.1
-without a change of floorplan. Its layout and views are built and signed off by
-``make signoff`` from an empty build folder (run 11). The ports are defined
+without a change of floorplan. Release 1.1 is commit 60d72c0. Its layout and views
+were built and signed off by ``make signoff`` from an empty build folder at
+commit 17d44b9, which has the same build inputs, and the release run of the
+sign-off and the continuous-integration run passed at 60d72c0 (run 11). The ports are defined
 in the Organettor-CCAL interface document, and the ECO in the
 specification, section 11.
 
@@ -84,17 +86,32 @@ View                       Against 1.0               What the chip must do
 
 The sign-off of release 1.1 reads the ECO layout, the resynthesized netlist
 and the patched RTL, with a preservation check against the rebuilt 1.0
-layout. Its verdict and figures are given in run 11
-(``runs/run11_release_1_1.rst``).
+layout. The release run at 60d72c0 ended as follows, with every own check
+of ``make signoff`` passing on the same build::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  frozen       6 of 6 items passed, 172 s
+    PASS  rtl          7 of 7 items passed, 574 s
+    PASS  faults       12 of 12 items passed, 672 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ccal: 32 passed; not applicable: antenna, levels
+
+Setup (+28.6 ps at SS) and hold (+9.1 ps at FF, +27.0 ps at SS) equal those
+of 1.0. The other figures of both releases are given in the README and in
+run 11 (``runs/run11_release_1_1.rst``).
 
 1.6 Known limitations
 ---------------------
 
 The limitations of 1.0 (section 2.4) stand, with the following changes.
 
-* The flow's KLayout deck was run over the whole die section by section
-  (run 10). Its markers lie in the rule classes explained in run 6, and none
-  was fixed.
+* The flow's KLayout deck was run over the whole die section by section,
+  every section to its end, on the GDS of both releases (run 10). Its
+  markers lie in the rule classes explained in run 6 (deck errors, the
+  supply stacks' via arrays, tip and parallel-run rules that the
+  technology LEF does not give the router, kit cells), and none was fixed.
 * The bench predicts flags 2 and 3 and their interrupts edge by edge, but
   takes flags 0 and 1 from the block and checks only their interrupts.
 * No mutant of sign-off's draw falls in the mask logic. 21 mutants made by

@@ -182,5 +182,43 @@ against the IR margin, so no change is proposed.
 The first pass's front end in tiles did not end and was stopped after 46
 minutes. The trials marked as stopped in section 2 were ended once their
 logs had shown the slower rule. The deck's blindness to spacing faults
-between long wires on M1, M2 and M3 (run 6, section 4) is unchanged. The
-final GDS of release 1.1 has not yet been run through the sections.
+between long wires on M1, M2 and M3 (run 6, section 4) is unchanged.
+
+6 Release 1.1
+=============
+
+The same target ran on the final GDS of release 1.1, from ``make
+signoff`` at commit 17d44b9, with five copies at a time and six threads.
+Every section ended, the longest (front) after 1,735 s, as listed below.
+
+=======  ========  =========  ========  =====
+Section  Wall (s)  Peak (MB)  Markers   Rules
+=======  ========  =========  ========  =====
+front    1,735     3,720      34        2
+local    1,721     2,559      11,902    4
+m2       1,574     3,435      8         1
+m1       884       964        11,812    1
+m3       449       828        24,768    1
+m4       125       934        7,743     6
+top      124       777        14,881    3
+latchup  61        1,670      0         0
+=======  ========  =========  ========  =====
+
+The rules are those of release 1.0, and only six counts changed. The table
+below gives them as the reports count them.
+
+============  ======  ======  ==============================================
+Rule          1.0     1.1     Cause of the change
+============  ======  ======  ==============================================
+M1.S.2        11,808  11,812  The four new mask registers are SDFHx1 cells
+LIG.S.4-5     11,663  11,667  The same four SDFHx1 cells
+M4.S.5        6,008   6,034   Tip rule on the rerouted signal wires
+M5.S.5        1,580   1,592   Tip rule on the rerouted signal wires
+M4.S.3        30      32      Parallel-run rule on the rerouted wires
+M4.S.4        16      18      Parallel-run rule on the rerouted wires
+============  ======  ======  ==============================================
+
+Each change lies in a class that run 6 or section 4 explains: the kit's
+scan flop, and the M4 and M5 tip and parallel-run rules that the
+technology LEF does not give the router. No marker outside those classes
+appeared, and none was fixed.

@@ -134,7 +134,24 @@ clock tree)::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS ccal: 32 passed; not applicable: antenna, levels
 
-The run's report gives the preservation figures cells_added 144,
+The release was then built again from a fresh clone at 17d44b9, with the
+1.1 bench, by ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (31
+passed; record not compared, since it wrote the figures), 12 of 12 fault
+entries caught, and every own check passing. The recorded figures were
+committed as 60d72c0, and the release run on the same build passed::
+
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  frozen       6 of 6 items passed, 172 s
+    PASS  rtl          7 of 7 items passed, 574 s
+    PASS  faults       12 of 12 items passed, 672 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ccal: 32 passed; not applicable: antenna, levels
+
+The bench's 12 runs passed, with 99.2% of lines and 97.1% of branches
+covered and 29 of 30 and 18 of 20 mutants caught; rtl rests 556 of 35,649
+compare points on random simulation. ``.ci/run`` passed at 60d72c0 in a
+fresh clone with an empty HOME in 5 min 23 s. The run's report gives the
+preservation figures cells_added 144,
 cells_removed 11, cells_resized 0, cells_moved 0 and nets_rerouted 288.
 The wire length grew by 2,180 um (0.48%), and setup and hold did not move.
 
@@ -144,4 +161,7 @@ The wire length grew by 2,180 um (0.48%), and setup and hold did not move.
 The ECO's placement estimate of setup was within a few ps of sign-off on
 this patch, but it missed a hold end by over 10 ps while the names were
 wrong, which the hold round on the extracted layout now guards. The
-flow's whole-die DRC of the 1.1 GDS is in run 10.
+flow's whole-die DRC of the 1.1 GDS is in run 10, section 6: every
+section ended, and the only changed counts are four more markers of the
+kit's scan flop on each of two rules and 42 more of the M4 and M5 tip and
+parallel-run rules on the rerouted wires.

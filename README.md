@@ -10,17 +10,17 @@ sends eight 24-bit complex responses per subband on an AXI4-Stream output.
 
 ![Routed ccal](doc/figures/ccal_routed.png)
 
-Routed layout of release 1.1 (run 11): capture
-buffers and correlation store in the west column, coupler stores facing
-across a channel on the south edge, the workspace east of them, and the
-empty keep-out in the southeast corner. The white frames mark the cells
-that the release 1.1 ECO added.
+Routed layout of release 1.1 (run 11, commit 60d72c0): capture buffers
+and correlation store in the west column, coupler stores facing across a
+channel on the south edge, the workspace east of them, and the empty
+keep-out in the southeast corner. The white frames mark the cells that the
+release 1.1 ECO added.
 
 ## Releases
 
 | Release | Commit | Content |
 |---|---|---|
-| 1.1 | this commit | Error interrupt masks (`irq_error_mask`, control bits 37:34), made as a functional ECO on the routed 1.0 layout; same abstract |
+| 1.1 | 60d72c0 | Error interrupt masks (`irq_error_mask`, control bits 37:34), made as a functional ECO on the routed 1.0 layout; same abstract |
 | 1.0 | a3945e0 | RTL frozen at 3352733 (LANES = 4), layout, hand-off views |
 
 Release 1.1 keeps the 1.0 RTL and scripts as they are: `make` rebuilds
@@ -34,9 +34,9 @@ a clean clone. The release notes are `doc/release_notes.rst`.
 
 The table below gives each target of the specification against the figure
 of the full sign-off run of each release, built by `make signoff` from a
-clean build folder: release 1.1 at this commit (run 11 in `runs/`)
-and release 1.0 at commit a3945e0 (run 9), unless the row names another
-source.
+clean build folder: release 1.1 at commit 17d44b9, whose build inputs are
+those of the release commit 60d72c0 (run 11 in `runs/`), and release 1.0
+at commit a3945e0 (run 9), unless the row names another source.
 
 | Target | Limit | 1.1 (run 11) | 1.0 (run 9) | Source |
 |---|---|---|---|---|
@@ -52,7 +52,7 @@ source.
 | SLVT share | <= 35% of cells | 10.9% of 56,051 logic cells | 10.9% of 55,918 | `scripts/check_floorplan.tcl` |
 | Static IR drop per rail | <= 2% | 1.53% (estimate, section 6 of the integration notes) | 1.53% | sign-off ir |
 | DRC, LVS, routing, antennas | clean | clean on sign-off's 66 windows (antennas: no ASAP7 rules) | same | sign-off drc, lvs, routing |
-| Whole-die DRC, flow's deck | no marker | open: see `runs/run10_drc_sections.rst` | open: stock classes from M4 up, V0 to M3 unfinished (run 6) | `make drc-full` |
+| Whole-die DRC, flow's deck | no marker | every section ended; markers only in the stock classes of run 6, none fixed (run 10) | stock classes from M4 up; V0 to M3 unfinished in run 6, ended in run 10 | `make drc-full` |
 | Preservation of the 1.0 layout | no base cell moved; pins, pin order, outline, clock tree kept | pass: 144 cells added, 11 removed (named in advance), 0 moved, 288 nets rerouted | -- | sign-off frozen |
 | Equivalence of the final netlist | proved | to the resynthesized netlist and to the RTL (556 of 35,649 points by simulation) | to the RTL | sign-off equiv, rtl; `make equiv-final` |
 | Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | pass | `scripts/check_floorplan.tcl` |
@@ -70,12 +70,17 @@ source.
 
 ## Status
 
-Release 1.1: a clean `make signoff` ended in
-SIGNOFF PASS (32 checks passed, `frozen`, `equiv` and `rtl` among them;
-antenna and levels not applicable), with all 12 fault entries caught, the
+Release 1.1 is commit 60d72c0. A clean `make signoff` at 17d44b9 (the
+same build inputs; 60d72c0 adds the figures that it recorded) ended in
+SIGNOFF PASS (31 checks passed, `frozen`, `equiv` and `rtl` among them;
+antenna and levels not applicable, and record not compared, since that run
+wrote the figures), with all 12 fault entries caught, the
 committed views equal to the rebuilt ones and every own check of the target
-passing on the final layout, netlist and views (run 11).
-`signoff/pending` is empty. Release 1.0 (commit a3945e0) passed the same
+passing on the final layout, netlist and views (run 11). At 60d72c0,
+`signoff run signoff/ccal.toml --release` then passed on the same build
+(32 checks passed, figures within 2% of those recorded), and `.ci/run`
+passed in a fresh clone with an empty HOME (5 min 23 s). Later commits
+change only documents and run records. `signoff/pending` is empty. Release 1.0 (commit a3945e0) passed the same
 way (run 9).
 
 Open or weak:

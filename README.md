@@ -80,7 +80,8 @@ passing on the final layout, netlist and views (run 11). At 60d72c0,
 `signoff run signoff/ccal.toml --release` then passed on the same build
 (32 checks passed, figures within 2% of those recorded), and `.ci/run`
 passed in a fresh clone with an empty HOME (5 min 23 s). Later commits
-change only documents and run records. `signoff/pending` is empty. Release 1.0 (commit a3945e0) passed the same
+change only documents, run records and the whole-die DRC target (`make
+drc-full`, run 10), which neither `make signoff` nor CI runs. `signoff/pending` is empty. Release 1.0 (commit a3945e0) passed the same
 way (run 9).
 
 Open or weak:

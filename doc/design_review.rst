@@ -429,5 +429,5 @@ The findings are listed below.
      - The 1.0 clear is kept; interface 5.1 states that a masking
        controller reads and clears when it takes an interrupt and that an
        event between read and clear is lost, as in 1.0.
-     - Interface 5.1; bench case of a masked and an unmasked event on
-       adjacent edges around a clear
+     - Interface 5.1; ``test=mask_result`` (masked and unmasked events on
+       adjacent edges around a clear, three times)

@@ -68,6 +68,16 @@ at commit a3945e0 (run 9), unless the row names another source.
 | Committed views (abstract, models, constraints, chains) | equal to the rebuilt ones | 8 of 8 | 8 of 8 | sign-off rebuilt |
 | Power, workload at SS | no limit | 58.18 mW by sign-off; 37.55 mW with the SRAMs at the specification's figures alone (estimates) | 58.16 mW; 37.53 mW | sign-off power, integration 6 |
 
+Sign-off's workload power of release 1.1 (run 11, SS, functional mode)
+is 3.30 mW of clock tree, 8.62 mW of registers and 8.62 mW of
+combinational logic (1.88 mW of leakage among them), and 37.63 mW of
+SRAMs: 20.63 mW of clock energy that the placeholder SRAM Liberty charges
+on every edge and 17.00 mW of the specification's figures for the six
+macros. The block with the SRAMs at the specification's figures alone
+takes 37.55 mW (1.0, run 9: 37.53 mW). The IR drop of 1.53% was computed
+with the full sign-off power as instance currents and ideal supplies at the
+M9 pins (integration notes, section 6).
+
 ## Status
 
 Release 1.1 is commit 60d72c0. A clean `make signoff` at 17d44b9 (the

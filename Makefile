@@ -14,12 +14,7 @@ FLOW_CONFIG  = $(ROOT)/flow/config.mk
 FLOW_WORK    = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 
-# Release 1.1 is the 1.0 layout above with a functional ECO, whose
-# results are those of the release and of every check on the final
-# layout.
-ECO_VARIANT   = eco11
-ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
-FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_RESULTS = $(FLOW_RESULTS)
 
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
 SRAM_MACROS   = fakeram_256x64 fakeram_256x128 fakeram7_128x64
@@ -128,95 +123,6 @@ run-final:
 
 run-gds:
 	$(FLOW) do-gds
-
-# ======================================================================
-# Release 1.1: functional ECO on the layout of release 1.0
-# ======================================================================
-
-# The stages above rebuild release 1.0 from its frozen RTL and scripts.
-# Release 1.1 patches a copy of the RTL and tests, resynthesizes it, and
-# copies the changed registers' fan-in cones into the routed 1.0 layout.
-ECO_DIR      = $(BUILD)/eco
-ECO_SRC      = $(ECO_DIR)/src
-ECO_PATCHES  = $(sort $(wildcard $(ROOT)/eco/*_1_1.patch))
-ECO_RTL_LIST = $(ECO_SRC)/files.f
-ECO_SYNTH    = $(ECO_DIR)/synth/$(DESIGN).v
-BASE_DIGESTS = $(ROOT)/eco/base_1_0.sha256
-
-.PHONY: eco-src base-check eco-synth eco-layout eco-final \
-        run-eco-synth run-eco-layout run-eco-final
-
-# Patched copy of the RTL, the bench and the reset test, with its own
-# file list of absolute paths
-eco-src:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO_SRC)/
-	cp -r $(ROOT)/tests/reset $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -e 's://.*::' -e '/^ *$$/d' -e 's:^:$(ECO_SRC)/:' $(RTL_LIST) > $(ECO_RTL_LIST)
-	! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
-
-# The rebuilt base must be the layout of release 1.0, as its committed
-# digests record.
-base-check: gds
-	grep -v '^#' $(BASE_DIGESTS) | (cd $(FLOW_RESULTS) && sha256sum --strict -c -)
-
-# A base whose DEF has one cell moved by a site must fail the check.
-BASE_BAD = $(ECO_DIR)/base_bad
-
-.PHONY: base-check-bad
-
-base-check-bad:
-	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)
-	cp $(FLOW_RESULTS)/6_final.v $(BASE_BAD)/
-	awk '!done && /^    - _[0-9]+_ .* PLACED \( [0-9]+ / {$$7 = $$7 + 54; done = 1} 1' \
-	    $(FLOW_RESULTS)/6_final.def > $(BASE_BAD)/6_final.def
-	! grep -v '^#' $(BASE_DIGESTS) | (cd $(BASE_BAD) && sha256sum --strict -c -) > $(BASE_BAD)/check.log 2>&1
-	cat $(BASE_BAD)/check.log
-	grep -qx '6_final.def: FAILED' $(BASE_BAD)/check.log && grep -qx '6_final.v: OK' $(BASE_BAD)/check.log
-
-inputs_eco-synth  = $(ECO_RTL_LIST) $(shell cat $(ECO_RTL_LIST) 2>/dev/null) \
-                    $(ROOT)/constraints/ccal_func.sdc $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
-inputs_eco-layout = $(ECO_SYNTH) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v \
-                    $(FLOW_CONFIG) $(wildcard $(ROOT)/eco/*.tcl $(ROOT)/eco/*.py)
-inputs_eco-final  = $(ECO_RESULTS)/5_route.odb $(FLOW_CONFIG)
-
-eco-synth: eco-src
-eco-layout: base-check eco-synth
-eco-final: eco-layout
-eco-synth eco-layout eco-final:
-	@mkdir -p $(STAMPS); \
-	if [ "$$($(call checksum,$@))" = "$$(cat $(STAMPS)/$@ 2>/dev/null)" ]; then \
-	    echo "$@: inputs unchanged, stage kept"; \
-	else \
-	    rm -f $(STAMPS)/$@ && $(MAKE) --no-print-directory run-$@ && $(call checksum,$@) > $(STAMPS)/$@; \
-	fi
-
-run-eco-synth:
-	mkdir -p $(dir $(ECO_SYNTH))
-	cd $(ROOT) && $(call synthesize,$(ECO_RTL_LIST),$(ROOT)/constraints/ccal_func.sdc,$(ECO_SYNTH),$(dir $(ECO_SYNTH))) \
-	    > $(dir $(ECO_SYNTH))synth.log 2>&1 || { tail -20 $(dir $(ECO_SYNTH))synth.log; exit 1; }
-
-# The cones of the changed registers, as a plan of cells and pins for
-# the layout, then the patch on a copy of the 1.0 final database
-ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEF_FILES)
-SRAM_LEF_FILES = $(foreach ram,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ram).lef)
-ECO_PLAN = $(ECO_DIR)/layout/plan.tcl
-
-run-eco-layout:
-	mkdir -p $(ECO_DIR)/layout $(ECO_RESULTS)
-	python3 $(ROOT)/eco/cones.py $(FLOW_RESULTS)/6_final.v $(ECO_SYNTH) $(ECO_LEFS) \
-	    --plan $(ECO_PLAN) --report $(ECO_DIR)/layout/plan.txt
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_base.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_base.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/eco/release_1_1.tcl \
-	    RUN_LOG_NAME_STEM=5_5_release_1_1 ECO_PLAN=$(ECO_PLAN) > /dev/null
-
-run-eco-final:
-	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-finish
-	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 # ======================================================================
 # Views
@@ -332,9 +238,8 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # Sign-off
 # ======================================================================
 
-# From a clean build to the 1.0 layout, its digests, the release 1.1 ECO
-# on it and the views, then the sign-off run and the project's own
-# checks, which OWN_CHECKS names as make targets. Both always run, and
+# From a clean build to the final layout and the views, then the
+# sign-off run and the project's own checks, which OWN_CHECKS names as make targets. Both always run, and
 # either failing fails the target. Sign-off reads the constraints as
 # committed, so scan_en is held in each mode there.
 OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
@@ -343,8 +248,7 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) synth floorplan place cts grt route eco final gds
-	$(MAKE) base-check eco-synth eco-layout eco-final views
+	$(MAKE) synth floorplan place cts grt route eco final gds views
 	cd $(ROOT) && status=0; \
 	    env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
@@ -608,12 +512,11 @@ check-chains-bad: $(CHAINS_TXT)
 	grep -q '^chain 3: length [0-9]* described' $(CHAINS_BAD)/compare.log
 	test $$(grep -c '^chain' $(CHAINS_BAD)/compare.log) -eq 1
 
-# RTL from an unknown state, idle and with one set of the bench cases
-# The RTL and reset test of the release are the patched copies.
-# ECO_SRC_KEEP=1 runs on a copy as it stands, a mutant's for one.
-RESET_RTL_LIST = $(ECO_RTL_LIST)
-RESET_SOURCES  = $(shell sed -e 's://.*::' $(RESET_RTL_LIST))
-reset_files    = $(ECO_SRC)/tests/reset/reset_tb.sv $(BUILD)/reset/cells.v $(RESET_SOURCES) $(ROOT)/rtl/models/*.v
+# RTL from an unknown state, idle and with one set of the bench cases.
+# RESET_SRC names a copy of the project that holds a mutant's RTL.
+RESET_SRC     ?= $(ROOT)
+RESET_SOURCES  = $(addprefix $(RESET_SRC)/,$(shell sed -e 's://.*::' $(RESET_SRC)/rtl/files.f))
+reset_files    = $(RESET_SRC)/tests/reset/reset_tb.sv $(BUILD)/reset/cells.v $(RESET_SOURCES) $(ROOT)/rtl/models/*.v
 
 # $(call reset_run,NAME,PLUSARGS)
 reset_run = $(call simulate,reset_tb,$(BUILD)/reset/$(1).log,$(reset_files) $(2)) \
@@ -621,7 +524,7 @@ reset_run = $(call simulate,reset_tb,$(BUILD)/reset/$(1).log,$(reset_files) $(2)
 
 .PHONY: reset-cells
 
-reset-cells: $(if $(ECO_SRC_KEEP),,eco-src)
+reset-cells:
 	mkdir -p $(BUILD)/reset
 	$(CELL_MODELS) $(BUILD)/reset/cells.v --liberty $(SYNTH_LIBS) --sources $(RESET_SOURCES) > /dev/null
 
@@ -687,10 +590,11 @@ mutant-proofs:
 	    > $(MUTANT_OUT)/90.txt 2>&1 || status=$$?; cat $(MUTANT_OUT)/90.txt; \
 	    test $$status -eq 1 && grep -q '^mutant proof: different' $(MUTANT_OUT)/90.txt \
 	    || { echo "mutant 90: exit $$status, not a difference"; exit 1; }
-	rm -rf $(MUTANT_OUT)/108
-	$(MAKE) --no-print-directory eco-src BUILD=$(MUTANT_OUT)/108 > /dev/null
-	patch -p1 -s -d $(MUTANT_OUT)/108/eco/src < $(MUTANT_PATCHES)/108_ingest_write_reset.patch
-	! $(MAKE) --no-print-directory reset-sim BUILD=$(MUTANT_OUT)/108 ECO_SRC_KEEP=1 \
+	rm -rf $(MUTANT_OUT)/108 && mkdir -p $(MUTANT_OUT)/108/src/tests
+	cp -r $(ROOT)/rtl $(MUTANT_OUT)/108/src/
+	cp -r $(ROOT)/tests/reset $(MUTANT_OUT)/108/src/tests/
+	patch -p1 -s -d $(MUTANT_OUT)/108/src < $(MUTANT_PATCHES)/108_ingest_write_reset.patch
+	! $(MAKE) --no-print-directory reset-sim BUILD=$(MUTANT_OUT)/108 RESET_SRC=$(MUTANT_OUT)/108/src \
 	    > $(MUTANT_OUT)/108/reset.log 2>&1
 	grep -E '^reset stores|RESET FAIL' $(MUTANT_OUT)/108/reset.log
 	grep -q 'stores: [1-9][0-9]* writes' $(MUTANT_OUT)/108/reset.log
@@ -699,21 +603,15 @@ placed-picture: $(BUILD)/placed.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl
 
-# The routed layout, and a copy 800 pixels wide for the documents, with
-# a frame round each group of the cells that the release 1.1 ECO added
-ECO_CELLS = $(FINAL_RESULTS)/eco_cells.txt
-
+# The routed layout, and a copy 800 pixels wide for the documents
 routed-picture: $(FINAL_RESULTS)/6_final.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	mkdir -p $(ROOT)/doc/figures
-	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed_small.png PICTURE_RESOLUTION=0.265 \
-	    PICTURE_MARK=$(ECO_CELLS) PICTURE_BOXES=$(BUILD)/routed_marks.txt QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed_small.png PICTURE_RESOLUTION=0.265 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl >> $(BUILD)/routed_picture.log 2>&1
 	grep '^picture:' $(BUILD)/routed_picture.log
-	eval convert $(BUILD)/routed_small.png -fill none -stroke white -strokewidth 3 \
-	    $$(awk '{printf " -draw \"rectangle %s %s\"", $$1, $$2}' $(BUILD)/routed_marks.txt) \
-	    -colors 64 PNG8:$(ROOT)/doc/figures/ccal_routed.png
+	convert $(BUILD)/routed_small.png -colors 64 PNG8:$(ROOT)/doc/figures/ccal_routed.png
 
 clean:
 	rm -rf $(BUILD)
@@ -728,15 +626,14 @@ scan-sim-final:
 	$(MAKE) scan-sim NETLIST=$(FINAL_RESULTS)/6_final.v
 
 equiv-final:
-	$(MAKE) eco-src
-	$(MAKE) equiv NETLIST=$(FINAL_RESULTS)/6_final.v RTL_LIST=$(ECO_RTL_LIST)
+	$(MAKE) equiv NETLIST=$(FINAL_RESULTS)/6_final.v
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
 # The checks of every landing: model tests; the bench, coverage and
-# mutants on the patched RTL and bench of release 1.1; the flow through global placement with its own checks, then
+# mutants; the flow through global placement with its own checks, then
 # placement; the constraints and taps of the placed DEF; the floorplan,
 # scan and reset checks with their failing inputs, and the abstract
 # check's; and the equivalence of the placed, scan-inserted netlist to
@@ -745,7 +642,6 @@ CI_OUT = $(BUILD)/ci
 
 ci:
 	cd $(ROOT) && /usr/bin/python3 -m pytest -q tests
-	$(MAKE) eco-src
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml \
 	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) ci-flow

@@ -1,20 +1,20 @@
 {
   "top": "ccal",
   "files": [
-    "build/ccal/eco/src/rtl/ccal_reset_sync.v",
-    "build/ccal/eco/src/rtl/ccal_clock_gate.v",
-    "build/ccal/eco/src/rtl/ccal_sram_256x64.v",
-    "build/ccal/eco/src/rtl/ccal_sram_256x128.v",
-    "build/ccal/eco/src/rtl/ccal_sram_128x64.v",
-    "build/ccal/eco/src/rtl/ccal_lane.v",
-    "build/ccal/eco/src/rtl/ccal_recip.v",
-    "build/ccal/eco/src/rtl/ccal_solver.v",
-    "build/ccal/eco/src/rtl/ccal_neq.v",
-    "build/ccal/eco/src/rtl/ccal_corr.v",
-    "build/ccal/eco/src/rtl/ccal_ingest.v",
-    "build/ccal/eco/src/rtl/ccal_output.v",
-    "build/ccal/eco/src/rtl/ccal_status.v",
-    "build/ccal/eco/src/rtl/ccal.v"
+    "rtl/ccal_reset_sync.v",
+    "rtl/ccal_clock_gate.v",
+    "rtl/ccal_sram_256x64.v",
+    "rtl/ccal_sram_256x128.v",
+    "rtl/ccal_sram_128x64.v",
+    "rtl/ccal_lane.v",
+    "rtl/ccal_recip.v",
+    "rtl/ccal_solver.v",
+    "rtl/ccal_neq.v",
+    "rtl/ccal_corr.v",
+    "rtl/ccal_ingest.v",
+    "rtl/ccal_output.v",
+    "rtl/ccal_status.v",
+    "rtl/ccal.v"
   ],
   "inc": [],
   "clocks": [
@@ -32,7 +32,7 @@
   "bench": {
     "top": "ccal_tb",
     "files": [
-      "build/ccal/eco/src/tb/ccal_tb.sv"
+      "tb/ccal_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -56,6 +56,7 @@ module ccal #(
   // ingest
   wire          irq_done_en;
   wire          irq_error_en;
+  wire  [3:0]   irq_error_mask;
   wire          ing_cap_wr_en;
   wire          ing_cap_wr_sel;
   wire [7:0]    ing_cap_wr_addr;
@@ -276,6 +277,7 @@ module ccal #(
     .s_axis_tready   (s_axis_tready),
     .irq_done_en     (irq_done_en),
     .irq_error_en    (irq_error_en),
+    .irq_error_mask  (irq_error_mask),
     .cap_wr_en       (ing_cap_wr_en),
     .cap_wr_sel      (ing_cap_wr_sel),
     .cap_wr_addr     (ing_cap_wr_addr),
@@ -521,6 +523,7 @@ module ccal #(
     .beat_last      (beat_last),
     .irq_done_en    (irq_done_en),
     .irq_error_en   (irq_error_en),
+    .irq_error_mask (irq_error_mask),
     .sts_irq_clear  (sts_irq_clear),
     .busy_ingest    (busy_ingest),
     .busy_corr      (busy_corr),

@@ -15,6 +15,7 @@ module ccal_ingest (
 
   output         irq_done_en,
   output         irq_error_en,
+  output [3:0]   irq_error_mask,
 
   output         cap_wr_en,
   output         cap_wr_sel,
@@ -100,6 +101,7 @@ module ccal_ingest (
   reg  [8:0]   ctrl_pilot_seed;
   reg          ctrl_irq_done_en;
   reg          ctrl_irq_error_en;
+  reg  [3:0]   ctrl_irq_error_mask;
 
   reg          cap_wr_en_q;
   reg          cap_wr_sel_q;
@@ -433,15 +435,17 @@ module ccal_ingest (
 
   always @(posedge clk) begin
     if (rst) begin
-      ctrl_pivot_shift  <= 4'd6;
-      ctrl_pilot_seed   <= 9'h1FF;
-      ctrl_irq_done_en  <= 1'b1;
-      ctrl_irq_error_en <= 1'b1;
+      ctrl_pivot_shift    <= 4'd6;
+      ctrl_pilot_seed     <= 9'h1FF;
+      ctrl_irq_done_en    <= 1'b1;
+      ctrl_irq_error_en   <= 1'b1;
+      ctrl_irq_error_mask <= 4'd0;
     end else if (commit_ctrl) begin
-      ctrl_pivot_shift  <= in_data[3:0];
-      ctrl_pilot_seed   <= in_data[16:8];
-      ctrl_irq_done_en  <= in_data[32];
-      ctrl_irq_error_en <= in_data[33];
+      ctrl_pivot_shift    <= in_data[3:0];
+      ctrl_pilot_seed     <= in_data[16:8];
+      ctrl_irq_done_en    <= in_data[32];
+      ctrl_irq_error_en   <= in_data[33];
+      ctrl_irq_error_mask <= in_data[37:34];
     end
   end
 
@@ -507,6 +511,7 @@ module ccal_ingest (
 
   assign irq_done_en     = ctrl_irq_done_en;
   assign irq_error_en    = ctrl_irq_error_en;
+  assign irq_error_mask  = ctrl_irq_error_mask;
 
   assign cap_wr_en       = cap_wr_en_q;
   assign cap_wr_sel      = cap_wr_sel_q;

@@ -14,6 +14,7 @@ module ccal_status (
 
   input         irq_done_en,
   input         irq_error_en,
+  input  [3:0]  irq_error_mask,
   input         sts_irq_clear,
 
   input         busy_ingest,
@@ -50,10 +51,13 @@ module ccal_status (
 
   // sts_irq_clear acts at the edge where it is high, so it meets the flag
   // registers directly; an event at the same edge still sets its flag.
-  wire [3:0]  error_kept = sts_irq_clear ? 4'd0 : error_q;
-  wire [3:0]  error_rise = event_flags & ~error_kept;
-  wire        irq_kept   = ~sts_irq_clear & irq_q;
-  wire        irq_set    = ((|error_rise) & irq_error_en) | (group_done & irq_done_en);
+  // The mask is applied to the events ahead of that gate, to keep the
+  // clear's path from the port as short as before the mask.
+  wire [3:0]  event_unmasked = event_flags & ~irq_error_mask;
+  wire [3:0]  error_kept     = sts_irq_clear ? 4'd0 : error_q;
+  wire [3:0]  error_rise     = event_unmasked & ~error_kept;
+  wire        irq_kept       = ~sts_irq_clear & irq_q;
+  wire        irq_set        = ((|error_rise) & irq_error_en) | (group_done & irq_done_en);
 
   // ======================================================================
   // Registers

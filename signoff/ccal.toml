@@ -6,30 +6,10 @@ include = "signoff/ccal.limits.toml"
 design  = "design.json"
 patience = 2
 
-# Release 1.1: the layout of release 1.0 with the ECO of the interrupt
-# masks, and the netlist synthesized from the patched RTL
 [files]
-synth = "build/ccal/eco/synth/ccal.v"
-def   = "build/ccal/flow/results/asap7/ccal/eco11/6_final.def"
-gds   = "build/ccal/flow/results/asap7/ccal/eco11/6_final.gds"
-
-# ----------------------------------------------------------------------
-# Preservation of the release 1.0 layout
-# ----------------------------------------------------------------------
-
-# The ECO adds cells and moves none. The exceptions, known from the
-# netlists before any layout step: the base cells of the interrupt
-# register's old fan-in cone, which the new cone leaves without a load
-# and the ECO removes, and the four mask registers, which are new sinks
-# of the clock tree. Fill taken out and put back around the new cells
-# and the rerouted nets fall under none of the kept items.
-[frozen]
-start  = "build/ccal/flow/results/asap7/ccal/base/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["_069802_", "_069803_", "_069804_", "_076125_", "_076314_", "_081846_",
-          "_081847_", "hold7548", "rebuffer1578", "rebuffer2622", "rebuffer576",
-          "u_ingest.ctrl_irq_error_mask*"]
-reason = "cells of the old interrupt cone removed by the ECO; mask registers added as clock sinks"
+synth = "build/ccal/synth/ccal.v"
+def   = "build/ccal/flow/results/asap7/ccal/base/6_final.def"
+gds   = "build/ccal/flow/results/asap7/ccal/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -102,28 +82,28 @@ name    = "cell_in_keepout"
 build   = "tclsh tests/faults/keepout_cell.tcl"
 command = "make check-floorplan-final"
 says    = "instances in the keep-out"
-needs   = ["build/ccal/flow/results/asap7/ccal/eco11/6_final.def"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def"]
 
 [[fault]]
 name    = "wire_in_keepout"
 build   = "tclsh tests/faults/keepout_wire.tcl"
 command = "make check-floorplan-final"
 says    = "M1 to M7 shapes in the keep-out"
-needs   = ["build/ccal/flow/results/asap7/ccal/eco11/6_final.def"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def"]
 
 [[fault]]
 name    = "pin_on_wrong_edge"
 build   = "tclsh tests/faults/pin_wrong_edge.tcl"
 command = "make check-floorplan-final"
 says    = "pins off their edge"
-needs   = ["build/ccal/flow/results/asap7/ccal/eco11/6_final.def"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def"]
 
 [[fault]]
 name    = "scan_chain_cut"
 build   = "tclsh tests/faults/chain_cut.tcl"
 command = "make scan-sim-final"
 says    = "SCAN FAIL"
-needs   = ["build/ccal/flow/results/asap7/ccal/eco11/6_final.v"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]
 
 [[fault]]
 name    = "control_register_without_reset"
@@ -142,7 +122,7 @@ name    = "final_gate_changed"
 build   = "tclsh tests/faults/gate_swapped.tcl"
 command = "make equiv-final"
 says    = "equivalence: FAIL"
-needs   = ["build/ccal/flow/results/asap7/ccal/eco11/6_final.v"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]
 
 [[fault]]
 name    = "keepout_obstructed_in_abstract"
@@ -157,16 +137,16 @@ name    = "clock_net_unextracted"
 build   = "tclsh tests/faults/clock_net_unextracted.tcl"
 command = "make clock-tree CLOCK_SPEF_DIR="
 says    = "clock nets without parasitics"
-needs   = ["build/ccal/flow/results/asap7/ccal/eco11/6_final.spef",
-           "build/ccal/flow/results/asap7/ccal/eco11/6_final.odb"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.spef",
+           "build/ccal/flow/results/asap7/ccal/base/6_final.odb"]
 
 [[fault]]
 name    = "timing_model_perturbed"
 build   = "tclsh tests/faults/model_perturbed.tcl"
 command = "make check-models"
 says    = "MODEL FAIL  ccal_ss_func.lib"
-needs   = ["build/ccal/flow/results/asap7/ccal/eco11/6_final.def",
-           "build/ccal/flow/results/asap7/ccal/eco11/6_final.spef"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def",
+           "build/ccal/flow/results/asap7/ccal/base/6_final.spef"]
 
 # ----------------------------------------------------------------------
 # Committed hand-off views
@@ -197,4 +177,4 @@ name    = "chain_description_wrong"
 build   = "tclsh tests/faults/chain_description_wrong.tcl"
 command = "make scan-sim-final check-chains"
 says    = "chain 2: length 1459 described"
-needs   = ["build/ccal/flow/results/asap7/ccal/eco11/6_final.v"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]

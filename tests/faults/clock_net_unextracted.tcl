@@ -5,7 +5,7 @@
 # deliberate test bug: the leaf clock net clknet_leaf_2__012213_ loses its
 # section in the final layout's parasitics, so its wire goes unextracted.
 
-set results build/ccal/flow/results/asap7/ccal/eco11
+set results build/ccal/flow/results/asap7/ccal/base
 set spef    $results/6_final.spef
 set net     clknet_leaf_2__012213_
 

@@ -31,4 +31,4 @@ proc replace_once {path pattern replacement} {
     puts "deliberate test bug planted in $path"
 }
 
-set results build/ccal/flow/results/asap7/ccal/eco11
+set results build/ccal/flow/results/asap7/ccal/base

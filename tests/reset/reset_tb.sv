@@ -226,6 +226,7 @@ module reset_tb;
   int sent;
   int results;
   int out_beats;
+  bit flag_beats;
 
   always @(posedge clk) begin
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) sent <= sent + 1;
@@ -237,6 +238,10 @@ module reset_tb;
     if ((released || early) && sent < beats) begin
       s_axis_tvalid <= 1'b1;
       {s_axis_tlast, s_axis_tdata} <= stream[sent + 1][64:0];
+    end
+    else if (flag_beats && sent < beats + 2) begin
+      s_axis_tvalid <= 1'b1;
+      {s_axis_tlast, s_axis_tdata} <= {1'b1, 64'd0};
     end
     else begin
       s_axis_tvalid <= 1'b0;
@@ -279,6 +284,8 @@ module reset_tb;
   int cycles;
   int unknown;
   int quiet;
+  logic [3:0] error_end;
+  logic [3:0] group_end;
 
   always @(posedge clk) begin
     if (released) begin
@@ -357,6 +364,9 @@ module reset_tb;
   int compared;
   int mismatches;
   bit status_wrong;
+  bit flag_wrong;
+  logic irq_cleared;
+  logic [3:0] error_cleared;
 
   always @(posedge clk) begin
     if (expected_file != "" && !second && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
@@ -382,8 +392,28 @@ module reset_tb;
 
     if (expected_file != "" && !second && compared != expected_beats)
       mismatches++;
-    if (plan_file != "" && !second && {sts_error, sts_group} !== {plan[3][3:0], plan[4][3:0]})
+    error_end = sts_error;
+    group_end = sts_group;
+    if (plan_file != "" && !second && {error_end, group_end} !== {plan[3][3:0], plan[4][3:0]})
       status_wrong = 1'b1;
+
+    // Flag 0 from the reset values of the error mask and enable
+    // A clear, then two beats without sync, each with tlast. The first ends
+    // the discard after a reset, or is itself the error after a packet, so
+    // flag 0 rises exactly once and sts_irq must follow it.
+    @(negedge clk);
+    sts_irq_clear = 1'b1;
+    @(negedge clk);
+    sts_irq_clear = 1'b0;
+    irq_cleared   = sts_irq;
+    error_cleared = sts_error;
+    flag_beats    = 1'b1;
+    for (int edges = 0; edges < 40 && sent < beats + 2; edges++)
+      @(posedge clk);
+    repeat (3) @(posedge clk);
+    #1;
+    if (sent != beats + 2 || irq_cleared !== 1'b0 || error_cleared !== 4'd0 || sts_irq !== 1'b1 || sts_error !== 4'b0001)
+      flag_wrong = 1'b1;
 
     $display("reset %0d cycles, %0d cycles checked, %0d beats in, %0d results out, %0d with unknown outputs",
              reset_cycles, cycles, sent, results, unknown);
@@ -401,10 +431,12 @@ module reset_tb;
                compared, expected_beats, second ? " before the second reset" : "", mismatches);
     if (plan_file != "")
       $display("reset status: sts_error %b sts_group %0d, expected %b and %0d%s",
-               sts_error, sts_group, plan[3][3:0], plan[4][3:0], second ? " (not compared)" : "");
+               error_end, group_end, plan[3][3:0], plan[4][3:0], second ? " (not compared)" : "");
+    $display("reset flag: sts_irq %b and sts_error %b after a clear, %b and %b after %0d beats without sync",
+             irq_cleared, error_cleared, sts_irq, sts_error, sent - beats);
     if (unknown != 0 || cycles >= CYCLE_MAX || (beats != 0 && results == 0 && input_reset == 0) ||
         ready_in_reset != 0 || valid_in_reset != 0 || in_disagree != 0 || out_disagree != 0 || writes_in_reset != 0 ||
-        mismatches != 0 || status_wrong || order_wrong != 0 || releases == 0 ||
+        mismatches != 0 || status_wrong || flag_wrong || order_wrong != 0 || releases == 0 ||
         (output_reset && valid_at_second !== 1'b1))
       $error("RESET FAIL");
     else

@@ -243,7 +243,7 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # either failing fails the target. Sign-off reads the constraints as
 # committed, so scan_en is held in each mode there.
 OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
-                equiv-final check-lef check-models clock-tree
+                equiv-final check-lef check-models clock-tree power-breakdown
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -338,6 +338,55 @@ clock-tree-bad: $(FINAL_RESULTS)/6_final.odb
 	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS)); }
 	grep -E '^(FAIL|clock_tree:)' $(BUILD)/clock_tree_bad_pins.log
 	grep -q '^FAIL  no register clock pins at SS' $(BUILD)/clock_tree_bad_pins.log
+
+# ======================================================================
+# Power breakdown
+# ======================================================================
+
+.PHONY: power-breakdown power-breakdown-bad
+
+# Sign-off's workload power by kind of cell and by unit, from its power
+# per instance and the final layout. POWER_ARGS=--units-by-kind adds the
+# registers of each unit, gated and not.
+POWER_DIR         ?= $(ROOT)/build/signoff/$(DESIGN)/power
+POWER_REPORT_JSON ?= $(ROOT)/build/signoff/$(DESIGN)/report.json
+POWER_DEF         ?= $(FINAL_RESULTS)/6_final.def
+POWER_LEFS        ?= $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                     $(foreach ram,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ram).lef)
+POWER_ARGS        ?=
+
+# $(call power_breakdown,INSTANCES,REPORT_JSON,REPORT)
+power_breakdown = python3 $(ROOT)/scripts/power_breakdown.py --power $(1) --figures $(2) \
+                  --def $(POWER_DEF) --lef $(POWER_LEFS) \
+                  --limits $(ROOT)/signoff/$(DESIGN).limits.toml --report $(3) $(POWER_ARGS)
+
+power-breakdown:
+	mkdir -p $(BUILD)
+	$(call power_breakdown,$(POWER_DIR)/instances.tsv,$(POWER_REPORT_JSON),$(BUILD)/power_breakdown.rpt)
+
+# Copies of sign-off's files with one register 0.05 mW higher, with one
+# line cut short, and without the clock figure: the breakdown must exit
+# 1 on each, by its own verdict.
+POWER_BAD = $(BUILD)/power_bad
+
+# $(call power_bad,NAME,INSTANCES,REPORT_JSON,PATTERN)
+power_bad = status=0; \
+            $(call power_breakdown,$(2),$(3),$(POWER_BAD)/$(1).rpt) > $(POWER_BAD)/$(1).log 2>&1 || status=$$?; \
+            grep -E '^(FAIL|power_breakdown:)' $(POWER_BAD)/$(1).rpt; \
+            test $$status -eq 1 && grep -q '$(4)' $(POWER_BAD)/$(1).rpt \
+            || { echo "$(1): exit $$status, not the expected failure"; exit 1; }
+
+power-breakdown-bad:
+	mkdir -p $(POWER_BAD)
+	awk -F'\t' -v OFS='\t' -v CONVFMT=%.17g -v OFMT=%.17g \
+	    '!raised && $$2 ~ /^SDFH/ { $$3 += 5e-5; $$6 += 5e-5; raised = 1 } 1' \
+	    $(POWER_DIR)/instances.tsv > $(POWER_BAD)/raised.tsv
+	sed '1000s/\t[^\t]*$$//' $(POWER_DIR)/instances.tsv > $(POWER_BAD)/cut.tsv
+	sed '/"clock_power_mw": [0-9]/d' $(POWER_REPORT_JSON) > $(POWER_BAD)/report.json
+	$(call power_bad,raised,$(POWER_BAD)/raised.tsv,$(POWER_REPORT_JSON),^FAIL  sequential )
+	! grep -Eq '^FAIL  (clock|combinational|macro) ' $(POWER_BAD)/raised.rpt
+	$(call power_bad,cut,$(POWER_BAD)/cut.tsv,$(POWER_REPORT_JSON),^FAIL  cut.tsv line 1000: 5 columns)
+	$(call power_bad,figure,$(POWER_DIR)/instances.tsv,$(POWER_BAD)/report.json,^FAIL  report.json: figure clock_power_mw is missing)
 
 # ======================================================================
 # Whole-die DRC

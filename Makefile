@@ -307,9 +307,17 @@ CLOCK_SPEF_DIR ?= $(if $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics/*.s
 corner_libs = $(shell $(FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS)/6_final.spef)
 
-# $(call clock_tree,NAME,CORNER,LIBERTY,SPEF)
+# The chip's tree is balanced to the registers' mean insertion delay of
+# release 1.1 at each corner, which the block keeps within the window.
+CLOCK_INSERTION_SS     = 167.1
+CLOCK_INSERTION_FF     = 110.2
+CLOCK_INSERTION_WINDOW = 10
+CLOCK_POWER           ?= $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv
+
+# $(call clock_tree,NAME,CORNER,LIBERTY,SPEF,INSERTION[,POWER])
 clock_tree = mkdir -p $(BUILD) && rm -f $(BUILD)/clock_tree_$(1).rpt && \
              CLOCK_CORNER=$(2) CLOCK_LIBS="$(strip $(3))" CLOCK_SPEF=$(4) \
+             CLOCK_INSERTION_TARGET=$(5) CLOCK_INSERTION_WINDOW=$(CLOCK_INSERTION_WINDOW) CLOCK_POWER=$(or $(6),$(CLOCK_POWER)) \
              CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(ROOT)/constraints/ccal_func.sdc \
              CLOCK_REPORT=$(BUILD)/clock_tree_$(1).rpt \
              $(call pnr_run,$(ROOT)/scripts/clock_tree.tcl) > $(BUILD)/clock_tree_$(1).log 2>&1
@@ -321,23 +329,31 @@ clock_figures = for group in registers srams all; do for side in late early; do 
                 for kind in buffers inverters gates; do \
                     grep -Eq "^$$kind +([0-9]+ +){3}[0-9]+\$$" $(1) || { echo "$(1): no count of clock $$kind"; exit 1; }; done; \
                 grep -Eq '^SLVT share of clock buffers and inverters [0-9]+[.][0-9] %$$' $(1) \
-                || { echo "$(1): no SLVT share"; exit 1; }
+                || { echo "$(1): no SLVT share"; exit 1; }; \
+                grep -Eq '^Register mean insertion [0-9]+[.][0-9]+ ps' $(1) || { echo "$(1): no insertion window"; exit 1; }; \
+                for part in 'trunk above the gates' 'trees below the gates' 'SRAM clock buffers' 'clock gates' 'clock tree'; do \
+                    grep -Eq "^$$part +[0-9]+ +[0-9]+[.][0-9]{3}\$$" $(1) || { echo "$(1): no power of $$part"; exit 1; }; done
 
 clock-tree: $(FINAL_RESULTS)/6_final.odb
-	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }
+	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(CLOCK_INSERTION_SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }
 	$(call clock_figures,$(BUILD)/clock_tree_ss.rpt)
-	$(call clock_tree,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF)) || { tail -5 $(BUILD)/clock_tree_ff.log; exit 1; }
+	$(call clock_tree,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF),$(CLOCK_INSERTION_FF)) || { tail -5 $(BUILD)/clock_tree_ff.log; exit 1; }
 	$(call clock_figures,$(BUILD)/clock_tree_ff.rpt)
 	sed -s -n -e 1p -e '/^group/,$$p' $(BUILD)/clock_tree_ss.rpt $(BUILD)/clock_tree_ff.rpt
 
-# A missing extraction, and a corner whose Liberty lacks the registers
-# and macros, so that it has no clock pins: both must fail.
+# A missing extraction, a corner whose Liberty lacks the registers and
+# macros, so that it has no clock pins, an insertion target 20 ps away
+# and a missing power file: each must fail.
 clock-tree-bad: $(FINAL_RESULTS)/6_final.odb
-	! { $(call clock_tree,bad_spef,SS,$(call corner_libs,SLOW),$(BUILD)/no_parasitics/SS.spef); }
+	! { $(call clock_tree,bad_spef,SS,$(call corner_libs,SLOW),$(BUILD)/no_parasitics/SS.spef,$(CLOCK_INSERTION_SS)); }
 	grep -q 'parasitics .* are missing' $(BUILD)/clock_tree_bad_spef.log
-	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS)); }
+	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS),$(CLOCK_INSERTION_SS)); }
 	grep -E '^(FAIL|clock_tree:)' $(BUILD)/clock_tree_bad_pins.log
 	grep -q '^FAIL  no register clock pins at SS' $(BUILD)/clock_tree_bad_pins.log
+	! { $(call clock_tree,bad_window,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(shell awk 'BEGIN { print $(CLOCK_INSERTION_SS) + 20 }')); }
+	grep -q '^FAIL  register mean insertion .* outside' $(BUILD)/clock_tree_bad_window.log
+	! { $(call clock_tree,bad_power,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(CLOCK_INSERTION_SS),$(BUILD)/no_power.tsv); }
+	grep -q '^FAIL  instance power .* is missing' $(BUILD)/clock_tree_bad_power.log
 
 # ======================================================================
 # Power breakdown

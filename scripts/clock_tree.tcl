@@ -52,6 +52,16 @@ read_sdc $sdc
 file delete $sdc
 
 set_propagated_clock [all_clocks]
+
+# Enable slack of each clock gate at its own clock arrival, with the
+# constraints' derates and uncertainty
+set enable_slack {}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set pin [get_pins -quiet [get_full_name $cell]/ENA]
+    if {![llength $pin]} { continue }
+    dict set enable_slack [get_full_name $cell] [get_property $pin slack_max]
+}
+
 set_clock_latency -source 0 [all_clocks]
 unset_timing_derate
 
@@ -79,6 +89,7 @@ foreach pin [all_registers -clock_pins] {
 
 # Arrival of the clock's rising edge at each pin, in ps, early and late
 set arrivals {}
+set pin_arrival {}
 set stray {}
 dict for {group members} $pins {
     foreach pin $members {
@@ -94,6 +105,7 @@ dict for {group members} $pins {
             set insertion [expr {([$path arrival] - [$start arrival]) * 1e12}]
             dict lappend arrivals $group,$side $insertion
             dict lappend arrivals all,$side $insertion
+            dict set pin_arrival [get_full_name $pin],$side $insertion
         }
     }
 }
@@ -112,16 +124,20 @@ if {[llength $stray]} {
 # From the clock source through buffers, inverters and the gates that
 # pass the clock on, which are the clock gates here, to the pins that
 # end the tree.
+# Each net is walked with the side of the gates that it lies on.
 set tree {}
 set driver_pins [dict create [get_full_name $source] 1]
 set sinks {}
 set others {}
-set nets [get_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]]
+set nets [list [list [get_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]] ""]]
 set seen {}
+set net_cells {}
 while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net side
     if {[dict exists $seen [get_full_name $net]]} continue
     dict set seen [get_full_name $net] 1
+    set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         set cell    [get_cells -of_objects $pin]
         set library [get_lib_cells -of_objects $cell]
@@ -129,22 +145,41 @@ while {[llength $nets]} {
             lappend others [get_full_name $cell]
             continue
         }
+        set next $side
         if {[get_property $library is_buffer]} {
             set kind buffers
         } elseif {[get_property $library is_inverter]} {
             set kind inverters
         } elseif {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} {
             set kind gates
+            set next [get_full_name $cell]
         } else {
-            dict set sinks [get_full_name $pin] 1
+            dict set sinks [get_full_name $pin] $side
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { lappend loads sram } else { lappend loads register }
             continue
         }
-        dict set tree [get_full_name $cell] [list $kind [get_property $library name]]
+        lappend loads $kind
+        dict set tree [get_full_name $cell] [list $kind [get_property $library name] $next]
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
             dict set driver_pins [get_full_name $output] 1
-            lappend nets {*}[get_nets -of_objects $output]
+            foreach next_net [get_nets -of_objects $output] { lappend nets [list $next_net $next] }
         }
     }
+    dict set net_cells [get_full_name $net] [lsort -unique $loads]
+}
+
+# A buffer whose net reaches SRAM clock pins alone is an SRAM clock
+# buffer; other buffers and inverters are the trunk above the gates or
+# the trees below them.
+dict for {cell entry} $tree {
+    lassign $entry kind name side
+    if {$kind eq "gates"} { set class gates } elseif {$side ne ""} { set class below } else { set class trunk }
+    if {$kind ne "gates"} {
+        set output [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+        set loads [dict get $net_cells [get_full_name [get_nets -of_objects $output]]]
+        if {$loads eq "sram"} { set class sram }
+    }
+    dict set tree $cell [list $kind $name $class]
 }
 
 set unreached 0
@@ -175,10 +210,6 @@ dict for {cell entry} $tree {
     dict incr vt $kind,[dict get $flavors $suffix]
 }
 
-# ======================================================================
-# Report
-# ======================================================================
-
 proc statistics {values} {
     set total 0.0
     foreach value $values { set total [expr {$total + $value}] }
@@ -186,6 +217,95 @@ proc statistics {values} {
     set high [tcl::mathfunc::max {*}$values]
     list $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]
 }
+
+# ======================================================================
+# Gated and ungated registers
+# ======================================================================
+
+# Registers behind a gate, and each gate's registers and own clock
+# arrival
+set gate_registers {}
+foreach pin [dict get $pins registers] {
+    set name [get_full_name $pin]
+    if {![dict exists $sinks $name]} continue
+    set gate [dict get $sinks $name]
+    set group [expr {$gate eq "" ? "ungated" : "gated"}]
+    if {$gate ne ""} { dict incr gate_registers $gate }
+    foreach side {late early} {
+        if {[dict exists $pin_arrival $name,$side]} {
+            dict lappend arrivals $group,$side [dict get $pin_arrival $name,$side]
+        }
+    }
+}
+
+set gate_arrival {}
+dict for {cell entry} $tree {
+    if {[lindex $entry 0] ne "gates"} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $cell/CLK] vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} { fault "clock gate $cell has no clock arrival"; continue }
+    dict set gate_arrival $cell [expr {([$path arrival] - [[$path start_path] arrival]) * 1e12}]
+    if {![dict exists $enable_slack $cell]} { fault "clock gate $cell has no enable slack" }
+}
+
+# ======================================================================
+# Power of the tree
+# ======================================================================
+
+# From sign-off's power of each instance at the workload, which must
+# hold every cell of the tree
+set classes {trunk below sram gates}
+set class_labels {trunk "trunk above the gates" below "trees below the gates" \
+                  sram "SRAM clock buffers" gates "clock gates"}
+set power {}
+foreach class $classes { dict set power $class {0 0.0} }
+set power_file $::env(CLOCK_POWER)
+if {![file readable $power_file]} {
+    fault "instance power $power_file is missing"
+} else {
+    set instance_power {}
+    set channel [open $power_file r]
+    gets $channel header
+    if {[lrange [split $header \t] 0 end] ne {instance cell internal_w switching_w leakage_w total_w}} {
+        fault "instance power $power_file has no known header"
+    }
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+            fault "instance power line not read: $line"
+            break
+        }
+        dict set instance_power [lindex $fields 0] [lindex $fields 5]
+    }
+    close $channel
+    set missing 0
+    dict for {cell entry} $tree {
+        set key [string map {\\ {}} $cell]
+        if {![dict exists $instance_power $key]} { incr missing; continue }
+        lassign [dict get $power [lindex $entry 2]] count total
+        dict set power [lindex $entry 2] [list [incr count] [expr {$total + [dict get $instance_power $key]}]]
+    }
+    if {$missing} { fault "$missing clock-tree cells missing from $power_file" }
+}
+
+# ======================================================================
+# Insertion window
+# ======================================================================
+
+# The chip's tree is balanced to the registers' mean insertion delay
+# at this corner.
+set target [expr {double($::env(CLOCK_INSERTION_TARGET))}]
+set window [expr {double($::env(CLOCK_INSERTION_WINDOW))}]
+set mean_late ""
+if {[dict exists $arrivals registers,late]} {
+    set mean_late [lindex [statistics [dict get $arrivals registers,late]] 1]
+    if {abs($mean_late - $target) > $window} {
+        fault [format "register mean insertion %.1f ps outside %.1f +- %.1f ps" $mean_late $target $window]
+    }
+}
+
+# ======================================================================
+# Report
+# ======================================================================
 
 set channel [open $report w]
 puts $channel "Clock tree of [$block getName] at $corner"
@@ -201,11 +321,38 @@ puts $channel "Insertion delay of the rising edge from [get_full_name $source] t
 puts $channel ""
 puts $channel [format "%-10s %-6s %6s %9s %9s %9s %9s" group side pins min mean max skew]
 foreach side {late early} {
-    foreach group {registers srams all} {
+    foreach group {registers gated ungated srams all} {
         if {![dict exists $arrivals $group,$side]} continue
         set values [dict get $arrivals $group,$side]
         puts $channel [format "%-10s %-6s %6d %9.2f %9.2f %9.2f %9.2f" $group $side [llength $values] {*}[statistics $values]]
     }
+}
+puts $channel ""
+if {$mean_late ne ""} {
+    puts $channel [format "Register mean insertion %.2f ps, window %.1f +- %.1f ps" $mean_late $target $window]
+    puts $channel ""
+}
+puts $channel "Clock-tree power at the workload (mW)"
+puts $channel ""
+puts $channel [format "%-24s %6s %9s" part cells power]
+set total_power 0.0
+foreach class $classes {
+    lassign [dict get $power $class] count total
+    puts $channel [format "%-24s %6d %9.3f" [dict get $class_labels $class] $count [expr {$total * 1e3}]]
+    set total_power [expr {$total_power + $total}]
+}
+puts $channel [format "%-24s %6d %9.3f" "clock tree" [dict size $tree] [expr {$total_power * 1e3}]]
+puts $channel ""
+puts $channel "Clock gates by enable slack, with the constraints' derates (ps)"
+puts $channel ""
+puts $channel [format "%-56s %9s %9s %9s" gate registers arrival slack]
+set order [lsort -real -index 1 [lmap {cell slack} $enable_slack { list $cell $slack }]]
+foreach entry $order {
+    lassign $entry cell slack
+    if {![dict exists $tree $cell]} continue
+    set count [expr {[dict exists $gate_registers $cell] ? [dict get $gate_registers $cell] : 0}]
+    set arrival [expr {[dict exists $gate_arrival $cell] ? [dict get $gate_arrival $cell] : "nan"}]
+    puts $channel [format "%-56s %9d %9.2f %9.2f" $cell $count $arrival $slack]
 }
 puts $channel ""
 puts $channel "Clock-tree cells by Vt"

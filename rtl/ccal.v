@@ -435,6 +435,7 @@ module ccal #(
   ccal_recip u_recip (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .start       (recip_start),
     .d           (recip_d),
     .gjj         (recip_gjj),

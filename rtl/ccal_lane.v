@@ -35,6 +35,8 @@ module ccal_lane #(
     localparam OP_FIRST = 2'd1;
     localparam OP_PROD  = 2'd2;
 
+    localparam [3:0] SOLVER_SLOT = SLOTS - 1;
+
     // ------------------------------------------------------------------------
     // Operand registers
     // ------------------------------------------------------------------------
@@ -106,7 +108,16 @@ module ccal_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    wire gclk_mul;
+
+    ccal_clock_gate u_cg_mul (
+        .clk         (clk),
+        .enable      (operand_valid | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_mul)
+    );
+
+    always @(posedge gclk_mul) begin
         mul_rr     <= a_re * b_re;
         mul_ii     <= a_im * b_im;
         mul_ri     <= a_re * b_im;
@@ -160,13 +171,22 @@ module ccal_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    wire gclk_prod;
+
+    ccal_clock_gate u_cg_prod (
+        .clk         (clk),
+        .enable      (mul_valid | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_prod)
+    );
+
+    always @(posedge gclk_prod) begin
         prod_re   <= combine_re;
         prod_im   <= combine_im;
         sum_first <= mul_first;
         sum_init  <= mul_init;
         for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin
-            sum_read[slot_index] <= mul_valid & mul_acc & ~mul_first & (mul_slot == slot_index[3:0]);
+            sum_read[slot_index] <= mul_acc & ~mul_first & (mul_slot == slot_index[3:0]);
         end
     end
 
@@ -225,13 +245,26 @@ module ccal_lane #(
     // Read ports
     // ------------------------------------------------------------------------
 
+    // The solver slot leaves on solver_acc and is never read here, so the
+    // read registers load only while rd_slot names a Gram slot and hold
+    // their last value otherwise.
+    wire read_gram = rd_slot < SOLVER_SLOT;
+    wire gclk_read;
+
+    ccal_clock_gate u_cg_read (
+        .clk         (clk),
+        .enable      (read_gram | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_read)
+    );
+
     reg [39:0] read_re;
     reg [39:0] read_im;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_read) begin
         read_re <= 40'd0;
         read_im <= 40'd0;
-        for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin
+        for (slot_index = 0; slot_index < SOLVER_SLOT; slot_index = slot_index + 1) begin
             if (rd_slot == slot_index[3:0]) begin
                 read_re <= acc_re_all[slot_index*40 +: 40];
                 read_im <= acc_im_all[slot_index*40 +: 40];
@@ -240,6 +273,6 @@ module ccal_lane #(
     end
 
     assign rd_data    = {read_im, read_re};
-    assign solver_acc = {acc_im_all[(SLOTS-1)*40 +: 40], acc_re_all[(SLOTS-1)*40 +: 40]};
+    assign solver_acc = {acc_im_all[SOLVER_SLOT*40 +: 40], acc_re_all[SOLVER_SLOT*40 +: 40]};
 
 endmodule

@@ -5,6 +5,7 @@
 module ccal_recip (
     input         clk,
     input         rst,
+    input         scan_en,
     input         start,
     input  [17:0] d,
     input  [17:0] gjj,
@@ -54,28 +55,42 @@ module ccal_recip (
         end
     end
 
+    wire gclk_pivot;
+
+    ccal_clock_gate u_cg_pivot (
+        .clk         (clk),
+        .enable      (start | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_pivot)
+    );
+
     reg        flag_q;
     reg [16:0] pivot_q;
     reg [4:0]  length_q;
 
-    always @(posedge clk) begin
-        if (start) begin
-            flag_q   <= test;
-            pivot_q  <= test ? 17'd1 : d[16:0];
-            length_q <= test ? 5'd1 : d_length;
-        end
+    always @(posedge gclk_pivot) begin
+        flag_q   <= test;
+        pivot_q  <= test ? 17'd1 : d[16:0];
+        length_q <= test ? 5'd1 : d_length;
     end
 
     // ==================================================================
     // Normalize to 2^16 <= dn < 2^17
     // ==================================================================
 
+    wire gclk_normal;
+
+    ccal_clock_gate u_cg_normal (
+        .clk         (clk),
+        .enable      (stage[0] | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_normal)
+    );
+
     reg [16:0] dn_q;
 
-    always @(posedge clk) begin
-        if (stage[0])
-            dn_q <= pivot_q << (5'd17 - length_q);
-    end
+    always @(posedge gclk_normal)
+        dn_q <= pivot_q << (5'd17 - length_q);
 
     // ==================================================================
     // Seed table, T(i) = floor(2^16 / (257 + 2i) + 1/2)
@@ -107,6 +122,29 @@ module ccal_recip (
     // Shared multiplier, two stages: sum = a * y + c
     // ==================================================================
 
+    // Operands load in stages 1, 3, 5 and 7 and partial products one stage
+    // later. Both gates take clk directly, so that the multiplier paths
+    // launch and capture on gated clocks of equal delay.
+    wire operand_load = stage[1] | stage[3] | stage[5] | stage[7];
+    wire part_load    = stage[2] | stage[4] | stage[6] | stage[8];
+
+    wire gclk_operand;
+    wire gclk_part;
+
+    ccal_clock_gate u_cg_operand (
+        .clk         (clk),
+        .enable      (operand_load | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_operand)
+    );
+
+    ccal_clock_gate u_cg_part (
+        .clk         (clk),
+        .enable      (part_load | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_part)
+    );
+
     reg  [16:0] mul_a;
     reg  [17:0] mul_y;
     reg  [16:0] mul_c;
@@ -114,7 +152,7 @@ module ccal_recip (
     reg  [25:0] part_high;
     reg  [16:0] part_c;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_part) begin
         part_low  <= mul_a * mul_y[8:0];
         part_high <= mul_a * mul_y[17:9];
         part_c    <= mul_c;
@@ -138,7 +176,9 @@ module ccal_recip (
     reg [16:0] x1_q;
     reg [17:0] x2_q;
 
-    always @(posedge clk) begin
+    // The gate opens only in stages 1, 3, 5 and 7, so the last branch is
+    // stage 7.
+    always @(posedge gclk_operand) begin
         if (stage[1]) begin
             seed_q <= seed;
             mul_a  <= dn_q;
@@ -156,29 +196,46 @@ module ccal_recip (
             mul_y  <= {1'b0, x1};
             mul_c  <= 17'd0;
         end
-        else if (stage[7]) begin
+        else begin
             mul_a  <= x1_q;
             mul_y  <= ~p2;
             mul_c  <= x1_q;
         end
-        if (stage[9])
-            x2_q <= sum[34:17];
     end
+
+    wire gclk_x2;
+
+    ccal_clock_gate u_cg_x2 (
+        .clk         (clk),
+        .enable      (stage[9] | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_x2)
+    );
+
+    always @(posedge gclk_x2)
+        x2_q <= sum[34:17];
 
     // ==================================================================
     // Result
     // ==================================================================
 
+    wire gclk_result;
+
+    ccal_clock_gate u_cg_result (
+        .clk         (clk),
+        .enable      (stage[10] | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_result)
+    );
+
     reg [17:0] r_q;
     reg [4:0]  n_q;
     reg        flag_out_q;
 
-    always @(posedge clk) begin
-        if (stage[10]) begin
-            r_q        <= (x2_q > 18'd131071) ? 18'd131071 : x2_q;
-            n_q        <= length_q + 5'd1;
-            flag_out_q <= flag_q;
-        end
+    always @(posedge gclk_result) begin
+        r_q        <= (x2_q > 18'd131071) ? 18'd131071 : x2_q;
+        n_q        <= length_q + 5'd1;
+        flag_out_q <= flag_q;
     end
 
     assign r    = r_q;

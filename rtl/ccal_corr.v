@@ -178,8 +178,10 @@ module ccal_corr (
   );
 
   always @(posedge gclk_s1) begin
-    s1_ref  <= ref_sel_q ? cap1_rdata : cap0_rdata;
-    s1_loop <= ref_sel_q ? cap0_rdata : cap1_rdata;
+    s1_ref   <= ref_sel_q ? cap1_rdata : cap0_rdata;
+    s1_loop  <= ref_sel_q ? cap0_rdata : cap1_rdata;
+    s1_word  <= out_word;
+    s1_pilot <= out_pilot;
   end
 
   always @(posedge clk) begin
@@ -187,11 +189,6 @@ module ccal_corr (
       s1_valid <= 1'b0;
     else
       s1_valid <= out_valid;
-  end
-
-  always @(posedge clk) begin
-    s1_word  <= out_word;
-    s1_pilot <= out_pilot;
   end
 
   // ======================================================================
@@ -227,8 +224,16 @@ module ccal_corr (
   reg  [17:0] s2_loop_im1;
   reg         s2_valid;
   reg  [7:0]  s2_word;
+  wire        gclk_s2;
 
-  always @(posedge clk) begin
+  ccal_clock_gate u_cg_s2 (
+    .clk         (clk),
+    .enable      (s1_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_s2)
+  );
+
+  always @(posedge gclk_s2) begin
     s2_ref_re0  <= despread(s1_ref[15:0],   s1_ref[31:16],  pi0, pq0);
     s2_ref_im0  <= despread(s1_ref[31:16],  s1_ref[15:0],   pi0, ~pq0);
     s2_ref_re1  <= despread(s1_ref[47:32],  s1_ref[63:48],  pi1, pq1);
@@ -254,8 +259,16 @@ module ccal_corr (
   reg  [18:0] s3_loop_im;
   reg         s3_valid;
   reg  [7:0]  s3_word;
+  wire        gclk_s3;
 
-  always @(posedge clk) begin
+  ccal_clock_gate u_cg_s3 (
+    .clk         (clk),
+    .enable      (s2_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_s3)
+  );
+
+  always @(posedge gclk_s3) begin
     s3_ref_re  <= {s2_ref_re0[17], s2_ref_re0} + {s2_ref_re1[17], s2_ref_re1};
     s3_ref_im  <= {s2_ref_im0[17], s2_ref_im0} + {s2_ref_im1[17], s2_ref_im1};
     s3_loop_re <= {s2_loop_re0[17], s2_loop_re0} + {s2_loop_re1[17], s2_loop_re1};
@@ -275,14 +288,20 @@ module ccal_corr (
   reg  [18:0] first_ref_im;
   reg  [18:0] first_loop_re;
   reg  [18:0] first_loop_im;
+  wire        gclk_first;
 
-  always @(posedge clk) begin
-    if (s3_valid && !s3_word[0]) begin
-      first_ref_re  <= s3_ref_re;
-      first_ref_im  <= s3_ref_im;
-      first_loop_re <= s3_loop_re;
-      first_loop_im <= s3_loop_im;
-    end
+  ccal_clock_gate u_cg_first (
+    .clk         (clk),
+    .enable      ((s3_valid & ~s3_word[0]) | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_first)
+  );
+
+  always @(posedge gclk_first) begin
+    first_ref_re  <= s3_ref_re;
+    first_ref_im  <= s3_ref_im;
+    first_loop_re <= s3_loop_re;
+    first_loop_im <= s3_loop_im;
   end
 
   // ======================================================================

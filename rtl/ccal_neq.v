@@ -251,18 +251,34 @@ module ccal_neq #(
     end
 
     // Read data, registered the cycle after each read
-    always @(posedge clk) begin
-        if (read_phase == 2'd2) begin
-            stage_r  <= corr_rdata[39:0];
-            stage_w0 <= cpl_rdata;
-        end
-        if (read_phase == 2'd3) begin
-            stage_y      <= corr_rdata[39:0];
-            stage_w1     <= cpl_rdata;
-            stage_group  <= read_group;
-            stage_sub    <= read_sub;
-            stage_pshift <= read_pshift;
-        end
+    wire gclk_stage_r;
+    wire gclk_stage_y;
+
+    ccal_clock_gate u_cg_stage_r (
+        .clk         (clk),
+        .enable      ((read_phase == 2'd2) | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_stage_r)
+    );
+
+    ccal_clock_gate u_cg_stage_y (
+        .clk         (clk),
+        .enable      ((read_phase == 2'd3) | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_stage_y)
+    );
+
+    always @(posedge gclk_stage_r) begin
+        stage_r  <= corr_rdata[39:0];
+        stage_w0 <= cpl_rdata;
+    end
+
+    always @(posedge gclk_stage_y) begin
+        stage_y      <= corr_rdata[39:0];
+        stage_w1     <= cpl_rdata;
+        stage_group  <= read_group;
+        stage_sub    <= read_sub;
+        stage_pshift <= read_pshift;
     end
 
     wire read_now = (read_phase == 2'd1) | (read_phase == 2'd2);
@@ -701,23 +717,21 @@ module ccal_neq #(
         end
     end
 
+    wire scan_start = (engine == E_IDLE) & scan_pending;
+
     always @(posedge clk) begin
         read_slot_q <= lane_rd_slot;
 
-        if ((engine == E_IDLE) & scan_pending) begin
-            eng_group    <= issue_group;
-            eng_sub      <= issue_sub;
-            eng_pshift   <= issue_pshift;
-            scan_ptr     <= 4'd0;
-            magnitude_or <= 40'd0;
+        if (scan_start) begin
+            eng_group  <= issue_group;
+            eng_sub    <= issue_sub;
+            eng_pshift <= issue_pshift;
+            scan_ptr   <= 4'd0;
         end
         if (scan_issue) begin
             scan_ptr <= scan_ptr + 4'd1;
         end
         scan_slot <= scan_ptr;
-        if (scan_read) begin
-            magnitude_or <= magnitude_or | scan_or;
-        end
 
         if (engine == E_EXP) begin
             block_exp   <= exponent_of(magnitude_or);
@@ -735,8 +749,6 @@ module ccal_neq #(
             drain_slot  <= next_slot;
             drain_lane  <= lane_last ? 3'd0 : drain_lane + 3'd1;
             drain_index <= drain_index + 6'd1;
-            fill_addr   <= {fill_half, drain_index};
-            fill_data   <= {round_im, round_re};
         end
 
         if ((engine == E_FINISH) & ~fill_valid) begin
@@ -745,6 +757,39 @@ module ccal_neq #(
             gram_pshift_q <= eng_pshift;
             gram_half_q   <= fill_half;
         end
+    end
+
+    // Magnitude OR of the scan
+    wire gclk_magnitude;
+
+    ccal_clock_gate u_cg_magnitude (
+        .clk         (clk),
+        .enable      (scan_start | scan_read | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_magnitude)
+    );
+
+    always @(posedge gclk_magnitude) begin
+        if (scan_read) begin
+            magnitude_or <= magnitude_or | scan_or;
+        end else begin
+            magnitude_or <= 40'd0;
+        end
+    end
+
+    // Workspace write word
+    wire gclk_fill;
+
+    ccal_clock_gate u_cg_fill (
+        .clk         (clk),
+        .enable      (drain_step | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_fill)
+    );
+
+    always @(posedge gclk_fill) begin
+        fill_addr <= {fill_half, drain_index};
+        fill_data <= {round_im, round_re};
     end
 
     assign ws_req   = fill_valid;

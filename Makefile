@@ -36,8 +36,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # shift paths too; sign-off holds it per mode.
 export CCAL_SCAN_EN_FREE = 1
 
-.PHONY: all synth floorplan place cts grt route eco final gds views signoff \
-        run-synth run-floorplan run-place run-cts run-grt run-route run-eco run-final run-gds \
+.PHONY: all synth floorplan place cts grt route eco recover final gds views signoff \
+        run-synth run-floorplan run-place run-cts run-grt run-route run-eco run-recover run-final run-gds \
         ci-flow early-def placed-picture routed-picture \
         check-floorplan check-floorplan-bad clean
 
@@ -65,14 +65,15 @@ inputs_cts       = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(ROOT)/tools/tool
                    $(addprefix $(ROOT)/flow/,cts_prepare.tcl cts_repair.tcl)
 inputs_grt       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG)
 inputs_route     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG)
-inputs_eco       = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) $(ROOT)/eco/eco.tcl \
+inputs_eco       = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) $(ROOT)/eco/eco.tcl $(ROOT)/eco/parasitics.tcl \
                    $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+inputs_recover   = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_CONFIG) $(ROOT)/eco/recover_power.tcl $(ROOT)/eco/parasitics.tcl
 inputs_final     = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG)
 inputs_gds       = $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG)
 
 checksum = cat $(inputs_$(1)) 2>/dev/null | sha1sum | cut -d' ' -f1
 
-synth floorplan place cts grt route eco final gds:
+synth floorplan place cts grt route eco recover final gds:
 	@mkdir -p $(STAMPS); \
 	if [ "$$($(call checksum,$@))" = "$$(cat $(STAMPS)/$@ 2>/dev/null)" ]; then \
 	    echo "$@: inputs unchanged, stage kept"; \
@@ -116,7 +117,12 @@ run-eco:
 	    $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))) \
 	    $(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) \
 	    $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) > /dev/null
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+
+# SLVT cells with setup slack to spare become LVT on the routed layout,
+# whose wires stay as they are.
+run-recover:
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/eco/recover_power.tcl RUN_LOG_NAME_STEM=5_5_recover > /dev/null
+	cp $(FLOW_RESULTS)/5_5_recover.odb $(FLOW_RESULTS)/5_route.odb
 
 run-final:
 	$(FLOW) do-finish
@@ -248,7 +254,7 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) synth floorplan place cts grt route eco final gds views
+	$(MAKE) synth floorplan place cts grt route eco recover final gds views
 	cd $(ROOT) && status=0; \
 	    env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || status=1;) \

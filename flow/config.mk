@@ -118,6 +118,17 @@ export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 10
 
 # ======================================================================
+# Vt recovery on the routed layout (ps)
+# ======================================================================
+
+# SLVT cells with this much setup slack through them become LVT, and
+# the cells on any path that then ends under the kept margin go back.
+# The margin covers the few ps by which sign-off's extraction reads
+# below the flow's.
+export RECOVER_CELL_MARGIN  = 40
+export RECOVER_SETUP_MARGIN = 10
+
+# ======================================================================
 # Finishing
 # ======================================================================
 

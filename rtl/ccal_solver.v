@@ -120,20 +120,6 @@ module ccal_solver #(
     localparam [3:0] SOLVER_SLOT = SLOTS - 1;
 
     // ==================================================================
-    // Clock gate for the datapath registers
-    // ==================================================================
-
-    reg  [4:0] phase;
-    wire       gclk;
-
-    ccal_clock_gate u_cg_solver (
-        .clk         (clk),
-        .enable      ((phase != PH_IDLE) | rst),
-        .test_enable (scan_en),
-        .gclk        (gclk)
-    );
-
-    // ==================================================================
     // Upper triangle addressing
     // ==================================================================
 
@@ -222,6 +208,7 @@ module ccal_solver #(
     reg [2:0] subband_q;
     reg [3:0] shift_q;
 
+    reg [4:0] phase;
     reg [2:0] col_j;
     reg [2:0] row_i;
     reg [2:0] term_k;
@@ -777,38 +764,63 @@ module ccal_solver #(
         p1_rfirst     <= issue & u_rfirst;
 
         p2_rd         <= p1_rd;
-        p2_conj_rd    <= p1_conj_rd;
         p2_cap        <= p1_cap;
         p2_lane_valid <= p1_lane_valid;
         p2_lane       <= p1_lane;
-        p2_op         <= p1_op;
-        p2_conj_a     <= p1_conj_a;
-        p2_asrc       <= p1_asrc;
-        p2_bsrc       <= p1_bsrc;
-        p2_isrc       <= p1_isrc;
-        p2_k          <= p1_k;
-        p2_dest       <= p1_dest;
         p2_kind       <= p1_kind;
         p2_wb         <= p1_wb;
-        p2_wb_addr    <= p1_wb_addr;
         p2_diag       <= p1_diag;
         p2_rfirst     <= p1_rfirst;
 
         p3_cap        <= p2_cap;
         p3_lane_valid <= p2_lane_valid;
         p3_lane       <= p2_lane;
-        p3_op         <= p2_op;
-        p3_conj_a     <= p2_conj_a;
-        p3_asrc       <= p2_asrc;
-        p3_bsrc       <= p2_bsrc;
-        p3_isrc       <= p2_isrc;
-        p3_k          <= p2_k;
-        p3_dest       <= p2_dest;
         p3_kind       <= p2_kind;
         p3_wb         <= p2_wb;
-        p3_wb_addr    <= p2_wb_addr;
         p3_diag       <= p2_diag;
         p3_rfirst     <= p2_rfirst;
+    end
+
+    // Operation fields move only behind a read or a lane operation. A
+    // capture always comes with a read, and a result with a lane operation.
+    wire gclk_p2;
+    wire gclk_p3;
+
+    ccal_clock_gate u_cg_p2 (
+        .clk         (clk),
+        .enable      (p1_rd | p1_lane_valid | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_p2)
+    );
+
+    always @(posedge gclk_p2) begin
+        p2_conj_rd <= p1_conj_rd;
+        p2_op      <= p1_op;
+        p2_conj_a  <= p1_conj_a;
+        p2_asrc    <= p1_asrc;
+        p2_bsrc    <= p1_bsrc;
+        p2_isrc    <= p1_isrc;
+        p2_k       <= p1_k;
+        p2_dest    <= p1_dest;
+        p2_wb_addr <= p1_wb_addr;
+    end
+
+    ccal_clock_gate u_cg_p3 (
+        .clk         (clk),
+        .enable      (p2_rd | p2_lane_valid | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_p3)
+    );
+
+    always @(posedge gclk_p3) begin
+        p3_op      <= p2_op;
+        p3_conj_a  <= p2_conj_a;
+        p3_asrc    <= p2_asrc;
+        p3_bsrc    <= p2_bsrc;
+        p3_isrc    <= p2_isrc;
+        p3_k       <= p2_k;
+        p3_dest    <= p2_dest;
+        p3_wb_addr <= p2_wb_addr;
     end
 
     // ==================================================================
@@ -820,13 +832,20 @@ module ccal_solver #(
     reg [35:0] rd_prev;
     reg        rd_prev_conj;
 
-    always @(posedge gclk) begin
-        if (p2_rd) begin
-            rd_q         <= ws_rdata[49:0];
-            rd_conj_q    <= p2_conj_rd;
-            rd_prev      <= rd_q[35:0];
-            rd_prev_conj <= rd_conj_q;
-        end
+    wire gclk_read;
+
+    ccal_clock_gate u_cg_read (
+        .clk         (clk),
+        .enable      (p2_rd | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_read)
+    );
+
+    always @(posedge gclk_read) begin
+        rd_q         <= ws_rdata[49:0];
+        rd_conj_q    <= p2_conj_rd;
+        rd_prev      <= rd_q[35:0];
+        rd_prev_conj <= rd_conj_q;
     end
 
     wire [35:0] rd_value   = rd_conj_q ? conj36(rd_q[35:0]) : rd_q[35:0];
@@ -836,11 +855,14 @@ module ccal_solver #(
     // Factor and vector registers
     // ==================================================================
 
+    // Each row is written on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     reg [35:0] l_row   [0:7];
     reg [35:0] e_row   [0:7];
     reg [35:0] v_vec   [0:7];
     reg [17:0] r_vec   [0:7];
     reg [4:0]  n_vec   [0:7];
+    /* verilator lint_on MULTIDRIVEN */
     reg [35:0] e_next;
     reg [17:0] pivot_d;
     reg [17:0] g_diag;
@@ -905,15 +927,22 @@ module ccal_solver #(
         end
     end
 
-    always @(posedge gclk) begin
-        if (p3_lane_valid) begin
-            issue_op   <= p3_op;
-            issue_neg  <= (p3_op != OP_PROD);
-            issue_conj <= p3_conj_a;
-            issue_a    <= a_value;
-            issue_b    <= b_value;
-            issue_init <= init_value;
-        end
+    wire gclk_issue;
+
+    ccal_clock_gate u_cg_issue (
+        .clk         (clk),
+        .enable      (p3_lane_valid | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_issue)
+    );
+
+    always @(posedge gclk_issue) begin
+        issue_op   <= p3_op;
+        issue_neg  <= (p3_op != OP_PROD);
+        issue_conj <= p3_conj_a;
+        issue_a    <= a_value;
+        issue_b    <= b_value;
+        issue_init <= init_value;
     end
 
     genvar lane;
@@ -963,11 +992,29 @@ module ccal_solver #(
 
     always @(posedge clk) begin
         t_lane[4] <= p3_lane;
+        for (stage = 5; stage <= 8; stage = stage + 1) begin
+            t_lane[stage] <= t_lane[stage-1];
+        end
+    end
+
+    // The tracking fields shift while any result is on its way, so each
+    // one still reaches its stage together with its kind.
+    wire track_live = (p3_kind != K_NONE) | (t_kind[4] != K_NONE) | (t_kind[5] != K_NONE) |
+                      (t_kind[6] != K_NONE) | (t_kind[7] != K_NONE);
+    wire gclk_track;
+
+    ccal_clock_gate u_cg_track (
+        .clk         (clk),
+        .enable      (track_live | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_track)
+    );
+
+    always @(posedge gclk_track) begin
         t_dest[4] <= p3_dest;
         t_addr[4] <= p3_wb_addr;
         t_n[4]    <= r_fresh ? recip_n : n_vec[p3_k];
         for (stage = 5; stage <= 8; stage = stage + 1) begin
-            t_lane[stage] <= t_lane[stage-1];
             t_dest[stage] <= t_dest[stage-1];
             t_addr[stage] <= t_addr[stage-1];
             t_n[stage]    <= t_n[stage-1];
@@ -993,7 +1040,18 @@ module ccal_solver #(
     reg        sticky_re;
     reg        sticky_im;
 
-    always @(posedge gclk) begin
+    // Only products committed as L or w are rounded
+    wire product_live = (t_kind[7] == K_L) | (t_kind[7] == K_W);
+    wire gclk_half;
+
+    ccal_clock_gate u_cg_half (
+        .clk         (clk),
+        .enable      (product_live | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_half)
+    );
+
+    always @(posedge gclk_half) begin
         half_re   <= $signed(prod_re) >>> shift_less;
         half_im   <= $signed(prod_im) >>> shift_less;
         sticky_re <= |(prod_re & below_mask);
@@ -1024,23 +1082,119 @@ module ccal_solver #(
     wire [2:0] done_kind = t_kind[8];
     wire [2:0] done_dest = t_dest[8];
 
-    always @(posedge gclk) begin
-        if (p3_cap == CAP_EROW)
-            e_row[p3_k] <= rd_value;
-        if (p3_cap == CAP_V0)
-            v_vec[0] <= rd_value;
-        if (p3_cap == CAP_ENX)
-            e_next <= rd_value;
-        if ((p3_cap == CAP_GD) || (p3_cap == CAP_D0))
-            g_diag <= rd_value[17:0];
-        if (done_kind == K_L)
-            l_row[done_dest] <= prod_result;
-        if (done_kind == K_W)
-            v_vec[done_dest] <= prod_result;
-        if ((done_kind == K_Z) || (done_kind == K_X))
-            v_vec[done_dest] <= acc_result;
-        if ((done_kind == K_E) && !t_wb[8])
-            e_next <= acc_result;
+    wire        e_done   = (done_kind == K_E) & !t_wb[8];
+    wire        d_done   = (done_kind == K_D);
+    wire        v_done   = (done_kind == K_W) | (done_kind == K_Z) | (done_kind == K_X);
+    wire [35:0] v_result = (done_kind == K_W) ? prod_result : acc_result;
+
+    genvar row;
+
+    generate
+        for (row = 0; row < 8; row = row + 1) begin : gen_row
+            localparam [2:0] INDEX = row;
+
+            wire e_row_load = (p3_cap == CAP_EROW) & (p3_k == INDEX);
+            wire l_row_load = (done_kind == K_L) & (done_dest == INDEX);
+            wire v_vec_done = v_done & (done_dest == INDEX);
+            wire r_vec_load = recip_done & (pivot_index == INDEX);
+
+            wire gclk_e_row;
+            wire gclk_l_row;
+            wire gclk_v_vec;
+            wire gclk_r_vec;
+
+            // E row
+            ccal_clock_gate u_cg_e_row (
+                .clk         (clk),
+                .enable      (e_row_load | rst),
+                .test_enable (scan_en),
+                .gclk        (gclk_e_row)
+            );
+
+            always @(posedge gclk_e_row) begin
+                e_row[row] <= rd_value;
+            end
+
+            // L row
+            ccal_clock_gate u_cg_l_row (
+                .clk         (clk),
+                .enable      (l_row_load | rst),
+                .test_enable (scan_en),
+                .gclk        (gclk_l_row)
+            );
+
+            always @(posedge gclk_l_row) begin
+                l_row[row] <= prod_result;
+            end
+
+            // z, w and x
+            if (row == 0) begin : gen_start
+                // b(0) is taken as z(0) when the solve starts
+                ccal_clock_gate u_cg_v_vec (
+                    .clk         (clk),
+                    .enable      (v_vec_done | (p3_cap == CAP_V0) | rst),
+                    .test_enable (scan_en),
+                    .gclk        (gclk_v_vec)
+                );
+
+                always @(posedge gclk_v_vec) begin
+                    v_vec[row] <= v_vec_done ? v_result : rd_value;
+                end
+            end
+            else begin : gen_result
+                ccal_clock_gate u_cg_v_vec (
+                    .clk         (clk),
+                    .enable      (v_vec_done | rst),
+                    .test_enable (scan_en),
+                    .gclk        (gclk_v_vec)
+                );
+
+                always @(posedge gclk_v_vec) begin
+                    v_vec[row] <= v_result;
+                end
+            end
+
+            // R and n of the pivot
+            ccal_clock_gate u_cg_r_vec (
+                .clk         (clk),
+                .enable      (r_vec_load | rst),
+                .test_enable (scan_en),
+                .gclk        (gclk_r_vec)
+            );
+
+            always @(posedge gclk_r_vec) begin
+                r_vec[row] <= recip_r;
+                n_vec[row] <= recip_n;
+            end
+        end
+    endgenerate
+
+    // E(j+1,j) for the pivot loop
+    wire gclk_e_next;
+
+    ccal_clock_gate u_cg_e_next (
+        .clk         (clk),
+        .enable      ((p3_cap == CAP_ENX) | e_done | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_e_next)
+    );
+
+    always @(posedge gclk_e_next) begin
+        e_next <= e_done ? acc_result : rd_value;
+    end
+
+    // G(j,j) for the pivot test
+    wire gclk_g_diag;
+
+    ccal_clock_gate u_cg_g_diag (
+        .clk         (clk),
+        .enable      ((p3_cap == CAP_GD) | (p3_cap == CAP_D0) | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_g_diag)
+    );
+
+    always @(posedge gclk_g_diag) begin
+        g_diag <= rd_value[17:0];
     end
 
     reg recip_start_q;
@@ -1049,22 +1203,22 @@ module ccal_solver #(
         if (rst)
             recip_start_q <= 1'b0;
         else
-            recip_start_q <= (p3_cap == CAP_D0) | (done_kind == K_D);
+            recip_start_q <= (p3_cap == CAP_D0) | d_done;
     end
 
-    always @(posedge gclk) begin
-        if (p3_cap == CAP_D0) begin
-            pivot_d     <= rd_value[17:0];
-            pivot_index <= 3'd0;
-        end
-        if (done_kind == K_D) begin
-            pivot_d     <= e_re[17:0];
-            pivot_index <= done_dest;
-        end
-        if (recip_done) begin
-            r_vec[pivot_index] <= recip_r;
-            n_vec[pivot_index] <= recip_n;
-        end
+    // Pivot to the reciprocal
+    wire gclk_pivot;
+
+    ccal_clock_gate u_cg_pivot (
+        .clk         (clk),
+        .enable      ((p3_cap == CAP_D0) | d_done | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_pivot)
+    );
+
+    always @(posedge gclk_pivot) begin
+        pivot_d     <= d_done ? e_re[17:0] : rd_value[17:0];
+        pivot_index <= d_done ? done_dest : 3'd0;
     end
 
     assign recip_start       = recip_start_q;
@@ -1120,21 +1274,31 @@ module ccal_solver #(
         end
     end
 
-    always @(posedge gclk) begin
-        if (t_wb[8]) begin
+    always @(posedge clk) begin
+        if (t_wb[8])
             ws_addr_q <= t_addr[8];
-            if (done_kind == K_X)
-                ws_wdata_q <= {14'd0, x_im[24], x_re[24], x_im[23:0], x_re[23:0]};
-            else if (done_kind == K_L)
-                ws_wdata_q <= {28'd0, prod_result};
-            else if (done_kind == K_W)
-                ws_wdata_q <= {16'd0, prod_result[35:18], 6'd0, prod_result[17:0], 6'd0};
-            else
-                ws_wdata_q <= {28'd0, acc_result};
-        end
-        else if (issue & u_rd) begin
+        else if (issue & u_rd)
             ws_addr_q <= u_addr;
-        end
+    end
+
+    wire gclk_ws_wdata;
+
+    ccal_clock_gate u_cg_ws_wdata (
+        .clk         (clk),
+        .enable      (t_wb[8] | rst),
+        .test_enable (scan_en),
+        .gclk        (gclk_ws_wdata)
+    );
+
+    always @(posedge gclk_ws_wdata) begin
+        if (done_kind == K_X)
+            ws_wdata_q <= {14'd0, x_im[24], x_re[24], x_im[23:0], x_re[23:0]};
+        else if (done_kind == K_L)
+            ws_wdata_q <= {28'd0, prod_result};
+        else if (done_kind == K_W)
+            ws_wdata_q <= {16'd0, prod_result[35:18], 6'd0, prod_result[17:0], 6'd0};
+        else
+            ws_wdata_q <= {28'd0, acc_result};
     end
 
     assign ws_req   = ws_req_q;
@@ -1146,7 +1310,9 @@ module ccal_solver #(
     // Result queue
     // ==================================================================
 
+    /* verilator lint_off MULTIDRIVEN */
     reg [49:0] out_queue [0:3];
+    /* verilator lint_on MULTIDRIVEN */
     reg [1:0]  out_wr_ptr;
     reg [1:0]  out_rd_ptr;
     reg [2:0]  out_count;
@@ -1154,10 +1320,26 @@ module ccal_solver #(
     wire out_push = (p3_cap == CAP_OUT);
     wire out_pop  = res_valid & res_ready;
 
-    always @(posedge gclk) begin
-        if (out_push)
-            out_queue[out_wr_ptr] <= rd_q[49:0];
-    end
+    genvar position;
+
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : gen_queue
+            localparam [1:0] INDEX = position;
+
+            wire gclk_out_queue;
+
+            ccal_clock_gate u_cg_out_queue (
+                .clk         (clk),
+                .enable      ((out_push & (out_wr_ptr == INDEX)) | rst),
+                .test_enable (scan_en),
+                .gclk        (gclk_out_queue)
+            );
+
+            always @(posedge gclk_out_queue) begin
+                out_queue[position] <= rd_q[49:0];
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst || accept) begin

@@ -12,6 +12,17 @@ def   = "build/ccal/flow/results/asap7/ccal/base/6_final.def"
 gds   = "build/ccal/flow/results/asap7/ccal/base/6_final.gds"
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Release 1.2 recovers 15 % of the logic power of release 1.1 (20.55 mW),
+# the workload power at SS less the SRAM macros.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 17.4
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

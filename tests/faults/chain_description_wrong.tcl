@@ -2,9 +2,8 @@
 # chain_description_wrong.tcl    Lengthens one chain in its description
 # ----------------------------------------------------------------------
 
-# deliberate test bug: the built chain description gives chain 2, which
-# the ECO lengthened to 1458 flops, one flop more than the final netlist
-# holds.
+# deliberate test bug: the built chain description gives chain 2, of
+# 1458 flops, one flop more than the final netlist holds.
 
 source [file join [file dirname [info script]] def_edit.tcl]
 

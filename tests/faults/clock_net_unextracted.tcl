@@ -2,12 +2,12 @@
 # clock_net_unextracted.tcl    Drops one clock net from the parasitics
 # ----------------------------------------------------------------------
 
-# deliberate test bug: the leaf clock net clknet_leaf_2__012213_ loses its
+# deliberate test bug: the leaf clock net clknet_leaf_2_clk loses its
 # section in the final layout's parasitics, so its wire goes unextracted.
 
 set results build/ccal/flow/results/asap7/ccal/base
 set spef    $results/6_final.spef
-set net     clknet_leaf_2__012213_
+set net     clknet_leaf_2_clk
 
 set input  [open $spef r]
 set output [open $spef.fault w]

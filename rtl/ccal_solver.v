@@ -855,14 +855,13 @@ module ccal_solver #(
     // Factor and vector registers
     // ==================================================================
 
-    // Each row is written on its own gated clock
-    /* verilator lint_off MULTIDRIVEN */
-    reg [35:0] l_row   [0:7];
-    reg [35:0] e_row   [0:7];
-    reg [35:0] v_vec   [0:7];
-    reg [17:0] r_vec   [0:7];
-    reg [4:0]  n_vec   [0:7];
-    /* verilator lint_on MULTIDRIVEN */
+    // Each row is a register of its own on its own gated clock, read
+    // here through these buses
+    wire [8*36-1:0] l_row;
+    wire [8*36-1:0] e_row;
+    wire [8*36-1:0] v_vec;
+    wire [8*18-1:0] r_vec;
+    wire [8*5-1:0]  n_vec;
     reg [35:0] e_next;
     reg [17:0] pivot_d;
     reg [17:0] g_diag;
@@ -881,22 +880,22 @@ module ccal_solver #(
 
     always @(*) begin
         case (p3_asrc)
-            A_LROW:  a_value = l_row[p3_k];
+            A_LROW:  a_value = l_row[p3_k*36 +: 36];
             A_RD:    a_value = rd_value;
             A_ENX:   a_value = e_next;
-            A_V:     a_value = v_vec[p3_k];
+            A_V:     a_value = v_vec[p3_k*36 +: 36];
             default: a_value = 36'd0;
         endcase
         case (p3_bsrc)
-            B_EROW:  b_value = e_row[p3_k];
-            B_V:     b_value = v_vec[p3_k];
-            B_R:     b_value = {18'd0, r_fresh ? recip_r : r_vec[p3_k]};
+            B_EROW:  b_value = e_row[p3_k*36 +: 36];
+            B_V:     b_value = v_vec[p3_k*36 +: 36];
+            B_R:     b_value = {18'd0, r_fresh ? recip_r : r_vec[p3_k*18 +: 18]};
             B_ENX:   b_value = e_next;
             default: b_value = rd_value;
         endcase
         case (p3_isrc)
             I_PREV:  init_value = prev_value;
-            I_V:     init_value = v_vec[p3_dest];
+            I_V:     init_value = v_vec[p3_dest*36 +: 36];
             default: init_value = rd_value;
         endcase
     end
@@ -1013,7 +1012,7 @@ module ccal_solver #(
     always @(posedge gclk_track) begin
         t_dest[4] <= p3_dest;
         t_addr[4] <= p3_wb_addr;
-        t_n[4]    <= r_fresh ? recip_n : n_vec[p3_k];
+        t_n[4]    <= r_fresh ? recip_n : n_vec[p3_k*5 +: 5];
         for (stage = 5; stage <= 8; stage = stage + 1) begin
             t_dest[stage] <= t_dest[stage-1];
             t_addr[stage] <= t_addr[stage-1];
@@ -1103,6 +1102,18 @@ module ccal_solver #(
             wire gclk_v_vec;
             wire gclk_r_vec;
 
+            reg [35:0] e_row_q;
+            reg [35:0] l_row_q;
+            reg [35:0] v_vec_q;
+            reg [17:0] r_vec_q;
+            reg [4:0]  n_vec_q;
+
+            assign e_row[row*36 +: 36] = e_row_q;
+            assign l_row[row*36 +: 36] = l_row_q;
+            assign v_vec[row*36 +: 36] = v_vec_q;
+            assign r_vec[row*18 +: 18] = r_vec_q;
+            assign n_vec[row*5 +: 5]   = n_vec_q;
+
             // E row
             ccal_clock_gate u_cg_e_row (
                 .clk         (clk),
@@ -1112,7 +1123,7 @@ module ccal_solver #(
             );
 
             always @(posedge gclk_e_row) begin
-                e_row[row] <= rd_value;
+                e_row_q <= rd_value;
             end
 
             // L row
@@ -1124,7 +1135,7 @@ module ccal_solver #(
             );
 
             always @(posedge gclk_l_row) begin
-                l_row[row] <= prod_result;
+                l_row_q <= prod_result;
             end
 
             // z, w and x
@@ -1138,7 +1149,7 @@ module ccal_solver #(
                 );
 
                 always @(posedge gclk_v_vec) begin
-                    v_vec[row] <= v_vec_done ? v_result : rd_value;
+                    v_vec_q <= v_vec_done ? v_result : rd_value;
                 end
             end
             else begin : gen_result
@@ -1150,7 +1161,7 @@ module ccal_solver #(
                 );
 
                 always @(posedge gclk_v_vec) begin
-                    v_vec[row] <= v_result;
+                    v_vec_q <= v_result;
                 end
             end
 
@@ -1163,8 +1174,8 @@ module ccal_solver #(
             );
 
             always @(posedge gclk_r_vec) begin
-                r_vec[row] <= recip_r;
-                n_vec[row] <= recip_n;
+                r_vec_q <= recip_r;
+                n_vec_q <= recip_n;
             end
         end
     endgenerate
@@ -1310,9 +1321,7 @@ module ccal_solver #(
     // Result queue
     // ==================================================================
 
-    /* verilator lint_off MULTIDRIVEN */
-    reg [49:0] out_queue [0:3];
-    /* verilator lint_on MULTIDRIVEN */
+    wire [4*50-1:0] out_queue;
     reg [1:0]  out_wr_ptr;
     reg [1:0]  out_rd_ptr;
     reg [2:0]  out_count;
@@ -1326,7 +1335,10 @@ module ccal_solver #(
         for (position = 0; position < 4; position = position + 1) begin : gen_queue
             localparam [1:0] INDEX = position;
 
-            wire gclk_out_queue;
+            wire       gclk_out_queue;
+            reg [49:0] entry_q;
+
+            assign out_queue[position*50 +: 50] = entry_q;
 
             ccal_clock_gate u_cg_out_queue (
                 .clk         (clk),
@@ -1336,7 +1348,7 @@ module ccal_solver #(
             );
 
             always @(posedge gclk_out_queue) begin
-                out_queue[position] <= rd_q[49:0];
+                entry_q <= rd_q[49:0];
             end
         end
     endgenerate
@@ -1361,7 +1373,7 @@ module ccal_solver #(
         end
     end
 
-    wire [49:0] out_head  = out_queue[out_rd_ptr];
+    wire [49:0] out_head  = out_queue[out_rd_ptr*50 +: 50];
     wire [2:0]  out_index = out_popped[2:0];
     wire [15:0] out_tag   = {group_q, subband_q, out_index, |pivot_flag, pivot_flag[out_index],
                              out_head[48], out_head[49], sat_factor, sat_subst};

@@ -249,7 +249,7 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # either failing fails the target. Sign-off reads the constraints as
 # committed, so scan_en is held in each mode there.
 OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
-                equiv-final check-lef check-models clock-tree power-breakdown
+                equiv-final check-lef check-models clock-tree power-breakdown gating-sim
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -642,6 +642,36 @@ reset-sim-bad: reset-cells
 equiv: $(NETLIST)
 	$(call equivalence,$(NETLIST),$(BUILD)/equiv)
 
+# The bench's workload run with a monitor bound into every clock gate:
+# each gate must close at least once. GATING_SRC names a copy of the
+# project that holds a mutant's RTL.
+.PHONY: gating-sim gating-sim-bad
+
+GATING_SRC    ?= $(ROOT)
+GATING_DIR    ?= $(BUILD)/gating
+GATING_SOURCES = $(addprefix $(GATING_SRC)/,$(shell sed -e 's://.*::' $(GATING_SRC)/rtl/files.f))
+
+gating-sim:
+	mkdir -p $(GATING_DIR)
+	cd $(ROOT) && $(call simulate,ccal_tb,$(GATING_DIR)/workload.log,$(ROOT)/tb/ccal_tb.sv $(ROOT)/tb/cells/*.v \
+	    $(GATING_SOURCES) $(ROOT)/rtl/models/*.v $(ROOT)/tests/gating/gate_monitor.sv +test=workload) \
+	    || { tail -n 15 $(GATING_DIR)/workload.log; exit 1; }
+	grep '^gate ' $(GATING_DIR)/workload.log | sort -t' ' -k4 -g
+	test $$(grep -c '^gate .*: open ' $(GATING_DIR)/workload.log) -eq $$(grep -c '^gate ' $(GATING_DIR)/workload.log)
+	test $$(grep -c '^gate ' $(GATING_DIR)/workload.log) -gt 0
+
+# Mutant 5 holds the correlator's first-stage gate open, which the
+# bench passes: the monitor must find that gate alone never closed.
+gating-sim-bad:
+	rm -rf $(BUILD)/gating_bad && mkdir -p $(BUILD)/gating_bad/src
+	cp -r $(ROOT)/rtl $(BUILD)/gating_bad/src/
+	patch -p1 -s -d $(BUILD)/gating_bad/src < $(ROOT)/tests/mutants/05_corr_s1_gate_open.patch
+	! $(MAKE) --no-print-directory gating-sim GATING_SRC=$(BUILD)/gating_bad/src GATING_DIR=$(BUILD)/gating_bad \
+	    > $(BUILD)/gating_bad/make.log 2>&1
+	grep 'FAIL' $(BUILD)/gating_bad/workload.log
+	test $$(grep -c 'FAIL' $(BUILD)/gating_bad/workload.log) -eq 1
+	grep -q 'u_correlator.u_cg_s1.u_gate_monitor: FAIL never closed' $(BUILD)/gating_bad/workload.log
+
 # Survivors of the sign-off mutant run that no test can tell apart, each
 # proved equal to its module's RTL from a reset. Mutant 90, which the
 # bench catches, is the input that must fail. Mutant 108 must fail the
@@ -719,5 +749,5 @@ ci:
 	$(MAKE) place early-def
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml --early $(BUILD)/placed.def
 	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad
-	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad
+	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad gating-sim gating-sim-bad
 	$(MAKE) equiv

@@ -347,6 +347,24 @@ clock-tree: $(FINAL_RESULTS)/6_final.odb
 	$(call clock_figures,$(BUILD)/clock_tree_ff.rpt)
 	sed -s -n -e 1p -e '/^group/,$$p' $(BUILD)/clock_tree_ss.rpt $(BUILD)/clock_tree_ff.rpt
 
+# Launch and capture clock arrival and slack of the worst path of each
+# critical path family: setup at SS, hold at FF
+.PHONY: path-families
+
+# $(call path_families,NAME,CORNER,LIBERTY,SPEF)
+path_families = FAMILY_CORNER=$(2) FAMILY_LIBS="$(strip $(3))" FAMILY_SPEF=$(4) \
+                FAMILY_DB=$(FINAL_RESULTS)/6_final.odb FAMILY_SDC=$(ROOT)/constraints/ccal_func.sdc \
+                $(call pnr_run,$(ROOT)/scripts/path_families.tcl) > $(BUILD)/path_families_$(1).log 2>&1 \
+                && sed -n '/^family/,$$p' $(BUILD)/path_families_$(1).log > $(BUILD)/path_families_$(1).rpt \
+                && ! grep -q '^FAIL' $(BUILD)/path_families_$(1).rpt \
+                && test $$(grep -c '^[a-z_0-9]* *\(setup\|hold\) ' $(BUILD)/path_families_$(1).rpt) -eq 6
+
+path-families: $(FINAL_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)
+	$(call path_families,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS)) || { tail -5 $(BUILD)/path_families_ss.log; exit 1; }
+	$(call path_families,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF)) || { tail -5 $(BUILD)/path_families_ff.log; exit 1; }
+	cat $(BUILD)/path_families_ss.rpt $(BUILD)/path_families_ff.rpt
+
 # A missing extraction, a corner whose Liberty lacks the registers and
 # macros, so that it has no clock pins, an insertion target 20 ps away
 # and a missing power file: each must fail.

@@ -431,3 +431,93 @@ The findings are listed below.
        event between read and clear is lost, as in 1.0.
      - Interface 5.1; ``test=mask_result`` (masked and unmasked events on
        adjacent edges around a clear, three times)
+
+5 Findings on release 1.1 and the release 1.2 plan
+===================================================
+
+Release 1.1 was built again from a clean clone to sign-off, and the plan of
+release 1.2 (specification, section 12) was read against the rest of the
+plan, the 1.1 RTL, the clock-tree hooks, the sign-off configuration and
+sign-off's timing and instance power of the 1.1 build. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-38
+     - Release 1.1's RTL and bench existed only as patches applied to
+       copies in the build folder, and ``design.json`` named the copies, so
+       ``rtl/`` and ``tb/`` showed release 1.0 while sign-off read
+       generated files, and the next change would patch a patch.
+     - medium
+     - ``rtl/``, ``tb/`` and the reset bench hold the current release and
+       ``design.json`` names them; releases 1.1 and 1.0 are built from
+       their commits (README).
+     - Sign-off design, bench, coverage and mutants on ``rtl/`` and
+       ``tb/`` before any power change, as in 1.1 (run 12); sign-off lock
+       against the locked 1.1 bench
+   * - DR-39
+     - New clock gates on 1.1's critical paths skew them: the launch flop
+       of the worst path (lane ``operand_a`` to the multiplier register) is
+       behind a gate and its clock arrives 37 ps after the ungated
+       capture's, and gating a launch stage but not its capture costs the
+       other families (reciprocal multiplier to partial products, lane
+       products, correlator stages) as much.
+     - high
+     - Launch and capture of each such family are gated together, from
+       gates of the same kind that take the clock at the same depth (lane
+       operand, multiplier and product stages, reciprocal operand and
+       partial-product stages, correlator stages 1 to 3).
+     - Launch-to-capture skew, setup at SS and hold at FF of the families
+       against 1.1 in each trial (run 13); sign-off slack on the release
+       (run 14)
+   * - DR-40
+     - The plan's power breakdown did not add up to sign-off's figures
+       (SRAM leakage inside the macro figure, other logic 7.03 mW, the
+       solver's gated net and its ungated pipeline flops left out), and the
+       levers as listed gave 2.8 to 3.6 mW against 3.15 mW needed.
+     - medium
+     - Breakdown restated from the instance power, each kind with its
+       leakage, each lever with its expected saving; the normal-equation
+       stage registers and the lanes' read registers are among the gated
+       groups (specification, section 12).
+     - ``make power-breakdown`` reproduces sign-off's 1.1 clock,
+       sequential, combinational and logic figures exactly and fails on
+       three bad inputs (run 12); each lever's saving in run 13
+   * - DR-41
+     - Gating the SRAM clocks would be undone by the clock-tree hooks,
+       which feed each macro's clock pin from a new buffer at the nearest
+       ungated leaf, and the final netlist would then differ from the
+       synthesized one at the SRAM clock pins.
+     - medium
+     - The SRAM clocks are not gated in 1.2.
+     - Sign-off equiv and clocks on the release (run 14)
+   * - DR-42
+     - A gate placed by its flops stops little more than its own net while
+       the trunk keeps running, and the plan set no bound on insertion
+       delay, though the chip's tree is balanced to 1.1's.
+     - medium
+     - Each gate takes the clock near the root of its group's subtree, and
+       its enable is timed at its own clock arrival; the register mean
+       insertion delay stays within 10 ps of 167.1 ps (SS) and 110.2 ps
+       (FF).
+     - ``make clock-tree``: power of the trunk, the trees below the gates,
+       the SRAM clock buffers and the gates, each gate's enable slack and
+       the insertion window, which fails outside it (run 14)
+   * - DR-43
+     - Moving only ``rtl/`` and ``tb/`` out of the patches would lose the
+       1.1 reset bench change, leave the mask-reset fault patching a patch
+       that no longer builds, and leave the configuration naming the ECO's
+       paths.
+     - medium
+     - The whole 1.1 patch set moved into the tree, the fault patches
+       ``rtl/ccal_ingest.v``, and the configuration and fault scripts name
+       the 1.2 results.
+     - ``make reset-sim`` with its flag line (run 12); sign-off faults
+       catching every entry on the release (run 14)

@@ -323,7 +323,7 @@ CLOCK_POWER           ?= $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv
 # $(call clock_tree,NAME,CORNER,LIBERTY,SPEF,INSERTION[,POWER])
 clock_tree = mkdir -p $(BUILD) && rm -f $(BUILD)/clock_tree_$(1).rpt && \
              CLOCK_CORNER=$(2) CLOCK_LIBS="$(strip $(3))" CLOCK_SPEF=$(4) \
-             CLOCK_INSERTION_TARGET=$(5) CLOCK_INSERTION_WINDOW=$(CLOCK_INSERTION_WINDOW) CLOCK_POWER=$(or $(6),$(CLOCK_POWER)) \
+             CLOCK_INSERTION_TARGET=$(5) CLOCK_INSERTION_WINDOW=$(CLOCK_INSERTION_WINDOW) CLOCK_POWER=$(if $(6),$(6),$(CLOCK_POWER)) \
              CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(ROOT)/constraints/ccal_func.sdc \
              CLOCK_REPORT=$(BUILD)/clock_tree_$(1).rpt \
              $(call pnr_run,$(ROOT)/scripts/clock_tree.tcl) > $(BUILD)/clock_tree_$(1).log 2>&1
@@ -337,8 +337,9 @@ clock_figures = for group in registers srams all; do for side in late early; do 
                 grep -Eq '^SLVT share of clock buffers and inverters [0-9]+[.][0-9] %$$' $(1) \
                 || { echo "$(1): no SLVT share"; exit 1; }; \
                 grep -Eq '^Register mean insertion [0-9]+[.][0-9]+ ps' $(1) || { echo "$(1): no insertion window"; exit 1; }; \
+                if [ -n "$(CLOCK_POWER)" ]; then \
                 for part in 'trunk above the gates' 'trees below the gates' 'SRAM clock buffers' 'clock gates' 'clock tree'; do \
-                    grep -Eq "^$$part +[0-9]+ +[0-9]+[.][0-9]{3}\$$" $(1) || { echo "$(1): no power of $$part"; exit 1; }; done
+                    grep -Eq "^$$part +[0-9]+ +[0-9]+[.][0-9]{3}\$$" $(1) || { echo "$(1): no power of $$part"; exit 1; }; done; fi
 
 clock-tree: $(FINAL_RESULTS)/6_final.odb
 	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(CLOCK_INSERTION_SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }

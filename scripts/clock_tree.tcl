@@ -258,8 +258,12 @@ set class_labels {trunk "trunk above the gates" below "trees below the gates" \
                   sram "SRAM clock buffers" gates "clock gates"}
 set power {}
 foreach class $classes { dict set power $class {0 0.0} }
+# An empty CLOCK_POWER leaves the power out, as a fault run on a copy
+# of the layout alone asks; a named file that is missing fails.
 set power_file $::env(CLOCK_POWER)
-if {![file readable $power_file]} {
+if {$power_file eq ""} {
+    puts "clock_tree: no instance power named, power left out"
+} elseif {![file readable $power_file]} {
     fault "instance power $power_file is missing"
 } else {
     set instance_power {}
@@ -334,14 +338,18 @@ if {$mean_late ne ""} {
 }
 puts $channel "Clock-tree power at the workload (mW)"
 puts $channel ""
-puts $channel [format "%-24s %6s %9s" part cells power]
-set total_power 0.0
-foreach class $classes {
-    lassign [dict get $power $class] count total
-    puts $channel [format "%-24s %6d %9.3f" [dict get $class_labels $class] $count [expr {$total * 1e3}]]
-    set total_power [expr {$total_power + $total}]
+if {$power_file eq ""} {
+    puts $channel "not read: no instance power named"
+} else {
+    puts $channel [format "%-24s %6s %9s" part cells power]
+    set total_power 0.0
+    foreach class $classes {
+        lassign [dict get $power $class] count total
+        puts $channel [format "%-24s %6d %9.3f" [dict get $class_labels $class] $count [expr {$total * 1e3}]]
+        set total_power [expr {$total_power + $total}]
+    }
+    puts $channel [format "%-24s %6d %9.3f" "clock tree" [dict size $tree] [expr {$total_power * 1e3}]]
 }
-puts $channel [format "%-24s %6d %9.3f" "clock tree" [dict size $tree] [expr {$total_power * 1e3}]]
 puts $channel ""
 puts $channel "Clock gates by enable slack, with the constraints' derates (ps)"
 puts $channel ""

@@ -142,11 +142,12 @@ command = "make check-lef"
 says    = "FAIL  keep-out overlapped"
 
 # The clock tree report reads the flow's extraction here, since the
-# fault edits a copy of it.
+# fault edits a copy of it, and leaves out the power, which the copy
+# lacks.
 [[fault]]
 name    = "clock_net_unextracted"
 build   = "tclsh tests/faults/clock_net_unextracted.tcl"
-command = "make clock-tree CLOCK_SPEF_DIR="
+command = "make clock-tree CLOCK_SPEF_DIR= CLOCK_POWER="
 says    = "clock nets without parasitics"
 needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.spef",
            "build/ccal/flow/results/asap7/ccal/base/6_final.odb"]

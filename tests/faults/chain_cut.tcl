@@ -8,5 +8,5 @@
 source [file join [file dirname [info script]] def_edit.tcl]
 
 replace_once $results/6_final.v \
-    {^(    \.D\(_043776_\),\n    \.SE\([^)]*\),\n    \.SI\()_004035_(\)\);)$} \
-    {\1_043776_\2}
+    {^(    \.D\(_17695_\),\n    \.SE\([^)]*\),\n    \.SI\()_03532_(\)\);)$} \
+    {\1_17695_\2}

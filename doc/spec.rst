@@ -516,10 +516,14 @@ arrival, and timing is repaired at both corners.
 ----------------
 
 Every clock gate is ``ccal_clock_gate`` around the kit's ICG cell, with
-``scan_en`` on its test enable and the internal reset ORed into its enable.
-The gated groups are each lane accumulator entry, the lane operand
-registers, the scaled-row register, the capture and coupler assembly
-registers, the solver's registers and the output buffer.
+``scan_en`` on its test enable and the internal reset ORed into its enable,
+so that a register with a reset is written while the reset is asserted. A
+gated register is written in a block of its own on the gated clock, without
+a second enable. Each gate serves at least 16 flops. Release 1.1 had 82
+gates (each lane accumulator entry, the lane operand registers, the
+scaled-row registers, the capture and coupler assembly registers, the
+solver's registers and the output buffer). Release 1.2 has 152, which are
+listed in section 12.2. The SRAM clocks are never gated.
 
 9.3 Scan
 --------
@@ -617,3 +621,124 @@ the run: the base cells of the interrupt register's old cone, which the ECO
 removes, and the four mask registers, which are new sinks of the clock tree.
 The abstract of 1.1 is byte-equal to that of 1.0. The timing models, the
 constraints of both modes and the chain description are those of 1.1.
+
+12 Release 1.2
+==============
+
+12.1 Power plan
+---------------
+
+Release 1.2 cuts the block's logic power, sign-off's workload power at SS
+in functional mode less the SRAM macros, by at least 15% at the same
+frequency, function and abstract: from 20.55 mW in release 1.1 to at most
+17.4 mW. It is a new layout from synthesis of a changed RTL, with the
+floorplan, pins, keep-out, macro places, supply grid and slicing script of
+1.1, so the abstract is byte-equal to that of 1.1 and 1.0. The SRAM figures
+are left out because they rest on placeholder views (integration notes,
+section 6). The register mean insertion delay stays within 10 ps of 1.1's
+(167.1 ps at SS, 110.2 ps at FF), because the chip's tree is balanced to it.
+
+The table below gives the logic power of 1.1 by kind, from sign-off's
+instance power of the 1.1 build (``make power-breakdown``, run 12), against
+that of 1.2 (run 14). Each kind carries its own leakage.
+
+=============================  ========  =======  ========  =======
+Kind                           1.1 mW    cells    1.2 mW    cells
+=============================  ========  =======  ========  =======
+Registers clocked every edge   5.152     3,400    1.041     756
+Gated registers                3.469     8,265    4.376     10,909
+Clock trunk above the gates    2.151     212      1.099     88
+Clock trees below the gates    0.986     486      1.268     766
+SRAM clock buffers             0.107     6        0.109     6
+Clock gates                    0.060     82       0.115     152
+Repair buffers                 1.444     2,578    1.362     2,587
+Hold buffers                   0.177     3,778    0.227     5,490
+Other combinational logic      7.001     37,244   6.325     32,677
+Logic                          20.548             15.921
+=============================  ========  =======  ========  =======
+
+The levers are listed below with the saving expected from the 1.1
+instance power and bench activity, and the saving measured by sign-off's
+power on routed trials (run 13). Trial 1 held the lane, reciprocal,
+normal-equation and correlator gates, trial 3 added the solver's, and both
+ran the Vt recovery of section 12.4.
+
+==================================  ===========  ========================
+Lever                               Expected     Measured
+==================================  ===========  ========================
+Lanes and reciprocal gated          0.9 mW       3.24 mW with the next
+Normal-equation unit and                         row and Vt recovery
+correlator gated                    0.77 mW      (trial 1: 17.31 mW)
+Solver gated by row and stage       1.5 mW       1.39 mW (trial 1 to 3)
+Vt recovery after routing           0.2 mW       0.16 mW (trial 3)
+Smaller repair buffers by           0.3 mW       not tried as a lever of
+placement of the critical cones                  its own
+==================================  ===========  ========================
+
+The gating of trial 1 saved more than its registers' clock power, because
+the read registers no longer follow the solver slot, the hold
+multiplexers of the enabled registers went, and the clock trunk lost most
+of its ungated sinks. The repair buffers came out about as in 1.1 without
+a lever of their own, and the hold buffers grew by 1,700 (0.05 mW) on the
+new crossings between gated and ungated registers.
+
+12.2 Clock gates
+----------------
+
+Each gate takes an enable that the RTL already computes, with the reset.
+The table below gives the gates of 1.2 by group, with the share of the
+edges for which each was open in the bench's workload run (``make
+gating-sim``), which also fails if a gate never closes.
+
+==========================================  =====  ====================================  ===========
+Group                                       Gates  Enable                                Open
+==========================================  =====  ====================================  ===========
+Lane operand, multiplier, product stages    12     issue valid, operand valid, product   46 to 80%
+                                                   valid of the lane
+Lane accumulator entries                    48     write of the entry                    0 to 25%
+Lane read registers                         4      a Gram slot on the read select        12.8%
+Reciprocal pivot, normalize, Newton         6      start and stage bits                  1.8 to 7.2%
+stages and result
+Normal-equation rows, y, stage, fill and    10     row load, read phase, drain step,     1.8 to 9.9%
+magnitude registers                                scan read
+Correlator stages 1 to 3, first values      8      stage valids, entry write             0.9 to 7.2%
+and entries
+Ingest beat and low word                    2      beat and assembly conditions          7.2 to 28.6%
+Solver rows (E, L, z/w/x, R and n)          32     write of the row                      0.02 to 1.6%
+Solver queue, pivot, diagonal, next E       7      write conditions                      0.5 to 1.8%
+Solver pipeline and read registers          6      stage valids, read, product           8 to 47%
+Output buffer entries                       16     write of the entry                    0.14%
+Solver write data                           1      write-back stage                      11.4%
+==========================================  =====  ====================================  ===========
+
+Launch and capture registers of each critical path family are gated
+together, by gates of the same kind that take the clock at the same depth:
+the lane's operand, multiplier and product stages, the reciprocal's
+operand and partial-product stages, and the correlator's stages 1 to 3.
+The solver's arrays of rows and queue entries are registers of their own
+in each row, read through buses, because arrays written from several
+clocks were read as multi-clock memories by the sign-off RTL reader.
+
+12.3 Clock tree
+---------------
+
+The tree is built as in 1.1 (section 9.1). The tree builder feeds each gate
+from the trunk and builds the tree below it, so that a closed gate stops
+its whole subtree, and it balances the gated subtrees against the ungated
+registers and the SRAM clock buffers. Each gate's enable is timed at its
+own clock arrival. The clock-tree report (``make clock-tree``) gives the
+register mean insertion delay against the window of section 12.1, which it
+fails outside, the power of the trunk, of the trees below the gates, of the
+SRAM clock buffers and of the gates, and each gate's enable slack. The
+clock buffers stay SLVT, since LVT buffers would lengthen the insertion
+delay for at most their 0.2 mW of leakage.
+
+12.4 Vt recovery
+----------------
+
+After the routed repair round, a stage of the flow (``eco/recover_power.tcl``)
+swaps SLVT logic cells that have at least 40 ps of setup slack through them
+to their LVT twins of the same size and pin shapes, so the wires stay as
+they are. It then puts back the swapped cells on every path that ends under
+10 ps of setup or under the hold margin, in rounds, and fails if timing is
+left worse than that. Clock-tree cells are not touched.

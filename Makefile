@@ -725,12 +725,12 @@ placed-picture: $(BUILD)/placed.def
 
 # The routed layout, and a copy 800 pixels wide for the documents
 routed-picture: $(FINAL_RESULTS)/6_final.def
+	mkdir -p $(BUILD)
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	mkdir -p $(ROOT)/doc/figures
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed_small.png PICTURE_RESOLUTION=0.265 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl >> $(BUILD)/routed_picture.log 2>&1
-	grep '^picture:' $(BUILD)/routed_picture.log
 	convert $(BUILD)/routed_small.png -colors 64 PNG8:$(ROOT)/doc/figures/ccal_routed.png
 
 clean:

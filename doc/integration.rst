@@ -19,13 +19,13 @@ arithmetic, floorplan and grid in the Organettor-CCAL specification.
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/ccal/views/``, and ``make signoff`` rebuilds them from a clean
-checkout. The views are those of release 1.1. Its abstract is byte-equal
-to that of 1.0, and its timing models, constraints, netlist, parasitics,
-GDS and chain description replace those of 1.0 (release notes, section
-1.4). The abstract, the timing models, the constraints and the chain
+checkout. The views are those of release 1.2. Its abstract is byte-equal
+to that of 1.1 and 1.0, and its timing models, constraints, netlist,
+parasitics, GDS and chain description replace those of 1.1 (release notes,
+section 1.3). The abstract, the timing models, the constraints and the chain
 description are also committed under ``views/``, and sign-off holds each
-committed copy to the one just built (Liberty within 1%). The GDS (86 MB),
-the netlist (7.4 MB) and the parasitics (76 MB) are built only. The views
+committed copy to the one just built (Liberty within 1%). The GDS (83 MB),
+the netlist (6.9 MB) and the parasitics (72 MB) are built only. The views
 are listed below.
 
 ======================  ===========================================================
@@ -126,23 +126,27 @@ Ports                Input (ps)    Output (ps)   Load, driver
 ===================  ============  ============  ==========================
 
 The chip's clock tree must meet the block's own insertion delay at ``clk``,
-which the timing models carry. The delay from ``clk`` to the 11,661
-register and 6 SRAM clock pins of the final layout is given below, as the
-late arrivals on sign-off's extraction without derates (``make
-clock-tree``). The spread of the SRAM pins alone is 10.6 ps at SS.
+which the timing models carry. The delay from ``clk`` to the 11,665
+register and 6 SRAM clock pins of the final layout of release 1.2 is given
+below, as the late arrivals on sign-off's extraction without derates
+(``make clock-tree``). The register mean stays within 10 ps of release
+1.1's (167.1 ps at SS, 110.2 ps at FF), to which a chip's tree may have been
+balanced, and the report fails outside that window. The spread of the SRAM
+pins alone is 14.1 ps at SS.
 
 =======  ==========  ===========  ==========  ===========
 Corner   Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =======  ==========  ===========  ==========  ===========
-SS       153.2       167.1        180.6       27.5
-FF       98.2        110.2        120.8       22.6
+SS       150.8       166.2        176.4       25.6
+FF       97.7        107.9        114.8       17.1
 =======  ==========  ===========  ==========  ===========
 
-The tree has 704 buffers, all SLVT, and 82 clock gates, all LVT, and no
-inverter. The models' clock tree paths span 146.7 to 183.7 ps at SS and
-95.6 to 121.3 ps at FF, early to late at a 20 ps slew.
+The tree has 860 buffers, all SLVT, and 152 clock gates, all LVT, and no
+inverter. 10,909 of the registers are behind a gate. The models' clock
+tree paths span 145.3 to 180.5 ps at SS and 95.5 to 117.5 ps at FF, early
+to late at a 20 ps slew.
 
-Hold at FF is met with +9.1 ps in the block, set by scan shift paths. Flat
+Hold at FF is met with +9.7 ps in the block, set by scan shift paths. Flat
 timing of the block inside a chip loses 4 to 6 ps of this margin on the
 block's registers, so the chip's own flat timing must still show that hold
 met.
@@ -161,8 +165,9 @@ again.
 
 The 8 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 10 ns with
 ``scan_en`` high. Chains invert between flops. Chains 0 to 4 hold 1,458
-flops and chains 5 to 7 hold 1,457 (1.0: chain 0 held 1,458 and the others
-1,457), so scan patterns must be generated from the 1.1 description. The four flip-flops of the reset synchronizer have an asynchronous
+flops and chains 5 to 7 hold 1,457, as in 1.1, but the flops and their
+order are new, so scan patterns must be generated from the 1.2
+description. The four flip-flops of the reset synchronizer have an asynchronous
 set and are on no chain. ``rst_n`` is held high while the chains shift.
 
 The chain description ``ccal_chains.txt`` is written from the final netlist
@@ -179,38 +184,40 @@ the shift simulation of the same netlist and fails on any difference.
 =======
 
 The power of the workload run (bench ``test=workload``) at SS in the
-functional mode, as sign-off computes it for release 1.1 (run 11), is
-broken down below. All figures are estimates, because the SRAMs have
-placeholder views.
+functional mode, as sign-off computes it for release 1.2 (run 14) and for
+release 1.1 (run 11), is broken down below. All figures are estimates,
+because the SRAMs have placeholder views.
 
-====================================================  ========  ===================================
-Part                                                  mW        Source
-====================================================  ========  ===================================
-Clock tree and clock gates                            3.30      Sign-off, clock group
-Registers                                             8.62      Sign-off, sequential group
-Combinational logic                                   8.62      Sign-off, combinational group
-Logic in all (of which leakage 1.88)                  20.55     Sum of the three groups
-SRAMs, clock energy of their placeholder Liberty      20.63     Sign-off, macro group, less the row
-                                                                below
-SRAMs at the specification's figures                  17.00     2 x 4.0 + 3 x 2.5 + 1.5, added by
-                                                                sign-off for each macro
-Sign-off total                                        58.18     Sign-off power
-====================================================  ========  ===================================
+====================================================  ========  ========  ===================================
+Part                                                  1.2 mW    1.1 mW    Source
+====================================================  ========  ========  ===================================
+Clock tree and clock gates                            2.59      3.30      Sign-off, clock group
+Registers                                             5.42      8.62      Sign-off, sequential group
+Combinational logic                                   7.91      8.62      Sign-off, combinational group
+Logic in all                                          15.92     20.55     Sum of the three groups
+SRAMs, clock energy of their placeholder Liberty      20.63     20.63     Sign-off, macro group, less the row
+                                                                          below
+SRAMs at the specification's figures                  17.00     17.00     2 x 4.0 + 3 x 2.5 + 1.5, added by
+                                                                          sign-off for each macro
+Sign-off total                                        53.55     58.18     Sign-off power
+====================================================  ========  ========  ===================================
 
 The placeholder SRAM Liberty charges clock energy on every edge, and
 sign-off adds the specification's figure of each macro on top of it, so the
 sign-off total counts the SRAMs about twice. The block's power with the
-SRAMs at the specification's figures alone is 20.55 + 17.00 = 37.55 mW,
-which is the figure to budget on until the real memories' views replace the
-placeholders. Release 1.0 gave the same breakdown within 0.03 mW (run 9:
-58.16 mW in all, 20.53 mW of logic).
+SRAMs at the specification's figures alone is 15.92 + 17.00 = 32.92 mW in
+release 1.2 (37.55 mW in 1.1), which is the figure to budget on until the
+real memories' views replace the placeholders. The logic power by kind of
+cell (registers gated and not, clock trunk, trees below the gates, repair
+and hold buffers, leakage by Vt) is given by ``make power-breakdown`` and in
+the specification, section 12.1.
 
-The static IR drop inside the block is 1.53% of the 0.63 V supply on VDD
-(9.66 mV) and 1.47% on VSS, against the specification's 2%. It is computed
-at SS with the sign-off total above as instance currents, SRAMs included
-with both of their parts, and with ideal supplies at the 21 M9 pin shapes of
-each rail. The chip's grid adds its own drop at those pins, and the chip
-sets its own budget for it.
+The static IR drop inside the block in release 1.2 is 1.49% of the 0.63 V
+supply on VDD (9.36 mV) and 1.34% on VSS (1.53% and 1.47% in 1.1), against
+the specification's 2%. It is computed at SS with the sign-off total above
+as instance currents, SRAMs included with both of their parts, and with
+ideal supplies at the 21 M9 pin shapes of each rail. The chip's grid adds
+its own drop at those pins, and the chip sets its own budget for it.
 
 7 SRAM views
 ============

@@ -6,10 +6,106 @@
 Organettor-CCAL release notes
 ==============================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Organettor-CCAL 1.2 is a new layout of the ``ccal`` hard macro from
+synthesis of a changed RTL, which cuts the block's logic power at the
+workload from 20.55 mW to 15.92 mW (22.5 %) at the same frequency. The
+ports behave cycle for cycle as in 1.1, and the outline, pins, pin order,
+supply straps, keep-out, macro places and abstract are those of 1.1 and
+1.0, so a chip that holds the 1.1 abstract keeps its floorplan. Release 1.2
+is commit RELEASE_COMMIT. It was built and signed off by ``make signoff``
+from an empty build folder, and the release run of the sign-off and the
+continuous-integration run passed at that commit (run 14). The changes are
+described in the specification, section 12.
+
+1.2 Changes
+-----------
+
+* 152 clock gates in place of 82. The lanes' product pipeline and read
+  registers, the reciprocal's Newton stages, the normal-equation unit's and
+  the correlator's stage registers, and the solver's rows, queue entries
+  and pipeline registers each take their own gate, whose enable is the
+  register's own write or valid condition with the internal reset. The
+  SRAM clocks are not gated. Registers clocked at every edge fell from
+  3,400 to 756.
+* A flow stage after the routed repair round swaps SLVT cells with setup
+  slack to spare to LVT (1,487 cells). SLVT is 7.1 % of the logic cells
+  (10.9 % in 1.1).
+* The solver's row registers are registers of their own in each row, so
+  their names changed (``u_solver.gen_row[r].e_row_q`` for
+  ``u_solver.e_row[r]``, and so on). The sliced operand and accumulator
+  registers of the lanes keep their names, and the slicing script is
+  unchanged.
+
+1.3 What the chip must take
+---------------------------
+
+=========================  ========================  ===============================================
+View                       Against 1.1               What the chip must do
+=========================  ========================  ===============================================
+``ccal.lef``               Byte-equal                Nothing
+``ccal.gds``               New layout                Take the 1.2 GDS
+``ccal.v``, ``ccal.spef``  New                       Take the 1.2 netlist and parasitics
+``ccal_*.lib`` (4)         Written from the 1.2      Take the 1.2 models
+                           layout
+``ccal_func.sdc``,         Port delays referenced    Take the 1.2 constraints
+``ccal_shift.sdc``         to other registers
+``ccal_chains.txt``        New order of the flops;   Generate the scan patterns again from the 1.2
+                           chains 0 to 4 of 1,458,   description; 1.1 patterns do not fit
+                           5 to 7 of 1,457
+=========================  ========================  ===============================================
+
+The register mean clock insertion delay, to which the chip's tree is
+balanced, is 166.2 ps at SS and 107.9 ps at FF, against 167.1 ps and
+110.2 ps in 1.1 (window 10 ps). Register skew is 25.6 ps at SS (27.4 ps in
+1.1).
+
+The table below gives the power at the workload, SS, functional mode, by
+sign-off (the SRAM figures are estimates, integration notes, section 6).
+
+=========================================  ========  ========
+Figure                                     1.1       1.2
+=========================================  ========  ========
+Logic (sign-off total less the SRAMs)      20.55 mW  15.92 mW
+  clock tree                               3.30 mW   2.59 mW
+  registers                                8.62 mW   5.42 mW
+  combinational and buffers                8.62 mW   7.91 mW
+SRAMs, sign-off (Liberty clock energy and  37.63 mW  37.63 mW
+specification figures)
+Sign-off total                             58.18 mW  53.55 mW
+Block with the SRAMs at the                37.55 mW  32.92 mW
+specification's figures alone
+=========================================  ========  ========
+
+1.4 Sign-off
+------------
+
+RELEASE_RUN_EXCERPT
+
+1.5 Known limitations
+---------------------
+
+The limitations of 1.1 (section 2.6) stand, with the following changes.
+
+* Setup slack at SS is +17.7 ps (+28.6 ps in 1.1), because the Vt recovery
+  spends the slack above 10 ps on paths through swapped cells. Hold at FF
+  is +9.7 ps (+9.1 ps in 1.1).
+* Launch and capture registers of the critical path families are gated
+  together, but their skew is still 30 to 35 ps with the OCV derates, about
+  as in 1.1 (run 13).
+* Mutant 5 of sign-off's draw holds a gate open and is caught only by the
+  gate monitor (``make gating-sim``), not by the bench. Mutants 96, 104 and
+  108 survive as before (``tb/README.rst``).
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Organettor-CCAL 1.1 adds one control field, ``irq_error_mask``, to the
@@ -23,7 +119,7 @@ sign-off and the continuous-integration run passed at 60d72c0 (run 11). The port
 in the Organettor-CCAL interface document, and the ECO in the
 specification, section 11.
 
-1.2 Change at the ports
+2.2 Change at the ports
 -----------------------
 
 Control packet bits 37:34 are ``irq_error_mask`` (reset 4'b0000). Bit i at 1
@@ -34,7 +130,7 @@ source that leaves them at 0 sees the block of 1.0, cycle for cycle. A
 source that wrote anything else there now masks those flags' interrupts,
 and must write 0 to keep the 1.0 behaviour.
 
-1.3 ECO
+2.3 ECO
 -------
 
 The 1.0 layout is rebuilt from its frozen RTL and scripts and must match
@@ -59,10 +155,10 @@ Nets rerouted                288    The patch's nets and the neighbours that the
 Each mask register joins a different chain among 1 to 7, so chains 0 to 4
 now hold 1,458 flops and chains 5 to 7 hold 1,457.
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
-The views of 1.1 are built and checked as those of 1.0 (section 2.2). The
+The views of 1.1 are built and checked as those of 1.0 (section 3.2). The
 table below says which changed.
 
 =========================  ========================  ===============================================
@@ -81,7 +177,7 @@ View                       Against 1.0               What the chip must do
                            inverting
 =========================  ========================  ===============================================
 
-1.5 Sign-off
+2.5 Sign-off
 ------------
 
 The sign-off of release 1.1 reads the ECO layout, the resynthesized netlist
@@ -102,10 +198,10 @@ Setup (+28.6 ps at SS) and hold (+9.1 ps at FF, +27.0 ps at SS) equal those
 of 1.0. The other figures of both releases are given in the README and in
 run 11 (``runs/run11_release_1_1.rst``).
 
-1.6 Known limitations
+2.6 Known limitations
 ---------------------
 
-The limitations of 1.0 (section 2.4) stand, with the following changes.
+The limitations of 1.0 (section 3.4) stand, with the following changes.
 
 * The flow's KLayout deck was run over the whole die section by section,
   every section to its end, on the GDS of both releases (run 10). Its
@@ -120,10 +216,10 @@ The limitations of 1.0 (section 2.4) stand, with the following changes.
   power with the SRAMs at the specification's figures alone is 37.55 mW
   (integration notes, section 6).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Organettor-CCAL 1.0 is the routed ``ccal`` hard macro, released at commit
@@ -136,7 +232,7 @@ those recorded by run 8. The ports are defined in the
 Organettor-CCAL interface document, and the block's placement, timing,
 reset and power in the Organettor-CCAL integration notes.
 
-2.2 Hand-off views
+3.2 Hand-off views
 ------------------
 
 ``make views`` writes the views into ``build/ccal/views/``, and ``make
@@ -173,7 +269,7 @@ The abstract, the four timing models, both constraints files and the chain
 description are committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Run 9 ended as follows, with every own check of the target passing on
@@ -214,7 +310,7 @@ Mutants caught, all and control    26/30, 14/20        29/30, 17/20
 Fault entries caught               each                11 of 11
 =================================  ==================  ================================================
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The following items are open in 1.0.

@@ -473,10 +473,12 @@ listed below.
      - Launch and capture of each such family are gated together, from
        gates of the same kind that take the clock at the same depth (lane
        operand, multiplier and product stages, reciprocal operand and
-       partial-product stages, correlator stages 1 to 3).
+       partial-product stages, correlator stages 1 to 3). The measured
+       skew stays about that of 1.1 (30 to 35 ps with the derates), so it
+       was held, not removed.
      - Launch-to-capture skew, setup at SS and hold at FF of the families
-       against 1.1 in each trial (run 13); sign-off slack on the release
-       (run 14)
+       against 1.1 in trials 1 and 3 (run 13); sign-off slack on the
+       release (run 14)
    * - DR-40
      - The plan's power breakdown did not add up to sign-off's figures
        (SRAM leakage inside the macro figure, other logic 7.03 mW, the

@@ -18,7 +18,7 @@ workload from 20.55 mW to 15.92 mW (22.5 %) at the same frequency. The
 ports behave cycle for cycle as in 1.1, and the outline, pins, pin order,
 supply straps, keep-out, macro places and abstract are those of 1.1 and
 1.0, so a chip that holds the 1.1 abstract keeps its floorplan. Release 1.2
-is commit RELEASE_COMMIT. It was built and signed off by ``make signoff``
+is commit aa5823d. It was built and signed off by ``make signoff``
 from an empty build folder, and the release run of the sign-off and the
 continuous-integration run passed at that commit (run 14). The changes are
 described in the specification, section 12.

@@ -10,11 +10,12 @@ Layout runs
 ======
 
 The block is laid out by ``make synth floorplan place cts grt route eco
-final gds views``, each stage starting from the database that the stage
+recover final gds views``, each stage starting from the database that the stage
 before it saved, and ``make signoff`` runs all of them from a clean build
 folder and then the sign-off run. On 8 threads each stage takes seconds
-and the whole build about two minutes. A full sign-off run takes 9 to 16
-minutes.
+to a few minutes and the whole build about ten minutes. A full sign-off
+run takes 9 to 16 minutes, and ``make signoff`` took 30.7 minutes in run
+14.
 
 2 Runs
 ======
@@ -45,6 +46,11 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 9    release 1.0          +28.6     0     +9.1     0 (1,093)   0 / 0      9,200         57.7
 10   whole-die DRC [#]_   --        --    --       --          record     --            --
 11   release 1.1 ECO      +28.6     0     +9.1     -- [#]_     0 / 0      9,211         57.8
+12   function checks      --        --    --       --          --         --            --
+13   trial 1, GDS [#]_    +15.6     0     +8.0     0 (816)     0 / --     --            --
+13   trial 2, GDS         +15.5     0     +6.6     --          0 / --     --            --
+13   trial 3, GDS         +17.7     0     +9.7     0 (1,195)   0 / 0      8,976         56.8
+14   release 1.2          +17.7     0     +9.7     0 (1,195)   0 / 0      8,976         56.8
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -55,6 +61,8 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] The flow's KLayout deck over the whole die of run 5's layout.
 .. [#] The deck in sections over the final GDS of releases 1.0 and 1.1.
 .. [#] Incremental global route of the ECO's 255 nets only.
+.. [#] Trials 1 and 2 ran sign-off's power and slack checks only; trial 3
+   ran the full sign-off.
 
 3 Records
 =========
@@ -86,4 +94,9 @@ run10_drc_sections.rst     The flow's DRC deck over the whole die, section by
                            section (DR-32)
 run11_release_1_1.rst      Release 1.1: the mask ECO on the rebuilt 1.0
                            layout, its repair, preservation and sign-off
+run12_sources_1_2.rst      Release 1.1 sources in the tree, function checks
+                           on them, power by kind of 1.1 (DR-38, DR-40)
+run13_power_trials.rst     Release 1.2 trials: clock gating, Vt recovery,
+                           path families, insertion window (DR-39, DR-42)
+run14_release_1_2.rst      Release 1.2: clean build, sign-off, release run
 =========================  ==================================================

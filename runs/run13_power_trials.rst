@@ -94,7 +94,8 @@ their nets and leaves them alone.
 launch and capture clock arrival at its registers, derates included, so
 that about 18 ps of each skew is the 5 % OCV on the insertion delay. The
 table below gives setup slack and skew (capture less launch) at SS, and
-hold slack and skew at FF, in ps.
+hold slack and skew at FF, in ps. Trial 2 was not measured, since trial 3
+replaced its RTL.
 
 ============================  ==============  ==============  ==============
 Family                        1.1             Trial 1         Trial 3

@@ -1,0 +1,81 @@
+.. ----------------------------------------------------------------------
+.. run14_release_1_2.rst    Release 1.2: clean build, sign-off, release run
+.. ----------------------------------------------------------------------
+
+=====================================================
+Run 14: release 1.2, clean build and sign-off
+=====================================================
+
+1 Build and sign-off
+====================
+
+A fresh clone at e8a5fd1 ran ``make signoff SIGNOFF_ARGS=--record`` from an
+empty build folder: synthesis, the layout to GDS with the routed repair
+round and the Vt recovery, the views, the sign-off run and the own checks,
+in 1,843 s (30.7 minutes) on 8 threads. The layout, the views and every
+figure equal those of trial 3 of run 13, so the build repeats exactly. The
+sign-off run ended as follows::
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 61 s
+    PASS  mutants      2 of 2 items passed, 327 s
+    PASS  slack        42 of 42 items passed, 249 s
+    PASS  power        3 of 3 items passed, 666 s
+    PASS  rtl          7 of 7 items passed, 723 s
+    PASS  ir           2 of 2 items passed, 735 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 542 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ccal: 30 passed; not applicable: frozen, antenna, levels, record
+
+with these figures::
+
+    bench_solve_cycles=434 synth_cells=44936 cell_area_um2=8976.1
+    wire_length_um=4.2988e+05 power_mw=53.554 setup_slack_ns=0.017737
+    hold_slack_ns=0.009695 logic_power_mw=15.921
+
+Every own check passed: the floorplan checks on the placed and final layout
+(utilization 56.8 %, SLVT 3,787 of 53,431 logic cells, 7.1 %, 4,272 sliced
+registers on their sites, keep-out empty), the scan shift through the 8
+chains (5 x 1,458 and 3 x 1,457 flops), the chain description, the 9 reset
+runs, the equivalence of the final netlist to the RTL, the abstract, the 4
+timing models (``MODEL PASS``, 325 figures each), the clock-tree report, the
+power breakdown and the gate monitor (152 gates, each closing).
+
+The recorded figures were committed as aa5823d, which has the same build
+inputs. RELEASE_RUN_LINE
+
+2 Clock tree
+============
+
+The register mean insertion delay lies inside the window of the
+specification, section 12.1::
+
+    registers  late    11665    150.78    166.24    176.39     25.62     (SS)
+    Register mean insertion 166.24 ps, window 167.1 +- 10.0 ps
+    registers  late    11665     97.70    107.87    114.80     17.10     (FF)
+    Register mean insertion 107.87 ps, window 110.2 +- 10.0 ps
+
+The tree has 860 SLVT buffers and 152 LVT gates. Its power at the workload
+is 1.099 mW in the trunk (88 buffers), 1.268 mW below the gates (766),
+0.109 mW in the 6 SRAM clock buffers and 0.115 mW in the gates, 2.591 mW in
+all against 3.304 mW in 1.1. The lowest enable slack of a gate at SS, with
+the derates, is +124.3 ps (a lane's read-register gate, whose enable comes
+from the normal-equation unit's read select).
+
+3 Power
+=======
+
+``make power-breakdown`` reproduces sign-off's figures and gives the logic
+by kind; the table is in the specification, section 12.1, and the README.
+The logic power is 15.921 mW against 20.548 mW in 1.1, 22.5 % less, and
+1.48 mW under the goal of 17.4 mW.
+
+4 Not run
+=========
+
+``make drc-full`` (the flow's deck over the whole die) was not run on the
+1.2 GDS. ``make mutant-proofs`` was run on the 1.2 RTL outside the release
+build: mutant 96 proved equal, 90 found different, 108 failing the reset
+simulation.

@@ -10,7 +10,7 @@ sends eight 24-bit complex responses per subband on an AXI4-Stream output.
 
 ![Routed ccal](doc/figures/ccal_routed.png)
 
-Routed layout of release 1.2 (run 14, commit RELEASE_COMMIT): capture
+Routed layout of release 1.2 (run 14, commit aa5823d): capture
 buffers and correlation store in the west column, coupler stores facing
 across a channel on the south edge, the workspace east of them, and the
 empty keep-out in the southeast corner.
@@ -19,7 +19,7 @@ empty keep-out in the southeast corner.
 
 | Release | Commit | Content |
 |---|---|---|
-| 1.2 | RELEASE_COMMIT | Logic power from 20.55 to 15.92 mW at 1,228.8 MHz: 152 clock gates by register group, Vt recovery after routing; new layout from synthesis, same abstract |
+| 1.2 | aa5823d | Logic power from 20.55 to 15.92 mW at 1,228.8 MHz: 152 clock gates by register group, Vt recovery after routing; new layout from synthesis, same abstract |
 | 1.1 | 60d72c0 | Error interrupt masks (`irq_error_mask`, control bits 37:34), made as a functional ECO on the routed 1.0 layout; same abstract |
 | 1.0 | a3945e0 | RTL frozen at 3352733 (LANES = 4), layout, hand-off views |
 
@@ -34,7 +34,7 @@ Release 1.0 is built the same way at a3945e0. The release notes are
 
 The table below gives each target of the specification against the figure
 of the full sign-off run of each release, built by `make signoff` from a
-clean build folder: release 1.2 at RELEASE_BUILD (run 14), release 1.1 at
+clean build folder: release 1.2 at e8a5fd1 (the same build inputs) (run 14), release 1.1 at
 17d44b9 (run 11) and release 1.0 at a3945e0 (run 9), unless the row names
 another source.
 
@@ -98,7 +98,7 @@ specification, section 12.1, and run 13.
 
 ## Status
 
-Release 1.2 is commit RELEASE_COMMIT. RELEASE_STATUS
+Release 1.2 is commit aa5823d. RELEASE_STATUS
 
 Open or weak:
 
@@ -140,15 +140,15 @@ is the project's sign-off.
 | Command | Result |
 |---|---|
 | `make ci` | The checks of every landing (about 5 minutes); `.ci/run` installs what it needs and calls it |
-| `make synth floorplan place cts grt route eco final gds` | The 1.0 layout, each stage from the saved database of the one before, redone only when its inputs change |
-| `make base-check eco-synth eco-layout eco-final` | The digest check of the 1.0 base, the patched RTL synthesized again, the release 1.1 ECO on the 1.0 layout, and its final database and GDS; `make base-check-bad` shows the digest check failing |
+| `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
 | `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |
-| `make signoff` | Clean rebuild of the 1.0 layout, the ECO and the views, the full sign-off run with its fault entries and preservation check, and the own checks (about 45 minutes) |
-| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree` | The project's own checks; each has a `-bad` or failing-input demonstration |
+| `make signoff` | Clean rebuild of the layout and the views, the full sign-off run with its fault entries, and the own checks (30.7 minutes in run 14) |
+| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `power-breakdown`, `gating-sim` | The project's own checks; each has a `-bad` or failing-input demonstration |
+| `make path-families` | Clock arrival, skew and slack of the critical path families at SS and FF |
 | `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |
 | `make mutant-proofs` | The equivalence proof of mutant 96, and mutants 90 and 108 shown caught |
-| `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the model |
+| `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the model; the nine cases that the bench reads are locked at release 1.1, and sign-off's lock check fails if they change |
 
 The build folder is `build/`, which is not committed.
 
@@ -159,10 +159,10 @@ The build folder is `build/`, which is not committed.
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | RTL, one module per file; `rtl/models` holds the SRAM simulation models |
 | `model/` | Bit-exact reference model and the case generator |
-| `tb/`, `tests/` | Top-level testbench, model tests, generated cases, scan and reset benches |
+| `tb/`, `tests/` | Top-level testbench (locked at release 1.1) and its pending list, model tests, generated cases, scan and reset benches, gate monitor, faults, mutant patches |
 | `constraints/` | One SDC per mode |
 | `flow/`, `scripts/` | Flow settings, layout scripts, own checks |
-| `eco/` | The 1.0 repair round, and release 1.1: RTL and bench patches, base digests, cone plan and ECO script |
+| `eco/` | The repair round and the Vt recovery on the routed layout |
 | `tools/` | Tool commands, synthesis script and versions |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table, run records and the recorded sign-off figures |

@@ -549,7 +549,8 @@ section 7.1 (die 212.22 x 141.48 um, core 201.42 x 130.68 um). The 54%
 starting utilization rests on 8,380.7 um2 of standard cells with scan flops
 and 5,276.8 um2 of macros in 25,254 um2 of core less the keep-out. A later
 change of the RTL needs a reason from a report, a review or a failing test,
-and goes through the same review as the plan.
+and goes through the same review as the plan. Release 1.2 changed the RTL
+for power, for the reasons given in section 12.
 
 11 Release 1.1
 ==============
@@ -571,7 +572,9 @@ input to the interrupt register is no deeper than in 1.0. With bits 37:34 at
 
 The change is made as an ECO on the routed layout of release 1.0, because
 the chip holds the 1.0 abstract and floorplan. The 1.0 RTL stays as frozen,
-and the change is a patch applied to a copy of it.
+and the change is a patch applied to a copy of it. From release 1.2 the
+change stands in the RTL and bench of the tree, and release 1.1 is built
+from its own commit.
 
 11.2 ECO
 --------

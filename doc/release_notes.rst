@@ -85,7 +85,25 @@ specification's figures alone
 1.4 Sign-off
 ------------
 
-RELEASE_RUN_EXCERPT
+The release run at aa5823d, on the build of the clean ``make signoff`` at
+e8a5fd1 (same build inputs), ended as follows, with every own check of
+``make signoff`` passing on that build::
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 57 s
+    PASS  equiv        6 of 6 items passed, 229 s
+    PASS  slack        42 of 42 items passed, 278 s
+    PASS  power        3 of 3 items passed, 673 s
+    PASS  rtl          7 of 7 items passed, 718 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 76 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccal: 31 passed; not applicable: frozen, antenna, levels
+
+The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.921 mW. Setup is
++17.7 ps at SS and hold +9.7 ps at FF. The other figures are given in the
+README and in run 14 (``runs/run14_release_1_2.rst``).
 
 1.5 Known limitations
 ---------------------

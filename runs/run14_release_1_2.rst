@@ -44,7 +44,10 @@ timing models (``MODEL PASS``, 325 figures each), the clock-tree report, the
 power breakdown and the gate monitor (152 gates, each closing).
 
 The recorded figures were committed as aa5823d, which has the same build
-inputs. RELEASE_RUN_LINE
+inputs. At aa5823d, ``signoff run signoff/ccal.toml
+--release`` passed on the same build (31 passed, record 17 of 17, lock,
+rebuilt and faults 12 of 12 among them), and ``.ci/run`` passed in a fresh
+clone with an empty HOME in 524 s.
 
 2 Clock tree
 ============

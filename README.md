@@ -98,7 +98,18 @@ specification, section 12.1, and run 13.
 
 ## Status
 
-Release 1.2 is commit aa5823d. RELEASE_STATUS
+Release 1.2 is commit aa5823d. A clean `make signoff` at e8a5fd1 (the
+same build inputs; aa5823d adds the figures that it recorded) ended in
+SIGNOFF PASS (30 checks passed; frozen, antenna and levels not applicable,
+and record not compared, since that run wrote the figures) in 30.7
+minutes, with the power goal met (15.92 mW against at most 17.4 mW), the
+lock passing on the locked 1.1 bench, all 12 fault entries caught, the
+committed views equal to the rebuilt ones (the abstract byte-equal to
+1.1's) and every own check passing (run 14). At aa5823d, `signoff run
+signoff/ccal.toml --release` then passed on the same build (31 checks
+passed, record 17 of 17), and `.ci/run` passed in a fresh clone with an
+empty HOME (8 min 44 s). Later commits change only documents and run
+records. `signoff/pending` is empty; `tb/pending` lists mutant 104.
 
 Open or weak:
 

@@ -744,4 +744,6 @@ swaps SLVT logic cells that have at least 40 ps of setup slack through them
 to their LVT twins of the same size and pin shapes, so the wires stay as
 they are. It then puts back the swapped cells on every path that ends under
 10 ps of setup or under the hold margin, in rounds, and fails if timing is
-left worse than that. Clock-tree cells are not touched.
+left worse than that. Clock-tree cells are not touched, and no cell is
+downsized, since a smaller cell has other pin shapes and its nets would be
+routed again.

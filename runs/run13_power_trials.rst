@@ -137,5 +137,8 @@ ports only; the monitor fails it (``make gating-sim-bad``)::
 
 A separate lever on the repair buffers (better placement of the critical
 cones) was not tried, since trial 3 met the goal with 1.48 mW to spare.
-Clock buffer sizes, levels and Vt were left as in 1.1. The families' skew
+The recovery stage swaps Vt only and downsizes no cell, because a
+smaller cell has other pin shapes and would need its nets routed again;
+the Vt swap alone saved 0.163 mW. Clock buffer sizes, levels and Vt were
+left as in 1.1. The families' skew
 was not reduced below 1.1's.

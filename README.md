@@ -125,6 +125,8 @@ Open or weak:
 - Mutants 96, 104 and 108 survive the bench's mutant run, and mutant 5 (a
   gate held open) is caught only by the gate monitor (`make gating-sim`);
   `tb/README.rst`, section 3.
+- The Vt recovery swaps Vt only; no cell is downsized after routing, and
+  the repair buffers had no lever of their own (run 13).
 - Hold at FF is +9.7 ps, set by scan shift paths; the repair rounds hold
   every end to 10 ps by the flow's extraction.
 - The bench predicts flags 2 and 3 and their interrupts edge by edge, but

@@ -98,5 +98,6 @@ run12_sources_1_2.rst      Release 1.1 sources in the tree, function checks
                            on them, power by kind of 1.1 (DR-38, DR-40)
 run13_power_trials.rst     Release 1.2 trials: clock gating, Vt recovery,
                            path families, insertion window (DR-39, DR-42)
-run14_release_1_2.rst      Release 1.2: clean build, sign-off, release run
+run14_release_1_2.rst      Release 1.2: clean build, sign-off, release run,
+                           whole-die DRC of the 1.2 GDS
 =========================  ==================================================

@@ -75,10 +75,35 @@ by kind; the table is in the specification, section 12.1, and the README.
 The logic power is 15.921 mW against 20.548 mW in 1.1, 22.5 % less, and
 1.48 mW under the goal of 17.4 mW.
 
-4 Not run
-=========
+4 Whole-die DRC
+===============
 
-``make drc-full`` (the flow's deck over the whole die) was not run on the
-1.2 GDS. ``make mutant-proofs`` was run on the 1.2 RTL outside the release
-build: mutant 96 proved equal, 90 found different, 108 failing the reset
+``make drc-full`` ran the flow's deck over the whole die of the 1.2 GDS,
+in its seven sections and the latch-up copy side by side; every copy ended
+(the longest, the local-interconnect section, after 37 minutes). All
+markers lie in rules that run 10 found on the 1.1 GDS and explains by the
+kit's cells, the supply stacks and the deck (run 6), and one rule of 1.1
+(GATE.ACTIVE.S.4, one marker) is gone::
+
+    copy     mode         threads   wall_s  peak_MB  result
+    m2       tiles:20:1         2  2042.06     3200  DRC FAIL: 8 markers in 1 rule
+    front    deep               1  2187.77     3707  DRC FAIL: 33 markers in 1 rule
+    local    tiles:20:1         1  2244.52     2540  DRC FAIL: 12051 markers in 4 rules
+    m1       tiles:20:1         1  1095.36      953  DRC FAIL: 11898 markers in 1 rule
+    m3       tiles:20:1         1   622.11      753  DRC FAIL: 24768 markers in 1 rule
+    m4       deep               1   171.97      952  DRC FAIL: 7689 markers in 6 rules
+    top      deep               1   171.13      755  DRC FAIL: 14881 markers in 3 rules
+    latchup  flat               1    72.31     1672  DRC PASS: no marker in 1 rules
+
+The counts follow the cell mix. V0.S.1 (115 to 200) marks the kit's ICG and
+tie cells, of which 1.2 has more gates, and LIG.LISD.S.7 (116 to 176) the
+tie cells; M1.S.2 (11,812 to 11,898) marks the scan flops. M4.S.3, M4.S.4
+and M5.S.5 fell slightly with the shorter wiring. None was fixed, for the
+reasons of run 6.
+
+5 Not run in the build
+======================
+
+``make mutant-proofs`` was run on the 1.2 RTL outside the release build:
+mutant 96 proved equal, 90 found different, 108 failing the reset
 simulation.

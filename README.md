@@ -53,7 +53,7 @@ another source.
 | SLVT share | <= 35% of cells | 7.1% of 53,431 logic cells | 10.9% | 10.9% | `scripts/check_floorplan.tcl` |
 | Static IR drop per rail | <= 2% | 1.49% VDD, 1.34% VSS (estimate) | 1.53% | 1.53% | sign-off ir |
 | DRC, LVS, routing, antennas | clean | clean on sign-off's 66 windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
-| Whole-die DRC, flow's deck | no marker | not run on 1.2 | stock classes only, none fixed (run 10) | same | `make drc-full` |
+| Whole-die DRC, flow's deck | no marker | every section ended; markers only in the rules of 1.1, none fixed (run 14) | stock classes only, none fixed (run 10) | same | `make drc-full` |
 | Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL (556 of 35,649 points by simulation) | same | to the RTL | sign-off equiv, rtl; `make equiv-final` |
 | Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | pass | pass | `scripts/check_floorplan.tcl` |
 | Abstract | keep-out free below M8 | pass, byte-equal to 1.1's and 1.0's | byte-equal to 1.0's | pass | `make check-lef`, sign-off rebuilt |
@@ -118,10 +118,11 @@ Open or weak:
   it swaps.
 - Launch and capture of the critical path families are gated together, but
   their skew (30 to 35 ps with the derates) is about that of 1.1 (run 13).
-- The whole-die run of the flow's KLayout deck (`make drc-full`) was not
-  repeated on the 1.2 GDS. On 1.1 and 1.0 it found markers only in rule
-  classes that sign-off counts as stock, none fixed (runs 6 and 10).
-  Sign-off's deck, on 66 of the die's 330 windows a run, is the verdict.
+- The flow's KLayout deck over the whole die (`make drc-full`) finds
+  markers on the 1.2 GDS only in the rules that it found on 1.1 and that
+  sign-off counts as stock (kit cells, the supply stacks' via arrays, deck
+  errors); none was fixed (runs 6, 10 and 14). Sign-off's deck, on 66 of
+  the die's 330 windows a run, is the verdict.
 - Mutants 96, 104 and 108 survive the bench's mutant run, and mutant 5 (a
   gate held open) is caught only by the gate monitor (`make gating-sim`);
   `tb/README.rst`, section 3.

@@ -118,6 +118,9 @@ Open or weak:
   it swaps.
 - Launch and capture of the critical path families are gated together, but
   their skew (30 to 35 ps with the derates) is about that of 1.1 (run 13).
+- In a trial with fewer gates the register mean insertion came out 20 ps
+  over 1.1's and failed the window; the cause was not isolated, so the
+  window is held by `make clock-tree` on every build (run 13).
 - The flow's KLayout deck over the whole die (`make drc-full`) finds
   markers on the 1.2 GDS only in the rules that it found on 1.1 and that
   sign-off counts as stock (kit cells, the supply stacks' via arrays, deck

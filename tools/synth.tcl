@@ -57,6 +57,9 @@ proc read_file_list {list} {
 read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}[read_file_list $::env(SYNTH_FILE_LIST)]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Spare cells load nothing and would be swept.
+set_dont_touch [get_cells u_spare*]
+
 # ======================================================================
 # Synthesis
 # ======================================================================

@@ -57,10 +57,10 @@ RTL_FILES = $(addprefix $(ROOT)/,$(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_LI
 inputs_synth     = $(RTL_LIST) $(RTL_FILES) $(ROOT)/constraints/ccal_func.sdc \
                    $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
 inputs_floorplan = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(ROOT)/constraints/ccal_func.sdc \
-                   $(addprefix $(ROOT)/flow/,geometry.tcl pins.tcl floorplan.tcl macros.tcl \
+                   $(addprefix $(ROOT)/flow/,geometry.tcl spare_keep.tcl pins.tcl floorplan.tcl macros.tcl \
                    tapcell.tcl pdn.tcl layer_rc.tcl)
 inputs_place     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) \
-                   $(addprefix $(ROOT)/flow/,slices.tcl scan_chains.tcl repair.tcl)
+                   $(addprefix $(ROOT)/flow/,slices.tcl spares.tcl scan_chains.tcl repair.tcl)
 inputs_cts       = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(ROOT)/tools/tools.mk \
                    $(addprefix $(ROOT)/flow/,cts_prepare.tcl cts_repair.tcl)
 inputs_grt       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG)

@@ -14,6 +14,7 @@
     "rtl/ccal_ingest.v",
     "rtl/ccal_output.v",
     "rtl/ccal_status.v",
+    "rtl/ccal_spare_island.v",
     "rtl/ccal.v"
   ],
   "inc": [],

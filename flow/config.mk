@@ -51,6 +51,7 @@ export CORE_AREA = 5.4 5.4 206.82 136.08
 
 # The pins are placed with the floorplan, so the stock flow's pin step
 # after the first placement copies the layout as it is.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/spare_keep.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -67,7 +68,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ======================================================================
 
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/slices.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 export POST_RESIZE_TCL               = $(FLOW_DIR)/repair.tcl

@@ -32,7 +32,9 @@ puts "Keep-out [microns $west] [microns $south] [microns $east] [microns $north]
 # so data keeps its polarity. SE and SI are joined when the chains are
 # stitched after the first global placement. The reset synchronizer's
 # two flops have an asynchronous set, which no scan flop has, so they
-# stay out of the chains.
+# stay out of the chains. Spare flops lose the keep mark of the
+# floorplan's first step here, since the tree builder refuses marked
+# flops.
 set db [ord::get_db]
 set swapped 0
 
@@ -48,6 +50,7 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
 
     set scan_flop [odb::dbInst_create $block $scan_master $name]

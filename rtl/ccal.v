@@ -537,4 +537,30 @@ module ccal #(
     .sts_irq        (sts_irq)
   );
 
+  // ======================================================================
+  // Spare cells
+  // ======================================================================
+
+  // Islands of spare cells for metal-only changes, placed on a grid by
+  // the layout scripts. A change's RTL patch gives this function the
+  // cells that it takes from each island.
+  localparam SPARE_ISLANDS = 40;
+
+  function [19:0] spare_used;
+    input integer island;
+    spare_used = 20'd0;
+  endfunction
+
+  genvar island;
+
+  generate
+    for (island = 0; island < SPARE_ISLANDS; island = island + 1) begin : u_spare
+      ccal_spare_island #(
+        .USED (spare_used(island))
+      ) u_island (
+        .clk (clk)
+      );
+    end
+  endgenerate
+
 endmodule

@@ -14,4 +14,5 @@ rtl/ccal_recip.v
 rtl/ccal_solver.v
 rtl/ccal_output.v
 rtl/ccal_status.v
+rtl/ccal_spare_island.v
 rtl/ccal.v

@@ -275,13 +275,20 @@ ci-flow: synth floorplan
 # The placed design as DEF, which the place stage writes
 early-def: place
 
+# Registers lie within about 20 um of a spare island by plan; the check
+# allows for the tiles that macros and sliced columns leave without one.
+CHECK_SPARE_REACH ?= 25
+check_spares = CHECK_SPARES=$(1) CHECK_SPARE_REACH=$(CHECK_SPARE_REACH)
+
 check-floorplan:
 	CHECK_DEF=$(BUILD)/placed.def CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
+	    $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # The same check on the final layout, fill and repair buffers included
 check-floorplan-final: $(FINAL_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
+	    $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # A small layout with faults of every kind: the check must fail on it,
@@ -293,11 +300,15 @@ check-floorplan-bad:
 	mkdir -p $(BUILD)
 	! CHECK_DEF=$(ROOT)/tests/cases/floorplan_bad/placed.def \
 	    CHECK_SLICES=$(ROOT)/tests/cases/floorplan_bad/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
+	    $(call check_spares,$(ROOT)/tests/cases/floorplan_bad/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_LOG) 2>&1
 	grep -E '^(FAIL|check_floorplan:)' $(FLOORPLAN_BAD_LOG)
 	grep -q '^check_floorplan: [0-9]* faults' $(FLOORPLAN_BAD_LOG)
 	grep -q '^FAIL  utilization less the keep-out' $(FLOORPLAN_BAD_LOG)
 	grep -q '^FAIL  SLVT [0-9]* of [0-9]* logic cells' $(FLOORPLAN_BAD_LOG)
+	grep -q '^FAIL  1 of 1 spare cells off their sites' $(FLOORPLAN_BAD_LOG)
+	grep -q '^FAIL  1 spare cells without a scripted site' $(FLOORPLAN_BAD_LOG)
+	grep -q '^FAIL  farthest register from a spare island .* over' $(FLOORPLAN_BAD_LOG)
 
 # ======================================================================
 # Clock tree
@@ -670,9 +681,12 @@ GATING_SRC    ?= $(ROOT)
 GATING_DIR    ?= $(BUILD)/gating
 GATING_SOURCES = $(addprefix $(GATING_SRC)/,$(shell sed -e 's://.*::' $(GATING_SRC)/rtl/files.f))
 
+# Kit cells of the RTL (clock gates, spare cells) run on models made
+# from the Liberty views.
 gating-sim:
 	mkdir -p $(GATING_DIR)
-	cd $(ROOT) && $(call simulate,ccal_tb,$(GATING_DIR)/workload.log,$(ROOT)/tb/ccal_tb.sv $(ROOT)/tb/cells/*.v \
+	$(CELL_MODELS) $(GATING_DIR)/cells.v --liberty $(SYNTH_LIBS) --sources $(GATING_SOURCES) > /dev/null
+	cd $(ROOT) && $(call simulate,ccal_tb,$(GATING_DIR)/workload.log,$(ROOT)/tb/ccal_tb.sv $(GATING_DIR)/cells.v \
 	    $(GATING_SOURCES) $(ROOT)/rtl/models/*.v $(ROOT)/tests/gating/gate_monitor.sv +test=workload) \
 	    || { tail -n 15 $(GATING_DIR)/workload.log; exit 1; }
 	grep '^gate ' $(GATING_DIR)/workload.log | sort -t' ' -k4 -g

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] slices.tcl]
 
 namespace eval spares {
     variable blocked {}
+    variable samples {}
     variable record  {}
 }
 
@@ -66,36 +67,77 @@ proc spares::clear {west south east north} {
 # Grid
 # ======================================================================
 
-# Tiles of PITCH_X by PITCH_Y um centred on the core. A tile can take an
-# island if at least a third of it is clear, sampled at 12 by 10 points.
+# Tiles of PITCH_X by PITCH_Y um centred on the core, each sampled at 12
+# by 10 points. A tile at least a third clear is a candidate, with its
+# island aimed at the clear sample nearest the centre of its clear ones,
+# so that a tile beside a macro puts its island into the channel.
 proc spares::tiles {pitch_x pitch_y} {
-    set core  [[ord::get_db_block] getCoreArea]
-    set width [expr {[$core dx]}]
-    set height [expr {[$core dy]}]
-    set columns [expr {int(ceil(double($width) / $pitch_x))}]
-    set rows    [expr {int(ceil(double($height) / $pitch_y))}]
-    set west0   [expr {[$core xMin] + ($width - $columns * $pitch_x) / 2}]
-    set south0  [expr {[$core yMin] + ($height - $rows * $pitch_y) / 2}]
+    variable samples
+    set samples {}
+    set core    [[ord::get_db_block] getCoreArea]
+    set columns [expr {int(ceil(double([$core dx]) / $pitch_x))}]
+    set rows    [expr {int(ceil(double([$core dy]) / $pitch_y))}]
+    set west0   [expr {[$core xMin] + ([$core dx] - $columns * $pitch_x) / 2}]
+    set south0  [expr {[$core yMin] + ([$core dy] - $rows * $pitch_y) / 2}]
 
     set found {}
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
-            set west  [expr {$west0 + $column * $pitch_x}]
-            set south [expr {$south0 + $row * $pitch_y}]
-            set clear 0
+            set clear {}
             for {set i 0} {$i < 12} {incr i} {
                 for {set j 0} {$j < 10} {incr j} {
-                    set x [expr {$west + ($i * 2 + 1) * $pitch_x / 24}]
-                    set y [expr {$south + ($j * 2 + 1) * $pitch_y / 20}]
-                    incr clear [clear $x $y [expr {$x + 1}] [expr {$y + 1}]]
+                    set x [expr {$west0 + $column * $pitch_x + ($i * 2 + 1) * $pitch_x / 24}]
+                    set y [expr {$south0 + $row * $pitch_y + ($j * 2 + 1) * $pitch_y / 20}]
+                    if {[clear $x $y [expr {$x + 1}] [expr {$y + 1}]]} { lappend clear [list $x $y] }
                 }
             }
-            if {$clear * 3 >= 120} {
-                lappend found [list $column $row [expr {$west + $pitch_x / 2}] [expr {$south + $pitch_y / 2}] $clear]
-            }
+            lappend samples {*}$clear
+            if {[llength $clear] * 3 < 120} continue
+
+            set mean_x [expr {[tcl::mathop::+ {*}[lmap point $clear {lindex $point 0}]] / [llength $clear]}]
+            set mean_y [expr {[tcl::mathop::+ {*}[lmap point $clear {lindex $point 1}]] / [llength $clear]}]
+            set aim [lindex [lsort -real -index 0 [lmap point $clear {
+                list [expr {hypot([lindex $point 0] - $mean_x, [lindex $point 1] - $mean_y)}] {*}$point
+            }]] 0]
+            lappend found [list $column $row [lindex $aim 1] [lindex $aim 2]]
         }
     }
     return $found
+}
+
+# Candidates are dropped one at a time until COUNT are left, each time
+# the one whose loss adds least to the sum of squared distances from the
+# clear samples to their nearest island.
+proc spares::choose {candidates count} {
+    variable samples
+    while {[llength $candidates] > $count} {
+        set loss [lrepeat [llength $candidates] 0.0]
+        foreach point $samples {
+            lassign $point x y
+            set first inf
+            set second inf
+            set nearest -1
+            set index 0
+            foreach candidate $candidates {
+                set distance [expr {hypot($x - [lindex $candidate 2], $y - [lindex $candidate 3])}]
+                if {$distance < $first} {
+                    set second $first
+                    set first $distance
+                    set nearest $index
+                } elseif {$distance < $second} {
+                    set second $distance
+                }
+                incr index
+            }
+            lset loss $nearest [expr {[lindex $loss $nearest] + $second * $second - $first * $first}]
+        }
+        set least 0
+        for {set index 1} {$index < [llength $candidates]} {incr index} {
+            if {[lindex $loss $index] < [lindex $loss $least]} { set least $index }
+        }
+        set candidates [lreplace $candidates $least $least]
+    }
+    return $candidates
 }
 
 # ======================================================================
@@ -207,16 +249,14 @@ set islands 0
 while {[llength [spares::cells $islands]] > 0} { incr islands }
 if {$islands == 0} { error "no spare islands in the netlist" }
 
-# The clearest tiles take the islands, which are then numbered from the
-# southwest corner, column by column.
+# Islands are numbered from the southwest corner, column by column.
 set pitch_x [dbu 24.0]
 set pitch_y [dbu 20.0]
 set tiles   [spares::tiles $pitch_x $pitch_y]
 if {[llength $tiles] < $islands} {
     error "[llength $tiles] grid tiles are clear enough for $islands spare islands"
 }
-set tiles [lrange [lsort -integer -decreasing -index 4 $tiles] 0 [expr {$islands - 1}]]
-set tiles [lsort -integer -index 0 [lsort -integer -index 1 $tiles]]
+set tiles [spares::choose $tiles $islands]
 
 set index 0
 set centres {}

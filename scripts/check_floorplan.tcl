@@ -506,6 +506,74 @@ if {[llength $moved]} {
 }
 
 # ======================================================================
+# Spare islands
+# ======================================================================
+
+# Every spare cell on the site that the island script gave it, and no
+# spare cell without one. Registers are measured to the nearest island
+# centre, which the plan keeps within about 20 um.
+set centres {}
+set recorded {}
+set moved {}
+set channel [open $::env(CHECK_SPARES) r]
+foreach line [split [read $channel] "\n"] {
+    set fields [split [string trim $line]]
+    if {[lindex $fields 0] eq "island" && [llength $fields] == 6} {
+        lappend centres [list [dbu [lindex $fields 4]] [dbu [lindex $fields 5]]]
+        continue
+    }
+    if {[llength $fields] == 0} continue
+    if {[llength $fields] != 4} { error "unreadable line in $::env(CHECK_SPARES): $line" }
+    lassign $fields name x y orient
+    dict set recorded $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { lappend moved "$name missing"; continue }
+    lassign [$inst getLocation] at_x at_y
+    if {$at_x != [dbu $x] || $at_y != [dbu $y] || [$inst getOrient] ne $orient} {
+        lappend moved "$name at [microns $at_x] [microns $at_y]"
+    }
+}
+close $channel
+
+set unrecorded {}
+foreach inst [$block getInsts] {
+    if {[string first u_spare [$inst getName]] == 0 && ![dict exists $recorded [$inst getName]]} {
+        lappend unrecorded [$inst getName]
+    }
+}
+
+if {![llength $centres] || ![dict size $recorded]} {
+    fault "no spare islands recorded"
+} elseif {[llength $moved]} {
+    fault "[llength $moved] of [dict size $recorded] spare cells off their sites, such as [lrange $moved 0 2]"
+} else {
+    pass "[dict size $recorded] spare cells of [llength $centres] islands on their sites"
+}
+if {[llength $unrecorded]} {
+    fault "[llength $unrecorded] spare cells without a scripted site, such as [lrange $unrecorded 0 2]"
+}
+
+set reach [expr {double($::env(CHECK_SPARE_REACH))}]
+set farthest 0
+set farthest_name ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string first u_spare [$inst getName]] == 0} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest inf
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+    }
+}
+set text [format "farthest register from a spare island %.1f um (%s)" [microns $farthest] $farthest_name]
+if {[microns $farthest] > $reach} { fault "$text, over $reach um" } else { pass $text }
+
+# ======================================================================
 # Verdict
 # ======================================================================
 

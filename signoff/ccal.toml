@@ -75,6 +75,19 @@ modes  = ["shift"]
 reason = "in shift every chain flop takes its scan input; rst_n sets only the four synchronizer flops, which are on no chain"
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["u_spare*"]
+reason = "spare cells for metal-only changes: every input is tied by the island's own tie cells and no output is read until a change connects it"
+
+[[coverage.exclude]]
+module = "ccal_spare_island"
+reason = "spare cells with tied inputs, which no input of the block can toggle"
+
+# ----------------------------------------------------------------------
 # Faults of the own checks
 # ----------------------------------------------------------------------
 
@@ -87,6 +100,13 @@ build   = "tclsh tests/faults/sliced_off_site.tcl"
 command = "make check-floorplan"
 says    = "sliced registers off their sites"
 needs   = ["build/ccal/placed.def"]
+
+[[fault]]
+name    = "spare_cell_off_site"
+build   = "tclsh tests/faults/spare_off_site.tcl"
+command = "make check-floorplan-final"
+says    = "spare cells off their sites"
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def"]
 
 [[fault]]
 name    = "cell_in_keepout"
@@ -188,5 +208,5 @@ built     = "build/ccal/views/ccal_chains.txt"
 name    = "chain_description_wrong"
 build   = "tclsh tests/faults/chain_description_wrong.tcl"
 command = "make scan-sim-final check-chains"
-says    = "chain 2: length 1459 described"
+says    = "chain 2: length 1469 described"
 needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]

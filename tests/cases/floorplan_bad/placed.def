@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 212220 141480 ) ;
 ROW ROW_0 asap7sc7p5t 5400 5400 N DO 3700 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 5400 100440 FS DO 300 BY 1 STEP 54 0 ;
-COMPONENTS 18 ;
+COMPONENTS 20 ;
     - u_cap0.u_macro fakeram_256x64 + FIXED ( 10368 93960 ) FN ;
     - u_cap1.u_macro fakeram_256x64 + FIXED ( 10368 49950 ) FN ;
     - u_corr.u_macro fakeram_256x64 + FIXED ( 30000 5940 ) FN ;
@@ -25,6 +25,8 @@ COMPONENTS 18 ;
     - fill_1 FILLER_ASAP7_75t_L + PLACED ( 60534 100440 ) FS ;
     - decap_0 DECAPx1_ASAP7_75t_L + PLACED ( 60642 100440 ) FS ;
     - decap_1 DECAPx1_ASAP7_75t_L + PLACED ( 60858 100440 ) FS ;
+    - u_spare\[0\].u_island.u_tie_low TIELOx1_ASAP7_75t_L + FIXED ( 150066 100440 ) FS ;
+    - u_spare\[0\].u_island.u_tie_high TIEHIx1_ASAP7_75t_L + FIXED ( 150282 100440 ) FS ;
 END COMPONENTS
 PINS 7 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL

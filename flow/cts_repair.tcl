@@ -103,6 +103,61 @@ foreach inst [$block getInsts] {
 global_connect
 
 # ======================================================================
+# Tree buffers near a supply strap
+# ======================================================================
+
+# A row piece that ends at a macro halo is fed only from the last M9
+# strap that crosses it. A tree buffer, which switches at every edge,
+# near the far end of such a stub drew the ground rail 2.2 % down, so
+# every tree buffer is moved to within half a strap pitch of a strap of
+# its own row piece. Detailed placement then makes room for it.
+set ground NULL
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "GROUND"} { set ground $net }
+}
+if {$ground eq "NULL"} { error "no ground net" }
+
+set straps {}
+foreach swire [$ground getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box getDX] > [$box getDY]} continue
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set straps [lsort -integer -unique $straps]
+if {![llength $straps]} { error "no M9 ground straps found" }
+
+set reach [expr {[dbu 10.8] / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [output_of $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+
+    lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set centre [expr {$x + $width / 2}]
+    set piece  ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} { set piece $box }
+    }
+    if {$piece eq ""} continue
+
+    set nearest ""
+    foreach strap $straps {
+        if {$strap < [$piece xMin] || $strap > [$piece xMax]} continue
+        if {$nearest eq "" || abs($strap - $centre) < abs($nearest - $centre)} { set nearest $strap }
+    }
+    if {$nearest eq "" || abs($nearest - $centre) <= $reach} continue
+
+    set target [expr {$centre < $nearest ? $nearest - $reach : $nearest + $reach - $width}]
+    $inst setLocation [snap_x $target] $y
+    incr moved
+}
+puts "Tree buffers moved toward a supply strap: $moved"
+
+# ======================================================================
 # Constraints on the built tree
 # ======================================================================
 

@@ -75,19 +75,6 @@ modes  = ["shift"]
 reason = "in shift every chain flop takes its scan input; rst_n sets only the four synchronizer flops, which are on no chain"
 
 # ----------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["u_spare*"]
-reason = "spare cells for metal-only changes: every input is tied by the island's own tie cells and no output is read until a change connects it"
-
-[[coverage.exclude]]
-module = "ccal_spare_island"
-reason = "spare cells with tied inputs, which no input of the block can toggle"
-
-# ----------------------------------------------------------------------
 # Faults of the own checks
 # ----------------------------------------------------------------------
 

@@ -325,9 +325,9 @@ corner_libs = $(shell $(FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: 
 clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS)/6_final.spef)
 
 # The chip's tree is balanced to the registers' mean insertion delay of
-# release 1.1 at each corner, which the block keeps within the window.
-CLOCK_INSERTION_SS     = 167.1
-CLOCK_INSERTION_FF     = 110.2
+# release 1.2 at each corner, which the block keeps within the window.
+CLOCK_INSERTION_SS     = 166.2
+CLOCK_INSERTION_FF     = 107.9
 CLOCK_INSERTION_WINDOW = 10
 CLOCK_POWER           ?= $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv
 

@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# metal_design.py    design.json of the patched copy of a change
+# ----------------------------------------------------------------------
+
+import json
+import os
+import sys
+
+
+def moved(names, folder, prefixes):
+    return [f"{folder}/{name}" if name.startswith(prefixes) else name for name in names]
+
+
+def main():
+    source, folder, output = sys.argv[1:4]
+    design = json.load(open(source))
+    design["files"] = moved(design["files"], folder, ("rtl/",))
+    design["bench"]["files"] = moved(design["bench"]["files"], folder, ("tb/",))
+    missing = [name for name in design["files"] + design["bench"]["files"] if not os.path.isfile(name)]
+    if missing:
+        sys.exit("metal_design: missing " + " ".join(missing))
+    with open(output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()

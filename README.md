@@ -165,9 +165,40 @@ is the project's sign-off.
 | `make path-families` | Clock arrival, skew and slack of the critical path families at SS and FF |
 | `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |
 | `make mutant-proofs` | The equivalence proof of mutant 96, and mutants 90 and 108 shown caught |
+| `make metal-release` | The release layout rebuilt in `build/metal/base` on 8 threads, whose final DEF and netlist must match `eco/release_1_3.sha256`; `make metal-digests` writes that file from a release build |
+| `make metal-change metal-final METAL_EDITS=LIST` | A metal-only change on the rebuilt release (see below), ending as flow variant `metal` with its own final DEF, netlist, SPEF and GDS; `make metal-trial` runs a small trial list |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the model; the nine cases that the bench reads are locked at release 1.1, and sign-off's lock check fails if they change |
 
 The build folder is `build/`, which is not committed.
+
+### Metal-only changes
+
+A metal-only change connects spare cells of the 40 islands `u_spare[*]` in
+place, so that only wires and vias on M1 to M7 change. It is given as one or
+more edit lists, tab-separated, with `#` comments and instance names as in the
+DEF. The entries are applied in order to the rebuilt release, and every
+entry is checked before anything is written.
+
+| Entry | Effect |
+|---|---|
+| `net NAME` | Creates a net, which must not exist |
+| `connect INSTANCE PIN NET` | Connects a pin of a spare cell that is on no net (a tied input is disconnected first) |
+| `disconnect INSTANCE PIN` | Disconnects a pin of a spare cell, or an output of any other cell |
+
+Cells outside the islands keep every input, and no cell is placed, moved or
+resized. Every net whose pins changed is routed again in a copy of the
+layout in which all other nets are frozen as special wiring, and its wiring
+is copied back. `eco/compare_nets.py` then requires the DEF entry of every
+other net to be byte-equal to the release's, and the components, pins and
+supply nets as well. Touched paths are timed on the router's extraction at
+SS and FF, and ends under the repair margins of `flow/config.mk` get the
+island's SLVT repair buffer (setup) or hold delay cell (hold) as further
+entries of a second round, which is kept if it misses the margins by less.
+`signoff/ccal_rehearsal.toml` signs the result off against the rebuilt
+release, with `make metal-design` writing its `design.json` for the patched
+copy of `rtl/` and `tb/`. `make metal-base-check-bad`, `metal-edit-bad`,
+`metal-splice-bad` and `metal-compare-bad` show each check failing on a
+faulty input.
 
 ## Contents
 
@@ -179,8 +210,8 @@ The build folder is `build/`, which is not committed.
 | `tb/`, `tests/` | Top-level testbench (locked at release 1.1) and its pending list, model tests, generated cases, scan and reset benches, gate monitor, faults, mutant patches |
 | `constraints/` | One SDC per mode |
 | `flow/`, `scripts/` | Flow settings, layout scripts, own checks |
-| `eco/` | The repair round and the Vt recovery on the routed layout |
+| `eco/` | The repair round and the Vt recovery on the routed layout; the metal-only change flow and the release digests |
 | `tools/` | Tool commands, synthesis script and versions |
-| `signoff/` | Sign-off configuration, locked limits, open items |
+| `signoff/` | Sign-off configuration, locked limits, open items; the configuration of a metal-only change |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `views/` | Committed hand-off views: abstract, timing models, constraints, chain description |

@@ -260,6 +260,19 @@ signoff:
 	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	    exit $$status
 
+# Sign-off's slack on the routed layout before the Vt recovery, to set
+# against the whole run's on the final layout
+.PHONY: slack-before-recovery
+
+BEFORE_RECOVERY = $(BUILD)/before_recovery
+
+slack-before-recovery: $(FLOW_RESULTS)/5_4_eco.odb
+	mkdir -p $(BEFORE_RECOVERY)
+	DESIGN_DB=$< DEF_OUT=$(BEFORE_RECOVERY)/5_4_eco.def \
+	    $(call pnr_run,$(ROOT)/scripts/write_def.tcl) > $(BEFORE_RECOVERY)/write_def.log 2>&1
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE signoff run signoff/ccal.toml --only slack \
+	    -D layout_def=$(BEFORE_RECOVERY)/5_4_eco.def --out build/signoff_before_recovery
+
 # ======================================================================
 # Checks
 # ======================================================================

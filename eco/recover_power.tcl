@@ -29,6 +29,54 @@ puts [format "Before: setup %.1f ps, hold %.1f ps, slew and capacitance %d" \
     $setup_before $hold_before $electrical_before]
 
 # ======================================================================
+# Control, status and interrupt cones
+# ======================================================================
+
+# A metal-only change cannot resize, so the swapped cells on any path
+# that ends at or starts from these registers and ports go back when it
+# falls under the larger margin. The cones' worst slack must end at that
+# margin, or at their slack before the stage where that is less.
+set cone_margin    [expr {double($::env(RECOVER_CONE_MARGIN))}]
+set cone_registers {}
+foreach pattern $::env(RECOVER_CONE_REGISTERS) {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} { error "no register matches cone pattern $pattern" }
+    lappend cone_registers {*}$cells
+}
+set cone_inputs  {}
+set cone_outputs {}
+foreach pattern $::env(RECOVER_CONE_PORTS) {
+    set ports [get_ports -quiet $pattern]
+    if {![llength $ports]} { error "no port matches cone pattern $pattern" }
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            lappend cone_inputs $port
+        } else {
+            lappend cone_outputs $port
+        }
+    }
+}
+
+proc cone_paths {margin} {
+    global cone_registers cone_inputs cone_outputs
+    set options [list -path_delay max -group_path_count 2000 -endpoint_path_count 1]
+    if {$margin ne ""} { lappend options -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] }
+    concat [find_timing_paths -to [concat $cone_registers $cone_outputs] {*}$options] \
+           [find_timing_paths -from [concat $cone_registers $cone_inputs] {*}$options]
+}
+
+proc cone_worst {} {
+    set slack ""
+    foreach path_end [cone_paths ""] {
+        set value [get_property $path_end slack]
+        if {$slack eq "" || $value < $slack} { set slack $value }
+    }
+    return $slack
+}
+
+set cone_before [cone_worst]
+
+# ======================================================================
 # Candidates
 # ======================================================================
 
@@ -118,7 +166,7 @@ set hold_floor [expr {min(double($::env(HOLD_SLACK_MARGIN)), $hold_before)}]
 
 for {set round 1} {$round <= 8} {incr round} {
     set back 0
-    foreach path_end [concat [failing_paths max $keep_margin] [failing_paths min $hold_floor]] {
+    foreach path_end [concat [failing_paths max $keep_margin] [failing_paths min $hold_floor] [cone_paths $cone_margin]] {
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port]} continue
@@ -137,7 +185,12 @@ lassign [worst] setup hold electrical
 puts [format "After: %d cells LVT, setup %.1f ps, hold %.1f ps, slew and capacitance %d" \
     [dict size $swapped] $setup $hold $electrical]
 
-if {$setup < min($keep_margin, $setup_before) || $hold < $hold_floor - 0.05 || $electrical > $electrical_before} {
+set cone_after [cone_worst]
+puts [format "Cones: %d registers and %d ports, setup %.1f ps before, %.1f ps after" \
+    [llength $cone_registers] [expr {[llength $cone_inputs] + [llength $cone_outputs]}] $cone_before $cone_after]
+
+if {$setup < min($keep_margin, $setup_before) || $hold < $hold_floor - 0.05 || $electrical > $electrical_before
+    || $cone_after < min($cone_margin, $cone_before) - 0.05} {
     error "the swaps cost timing that the rounds did not give back"
 }
 

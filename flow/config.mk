@@ -124,10 +124,19 @@ export ECO_HOLD_MARGIN  = 10
 
 # SLVT cells with this much setup slack through them become LVT, and
 # the cells on any path that then ends under the kept margin go back.
-# The margin covers the few ps by which sign-off's extraction reads
-# below the flow's.
+# At 10 ps the recovery took the lanes' operand-to-multiplier paths from
+# 13 to 11 ps and the products and correlator stages from 48 to 70 ps
+# down to 24 to 26 ps. At 20 ps the flow's worst path keeps what it had
+# before the stage, for about 340 fewer swaps.
 export RECOVER_CELL_MARGIN  = 40
-export RECOVER_SETUP_MARGIN = 10
+export RECOVER_SETUP_MARGIN = 20
+
+# Paths to and from the status registers, the control registers and the
+# status ports keep more, because a metal-only change on them cannot
+# resize a cell.
+export RECOVER_CONE_MARGIN    = 40
+export RECOVER_CONE_REGISTERS = u_status.* u_ingest.ctrl_*
+export RECOVER_CONE_PORTS     = sts_*
 
 # ======================================================================
 # Finishing

@@ -6,9 +6,14 @@ include = "signoff/ccal.limits.toml"
 design  = "design.json"
 patience = 2
 
+# The routed layout is the final one unless a run names another with
+# -D layout_def=FILE, such as the layout before the Vt recovery.
+[vars]
+layout_def = "build/ccal/flow/results/asap7/ccal/base/6_final.def"
+
 [files]
 synth = "build/ccal/synth/ccal.v"
-def   = "build/ccal/flow/results/asap7/ccal/base/6_final.def"
+def   = "$layout_def"
 gds   = "build/ccal/flow/results/asap7/ccal/base/6_final.gds"
 
 # ----------------------------------------------------------------------

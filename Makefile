@@ -405,6 +405,41 @@ clock-tree-bad: $(FINAL_RESULTS)/6_final.odb
 	grep -q '^FAIL  instance power .* is missing' $(BUILD)/clock_tree_bad_power.log
 
 # ======================================================================
+# Hold buffers
+# ======================================================================
+
+.PHONY: hold-buffers hold-buffers-bad
+
+# The hold repair's buffers of the final layout at FF, by the kind of
+# path that they delay (scan link or functional, within one clock gate's
+# subtree or across two) and so by the mode that needs them. The repair
+# logs beside the layout give the count inserted.
+HOLD_REPORT ?= $(BUILD)/hold_buffers.rpt
+HOLD_LOGS   ?= $(subst /results/,/logs/,$(FINAL_RESULTS))
+
+# $(call hold_buffers,DB,SPEF,LOGS,REPORT)
+hold_buffers = mkdir -p $(dir $(4)) && \
+               HOLD_DB=$(1) HOLD_SPEF=$(2) HOLD_LOGS=$(3) HOLD_REPORT=$(4) \
+               HOLD_LIBS="$(strip $(call corner_libs,FAST))" HOLD_SDC=$(ROOT)/constraints/ccal_func.sdc \
+               $(call pnr_run,$(ROOT)/scripts/hold_buffers.tcl) > $(basename $(4)).log 2>&1
+
+hold-buffers: $(FINAL_RESULTS)/6_final.odb
+	$(call hold_buffers,$<,$(FINAL_RESULTS)/6_final.spef,$(HOLD_LOGS),$(HOLD_REPORT)) \
+	    || { tail -5 $(basename $(HOLD_REPORT)).log; exit 1; }
+	cat $(HOLD_REPORT)
+
+# A missing extraction and a folder without repair logs: each must fail.
+HOLD_BAD = $(BUILD)/hold_buffers_bad
+
+hold-buffers-bad: $(FINAL_RESULTS)/6_final.odb
+	mkdir -p $(HOLD_BAD)/logs
+	! { $(call hold_buffers,$<,$(HOLD_BAD)/no_parasitics.spef,$(HOLD_LOGS),$(HOLD_BAD)/spef.rpt); }
+	grep -q 'spef file .* is missing' $(HOLD_BAD)/spef.log
+	! { $(call hold_buffers,$<,$(FINAL_RESULTS)/6_final.spef,$(HOLD_BAD)/logs,$(HOLD_BAD)/logs.rpt); }
+	grep -q '^FAIL  no logs in ' $(HOLD_BAD)/logs.rpt
+	grep -q '^hold_buffers: [0-9]* faults' $(HOLD_BAD)/logs.rpt
+
+# ======================================================================
 # Power breakdown
 # ======================================================================
 

@@ -47,10 +47,29 @@ proc output_net {inst} {
     return $net
 }
 
+# The clock gate above a flop, found up its clock net through buffers
+# and inverters, or "ungated" where the net comes from the clk port
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return ungated }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver getName] }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    error "no clock gate or clk port above [$inst getName]"
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops [list $inst {*}[centre $inst]]
+        lappend flops [list $inst {*}[centre $inst] [clock_gate $inst]]
     }
 }
 
@@ -103,6 +122,38 @@ proc serpentine {flops band upward} {
     return $order
 }
 
+# In shift every clock gate is open, and a link between the subtrees of
+# two gates sees their skew with little common clock path, so hold
+# repair pads most such links with buffers. Within each half stripe the
+# flops of one gate are therefore linked one after another, and the
+# gates follow the serpentine in the order of their middle flops on it.
+# The gates of the half's first and last flops go first and last, so
+# that the chain still starts, turns and ends where the serpentine does.
+proc by_gate {order} {
+    set members {}
+    set places  {}
+    set index   0
+    foreach flop $order {
+        dict lappend members [lindex $flop 3] $flop
+        dict lappend places  [lindex $flop 3] $index
+        incr index
+    }
+    set first [lindex $order 0 3]
+    set last  [lindex $order end 3]
+    set gates {}
+    dict for {gate indices} $places {
+        set place [lindex $indices [expr {[llength $indices] / 2}]]
+        if {$gate eq $last}  { set place $index }
+        if {$gate eq $first} { set place -1 }
+        lappend gates [list $gate $place]
+    }
+    set result {}
+    foreach gate [lsort -integer -index 1 $gates] {
+        lappend result {*}[dict get $members [lindex $gate 0]]
+    }
+    return $result
+}
+
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set count  [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
@@ -111,8 +162,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     set half  [expr {[llength $stripe] / 2}]
     set order [concat \
-        [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
-        [serpentine [lrange $stripe $half end] $band 0]]
+        [by_gate [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1]] \
+        [by_gate [serpentine [lrange $stripe $half end] $band 0]]]
+    set gate_changes 0
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+        if {[lindex $previous 3] ne [lindex $next 3]} { incr gate_changes }
+    }
     set order [lmap flop $order {lindex $flop 0}]
 
     if {[samples_reset [lindex $order end]]} {
@@ -142,6 +197,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $bterm connect $previous
 
-    puts [format "Scan chain %d: %d flops, %s to %s" $chain [llength $order] \
-        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts [format "Scan chain %d: %d flops, %d gate changes, %s to %s" $chain [llength $order] \
+        $gate_changes [[lindex $order 0] getName] [[lindex $order end] getName]]
 }

@@ -26,6 +26,11 @@ synthesize = DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_E
              SYNTH_LIBS="$(strip $(SYNTH_LIBS))" DONT_USE_CELLS="$(DONT_USE)" \
              $(SYNTH_EXE) $(SYNTH_SCRIPT) $(3) $(4)
 
+# A cut cone of a metal-only change on the spare gates alone:
+# $(call spare_synthesize,CONE,CELLS,NETLIST)
+spare_synthesize = SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SPARE_CELLS="$(2)" \
+                   $(SYNTH_EXE) $(ROOT)/tools/spare_synth.tcl $(1) $(3)
+
 # ======================================================================
 # Place and route (laypnr under the stock flow)
 # ======================================================================

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# spare_synth.tcl    gatesyn script of a cut cone on spare gates
+# ----------------------------------------------------------------------
+
+lassign $argv source netlist
+file mkdir [file dirname $netlist]
+
+set_thread_count 1
+
+# ======================================================================
+# Libraries
+# ======================================================================
+
+# Only the masters of the layout's spare gates may be used. The mapper
+# needs a buffer among them, so the repair buffer stays in the list.
+read_liberty {*}$::env(SYNTH_LIBS)
+set_dont_use *
+unset_dont_use $::env(SPARE_CELLS)
+
+# Ports join the cone's nets directly, so that no buffer stands for one.
+set_port_buffer -none
+set_layout_estimate -no_port_buffers
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+read_rtl -top eco_cone $source
+
+# Without a clock the cone is built for area, which keeps the count of
+# spares low.
+synthesize
+
+report_cell_usage
+write_netlist -noattr $netlist

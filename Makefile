@@ -815,6 +815,7 @@ equiv-final:
 # ======================================================================
 
 include $(ROOT)/eco/metal_route.mk
+include $(ROOT)/eco/metal.mk
 
 # ======================================================================
 # Continuous integration

@@ -16,6 +16,14 @@ def main():
     source, folder, output = sys.argv[1:4]
     design = json.load(open(source))
     design["files"] = moved(design["files"], folder, ("rtl/",))
+
+    # runs replaced, given as OLD:NEW
+    runs = design["bench"]["plusargs"]
+    for swap in sys.argv[4:]:
+        old, _, new = swap.partition(":")
+        if old not in runs:
+            sys.exit(f"metal_design: no run {old}")
+        runs[runs.index(old)] = new
     design["bench"]["files"] = moved(design["bench"]["files"], folder, ("tb/",))
     missing = [name for name in design["files"] + design["bench"]["files"] if not os.path.isfile(name)]
     if missing:

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# metal.mk    Logic half of a metal-only change on spare cells
+# ----------------------------------------------------------------------
+
+# The patches go onto a copy of the RTL, the bench and the reset bench.
+# The base is the rebuilt release's final layout (METAL_RELEASE of
+# eco/metal_route.mk); METAL_LAYOUT=FOLDER takes another one that holds
+# 6_final.def, 6_final.v and spares.txt.
+METAL_DIR     = $(METAL_BUILD)/logic
+METAL_PATCHES = $(ROOT)/eco/rehearsal_rtl.patch $(ROOT)/eco/rehearsal_bench.patch
+METAL_SYNTH   = $(METAL_DIR)/synth/$(DESIGN).v
+METAL_MAP     = $(METAL_DIR)
+METAL_LAYOUT ?= $(METAL_RELEASE)
+
+.PHONY: metal-patch metal-synth metal-cones metal-map metal-map-bad metal-bench
+
+metal-patch:
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)/tests
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(METAL_SRC)/
+	cp -r $(ROOT)/tests/reset $(METAL_SRC)/tests/
+	for patch in $(METAL_PATCHES); do patch -p1 -s -N -d $(METAL_SRC) < $$patch || exit 1; done
+	! find $(METAL_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	sed -e 's://.*::' -e '/^ *$$/d' -e 's:^:$(METAL_SRC)/:' $(RTL_LIST) > $(METAL_SRC)/files.f
+
+# The patched RTL, the reference of sign-off, and the same with every
+# island whole. The cones come from the latter: synthesis draws its cells
+# anew on any change of the text, so cones found with the spare_used
+# entries would move with them and the choice of spares would not settle.
+METAL_WHOLE = $(METAL_DIR)/whole
+
+# $(call metal_synthesize,FILE_LIST,NETLIST)
+metal_synthesize = mkdir -p $(dir $(2)) && cd $(ROOT) && \
+                   $(call synthesize,$(1),$(ROOT)/constraints/ccal_func.sdc,$(2),$(dir $(2))) \
+                   > $(dir $(2))synth.log 2>&1 || { tail -20 $(dir $(2))synth.log; exit 1; }
+
+metal-synth: metal-patch
+	$(call metal_synthesize,$(METAL_SRC)/files.f,$(METAL_SYNTH))
+	rm -rf $(METAL_WHOLE) && mkdir -p $(METAL_WHOLE)
+	cp -r $(METAL_SRC)/rtl $(METAL_WHOLE)/
+	sed -i -e "/^ *[0-9][0-9]*: *spare_used = /d" $(METAL_WHOLE)/rtl/ccal.v
+	sed -e 's://.*::' -e '/^ *$$/d' -e 's:^:$(METAL_WHOLE)/:' $(RTL_LIST) > $(METAL_WHOLE)/files.f
+	$(call metal_synthesize,$(METAL_WHOLE)/files.f,$(METAL_WHOLE)/synth/$(DESIGN).v)
+
+# Changed and added registers with their fan-in cones, cut where the
+# base already carries a net
+metal-cones: metal-synth
+	mkdir -p $(METAL_MAP)
+	python3 $(ROOT)/eco/cones.py $(METAL_LAYOUT)/6_final.v $(METAL_WHOLE)/synth/$(DESIGN).v --liberty $(SYNTH_LIBS) \
+	    --cones $(METAL_MAP)/cones.json --report $(METAL_MAP)/cones.txt
+
+# The cones on spare gates and flops: the layout's edit list, and the
+# check of the RTL patch's spare_used entries
+# $(call metal_map,MAPPED,RTL,FOLDER)
+metal_map = python3 $(ROOT)/eco/spare_map.py map $(METAL_MAP)/cones.json $(1) \
+            --def $(METAL_LAYOUT)/6_final.def --spares $(METAL_LAYOUT)/spares.txt --liberty $(SYNTH_LIBS) \
+            --base $(METAL_LAYOUT)/6_final.v --new $(METAL_WHOLE)/synth/$(DESIGN).v --rtl $(2) \
+            --edits $(3)/edits.tsv --report $(3)/map.txt
+
+metal-map: metal-cones
+	python3 $(ROOT)/eco/spare_map.py cone $(METAL_MAP)/cones.json --def $(METAL_LAYOUT)/6_final.def \
+	    --spares $(METAL_LAYOUT)/spares.txt --module $(METAL_MAP)/cone.v --cells $(METAL_MAP)/cells.txt
+	$(call spare_synthesize,$(METAL_MAP)/cone.v,$$(cat $(METAL_MAP)/cells.txt),$(METAL_MAP)/mapped.v) \
+	    > $(METAL_MAP)/synth.log 2>&1 || { tail -20 $(METAL_MAP)/synth.log; exit 1; }
+	$(call metal_map,$(METAL_MAP)/mapped.v,$(METAL_SRC)/rtl/ccal.v,$(METAL_MAP))
+
+# The map must stop on a synthesized cone with one NAND2 or NOR2 turned
+# into the other, and on RTL without the spare_used entries.
+METAL_BAD = $(METAL_DIR)/map_bad
+
+metal-map-bad: metal-map
+	rm -rf $(METAL_BAD) && mkdir -p $(METAL_BAD)
+	sed -e '0,/\(NAND2\|NOR2\)x/{s/NAND2x/NOR2x/;t;s/NOR2x/NAND2x/}' $(METAL_MAP)/mapped.v > $(METAL_BAD)/mapped.v
+	! cmp -s $(METAL_MAP)/mapped.v $(METAL_BAD)/mapped.v
+	sed -e "/: *spare_used = 20'b/d" $(METAL_SRC)/rtl/ccal.v > $(METAL_BAD)/ccal.v
+	! $(call metal_map,$(METAL_BAD)/mapped.v,$(METAL_SRC)/rtl/ccal.v,$(METAL_BAD)) > $(METAL_BAD)/gate.log 2>&1
+	grep -q 'differs from the cut cone' $(METAL_BAD)/gate.log
+	! $(call metal_map,$(METAL_MAP)/mapped.v,$(METAL_BAD)/ccal.v,$(METAL_BAD)) > $(METAL_BAD)/entries.log 2>&1
+	grep -q 'entries of .* differ from the spares chosen' $(METAL_BAD)/entries.log
+	tail -n 2 $(METAL_BAD)/gate.log $(METAL_BAD)/entries.log
+
+# Every run of the bench on the patched RTL, the new one included. The
+# spare islands' kit cells take models made from Liberty.
+METAL_RUNS  = workload backpressure malformed numerics control reset_packet reset_solve reset_first irq \
+              mask_ingest mask_result mask_saturation
+METAL_BENCH = $(METAL_DIR)/bench
+
+metal-bench: metal-patch
+	mkdir -p $(METAL_BENCH)
+	$(CELL_MODELS) $(METAL_BENCH)/cells.v --liberty $(SYNTH_LIBS) --sources $$(cat $(METAL_SRC)/files.f) > /dev/null
+	cd $(ROOT) && status=0; sources=$$(cat $(METAL_SRC)/files.f); \
+	for run in $(METAL_RUNS); do \
+	    $(call simulate,ccal_tb,$(METAL_BENCH)/$$run.log,$(METAL_SRC)/tb/ccal_tb.sv $(METAL_BENCH)/cells.v \
+	        $$sources $(ROOT)/rtl/models/*.v +test=$$run); \
+	    printf '%-16s %s\n' $$run "$$(tail -n 1 $(METAL_BENCH)/$$run.log)"; \
+	    tail -n 1 $(METAL_BENCH)/$$run.log | grep -qx 'BENCH PASS' || status=1; \
+	done; exit $$status

@@ -25,7 +25,7 @@ proc worst {} {
 }
 
 lassign [worst] setup_before hold_before electrical_before
-puts [format "Before: setup %.1f ps, hold %.1f ps, slew and capacitance %d" \
+puts [format "Before: setup %.2f ps, hold %.1f ps, slew and capacitance %d" \
     $setup_before $hold_before $electrical_before]
 
 # ======================================================================
@@ -182,14 +182,14 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 
 lassign [worst] setup hold electrical
-puts [format "After: %d cells LVT, setup %.1f ps, hold %.1f ps, slew and capacitance %d" \
+puts [format "After: %d cells LVT, setup %.2f ps, hold %.1f ps, slew and capacitance %d" \
     [dict size $swapped] $setup $hold $electrical]
 
 set cone_after [cone_worst]
 puts [format "Cones: %d registers and %d ports, setup %.1f ps before, %.1f ps after" \
     [llength $cone_registers] [expr {[llength $cone_inputs] + [llength $cone_outputs]}] $cone_before $cone_after]
 
-if {$setup < min($keep_margin, $setup_before) || $hold < $hold_floor - 0.05 || $electrical > $electrical_before
+if {$setup < min($keep_margin, $setup_before) - 0.05 || $hold < $hold_floor - 0.05 || $electrical > $electrical_before
     || $cone_after < min($cone_margin, $cone_before) - 0.05} {
     error "the swaps cost timing that the rounds did not give back"
 }

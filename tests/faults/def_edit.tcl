@@ -31,4 +31,15 @@ proc replace_once {path pattern replacement} {
     puts "deliberate test bug planted in $path"
 }
 
+# The groups of the first match of a regular expression, so that a
+# fault names a cell or net of the layout at hand
+proc first_match {path pattern {groups 1}} {
+    set found [regexp -inline -line -- $pattern [read_text $path]]
+    if {![llength $found]} {
+        puts stderr "deliberate test bug: '$pattern' matches nothing in $path"
+        exit 1
+    }
+    return [lrange $found 1 $groups]
+}
+
 set results build/ccal/flow/results/asap7/ccal/base

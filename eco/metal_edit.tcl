@@ -103,6 +103,11 @@ foreach file $::env(METAL_EDITS) {
 }
 if {![llength $entries]} { error "metal edit: the edit list is empty" }
 
+# An input of a cell outside the islands may move to a new net, as the
+# changed cone's input where the old cone still serves; it must not be
+# left open.
+set moved {}
+set rewired {}
 set created {}
 set used {}
 set counts {net 0 connect 0 disconnect 0}
@@ -123,12 +128,19 @@ foreach entry $entries {
                 lassign $words name pin net_name
                 set iterm [find_iterm $name $pin]
                 set net [find_net $net_name]
-                if {![spare $name]} { error "$name is no spare cell, and only spare cells gain connections" }
+                if {![spare $name] && ![dict exists $moved "$name $pin"]} {
+                    error "$name is no spare cell, and only spare cells gain connections"
+                }
                 if {[$iterm getNet] ne "NULL"} {
                     error "$name $pin is on net [[$iterm getNet] getName]: disconnect it first"
                 }
                 rewire $iterm $net
-                dict set used $name [regsub {^u_([a-z]+)(_[0-9]+)?$} [lindex [split $name .] end] {\1}]
+                if {[spare $name]} {
+                    dict set used $name [regsub {^u_([a-z]+)(_[0-9]+)?$} [lindex [split $name .] end] {\1}]
+                } else {
+                    dict unset moved "$name $pin"
+                    dict set rewired "$name $pin" $net_name
+                }
             }
             disconnect {
                 if {[llength $words] != 2} { error "disconnect takes an instance and a pin" }
@@ -136,7 +148,7 @@ foreach entry $entries {
                 set iterm [find_iterm $name $pin]
                 if {[$iterm getNet] eq "NULL"} { error "$name $pin is on no net" }
                 if {![spare $name] && ![$iterm isOutputSignal]} {
-                    error "$name $pin is an input of a cell outside the spares, which keeps its inputs"
+                    dict set moved "$name $pin" $where
                 }
                 rewire $iterm NULL
             }
@@ -151,6 +163,10 @@ foreach entry $entries {
 # ======================================================================
 # Checks
 # ======================================================================
+
+dict for {key where} $moved {
+    fault "$where: $key is an input of a cell outside the spares, left open"
+}
 
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -169,6 +185,7 @@ dict for {key before} $held_pins {
     set net [[[$block findInst $name] findITerm $pin] getNet]
     set after [expr {$net eq "NULL" ? "" : [$net getName]}]
     if {$after eq $before} continue
+    if {[dict exists $rewired $key] && [dict get $rewired $key] eq $after} continue
     if {$after ne "" || ![[[$block findInst $name] findITerm $pin] isOutputSignal]} {
         fault "$name $pin of a cell outside the spares moved from net '$before' to '$after'"
     }

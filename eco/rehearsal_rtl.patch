@@ -36,13 +36,13 @@ index 4693cd5..6567d20 100644
      input integer island;
 -    spare_used = 20'd0;
 +    case (island)
-+      9:       spare_used = 20'b0000_0100_0000_0000_0000;
-+      14:      spare_used = 20'b0000_1100_0000_0010_0011;
-+      15:      spare_used = 20'b0000_0100_0000_0000_0011;
-+      19:      spare_used = 20'b0000_0000_1100_0000_0000;
-+      22:      spare_used = 20'b0000_0000_1100_0000_0000;
-+      23:      spare_used = 20'b0000_0000_0110_0010_0000;
-+      30:      spare_used = 20'b0000_1100_0010_0000_0000;
++      14:      spare_used = 20'b0000_1100_0000_0000_0000;
++      15:      spare_used = 20'b0000_1100_0000_0010_0011;
++      19:      spare_used = 20'b0000_0000_1100_0000_0011;
++      20:      spare_used = 20'b0000_0000_1100_0000_0000;
++      23:      spare_used = 20'b0000_0000_0010_0010_0000;
++      28:      spare_used = 20'b0000_1100_0000_0000_0000;
++      29:      spare_used = 20'b0000_0000_0110_0000_0000;
 +      default: spare_used = 20'd0;
 +    endcase
    endfunction

@@ -785,7 +785,8 @@ placed-picture: $(BUILD)/placed.def
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl
 
-# The routed layout, and a copy 800 pixels wide for the documents
+# The routed layout, and a copy 800 pixels wide for the documents with
+# each spare island framed in yellow
 routed-picture: $(FINAL_RESULTS)/6_final.def
 	mkdir -p $(BUILD)
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
@@ -793,7 +794,12 @@ routed-picture: $(FINAL_RESULTS)/6_final.def
 	mkdir -p $(ROOT)/doc/figures
 	PICTURE_DEF=$< PICTURE_IMAGE=$(BUILD)/routed_small.png PICTURE_RESOLUTION=0.265 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/picture.tcl >> $(BUILD)/routed_picture.log 2>&1
-	convert $(BUILD)/routed_small.png -colors 64 PNG8:$(ROOT)/doc/figures/ccal_routed.png
+	awk -v px=0.265 -v height=141.48 '$$1 == "island" { x = $$5 / px; y = (height - $$6) / px; \
+	    printf "rectangle %d,%d %d,%d\n", x - 5, y - 3, x + 5, y + 3 }' $(FLOW_RESULTS)/spares.txt \
+	    > $(BUILD)/islands.mvg
+	test -s $(BUILD)/islands.mvg
+	convert $(BUILD)/routed_small.png -fill none -stroke yellow -strokewidth 2 -draw "$$(cat $(BUILD)/islands.mvg)" \
+	    -colors 64 PNG8:$(ROOT)/doc/figures/ccal_routed.png
 
 clean:
 	rm -rf $(BUILD)

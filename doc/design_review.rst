@@ -523,3 +523,106 @@ listed below.
        the 1.2 results.
      - ``make reset-sim`` with its flag line (run 12); sign-off faults
        catching every entry on the release (run 14)
+
+6 Findings on release 1.2 and the release 1.3 plan
+==================================================
+
+Release 1.2 was read (README, release notes, run records 12 to 14, the
+clock gates, the Vt recovery stage and the layout), and the plan of release
+1.3 (specification, section 13) was then read against the rest of the plan,
+the locked limits, sign-off's checks and the records of release 1.1's ECO.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-44
+     - Run 13 put the fall of setup slack from +28.6 to +17.7 ps on the Vt
+       recovery, but the recovery's own log gave the flow's worst path 11.3
+       ps before and 10.0 ps after, and sign-off was never run on the
+       layout before the stage.
+     - medium
+     - ``make slack-before-recovery`` runs sign-off's slack on the layout
+       before the stage. On 1.2 it read +19.1 ps before and +17.7 after, so
+       about 9 of the 10.9 ps lost since 1.1 went before the recovery, in
+       the gated tree and the new placement. The recovery did swap cells of
+       the worst family (4 to 7 on each lane's new worst path). The kept
+       margin rises from 10 to 20 ps (specification, 13.4). The families'
+       skew of DR-39 stays open.
+     - Sign-off slack before and after the recovery on the release build
+       (run 16); family slacks (run 15)
+   * - DR-45
+     - Hold buffers rose from 3,778 to 5,490 in 1.2 with no record of where
+       they sit.
+     - low
+     - ``make hold-buffers`` counts them by mode and kind of end. On 1.2,
+       4,217 sat on scan links across gate subtrees, of 6,110 such links.
+       The chains are now ordered within gate subtrees (specification,
+       9.3), which leaves 432 links across gates.
+     - Hold-buffer counts before and after (run 15) and on the release
+       (run 16); FF hold slack by sign-off
+   * - DR-46
+     - Trial 1 of 1.2 put the register mean insertion 20.6 ps over 1.1's,
+       and the cause was not found.
+     - low
+     - Seen again in one trial of the chain order (189.9 ps at SS): the
+       tree builder put the root buffer at the clock pin with a fanout of
+       one and the gates two levels deeper. The release's tree stays
+       inside the window; no setting holds the root's shape yet.
+     - ``make clock-tree`` on every build; the trial (run 15)
+   * - DR-47
+     - Spare flops held out of the chains would be unchained scan flops,
+       which the floorplan check and the chain writer reject.
+     - high
+     - Spare flops join the chains like any flop, D tied; the chains are
+       5 x 1,468 and 3 x 1,467 (specification, 13.3).
+     - Final floorplan check, ``make scan-sim-final``, chain description
+       check (run 16)
+   * - DR-48
+     - A spare flop with its clock tied off is unclocked, which sign-off's
+       constrained check rejects, and one hooked to a leaf later in metal is
+       a sink that the tree never balanced.
+     - high
+     - Spare flops are clocked from ``clk`` in the RTL, so they are sinks of
+       ungated leaves of the built tree. Their power counts in the goal.
+     - Sign-off constrained, clocks, structure and power on the release
+       (run 16)
+   * - DR-49
+     - After a change the patched RTL still holds every island, so the
+       reference netlists hold a spare flop with D tied where the layout
+       holds the new register; tying the cut cone's inputs would make
+       constants outside ``u_spare*``.
+     - high
+     - The island's ``USED`` parameter and the top's ``spare_used``
+       function take the used spares out of the RTL, set by the change's
+       patch; the mapper checks the entries against its choice. The cut
+       cells keep their inputs.
+     - Sign-off equiv, rtl and structure of the rehearsal (run 17)
+   * - DR-50
+     - A change of 1.1's size could not close setup with smallest-drive LVT
+       spares, as the recovery left paths at 10 ps and nothing can be
+       resized in metal.
+     - high
+     - Each island has a NAND2x2, NOR2x2, AOI22x1 and an SLVT BUFx4; the
+       recovery keeps 40 ps on the control, status and interrupt cones and
+       the ``sts_*`` paths (specification, 13.4), which fell to 32.5 ps
+       without the rule on a trial.
+     - The cones' slack in the recovery log (runs 15 and 16); the
+       rehearsal's slack on the touched paths (run 17)
+   * - DR-51
+     - The rehearsal started from a side build with no proof that it equals
+       the release, its change was half the size claimed, and its record
+       left out the scan, reset and bench runs on the changed netlist.
+     - medium
+     - ``make metal-release`` rebuilds the release and stops unless its
+       final DEF and netlist match ``eco/release_1_3.sha256``. The
+       rehearsal adds four control flops with load enable and reset, a
+       mask and a changed ``irq_q`` on the ``sts_irq`` path.
+     - Digest check and the rehearsal's sign-off, bench, scan, reset and
+       island checks (run 17)

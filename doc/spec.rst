@@ -536,10 +536,16 @@ chains shift. ASAP7's scan
 flip-flop has only an inverted output, so chains invert between flops. After
 the first global placement the flops are stitched by location into 8 chains,
 balanced within one flop, from ``scan_in[i]`` to ``scan_out[i]``, and
-``scan_en`` is buffered as a tree. In release 1.0 chain 0 holds 1,458 flops
+``scan_en`` is buffered as a tree. From release 1.3 the flops of one clock
+gate are linked one after another within each half of a chain's stripe,
+because in shift every gate is open and a link between two gates'
+subtrees carries their skew with little shared clock path. In 1.2 hold
+repair padded two thirds of such links. In release 1.0 chain 0 holds 1,458 flops
 and chains 1 to 7 hold 1,457. Release 1.1 adds one flop to each of chains 1
 to 4 (section 11.3), so chains 0 to 4 hold 1,458 and chains 5 to 7 hold
-1,457. In shift mode ``scan_en`` is 1 and ``clk`` runs at 10 ns.
+1,457. Release 1.3 adds the 80 spare flops (section 13.3), so chains 0 to
+4 hold 1,468 and chains 5 to 7 hold 1,467. In shift mode ``scan_en`` is 1
+and ``clk`` runs at 10 ns.
 
 10 RTL freeze
 =============
@@ -747,3 +753,192 @@ they are. It then puts back the swapped cells on every path that ends under
 left worse than that. Clock-tree cells are not touched, and no cell is
 downsized, since a smaller cell has other pin shapes and its nets would be
 routed again.
+
+13 Release 1.3
+==============
+
+13.1 Spare cells
+----------------
+
+After the chip's base layers are released, a change to this block can reach
+the chip only in metal: the same cells in the same places, with wires and
+vias changed on M1 to M7. Release 1.3 adds spare cells for such changes to
+the 1.2 design. The ports behave cycle for cycle as in 1.2, and the
+outline, pins, pin order, supply straps, keep-out, macro places and
+abstract are those of 1.2.
+
+The spare cells stand in 40 islands, instances ``u_spare[0]`` to
+``u_spare[39]`` of ``ccal_spare_island``, each holding the cells listed
+below.
+
+==========================  ====================================  =====
+Kind                        Cell                                  Count
+==========================  ====================================  =====
+Flip-flop, scan, clocked    ``DFFHQNx1`` (``SDFHx1`` after scan)  2
+NAND2                       ``NAND2x1``, one ``NAND2x2``          4
+NOR2                        ``NOR2x1``, one ``NOR2x2``            4
+Inverter                    ``INVx1``                             2
+AOI22                       ``AOI22xp5``, ``AOI22x1``             2
+OAI22                       ``OAI22xp5``                          2
+XOR2 and XNOR2              ``XOR2x1``, ``XNOR2x1``               2
+Repair buffer               ``BUFx4`` (SLVT)                      1
+Hold delay cell             ``HB1xp67``                           1
+Tie-high and tie-low        ``TIEHIx1``, ``TIELOx1``              2
+==========================  ====================================  =====
+
+Every cell is LVT but the repair buffer. The mix covers the changes that
+this block is likely to need: control bits with a load enable and a reset,
+masks, a status flag and a repaired path. The larger NAND2, NOR2 and AOI22
+and the SLVT buffer drive a long new net or a path short of slack, since a
+metal-only change cannot resize a cell. Every gate input is tied to the
+island's own tie cells (NAND2, AOI22 and the flops' D to the tie-low, the
+others to the tie-high), so that a change re-ties or connects a cell
+without touching another island, and no gate output is read. The 880 cells
+are 1.6 % of the placed logic cells.
+
+Each cell has a bit of the island's parameter ``USED`` (bits 0 and 1 the
+flops, 2 to 5 the NAND2s, 6 to 9 the NOR2s, 10 and 11 the inverters, 12 and
+13 the AOI22s, 14 and 15 the OAI22s, 16 the XOR2, 17 the XNOR2, 18 the
+repair buffer, 19 the hold delay cell). A set bit leaves the cell out of
+the RTL. The top sets ``USED`` of each island from the function
+``spare_used``, which returns 0 in the release. The RTL patch of a
+metal-only change sets there the bits of the spares that the change takes,
+so that synthesis of the changed RTL lacks them and each new register
+pairs with the spare flop that carries it as a renamed register.
+
+13.2 Placement
+--------------
+
+``flow/spares.tcl`` places the islands after the sliced registers and
+before global placement, and fixes them. The core is divided into tiles of
+24 by 20 um, centred on it. A tile of which at least a third is clear of
+the macros and their 2 um halo, the keep-out and the sliced columns (with
+1 um around each) is a candidate, and its island is aimed at the clear
+point nearest the centre of its clear area, so that a tile beside a macro
+puts its island into the channel. Candidates are then dropped one at a
+time, each time the one whose loss adds least to the sum of squared
+distances from the clear area to its nearest island, until 40 are left.
+Each island is two rows of cells, one site apart, on the free sites nearest
+its aim. The script records every cell's site and each island's centre in
+``spares.txt`` of the flow's results.
+
+After detailed placement ``scripts/check_floorplan.tcl`` fails if a spare
+cell is off its recorded site or has none, and it reports the register
+farthest from an island centre, failing above 25 um. By plan a register
+lies within about 20 um of an island. The tiles beside the macros and the
+sliced columns hold no island, so a few registers lie farther.
+
+13.3 Clock and scan
+-------------------
+
+The spare flops are clocked from ``clk`` like any ungated register, so the
+tree builder balances them with the registers, and a flop taken into use
+needs no change of the tree. The scan step swaps them for scan flops and
+stitches them into the chains like any other flop. With the 80 spare flops
+the chains hold 11,741 flops: chains 0 to 4 hold 1,468 and chains 5 to 7
+hold 1,467. The spare flops' clock power (about 0.1 mW) and the islands'
+leakage count against the logic power goal of section 12.1.
+
+13.4 Slack kept for changes
+---------------------------
+
+A metal-only change can resize no cell, so the slack that a change needs
+must be left in the base layout. The Vt recovery of section 12.4 keeps at
+least 40 ps of setup slack, or the slack that it found where that is less,
+on every path of the control, status and interrupt cones, listed below.
+
+==============================  ===================================================
+Cone                            Paths
+==============================  ===================================================
+Status                          To and from ``busy_q``, ``group_q``, ``error_q`` and
+                                ``irq_q`` of ``ccal_status``
+Control                         To and from the registers that a control packet
+                                writes in ``ccal_ingest`` (``ctrl_pivot_shift``,
+                                ``ctrl_pilot_seed``, ``ctrl_irq_done_en``,
+                                ``ctrl_irq_error_en``, ``ctrl_irq_error_mask``)
+Status ports                    From ``sts_irq_clear``; to ``sts_busy``,
+                                ``sts_group``, ``sts_error`` and ``sts_irq``
+==============================  ===================================================
+
+Their fan-in takes in the packet decode and commit enable of the ingest,
+the error and done events of the ingest and output units and the busy
+flags of every unit. The flow settings name the registers and ports by
+pattern (``RECOVER_CONE_REGISTERS``, ``RECOVER_CONE_PORTS``), and the
+recovery stage's log gives the cones' worst setup slack before and after
+the swaps. It fails if a pattern matches nothing or a cone is left short.
+
+From release 1.3 the recovery keeps 20 ps on every other path, where 1.2
+kept 10 ps. At 10 ps the recovery spent the lanes' operand-to-multiplier
+paths down to 11 ps and the product and correlator stages from 48 to
+70 ps down to 24 to 26 ps. At 20 ps the flow's worst path keeps the slack
+that it had before the stage.
+
+13.5 Metal-only change
+----------------------
+
+A metal-only change is made by a scripted flow on the released layout,
+outside the release build. Its RTL and bench changes are patches in
+``eco/``, applied to a copy of ``rtl/``, ``tb/`` and the reset bench. The
+steps are listed below.
+
+==============  ================================================================
+Step            Action
+==============  ================================================================
+Base            The release is rebuilt from the committed files on 8 threads
+                (``make metal-release``). Its final DEF and netlist must match
+                ``eco/release_1_3.sha256``, or the flow stops.
+Resynthesis     The patched copy is synthesized with the release's script,
+                once with its ``spare_used`` entries, which is the reference
+                of sign-off, and once with every island whole, whose cones
+                stay put whatever spares are chosen.
+Cones           Both netlists run on the same random patterns. A register
+                whose next state differs, or that reads an added register,
+                is changed. Each new cone is cut at the first nets that the
+                base already carries, checked by dependence and, up to 24
+                inputs, on every input combination. Where feeding one input
+                pin of the old cone gives the new next state with fewer
+                cells, that pin takes the new net.
+Mapping         The cut cone is synthesized on the spare masters alone. Each
+                gate and flop takes the free spare of its kind in the
+                nearest island, flops first and larger drives first. The
+                choice must equal the patch's ``spare_used`` entries, and
+                the result is checked against the new netlist. The output
+                is an edit list of ``net``, ``connect`` and ``disconnect``
+                entries.
+Edit            The entries are applied to the released database after each
+                is checked. Only spare cells gain connections, a cell outside
+                the islands may only lose output loads, and no cell is
+                placed, moved or resized.
+Routing         The changed nets are routed on M2 to M7 in a copy of the
+                layout in which every other net is frozen as special wiring,
+                and their wiring is copied back. Every other net's DEF entry,
+                the components, the pins and the supply nets must be
+                byte-equal to the release's.
+Timing          The touched paths are timed on the flow's extraction at SS and
+                FF. Ends under the repair margins take an island's SLVT
+                buffer or hold delay cell in a second round, kept if it
+                misses the margins by less.
+Sign-off        ``signoff/ccal_rehearsal.toml``: the locked limits,
+                ``[frozen]`` against the rebuilt release with
+                ``keep = ["base_layers", "pins", "pin_order", "outline"]``,
+                and equiv and rtl against the patched RTL.
+==============  ================================================================
+
+The change's own checks are the bench on the patched RTL and netlist, the
+scan shift and reset simulations on the changed netlist and patched RTL,
+and the floorplan check, which finds every spare cell, used or not, on its
+site.
+
+13.6 Rehearsal
+--------------
+
+The flow was rehearsed on the rebuilt release with a change at least as
+large as release 1.1's. Control packet bits 41:38 become ``irq_sat_mask``
+(reset 0). Bit i at 1 keeps a result whose only saturation kinds (tag bits
+3:0) are masked from raising ``sts_irq`` through flag 3; ``sts_error[3]``
+still rises. The field takes four registers in the ingest's control group,
+which commit with the other control fields and take the internal reset, and
+the mask changes the interrupt register ``irq_q`` on the ``sts_irq`` port
+path ahead of the clear. With the field at 0 the block is the block of 1.3,
+cycle for cycle. The rehearsal is not released, and its figures are in its
+run record.

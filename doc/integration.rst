@@ -19,9 +19,9 @@ arithmetic, floorplan and grid in the Organettor-CCAL specification.
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/ccal/views/``, and ``make signoff`` rebuilds them from a clean
-checkout. The views are those of release 1.2. Its abstract is byte-equal
-to that of 1.1 and 1.0, and its timing models, constraints, netlist,
-parasitics, GDS and chain description replace those of 1.1 (release notes,
+checkout. The views are those of release 1.3. Its abstract is byte-equal
+to that of 1.2, 1.1 and 1.0, and its timing models, constraints, netlist,
+parasitics, GDS and chain description replace those of 1.2 (release notes,
 section 1.3). The abstract, the timing models, the constraints and the chain
 description are also committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%). The GDS (83 MB),
@@ -126,27 +126,25 @@ Ports                Input (ps)    Output (ps)   Load, driver
 ===================  ============  ============  ==========================
 
 The chip's clock tree must meet the block's own insertion delay at ``clk``,
-which the timing models carry. The delay from ``clk`` to the 11,665
-register and 6 SRAM clock pins of the final layout of release 1.2 is given
+which the timing models carry. The delay from ``clk`` to the 11,745
+register and 6 SRAM clock pins of the final layout of release 1.3 is given
 below, as the late arrivals on sign-off's extraction without derates
 (``make clock-tree``). The register mean stays within 10 ps of release
-1.1's (167.1 ps at SS, 110.2 ps at FF), to which a chip's tree may have been
-balanced, and the report fails outside that window. The spread of the SRAM
-pins alone is 14.1 ps at SS.
+1.2's (166.2 ps at SS, 107.9 ps at FF), to which a chip's tree may have been
+balanced, and the report fails outside that window.
 
 =======  ==========  ===========  ==========  ===========
 Corner   Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =======  ==========  ===========  ==========  ===========
-SS       150.8       166.2        176.4       25.6
-FF       97.7        107.9        114.8       17.1
+SS       149.1       172.9        186.3       37.2
+FF       92.6        111.9        121.6       29.0
 =======  ==========  ===========  ==========  ===========
 
-The tree has 860 buffers, all SLVT, and 152 clock gates, all LVT, and no
-inverter. 10,909 of the registers are behind a gate. The models' clock
-tree paths span 145.3 to 180.5 ps at SS and 95.5 to 117.5 ps at FF, early
-to late at a 20 ps slew.
+The tree has 891 buffers, all SLVT, and 152 clock gates, all LVT, and no
+inverter. 10,909 of the registers are behind a gate, and the 80 spare
+flops are on the ungated tree.
 
-Hold at FF is met with +9.7 ps in the block, set by scan shift paths. Flat
+Hold at FF is met with +7.3 ps in the block. Flat
 timing of the block inside a chip loses 4 to 6 ps of this margin on the
 block's registers, so the chip's own flat timing must still show that hold
 met.
@@ -164,10 +162,10 @@ tlast after a reset. The SRAM contents survive a reset but are never used
 again.
 
 The 8 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 10 ns with
-``scan_en`` high. Chains invert between flops. Chains 0 to 4 hold 1,458
-flops and chains 5 to 7 hold 1,457, as in 1.1, but the flops and their
-order are new, so scan patterns must be generated from the 1.2
-description. The four flip-flops of the reset synchronizer have an asynchronous
+``scan_en`` high. Chains invert between flops. Chains 0 to 4 hold 1,468
+flops and chains 5 to 7 hold 1,467, with the 80 spare flops, and the flops
+of one clock gate stand together within each half of a chain, so scan
+patterns must be generated from the 1.3 description. The four flip-flops of the reset synchronizer have an asynchronous
 set and are on no chain. ``rst_n`` is held high while the chains shift.
 
 The chain description ``ccal_chains.txt`` is written from the final netlist
@@ -184,36 +182,37 @@ the shift simulation of the same netlist and fails on any difference.
 =======
 
 The power of the workload run (bench ``test=workload``) at SS in the
-functional mode, as sign-off computes it for release 1.2 (run 14) and for
-release 1.1 (run 11), is broken down below. All figures are estimates,
+functional mode, as sign-off computes it for release 1.3 (run 16) and for
+release 1.2 (run 14), is broken down below. All figures are estimates,
 because the SRAMs have placeholder views.
 
 ====================================================  ========  ========  ===================================
-Part                                                  1.2 mW    1.1 mW    Source
+Part                                                  1.3 mW    1.2 mW    Source
 ====================================================  ========  ========  ===================================
-Clock tree and clock gates                            2.59      3.30      Sign-off, clock group
-Registers                                             5.42      8.62      Sign-off, sequential group
-Combinational logic                                   7.91      8.62      Sign-off, combinational group
-Logic in all                                          15.92     20.55     Sum of the three groups
+Clock tree and clock gates                            2.52      2.59      Sign-off, clock group
+Registers                                             5.52      5.42      Sign-off, sequential group
+Combinational logic                                   7.80      7.91      Sign-off, combinational group
+Logic in all                                          15.84     15.92     Sum of the three groups
 SRAMs, clock energy of their placeholder Liberty      20.63     20.63     Sign-off, macro group, less the row
                                                                           below
 SRAMs at the specification's figures                  17.00     17.00     2 x 4.0 + 3 x 2.5 + 1.5, added by
                                                                           sign-off for each macro
-Sign-off total                                        53.55     58.18     Sign-off power
+Sign-off total                                        53.48     53.55     Sign-off power
 ====================================================  ========  ========  ===================================
 
 The placeholder SRAM Liberty charges clock energy on every edge, and
 sign-off adds the specification's figure of each macro on top of it, so the
 sign-off total counts the SRAMs about twice. The block's power with the
-SRAMs at the specification's figures alone is 15.92 + 17.00 = 32.92 mW in
-release 1.2 (37.55 mW in 1.1), which is the figure to budget on until the
+SRAMs at the specification's figures alone is 15.84 + 17.00 = 32.84 mW in
+release 1.3 (32.92 mW in 1.2), which is the figure to budget on until the
 real memories' views replace the placeholders. The logic power by kind of
 cell (registers gated and not, clock trunk, trees below the gates, repair
 and hold buffers, leakage by Vt) is given by ``make power-breakdown`` and in
 the specification, section 12.1.
 
-The static IR drop inside the block in release 1.2 is 1.49% of the 0.63 V
-supply on VDD (9.36 mV) and 1.34% on VSS (1.53% and 1.47% in 1.1), against
+The static IR drop inside the block in release 1.3 is 1.05% of the 0.63 V
+supply on VDD (6.64 mV) and 1.32% on VSS (8.33 mV; 1.49% and 1.34% in
+1.2), against
 the specification's 2%. It is computed at SS with the sign-off total above
 as instance currents, SRAMs included with both of their parts, and with
 ideal supplies at the 21 M9 pin shapes of each rail. The chip's grid adds
@@ -227,3 +226,34 @@ with a 10% derate in place of the 5% OCV, and no layout. In the GDS they are
 empty cells of their macro names, and they are black boxes at DRC and LVS.
 The chip must replace them with the real memories' timing views and layout,
 and run its own DRC, LVS and timing with those.
+
+8 Spare cells and metal-only changes
+====================================
+
+From release 1.3 the block holds 40 islands of spare cells (instances
+``u_spare[0]`` to ``u_spare[39]``, 880 cells), so that a change made after
+the chip's base layers are released can reach the chip in metal alone.
+Each island holds two scan flops on the ungated clock tree, four NAND2 and
+four NOR2 (one of each at the larger drive), two inverters, two AOI22 (one
+larger), two OAI22, an XOR2, an XNOR2, an SLVT repair buffer, a hold delay
+cell and its own tie-high and tie-low. The islands stand on a grid of
+about 24 by 20 um clear of the macros, the keep-out and the sliced columns,
+and no register lies more than 25 um from one (specification, 13.2). The
+spare flops are on the scan chains, and the spare cells are in the netlist,
+the parasitics and the timing models like any other cells. Their inputs are
+tied and their outputs unloaded, so they do not toggle.
+
+A metal-only change is requested as a change of the RTL and, where the
+ports behave differently, of the interface document. The block owner makes
+it by the flow of the specification, section 13.5: the release is rebuilt
+and checked against its committed digests, the change is mapped onto free
+spares in place, and only wires and vias on M2 to M7 change. Every other
+net's wiring, every cell and its place, the pins and the outline stay as
+released, which sign-off's ``[frozen]`` check with ``base_layers`` holds.
+The chip then receives a new GDS, netlist, parasitics, timing models,
+constraints where the ports' budgets change and, if a spare flop was used,
+a new chain description. The chain lengths do not change, since the spare
+flops are already on the chains. The abstract stays byte-equal.
+
+The rehearsal of the flow and its figures are in the release notes,
+section 1.4, and run 17.

@@ -6,10 +6,163 @@
 Organettor-CCAL release notes
 ==============================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Organettor-CCAL 1.3 is a new layout of the ``ccal`` hard macro from
+synthesis, which adds 40 islands of spare cells so that a later change can
+reach the chip in metal alone, and the scripted flow that makes such a
+change. The ports behave cycle for cycle as in 1.2, and the outline, pins,
+pin order, supply straps, keep-out, macro places and abstract are those of
+1.2, 1.1 and 1.0, so a chip that holds the abstract keeps its floorplan.
+Release 1.3 is commit d7a1628. It was built and signed off by ``make
+signoff`` from an empty build folder, and the release run of the sign-off
+and the continuous-integration run passed at that commit (run 16). The
+changes are described in the specification, section 13.
+
+1.2 Changes
+-----------
+
+* 40 spare islands ``u_spare[0]`` to ``u_spare[39]``, 880 cells (1.7 % of
+  the placed logic cells). Each holds two scan flops on the ungated clock
+  tree, four NAND2 and four NOR2 (one of each at the larger drive), two
+  inverters, two AOI22 (one larger), two OAI22, an XOR2, an XNOR2, an SLVT
+  repair buffer, a hold delay cell and its own tie cells. Their inputs are
+  tied and no output is read.
+* The islands stand on a grid of 24 by 20 um clear of the macros, the
+  keep-out and the sliced columns, two of them in the channel between the
+  coupler stores. No register lies more than 22.8 um from an island.
+* The scan chains take the 80 spare flops and are ordered within
+  clock-gate subtrees, which cuts the hold buffers from 5,490 to 1,610.
+* The Vt recovery keeps 40 ps of setup slack on the control, status and
+  interrupt cones and the ``sts_*`` paths, and 20 ps elsewhere (10 ps in
+  1.2). Clock-tree buffers stand within half a strap pitch of an M9 ground
+  strap.
+
+1.3 What the chip must take
+---------------------------
+
+=========================  ========================  ===============================================
+View                       Against 1.2               What the chip must do
+=========================  ========================  ===============================================
+``ccal.lef``               Byte-equal                Nothing
+``ccal.gds``               New layout                Take the 1.3 GDS
+``ccal.v``, ``ccal.spef``  New                       Take the 1.3 netlist and parasitics
+``ccal_*.lib`` (4)         Written from the 1.3      Take the 1.3 models
+                           layout
+``ccal_func.sdc``,         Port delays referenced    Take the 1.3 constraints
+``ccal_shift.sdc``         to other registers
+``ccal_chains.txt``        80 spare flops added and  Generate the scan patterns again from the 1.3
+                           a new order; chains 0 to  description; 1.2 patterns do not fit
+                           4 of 1,468, 5 to 7 of
+                           1,467
+=========================  ========================  ===============================================
+
+The register mean clock insertion delay, to which the chip's tree is
+balanced, is 172.9 ps at SS and 111.9 ps at FF, against 166.2 ps and
+107.9 ps in 1.2 (window 10 ps). The chip's tree must be balanced again to
+the 1.3 figures, or its flat timing must show the 6.7 ps (SS) and 4.0 ps
+(FF) of difference met.
+
+The table below gives the power at the workload, SS, functional mode, by
+sign-off (the SRAM figures are estimates, integration notes, section 6).
+
+=========================================  ========  ========
+Figure                                     1.2       1.3
+=========================================  ========  ========
+Logic (sign-off total less the SRAMs)      15.92 mW  15.84 mW
+  clock tree                               2.59 mW   2.52 mW
+  registers                                5.42 mW   5.52 mW
+  combinational and buffers                7.91 mW   7.80 mW
+SRAMs, sign-off (Liberty clock energy and  37.63 mW  37.63 mW
+specification figures)
+Sign-off total                             53.55 mW  53.48 mW
+Block with the SRAMs at the                32.92 mW  32.84 mW
+specification's figures alone
+=========================================  ========  ========
+
+1.4 Metal-only changes
+----------------------
+
+A change after the chip's base layers are released is requested as a
+change of the RTL (and of the interface document where the ports behave
+differently). The block owner makes it by the flow of the specification,
+section 13.5, on the release rebuilt and checked against
+``eco/release_1_3.sha256``: the changed cones are mapped onto free spares
+in place, and only wires and vias on M2 to M7 change, with every other
+net's wiring byte-equal to the release. The chip then takes a new GDS,
+netlist, parasitics and timing models, and a new chain description if a
+spare flop is used; the abstract and the chain lengths stay.
+
+The flow was rehearsed on the released layout with a change larger than
+release 1.1's: a four-bit ``irq_sat_mask`` in control packet bits 41:38
+with its load enable and reset, a mask on flag 3's interrupt, and a changed
+``irq_q`` on the ``sts_irq`` path. It is not released. Its figures (run 17)
+are listed below.
+
+=====================================  ==============================================
+Figure                                 Rehearsal
+=====================================  ==============================================
+Spares used                            19: 4 flops, 6 OAI22, 5 inverters, 2 NAND2x2,
+                                       2 NOR2x2, from 7 islands
+Nets rerouted, longest                 41; 90.8 um (a base net that gained loads),
+                                       75.5 um for a new net
+Other nets                             53,750 byte-equal to the release
+Touched paths, flow's extraction       +116.5 ps setup (SS), +25.9 ps hold (FF)
+Sign-off, ``signoff/ccal_rehearsal``   SIGNOFF PASS, 29 passed; frozen base layers,
+                                       pins, pin order and outline: 0 cells added,
+                                       removed, moved or resized
+Setup, hold, logic power               +14.7 ps, +7.3 ps, 15.85 mW
+Own checks                             bench, scan shift, reset and island-site
+                                       check pass
+=====================================  ==============================================
+
+1.5 Sign-off
+------------
+
+The release run at d7a1628, on the build of the clean ``make signoff`` at
+c819070 (same build inputs), ended as follows, with every own check of
+``make signoff`` passing on that build::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 45 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  slack        42 of 42 items passed, 164 s
+    PASS  power        3 of 3 items passed, 511 s
+    PASS  rtl          7 of 7 items passed, 620 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 75 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccal: 31 passed; not applicable: frozen, antenna, levels
+
+The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.844 mW. Setup is
++14.7 ps at SS and hold +7.3 ps at FF. The other figures are given in the
+README and in run 16 (``runs/run16_release_1_3.rst``).
+
+1.6 Known limitations
+---------------------
+
+The limitations of 1.2 (section 2.5) stand, with the following changes.
+
+* Setup slack at SS is +14.7 ps (+17.7 ps in 1.2) and hold at FF +7.3 ps
+  (+9.7 ps). The worst family loses its margin mostly in the gated tree
+  before the Vt recovery (run 15).
+* The register mean insertion is 6.7 ps over 1.2's at SS. A trial of the
+  chain order came out 23.7 ps over, because the tree builder put the
+  root buffer at the clock pin with a fanout of one; no setting holds the
+  root's shape yet.
+* Repair of a metal-only change can use only the spare buffers; a setup
+  repair helps only in the island of the gate that it serves.
+* The whole-die DRC of the flow's deck was not run on the 1.3 GDS.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Organettor-CCAL 1.2 is a new layout of the ``ccal`` hard macro from
@@ -23,7 +176,7 @@ from an empty build folder, and the release run of the sign-off and the
 continuous-integration run passed at that commit (run 14). The changes are
 described in the specification, section 12.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 * 152 clock gates in place of 82. The lanes' product pipeline and read
@@ -42,7 +195,7 @@ described in the specification, section 12.
   registers of the lanes keep their names, and the slicing script is
   unchanged.
 
-1.3 What the chip must take
+2.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -82,7 +235,7 @@ Block with the SRAMs at the                37.55 mW  32.92 mW
 specification's figures alone
 =========================================  ========  ========
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 The release run at aa5823d, on the build of the clean ``make signoff`` at
@@ -105,10 +258,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.921 mW. Setup is
 +17.7 ps at SS and hold +9.7 ps at FF. The other figures are given in the
 README and in run 14 (``runs/run14_release_1_2.rst``).
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
-The limitations of 1.1 (section 2.6) stand, with the following changes.
+The limitations of 1.1 (section 3.6) stand, with the following changes.
 
 * Setup slack at SS is +17.7 ps (+28.6 ps in 1.1), because the Vt recovery
   spends the slack above 10 ps on paths through swapped cells. Hold at FF
@@ -120,10 +273,10 @@ The limitations of 1.1 (section 2.6) stand, with the following changes.
   gate monitor (``make gating-sim``), not by the bench. Mutants 96, 104 and
   108 survive as before (``tb/README.rst``).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Organettor-CCAL 1.1 adds one control field, ``irq_error_mask``, to the
@@ -137,7 +290,7 @@ sign-off and the continuous-integration run passed at 60d72c0 (run 11). The port
 in the Organettor-CCAL interface document, and the ECO in the
 specification, section 11.
 
-2.2 Change at the ports
+3.2 Change at the ports
 -----------------------
 
 Control packet bits 37:34 are ``irq_error_mask`` (reset 4'b0000). Bit i at 1
@@ -148,7 +301,7 @@ source that leaves them at 0 sees the block of 1.0, cycle for cycle. A
 source that wrote anything else there now masks those flags' interrupts,
 and must write 0 to keep the 1.0 behaviour.
 
-2.3 ECO
+3.3 ECO
 -------
 
 The 1.0 layout is rebuilt from its frozen RTL and scripts and must match
@@ -173,10 +326,10 @@ Nets rerouted                288    The patch's nets and the neighbours that the
 Each mask register joins a different chain among 1 to 7, so chains 0 to 4
 now hold 1,458 flops and chains 5 to 7 hold 1,457.
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
-The views of 1.1 are built and checked as those of 1.0 (section 3.2). The
+The views of 1.1 are built and checked as those of 1.0 (section 4.2). The
 table below says which changed.
 
 =========================  ========================  ===============================================
@@ -195,7 +348,7 @@ View                       Against 1.0               What the chip must do
                            inverting
 =========================  ========================  ===============================================
 
-2.5 Sign-off
+3.5 Sign-off
 ------------
 
 The sign-off of release 1.1 reads the ECO layout, the resynthesized netlist
@@ -216,10 +369,10 @@ Setup (+28.6 ps at SS) and hold (+9.1 ps at FF, +27.0 ps at SS) equal those
 of 1.0. The other figures of both releases are given in the README and in
 run 11 (``runs/run11_release_1_1.rst``).
 
-2.6 Known limitations
+3.6 Known limitations
 ---------------------
 
-The limitations of 1.0 (section 3.4) stand, with the following changes.
+The limitations of 1.0 (section 4.4) stand, with the following changes.
 
 * The flow's KLayout deck was run over the whole die section by section,
   every section to its end, on the GDS of both releases (run 10). Its
@@ -234,10 +387,10 @@ The limitations of 1.0 (section 3.4) stand, with the following changes.
   power with the SRAMs at the specification's figures alone is 37.55 mW
   (integration notes, section 6).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Organettor-CCAL 1.0 is the routed ``ccal`` hard macro, released at commit
@@ -250,7 +403,7 @@ those recorded by run 8. The ports are defined in the
 Organettor-CCAL interface document, and the block's placement, timing,
 reset and power in the Organettor-CCAL integration notes.
 
-3.2 Hand-off views
+4.2 Hand-off views
 ------------------
 
 ``make views`` writes the views into ``build/ccal/views/``, and ``make
@@ -287,7 +440,7 @@ The abstract, the four timing models, both constraints files and the chain
 description are committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Run 9 ended as follows, with every own check of the target passing on
@@ -328,7 +481,7 @@ Mutants caught, all and control    26/30, 14/20        29/30, 17/20
 Fault entries caught               each                11 of 11
 =================================  ==================  ================================================
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 The following items are open in 1.0.

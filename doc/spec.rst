@@ -794,7 +794,7 @@ metal-only change cannot resize a cell. Every gate input is tied to the
 island's own tie cells (NAND2, AOI22 and the flops' D to the tie-low, the
 others to the tie-high), so that a change re-ties or connects a cell
 without touching another island, and no gate output is read. The 880 cells
-are 1.6 % of the placed logic cells.
+are 1.7 % of the placed logic cells.
 
 Each cell has a bit of the island's parameter ``USED`` (bits 0 and 1 the
 flops, 2 to 5 the NAND2s, 6 to 9 the NOR2s, 10 and 11 the inverters, 12 and

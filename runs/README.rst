@@ -14,8 +14,9 @@ recover final gds views``, each stage starting from the database that the stage
 before it saved, and ``make signoff`` runs all of them from a clean build
 folder and then the sign-off run. On 8 threads each stage takes seconds
 to a few minutes and the whole build about ten minutes. A full sign-off
-run takes 9 to 16 minutes, and ``make signoff`` took 30.7 minutes in run
-14.
+run takes 9 to 16 minutes, and ``make signoff`` took 36.8 minutes in run
+16, with another sign-off run beside it for a while (30.7 minutes in run
+14).
 
 2 Runs
 ======
@@ -51,6 +52,10 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 13   trial 2, GDS         +15.5     0     +6.6     --          0 / --     --            --
 13   trial 3, GDS         +17.7     0     +9.7     0 (1,195)   0 / 0      8,976         56.8
 14   release 1.2          +17.7     0     +9.7     0 (1,195)   0 / 0      8,976         56.8
+15   trial 2b, GDS [#]_   +15.9     0     +7.9     --          0 / --     --            --
+15   trial 3, GDS         +14.7     0     +7.3     0 (1,068)   0 / 0      8,779         56.1
+16   release 1.3          +14.7     0     +7.3     0 (1,068)   0 / 0      8,779         56.1
+17   metal-only change    +14.7     0     +7.3     -- [#]_     0 / 0      8,779         56.1
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -63,6 +68,9 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] Incremental global route of the ECO's 255 nets only.
 .. [#] Trials 1 and 2 ran sign-off's power and slack checks only; trial 3
    ran the full sign-off.
+.. [#] Sign-off's slack, power, electrical and IR checks only; trials 1 and
+   2 of run 15 are in its record.
+.. [#] 41 nets routed in a copy with every other net frozen.
 
 3 Records
 =========
@@ -100,4 +108,11 @@ run13_power_trials.rst     Release 1.2 trials: clock gating, Vt recovery,
                            path families, insertion window (DR-39, DR-42)
 run14_release_1_2.rst      Release 1.2: clean build, sign-off, release run,
                            whole-die DRC of the 1.2 GDS
+run15_spare_trials.rst     Release 1.3 trials: spare islands, drop at a rail
+                           stub, slack before and after the Vt recovery,
+                           hold buffers by kind, insertion delay (DR-44 to
+                           DR-46, DR-50)
+run16_release_1_3.rst      Release 1.3: clean build, sign-off, release run
+run17_metal_rehearsal.rst  Metal-only change rehearsed on the rebuilt 1.3
+                           release (DR-49, DR-51)
 =========================  ==================================================

@@ -65,7 +65,10 @@ it::
 
     Cones: 29 registers and 11 ports, setup 45.3 ps before, 45.3 ps after
 
-The register arrival spread grew from 25.6 to 37.2 ps at SS; the mean is
+Sign-off's structure check found no constant output in the islands (their
+outputs drive no net), and its coverage counts no point in them, so the
+configuration needs no entry for the spare cells. The register arrival
+spread grew from 25.6 to 37.2 ps at SS; the mean is
 6.7 ps over 1.2's and inside the window. The hold buffers by kind of end
 (``make hold-buffers``) are listed below.
 

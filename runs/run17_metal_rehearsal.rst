@@ -101,6 +101,14 @@ Floorplan check of the changed layout           880 spare cells on their sites,
                                                 farthest register 22.8 um
 ==============================================  ======================================
 
+Each check of the flow was also seen to fail on a faulty input on the
+release: ``make metal-base-check-bad`` (a cell moved by one site),
+``metal-edit-bad`` (eleven kinds of bad entry, an input of a base cell
+left open among them), ``metal-map-bad`` (a gate of the cut cone turned
+into another, and RTL without the ``spare_used`` entries),
+``metal-splice-bad`` (a route moved by one track) and
+``metal-compare-bad`` (one moved wire).
+
 The project's own equivalence script was not run on the changed netlist.
 On a trial layout it gave no answer on an edited netlist (no relation
 between the registers), while sign-off's equiv and rtl passed; the cause

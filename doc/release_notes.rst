@@ -157,7 +157,9 @@ The limitations of 1.2 (section 2.5) stand, with the following changes.
   root's shape yet.
 * Repair of a metal-only change can use only the spare buffers; a setup
   repair helps only in the island of the gate that it serves.
-* The whole-die DRC of the flow's deck was not run on the 1.3 GDS.
+* The whole-die DRC of the flow's deck finds markers on the 1.3 GDS only
+  in the rules found on 1.1; LIG.LISD.S.7 and V0.S.1 have more, many of
+  them in the spare islands, and none was fixed (run 16).
 
 2 Release 1.2
 =============

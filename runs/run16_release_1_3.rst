@@ -103,9 +103,32 @@ the flow's worst path before it was 11.5 ps, under the kept margin of
 lost since release 1.1, none went in the recovery. On release 1.2, with
 10 ps kept, the recovery took 1.4 ps (run 15).
 
-4 Not run
+4 Whole-die DRC
+================
+
+``make drc-full`` ran the flow's deck over the whole die of the 1.3 GDS in
+2,206 s, in its seven sections and the latch-up copy side by side, and
+every copy ended::
+
+    copy     mode         threads   wall_s  peak_MB  result
+    m2       tiles:20:1         2  1821.94     3451  DRC FAIL: 8 markers in 1 rule
+    front    deep               1  2201.95     3673  DRC FAIL: 23 markers in 2 rules
+    local    tiles:20:1         1  1912.68     2516  DRC FAIL: 12522 markers in 4 rules
+    m1       tiles:20:1         1   847.96      948  DRC FAIL: 11961 markers in 1 rule
+    m3       tiles:20:1         1   473.26      752  DRC FAIL: 24820 markers in 1 rule
+    m4       deep               1   132.15      929  DRC FAIL: 7301 markers in 6 rules
+    top      deep               1   144.13      779  DRC FAIL: 14881 markers in 3 rules
+    latchup  flat               1    65.00     1662  DRC PASS: no marker in 1 rules
+
+Every marker lies in a rule that run 10 found on the 1.1 GDS and that run
+6 explains by the kit's cells, the supply stacks and the deck.
+GATE.ACTIVE.S.4, which 1.1 had and 1.2 had not, is back with one marker,
+outside the islands. LIG.LISD.S.7 rose from 176 to 492 markers and V0.S.1
+from 200 to 279; 320 and 81 of them lie in the spare islands, whose small
+cells, ties and AOI22 and OAI22 of the weakest drive stand one site apart.
+None was fixed, for the reasons of run 6.
+
+5 Not run
 =========
 
-The flow's KLayout deck was not run over the whole die of the 1.3 GDS;
-sign-off's deck ran on its 66 windows. ``make path-families`` was not run
-on the release.
+``make path-families`` was not run on the release.

@@ -54,6 +54,7 @@ d7a1628, run 16), release 1.2 at e8a5fd1 (run 14) and release 1.1 at 17d44b9
 | SLVT share | <= 35% of cells | 8.0% of 50,386 logic cells | 7.1% | 10.9% | `scripts/check_floorplan.tcl` |
 | Static IR drop per rail | <= 2% | 1.05% VDD, 1.32% VSS (estimate) | 1.49%, 1.34% | 1.53% | sign-off ir |
 | DRC, LVS, routing, antennas | clean | clean on sign-off's 66 windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
+| Whole-die DRC, flow's deck | no marker | every section ended; markers only in the rules of 1.1, none fixed (run 16) | same (run 14) | stock classes only (run 10) | `make drc-full` |
 | Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL (556 of 35,678 points by simulation) | same | same | sign-off equiv, rtl; `make equiv-final` |
 | Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | pass | pass | `scripts/check_floorplan.tcl` |
 | Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 22.8 um | -- | -- | `scripts/check_floorplan.tcl` |
@@ -165,10 +166,12 @@ Open or weak:
 - The metal edit's guards against moved or resized cells and the stop on a
   negative touched slack have not been seen to fail, since no edit entry
   can cause them.
-- The flow's KLayout deck over the whole die (`make drc-full`) was not run
-  on the 1.3 GDS; it found markers only in stock rule classes on 1.2
-  (run 14). Sign-off's deck, on 66 of the die's 330 windows a run, is the
-  verdict.
+- The flow's KLayout deck over the whole die (`make drc-full`) finds
+  markers on the 1.3 GDS only in the rules that it found on 1.1 and that
+  sign-off counts as stock (kit cells, the supply stacks' via arrays, deck
+  errors); two cell-level rules have more markers, many inside the spare
+  islands, and none was fixed (runs 6, 10 and 16). Sign-off's deck, on 66
+  of the die's 330 windows a run, is the verdict.
 - Mutants 96, 104 and 108 survive the bench's mutant run, and mutant 5 (a
   gate held open) is caught only by the gate monitor (`make gating-sim`);
   `tb/README.rst`, section 3.

@@ -596,6 +596,57 @@ drc-full-bad:
 	grep -qx 'DRC FAIL: 2 markers in 1 rule' $(DRC_FULL)/bad/m4.txt
 	grep -q '^M4.S.1 ' $(DRC_FULL)/bad/m4.txt
 
+# Cells and row neighbours at the markers of the whole-die DRC, inside
+# the spare islands and outside, with every pair of the masters that hold
+# markers counted, marked or not
+.PHONY: drc-pairs drc-pairs-bad
+
+DRC_PAIRS_RULES  ?= LIG.LISD.S.7 V0.S.1
+DRC_PAIRS_DEF    ?= $(FINAL_RESULTS)/6_final.def
+DRC_PAIRS_SPARES ?= $(FLOW_RESULTS)/spares.txt
+DRC_PAIRS_REPORT ?= $(DRC_FULL)/pairs.rpt
+DRC_PAIRS_LEFS    = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                    $(foreach ram,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ram).lef)
+DRC_PAIRS         = python3 $(ROOT)/scripts/drc_pairs.py --lef $(DRC_PAIRS_LEFS)
+
+drc-pairs:
+	mkdir -p $(dir $(DRC_PAIRS_REPORT))
+	$(DRC_PAIRS) --def $(DRC_PAIRS_DEF) --spares $(DRC_PAIRS_SPARES) $(DRC_PAIRS_RULES:%=--rule %) \
+	    $(wildcard $(DRC_FULL)/*.lyrdb) > $(DRC_PAIRS_REPORT).part
+	mv $(DRC_PAIRS_REPORT).part $(DRC_PAIRS_REPORT)
+	sed -n '1,/^Markers between/p' $(DRC_PAIRS_REPORT) | head -n -1
+
+# A small layout with an island of three cells, two of them ties, and a
+# row outside it: the script must count its markers right, and exit 2 on
+# an unknown master, a marker of unreadable shape, a report cut short, a
+# missing report and a rule that no report ran.
+DRC_PAIRS_CASE = $(ROOT)/tests/cases/drc_pairs_bad
+DRC_PAIRS_BAD  = $(BUILD)/drc_pairs_bad
+drc_pairs_case = $(DRC_PAIRS) --spares $(DRC_PAIRS_CASE)/spares.txt --rule LIG.LISD.S.7 --rule V0.S.1
+
+drc-pairs-bad:
+	mkdir -p $(DRC_PAIRS_BAD)
+	$(drc_pairs_case) --def $(DRC_PAIRS_CASE)/placed.def $(DRC_PAIRS_CASE)/markers.lyrdb > $(DRC_PAIRS_BAD)/good.rpt
+	grep -Eq '^LIG\.LISD\.S\.7 +islands +3 +2 +0\.6667 +2 +1\.0000 +2 +0 +0$$' $(DRC_PAIRS_BAD)/good.rpt
+	grep -Eq '^V0\.S\.1 +outside +3 +2 +0\.6667 +1 +1\.0000 +1 +1 +0$$' $(DRC_PAIRS_BAD)/good.rpt
+	grep -Eq '^V0\.S\.1 +INVx1_L +SDFHx1_L +0 +FS/FS +0 +0 +1 +1$$' $(DRC_PAIRS_BAD)/good.rpt
+	sed 's/SDFHx1_ASAP7_75t_L/SDFHx9_ASAP7_75t_L/' $(DRC_PAIRS_CASE)/placed.def > $(DRC_PAIRS_BAD)/master.def
+	sed '0,/polygon: (/s//polygon: (x/' $(DRC_PAIRS_CASE)/markers.lyrdb > $(DRC_PAIRS_BAD)/shape.lyrdb
+	head -n 30 $(DRC_PAIRS_CASE)/markers.lyrdb > $(DRC_PAIRS_BAD)/cut.lyrdb
+	rm -f $(DRC_PAIRS_BAD)/*.log
+	! $(drc_pairs_case) --def $(DRC_PAIRS_BAD)/master.def $(DRC_PAIRS_CASE)/markers.lyrdb 2> $(DRC_PAIRS_BAD)/master.log
+	! $(drc_pairs_case) --def $(DRC_PAIRS_CASE)/placed.def $(DRC_PAIRS_BAD)/shape.lyrdb 2> $(DRC_PAIRS_BAD)/shape.log
+	! $(drc_pairs_case) --def $(DRC_PAIRS_CASE)/placed.def $(DRC_PAIRS_BAD)/cut.lyrdb 2> $(DRC_PAIRS_BAD)/cut.log
+	! $(drc_pairs_case) --def $(DRC_PAIRS_CASE)/placed.def $(DRC_PAIRS_BAD)/none.lyrdb 2> $(DRC_PAIRS_BAD)/missing.log
+	! $(drc_pairs_case) --rule M1.S.1 --def $(DRC_PAIRS_CASE)/placed.def $(DRC_PAIRS_CASE)/markers.lyrdb \
+	    2> $(DRC_PAIRS_BAD)/rule.log
+	cat $(DRC_PAIRS_BAD)/*.log
+	grep -q 'SDFHx9_ASAP7_75t_L of flop_0 is in no LEF' $(DRC_PAIRS_BAD)/master.log
+	grep -q 'a marker of LIG.LISD.S.7 with an unreadable shape' $(DRC_PAIRS_BAD)/shape.log
+	grep -q 'cannot parse the report' $(DRC_PAIRS_BAD)/cut.log
+	grep -q 'cannot read the report' $(DRC_PAIRS_BAD)/missing.log
+	grep -q 'no report ran the rule M1.S.1' $(DRC_PAIRS_BAD)/rule.log
+
 # ======================================================================
 # Scan, reset and equivalence
 # ======================================================================

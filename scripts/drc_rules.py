@@ -231,12 +231,13 @@ def count(deck, report, counts):
     sys.exit(1 if total else 0)
 
 
-command, arguments = (sys.argv[1], sys.argv[2:]) if len(sys.argv) > 1 else ("", [])
-if command == "section" and len(arguments) >= 4 and arguments[2].isdigit():
-    write_section(arguments[0], arguments[1], int(arguments[2]), arguments[3:])
-elif command == "cover" and len(arguments) >= 2:
-    cover(arguments[0], arguments[1:])
-elif command == "count" and len(arguments) == 3:
-    count(*arguments)
-else:
-    fail(__doc__)
+if __name__ == "__main__":
+    command, arguments = (sys.argv[1], sys.argv[2:]) if len(sys.argv) > 1 else ("", [])
+    if command == "section" and len(arguments) >= 4 and arguments[2].isdigit():
+        write_section(arguments[0], arguments[1], int(arguments[2]), arguments[3:])
+    elif command == "cover" and len(arguments) >= 2:
+        cover(arguments[0], arguments[1:])
+    elif command == "count" and len(arguments) == 3:
+        count(*arguments)
+    else:
+        fail(__doc__)

@@ -207,6 +207,7 @@ is the project's sign-off.
 | `make path-families` | Clock arrival, skew and slack of the critical path families at SS and FF |
 | `make slack-before-recovery` | Sign-off's setup slack on the routed layout before the Vt recovery stage |
 | `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |
+| `make drc-pairs` | The cells and row neighbours at the markers of `make drc-full` (LIG.LISD.S.7 and V0.S.1 unless `DRC_PAIRS_RULES` names others), by master, pair and gap, inside the spare islands and outside; `drc-pairs-bad` is its failing-input demonstration |
 | `make mutant-proofs` | The equivalence proof of mutant 96, and mutants 90 and 108 shown caught |
 | `make metal-release` | The release layout rebuilt in `build/metal/base` on 8 threads, whose final DEF and netlist must match `eco/release_1_3.sha256`; `make metal-digests` writes that file from a release build |
 | `make metal-map` | The logic side of a metal-only change: the patches of `eco/` on a copy of `rtl/` and `tb/`, synthesis, changed cones, spares chosen and the edit list; `metal-bench` runs the bench on the patched RTL |

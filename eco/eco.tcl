@@ -16,6 +16,7 @@ set output $::env(RESULTS_DIR)/5_4_eco.odb
 # ======================================================================
 
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] .. flow cones.tcl]
 
 file delete $::env(RESULTS_DIR)/5_4_eco.spef
 read_parasitics [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
@@ -41,7 +42,9 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0}]
 
 lassign [violations] setup hold electrical
-if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0} {
+set cones [cone_worst]
+puts [format "Control and status cones: setup %.1f ps" $cones]
+if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0 && $cones >= $::env(CONE_MARGIN)} {
     puts "ECO: nothing left to repair, the routed layout passes on"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $output
     exit
@@ -94,8 +97,19 @@ proc hold_ends {margin} {
 
 if {$electrical || $setup < $setup_margin} {
     if {$electrical} { repair_design }
+    cone_margin_add
     repair_timing_helper
+    cone_margin_remove
 } else {
+    # Cones under their margin get a setup repair of their own, since a
+    # full pass here also pads hundreds of hold ends.
+    if {$cones < $::env(CONE_MARGIN)} {
+        cone_margin_add
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+        cone_margin_remove
+        puts [format "ECO: control and status cones repaired to %.1f ps" [cone_worst]]
+    }
+
     set buffered {}
     for {set round 1} {$round <= 3} {incr round} {
         set ends [hold_ends $hold_margin]
@@ -164,5 +178,6 @@ check_placement
 file delete $::env(RESULTS_DIR)/5_4_eco.spef
 read_parasitics ""
 violations
+puts [format "Control and status cones: setup %.1f ps" [cone_worst]]
 
 write_db $output

@@ -33,46 +33,12 @@ puts [format "Before: setup %.2f ps, hold %.1f ps, slew and capacitance %d" \
 # ======================================================================
 
 # A metal-only change cannot resize, so the swapped cells on any path
-# that ends at or starts from these registers and ports go back when it
-# falls under the larger margin. The cones' worst slack must end at that
-# margin, or at their slack before the stage where that is less.
-set cone_margin    [expr {double($::env(RECOVER_CONE_MARGIN))}]
-set cone_registers {}
-foreach pattern $::env(RECOVER_CONE_REGISTERS) {
-    set cells [get_cells -quiet $pattern]
-    if {![llength $cells]} { error "no register matches cone pattern $pattern" }
-    lappend cone_registers {*}$cells
-}
-set cone_inputs  {}
-set cone_outputs {}
-foreach pattern $::env(RECOVER_CONE_PORTS) {
-    set ports [get_ports -quiet $pattern]
-    if {![llength $ports]} { error "no port matches cone pattern $pattern" }
-    foreach port $ports {
-        if {[get_property $port direction] eq "input"} {
-            lappend cone_inputs $port
-        } else {
-            lappend cone_outputs $port
-        }
-    }
-}
-
-proc cone_paths {margin} {
-    global cone_registers cone_inputs cone_outputs
-    set options [list -path_delay max -group_path_count 2000 -endpoint_path_count 1]
-    if {$margin ne ""} { lappend options -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] }
-    concat [find_timing_paths -to [concat $cone_registers $cone_outputs] {*}$options] \
-           [find_timing_paths -from [concat $cone_registers $cone_inputs] {*}$options]
-}
-
-proc cone_worst {} {
-    set slack ""
-    foreach path_end [cone_paths ""] {
-        set value [get_property $path_end slack]
-        if {$slack eq "" || $value < $slack} { set slack $value }
-    }
-    return $slack
-}
+# that ends at or starts from the control and status cones go back when
+# it falls under the cones' margin, and the stage fails if a cone ends
+# under that margin.
+source [file join [file dirname [info script]] .. flow cones.tcl]
+set cone_margin [expr {double($::env(CONE_MARGIN))}]
+lassign [cone_objects] cone_registers cone_inputs cone_outputs
 
 set cone_before [cone_worst]
 
@@ -164,7 +130,7 @@ proc failing_paths {delay margin} {
 # and the slack before the swaps count too.
 set hold_floor [expr {min(double($::env(HOLD_SLACK_MARGIN)), $hold_before)}]
 
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 20} {incr round} {
     set back 0
     foreach path_end [concat [failing_paths max $keep_margin] [failing_paths min $hold_floor] [cone_paths $cone_margin]] {
         foreach point [get_property $path_end points] {
@@ -189,9 +155,11 @@ set cone_after [cone_worst]
 puts [format "Cones: %d registers and %d ports, setup %.1f ps before, %.1f ps after" \
     [llength $cone_registers] [expr {[llength $cone_inputs] + [llength $cone_outputs]}] $cone_before $cone_after]
 
-if {$setup < min($keep_margin, $setup_before) - 0.05 || $hold < $hold_floor - 0.05 || $electrical > $electrical_before
-    || $cone_after < min($cone_margin, $cone_before) - 0.05} {
+if {$setup < min($keep_margin, $setup_before) - 0.05 || $hold < $hold_floor - 0.05 || $electrical > $electrical_before} {
     error "the swaps cost timing that the rounds did not give back"
+}
+if {$cone_after < $cone_margin - 0.05} {
+    error [format "the control and status cones end at %.1f ps, under their margin of %.0f ps" $cone_after $cone_margin]
 }
 
 write_db $output

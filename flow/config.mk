@@ -108,6 +108,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CCAL_TIMING_SDC        = $(SDC_FILE)
 
 # ======================================================================
+# Global route
+# ======================================================================
+
+# The repair after global routing keeps the control and status cones'
+# margin too.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_cones.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# ======================================================================
 # Repair round on the routed layout (ps)
 # ======================================================================
 
@@ -131,12 +140,18 @@ export ECO_HOLD_MARGIN  = 10
 export RECOVER_CELL_MARGIN  = 40
 export RECOVER_SETUP_MARGIN = 20
 
+# ======================================================================
+# Control and status cones (ps)
+# ======================================================================
+
 # Paths to and from the status registers, the control registers and the
-# status ports keep more, because a metal-only change on them cannot
-# resize a cell.
-export RECOVER_CONE_MARGIN    = 40
-export RECOVER_CONE_REGISTERS = u_status.* u_ingest.ctrl_*
-export RECOVER_CONE_PORTS     = sts_*
+# status ports keep this much setup at grade 2, because a metal-only
+# change on them cannot resize a cell. The repair after the clock tree
+# and the routed repair round aim at it, and the Vt recovery fails when
+# a cone ends under it.
+export CONE_MARGIN    = 40
+export CONE_REGISTERS = u_status.* u_ingest.ctrl_*
+export CONE_PORTS     = sts_*
 
 # ======================================================================
 # Finishing

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] cones.tcl]
 
 set block [ord::get_db_block]
 
@@ -172,7 +173,9 @@ set_propagated_clock [all_clocks]
 # ======================================================================
 
 estimate_parasitics -placement
+cone_margin_add
 repair_timing_helper
+cone_margin_remove
 
 detailed_placement
 check_placement -verbose
@@ -181,4 +184,5 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+puts [format "Control and status cones: setup %.1f ps" [cone_worst]]
 report_tns

@@ -8,7 +8,12 @@ source /opt/signoff/sdc.tcl
 # Clock
 # ======================================================================
 
+# Grade 1 (1,228.8 MHz) unless CCAL_PERIOD gives another period in ps,
+# such as grade 2's 739.82 (1,351.68 MHz).
 set period 813.8
+if {[info exists ::env(CCAL_PERIOD)]} {
+    set period $::env(CCAL_PERIOD)
+}
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]

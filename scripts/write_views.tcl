@@ -10,6 +10,7 @@ set mode    $::env(VIEW_MODE)
 set folder  $::env(VIEWS_DIR)
 set work    $::env(VIEW_WORK)
 set results $::env(RESULTS_DIR)
+set suffix  $::env(VIEW_SUFFIX)
 
 file mkdir $folder $work
 
@@ -60,7 +61,9 @@ set_clock_latency -source 0 [all_clocks]
 # Timing view
 # ======================================================================
 
-write_timing_model -library_name ccal_${name}_$mode $folder/ccal_${name}_$mode.lib
+if {$suffix eq ""} {
+    write_timing_model -library_name ccal_${name}_$mode $folder/ccal_${name}_$mode.lib
+}
 
 # ======================================================================
 # Constraints of the mode
@@ -71,14 +74,14 @@ write_timing_model -library_name ccal_${name}_$mode $folder/ccal_${name}_$mode.l
 # library is left unnamed, so that they read at either corner.
 if {$corner eq "slow"} {
     foreach line $drivers { eval $line }
-    set written [file join $work ccal_$mode.sdc]
+    set written [file join $work ccal_$mode$suffix.sdc]
     write_sdc -no_timestamp $written
 
     set channel [open $written r]
     set text    [read $channel]
     close $channel
     regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-    set channel [open $folder/ccal_$mode.sdc w]
+    set channel [open $folder/ccal_$mode$suffix.sdc w]
     puts -nonewline $channel $text
     close $channel
 }
@@ -87,7 +90,7 @@ if {$corner eq "slow"} {
 # LEF abstract
 # ======================================================================
 
-if {$corner eq "slow" && $mode eq "func"} {
+if {$corner eq "slow" && $mode eq "func" && $suffix eq ""} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set keepout [keepout_box]

@@ -31,13 +31,17 @@ max    = 17.4
 # Modes
 # ----------------------------------------------------------------------
 
+# Grade 1, 1,228.8 MHz (the constraints' default, given here so that
+# no period in the environment can change it)
 [[mode]]
 name = "func"
 sdc  = ["constraints/ccal_func.sdc"]
+vars = { CCAL_PERIOD = "813.8" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ccal_shift.sdc"]
+vars = { CCAL_PERIOD = "813.8" }
 
 # ----------------------------------------------------------------------
 # Memories

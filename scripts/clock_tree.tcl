@@ -129,12 +129,14 @@ set tree {}
 set driver_pins [dict create [get_full_name $source] 1]
 set sinks {}
 set others {}
-set nets [list [list [get_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]] ""]]
+set nets [list [list [get_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]] "" 0]]
+set roots {}
+set gate_level {}
 set seen {}
 set net_cells {}
 while {[llength $nets]} {
     set nets [lassign $nets entry]
-    lassign $entry net side
+    lassign $entry net side depth
     if {[dict exists $seen [get_full_name $net]]} continue
     dict set seen [get_full_name $net] 1
     set loads {}
@@ -160,9 +162,11 @@ while {[llength $nets]} {
         }
         lappend loads $kind
         dict set tree [get_full_name $cell] [list $kind [get_property $library name] $next]
+        if {$depth == 0} { lappend roots [get_full_name $cell] }
+        if {$kind eq "gates"} { dict set gate_level [get_full_name $cell] [expr {$depth + 1}] }
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
             dict set driver_pins [get_full_name $output] 1
-            foreach next_net [get_nets -of_objects $output] { lappend nets [list $next_net $next] }
+            foreach next_net [get_nets -of_objects $output] { lappend nets [list $next_net $next [expr {$depth + 1}]] }
         }
     }
     dict set net_cells [get_full_name $net] [lsort -unique $loads]
@@ -336,6 +340,20 @@ if {$mean_late ne ""} {
     puts $channel [format "Register mean insertion %.2f ps, window %.1f +- %.1f ps" $mean_late $target $window]
     puts $channel ""
 }
+# Trunk shape: the root's cell and place, and the clock gates by the
+# number of tree cells from the clock port to them, gates included
+puts $channel "Clock trunk"
+puts $channel ""
+foreach root $roots {
+    set inst [$block findInst $root]
+    lassign [$inst getLocation] x y
+    puts $channel [format "root %-30s %-24s at %.1f %.1f um" $root [[$inst getMaster] getName] \
+        [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+set levels {}
+dict for {cell level} $gate_level { dict incr levels $level }
+puts $channel "gates by level: [join [lmap level [lsort -integer [dict keys $levels]] { format "%d: %d" $level [dict get $levels $level] }] {, }]"
+puts $channel ""
 puts $channel "Clock-tree power at the workload (mW)"
 puts $channel ""
 if {$power_file eq ""} {

@@ -271,7 +271,7 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # either failing fails the target. Sign-off reads the constraints as
 # committed, so scan_en is held in each mode there.
 OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
-                equiv-final check-lef check-models clock-tree power-breakdown gating-sim
+                equiv-final check-lef check-models clock-tree power-breakdown ir-estimate gating-sim
 SIGNOFF_ARGS ?=
 
 # Grade 1 and grade 2 on the one layout, side by side, each in its own
@@ -482,6 +482,37 @@ hold-buffers-bad: $(FINAL_RESULTS)/6_final.odb
 # ======================================================================
 # Power breakdown
 # ======================================================================
+
+.PHONY: ir-estimate ir-estimate-bad
+
+# Grade 2's static drop with the SRAMs' power 10 % over the locked
+# figures, which are the specification's at grade 1: a bound from
+# sign-off's drop at grade 2
+IR_REPORT_JSON ?= $(ROOT)/build/signoff/$(DESIGN)_grade2/report.json
+IR_SRAM_RAISE   = 10
+ir_estimate     = python3 $(ROOT)/scripts/ir_estimate.py $(1) --sram-raise $(IR_SRAM_RAISE) --limit 2.0
+
+ir-estimate:
+	mkdir -p $(BUILD)
+	$(call ir_estimate,$(IR_REPORT_JSON)) > $(BUILD)/ir_estimate.rpt || { cat $(BUILD)/ir_estimate.rpt; exit 1; }
+	cat $(BUILD)/ir_estimate.rpt
+
+# A drop of 1.9 % on VSS, whose bound is over the limit, and a report
+# without the drop figures: the estimate must fail on each.
+IR_BAD = $(BUILD)/ir_bad
+
+ir-estimate-bad:
+	mkdir -p $(IR_BAD)
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	    [i.update(text="1.9 % (at most 2)") for i in r["checks"]["ir"]["items"] if i["name"] == "drop/VSS"]; \
+	    json.dump(r, open(sys.argv[2], "w"))' $(IR_REPORT_JSON) $(IR_BAD)/high.json
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["checks"]["ir"]; \
+	    json.dump(r, open(sys.argv[2], "w"))' $(IR_REPORT_JSON) $(IR_BAD)/none.json
+	! $(call ir_estimate,$(IR_BAD)/high.json) > $(IR_BAD)/high.log 2>&1
+	! $(call ir_estimate,$(IR_BAD)/none.json) > $(IR_BAD)/none.log 2>&1
+	cat $(IR_BAD)/high.log $(IR_BAD)/none.log
+	grep -q '^FAIL  VSS: bound 2.090 % over 2.0 %' $(IR_BAD)/high.log
+	grep -q 'no drop figures' $(IR_BAD)/none.log
 
 .PHONY: power-breakdown power-breakdown-bad
 

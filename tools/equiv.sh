@@ -3,10 +3,44 @@
 # equiv.sh    eqcheck of a netlist against the RTL
 # ----------------------------------------------------------------------
 
-# equiv.sh NETLIST FOLDER, with DESIGN_NAME, RTL_LIST, EQUIV_LIBS,
-# NUM_CORES and EQUIV_BUDGET from tools.mk. Only exit 0 is a pass.
+usage() {
+    cat <<'EOF'
+usage: equiv.sh NETLIST FOLDER
+
+Proves NETLIST equal to the RTL of RTL_LIST with eqcheck, working in
+FOLDER. DESIGN_NAME, RTL_LIST, EQUIV_LIBS, NUM_CORES and EQUIV_BUDGET
+come from tools.mk. EQUIV_RENAME may name a file of lines 'INSTANCE
+REGISTER': each listed flop takes the name of the register that it
+carries, in the checker's copy of the netlist alone.
+
+What it decides: the placed or final netlist of a full build, whose
+registers keep the names that synthesis gave them, on 8 threads (the
+1.3 final netlist in 30 s). On 4 threads the same netlist got no answer
+in 6.5 minutes. A metal-only change's netlist needs EQUIV_RENAME for the
+spare flops that carry new registers, since the checker pairs registers
+by name first, and random patterns never load a control register, so
+that their behaviour cannot tell them apart.
+
+Only a proof exits 0. A difference (exit 1), no answer within the budget
+or the search (exit 2), and a run that the checker refused or could not
+make all fail. The last line is 'equivalence: PASS' or
+'equivalence: FAIL (...)'.
+EOF
+}
+
+case "${1:-}" in
+    -h|--help) usage; exit 0 ;;
+esac
+if [ $# -ne 2 ]; then
+    usage >&2
+    exit 1
+fi
 
 set -eu
+
+# Any stop before the verdict is a failure too.
+verdict=""
+trap '[ -n "$verdict" ] || echo "equivalence: FAIL (the check did not run to a verdict)"' EXIT
 
 netlist=$(realpath "$1")
 
@@ -28,6 +62,11 @@ for lib in $EQUIV_LIBS; do
     liberty="$liberty'$(realpath "$lib")', "
 done
 
+rename=""
+if [ -n "${EQUIV_RENAME:-}" ]; then
+    rename=$(realpath "$EQUIV_RENAME")
+fi
+
 # eqcheck refuses a path through a symbolic link, and inputs in the
 # folder that it runs in.
 mkdir -p "$2/in"
@@ -47,6 +86,26 @@ sed -e '/^ *scan_out,$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out
 if grep -q 'output.*scan_out' in/net.v; then
     echo "scan_out is still a port of the netlist copy"
     exit 1
+fi
+
+# Flops renamed after their registers. Each must stand in the copy
+# exactly once, and no instance may already have the new name.
+if [ -n "$rename" ]; then
+    python3 - "$rename" in/net.v <<'EOF'
+import sys
+pairs = [line.split() for line in open(sys.argv[1]) if line.strip() and not line.startswith("#")]
+text = open(sys.argv[2]).read()
+for pair in pairs:
+    if len(pair) != 2:
+        sys.exit(f"equiv.sh: {sys.argv[1]}: '{' '.join(pair)}' is no pair of names")
+    old, new = (f"\\{name} " for name in pair)
+    if text.count(old) != 1 or text.count(new):
+        sys.exit(f"equiv.sh: {pair[0]} stands {text.count(old)} times and {pair[1]} "
+                 f"{text.count(new)} times in the netlist copy")
+    text = text.replace(old, new)
+    print(f"renamed {pair[0]} to {pair[1]}")
+open(sys.argv[2], "w").write(text)
+EOF
 fi
 
 # ======================================================================
@@ -79,10 +138,18 @@ status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep 'Verdict' run.log || tail -n 20 run.log
 
-# The project's own verdict line, which sign-off's fault entry reads
-if [ "$status" -eq 0 ]; then
-    echo "equivalence: PASS"
-else
-    echo "equivalence: FAIL (exit $status)"
-fi
+# The project's own verdict line, which sign-off's fault entry reads. A
+# pass needs the checker's word as well as its exit code.
+case $status in
+    0) if grep -q 'Verdict: EQUIVALENT' run.log; then
+           verdict="PASS"
+       else
+           verdict="FAIL (exit 0 without an EQUIVALENT verdict)"
+           status=1
+       fi ;;
+    1) verdict="FAIL (not equivalent, exit 1)" ;;
+    2) verdict="FAIL (undecided, exit 2: no proof and no difference)" ;;
+    *) verdict="FAIL (the checker refused the job or could not run, exit $status)" ;;
+esac
+echo "equivalence: $verdict"
 exit $status

@@ -68,7 +68,9 @@ simulate = $(SIM_EXE) sim --top $(1) --threads $(SIM_THREADS) --timescale 1ps/1p
 EQUIV_SCRIPT  = $(ROOT)/tools/equiv.sh
 EQUIV_BUDGET ?= 3600
 
-# $(call equivalence,NETLIST,FOLDER)
+# The checker proves the 1.3 final netlist on 8 threads and gives no
+# answer on 4, so the check runs with NUM_CORES of 8 or more.
+# $(call equivalence,NETLIST,FOLDER[,FILE_LIST[,RENAME]])
 equivalence = DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) EQUIV_BUDGET=$(EQUIV_BUDGET) \
-              RTL_LIST=$(RTL_LIST) EQUIV_LIBS="$(strip $(SYNTH_LIBS))" \
+              RTL_LIST=$(or $(3),$(RTL_LIST)) EQUIV_RENAME=$(4) EQUIV_LIBS="$(strip $(SYNTH_LIBS))" \
               $(EQUIV_SCRIPT) $(1) $(2)

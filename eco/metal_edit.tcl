@@ -164,6 +164,11 @@ foreach entry $entries {
 # Checks
 # ======================================================================
 
+# No entry can move or resize a cell, so the failing-input targets plant
+# such a fault here, after the edits and before the checks read the
+# database.
+if {[info exists ::env(METAL_EDIT_FAULT)]} { source $::env(METAL_EDIT_FAULT) }
+
 dict for {key where} $moved {
     fault "$where: $key is an input of a cell outside the spares, left open"
 }

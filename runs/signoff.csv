@@ -1,19 +1,34 @@
 name,figure,value
 ccal,bench_solve_cycles,434
-ccal,cell_area_um2,8778.98
+ccal,cell_area_um2,8947.44
 ccal,core_area_um2,23223.7
 ccal,die_area_um2,30024.9
 ccal,excepted_endpoints,16
 ccal,exceptions,6
-ccal,hold_slack_ns,0.007333
-ccal,logic_power_mw,15.8439
+ccal,hold_slack_ns,0.007852
+ccal,logic_power_mw,16.723
 ccal,max_delays_ns,0.8138
 ccal,period_ns,0.8138
-ccal,power_mw,53.478
-ccal,setup_slack_ns,0.014677
-ccal,synth_cells,45550
+ccal,power_mw,54.3532
+ccal,setup_slack_ns,0.089733
+ccal,synth_cells,47245
 ccal,timed_endpoints,48354
-ccal,wire_length_um,436889
+ccal,wire_length_um,437124
+ccal_grade2,bench_solve_cycles,434
+ccal_grade2,cell_area_um2,8947.44
+ccal_grade2,core_area_um2,23223.7
+ccal_grade2,die_area_um2,30024.9
+ccal_grade2,excepted_endpoints,16
+ccal_grade2,exceptions,6
+ccal_grade2,hold_slack_ns,0.007852
+ccal_grade2,logic_power_mw,18.2689
+ccal_grade2,max_delays_ns,0.73982
+ccal_grade2,period_ns,0.73982
+ccal_grade2,power_mw,57.8848
+ccal_grade2,setup_slack_ns,0.015753
+ccal_grade2,synth_cells,47245
+ccal_grade2,timed_endpoints,48354
+ccal_grade2,wire_length_um,437124
 ccal_rehearsal,bench_solve_cycles,434
 ccal_rehearsal,cell_area_um2,8778.98
 ccal_rehearsal,core_area_um2,23223.7

@@ -22,7 +22,7 @@ gds   = "build/metal/base/flow/results/asap7/ccal/metal/6_final.gds"
 # ----------------------------------------------------------------------
 
 # Base layers, fill included, pins and outline of the rebuilt release,
-# whose final DEF and netlist match eco/release_1_3.sha256
+# whose final DEF and netlist match eco/release_1_4.sha256
 [frozen]
 start = "build/metal/base/flow/results/asap7/ccal/base/6_final.def"
 keep  = ["base_layers", "pins", "pin_order", "outline"]
@@ -40,13 +40,16 @@ max    = 17.4
 # Modes
 # ----------------------------------------------------------------------
 
+# Grade 1, 1,228.8 MHz
 [[mode]]
 name = "func"
 sdc  = ["constraints/ccal_func.sdc"]
+vars = { CCAL_PERIOD = "813.8" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ccal_shift.sdc"]
+vars = { CCAL_PERIOD = "813.8" }
 
 # ----------------------------------------------------------------------
 # Memories

@@ -271,7 +271,7 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # either failing fails the target. Sign-off reads the constraints as
 # committed, so scan_en is held in each mode there.
 OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
-                equiv-final check-lef check-models clock-tree power-breakdown ir-estimate gating-sim
+                equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
 SIGNOFF_ARGS ?=
 
 # Grade 1 and grade 2 on the one layout, side by side, each in its own
@@ -429,6 +429,35 @@ path-families: $(FINAL_RESULTS)/6_final.odb
 	    echo "Grade $$grade, $$period ps"; \
 	    cat $(BUILD)/path_families_grade$${grade}_ss.rpt $(BUILD)/path_families_grade$${grade}_ff.rpt; \
 	done
+
+# Setup slack of the control and status cones at SS on the final
+# layout, at both grades; grade 2 must keep the cones' margin.
+.PHONY: cone-slack
+
+# The cones and their margin as the flow settings give them
+cone_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
+CONE_MARGIN  = $(call cone_setting,CONE_MARGIN)
+
+# $(call cone_slack,PERIOD)
+cone_slack = CONE_REGISTERS="$(call cone_setting,CONE_REGISTERS)" CONE_PORTS="$(call cone_setting,CONE_PORTS)" \
+             CCAL_PERIOD=$(1) CONE_LIBS="$(strip $(call corner_libs,SLOW))" CONE_SPEF=$(call clock_spef,SS) \
+             CONE_DB=$(FINAL_RESULTS)/6_final.odb CONE_SDC=$(ROOT)/constraints/ccal_func.sdc \
+             $(call pnr_run,$(ROOT)/scripts/cone_slack.tcl) > $(BUILD)/cone_slack_$(1).log 2>&1 \
+             || { tail -5 $(BUILD)/cone_slack_$(1).log; exit 1; }
+
+cone-slack: $(FINAL_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)
+	$(call cone_slack,$(GRADE_1_PERIOD))
+	$(call cone_slack,$(GRADE_2_PERIOD))
+	grep -h '^worst path\|^cones:' $(BUILD)/cone_slack_$(GRADE_1_PERIOD).log $(BUILD)/cone_slack_$(GRADE_2_PERIOD).log
+	awk '/^cones: setup/ { found = 1; if ($$3 < $(CONE_MARGIN)) { print "FAIL  cones under $(CONE_MARGIN) ps at grade 2"; exit 1 } } \
+	     END { if (!found) { print "FAIL  no cone figure"; exit 1 } }' $(BUILD)/cone_slack_$(GRADE_2_PERIOD).log
+
+# With a margin over the cones' slack the check must fail.
+.PHONY: cone-slack-bad
+cone-slack-bad:
+	! $(MAKE) --no-print-directory cone-slack CONE_MARGIN=200 > $(BUILD)/cone_slack_bad.log 2>&1
+	grep '^FAIL  cones under 200 ps at grade 2' $(BUILD)/cone_slack_bad.log
 
 # A missing extraction, a corner whose Liberty lacks the registers and
 # macros, so that it has no clock pins, an insertion target 20 ps away

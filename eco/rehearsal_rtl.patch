@@ -30,19 +30,17 @@ index 4693cd5..6567d20 100644
      .sts_irq_clear  (sts_irq_clear),
      .busy_ingest    (busy_ingest),
      .busy_corr      (busy_corr),
-@@ -548,7 +551,16 @@ module ccal #(
+@@ -548,7 +551,14 @@ module ccal #(
  
    function [19:0] spare_used;
      input integer island;
 -    spare_used = 20'd0;
 +    case (island)
-+      14:      spare_used = 20'b0000_1100_0000_0000_0000;
-+      15:      spare_used = 20'b0000_1100_0000_0010_0011;
++      9:       spare_used = 20'b0000_1100_0000_0000_0000;
++      15:      spare_used = 20'b0000_1100_0000_0010_0111;
 +      19:      spare_used = 20'b0000_0000_1100_0000_0011;
-+      20:      spare_used = 20'b0000_0000_1100_0000_0000;
-+      23:      spare_used = 20'b0000_0000_0010_0010_0000;
-+      28:      spare_used = 20'b0000_1100_0000_0000_0000;
-+      29:      spare_used = 20'b0000_0000_0110_0000_0000;
++      23:      spare_used = 20'b0000_0000_1100_0010_0000;
++      29:      spare_used = 20'b0000_1100_0010_0100_0000;
 +      default: spare_used = 20'd0;
 +    endcase
    endfunction

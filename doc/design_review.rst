@@ -626,3 +626,106 @@ The findings are listed below.
        mask and a changed ``irq_q`` on the ``sts_irq`` path.
      - Digest check and the rehearsal's sign-off, bench, scan, reset and
        island checks (run 17)
+
+7 Findings on release 1.3 and the release 1.4 plan
+==================================================
+
+Release 1.3 was read (README, release notes, run records 15 to 17, the
+spare islands, the Vt recovery, the metal-only flow and the whole-die DRC),
+and the plan of release 1.4 (specification, section 14) was then read
+against the rest of the plan, the locked limits, sign-off's rules on
+timing, power and configurations, the 1.3 configurations, constraints,
+flow settings and Vt recovery, and run records 13 and 15 to 17. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-52
+     - Whole-die DRC markers of LIG.LISD.S.7 rose from 176 to 492 and of
+       V0.S.1 from 200 to 279 in 1.3, 320 and 81 of them inside the spare
+       islands, without a comparison of the islands' cell pairs and gaps
+       with the same pairs elsewhere.
+     - medium
+     - ``make drc-pairs`` names the cells and row neighbours at each
+       marker. On the 1.3 GDS every marker of both rules lies inside one
+       cell: each ``TIEHIx1`` and ``TIELOx1`` carries 4 and 1 wherever it
+       stands, at every gap, neighbour and orientation, inside the islands
+       and out, and the clock gates and set flops carry the other V0.S.1
+       markers. The islands' 80 tie cells give the whole rise, and no
+       arrangement changes it, so the islands are not rearranged. Only an
+       island without tie cells would carry fewer markers per cell than
+       the rest of the die; that would make a change re-tie inputs across
+       islands, and was not done.
+     - ``make drc-pairs`` on 1.3 and ``make drc-full`` on 1.4 (runs 19
+       and 20)
+   * - DR-53
+     - Setup, hold and arrival spread fell release by release, the tree
+       builder picked the root's shape between builds, and the worst
+       family's capture arrived about 30 ps early; a faster grade starts
+       from no margin.
+     - medium
+     - Three clock trials at grade 2: a scripted root at the sinks'
+       centroid and one under the clk pin each got a buffer of the
+       builder's at the pin above it (one level more, 190.5 ps of mean
+       insertion in the second), and the builder's own useful skew changed
+       nothing. None was kept, and the trunk stays the builder's. The
+       clock-tree report now records the root's cell and place and the
+       gates by level on every build. Grade 2 was closed by synthesis and
+       repair at its period instead.
+     - ``make clock-tree`` and ``make path-families`` on every trial and
+       the release (runs 18 and 19)
+   * - DR-54
+     - The project's own equivalence script gave no answer on an edited
+       netlist and was not run on the rehearsal.
+     - low
+     - See the release 1.4 rehearsal record for the script's result on the
+       changed netlist and what it can decide.
+     - The script on the 1.4 rehearsal's changed netlist (run 21)
+   * - DR-55
+     - The metal edit's guards against a moved or resized cell and its
+       stop on a negative touched slack had never been seen to fail.
+     - low
+     - Each fault is planted in a copy and each stop is seen.
+     - ``make metal-*-bad`` targets (run 21)
+   * - DR-56
+     - The control, status and interrupt cones had 45.3 ps at grade 1 on
+       1.3, which is -28.7 ps at grade 2, and no stage aimed at them.
+     - high
+     - The repairs after the tree and after global routing add a 40 ps
+       margin to the cones' paths, the routed round repairs a cone under it
+       by a setup pass of its own, and the Vt recovery fails when a cone
+       ends under 40 ps (``make recover-bad`` shows the stop). Routing had
+       taken the cones from 50.4 to 14.3 ps in a trial that repaired them
+       after the tree alone.
+     - Recovery log and sign-off slack at grade 2 (runs 18 and 19);
+       rehearsal at grade 2 (run 21)
+   * - DR-57
+     - Grade 2's configuration on design.json would run the bench and the
+       power workload at 813.8 ps, which sign-off's power check refuses
+       against a 739.82 ps mode.
+     - medium
+     - ``design_grade2.json`` differs from ``design.json`` in the clock
+       only, and the grade 2 configurations (release and rehearsal) name
+       it, so every bench run and the workload run at 739.82 ps.
+     - Sign-off bench, power, ir and goals of both grade 2 configurations
+       (runs 19 and 21)
+   * - DR-58
+     - The clock lever was budgeted at 20 to 30 ps, but the worst family's
+       skew is half derate, a delay buffer gave 5.9 ps, useful skew is
+       bounded by the insertion window, and the port-register bar tightens
+       to 37.0 ps at grade 2.
+     - medium
+     - The clock trials gave no kept gain (DR-53); the trial that moved
+       the tree (1b) put the mean insertion 14 ps outside the window.
+       Synthesis and repair at grade 2 gave 64 to 135 ps on the families
+       (run 18). Sign-off's clock check at grade 2 holds the port registers
+       to 37.0 ps.
+     - ``make path-families`` and ``make clock-tree`` on every trial;
+       sign-off clocks at grade 2 (runs 18 and 19)

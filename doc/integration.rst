@@ -19,31 +19,33 @@ arithmetic, floorplan and grid in the Organettor-CCAL specification.
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/ccal/views/``, and ``make signoff`` rebuilds them from a clean
-checkout. The views are those of release 1.3. Its abstract is byte-equal
-to that of 1.2, 1.1 and 1.0, and its timing models, constraints, netlist,
-parasitics, GDS and chain description replace those of 1.2 (release notes,
-section 1.3). The abstract, the timing models, the constraints and the chain
+checkout. The views are those of release 1.4. Its abstract is byte-equal
+to that of 1.3, 1.2, 1.1 and 1.0, and its timing models, constraints,
+netlist, parasitics, GDS and chain description replace those of 1.3
+(release notes, section 1.3). The abstract, the timing models, the constraints and the chain
 description are also committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%). The GDS (83 MB),
 the netlist (6.9 MB) and the parasitics (72 MB) are built only. The views
 are listed below.
 
-======================  ===========================================================
-File                    Contents
-======================  ===========================================================
-``ccal.gds``            Layout, SRAMs as empty cells of their macro names
-``ccal.lef``            Abstract: outline, pins, M9 supply straps, obstructions on
-                        M1 to M9, with the keep-out free below M8
-``ccal_ss_func.lib``    Timing model at SS 0.63 V 100 C, functional mode
-``ccal_ss_shift.lib``   Timing model at SS, shift mode
-``ccal_ff_func.lib``    Timing model at FF, functional mode
-``ccal_ff_shift.lib``   Timing model at FF, shift mode
-``ccal.v``              Scan-inserted final netlist
-``ccal.spef``           Parasitics of the final layout
-``ccal_func.sdc``       Constraints of the functional mode, as timed at SS
-``ccal_shift.sdc``      Constraints of the shift mode, as timed at SS
-``ccal_chains.txt``     Scan chains: ports, lengths, parities and flop order
-======================  ===========================================================
+========================  ===========================================================
+File                      Contents
+========================  ===========================================================
+``ccal.gds``              Layout, SRAMs as empty cells of their macro names
+``ccal.lef``              Abstract: outline, pins, M9 supply straps, obstructions on
+                          M1 to M9, with the keep-out free below M8
+``ccal_ss_func.lib``      Timing model at SS 0.63 V 100 C, functional mode
+``ccal_ss_shift.lib``     Timing model at SS, shift mode
+``ccal_ff_func.lib``      Timing model at FF, functional mode
+``ccal_ff_shift.lib``     Timing model at FF, shift mode
+``ccal.v``                Scan-inserted final netlist
+``ccal.spef``             Parasitics of the final layout
+``ccal_func.sdc``         Constraints of the functional mode at grade 1, as timed
+                          at SS
+``ccal_func_grade2.sdc``  Constraints of the functional mode at grade 2
+``ccal_shift.sdc``        Constraints of the shift mode, as timed at SS
+``ccal_chains.txt``       Scan chains: ports, lengths, parities and flop order
+========================  ===========================================================
 
 Each timing model is written in a session with its corner and mode alone,
 from the constraints without the driving cell of the clock port, so that the
@@ -127,7 +129,7 @@ Ports                Input (ps)    Output (ps)   Load, driver
 
 The chip's clock tree must meet the block's own insertion delay at ``clk``,
 which the timing models carry. The delay from ``clk`` to the 11,745
-register and 6 SRAM clock pins of the final layout of release 1.3 is given
+register and 6 SRAM clock pins of the final layout of release 1.4 is given
 below, as the late arrivals on sign-off's extraction without derates
 (``make clock-tree``). The register mean stays within 10 ps of release
 1.2's (166.2 ps at SS, 107.9 ps at FF), to which a chip's tree may have been
@@ -136,15 +138,15 @@ balanced, and the report fails outside that window.
 =======  ==========  ===========  ==========  ===========
 Corner   Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =======  ==========  ===========  ==========  ===========
-SS       149.1       172.9        186.3       37.2
-FF       92.6        111.9        121.6       29.0
+SS       153.1       170.5        182.8       29.6
+FF       98.2        112.2        122.6       24.4
 =======  ==========  ===========  ==========  ===========
 
-The tree has 891 buffers, all SLVT, and 152 clock gates, all LVT, and no
-inverter. 10,909 of the registers are behind a gate, and the 80 spare
+The tree has 881 buffers, all SLVT, and 152 clock gates, all LVT, and no
+inverter. The delays do not depend on the grade. 10,909 of the registers are behind a gate, and the 80 spare
 flops are on the ungated tree.
 
-Hold at FF is met with +7.3 ps in the block. Flat
+Hold at FF is met with +7.9 ps in the block at both grades. Flat
 timing of the block inside a chip loses 4 to 6 ps of this margin on the
 block's registers, so the chip's own flat timing must still show that hold
 met.
@@ -182,38 +184,42 @@ the shift simulation of the same netlist and fails on any difference.
 =======
 
 The power of the workload run (bench ``test=workload``) at SS in the
-functional mode, as sign-off computes it for release 1.3 (run 16) and for
-release 1.2 (run 14), is broken down below. All figures are estimates,
-because the SRAMs have placeholder views.
+functional mode, as sign-off computes it for release 1.4 at both grades
+(run 19) and for release 1.3 (run 16), is broken down below. All figures
+are estimates, because the SRAMs have placeholder views.
 
-====================================================  ========  ========  ===================================
-Part                                                  1.3 mW    1.2 mW    Source
-====================================================  ========  ========  ===================================
-Clock tree and clock gates                            2.52      2.59      Sign-off, clock group
-Registers                                             5.52      5.42      Sign-off, sequential group
-Combinational logic                                   7.80      7.91      Sign-off, combinational group
-Logic in all                                          15.84     15.92     Sum of the three groups
-SRAMs, clock energy of their placeholder Liberty      20.63     20.63     Sign-off, macro group, less the row
-                                                                          below
-SRAMs at the specification's figures                  17.00     17.00     2 x 4.0 + 3 x 2.5 + 1.5, added by
-                                                                          sign-off for each macro
-Sign-off total                                        53.48     53.55     Sign-off power
-====================================================  ========  ========  ===================================
+====================================================  =======  =======  ======  ===================================
+Part                                                  1.4 g1   1.4 g2   1.3     Source
+                                                      mW       mW       mW
+====================================================  =======  =======  ======  ===================================
+Clock tree and clock gates                            2.66     2.90     2.52    Sign-off, clock group
+Registers                                             5.47     5.98     5.52    Sign-off, sequential group
+Combinational logic                                   8.59     9.38     7.80    Sign-off, combinational group
+Logic in all                                          16.72    18.27    15.84   Sum of the three groups
+SRAMs, clock energy of their placeholder Liberty      20.63    22.62    20.63   Sign-off, macro group, less the row
+                                                                                below
+SRAMs at the specification's figures                  17.00    17.00    17.00   2 x 4.0 + 3 x 2.5 + 1.5, added by
+                                                                                sign-off for each macro
+Sign-off total                                        54.35    57.89    53.48   Sign-off power
+====================================================  =======  =======  ======  ===================================
 
 The placeholder SRAM Liberty charges clock energy on every edge, and
 sign-off adds the specification's figure of each macro on top of it, so the
 sign-off total counts the SRAMs about twice. The block's power with the
-SRAMs at the specification's figures alone is 15.84 + 17.00 = 32.84 mW in
-release 1.3 (32.92 mW in 1.2), which is the figure to budget on until the
+SRAMs at the specification's figures alone is 16.72 + 17.00 = 33.72 mW in
+release 1.4 at grade 1 (32.84 mW in 1.3), and at grade 2 18.27 mW of logic
+and the SRAMs' figures at 1,351.68 MHz, which the specification does not
+give, which is the figure to budget on until the
 real memories' views replace the placeholders. The logic power by kind of
 cell (registers gated and not, clock trunk, trees below the gates, repair
 and hold buffers, leakage by Vt) is given by ``make power-breakdown`` and in
 the specification, section 12.1.
 
-The static IR drop inside the block in release 1.3 is 1.05% of the 0.63 V
-supply on VDD (6.64 mV) and 1.32% on VSS (8.33 mV; 1.49% and 1.34% in
-1.2), against
-the specification's 2%. It is computed at SS with the sign-off total above
+The static IR drop inside the block in release 1.4 is 1.30% of the 0.63 V
+supply on VDD and 1.33% on VSS at grade 1 and 1.43% and 1.45% at grade 2
+(1.05% and 1.32% in 1.3), against the specification's 2%. With the SRAMs
+10% above the specification's figures at grade 2 it is at most 1.57% and
+1.60% (an estimate). It is computed at SS with the sign-off total above
 as instance currents, SRAMs included with both of their parts, and with
 ideal supplies at the 21 M9 pin shapes of each rail. The chip's grid adds
 its own drop at those pins, and the chip sets its own budget for it.
@@ -255,5 +261,32 @@ constraints where the ports' budgets change and, if a spare flop was used,
 a new chain description. The chain lengths do not change, since the spare
 flops are already on the chains. The abstract stays byte-equal.
 
-The rehearsal of the flow and its figures are in the release notes,
-section 1.4, and run 17.
+The rehearsals of the flow and their figures are in the release notes,
+sections 1.4 and 2.4, and runs 17 and 21.
+
+9 Speed grades
+==============
+
+From release 1.4 one layout serves two speed grades, as listed below. A
+chip carries one instance and runs it at one grade.
+
+=====  ============  =========  ==========================  ============
+Grade  Clock         Period     Constraints                 Logic power
+=====  ============  =========  ==========================  ============
+1      1,228.8 MHz   813.8 ps   ``ccal_func.sdc``           16.72 mW
+2      1,351.68 MHz  739.82 ps  ``ccal_func_grade2.sdc``    18.27 mW
+=====  ============  =========  ==========================  ============
+
+The two constraint files differ in the clock period and in the bound of
+one period on ``rst_n`` alone. The port budgets of section 4 are the same
+absolute figures at both grades, so at grade 2 the chip's side keeps the
+same margins and the block's side has 74 ps less. The shift constraints
+serve both grades and bound ``rst_n`` by grade 2's period. The timing
+models carry no period and serve both grades; the chip's timing applies
+the grade's clock. The insertion delay and the hold margin of section 4
+are the same at both grades. The block meets setup at grade 2 with
++15.8 ps at SS and at grade 1 with +89.7 ps.
+
+The control, status and interrupt paths keep 57.8 ps of setup at grade 2
+(131.8 ps at grade 1), so that a later metal-only change of about release
+1.1's size can still close at grade 2 (section 8).

@@ -6,10 +6,129 @@
 Organettor-CCAL release notes
 ==============================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Release
+-----------
+
+Organettor-CCAL 1.4 is a new layout of the ``ccal`` hard macro from
+synthesis that serves two speed grades: grade 1 at 1,228.8 MHz, as before,
+and grade 2 at 1,351.68 MHz. The ports behave cycle for cycle as in 1.3,
+and the outline, pins, pin order, supply straps, keep-out, macro places,
+abstract and spare islands are those of 1.3, so a chip that holds the
+abstract keeps its floorplan. Release 1.4 is commit RELEASE_COMMIT. It was
+built by ``make signoff`` from an empty build folder and signed off at both
+grades on that build, and the release runs of both sign-off configurations
+and the continuous-integration run passed at that commit (run 19). The
+changes are described in the specification, section 14.
+
+1.2 Changes
+-----------
+
+* The constraints take the clock period from ``CCAL_PERIOD`` (grade 1 by
+  default). The clock and the bound of one functional period on
+  ``rst_n`` follow it; the port budgets, uncertainty, drivers and loads do
+  not change.
+* The layout is built at grade 2: synthesis and every repair time the
+  design at 739.82 ps, and the Vt recovery keeps 20 ps on grade 2 timing.
+  SLVT is 15.2 % of the logic cells (8.0 % in 1.3).
+* The control, status and interrupt cones and the ``sts_*`` paths keep
+  40 ps of setup at grade 2, so that a metal-only change of release 1.1's
+  size closes at the faster grade.
+* ``signoff/ccal_grade2.toml`` signs the layout off at grade 2 with its
+  own design file, so that the bench and the power workload run at
+  739.82 ps.
+* The RTL, the bench and the spare islands are those of 1.3.
+
+1.3 What the chip must take
+---------------------------
+
+The views are listed below against those of 1.3.
+
+==========================  ========================  ===============================================
+View                        Against 1.3               What the chip must do
+==========================  ========================  ===============================================
+``ccal.lef``                Byte-equal                Nothing
+``ccal.gds``                New layout                Take the 1.4 GDS
+``ccal.v``, ``ccal.spef``   New                       Take the 1.4 netlist and parasitics
+``ccal_*.lib`` (4)          Written from the 1.4      Take the 1.4 models, which serve both grades
+                            layout
+``ccal_func.sdc``           Grade 1, port delays      Grade 1 chips take it
+                            referenced to other
+                            registers
+``ccal_func_grade2.sdc``    New: grade 2, 739.82 ps   Grade 2 chips take it in place of
+                            and its ``rst_n`` bound   ``ccal_func.sdc``
+``ccal_shift.sdc``          ``rst_n`` bound of one    Take it for shift at either grade
+                            grade 2 period
+``ccal_chains.txt``         New order, same lengths   Generate the scan patterns again from the 1.4
+                            (5 x 1,468, 3 x 1,467)    description
+==========================  ========================  ===============================================
+
+The timing models hold no period, so one SS and one FF model of each mode
+serve both grades; the grade's constraints give the clock. The register
+mean clock insertion delay, to which the chip's tree is balanced, is
+170.5 ps at SS and 112.2 ps at FF at both grades, against 172.9 ps and
+111.9 ps in 1.3 and inside the window of 10 ps around 166.2 ps and
+107.9 ps. The tree has 881 SLVT buffers and 152 clock gates.
+
+The table below gives the power at the workload, SS, functional mode, by
+sign-off (the SRAM figures are estimates, integration notes, section 6).
+
+=========================================  ========  ===========  ===========
+Figure                                     1.3       1.4 grade 1  1.4 grade 2
+=========================================  ========  ===========  ===========
+Logic (sign-off total less the SRAMs)      15.84 mW  16.72 mW     18.27 mW
+  clock tree                               2.52 mW   2.66 mW      2.90 mW
+  registers                                5.52 mW   5.47 mW      5.98 mW
+  combinational and buffers                7.80 mW   8.59 mW      9.38 mW
+SRAMs, sign-off (Liberty clock energy and  37.63 mW  37.63 mW     39.62 mW
+specification figures)
+Sign-off total                             53.48 mW  54.35 mW     57.89 mW
+=========================================  ========  ===========  ===========
+
+Sign-off's static drop is 1.30 % on VDD and 1.33 % on VSS at grade 1 and
+1.43 % and 1.45 % at grade 2, with the SRAMs at the specification's
+figures for 1,228.8 MHz. With the SRAMs 10 % higher at grade 2 the drop is
+at most 1.57 % and 1.60 % (an estimate, specification, section 14.5).
+
+1.4 Slack kept for metal-only changes
+-------------------------------------
+
+The control, status and interrupt cones have 57.8 ps of setup at grade 2
+and 131.8 ps at grade 1 on sign-off's extraction, worst on
+``sts_irq_clear`` to ``irq_q``. The rest of the design has 15.8 ps at
+grade 2. A metal-only change is made by the flow of the specification,
+section 13.5, on the release rebuilt and checked against
+``eco/release_1_4.sha256``, and is signed off at both grades
+(``signoff/ccal_rehearsal.toml`` and ``signoff/ccal_rehearsal_grade2.toml``).
+The rehearsal of 1.3's change on the 1.4 layout and its figures are in run
+21: REHEARSAL_NOTE
+
+1.5 Sign-off
+------------
+
+SIGNOFF_EXCERPT
+
+1.6 Known limitations
+---------------------
+
+The limitations of 1.3 (section 2.6) stand, with the following changes.
+
+* Setup at grade 2 is +15.8 ps at SS; at grade 1 it is +89.7 ps. Hold at
+  FF is +7.9 ps at both grades.
+* No clock lever was kept: the tree builder put a root buffer of its own
+  at the clk pin over each scripted root (run 18).
+* The farthest register from a spare island is 24.2 um (22.8 um in 1.3).
+* The SRAMs' power at grade 2 is not known; the drop is bounded with 10 %
+  more than the specification's figures.
+* The whole-die DRC markers of LIG.LISD.S.7 and V0.S.1 in the spare
+  islands lie in the islands' tie cells, as on every tie cell (run 20).
+
+2 Release 1.3
+=============
+
+2.1 Release
 -----------
 
 Organettor-CCAL 1.3 is a new layout of the ``ccal`` hard macro from
@@ -23,7 +142,7 @@ signoff`` from an empty build folder, and the release run of the sign-off
 and the continuous-integration run passed at that commit (run 16). The
 changes are described in the specification, section 13.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 * 40 spare islands ``u_spare[0]`` to ``u_spare[39]``, 880 cells (1.7 % of
@@ -42,7 +161,7 @@ changes are described in the specification, section 13.
   1.2). Clock-tree buffers stand within half a strap pitch of an M9 ground
   strap.
 
-1.3 What the chip must take
+2.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -84,7 +203,7 @@ Block with the SRAMs at the                32.92 mW  32.84 mW
 specification's figures alone
 =========================================  ========  ========
 
-1.4 Metal-only changes
+2.4 Metal-only changes
 ----------------------
 
 A change after the chip's base layers are released is requested as a
@@ -120,7 +239,7 @@ Own checks                             bench, scan shift, reset and island-site
                                        check pass
 =====================================  ==============================================
 
-1.5 Sign-off
+2.5 Sign-off
 ------------
 
 The release run at d7a1628, on the build of the clean ``make signoff`` at
@@ -143,10 +262,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.844 mW. Setup is
 +14.7 ps at SS and hold +7.3 ps at FF. The other figures are given in the
 README and in run 16 (``runs/run16_release_1_3.rst``).
 
-1.6 Known limitations
+2.6 Known limitations
 ---------------------
 
-The limitations of 1.2 (section 2.5) stand, with the following changes.
+The limitations of 1.2 (section 3.5) stand, with the following changes.
 
 * Setup slack at SS is +14.7 ps (+17.7 ps in 1.2) and hold at FF +7.3 ps
   (+9.7 ps). The worst family loses its margin mostly in the gated tree
@@ -161,10 +280,10 @@ The limitations of 1.2 (section 2.5) stand, with the following changes.
   in the rules found on 1.1; LIG.LISD.S.7 and V0.S.1 have more, many of
   them in the spare islands, and none was fixed (run 16).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Organettor-CCAL 1.2 is a new layout of the ``ccal`` hard macro from
@@ -178,7 +297,7 @@ from an empty build folder, and the release run of the sign-off and the
 continuous-integration run passed at that commit (run 14). The changes are
 described in the specification, section 12.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 * 152 clock gates in place of 82. The lanes' product pipeline and read
@@ -197,7 +316,7 @@ described in the specification, section 12.
   registers of the lanes keep their names, and the slicing script is
   unchanged.
 
-2.3 What the chip must take
+3.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -237,7 +356,7 @@ Block with the SRAMs at the                37.55 mW  32.92 mW
 specification's figures alone
 =========================================  ========  ========
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 The release run at aa5823d, on the build of the clean ``make signoff`` at
@@ -260,10 +379,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.921 mW. Setup is
 +17.7 ps at SS and hold +9.7 ps at FF. The other figures are given in the
 README and in run 14 (``runs/run14_release_1_2.rst``).
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
-The limitations of 1.1 (section 3.6) stand, with the following changes.
+The limitations of 1.1 (section 4.6) stand, with the following changes.
 
 * Setup slack at SS is +17.7 ps (+28.6 ps in 1.1), because the Vt recovery
   spends the slack above 10 ps on paths through swapped cells. Hold at FF
@@ -275,10 +394,10 @@ The limitations of 1.1 (section 3.6) stand, with the following changes.
   gate monitor (``make gating-sim``), not by the bench. Mutants 96, 104 and
   108 survive as before (``tb/README.rst``).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Organettor-CCAL 1.1 adds one control field, ``irq_error_mask``, to the
@@ -292,7 +411,7 @@ sign-off and the continuous-integration run passed at 60d72c0 (run 11). The port
 in the Organettor-CCAL interface document, and the ECO in the
 specification, section 11.
 
-3.2 Change at the ports
+4.2 Change at the ports
 -----------------------
 
 Control packet bits 37:34 are ``irq_error_mask`` (reset 4'b0000). Bit i at 1
@@ -303,7 +422,7 @@ source that leaves them at 0 sees the block of 1.0, cycle for cycle. A
 source that wrote anything else there now masks those flags' interrupts,
 and must write 0 to keep the 1.0 behaviour.
 
-3.3 ECO
+4.3 ECO
 -------
 
 The 1.0 layout is rebuilt from its frozen RTL and scripts and must match
@@ -328,10 +447,10 @@ Nets rerouted                288    The patch's nets and the neighbours that the
 Each mask register joins a different chain among 1 to 7, so chains 0 to 4
 now hold 1,458 flops and chains 5 to 7 hold 1,457.
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
-The views of 1.1 are built and checked as those of 1.0 (section 4.2). The
+The views of 1.1 are built and checked as those of 1.0 (section 5.2). The
 table below says which changed.
 
 =========================  ========================  ===============================================
@@ -350,7 +469,7 @@ View                       Against 1.0               What the chip must do
                            inverting
 =========================  ========================  ===============================================
 
-3.5 Sign-off
+4.5 Sign-off
 ------------
 
 The sign-off of release 1.1 reads the ECO layout, the resynthesized netlist
@@ -371,10 +490,10 @@ Setup (+28.6 ps at SS) and hold (+9.1 ps at FF, +27.0 ps at SS) equal those
 of 1.0. The other figures of both releases are given in the README and in
 run 11 (``runs/run11_release_1_1.rst``).
 
-3.6 Known limitations
+4.6 Known limitations
 ---------------------
 
-The limitations of 1.0 (section 4.4) stand, with the following changes.
+The limitations of 1.0 (section 5.4) stand, with the following changes.
 
 * The flow's KLayout deck was run over the whole die section by section,
   every section to its end, on the GDS of both releases (run 10). Its
@@ -389,10 +508,10 @@ The limitations of 1.0 (section 4.4) stand, with the following changes.
   power with the SRAMs at the specification's figures alone is 37.55 mW
   (integration notes, section 6).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Organettor-CCAL 1.0 is the routed ``ccal`` hard macro, released at commit
@@ -405,7 +524,7 @@ those recorded by run 8. The ports are defined in the
 Organettor-CCAL interface document, and the block's placement, timing,
 reset and power in the Organettor-CCAL integration notes.
 
-4.2 Hand-off views
+5.2 Hand-off views
 ------------------
 
 ``make views`` writes the views into ``build/ccal/views/``, and ``make
@@ -442,7 +561,7 @@ The abstract, the four timing models, both constraints files and the chain
 description are committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%).
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Run 9 ended as follows, with every own check of the target passing on
@@ -483,7 +602,7 @@ Mutants caught, all and control    26/30, 14/20        29/30, 17/20
 Fault entries caught               each                11 of 11
 =================================  ==================  ================================================
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
 The following items are open in 1.0.

@@ -863,7 +863,7 @@ Status ports                    From ``sts_irq_clear``; to ``sts_busy``,
 Their fan-in takes in the packet decode and commit enable of the ingest,
 the error and done events of the ingest and output units and the busy
 flags of every unit. The flow settings name the registers and ports by
-pattern (``RECOVER_CONE_REGISTERS``, ``RECOVER_CONE_PORTS``), and the
+pattern (``CONE_REGISTERS``, ``CONE_PORTS``), and the
 recovery stage's log gives the cones' worst setup slack before and after
 the swaps. It fails if a pattern matches nothing or a cone is left short.
 
@@ -917,7 +917,8 @@ Routing         The changed nets are routed on M2 to M7 in a copy of the
 Timing          The touched paths are timed on the flow's extraction at SS and
                 FF. Ends under the repair margins take an island's SLVT
                 buffer or hold delay cell in a second round, kept if it
-                misses the margins by less.
+                misses the margins by less. A negative touched slack in
+                the round kept stops the change.
 Sign-off        ``signoff/ccal_rehearsal.toml``: the locked limits,
                 ``[frozen]`` against the rebuilt release with
                 ``keep = ["base_layers", "pins", "pin_order", "outline"]``,
@@ -942,3 +943,112 @@ the mask changes the interrupt register ``irq_q`` on the ``sts_irq`` port
 path ahead of the clear. With the field at 0 the block is the block of 1.3,
 cycle for cycle. The rehearsal is not released, and its figures are in its
 run record.
+
+14 Release 1.4
+==============
+
+14.1 Speed grades
+-----------------
+
+The chip adds a second speed grade at eleven times the sample rate. It
+carries one instance of this block, so one layout serves both grades.
+Release 1.4 is a new layout from synthesis with the function, abstract and
+spare islands of 1.3. A calibration pass of 128 solves at 434 cycles takes
+45.2 us at grade 1 and 41.1 us at grade 2. The grades are listed below.
+
+=====  ============  =========  ========================================  =================
+Grade  Clock         Period     Sign-off configuration                    Logic power goal
+=====  ============  =========  ========================================  =================
+1      1,228.8 MHz   813.8 ps   ``signoff/ccal.toml``, ``design.json``    17.4 mW
+2      1,351.68 MHz  739.82 ps  ``signoff/ccal_grade2.toml``,             19.1 mW
+                                ``design_grade2.json``
+=====  ============  =========  ========================================  =================
+
+The logic power is the workload's power at SS less the SRAM macros. Grade
+2's goal is grade 1's energy of 14.16 pJ a cycle at the faster clock. Both
+configurations hold the locked limits, whose period is a ceiling that the
+faster clock meets. Grade 2's also bounds the period at 0.73982 ns, and
+its design file differs from ``design.json`` in the clock only, so that
+every bench run and the power workload run at 739.82 ps. The bench passes
+at 434 cycles a solve at both grades.
+
+14.2 Constraints
+----------------
+
+Each mode keeps one SDC. The period is read from ``CCAL_PERIOD`` (ps) and
+is grade 1's when that is unset. The clock and the bound of one
+functional period on ``rst_n``, in both modes, follow it. The uncertainty,
+derates, drivers, loads and port budgets keep their absolute figures,
+since the FFT, the front end and the radio controller stay where they
+are. The time left inside the block is given below (ps).
+
+=================  ======  =======  =======
+Ports              Budget  Grade 1  Grade 2
+=================  ======  =======  =======
+``s_axis_*``       285     528.8    454.8
+``m_axis_*``       325     488.8    414.8
+``sts_*``          450     363.8    289.8
+=================  ======  =======  =======
+
+Sign-off holds the clock arrival of the port registers within 5 % of the
+period (or 30 ps) of the mean, 40.7 ps at grade 1 and 37.0 ps at grade 2.
+Shift stays at 100 MHz. The layout flow builds at grade 2 (``make``
+exports ``CCAL_PERIOD = 739.82``), and each sign-off configuration sets
+the period in its modes' variables.
+
+14.3 Layout
+-----------
+
+The floorplan script, outline, pins and pin order, keep-out, macro places,
+supply grid, slicing script and island grid are those of 1.3, and the
+abstract is byte-equal to 1.3's. Synthesis and every repair time the
+design at grade 2, which binds setup, so they choose the cells, drives and
+thresholds for it. Hold is the same at both grades. The Vt recovery works
+on grade 2 timing and keeps 20 ps; grade 1 is then read on the same
+layout.
+
+The levers of the plan were measured on grade 2 timing (run 18). They are
+listed below with the gain of the families' worst setup slack at SS on
+the flow's extraction.
+
+==========================  ======================================  ===============  ======
+Lever                       Trial                                   Gain             Kept
+==========================  ======================================  ===============  ======
+Vt and drive                Synthesis and repair at 739.82 ps,      64 to 135 ps     yes
+                            SLVT chosen by the repair
+Clock                       Scripted root at the sinks' centroid    -5.4 ps at the   no
+                                                                    tree
+Clock                       Tree builder's useful skew, 20 ps       0                no
+Clock                       Scripted root under the clk pin         -2 to 23 ps,     no
+                                                                    insertion out
+                                                                    of the window
+Placement                   Not tried                               --               --
+RTL within stages           Not tried                               --               --
+==========================  ======================================  ===============  ======
+
+Vt and drive closed grade 2 alone, so placement and the RTL were left as
+in 1.3. In each clock trial the tree builder put a root buffer of its own
+at the clk pin, so the trunk stays the builder's, and the clock-tree report
+records its shape (root buffer and the gates by level) on every build.
+
+14.4 Slack kept for changes
+---------------------------
+
+The control, status and interrupt cones of section 13.4 keep 40 ps of
+setup at grade 2, so that a metal-only change of release 1.1's size closes
+at the faster grade. The repairs after the clock tree and after global
+routing add the margin to the cones' paths while they run, the routed
+repair round repairs a cone under it by a setup pass of its own, and the
+Vt recovery fails when a cone ends under 40 ps. The flow settings name
+the cones (``CONE_REGISTERS``, ``CONE_PORTS``) and the margin
+(``CONE_MARGIN``).
+
+14.5 Power and drop
+-------------------
+
+The SRAM powers of the locked limits are the specification's at
+1,228.8 MHz, and at grade 2 the SRAMs take about 10 % more. Sign-off's
+drop at grade 2 counts them at the locked figures. ``make ir-estimate``
+bounds the drop with the SRAMs 10 % higher by sign-off's drop times 1.1,
+since the static drop of the grid is linear in the currents and each
+current adds to the drop at every node. Both must stay at most 2 %.

@@ -994,9 +994,12 @@ ci:
 	cd $(ROOT) && /usr/bin/python3 -m pytest -q tests
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal.toml \
 	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml \
+	    --only lock,design,bench --out $(CI_OUT)/function_grade2
 	$(MAKE) ci-flow
 	$(MAKE) place early-def
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal.toml --early $(BUILD)/placed.def
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml --early $(BUILD)/placed.def
 	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad gating-sim gating-sim-bad
 	$(MAKE) equiv

@@ -14,9 +14,10 @@ recover final gds views``, each stage starting from the database that the stage
 before it saved, and ``make signoff`` runs all of them from a clean build
 folder and then the sign-off run. On 8 threads each stage takes seconds
 to a few minutes and the whole build about ten minutes. A full sign-off
-run takes 9 to 16 minutes, and ``make signoff`` took 36.8 minutes in run
-16, with another sign-off run beside it for a while (30.7 minutes in run
-14).
+run takes 9 to 16 minutes alone. From release 1.4 ``make signoff`` runs
+the sign-off of both grades side by side and took 44.4 minutes in run
+19, with a rehearsal sign-off beside it for the last 20 minutes (36.8
+minutes in run 16 with one grade).
 
 2 Runs
 ======
@@ -56,6 +57,12 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 15   trial 3, GDS         +14.7     0     +7.3     0 (1,068)   0 / 0      8,779         56.1
 16   release 1.3          +14.7     0     +7.3     0 (1,068)   0 / 0      8,779         56.1
 17   metal-only change    +14.7     0     +7.3     -- [#]_     0 / 0      8,779         56.1
+18   trial 0, grade 2     +21.7     0     +8.6     0 (724)     0 / 0      8,964         --
+18   trials 1 to 2 [#]_   --        --    --       --          0 / --     --            --
+19   release 1.4, g. 2    +15.8     0     +7.9     0 (835)     0 / 0      8,947         56.7
+19   release 1.4, g. 1    +89.7     0     +7.9     0 (835)     0 / 0      8,947         56.7
+20   whole-die DRC        --        --    --       --          record     --            --
+21   metal-only change    +15.8     0     +7.7     --          0 / 0      8,947         56.7
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -71,6 +78,9 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] Sign-off's slack, power, electrical and IR checks only; trials 1 and
    2 of run 15 are in its record.
 .. [#] 41 nets routed in a copy with every other net frozen.
+.. [#] The flow's extraction only; their figures are in the run record.
+   From run 18 the overflow column gives the global route's last count of
+   tracks over the adjusted capacity.
 
 3 Records
 =========
@@ -115,4 +125,12 @@ run15_spare_trials.rst     Release 1.3 trials: spare islands, drop at a rail
 run16_release_1_3.rst      Release 1.3: clean build, sign-off, release run
 run17_metal_rehearsal.rst  Metal-only change rehearsed on the rebuilt 1.3
                            release (DR-49, DR-51)
+run18_grade2_trials.rst    Release 1.4 trials: the levers of grade 2, the
+                           cones' margin (DR-53, DR-56, DR-58)
+run19_release_1_4.rst      Release 1.4: clean build, sign-off at both grades,
+                           release runs (DR-44, DR-56, DR-57)
+run20_drc_1_4.rst          Whole-die DRC of 1.4 and the markers by cell
+                           (DR-52)
+run21_metal_1_4.rst        Metal-only change rehearsed on release 1.4 at
+                           both grades (DR-54, DR-55)
 =========================  ==================================================

@@ -30,17 +30,32 @@ ccal_grade2,synth_cells,47245
 ccal_grade2,timed_endpoints,48354
 ccal_grade2,wire_length_um,437124
 ccal_rehearsal,bench_solve_cycles,434
-ccal_rehearsal,cell_area_um2,8778.98
+ccal_rehearsal,cell_area_um2,8947.44
 ccal_rehearsal,core_area_um2,23223.7
 ccal_rehearsal,die_area_um2,30024.9
 ccal_rehearsal,excepted_endpoints,16
 ccal_rehearsal,exceptions,6
-ccal_rehearsal,hold_slack_ns,0.007337
-ccal_rehearsal,logic_power_mw,15.8471
+ccal_rehearsal,hold_slack_ns,0.007694
+ccal_rehearsal,logic_power_mw,16.7269
 ccal_rehearsal,max_delays_ns,0.8138
 ccal_rehearsal,period_ns,0.8138
-ccal_rehearsal,power_mw,53.4812
-ccal_rehearsal,setup_slack_ns,0.014676
-ccal_rehearsal,synth_cells,46071
+ccal_rehearsal,power_mw,54.3571
+ccal_rehearsal,setup_slack_ns,0.089732
+ccal_rehearsal,synth_cells,47380
 ccal_rehearsal,timed_endpoints,48362
-ccal_rehearsal,wire_length_um,437940
+ccal_rehearsal,wire_length_um,438054
+ccal_rehearsal_grade2,bench_solve_cycles,434
+ccal_rehearsal_grade2,cell_area_um2,8947.44
+ccal_rehearsal_grade2,core_area_um2,23223.7
+ccal_rehearsal_grade2,die_area_um2,30024.9
+ccal_rehearsal_grade2,excepted_endpoints,16
+ccal_rehearsal_grade2,exceptions,6
+ccal_rehearsal_grade2,hold_slack_ns,0.007694
+ccal_rehearsal_grade2,logic_power_mw,18.2732
+ccal_rehearsal_grade2,max_delays_ns,0.73982
+ccal_rehearsal_grade2,period_ns,0.73982
+ccal_rehearsal_grade2,power_mw,57.8891
+ccal_rehearsal_grade2,setup_slack_ns,0.015752
+ccal_rehearsal_grade2,synth_cells,47380
+ccal_rehearsal_grade2,timed_endpoints,48362
+ccal_rehearsal_grade2,wire_length_um,438054

@@ -663,8 +663,8 @@ findings are listed below.
        island without tie cells would carry fewer markers per cell than
        the rest of the die; that would make a change re-tie inputs across
        islands, and was not done.
-     - ``make drc-pairs`` on 1.3 and ``make drc-full`` on 1.4 (runs 19
-       and 20)
+     - ``make drc-pairs`` on 1.3 and ``make drc-full`` and ``drc-pairs`` on
+       1.4 (run 20)
    * - DR-53
      - Setup, hold and arrival spread fell release by release, the tree
        builder picked the root's shape between builds, and the worst
@@ -685,15 +685,28 @@ findings are listed below.
      - The project's own equivalence script gave no answer on an edited
        netlist and was not run on the rehearsal.
      - low
-     - See the release 1.4 rehearsal record for the script's result on the
-       changed netlist and what it can decide.
-     - The script on the 1.4 rehearsal's changed netlist (run 21)
+     - Two causes were found. The spare flops that carry the new registers
+       keep their spare names, so the checker cannot pair them, and the
+       checker gives no answer on 4 threads even on a full build's final
+       netlist, which it proves on 8 in 30 s. ``make metal-equiv`` renames
+       those flops from the spare map, and the script's help states that
+       it decides a full build's final netlist and a change's with the
+       rename map on 8 threads or more; an undecided verdict fails. On the
+       1.4 rehearsal it proved the changed netlist equal to the patched
+       RTL.
+     - ``make metal-equiv`` on the 1.4 rehearsal's changed netlist (run 21)
    * - DR-55
      - The metal edit's guards against a moved or resized cell and its
        stop on a negative touched slack had never been seen to fail.
      - low
-     - Each fault is planted in a copy and each stop is seen.
-     - ``make metal-*-bad`` targets (run 21)
+     - ``metal-edit-moved-bad`` and ``metal-edit-resized-bad`` move one
+       placed cell by three sites, or give one used spare its other drive,
+       after the entries and before the guard reads the database, and
+       ``metal-timing-bad`` raises the setup uncertainty 50 ps past the
+       touched slack (a margin would not change the slack). Each stage
+       stopped, on the 1.3 and the 1.4 rehearsal's data.
+     - ``make metal-edit-moved-bad``, ``metal-edit-resized-bad`` and
+       ``metal-timing-bad`` (run 21)
    * - DR-56
      - The control, status and interrupt cones had 45.3 ps at grade 1 on
        1.3, which is -28.7 ps at grade 2, and no stage aimed at them.

@@ -17,7 +17,7 @@ synthesis that serves two speed grades: grade 1 at 1,228.8 MHz, as before,
 and grade 2 at 1,351.68 MHz. The ports behave cycle for cycle as in 1.3,
 and the outline, pins, pin order, supply straps, keep-out, macro places,
 abstract and spare islands are those of 1.3, so a chip that holds the
-abstract keeps its floorplan. Release 1.4 is commit RELEASE_COMMIT. It was
+abstract keeps its floorplan. Release 1.4 is commit a6813e5. It was
 built by ``make signoff`` from an empty build folder and signed off at both
 grades on that build, and the release runs of both sign-off configurations
 and the continuous-integration run passed at that commit (run 19). The
@@ -103,12 +103,28 @@ section 13.5, on the release rebuilt and checked against
 ``eco/release_1_4.sha256``, and is signed off at both grades
 (``signoff/ccal_rehearsal.toml`` and ``signoff/ccal_rehearsal_grade2.toml``).
 The rehearsal of 1.3's change on the 1.4 layout and its figures are in run
-21: REHEARSAL_NOTE
+21: 19 spares, 40 nets rerouted, every other net byte-equal to the
+release, no cell added, removed, moved or resized, SIGNOFF PASS at both
+grades, and +74.1 ps of setup on the touched paths at grade 2.
 
 1.5 Sign-off
 ------------
 
-SIGNOFF_EXCERPT
+The clean ``make signoff`` at 6f241d5 (same build inputs as a6813e5) ran
+both configurations side by side on one build, and every own check
+passed. Its last lines::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  faults       13 of 13 items passed, 765 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccal: 31 passed; not applicable: frozen, antenna, levels
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS ccal_grade2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a6813e5 ``signoff run ... --release`` passed for both configurations
+on that build. Grade 1's goal ``logic_power_mw`` reads 16.723 mW (at most
+17.4); grade 2's reads 18.269 mW (at most 19.1) with ``period_ns`` 0.73982.
+The other figures are in the README and in run 19.
 
 1.6 Known limitations
 ---------------------

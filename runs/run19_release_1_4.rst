@@ -120,7 +120,18 @@ margin of 200 ps (on trial 0's layout of run 18)::
 5 Release runs
 ==============
 
-RELEASE_RUNS_SECTION
+At a6813e5, which adds documents, run records and the rehearsal's
+figures to the same build inputs, ``signoff run ... --release`` ran on the
+build of the second ``make signoff``, one configuration after the other::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccal_grade2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  faults       13 of 13 items passed, 79 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccal: 31 passed; not applicable: frozen, antenna, levels
+
+``.ci/run`` passed in a fresh clone at a6813e5 with an empty HOME in
+10 min 25 s, with the grade 2 bench and early sign-off added.
 
 6 Not run or not met
 ====================

@@ -1,80 +1,115 @@
 # Organettor-CCAL
 
 Organettor-CCAL (`ccal`) is the coupler-network de-embedding calibrator of the
-64T64R digital front end: one flat ASAP7 hard macro at 1,228.8 MHz with six
-SRAMs and about 50,000 placed logic cells. It takes loopback captures and
-coupler matrices on an AXI4-Stream input, correlates them against the PRBS
-pilot, accumulates the normal equations of each group of four antenna chains
-on four shared complex 18 x 18 lanes, solves them by LDL^H factorization, and
-sends eight 24-bit complex responses per subband on an AXI4-Stream output.
+64T64R digital front end: one flat ASAP7 hard macro with six SRAMs and about
+50,000 placed logic cells, signed off at two speed grades on one layout,
+1,228.8 MHz (grade 1) and 1,351.68 MHz (grade 2). It takes loopback captures
+and coupler matrices on an AXI4-Stream input, correlates them against the
+PRBS pilot, accumulates the normal equations of each group of four antenna
+chains on four shared complex 18 x 18 lanes, solves them by LDL^H
+factorization, and sends eight 24-bit complex responses per subband on an
+AXI4-Stream output.
 
 ![Routed ccal](doc/figures/ccal_routed.png)
 
-Routed layout of release 1.3 (run 16, commit d7a1628): capture buffers and
-correlation store in the west column, coupler stores facing across a
-channel on the south edge, the workspace east of them, the empty keep-out
-in the southeast corner, and the 40 spare-cell islands framed in yellow.
+Routed layout of release 1.4 (run 19, the build of `make signoff` at
+5c57a5f): capture buffers and correlation store in the west column,
+coupler stores facing across a channel on the south edge, the workspace
+east of them, the empty keep-out in the southeast corner, and the 40
+spare-cell islands framed in yellow.
 
 ## Releases
 
 | Release | Commit | Content |
 |---|---|---|
+| 1.4 | a6813e5 | Speed grade 2 at 1,351.68 MHz beside grade 1 on one layout: constraints with the period as a variable, a sign-off configuration for each grade, synthesis and repair at grade 2, control and status cones kept at 40 ps for metal-only changes; new layout from synthesis, same function, abstract and spare islands |
 | 1.3 | d7a1628 | 40 islands of spare cells (880 cells) for metal-only changes, and the scripted flow that makes such a change, rehearsed on the released layout; chains ordered within clock-gate subtrees (hold buffers 5,490 to 1,610); new layout from synthesis, same function and abstract |
 | 1.2 | aa5823d | Logic power from 20.55 to 15.92 mW at 1,228.8 MHz: 152 clock gates by register group, Vt recovery after routing; new layout from synthesis, same abstract |
 | 1.1 | 60d72c0 | Error interrupt masks (`irq_error_mask`, control bits 37:34), made as a functional ECO on the routed 1.0 layout; same abstract |
 | 1.0 | a3945e0 | RTL frozen at 3352733 (LANES = 4), layout, hand-off views |
 
-`rtl/`, `tb/` and the rest of the tree hold release 1.3, and `make signoff`
+`rtl/`, `tb/` and the rest of the tree hold release 1.4, and `make signoff`
 builds it. An earlier release is built by `git checkout COMMIT` and `make
-signoff` in a clean clone with an empty build folder: 1.2 at aa5823d, 1.1
-at 60d72c0 (which rebuilds the 1.0 layout, checks its digests and applies
-the ECO from the patches in `eco/` of that commit) and 1.0 at a3945e0. The
-release notes are `doc/release_notes.rst`.
+signoff` in a clean clone with an empty build folder: 1.3 at d7a1628, 1.2
+at aa5823d, 1.1 at 60d72c0 (which rebuilds the 1.0 layout, checks its
+digests and applies the ECO from the patches in `eco/` of that commit) and
+1.0 at a3945e0. The release notes are `doc/release_notes.rst`.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the full sign-off run of each release, built by `make signoff` from a
-clean build folder: release 1.3 at c819070 (the same build inputs as
-d7a1628, run 16), release 1.2 at e8a5fd1 (run 14) and release 1.1 at 17d44b9
-(run 11), unless the row names another source.
+of the full sign-off runs of release 1.4 at both grades on the one layout,
+built by `make signoff` from a clean build folder at 6f241d5
+(run 19), and of release 1.3 at c819070 (run 16), unless the row names
+another source. Where one figure serves both grades it stands in the grade
+1 column.
 
-| Target | Limit | 1.3 (run 16) | 1.2 (run 14) | 1.1 (run 11) | Source |
+| Target | Limit | 1.4 grade 1 | 1.4 grade 2 | 1.3 (run 16) | Source |
 |---|---|---|---|---|---|
-| Logic power, workload at SS (total less SRAMs) | <= 17.4 mW (from 1.2) | 15.84 mW | 15.92 mW | 20.55 mW | sign-off goals, power |
-| Setup, SS 0.63 V 100 C, 5% OCV, extracted | 813.8 ps, slack >= 0 | +14.7 ps, TNS 0 | +17.7 ps | +28.6 ps | sign-off slack |
-| Hold, FF and SS | slack >= 0 | +7.3 ps (FF), +21.3 ps (SS) | +9.7, +24.7 ps | +9.1, +27.0 ps | sign-off slack |
-| Shift mode at 10 ns | slack >= 0 | +76.9 ps setup (SS, the `rst_n` recovery bound of one functional period), +7.3 ps hold (FF) | +6.79 ns (worst scan path), +9.7 ps | +6.80 ns, +9.1 ps | sign-off slack |
-| Port budgets, skew at port registers | locked limits | pass | pass | pass | sign-off sdc, clocks |
+| Clock | 1,228.8 MHz; grade 2 1,351.68 MHz | 813.8 ps | 739.82 ps (goal `period_ns` <= 0.73982) | 813.8 ps | sign-off goals |
+| Logic power, workload at SS (total less SRAMs) | <= 17.4 mW; grade 2 <= 19.1 mW | 16.72 mW | 18.27 mW | 15.84 mW | sign-off goals, power |
+| Setup, SS 0.63 V 100 C, 5% OCV, extracted | slack >= 0 | +89.7 ps | +15.8 ps | +14.7 ps | sign-off slack |
+| Setup before and after the Vt recovery | none | -- | +15.60 ps before, +15.75 ps after | +14.675, +14.677 ps (grade 1) | `make slack-before-recovery` |
+| Hold, FF and SS | slack >= 0 | +7.9 ps (FF), +24.6 ps (SS), both grades | | +7.3, +21.3 ps | sign-off slack |
+| Shift mode at 10 ns | slack >= 0 | +97.2 ps setup (SS, the `rst_n` bound of one grade 1 period), +7.9 ps hold | +23.2 ps setup (grade 2's bound) | +76.9 ps, +7.3 ps | sign-off slack |
+| Port budgets, skew at port registers | locked limits; 40.7 ps, grade 2 37.0 ps | pass, 13.7 ps (SS) | pass, 13.7 ps of 37.0 | pass | sign-off sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | sign-off electrical |
-| Throughput at LANES = 4 | <= 480 cycles a solve | 434 | 434 | 434 | bench `test=workload` |
-| Instances | about 50,000 (limit 100,000) | 45,550 synthesized, 50,386 placed logic cells | 44,936, 53,431 | 49,073, 56,051 | sign-off size; `scripts/check_floorplan.tcl` |
+| Throughput at LANES = 4 | <= 480 cycles a solve | 434 | 434 (bench at 739.82 ps) | 434 | bench `test=workload` |
+| Instances | about 50,000 (limit 100,000) | 47,245 synthesized, 52,044 placed logic cells | same layout | 45,550, 50,386 | sign-off size; `scripts/check_floorplan.tcl` |
 | Outline | 212.22 x 141.48 um | 30,024.9 um2 | same | same | sign-off goals |
-| Utilization less the keep-out (spec 7.1) | 54% at the start | 56.1% final | 56.8% | 57.8% | `scripts/check_floorplan.tcl` |
-| SLVT share | <= 35% of cells | 8.0% of 50,386 logic cells | 7.1% | 10.9% | `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | <= 2% | 1.05% VDD, 1.32% VSS (estimate) | 1.49%, 1.34% | 1.53% | sign-off ir |
-| DRC, LVS, routing, antennas | clean | clean on sign-off's 66 windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
-| Whole-die DRC, flow's deck | no marker | every section ended; markers only in the rules of 1.1, none fixed (run 16) | same (run 14) | stock classes only (run 10) | `make drc-full` |
-| Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL (556 of 35,678 points by simulation) | same | same | sign-off equiv, rtl; `make equiv-final` |
-| Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | pass | pass | `scripts/check_floorplan.tcl` |
-| Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 22.8 um | -- | -- | `scripts/check_floorplan.tcl` |
-| Abstract | keep-out free below M8 | pass, byte-equal to 1.2's, 1.1's and 1.0's | byte-equal | byte-equal | `make check-lef`, sign-off rebuilt |
-| Timing models, SS and FF, both modes | agree with the block | pass, 325 figures each | pass | pass | `make check-models` |
-| Register mean clock insertion, SS / FF | within 10 ps of 166.2 / 107.9 ps (1.3) | 172.9 / 111.9 ps | 166.2 / 107.9 ps | 167.1 / 110.2 ps | `make clock-tree` |
-| Clock cells | none | 891 SLVT buffers, 152 LVT gates | 860, 152 | 704, 82 | `make clock-tree` |
-| Hold buffers | none | 1,610 (429 for shift) | 5,490 | 3,778 | `make hold-buffers`, `make power-breakdown` |
-| Vt recovery: cones kept at 40 ps (spec 13.4) | >= 40 ps or as before | 45.3 ps before and after | -- | -- | recovery log |
-| Every clock gate closes in the workload | none | 152 of 152 | 152 of 152 | -- | `make gating-sim` |
-| Scan shift through every chain | 8 chains, within one flop | pass: chains 0 to 4 of 1,468, 5 to 7 of 1,467 | 1,458 and 1,457 | same | `make scan-sim-final` |
-| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass | pass | pass | `make reset-sim` |
-| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs, locked bench), 99.2% lines and 97.1% branches, 29/30 and 17/20 | pass, 99.2% and 97.1%, 29/30 and 17/20 | pass, 29/30 and 18/20 | sign-off function checks |
-| Faults of the own checks | each caught | 13 of 13 | 12 of 12 | 12 of 12 | sign-off faults |
-| Committed views (abstract, models, constraints, chains) | equal to the rebuilt ones | 8 of 8 | 8 of 8 | 8 of 8 | sign-off rebuilt |
-| Metal-only change rehearsed (spec 13.6) | passes its sign-off with base layers frozen | SIGNOFF PASS, 29 passed: 19 spares, 41 nets rerouted, 0 cells added, removed, moved or resized, every other net byte-equal | -- | -- | `signoff/ccal_rehearsal.toml`, run 17 |
+| Utilization less the keep-out (spec 7.1) | 54% at the start | 56.7% final | same | 56.1% | `scripts/check_floorplan.tcl` |
+| SLVT share | <= 35% of cells | 15.2% of 52,044 logic cells | same | 8.0% | `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | <= 2% | 1.30% VDD, 1.33% VSS | 1.43%, 1.45%; with the SRAMs 10% higher at most 1.57%, 1.60% (estimate) | 1.05%, 1.32% | sign-off ir; `make ir-estimate` |
+| DRC, LVS, routing, antennas | clean | clean on sign-off's windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
+| Whole-die DRC, flow's deck | no marker | DRC_FULL_RESULT | same layout | markers only in the rules of 1.1 (run 16) | `make drc-full`, `make drc-pairs` |
+| Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL | same | same | sign-off equiv, rtl; `make equiv-final` |
+| Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | same | pass | `scripts/check_floorplan.tcl` |
+| Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 24.2 um | same | 22.8 um | `scripts/check_floorplan.tcl` |
+| Abstract | keep-out free below M8 | pass, byte-equal to 1.3's (and to 1.0's) | same | byte-equal | `make check-lef`, sign-off rebuilt |
+| Timing models, SS and FF, both modes | agree with the block | pass, 325 figures each; they serve both grades | same | pass | `make check-models` |
+| Register mean clock insertion, SS / FF | within 10 ps of 166.2 / 107.9 ps | 170.5 / 112.2 ps (spread 29.6 / 24.4 ps) | the same tree | 172.9 / 111.9 ps (37.2 / 29.0) | `make clock-tree` |
+| Clock cells | none | 881 SLVT buffers, 152 LVT gates | same | 891, 152 | `make clock-tree` |
+| Hold buffers | none | 1,524 | same | 1,610 | `make power-breakdown` |
+| Control and status cones (spec 14.4) | >= 40 ps at grade 2 | 131.8 ps | 57.8 ps (flow: 60.7 before, 57.6 after the recovery) | 45.3 ps (grade 1) | `make cone-slack`; recovery log |
+| Every clock gate closes in the workload | none | 152 of 152 | | 152 of 152 | `make gating-sim` |
+| Scan shift through every chain | 8 chains, within one flop | pass: chains 0 to 4 of 1,468, 5 to 7 of 1,467 | same | same | `make scan-sim-final` |
+| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass | | pass | `make reset-sim` |
+| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs, locked bench), 99.2% lines and 97.1% branches, 29/30 and 17/20 | pass at 739.82 ps, same coverage and mutants | same | sign-off function checks |
+| Faults of the own checks | each caught | 13 of 13 | judged in grade 1's run | 13 of 13 | sign-off faults |
+| Committed views (abstract, models, constraints of grade 1, grade 2 and shift, chains) | equal to the rebuilt ones | 9 of 9 | | 8 of 8 | sign-off rebuilt |
+| Metal-only change rehearsed (spec 13.6) | passes its sign-off with base layers frozen, at both grades | SIGNOFF PASS, 29 passed: 19 spares, 40 nets rerouted, 0 cells added, removed, moved or resized | SIGNOFF PASS; touched paths +74.1 ps setup, +24.8 ps hold | SIGNOFF PASS (run 17) | `signoff/ccal_rehearsal*.toml`, run 21 |
+
+## Speed grades
+
+Grade 2 runs the block at 1,351.68 MHz (739.82 ps, eleven times the sample
+rate) on the layout of grade 1. The constraints read the period from
+`CCAL_PERIOD` and default to grade 1; the layout is built at grade 2,
+which binds setup, and `signoff/ccal.toml` and `signoff/ccal_grade2.toml`
+sign the one layout off at each grade (specification, section 14). The
+levers of the plan were measured on grade 2 timing, with `make
+path-families` at both grades (run 18). The gain is on the worst setup
+slack of the critical families at SS on the flow's extraction.
+
+| Lever | Gain at grade 2 | Cost | Kept |
+|---|---|---|---|
+| Vt and drive: synthesis and every repair at 739.82 ps, SLVT chosen by the repair, Vt recovery on grade 2 timing keeping 20 ps | from -43 to -63 ps (1.3's layout at grade 2) to +20 to +77 ps in trial 0, 64 to 135 ps a family; +15.5 to +81.3 ps on sign-off's extraction of the release | 1,695 more synthesized cells, cell area +1.9%, SLVT 8.0% to 15.2%, logic power at grade 1 +0.88 mW | yes |
+| Clock: root buffer scripted at the sinks' centroid | -5.4 ps at the clock tree | the tree builder added a root of its own above it | no |
+| Clock: tree builder's useful skew (20 ps) | none, the build was unchanged | none | no |
+| Clock: root buffer scripted under the clk pin | -2 to +23 ps | mean insertion 190.5 ps at SS, 14 ps outside the window | no |
+| Placement: coupler-store reads, workspace feedback, lane columns | not tried, grade 2 had closed | | no |
+| RTL within stages | not tried, grade 2 had closed | | no |
+
+The control, status and interrupt cones and the `sts_*` paths keep 40 ps
+of setup at grade 2 for metal-only changes: the repairs after the tree and
+after global routing add that margin to their paths, the routed round
+repairs a cone under it, and the Vt recovery fails when a cone ends under
+it. Grade 1 takes the same layout with its own constraints
+(`views/ccal_func.sdc`), grade 2 with `views/ccal_func_grade2.sdc`; the
+timing models serve both.
 
 ## Spare cells
 
-Release 1.3 holds 40 islands `u_spare[0]` to `u_spare[39]` of
+The block holds 40 islands `u_spare[0]` to `u_spare[39]` of
 `ccal_spare_island`, each with two scan flops on the ungated clock tree,
 four NAND2 and four NOR2 (one of each at the larger drive), two inverters,
 two AOI22 (one larger), two OAI22, an XOR2, an XNOR2, an SLVT repair buffer,
@@ -82,107 +117,109 @@ a hold delay cell and its own tie cells (specification, section 13). A
 script places and fixes them before global placement on a grid of 24 by 20
 um, and the floorplan check fails if one leaves its site. A metal-only
 change is made by `make metal-release metal-map metal-change metal-final`
-and signed off by `signoff/ccal_rehearsal.toml` (see Building). The
-rehearsal, four control flops with their load enable and reset, a mask
-and a changed `irq_q` on the `sts_irq` path, took 19 spares and rerouted
-41 nets with every other net byte-equal to the release (run 17).
+and signed off by `signoff/ccal_rehearsal.toml` and
+`signoff/ccal_rehearsal_grade2.toml` (see Building). The
+rehearsal on 1.4, 1.3's change of four control flops with their load
+enable and reset, a mask and a changed `irq_q` on the `sts_irq` path, took
+19 spares and rerouted 40 nets with every other net byte-equal to the
+release, and passed sign-off at both grades with the base layers frozen;
+its touched paths keep +74.1 ps of setup at grade 2, and the project's
+equivalence script proved the changed netlist equal to the patched RTL
+(run 21).
+
+The whole-die deck's LIG.LISD.S.7 and V0.S.1 markers inside the islands
+all lie within the islands' tie cells, 4 and 1 on each `TIEHIx1` and
+`TIELOx1` wherever it stands, as on every tie cell outside them (`make
+drc-pairs`, run 20); no arrangement of the island changes them.
 
 ## Power
 
-The logic power by kind of cell, from sign-off's instance power of each
-release (`make power-breakdown`, runs 14 and 16), is given below. Each kind
-holds its own leakage.
+The logic power by kind of cell, from sign-off's instance power at the
+workload (`make power-breakdown`, runs 16 and 19), is given below. Each
+kind holds its own leakage.
 
-| Kind | 1.2 mW (cells) | 1.3 mW (cells) |
-|---|---|---|
-| Registers clocked at every edge | 1.041 (756) | 1.132 (836) |
-| Gated registers | 4.376 (10,909) | 4.393 (10,909) |
-| Clock trunk above the gates | 1.099 (88) | 1.132 (107) |
-| Clock trees below the gates | 1.268 (766) | 1.158 (778) |
-| SRAM clock buffers | 0.109 (6) | 0.109 (6) |
-| Clock gates | 0.115 (152) | 0.120 (152) |
-| Repair buffers | 1.362 (2,587) | 1.355 (2,679) |
-| Hold buffers | 0.227 (5,490) | 0.142 (1,610) |
-| Other combinational logic | 6.325 (32,677) | 6.304 (33,309) |
-| Logic | 15.921 | 15.844 |
-| Leakage of the logic, of it SLVT | 1.082, 0.432 | 1.049, 0.421 |
+| Kind | 1.3 mW (cells) | 1.4 grade 1 mW (cells) | 1.4 grade 2 mW |
+|---|---|---|---|
+| Registers clocked at every edge | 1.132 (836) | 1.174 (836) | 1.288 |
+| Gated registers | 4.393 (10,909) | 4.300 (10,909) | 4.695 |
+| Clock trunk above the gates | 1.132 (107) | 1.244 (114) | 1.367 |
+| Clock trees below the gates | 1.158 (778) | 1.195 (761) | 1.292 |
+| SRAM clock buffers | 0.109 (6) | 0.110 (6) | 0.121 |
+| Clock gates | 0.120 (152) | 0.113 (152) | 0.124 |
+| Repair buffers | 1.355 (2,679) | 1.380 (3,028) | 1.509 |
+| Hold buffers | 0.142 (1,610) | 0.160 (1,524) | 0.175 |
+| Other combinational logic | 6.304 (33,309) | 7.047 (34,714) | 7.699 |
+| Logic | 15.844 | 16.723 | 18.269 |
+| Leakage of the logic, of it SLVT | 1.049, 0.421 | 1.264, 0.656 | 1.264, 0.656 |
 
-The 80 spare flops are among the registers clocked at every edge, and the
-other spare cells sit in the combinational row with their leakage. The
-SRAMs stand apart: sign-off adds 37.63 mW for them, 20.63 mW of clock
-energy that the placeholder SRAM Liberty charges on every edge and 17.00 mW
-of the specification's figures for the six macros, so its total (53.48 mW
-for 1.3) counts them about twice. The block with the SRAMs at the
-specification's figures alone takes 32.84 mW (1.2: 32.92 mW).
+Grade 2 costs 1.55 mW over grade 1 on the same layout, 9.3 % for a clock
+10 % faster, since leakage does not scale with the clock. The 1.4 layout
+takes 0.88 mW more than 1.3 at grade 1, most of it in the combinational
+logic and the SLVT leakage that grade 2 needs. The SRAMs stand apart:
+sign-off adds 37.63 mW for them at grade 1 (39.62 mW at grade 2), the
+Liberty clock energy of the placeholder SRAMs on every edge and 17.00 mW of
+the specification's figures, so its totals (54.35 and 57.89 mW) count them
+about twice.
 
 ## Status
 
-Release 1.3 is commit d7a1628. A clean `make signoff` at c819070 (the same
-build inputs; d7a1628 adds the figures that it recorded) ended in SIGNOFF
-PASS (30 checks passed; frozen, antenna and levels not applicable, and
-record not compared, since that run wrote the figures) in 36.8 minutes
-(the sign-off run of the rehearsal ran beside it for its first 15
-minutes), with the power goal met (15.84 mW against at most 17.4 mW), the
-lock passing on the locked 1.1 bench, all 13 fault entries caught, the
-committed views equal to the rebuilt ones (the abstract byte-equal to
-1.2's) and every own check passing (run 16). At d7a1628, `signoff run
-signoff/ccal.toml --release` then passed on the same build (31 checks
-passed, record 17 of 17), and `.ci/run` passed in a fresh clone with an
-empty HOME (5 min 39 s). The rehearsal's configuration
-(`signoff/ccal_rehearsal.toml`) ended in SIGNOFF PASS with `--record` on
-the rebuilt release (run 17). Later commits change only documents and run
-records. `signoff/pending` is empty; `tb/pending` lists mutant 104.
+Release 1.4 is commit a6813e5. A clean `make signoff` at 6f241d5 (the same
+build inputs; later commits up to a6813e5 add the rehearsal's figures,
+documents and the CI's grade 2 runs) built the layout once and ran both
+configurations side by side in 44.4 minutes: `signoff/ccal.toml` ended in
+SIGNOFF PASS (31 passed; frozen, antenna and levels not applicable) with
+the 17.4 mW goal met (16.72 mW), the lock passing on the locked 1.1 bench,
+all 13 fault entries caught, the 9 committed views equal to the rebuilt
+ones (the abstract byte-equal to 1.3's) and the record passing, and
+`signoff/ccal_grade2.toml` ended in SIGNOFF PASS (29 passed) with both
+goals met (period 0.73982 ns, 18.27 mW against at most 19.1 mW); every own
+check passed (run 19). At a6813e5, `signoff run ... --release` passed for
+both configurations on that build, and `.ci/run` passed in a fresh clone
+with an empty HOME (10 min 25 s). The rehearsal's configurations ended in
+SIGNOFF PASS with `--record` at both grades on the rebuilt release (run
+21). Later commits change only documents and run records.
+`signoff/pending` is empty; `tb/pending` lists mutant 104.
 
-Sign-off's setup slack on the release layout before the Vt recovery stage
-is +14.675 ps and after it +14.677 ps (`make slack-before-recovery`, run
-16). The recovery, which keeps 20 ps from this release, cost nothing,
-and the 13.9 ps lost since 1.1 (+28.6 ps) were all lost before it, in the
-gated clock tree and the placement of 1.2 and 1.3. On release 1.2 the same
-measure gave +19.1 ps before and +17.7 ps after (run 15).
+Sign-off's setup slack at grade 2 on the release layout before the Vt
+recovery stage is +15.60 ps and after it +15.75 ps (`make
+slack-before-recovery`, run 19), so the recovery on grade 2 timing cost
+nothing.
 
 Open or weak:
 
-- Setup at SS is +14.7 ps and hold at FF +7.3 ps, against +17.7 and +9.7
-  ps in 1.2 and +28.6 and +9.1 ps in 1.1. The worst family (lane operand to
-  multiplier) loses most of its margin in the gated tree: the skew between
-  the two gates' subtrees was -15.6 ps with derates on a trial, and a delay
-  buffer on the capture gate gave 6 ps that the recovery then took back
-  (run 15). DR-39's skew stays open.
-- The register mean insertion moved by up to 22 ps between forms of the
-  chain order with the same links, because the tree builder sometimes
-  puts the root buffer at the clock pin with a fanout of one; the release
-  is 6.7 ps over 1.2's at SS, inside the window, and no setting holds the
-  root's shape yet (run 15).
-- The registers' clock arrivals spread over 37.2 ps at SS (29.0 ps at FF),
-  against 25.6 ps in 1.2; sign-off's skew and port checks pass.
+- Grade 2's setup margin is +15.8 ps at SS. Vt and drive closed it; no
+  clock lever was kept, because the tree builder put a root buffer of its
+  own at the clk pin over every scripted root, and the trial that moved the
+  tree left the insertion window (run 18). The trunk stays the builder's,
+  and the clock-tree report records its shape (root at 98.0, 92.3 um,
+  gates at levels 3 to 5). The families' launch still arrives 26 to 38 ps
+  after the capture at SS with derates (DR-39).
+- The farthest register from a spare island is 24.2 um, against about
+  20 um planned and 22.8 um in 1.3; the check is at 25 um.
+- Hold at FF is +7.9 ps, the same at both grades, and flat timing of the
+  block in a chip loses 4 to 6 ps of it (integration notes, section 4).
 - Repair of a metal-only change with spare buffers is weak: the SLVT buffer
-  helps only in the island of the gate that it serves, and a setup repair
-  on a trial made setup worse. Hold misses on scan paths through a
-  rerouted net have no spare pin and are only reported. The rehearsal
-  needed no repair (run 17).
-- The project's own equivalence script gave no answer on an edited trial
-  netlist and was not run on the rehearsal; sign-off's equiv and rtl passed
-  on it (run 17).
-- The metal edit's guards against moved or resized cells and the stop on a
-  negative touched slack have not been seen to fail, since no edit entry
-  can cause them.
-- The flow's KLayout deck over the whole die (`make drc-full`) finds
-  markers on the 1.3 GDS only in the rules that it found on 1.1 and that
-  sign-off counts as stock (kit cells, the supply stacks' via arrays, deck
-  errors); two cell-level rules have more markers, many inside the spare
-  islands, and none was fixed (runs 6, 10 and 16). Sign-off's deck, on 66
-  of the die's 330 windows a run, is the verdict.
+  helps only in the island of the gate that it serves. Hold misses on scan
+  paths through a rerouted net have no spare pin and are only reported.
+- The project's equivalence script decides a full build's final netlist
+  and, with the spare flops renamed (`make metal-equiv`), the rehearsal's,
+  on 8 threads; on 4 threads it gives no answer, which fails.
+- The flow's KLayout deck over the whole die finds markers only in rule
+  classes that sign-off counts as stock (kit cells, the supply stacks' via
+  arrays, deck errors); the tie cells carry 4 LIG.LISD.S.7 and 1 V0.S.1
+  markers each, the 80 in the islands too, and none was fixed (runs 6, 10,
+  16 and 20). Sign-off's deck, on its windows, is the verdict.
 - Mutants 96, 104 and 108 survive the bench's mutant run, and mutant 5 (a
   gate held open) is caught only by the gate monitor (`make gating-sim`);
   `tb/README.rst`, section 3.
-- The Vt recovery swaps Vt only; no cell is downsized after routing.
 - The bench predicts flags 2 and 3 and their interrupts edge by edge, but
   takes flags 0 and 1 from the block and checks only their interrupts.
 - The timing models ask up to 15 ps (SS) more hold of `s_axis_tdata` than
-  the block needs, because their timer lowers the delay of a cell whose two
-  inputs switch together (integration notes, section 2).
+  the block needs (integration notes, section 2).
 - The SRAMs have typical-only timing views and no layout, so the power and
   IR drop figures are estimates, and the macros are black boxes at DRC.
+  Grade 2's SRAM power is not known; `make ir-estimate` bounds the drop
+  with 10 % more.
 - The project's equivalence proof of a netlist to the RTL lets an unknown
   of the RTL take any value, because about 10,000 datapath registers take
   no reset.
@@ -202,14 +239,15 @@ is the project's sign-off.
 | `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
 | `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |
-| `make signoff` | Clean rebuild of the layout and the views, the full sign-off run with its fault entries, and the own checks (36.8 minutes in run 16) |
-| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `power-breakdown`, `gating-sim`, `hold-buffers` | The project's own checks; each has a `-bad` or failing-input demonstration |
-| `make path-families` | Clock arrival, skew and slack of the critical path families at SS and FF |
-| `make slack-before-recovery` | Sign-off's setup slack on the routed layout before the Vt recovery stage |
+| `make signoff` | Clean rebuild of the layout at grade 2 and the views, the sign-off runs of both grades side by side (`signoff/ccal.toml` with the fault entries, `signoff/ccal_grade2.toml`), each in its own folder under `build/signoff`, and the own checks (44.4 minutes in run 19) |
+| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `cone-slack`, `power-breakdown`, `ir-estimate`, `gating-sim`, `hold-buffers` | The project's own checks; each has a `-bad` or failing-input demonstration |
+| `make path-families` | Clock arrival, skew and slack of the critical path families at SS and FF, at both grades |
+| `make recover-bad` | The Vt recovery stopping when the control and status cones end under their margin |
+| `make slack-before-recovery` | Sign-off's setup slack at grade 2 on the routed layout before the Vt recovery stage |
 | `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |
 | `make drc-pairs` | The cells and row neighbours at the markers of `make drc-full` (LIG.LISD.S.7 and V0.S.1 unless `DRC_PAIRS_RULES` names others), by master, pair and gap, inside the spare islands and outside; `drc-pairs-bad` is its failing-input demonstration |
 | `make mutant-proofs` | The equivalence proof of mutant 96, and mutants 90 and 108 shown caught |
-| `make metal-release` | The release layout rebuilt in `build/metal/base` on 8 threads, whose final DEF and netlist must match `eco/release_1_3.sha256`; `make metal-digests` writes that file from a release build |
+| `make metal-release` | The release layout rebuilt in `build/metal/base` on 8 threads, whose final DEF and netlist must match `eco/release_1_4.sha256`; `make metal-digests` writes that file from a release build |
 | `make metal-map` | The logic side of a metal-only change: the patches of `eco/` on a copy of `rtl/` and `tb/`, synthesis, changed cones, spares chosen and the edit list; `metal-bench` runs the bench on the patched RTL |
 | `make metal-change metal-final METAL_EDITS=LIST` | A metal-only change on the rebuilt release (see below), ending as flow variant `metal` with its own final DEF, netlist, SPEF and GDS; `make metal-trial` runs a small trial list |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the model; the nine cases that the bench reads are locked at release 1.1, and sign-off's lock check fails if they change |
@@ -241,9 +279,19 @@ island's SLVT repair buffer (setup) or hold delay cell (hold) as further
 entries of a second round, which is kept if it misses the margins by less.
 `signoff/ccal_rehearsal.toml` signs the result off against the rebuilt
 release, with `make metal-design` writing its `design.json` for the patched
-copy of `rtl/` and `tb/`. `make metal-base-check-bad`, `metal-edit-bad`,
-`metal-splice-bad` and `metal-compare-bad` show each check failing on a
-faulty input.
+copy of `rtl/` and `tb/`. `make metal-equiv` runs the project's
+equivalence script on the change's final netlist against the patched RTL,
+with each spare flop that carries a new register named after it, because
+the checker pairs registers by name before behaviour.
+
+`make metal-base-check-bad`, `metal-edit-bad`, `metal-splice-bad` and
+`metal-compare-bad` show each check failing on a faulty input. No entry
+can move or resize a cell, so `metal-edit-moved-bad` and
+`metal-edit-resized-bad` move one cell by three sites, or give one used
+spare its other drive strength, after the change's own entries and before
+the checks. `metal-timing-bad` runs the change with the setup uncertainty
+raised 50 ps past the last round's worst touched slack, and the change
+must stop on a negative slack of the round kept.
 
 ## Contents
 

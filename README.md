@@ -61,7 +61,7 @@ another source. Where one figure serves both grades it stands in the grade
 | SLVT share | <= 35% of cells | 15.2% of 52,044 logic cells | same | 8.0% | `scripts/check_floorplan.tcl` |
 | Static IR drop per rail | <= 2% | 1.30% VDD, 1.33% VSS | 1.43%, 1.45%; with the SRAMs 10% higher at most 1.57%, 1.60% (estimate) | 1.05%, 1.32% | sign-off ir; `make ir-estimate` |
 | DRC, LVS, routing, antennas | clean | clean on sign-off's windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
-| Whole-die DRC, flow's deck | no marker | DRC_FULL_RESULT | same layout | markers only in the rules of 1.1 (run 16) | `make drc-full`, `make drc-pairs` |
+| Whole-die DRC, flow's deck | no marker | every section ended; markers only in the rules of 1.3 and 1.1, LIG.LISD.S.7 496 and V0.S.1 281, 320 and 80 of them in the islands' 80 tie cells at the same rate as every tie cell; none fixed (run 20) | same layout | markers only in the rules of 1.1 (run 16) | `make drc-full`, `make drc-pairs` |
 | Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL | same | same | sign-off equiv, rtl; `make equiv-final` |
 | Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | same | pass | `scripts/check_floorplan.tcl` |
 | Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 24.2 um | same | 22.8 um | `scripts/check_floorplan.tcl` |

@@ -67,7 +67,9 @@ The layout holds 47,245 synthesized and 52,044 placed logic cells at
 56.7 % utilization (specification, 7.1), 15.2 % of them SLVT. The
 register mean insertion is 170.5 ps at SS and 112.2 ps at FF (window
 166.2 and 107.9 ps, +- 10 ps), with the register arrivals spread over
-29.6 and 24.4 ps (37.2 and 29.0 ps in 1.3). The trunk is the tree
+29.6 and 24.4 ps (37.2 and 29.0 ps in 1.3); ``make clock-tree`` with
+grade 1's constraints gives the same figures, since the delays do not
+depend on the period. The trunk is the tree
 builder's: a BUFx16f root at (98.0, 92.3 um) and the gates at levels 3
 (1), 4 (136) and 5 (15). 1,524 hold buffers were inserted (1,610 in 1.3).
 880 spare cells stand on their sites, and the farthest register lies

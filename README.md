@@ -235,7 +235,7 @@ is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | The checks of every landing (about 5 minutes); `.ci/run` installs what it needs and calls it |
+| `make ci` | The checks of every landing, with the bench and early sign-off at both grades (about 10 minutes); `.ci/run` installs what it needs and calls it |
 | `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
 | `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |

@@ -277,9 +277,10 @@ supply nets as well. Touched paths are timed on the router's extraction at
 SS and FF, and ends under the repair margins of `flow/config.mk` get the
 island's SLVT repair buffer (setup) or hold delay cell (hold) as further
 entries of a second round, which is kept if it misses the margins by less.
-`signoff/ccal_rehearsal.toml` signs the result off against the rebuilt
-release, with `make metal-design` writing its `design.json` for the patched
-copy of `rtl/` and `tb/`. `make metal-equiv` runs the project's
+`signoff/ccal_rehearsal.toml` and, at grade 2,
+`signoff/ccal_rehearsal_grade2.toml` sign the result off against the
+rebuilt release, with `make metal-design` writing their `design.json` and
+`design_grade2.json` for the patched copy of `rtl/` and `tb/`. `make metal-equiv` runs the project's
 equivalence script on the change's final netlist against the patched RTL,
 with each spare flop that carries a new register named after it, because
 the checker pairs registers by name before behaviour.

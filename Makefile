@@ -4,8 +4,17 @@
 
 ROOT      := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 DESIGN    := ccal
-BUILD     ?= $(ROOT)/build/$(DESIGN)
 NUM_CORES ?= 8
+
+# The outline selects the settings of every stage, check, view and the
+# metal-only flow: full, the released block, or compact, the derivative
+# for the cost-reduced die. Each builds in a folder of its own.
+OUTLINE          ?= full
+OUTLINE_SETTINGS  = $(ROOT)/flow/outline_$(OUTLINE).mk
+include $(OUTLINE_SETTINGS)
+export CCAL_OUTLINE := $(OUTLINE)
+
+BUILD ?= $(ROOT)/build/$(OUTLINE_BUILD)
 RTL_LIST  ?= $(ROOT)/rtl/files.f
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -36,11 +45,12 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # shift paths too; sign-off holds it per mode.
 export CCAL_SCAN_EN_FREE = 1
 
-# The layout is built at grade 2 (1,351.68 MHz, 739.82 ps), which binds
-# setup; grade 1 is signed off on the same layout. The period is in ps.
+# The full-size layout is built at grade 2 (1,351.68 MHz, 739.82 ps),
+# which binds setup, and grade 1 is signed off on the same layout. The
+# derivative is built and signed off at grade 1. The period is in ps.
 GRADE_1_PERIOD = 813.8
 GRADE_2_PERIOD = 739.82
-export CCAL_PERIOD ?= $(GRADE_2_PERIOD)
+export CCAL_PERIOD ?= $(OUTLINE_PERIOD)
 
 .PHONY: all synth floorplan place cts grt route eco recover final gds views signoff recover-bad \
         run-synth run-floorplan run-place run-cts run-grt run-route run-eco run-recover run-final run-gds \
@@ -62,23 +72,23 @@ RTL_FILES = $(addprefix $(ROOT)/,$(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_LI
 
 inputs_synth     = $(RTL_LIST) $(RTL_FILES) $(ROOT)/constraints/ccal_func.sdc \
                    $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
-inputs_floorplan = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(ROOT)/constraints/ccal_func.sdc \
+inputs_floorplan = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/constraints/ccal_func.sdc \
                    $(addprefix $(ROOT)/flow/,geometry.tcl spare_keep.tcl pins.tcl floorplan.tcl macros.tcl \
                    tapcell.tcl pdn.tcl layer_rc.tcl)
-inputs_place     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) \
+inputs_place     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
                    $(addprefix $(ROOT)/flow/,slices.tcl spares.tcl scan_chains.tcl repair.tcl)
-inputs_cts       = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(ROOT)/tools/tools.mk \
+inputs_cts       = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/tools/tools.mk \
                    $(addprefix $(ROOT)/flow/,cts_prepare.tcl cts_repair.tcl cones.tcl)
-inputs_grt       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) \
+inputs_grt       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
                    $(addprefix $(ROOT)/flow/,cones.tcl grt_cones.tcl grt_report.tcl)
-inputs_route     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG)
-inputs_eco       = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) $(ROOT)/eco/eco.tcl $(ROOT)/eco/parasitics.tcl \
+inputs_route     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS)
+inputs_eco       = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/eco/eco.tcl $(ROOT)/eco/parasitics.tcl \
                    $(ROOT)/flow/cones.tcl \
                    $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
-inputs_recover   = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_CONFIG) $(ROOT)/eco/recover_power.tcl $(ROOT)/eco/parasitics.tcl \
+inputs_recover   = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/eco/recover_power.tcl $(ROOT)/eco/parasitics.tcl \
                    $(ROOT)/flow/cones.tcl
-inputs_final     = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG)
-inputs_gds       = $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG)
+inputs_final     = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS)
+inputs_gds       = $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS)
 
 checksum = { echo $(CCAL_PERIOD); cat $(inputs_$(1)) 2>/dev/null; } | sha1sum | cut -d' ' -f1
 
@@ -371,11 +381,9 @@ CLOCK_SPEF_DIR ?= $(if $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics/*.s
 corner_libs = $(shell $(FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS)/6_final.spef)
 
-# The chip's tree is balanced to the registers' mean insertion delay of
-# release 1.2 at each corner, which the block keeps within the window.
-CLOCK_INSERTION_SS     = 166.2
-CLOCK_INSERTION_FF     = 107.9
-CLOCK_INSERTION_WINDOW = 10
+# The outline's settings give the figures: the full-size chip's tree is
+# balanced to the registers' mean insertion delay of release 1.2 at each
+# corner, which the block keeps within the window.
 CLOCK_POWER           ?= $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv
 
 # $(call clock_tree,NAME,CORNER,LIBERTY,SPEF,INSERTION[,POWER])

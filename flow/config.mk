@@ -44,10 +44,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # Floorplan
 # ======================================================================
 
-# Outline 3:2, sized at the first synthesis for 54 % utilization of the
-# core less the keep-out (implementation notes, floorplan).
-export DIE_AREA  = 0 0 212.22 141.48
-export CORE_AREA = 5.4 5.4 206.82 136.08
+# Outline, keep-out, arrangement, spare grid and placement density of
+# the outline that CCAL_OUTLINE names, the full size by default
+include $(FLOW_DIR)/outline_$(or $(CCAL_OUTLINE),full).mk
 
 # The pins are placed with the floorplan, so the stock flow's pin step
 # after the first placement copies the layout as it is.
@@ -73,7 +72,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 export POST_RESIZE_TCL               = $(FLOW_DIR)/repair.tcl
 
-export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100

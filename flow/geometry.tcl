@@ -30,15 +30,14 @@ proc snap_y {y} {
     expr {[$core yMin] + (($y - [$core yMin]) / $height) * $height}
 }
 
-# Keep-out in the southeast corner: a square of a quarter of the core
-# height, whole rows and sites, reaching out to the die edges.
+# Keep-out in the southeast corner: a square of CCAL_KEEPOUT_ROWS rows
+# on a side, whole rows and sites, reaching out to the die edges.
 proc keepout_box {} {
     set block  [ord::get_db_block]
     set core   [$block getCoreArea]
     set die    [$block getDieArea]
     set height [[placement_site] getHeight]
-    set rows   [expr {round(double([$core dy]) / 4 / $height)}]
-    set side   [expr {$rows * $height}]
+    set side   [expr {$::env(CCAL_KEEPOUT_ROWS) * $height}]
     set west   [snap_x [expr {[$core xMax] - $side}]]
     list $west [$die yMin] [$die xMax] [expr {[$core yMin] + $side}]
 }

@@ -28,6 +28,22 @@ proc pins_on_track {inst} {
     expr {[lsearch -sorted -integer $::m4_tracks $centre] >= 0}
 }
 
+# A row that would bring the macro within a micron of one already placed
+# is passed over.
+proc crowded {inst x y} {
+    set master  [$inst getMaster]
+    set spacing [dbu 1.0]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock] || [$other getPlacementStatus] ne "FIRM"} continue
+        set box [$other getBBox]
+        if {$x < [$box xMax] + $spacing && $x + [$master getWidth] + $spacing > [$box xMin]
+                && $y < [$box yMax] + $spacing && $y + [$master getHeight] + $spacing > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc place_sram {wrapper x y orientation} {
     set core   [[ord::get_db_block] getCoreArea]
     set inst   [sram_macro $wrapper]
@@ -39,6 +55,7 @@ proc place_sram {wrapper x y orientation} {
     foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7} {
         set row_y [expr {$y + $shift * $row}]
         if {$row_y < [$core yMin] || $row_y + $height > [$core yMax]} continue
+        if {[crowded $inst $x $row_y]} continue
         $inst setPlacementStatus PLACED
         place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $row_y]] \
             -orientation $orientation -exact
@@ -73,33 +90,39 @@ place_sram u_cap0 $column [expr {$core_north - $capture_height}] MY
 place_sram u_cap1 $column [expr {$core_north - 2 * $capture_height - $gap}] MY
 
 # ======================================================================
-# South edge: coupler pair facing across the channel
+# Coupler pair facing across the channel
 # ======================================================================
 
-# Both read ports then lie at the north end of the channel, nearest the
-# lanes above the pair.
 set channel_west [expr {$centre - $channel / 2}]
 set channel_east [expr {$centre + $channel / 2}]
+set arrangement  $::env(CCAL_ARRANGEMENT)
 
-place_sram u_cpl0 [expr {$channel_west - $width}] $core_south R180
-place_sram u_cpl1 $channel_east $core_south MX
-
-# ======================================================================
-# Correlation store
-# ======================================================================
-
-# Three capture-sized macros fit the column only in a core of 130 um or
-# more; otherwise the store stands back to back with u_cpl0, pins west
-# toward the correlator and read data at the north end.
-set column_bottom [expr {$core_north - 3 * $capture_height - 2 * $gap}]
-if {$column_bottom >= $core_south} {
-    place_sram u_corr $column $column_bottom MY
+if {$arrangement eq "north"} {
+    # Pair on the north edge with both read ports at the south end of the
+    # channel, over the lanes' band along the south edge. The correlation
+    # store and the workspace stand on the north edge beside the pair, so
+    # that the band runs clear from the west edge to the keep-out.
+    place_sram u_cpl0 [expr {$channel_west - $width}] [expr {$core_north - $coupler_height}] MY
+    place_sram u_cpl1 $channel_east [expr {$core_north - $coupler_height}] R0
+    place_sram u_corr [expr {$channel_west - 2 * $width - $gap}] [expr {$core_north - $capture_height}] R0
+    lassign [macro_size fakeram7_128x64] - workspace_height
+    place_sram u_ws [expr {$channel_east + $width + $gap}] [expr {$core_north - $workspace_height}] MY
 } else {
-    place_sram u_corr [expr {$channel_west - 2 * $width - $gap}] $core_south MX
+    # South edge, both read ports at the north end of the channel, nearest
+    # the lanes above the pair.
+    place_sram u_cpl0 [expr {$channel_west - $width}] $core_south R180
+    place_sram u_cpl1 $channel_east $core_south MX
+
+    # Three capture-sized macros fit the column only in a core of 130 um
+    # or more; otherwise the store stands back to back with u_cpl0, pins
+    # west toward the correlator and read data at the north end.
+    set column_bottom [expr {$core_north - 3 * $capture_height - 2 * $gap}]
+    if {$column_bottom >= $core_south} {
+        place_sram u_corr $column $column_bottom MY
+    } else {
+        place_sram u_corr [expr {$channel_west - 2 * $width - $gap}] $core_south MX
+    }
+
+    # Workspace east of the pair, pins east toward the solver
+    place_sram u_ws [expr {$channel_east + $width + $gap}] $core_south R180
 }
-
-# ======================================================================
-# Workspace: east of the coupler pair, pins east toward the solver
-# ======================================================================
-
-place_sram u_ws [expr {$channel_east + $width + $gap}] $core_south R180

@@ -96,15 +96,26 @@ set lanes     [lsort -integer [dict keys $registers]]
 # Lane regions
 # ======================================================================
 
-# The band above the coupler pair, from the west column to the core's
-# east edge, split into one region per lane from west to east.
+# The band beside the coupler pair, split into one region per lane from
+# west to east. Above a pair on the south edge it runs from the west
+# column to the core's east edge; below a pair on the north edge, from
+# the core's west edge to the keep-out.
 set core       [[ord::get_db_block] getCoreArea]
 set halo       [dbu 2.0]
 set row_height [[placement_site] getHeight]
-set band_west  [expr {[[[sram_macro u_cap0] getBBox] xMax] + $halo}]
-set band_south [snap_y [expr {[[[sram_macro u_cpl0] getBBox] yMax] + $halo + $row_height - 1}]]
-set band_north [$core yMax]
-set lane_width [expr {([$core xMax] - $band_west) / [llength $lanes]}]
+
+if {$::env(CCAL_ARRANGEMENT) eq "north"} {
+    set band_west  [expr {[$core xMin] + $halo}]
+    set band_east  [expr {[lindex [keepout_box] 0] - $halo}]
+    set band_south [$core yMin]
+    set band_north [snap_y [expr {[[[sram_macro u_cpl0] getBBox] yMin] - $halo}]]
+} else {
+    set band_west  [expr {[[[sram_macro u_cap0] getBBox] xMax] + $halo}]
+    set band_east  [$core xMax]
+    set band_south [snap_y [expr {[[[sram_macro u_cpl0] getBBox] yMax] + $halo + $row_height - 1}]]
+    set band_north [$core yMax]
+}
+set lane_width [expr {($band_east - $band_west) / [llength $lanes]}]
 
 # Columns: the three operands at the west side of a region, then one
 # column per accumulator slot, real bits 0 to 39 from the bottom and

@@ -250,8 +250,9 @@ while {[llength [spares::cells $islands]] > 0} { incr islands }
 if {$islands == 0} { error "no spare islands in the netlist" }
 
 # Islands are numbered from the southwest corner, column by column.
-set pitch_x [dbu 24.0]
-set pitch_y [dbu 20.0]
+lassign $::env(CCAL_SPARE_PITCH) pitch_x pitch_y
+set pitch_x [dbu $pitch_x]
+set pitch_y [dbu $pitch_y]
 set tiles   [spares::tiles $pitch_x $pitch_y]
 if {[llength $tiles] < $islands} {
     error "[llength $tiles] grid tiles are clear enough for $islands spare islands"

@@ -12,12 +12,20 @@ foreach file $::env(FAMILY_LIBS) {
     read_liberty $file
 }
 read_db $::env(FAMILY_DB)
-if {![file readable $::env(FAMILY_SPEF)]} { error "parasitics $::env(FAMILY_SPEF) are missing" }
-read_spef $::env(FAMILY_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(FAMILY_SDC)
 set_propagated_clock [all_clocks]
+
+# A floorplan trial is judged on the tree-built placement, with wires
+# estimated from it; every other run reads an extraction.
+if {$::env(FAMILY_SPEF) eq "placement"} {
+    source [file join [file dirname [info script]] .. flow layer_rc.tcl]
+    estimate_parasitics -placement
+} else {
+    if {![file readable $::env(FAMILY_SPEF)]} { error "parasitics $::env(FAMILY_SPEF) are missing" }
+    read_spef $::env(FAMILY_SPEF)
+}
 
 # ======================================================================
 # Families

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------
+# outline_compact.mk    Outline settings of the compact derivative
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Build
+# ======================================================================
+
+# Grade 1 only, so the layout is built at 813.8 ps.
+OUTLINE_BUILD   = ccal_compact
+OUTLINE_PERIOD  = 813.8
+OUTLINE_GRADES  = 1
+OUTLINE_SIGNOFF = ccal_compact
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# 3:2 within the chip's slot of 25,000 um2; the keep-out keeps the
+# monitor's 121 rows, no longer a quarter of the core height
+# (specification, compact outline).
+export DIE_AREA          = 0 0 193.59 129.06
+export CORE_AREA         = 5.4 5.4 188.19 123.66
+export CCAL_KEEPOUT_ROWS = 121
+export CCAL_ARRANGEMENT  = south
+export CCAL_SPARE_PITCH  = 21.6 18.0
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PLACE_DENSITY = 0.72
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+CHECK_UTILIZATION      = 66
+CHECK_UTILIZATION_BAND = 4
+CHECK_CONE_GRADE       = 1
+CLOCK_INSERTION_SS_MAX = 170.5
+CLOCK_SPREAD_SS_MAX    = 29.6

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# outline_full.mk    Outline settings of the full-size block
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Build
+# ======================================================================
+
+OUTLINE_BUILD   = ccal
+OUTLINE_PERIOD  = 739.82
+OUTLINE_GRADES  = 1 2
+OUTLINE_SIGNOFF = ccal ccal_grade2
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# 3:2, sized at the first synthesis for 54 % utilization of the core
+# less the keep-out (specification, outline)
+export DIE_AREA          = 0 0 212.22 141.48
+export CORE_AREA         = 5.4 5.4 206.82 136.08
+export CCAL_KEEPOUT_ROWS = 121
+export CCAL_ARRANGEMENT  = band
+export CCAL_SPARE_PITCH  = 24.0 20.0
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PLACE_DENSITY = 0.62
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+CHECK_UTILIZATION      = 54
+CHECK_UTILIZATION_BAND = 4
+CHECK_CONE_GRADE       = 2
+CLOCK_INSERTION_SS     = 166.2
+CLOCK_INSERTION_FF     = 107.9
+CLOCK_INSERTION_WINDOW = 10

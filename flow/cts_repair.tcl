@@ -52,6 +52,30 @@ if {![llength $leaves]} { error "no buffer of the tree drives registers" }
 puts "Leaf buffers of the ungated tree: [llength $leaves]"
 
 # ======================================================================
+# Gates of a critical family on one leaf buffer
+# ======================================================================
+
+# The gates of each group that flow/cts_prepare.tcl set side by side
+# take the clock from the net of the group's first gate, since the tree
+# builder may have split them between neighbouring buffers. A group of
+# more than four keeps the builder's leaves: one leaf that took the
+# thirteen gates of a lane's products and accumulators came 25 ps late.
+set rehung 0
+foreach group $::shared_gate_groups {
+    if {[llength $group] > 4} continue
+    set first [$block findInst [lindex $group 0]]
+    set net   [[$first findITerm CLK] getNet]
+    foreach name [lrange $group 1 end] {
+        set pin [[$block findInst $name] findITerm CLK]
+        if {[$pin getNet] eq $net} continue
+        $pin disconnect
+        $pin connect $net
+        incr rehung
+    }
+}
+puts "Family clock gates moved onto their group's leaf: $rehung"
+
+# ======================================================================
 # SRAM clocks onto the register tree
 # ======================================================================
 
@@ -169,10 +193,42 @@ read_sdc $::env(CCAL_TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 # ======================================================================
+# Early leaves
+# ======================================================================
+
+# Where the outline gives a margin, a leaf buffer whose registers take
+# the clock more than that margin before the registers' mean becomes its
+# LVT twin, which delays them by a few ps and moves no cell. On the
+# compact outline the ungated leaves came up to 20 ps early.
+estimate_parasitics -placement
+
+if {$::env(CCAL_EARLY_LEAF) > 0} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        set leaf    [driver_of [[$block findInst [get_full_name $cell]] findITerm CLK] getNet]]
+        dict lappend arrivals $leaf $arrival
+    }
+    set all  [concat {*}[dict values $arrivals]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+
+    set swapped 0
+    dict for {leaf times} $arrivals {
+        if {$leaf eq "NULL" || ![string match BUF*_ASAP7_75t_SL [[$leaf getMaster] getName]]} continue
+        if {[tcl::mathop::+ {*}$times] / [llength $times] > $mean - $::env(CCAL_EARLY_LEAF)} continue
+        $leaf swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$leaf getMaster] getName] _L]]
+        incr swapped
+    }
+    puts [format "Early leaves to LVT: %d, register mean arrival %.1f ps" $swapped $mean]
+    estimate_parasitics -placement
+}
+
+# ======================================================================
 # Setup and hold at both corners
 # ======================================================================
 
-estimate_parasitics -placement
 cone_margin_add
 repair_timing_helper
 cone_margin_remove

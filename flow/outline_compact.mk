@@ -7,10 +7,12 @@
 # ======================================================================
 
 # Grade 1 only, so the layout is built at 813.8 ps.
-OUTLINE_BUILD   = ccal_compact
-OUTLINE_PERIOD  = 813.8
-OUTLINE_GRADES  = 1
-OUTLINE_SIGNOFF = ccal_compact
+OUTLINE_BUILD     = ccal_compact
+OUTLINE_PERIOD    = 813.8
+OUTLINE_GRADES    = 1
+OUTLINE_SIGNOFF   = ccal_compact
+OUTLINE_VIEWS     = views/compact
+OUTLINE_PIN_TABLE = pin_table_compact
 
 # ======================================================================
 # Floorplan
@@ -24,12 +26,20 @@ export CORE_AREA         = 5.4 5.4 188.19 123.66
 export CCAL_KEEPOUT_ROWS = 121
 export CCAL_ARRANGEMENT  = south
 export CCAL_SPARE_PITCH  = 21.6 18.0
+export CCAL_WEST_PIN_MARGIN = 2.0
 
 # ======================================================================
 # Placement
 # ======================================================================
 
 export PLACE_DENSITY = 0.72
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+export CCAL_SHARED_GATES = 1
+export CCAL_EARLY_LEAF   = 12
 
 # ======================================================================
 # Own checks

@@ -6,10 +6,12 @@
 # Build
 # ======================================================================
 
-OUTLINE_BUILD   = ccal
-OUTLINE_PERIOD  = 739.82
-OUTLINE_GRADES  = 1 2
-OUTLINE_SIGNOFF = ccal ccal_grade2
+OUTLINE_BUILD     = ccal
+OUTLINE_PERIOD    = 739.82
+OUTLINE_GRADES    = 1 2
+OUTLINE_SIGNOFF   = ccal ccal_grade2
+OUTLINE_VIEWS     = views
+OUTLINE_PIN_TABLE = pin_table
 
 # ======================================================================
 # Floorplan
@@ -22,12 +24,20 @@ export CORE_AREA         = 5.4 5.4 206.82 136.08
 export CCAL_KEEPOUT_ROWS = 121
 export CCAL_ARRANGEMENT  = band
 export CCAL_SPARE_PITCH  = 24.0 20.0
+export CCAL_WEST_PIN_MARGIN = 1.0
 
 # ======================================================================
 # Placement
 # ======================================================================
 
 export PLACE_DENSITY = 0.62
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+export CCAL_SHARED_GATES = 0
+export CCAL_EARLY_LEAF   = 0
 
 # ======================================================================
 # Own checks

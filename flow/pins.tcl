@@ -53,12 +53,15 @@ proc spread_pins {names edge layers from to} {
 # West: capture and configuration stream
 # ======================================================================
 
-# Opposite the capture pair at the top of the west column.
+# Opposite the capture pair at the top of the west column. The span ends
+# CCAL_WEST_PIN_MARGIN under the core's north edge, because the pair's
+# top macro steps down as far as its pins' tracks take it (7 rows on
+# the compact outline).
 set capture_height [microns [[[ord::get_db] findMaster fakeram_256x64] getHeight]]
 set capture_south  [expr {$core_north - 2 * $capture_height - 2.0}]
 
 spread_pins [ports s_axis_tvalid s_axis_tlast {s_axis_tdata*} s_axis_tready] \
-    west {M4 M6} $capture_south [expr {$core_north - 1.0}]
+    west {M4 M6} $capture_south [expr {$core_north - $::env(CCAL_WEST_PIN_MARGIN)}]
 
 # ======================================================================
 # East: result stream, north of the keep-out

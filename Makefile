@@ -207,14 +207,15 @@ pin-table:
 LEF_BAD = $(ROOT)/tests/cases/lef_bad
 
 check-lef:
-	CHECK_LEF=$(VIEWS)/$(DESIGN).lef CHECK_CONFIG=$(FLOW_CONFIG) \
+	CHECK_LEF=$(VIEWS)/$(DESIGN).lef \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_lef.tcl
 
 # A generated abstract with a fault of every kind: the check must fail
 # on it, by each of its rules.
 check-lef-bad:
 	mkdir -p $(VIEW_WORK)
-	! CHECK_LEF=$(LEF_BAD)/ccal.lef CHECK_CONFIG=$(FLOW_CONFIG) \
+	! CHECK_LEF=$(LEF_BAD)/ccal.lef CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_lef.tcl > $(VIEW_WORK)/check_lef_bad.log 2>&1
 	grep -E '^(FAIL|LEF)' $(VIEW_WORK)/check_lef_bad.log
 	for rule in outline edge layer supply keep-out cover; do \
@@ -338,14 +339,14 @@ CHECK_SPARE_REACH ?= 25
 check_spares = CHECK_SPARES=$(1) CHECK_SPARE_REACH=$(CHECK_SPARE_REACH)
 
 check-floorplan:
-	CHECK_DEF=$(BUILD)/placed.def CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
-	    $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
+	CHECK_DEF=$(BUILD)/placed.def CHECK_SLICES=$(FLOW_RESULTS)/slices.txt \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # The same check on the final layout, fill and repair buffers included
 check-floorplan-final: $(FINAL_RESULTS)/6_final.def
-	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
-	    $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
+	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # A small layout with faults of every kind: the check must fail on it,
@@ -356,7 +357,8 @@ FLOORPLAN_BAD_LOG = $(BUILD)/check_floorplan_bad.log
 check-floorplan-bad:
 	mkdir -p $(BUILD)
 	! CHECK_DEF=$(ROOT)/tests/cases/floorplan_bad/placed.def \
-	    CHECK_SLICES=$(ROOT)/tests/cases/floorplan_bad/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
+	    CHECK_SLICES=$(ROOT)/tests/cases/floorplan_bad/slices.txt \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) \
 	    $(call check_spares,$(ROOT)/tests/cases/floorplan_bad/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_LOG) 2>&1
 	grep -E '^(FAIL|check_floorplan:)' $(FLOORPLAN_BAD_LOG)

@@ -34,20 +34,25 @@ proc box_of {box} {
 }
 
 # ======================================================================
-# Flow settings
+# Settings
 # ======================================================================
 
-set settings {}
-set channel [open $::env(CHECK_CONFIG) r]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-    }
-}
-close $channel
+# The outline's figures from its own settings file, the routing layers
+# from the flow's
+source [file join [file dirname [info script]] settings.tcl]
 
-foreach name {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
-    if {![dict exists $settings $name]} { error "flow settings lack $name" }
+set needed {DIE_AREA 4 CORE_AREA 4 CCAL_KEEPOUT_ROWS 1 CCAL_ARRANGEMENT 0
+            CHECK_UTILIZATION 1 CHECK_UTILIZATION_BAND 1 MIN_ROUTING_LAYER 0 MAX_ROUTING_LAYER 0}
+if {[catch {read_settings [list $::env(CHECK_OUTLINE) $::env(CHECK_CONFIG)] $needed} settings]} {
+    foreach line [split $settings "\n"] { fault "settings: $line" }
+    puts "check_floorplan: $faults faults"
+    exit 1
+}
+set keepout_rows [dict get $settings CCAL_KEEPOUT_ROWS]
+if {![string is integer -strict $keepout_rows] || $keepout_rows <= 0} {
+    fault "settings: CCAL_KEEPOUT_ROWS is $keepout_rows, not a count of rows"
+    puts "check_floorplan: $faults faults"
+    exit 1
 }
 
 if {[dict get $settings MAX_ROUTING_LAYER] eq "M7" && [dict get $settings MIN_ROUTING_LAYER] in {M1 M2}} {
@@ -72,21 +77,30 @@ set tech  [ord::get_db_tech]
 # Outline
 # ======================================================================
 
-lassign [lmap value [dict get $settings DIE_AREA]  {dbu $value}] die_x0 die_y0 die_x1 die_y1
-lassign [lmap value [dict get $settings CORE_AREA] {dbu $value}] core_x0 core_y0 core_x1 core_y1
-
+# The figures below are measured on the layout's own die, less the
+# outline's margins, so that a layout of another outline shows its own
+# utilization. The rows cannot give the core, because the macro column
+# cuts them short of its west edge.
 set die [box_of [$block getDieArea]]
-if {$die ne [list $die_x0 $die_y0 $die_x1 $die_y1]} {
-    fault "die [lmap value $die {microns $value}] differs from the flow's DIE_AREA"
+lassign [lmap value [dict get $settings DIE_AREA]  {dbu $value}] outline_x0 outline_y0 outline_x1 outline_y1
+lassign [lmap value [dict get $settings CORE_AREA] {dbu $value}] inner_x0 inner_y0 inner_x1 inner_y1
+if {$die ne [list $outline_x0 $outline_y0 $outline_x1 $outline_y1]} {
+    fault "die [lmap value $die {microns $value}] differs from the outline's DIE_AREA"
 }
+lassign $die die_x0 die_y0 die_x1 die_y1
+set core_x0 [expr {$die_x0 + $inner_x0 - $outline_x0}]
+set core_y0 [expr {$die_y0 + $inner_y0 - $outline_y0}]
+set core_x1 [expr {$die_x1 - $outline_x1 + $inner_x1}]
+set core_y1 [expr {$die_y1 - $outline_y1 + $inner_y1}]
+
 set ratio [expr {double($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 if {abs($ratio - 1.5) > 0.005} { fault [format "outline is %.3f:1, not 3:2" $ratio] } else { pass "outline 3:2" }
 
-# Keep-out: a quarter of the core height, in whole rows, from the core's
-# southeast corner out to the die edges.
+# Keep-out: CCAL_KEEPOUT_ROWS whole rows square, on whole sites, from the
+# core's southeast corner out to the die edges.
 set row_height [dbu 0.27]
 set site_width [dbu 0.054]
-set side       [expr {round(double($core_y1 - $core_y0) / 4 / $row_height) * $row_height}]
+set side       [expr {$keepout_rows * $row_height}]
 set keep_west  [expr {$core_x0 + (($core_x1 - $side - $core_x0) / $site_width) * $site_width}]
 set keep_north [expr {$core_y0 + $side}]
 set keepout    [list $keep_west $die_y0 $die_x1 $keep_north]
@@ -136,8 +150,10 @@ set utilization  [expr {100.0 * $used_area / ($core_area - $keepout_area)}]
 
 set figure [format "utilization less the keep-out %.1f %% = (logic %.1f + taps %.1f + macros %.1f um2) / (core %.1f - keep-out %.1f um2), fill and decap not counted" \
     $utilization [dict get $area logic] [dict get $area tap] [dict get $area macro] $core_area $keepout_area]
-if {$utilization < 50.0 || $utilization > 58.0} {
-    fault "$figure, outside 54 +- 4 %"
+set target [dict get $settings CHECK_UTILIZATION]
+set band   [dict get $settings CHECK_UTILIZATION_BAND]
+if {$utilization < $target - $band || $utilization > $target + $band} {
+    fault "$figure, outside $target +- $band %"
 } else {
     pass $figure
 }
@@ -278,10 +294,16 @@ proc macro_box {wrapper} {
     box_of [[dict get $macros $wrapper] getBBox]
 }
 
-set core_height [microns [expr {$core_y1 - $core_y0}]]
-set column_x    [expr {$core_x0 + [dbu 5.0]}]
-set expected {u_cap0 MY u_cap1 MY u_corr MY u_cpl0 R180 u_cpl1 MX u_ws R180}
-if {$core_height < 130.0} { dict set expected u_corr MX }
+# Orientation by arrangement. The band keeps the correlation store in the
+# west column with the capture pair; south and north put it on the
+# couplers' edge.
+set arrangement [dict get $settings CCAL_ARRANGEMENT]
+switch $arrangement {
+    band    { set expected {u_cap0 MY u_cap1 MY u_corr MY u_cpl0 R180 u_cpl1 MX u_ws R180} }
+    south   { set expected {u_cap0 MY u_cap1 MY u_corr MX u_cpl0 R180 u_cpl1 MX u_ws R180} }
+    north   { set expected {u_cap0 MY u_cap1 MY u_corr R0 u_cpl0 MY u_cpl1 R0 u_ws MY} }
+    default { set expected {}; fault "no macro rules for the arrangement $arrangement" }
+}
 
 dict for {wrapper orient} $expected {
     if {![dict exists $macros $wrapper]} { fault "no SRAM in $wrapper"; continue }
@@ -298,8 +320,9 @@ dict for {wrapper orient} $expected {
     }
 }
 
+set column_x  [expr {$core_x0 + [dbu 5.0]}]
 set in_column {u_cap0 u_cap1}
-if {$core_height >= 130.0} { lappend in_column u_corr }
+if {$arrangement eq "band"} { lappend in_column u_corr }
 foreach wrapper $in_column {
     set box [macro_box $wrapper]
     if {$box ne "" && abs([lindex $box 0] - $column_x) > $site_width} { fault "$wrapper is not 5 um from the west edge" }
@@ -308,17 +331,52 @@ if {[llength [macro_box u_cap0]] && [llength [macro_box u_cap1]] && [lindex [mac
     fault "u_cap0 is not north of u_cap1"
 }
 
+# A macro on an edge stands on the outermost row that holds it whole, or
+# up to seven rows further in, where the macro script found its pins on
+# M4 tracks. The band's couplers stand on the core's south row itself.
+set edge      [expr {$arrangement eq "north" ? "north" : "south"}]
+set edge_rows [expr {$arrangement eq "band" ? 0 : 7}]
+
+proc on_edge {wrapper} {
+    global edge edge_rows row_height core_y0 core_y1
+    set box [macro_box $wrapper]
+    if {![llength $box]} { return 1 }
+    set gap [expr {$edge eq "south" ? [lindex $box 1] - $core_y0 : $core_y1 - [lindex $box 3]}]
+    expr {$gap >= 0 && $gap < ($edge_rows + 1) * $row_height}
+}
+
 set west [macro_box u_cpl0]
 set east [macro_box u_cpl1]
 if {[llength $west] && [llength $east]} {
     set channel [microns [expr {[lindex $east 0] - [lindex $west 2]}]]
     if {abs($channel - 12.0) > 0.06} { fault [format "coupler channel is %.3f um, not 12" $channel] } else { pass "coupler channel 12 um" }
-    foreach box [list $west $east] {
-        if {[lindex $box 1] != $core_y0} { fault "a coupler store is off the south edge" }
+}
+foreach wrapper {u_cpl0 u_cpl1} {
+    if {![on_edge $wrapper]} { fault "coupler store $wrapper is off the $edge edge" }
+}
+
+set store     [macro_box u_corr]
+set workspace [macro_box u_ws]
+if {$arrangement in {south north} && [llength $store] && [llength $west]} {
+    if {![on_edge u_corr] || [lindex $store 2] > [lindex $west 0]} {
+        fault "u_corr is not on the $edge edge west of u_cpl0"
     }
-    set workspace [macro_box u_ws]
-    if {[llength $workspace] && ([lindex $workspace 0] < [lindex $east 2] || [lindex $workspace 2] > $keep_west)} {
-        fault "u_ws is not between the coupler pair and the keep-out"
+}
+if {[llength $workspace] && [llength $east]} {
+    set east_of_pair [expr {[lindex $workspace 0] >= [lindex $east 2]}]
+    set clear        [expr {[lindex $workspace 2] <= $keep_west}]
+    switch $arrangement {
+        band {
+            if {!$east_of_pair || !$clear} { fault "u_ws is not between the coupler pair and the keep-out" }
+        }
+        south {
+            if {![on_edge u_ws] || !$east_of_pair || !$clear} {
+                fault "u_ws is not on the south edge between the coupler pair and the keep-out"
+            }
+        }
+        north {
+            if {![on_edge u_ws] || !$east_of_pair} { fault "u_ws is not on the north edge east of u_cpl1" }
+        }
     }
 }
 

@@ -62,29 +62,30 @@ proc covered {rects window} {
 }
 
 # ======================================================================
-# Flow settings
+# Settings
 # ======================================================================
 
-set settings {}
-set channel [open $::env(CHECK_CONFIG) r]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-    }
-}
-close $channel
+source [file join [file dirname [info script]] settings.tcl]
 
-foreach name {DIE_AREA CORE_AREA} {
-    if {![dict exists $settings $name]} { error "flow settings lack $name" }
+if {[catch {read_settings [list $::env(CHECK_OUTLINE) $::env(CHECK_CONFIG)] {DIE_AREA 4 CORE_AREA 4 CCAL_KEEPOUT_ROWS 1}} settings]} {
+    foreach line [split $settings "\n"] { fault settings $line }
+    puts "LEF FAIL: $faults faults in the settings"
+    exit 1
+}
+set keepout_rows [dict get $settings CCAL_KEEPOUT_ROWS]
+if {![string is integer -strict $keepout_rows] || $keepout_rows <= 0} {
+    fault settings "CCAL_KEEPOUT_ROWS is $keepout_rows, not a count of rows"
+    puts "LEF FAIL: $faults faults in the settings"
+    exit 1
 }
 lassign [dict get $settings DIE_AREA]  die_x0 die_y0 die_x1 die_y1
 lassign [dict get $settings CORE_AREA] core_x0 core_y0 core_x1 core_y1
 
-# Keep-out: a quarter of the core height, in whole rows, from the core's
-# southeast corner out to the die edges.
+# Keep-out: CCAL_KEEPOUT_ROWS whole rows square, on whole sites, from the
+# core's southeast corner out to the die edges.
 set row_height 0.27
 set site_width 0.054
-set side       [expr {round(($core_y1 - $core_y0) / 4 / $row_height) * $row_height}]
+set side       [expr {$keepout_rows * $row_height}]
 set keep_west  [expr {$core_x0 + floor(($core_x1 - $side - $core_x0) / $site_width + 1e-6) * $site_width}]
 set keep_north [expr {$core_y0 + $side}]
 set keepout    [list $keep_west $die_y0 $die_x1 $keep_north]

@@ -55,7 +55,7 @@ export CCAL_PERIOD ?= $(OUTLINE_PERIOD)
 .PHONY: all synth floorplan place cts grt route eco recover final gds views signoff recover-bad \
         run-synth run-floorplan run-place run-cts run-grt run-route run-eco run-recover run-final run-gds \
         ci-flow early-def placed-picture routed-picture \
-        check-floorplan check-floorplan-bad clean
+        check-floorplan check-floorplan-bad check-outline-bad clean
 
 all: place
 
@@ -368,6 +368,58 @@ check-floorplan-bad:
 	grep -q '^FAIL  1 of 1 spare cells off their sites' $(FLOORPLAN_BAD_LOG)
 	grep -q '^FAIL  1 spare cells without a scripted site' $(FLOORPLAN_BAD_LOG)
 	grep -q '^FAIL  farthest register from a spare island .* over' $(FLOORPLAN_BAD_LOG)
+
+# The outline's own figures must be the ones checked. The compact placed
+# layout against the full size's settings must fail on the die and the
+# utilization band. Settings that set a name twice, in one file or across
+# the two, or leave one unset must be refused by both checks. A small
+# compact layout must fail on the south arrangement's macro rules (u_cpl0
+# 20 rows off the south edge, u_cpl1 in R0, u_ws in the keep-out), and its
+# cell in row 115, inside the keep-out's 121 rows but outside the 110 of a
+# quarter of the core height, must be in the keep-out while its cell in
+# row 121 is not.
+OUTLINE_BAD        = $(ROOT)/tests/cases/outline_bad
+OUTLINE_BAD_WORK   = $(BUILD)/outline_bad
+OUTLINE_BAD_LAYOUT ?= $(ROOT)/build/ccal_compact
+outline_bad_results = $(OUTLINE_BAD_LAYOUT)/flow/results/asap7/$(DESIGN)/base
+
+# $(call outline_case,NAME,DEF,CASE_RESULTS,SETTINGS)
+outline_case = ! CHECK_DEF=$(2) CHECK_SLICES=$(3)/slices.txt $(call check_spares,$(3)/spares.txt) \
+               CHECK_OUTLINE=$(4) CHECK_CONFIG=$(FLOW_CONFIG) \
+               openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl > $(OUTLINE_BAD_WORK)/$(1).log 2>&1
+
+# $(call outline_lef_case,NAME,SETTINGS)
+outline_lef_case = ! CHECK_LEF=$(LEF_BAD)/ccal.lef CHECK_OUTLINE=$(2) CHECK_CONFIG=$(FLOW_CONFIG) \
+                   openroad -no_init -no_splash -exit $(ROOT)/scripts/check_lef.tcl > $(OUTLINE_BAD_WORK)/$(1).log 2>&1
+
+check-outline-bad: $(OUTLINE_BAD_LAYOUT)/placed.def
+	rm -rf $(OUTLINE_BAD_WORK) && mkdir -p $(OUTLINE_BAD_WORK)
+	{ cat $(ROOT)/flow/outline_compact.mk; echo 'CCAL_KEEPOUT_ROWS = 110'; } > $(OUTLINE_BAD_WORK)/twice.mk
+	{ cat $(ROOT)/flow/outline_compact.mk; echo 'export MAX_ROUTING_LAYER = M7'; } > $(OUTLINE_BAD_WORK)/across.mk
+	grep -v '^export CCAL_KEEPOUT_ROWS' $(ROOT)/flow/outline_compact.mk > $(OUTLINE_BAD_WORK)/unset.mk
+	$(call outline_case,other,$<,$(outline_bad_results),$(ROOT)/flow/outline_full.mk)
+	$(call outline_case,twice,$(OUTLINE_BAD)/placed.def,$(OUTLINE_BAD),$(OUTLINE_BAD_WORK)/twice.mk)
+	$(call outline_case,across,$(OUTLINE_BAD)/placed.def,$(OUTLINE_BAD),$(OUTLINE_BAD_WORK)/across.mk)
+	$(call outline_case,unset,$(OUTLINE_BAD)/placed.def,$(OUTLINE_BAD),$(OUTLINE_BAD_WORK)/unset.mk)
+	$(call outline_case,south,$(OUTLINE_BAD)/placed.def,$(OUTLINE_BAD),$(ROOT)/flow/outline_compact.mk)
+	$(call outline_lef_case,lef_twice,$(OUTLINE_BAD_WORK)/twice.mk)
+	$(call outline_lef_case,lef_across,$(OUTLINE_BAD_WORK)/across.mk)
+	$(call outline_lef_case,lef_unset,$(OUTLINE_BAD_WORK)/unset.mk)
+	for case in other twice across unset south lef_twice lef_across lef_unset; do \
+	    echo "$$case:"; grep -E '^(FAIL|check_floorplan:|LEF)' $(OUTLINE_BAD_WORK)/$$case.log; \
+	done
+	grep -q '^FAIL  die 0.0 0.0 193.59 129.06 differs from the outline.s DIE_AREA' $(OUTLINE_BAD_WORK)/other.log
+	grep -q '^FAIL  utilization less the keep-out .* outside 54 +- 4 %' $(OUTLINE_BAD_WORK)/other.log
+	grep -q '^FAIL  settings: CCAL_KEEPOUT_ROWS set twice, at twice.mk:[0-9]* and twice.mk:[0-9]*' $(OUTLINE_BAD_WORK)/twice.log
+	grep -q '^FAIL  settings: MAX_ROUTING_LAYER set twice, at across.mk:[0-9]* and config.mk:[0-9]*' $(OUTLINE_BAD_WORK)/across.log
+	grep -q '^FAIL  settings: CCAL_KEEPOUT_ROWS set in none of unset.mk, config.mk' $(OUTLINE_BAD_WORK)/unset.log
+	grep -q '^FAIL  settings CCAL_KEEPOUT_ROWS set twice' $(OUTLINE_BAD_WORK)/lef_twice.log
+	grep -q '^FAIL  settings MAX_ROUTING_LAYER set twice' $(OUTLINE_BAD_WORK)/lef_across.log
+	grep -q '^FAIL  settings CCAL_KEEPOUT_ROWS set in none of unset.mk, config.mk' $(OUTLINE_BAD_WORK)/lef_unset.log
+	grep -q '^FAIL  coupler store u_cpl0 is off the south edge' $(OUTLINE_BAD_WORK)/south.log
+	grep -q '^FAIL  u_cpl1 is R0, not MX' $(OUTLINE_BAD_WORK)/south.log
+	grep -q '^FAIL  u_ws lies in the keep-out' $(OUTLINE_BAD_WORK)/south.log
+	grep -q '^FAIL  2 instances in the keep-out, such as u_ws.u_macro probe_inside$$' $(OUTLINE_BAD_WORK)/south.log
 
 # ======================================================================
 # Clock tree

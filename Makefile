@@ -15,6 +15,11 @@ include $(OUTLINE_SETTINGS)
 export CCAL_OUTLINE := $(OUTLINE)
 
 BUILD ?= $(ROOT)/build/$(OUTLINE_BUILD)
+
+# Sign-off folders of the outline: its first configuration's, and grade
+# 2's only for an outline that is signed off at grade 2
+SIGNOFF_DIR        = $(ROOT)/build/signoff/$(firstword $(OUTLINE_SIGNOFF))
+SIGNOFF_GRADE2_DIR = $(if $(filter 2,$(OUTLINE_GRADES)),$(ROOT)/build/signoff/$(lastword $(OUTLINE_SIGNOFF)))
 RTL_LIST  ?= $(ROOT)/rtl/files.f
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -305,18 +310,21 @@ signoff:
 	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	    exit $$status
 
-# Sign-off's slack at grade 2 on the routed layout before the Vt recovery, to set
-# against the whole run's on the final layout
+# Sign-off's slack on the routed layout before the Vt recovery, at the
+# grade that the layout is built for (the last of the outline's sign-off
+# configurations), to set against the whole run's on the final layout
 .PHONY: slack-before-recovery
 
-BEFORE_RECOVERY = $(BUILD)/before_recovery
+BEFORE_RECOVERY        = $(BUILD)/before_recovery
+BEFORE_RECOVERY_CONFIG = $(lastword $(OUTLINE_SIGNOFF))
+BEFORE_RECOVERY_OUT    = build/signoff_before_recovery$(if $(filter-out full,$(OUTLINE)),_$(OUTLINE))
 
 slack-before-recovery: $(FLOW_RESULTS)/5_4_eco.odb
 	mkdir -p $(BEFORE_RECOVERY)
 	DESIGN_DB=$< DEF_OUT=$(BEFORE_RECOVERY)/5_4_eco.def \
 	    $(call pnr_run,$(ROOT)/scripts/write_def.tcl) > $(BEFORE_RECOVERY)/write_def.log 2>&1
-	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml --only slack \
-	    -D layout_def=$(BEFORE_RECOVERY)/5_4_eco.def --out build/signoff_before_recovery
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/$(BEFORE_RECOVERY_CONFIG).toml --only slack \
+	    -D layout_def=$(BEFORE_RECOVERY)/5_4_eco.def --out $(BEFORE_RECOVERY_OUT)
 
 # ======================================================================
 # Checks
@@ -430,7 +438,7 @@ check-outline-bad: $(OUTLINE_BAD_LAYOUT)/placed.def
 # Insertion delay, skew and Vt mix of the final tree, one corner a
 # session, on sign-off's extraction where there is one and on the flow's
 # otherwise.
-CLOCK_SPEF_DIR ?= $(if $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics/*.spef),$(ROOT)/build/signoff/$(DESIGN)/parasitics)
+CLOCK_SPEF_DIR ?= $(if $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef),$(SIGNOFF_DIR)/parasitics)
 
 corner_libs = $(shell $(FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS)/6_final.spef)
@@ -438,7 +446,7 @@ clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS
 # The outline's settings give the figures: the full-size chip's tree is
 # balanced to the registers' mean insertion delay of release 1.2 at each
 # corner, which the block keeps within the window.
-CLOCK_POWER           ?= $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv
+CLOCK_POWER           ?= $(SIGNOFF_DIR)/power/instances.tsv
 
 # $(call clock_tree,NAME,CORNER,LIBERTY,SPEF,INSERTION[,POWER])
 clock_tree = mkdir -p $(BUILD) && rm -f $(BUILD)/clock_tree_$(1).rpt && \
@@ -578,12 +586,13 @@ hold-buffers-bad: $(FINAL_RESULTS)/6_final.odb
 
 # Grade 2's static drop with the SRAMs' power 10 % over the locked
 # figures, which are the specification's at grade 1: a bound from
-# sign-off's drop at grade 2
-IR_REPORT_JSON ?= $(ROOT)/build/signoff/$(DESIGN)_grade2/report.json
+# sign-off's drop at grade 2, so for the full size only
+IR_REPORT_JSON ?= $(if $(SIGNOFF_GRADE2_DIR),$(SIGNOFF_GRADE2_DIR)/report.json)
 IR_SRAM_RAISE   = 10
 ir_estimate     = python3 $(ROOT)/scripts/ir_estimate.py $(1) --sram-raise $(IR_SRAM_RAISE) --limit 2.0
 
 ir-estimate:
+	@test -n "$(IR_REPORT_JSON)" || { echo "FAIL  no grade 2 sign-off on the $(OUTLINE) outline to bound the drop"; exit 1; }
 	mkdir -p $(BUILD)
 	$(call ir_estimate,$(IR_REPORT_JSON)) > $(BUILD)/ir_estimate.rpt || { cat $(BUILD)/ir_estimate.rpt; exit 1; }
 	cat $(BUILD)/ir_estimate.rpt
@@ -593,6 +602,7 @@ ir-estimate:
 IR_BAD = $(BUILD)/ir_bad
 
 ir-estimate-bad:
+	@test -n "$(IR_REPORT_JSON)" || { echo "FAIL  no grade 2 sign-off on the $(OUTLINE) outline to bound the drop"; exit 1; }
 	mkdir -p $(IR_BAD)
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	    [i.update(text="1.9 % (at most 2)") for i in r["checks"]["ir"]["items"] if i["name"] == "drop/VSS"]; \
@@ -610,8 +620,8 @@ ir-estimate-bad:
 # Sign-off's workload power by kind of cell and by unit, from its power
 # per instance and the final layout. POWER_ARGS=--units-by-kind adds the
 # registers of each unit, gated and not.
-POWER_DIR         ?= $(ROOT)/build/signoff/$(DESIGN)/power
-POWER_REPORT_JSON ?= $(ROOT)/build/signoff/$(DESIGN)/report.json
+POWER_DIR         ?= $(SIGNOFF_DIR)/power
+POWER_REPORT_JSON ?= $(SIGNOFF_DIR)/report.json
 POWER_DEF         ?= $(FINAL_RESULTS)/6_final.def
 POWER_LEFS        ?= $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                      $(foreach ram,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ram).lef)
@@ -622,13 +632,14 @@ power_breakdown = python3 $(ROOT)/scripts/power_breakdown.py --power $(1) --figu
                   --def $(POWER_DEF) --lef $(POWER_LEFS) \
                   --limits $(ROOT)/signoff/$(DESIGN).limits.toml --report $(3) $(POWER_ARGS)
 
-# Grade 2's run, on the same layout, has a breakdown of its own.
-POWER_GRADE2_DIR ?= $(ROOT)/build/signoff/$(DESIGN)_grade2
+# Grade 2's run of the full size, on the same layout, has a breakdown of
+# its own; the compact outline has grade 1's alone.
+POWER_GRADE2_DIR ?= $(SIGNOFF_GRADE2_DIR)
 
 power-breakdown:
 	mkdir -p $(BUILD)
 	$(call power_breakdown,$(POWER_DIR)/instances.tsv,$(POWER_REPORT_JSON),$(BUILD)/power_breakdown.rpt)
-	$(call power_breakdown,$(POWER_GRADE2_DIR)/power/instances.tsv,$(POWER_GRADE2_DIR)/report.json,$(BUILD)/power_breakdown_grade2.rpt)
+	$(if $(POWER_GRADE2_DIR),$(call power_breakdown,$(POWER_GRADE2_DIR)/power/instances.tsv,$(POWER_GRADE2_DIR)/report.json,$(BUILD)/power_breakdown_grade2.rpt))
 
 # Copies of sign-off's files with one register 0.05 mW higher, with one
 # line cut short, and without the clock figure: the breakdown must exit

@@ -443,15 +443,21 @@ CLOCK_SPEF_DIR ?= $(if $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef),$(SIGNOFF_DI
 corner_libs = $(shell $(FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS)/6_final.spef)
 
-# The outline's settings give the figures: the full-size chip's tree is
+# The outline's settings give the figures. The full-size chip's tree is
 # balanced to the registers' mean insertion delay of release 1.2 at each
-# corner, which the block keeps within the window.
+# corner, which the block keeps within the window. The compact outline
+# bounds the registers' mean insertion and spread at SS and reports FF.
 CLOCK_POWER           ?= $(SIGNOFF_DIR)/power/instances.tsv
 
-# $(call clock_tree,NAME,CORNER,LIBERTY,SPEF,INSERTION[,POWER])
+clock_window  = window $(1) $(CLOCK_INSERTION_WINDOW)
+clock_ceiling = ceiling $(1) $(2)
+clock_bounds_SS = $(if $(CLOCK_INSERTION_SS_MAX),$(call clock_ceiling,$(CLOCK_INSERTION_SS_MAX),$(CLOCK_SPREAD_SS_MAX)),$(call clock_window,$(CLOCK_INSERTION_SS)))
+clock_bounds_FF = $(if $(CLOCK_INSERTION_SS_MAX),none,$(call clock_window,$(CLOCK_INSERTION_FF)))
+
+# $(call clock_tree,NAME,CORNER,LIBERTY,SPEF,BOUNDS[,POWER])
 clock_tree = mkdir -p $(BUILD) && rm -f $(BUILD)/clock_tree_$(1).rpt && \
              CLOCK_CORNER=$(2) CLOCK_LIBS="$(strip $(3))" CLOCK_SPEF=$(4) \
-             CLOCK_INSERTION_TARGET=$(5) CLOCK_INSERTION_WINDOW=$(CLOCK_INSERTION_WINDOW) CLOCK_POWER=$(if $(6),$(6),$(CLOCK_POWER)) \
+             CLOCK_BOUNDS="$(strip $(5))" CLOCK_POWER=$(if $(6),$(6),$(CLOCK_POWER)) \
              CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(ROOT)/constraints/ccal_func.sdc \
              CLOCK_REPORT=$(BUILD)/clock_tree_$(1).rpt \
              $(call pnr_run,$(ROOT)/scripts/clock_tree.tcl) > $(BUILD)/clock_tree_$(1).log 2>&1
@@ -470,9 +476,9 @@ clock_figures = for group in registers srams all; do for side in late early; do 
                     grep -Eq "^$$part +[0-9]+ +[0-9]+[.][0-9]{3}\$$" $(1) || { echo "$(1): no power of $$part"; exit 1; }; done; fi
 
 clock-tree: $(FINAL_RESULTS)/6_final.odb
-	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(CLOCK_INSERTION_SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }
+	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(clock_bounds_SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }
 	$(call clock_figures,$(BUILD)/clock_tree_ss.rpt)
-	$(call clock_tree,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF),$(CLOCK_INSERTION_FF)) || { tail -5 $(BUILD)/clock_tree_ff.log; exit 1; }
+	$(call clock_tree,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF),$(clock_bounds_FF)) || { tail -5 $(BUILD)/clock_tree_ff.log; exit 1; }
 	$(call clock_figures,$(BUILD)/clock_tree_ff.rpt)
 	sed -s -n -e 1p -e '/^group/,$$p' $(BUILD)/clock_tree_ss.rpt $(BUILD)/clock_tree_ff.rpt
 
@@ -530,17 +536,37 @@ cone-slack-bad:
 	grep '^FAIL  cones under 200 ps at grade 2' $(BUILD)/cone_slack_bad.log
 
 # A missing extraction, a corner whose Liberty lacks the registers and
-# macros, so that it has no clock pins, an insertion target 20 ps away
-# and a missing power file: each must fail.
+# macros, so that it has no clock pins, and a missing power file must
+# each fail. So must the full size's insertion target 20 ps away, and
+# each of the compact outline's bounds alone set 1 ps under what a run
+# without bounds measures, with the other 1 ps over it.
+CLOCK_BAD_REFERENCE = $(BUILD)/clock_tree_bad_reference.rpt
+clock_measured      = $$(sed -n 's/^Register mean insertion \([0-9.]*\) ps, spread \([0-9.]*\) ps .*/\$(1)/p' $(CLOCK_BAD_REFERENCE))
+clock_moved         = $$(awk "BEGIN { print $(call clock_measured,$(1)) $(2) 1 }")
+
 clock-tree-bad: $(FINAL_RESULTS)/6_final.odb
-	! { $(call clock_tree,bad_spef,SS,$(call corner_libs,SLOW),$(BUILD)/no_parasitics/SS.spef,$(CLOCK_INSERTION_SS)); }
+	! { $(call clock_tree,bad_spef,SS,$(call corner_libs,SLOW),$(BUILD)/no_parasitics/SS.spef,$(clock_bounds_SS)); }
 	grep -q 'parasitics .* are missing' $(BUILD)/clock_tree_bad_spef.log
-	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS),$(CLOCK_INSERTION_SS)); }
+	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS),$(clock_bounds_SS)); }
 	grep -E '^(FAIL|clock_tree:)' $(BUILD)/clock_tree_bad_pins.log
 	grep -q '^FAIL  no register clock pins at SS' $(BUILD)/clock_tree_bad_pins.log
-	! { $(call clock_tree,bad_window,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(shell awk 'BEGIN { print $(CLOCK_INSERTION_SS) + 20 }')); }
+ifeq ($(CLOCK_INSERTION_SS_MAX),)
+	! { $(call clock_tree,bad_window,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(call clock_window,$(shell awk 'BEGIN { print $(CLOCK_INSERTION_SS) + 20 }'))); }
 	grep -q '^FAIL  register mean insertion .* outside' $(BUILD)/clock_tree_bad_window.log
-	! { $(call clock_tree,bad_power,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(CLOCK_INSERTION_SS),$(BUILD)/no_power.tsv); }
+else
+	$(call clock_tree,bad_reference,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),none) \
+	    || { tail -5 $(BUILD)/clock_tree_bad_reference.log; exit 1; }
+	grep -E '^Register mean insertion [0-9.]+ ps, spread [0-9.]+ ps ' $(CLOCK_BAD_REFERENCE)
+	! { $(call clock_tree,bad_insertion,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(call clock_ceiling,$(call clock_moved,1,-),$(call clock_moved,2,+))); }
+	grep -E '^FAIL' $(BUILD)/clock_tree_bad_insertion.log
+	grep -q '^FAIL  register mean insertion .* over' $(BUILD)/clock_tree_bad_insertion.log
+	! grep -q '^FAIL  register spread' $(BUILD)/clock_tree_bad_insertion.log
+	! { $(call clock_tree,bad_spread,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(call clock_ceiling,$(call clock_moved,1,+),$(call clock_moved,2,-))); }
+	grep -E '^FAIL' $(BUILD)/clock_tree_bad_spread.log
+	grep -q '^FAIL  register spread .* over' $(BUILD)/clock_tree_bad_spread.log
+	! grep -q '^FAIL  register mean insertion' $(BUILD)/clock_tree_bad_spread.log
+endif
+	! { $(call clock_tree,bad_power,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(clock_bounds_SS),$(BUILD)/no_power.tsv); }
 	grep -q '^FAIL  instance power .* is missing' $(BUILD)/clock_tree_bad_power.log
 
 # ======================================================================

@@ -6,6 +6,19 @@ set corner  $::env(CLOCK_CORNER)
 set report  $::env(CLOCK_REPORT)
 set faults  {}
 
+# Bounds on the registers' insertion: a window around a target, upper
+# bounds on the mean and the spread, or none
+set bounds       $::env(CLOCK_BOUNDS)
+set bounds_kind  [lindex $bounds 0]
+set limits       [lrange $bounds 1 end]
+set bound_counts {window 2 ceiling 2 none 0}
+if {![dict exists $bound_counts $bounds_kind] || [llength $limits] != [dict get $bound_counts $bounds_kind]} {
+    error "clock bounds '$bounds' are not window TARGET WINDOW, ceiling MEAN SPREAD or none"
+}
+foreach limit $limits {
+    if {![string is double -strict $limit]} { error "clock bound $limit is not a number" }
+}
+
 proc fault {text} {
     global faults
     lappend faults $text
@@ -296,18 +309,30 @@ if {$power_file eq ""} {
 }
 
 # ======================================================================
-# Insertion window
+# Insertion bounds
 # ======================================================================
 
-# The chip's tree is balanced to the registers' mean insertion delay
-# at this corner.
-set target [expr {double($::env(CLOCK_INSERTION_TARGET))}]
-set window [expr {double($::env(CLOCK_INSERTION_WINDOW))}]
+# The full-size chip's tree is balanced to the registers' mean insertion
+# delay at this corner. The spread is the registers' late skew of the
+# table below, the latest late arrival less the earliest.
 set mean_late ""
 if {[dict exists $arrivals registers,late]} {
-    set mean_late [lindex [statistics [dict get $arrivals registers,late]] 1]
-    if {abs($mean_late - $target) > $window} {
-        fault [format "register mean insertion %.1f ps outside %.1f +- %.1f ps" $mean_late $target $window]
+    lassign [statistics [dict get $arrivals registers,late]] earliest mean_late latest spread_late
+    lassign $limits first second
+    switch $bounds_kind {
+        window {
+            if {abs($mean_late - $first) > $second} {
+                fault [format "register mean insertion %.1f ps outside %.1f +- %.1f ps" $mean_late $first $second]
+            }
+        }
+        ceiling {
+            if {$mean_late > $first} {
+                fault [format "register mean insertion %.2f ps over %.1f ps" $mean_late $first]
+            }
+            if {$spread_late > $second} {
+                fault [format "register spread %.2f ps (max - min of the late arrivals) over %.1f ps" $spread_late $second]
+            }
+        }
     }
 }
 
@@ -337,7 +362,13 @@ foreach side {late early} {
 }
 puts $channel ""
 if {$mean_late ne ""} {
-    puts $channel [format "Register mean insertion %.2f ps, window %.1f +- %.1f ps" $mean_late $target $window]
+    set spread [format "spread %.2f ps (max - min of the register late arrivals)" $spread_late]
+    switch $bounds_kind {
+        window  { puts $channel [format "Register mean insertion %.2f ps, window %.1f +- %.1f ps" $mean_late {*}$limits] }
+        ceiling { puts $channel [format "Register mean insertion %.2f ps, at most %.1f ps; %s, at most %.1f ps" \
+                      $mean_late $first $spread $second] }
+        none    { puts $channel [format "Register mean insertion %.2f ps, %s, not bounded at %s" $mean_late $spread $corner] }
+    }
     puts $channel ""
 }
 # Trunk shape: the root's cell and place, and the clock gates by the

@@ -483,7 +483,8 @@ clock-tree: $(FINAL_RESULTS)/6_final.odb
 	sed -s -n -e 1p -e '/^group/,$$p' $(BUILD)/clock_tree_ss.rpt $(BUILD)/clock_tree_ff.rpt
 
 # Launch and capture clock arrival and slack of the worst path of each
-# critical path family: setup at SS, hold at FF, at both grades
+# critical path family: setup at SS, hold at FF, at each grade of the
+# outline
 .PHONY: path-families
 
 # $(call path_families,NAME,CORNER,LIBERTY,SPEF,PERIOD)
@@ -496,7 +497,7 @@ path_families = CCAL_PERIOD=$(5) FAMILY_CORNER=$(2) FAMILY_LIBS="$(strip $(3))" 
 
 path-families: $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)
-	for grade in 1 2; do \
+	for grade in $(OUTLINE_GRADES); do \
 	    period=$$([ $$grade = 1 ] && echo $(GRADE_1_PERIOD) || echo $(GRADE_2_PERIOD)); \
 	    { $(call path_families,grade$${grade}_ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$$period); } \
 	        || { tail -5 $(BUILD)/path_families_grade$${grade}_ss.log; exit 1; }; \
@@ -507,7 +508,8 @@ path-families: $(FINAL_RESULTS)/6_final.odb
 	done
 
 # Setup slack of the control and status cones at SS on the final
-# layout, at both grades; grade 2 must keep the cones' margin.
+# layout, at each grade of the outline; at CHECK_CONE_GRADE, the grade
+# that the layout is built for, they must keep their margin.
 .PHONY: cone-slack
 
 # The cones and their margin as the flow settings give them
@@ -521,19 +523,20 @@ cone_slack = CONE_REGISTERS="$(call cone_setting,CONE_REGISTERS)" CONE_PORTS="$(
              $(call pnr_run,$(ROOT)/scripts/cone_slack.tcl) > $(BUILD)/cone_slack_$(1).log 2>&1 \
              || { tail -5 $(BUILD)/cone_slack_$(1).log; exit 1; }
 
+cone_periods = $(foreach grade,$(OUTLINE_GRADES),$(GRADE_$(grade)_PERIOD))
+
 cone-slack: $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)
-	$(call cone_slack,$(GRADE_1_PERIOD))
-	$(call cone_slack,$(GRADE_2_PERIOD))
-	grep -h '^worst path\|^cones:' $(BUILD)/cone_slack_$(GRADE_1_PERIOD).log $(BUILD)/cone_slack_$(GRADE_2_PERIOD).log
-	awk '/^cones: setup/ { found = 1; if ($$3 < $(CONE_MARGIN)) { print "FAIL  cones under $(CONE_MARGIN) ps at grade 2"; exit 1 } } \
-	     END { if (!found) { print "FAIL  no cone figure"; exit 1 } }' $(BUILD)/cone_slack_$(GRADE_2_PERIOD).log
+	$(foreach period,$(cone_periods),$(call cone_slack,$(period));)
+	grep -h '^worst path\|^cones:' $(foreach period,$(cone_periods),$(BUILD)/cone_slack_$(period).log)
+	awk '/^cones: setup/ { found = 1; if ($$3 < $(CONE_MARGIN)) { print "FAIL  cones under $(CONE_MARGIN) ps at grade $(CHECK_CONE_GRADE)"; exit 1 } } \
+	     END { if (!found) { print "FAIL  no cone figure"; exit 1 } }' $(BUILD)/cone_slack_$(GRADE_$(CHECK_CONE_GRADE)_PERIOD).log
 
 # With a margin over the cones' slack the check must fail.
 .PHONY: cone-slack-bad
 cone-slack-bad:
 	! $(MAKE) --no-print-directory cone-slack CONE_MARGIN=200 > $(BUILD)/cone_slack_bad.log 2>&1
-	grep '^FAIL  cones under 200 ps at grade 2' $(BUILD)/cone_slack_bad.log
+	grep '^FAIL  cones under 200 ps at grade $(CHECK_CONE_GRADE)' $(BUILD)/cone_slack_bad.log
 
 # A missing extraction, a corner whose Liberty lacks the registers and
 # macros, so that it has no clock pins, and a missing power file must

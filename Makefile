@@ -286,9 +286,14 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # sign-off run and the project's own checks, which OWN_CHECKS names as make targets. Both always run, and
 # either failing fails the target. Sign-off reads the constraints as
 # committed, so scan_en is held in each mode there.
-OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
-                equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
-SIGNOFF_ARGS ?=
+# The compact outline leaves out the RTL simulations, which the full
+# size runs on the same RTL, and the grade 2 drop bound.
+OWN_CHECKS_full    = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
+                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
+OWN_CHECKS_compact = check-floorplan check-floorplan-final scan-sim-final check-chains \
+                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown
+OWN_CHECKS        ?= $(OWN_CHECKS_$(OUTLINE))
+SIGNOFF_ARGS      ?=
 
 # Grade 1 and grade 2 on the one layout, side by side, each in its own
 # folder under build/signoff

@@ -95,8 +95,9 @@ of the netlist), places each operand and accumulator bit on a free
 site of its lane's columns, fixes it there, and writes every register's
 name, site (x, y in um) and orientation to ``slices.txt`` in the flow's
 results (4,272 registers). ``scripts/check_floorplan.tcl`` reads a DEF of
-the block and that file (``CHECK_DEF``, ``CHECK_SLICES`` and
-``CHECK_CONFIG=flow/config.mk``, run by OpenROAD) and reports every sliced
+the block and that file (``CHECK_DEF``, ``CHECK_SLICES``,
+``CHECK_OUTLINE=flow/outline_full.mk`` and ``CHECK_CONFIG=flow/config.mk``,
+run by OpenROAD) and reports every sliced
 register that is missing or off its site, together with the keep-out, pin
 and chain checks. After a chip-level ECO of the block's cells the chip team
 can run it on the block's DEF written from the chip database.

@@ -15,6 +15,11 @@ include $(OUTLINE_SETTINGS)
 export CCAL_OUTLINE := $(OUTLINE)
 
 BUILD ?= $(ROOT)/build/$(OUTLINE_BUILD)
+
+# Sign-off folders of the outline: its first configuration's, and grade
+# 2's only for an outline that is signed off at grade 2
+SIGNOFF_DIR        = $(ROOT)/build/signoff/$(firstword $(OUTLINE_SIGNOFF))
+SIGNOFF_GRADE2_DIR = $(if $(filter 2,$(OUTLINE_GRADES)),$(ROOT)/build/signoff/$(lastword $(OUTLINE_SIGNOFF)))
 RTL_LIST  ?= $(ROOT)/rtl/files.f
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -55,7 +60,7 @@ export CCAL_PERIOD ?= $(OUTLINE_PERIOD)
 .PHONY: all synth floorplan place cts grt route eco recover final gds views signoff recover-bad \
         run-synth run-floorplan run-place run-cts run-grt run-route run-eco run-recover run-final run-gds \
         ci-flow early-def placed-picture routed-picture \
-        check-floorplan check-floorplan-bad clean
+        check-floorplan check-floorplan-bad check-outline-bad clean
 
 all: place
 
@@ -207,14 +212,15 @@ pin-table:
 LEF_BAD = $(ROOT)/tests/cases/lef_bad
 
 check-lef:
-	CHECK_LEF=$(VIEWS)/$(DESIGN).lef CHECK_CONFIG=$(FLOW_CONFIG) \
+	CHECK_LEF=$(VIEWS)/$(DESIGN).lef \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_lef.tcl
 
 # A generated abstract with a fault of every kind: the check must fail
 # on it, by each of its rules.
 check-lef-bad:
 	mkdir -p $(VIEW_WORK)
-	! CHECK_LEF=$(LEF_BAD)/ccal.lef CHECK_CONFIG=$(FLOW_CONFIG) \
+	! CHECK_LEF=$(LEF_BAD)/ccal.lef CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_lef.tcl > $(VIEW_WORK)/check_lef_bad.log 2>&1
 	grep -E '^(FAIL|LEF)' $(VIEW_WORK)/check_lef_bad.log
 	for rule in outline edge layer supply keep-out cover; do \
@@ -282,13 +288,17 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # build/signoff; then each outline's own checks, which OWN_CHECKS names
 # as make targets. Everything runs, and any failure fails the target.
 # Sign-off reads the constraints as committed, so scan_en is held in
-# each mode there.
-OWN_CHECKS   ?= check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
-                equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
-SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 2
-OUTLINES      = full compact
-RELEASE_LOGS  = $(ROOT)/build
+# each mode there. The compact outline leaves out the RTL simulations,
+# which the full size runs on the same RTL, and the grade 2 drop bound.
+OWN_CHECKS_full    = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
+                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
+OWN_CHECKS_compact = check-floorplan check-floorplan-final scan-sim-final check-chains \
+                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown
+OWN_CHECKS        ?= $(OWN_CHECKS_$(OUTLINE))
+SIGNOFF_ARGS      ?=
+SIGNOFF_JOBS      ?= 2
+OUTLINES           = full compact
+RELEASE_LOGS       = $(ROOT)/build
 
 signoff_configs = $(foreach outline,$(OUTLINES),$(shell sed -n 's/^OUTLINE_SIGNOFF *= *//p' $(ROOT)/flow/outline_$(outline).mk))
 
@@ -330,18 +340,21 @@ signoff:
 	    done; \
 	    exit $$status
 
-# Sign-off's slack at grade 2 on the routed layout before the Vt recovery, to set
-# against the whole run's on the final layout
+# Sign-off's slack on the routed layout before the Vt recovery, at the
+# grade that the layout is built for (the last of the outline's sign-off
+# configurations), to set against the whole run's on the final layout
 .PHONY: slack-before-recovery
 
-BEFORE_RECOVERY = $(BUILD)/before_recovery
+BEFORE_RECOVERY        = $(BUILD)/before_recovery
+BEFORE_RECOVERY_CONFIG = $(lastword $(OUTLINE_SIGNOFF))
+BEFORE_RECOVERY_OUT    = build/signoff_before_recovery$(if $(filter-out full,$(OUTLINE)),_$(OUTLINE))
 
 slack-before-recovery: $(FLOW_RESULTS)/5_4_eco.odb
 	mkdir -p $(BEFORE_RECOVERY)
 	DESIGN_DB=$< DEF_OUT=$(BEFORE_RECOVERY)/5_4_eco.def \
 	    $(call pnr_run,$(ROOT)/scripts/write_def.tcl) > $(BEFORE_RECOVERY)/write_def.log 2>&1
-	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml --only slack \
-	    -D layout_def=$(BEFORE_RECOVERY)/5_4_eco.def --out build/signoff_before_recovery
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/$(BEFORE_RECOVERY_CONFIG).toml --only slack \
+	    -D layout_def=$(BEFORE_RECOVERY)/5_4_eco.def --out $(BEFORE_RECOVERY_OUT)
 
 # ======================================================================
 # Checks
@@ -364,14 +377,14 @@ CHECK_SPARE_REACH ?= 25
 check_spares = CHECK_SPARES=$(1) CHECK_SPARE_REACH=$(CHECK_SPARE_REACH)
 
 check-floorplan:
-	CHECK_DEF=$(BUILD)/placed.def CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
-	    $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
+	CHECK_DEF=$(BUILD)/placed.def CHECK_SLICES=$(FLOW_RESULTS)/slices.txt \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # The same check on the final layout, fill and repair buffers included
 check-floorplan-final: $(FINAL_RESULTS)/6_final.def
-	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
-	    $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
+	CHECK_DEF=$< CHECK_SLICES=$(FLOW_RESULTS)/slices.txt \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) $(call check_spares,$(FLOW_RESULTS)/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # A small layout with faults of every kind: the check must fail on it,
@@ -382,7 +395,8 @@ FLOORPLAN_BAD_LOG = $(BUILD)/check_floorplan_bad.log
 check-floorplan-bad:
 	mkdir -p $(BUILD)
 	! CHECK_DEF=$(ROOT)/tests/cases/floorplan_bad/placed.def \
-	    CHECK_SLICES=$(ROOT)/tests/cases/floorplan_bad/slices.txt CHECK_CONFIG=$(FLOW_CONFIG) \
+	    CHECK_SLICES=$(ROOT)/tests/cases/floorplan_bad/slices.txt \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_CONFIG=$(FLOW_CONFIG) \
 	    $(call check_spares,$(ROOT)/tests/cases/floorplan_bad/spares.txt) \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_LOG) 2>&1
 	grep -E '^(FAIL|check_floorplan:)' $(FLOORPLAN_BAD_LOG)
@@ -393,6 +407,58 @@ check-floorplan-bad:
 	grep -q '^FAIL  1 spare cells without a scripted site' $(FLOORPLAN_BAD_LOG)
 	grep -q '^FAIL  farthest register from a spare island .* over' $(FLOORPLAN_BAD_LOG)
 
+# The outline's own figures must be the ones checked. The compact placed
+# layout against the full size's settings must fail on the die and the
+# utilization band. Settings that set a name twice, in one file or across
+# the two, or leave one unset must be refused by both checks. A small
+# compact layout must fail on the south arrangement's macro rules (u_cpl0
+# 20 rows off the south edge, u_cpl1 in R0, u_ws in the keep-out), and its
+# cell in row 115, inside the keep-out's 121 rows but outside the 110 of a
+# quarter of the core height, must be in the keep-out while its cell in
+# row 121 is not.
+OUTLINE_BAD        = $(ROOT)/tests/cases/outline_bad
+OUTLINE_BAD_WORK   = $(BUILD)/outline_bad
+OUTLINE_BAD_LAYOUT ?= $(ROOT)/build/ccal_compact
+outline_bad_results = $(OUTLINE_BAD_LAYOUT)/flow/results/asap7/$(DESIGN)/base
+
+# $(call outline_case,NAME,DEF,CASE_RESULTS,SETTINGS)
+outline_case = ! CHECK_DEF=$(2) CHECK_SLICES=$(3)/slices.txt $(call check_spares,$(3)/spares.txt) \
+               CHECK_OUTLINE=$(4) CHECK_CONFIG=$(FLOW_CONFIG) \
+               openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl > $(OUTLINE_BAD_WORK)/$(1).log 2>&1
+
+# $(call outline_lef_case,NAME,SETTINGS)
+outline_lef_case = ! CHECK_LEF=$(LEF_BAD)/ccal.lef CHECK_OUTLINE=$(2) CHECK_CONFIG=$(FLOW_CONFIG) \
+                   openroad -no_init -no_splash -exit $(ROOT)/scripts/check_lef.tcl > $(OUTLINE_BAD_WORK)/$(1).log 2>&1
+
+check-outline-bad: $(OUTLINE_BAD_LAYOUT)/placed.def
+	rm -rf $(OUTLINE_BAD_WORK) && mkdir -p $(OUTLINE_BAD_WORK)
+	{ cat $(ROOT)/flow/outline_compact.mk; echo 'CCAL_KEEPOUT_ROWS = 110'; } > $(OUTLINE_BAD_WORK)/twice.mk
+	{ cat $(ROOT)/flow/outline_compact.mk; echo 'export MAX_ROUTING_LAYER = M7'; } > $(OUTLINE_BAD_WORK)/across.mk
+	grep -v '^export CCAL_KEEPOUT_ROWS' $(ROOT)/flow/outline_compact.mk > $(OUTLINE_BAD_WORK)/unset.mk
+	$(call outline_case,other,$<,$(outline_bad_results),$(ROOT)/flow/outline_full.mk)
+	$(call outline_case,twice,$(OUTLINE_BAD)/placed.def,$(OUTLINE_BAD),$(OUTLINE_BAD_WORK)/twice.mk)
+	$(call outline_case,across,$(OUTLINE_BAD)/placed.def,$(OUTLINE_BAD),$(OUTLINE_BAD_WORK)/across.mk)
+	$(call outline_case,unset,$(OUTLINE_BAD)/placed.def,$(OUTLINE_BAD),$(OUTLINE_BAD_WORK)/unset.mk)
+	$(call outline_case,south,$(OUTLINE_BAD)/placed.def,$(OUTLINE_BAD),$(ROOT)/flow/outline_compact.mk)
+	$(call outline_lef_case,lef_twice,$(OUTLINE_BAD_WORK)/twice.mk)
+	$(call outline_lef_case,lef_across,$(OUTLINE_BAD_WORK)/across.mk)
+	$(call outline_lef_case,lef_unset,$(OUTLINE_BAD_WORK)/unset.mk)
+	for case in other twice across unset south lef_twice lef_across lef_unset; do \
+	    echo "$$case:"; grep -E '^(FAIL|check_floorplan:|LEF)' $(OUTLINE_BAD_WORK)/$$case.log; \
+	done
+	grep -q '^FAIL  die 0.0 0.0 193.59 129.06 differs from the outline.s DIE_AREA' $(OUTLINE_BAD_WORK)/other.log
+	grep -q '^FAIL  utilization less the keep-out .* outside 54 +- 4 %' $(OUTLINE_BAD_WORK)/other.log
+	grep -q '^FAIL  settings: CCAL_KEEPOUT_ROWS set twice, at twice.mk:[0-9]* and twice.mk:[0-9]*' $(OUTLINE_BAD_WORK)/twice.log
+	grep -q '^FAIL  settings: MAX_ROUTING_LAYER set twice, at across.mk:[0-9]* and config.mk:[0-9]*' $(OUTLINE_BAD_WORK)/across.log
+	grep -q '^FAIL  settings: CCAL_KEEPOUT_ROWS set in none of unset.mk, config.mk' $(OUTLINE_BAD_WORK)/unset.log
+	grep -q '^FAIL  settings CCAL_KEEPOUT_ROWS set twice' $(OUTLINE_BAD_WORK)/lef_twice.log
+	grep -q '^FAIL  settings MAX_ROUTING_LAYER set twice' $(OUTLINE_BAD_WORK)/lef_across.log
+	grep -q '^FAIL  settings CCAL_KEEPOUT_ROWS set in none of unset.mk, config.mk' $(OUTLINE_BAD_WORK)/lef_unset.log
+	grep -q '^FAIL  coupler store u_cpl0 is off the south edge' $(OUTLINE_BAD_WORK)/south.log
+	grep -q '^FAIL  u_cpl1 is R0, not MX' $(OUTLINE_BAD_WORK)/south.log
+	grep -q '^FAIL  u_ws lies in the keep-out' $(OUTLINE_BAD_WORK)/south.log
+	grep -q '^FAIL  2 instances in the keep-out, such as u_ws.u_macro probe_inside$$' $(OUTLINE_BAD_WORK)/south.log
+
 # ======================================================================
 # Clock tree
 # ======================================================================
@@ -402,20 +468,26 @@ check-floorplan-bad:
 # Insertion delay, skew and Vt mix of the final tree, one corner a
 # session, on sign-off's extraction where there is one and on the flow's
 # otherwise.
-CLOCK_SPEF_DIR ?= $(if $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics/*.spef),$(ROOT)/build/signoff/$(DESIGN)/parasitics)
+CLOCK_SPEF_DIR ?= $(if $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef),$(SIGNOFF_DIR)/parasitics)
 
 corner_libs = $(shell $(FLOW) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS)/6_final.spef)
 
-# The outline's settings give the figures: the full-size chip's tree is
+# The outline's settings give the figures. The full-size chip's tree is
 # balanced to the registers' mean insertion delay of release 1.2 at each
-# corner, which the block keeps within the window.
-CLOCK_POWER           ?= $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv
+# corner, which the block keeps within the window. The compact outline
+# bounds the registers' mean insertion and spread at SS and reports FF.
+CLOCK_POWER           ?= $(SIGNOFF_DIR)/power/instances.tsv
 
-# $(call clock_tree,NAME,CORNER,LIBERTY,SPEF,INSERTION[,POWER])
+clock_window  = window $(1) $(CLOCK_INSERTION_WINDOW)
+clock_ceiling = ceiling $(1) $(2)
+clock_bounds_SS = $(if $(CLOCK_INSERTION_SS_MAX),$(call clock_ceiling,$(CLOCK_INSERTION_SS_MAX),$(CLOCK_SPREAD_SS_MAX)),$(call clock_window,$(CLOCK_INSERTION_SS)))
+clock_bounds_FF = $(if $(CLOCK_INSERTION_SS_MAX),none,$(call clock_window,$(CLOCK_INSERTION_FF)))
+
+# $(call clock_tree,NAME,CORNER,LIBERTY,SPEF,BOUNDS[,POWER])
 clock_tree = mkdir -p $(BUILD) && rm -f $(BUILD)/clock_tree_$(1).rpt && \
              CLOCK_CORNER=$(2) CLOCK_LIBS="$(strip $(3))" CLOCK_SPEF=$(4) \
-             CLOCK_INSERTION_TARGET=$(5) CLOCK_INSERTION_WINDOW=$(CLOCK_INSERTION_WINDOW) CLOCK_POWER=$(if $(6),$(6),$(CLOCK_POWER)) \
+             CLOCK_BOUNDS="$(strip $(5))" CLOCK_POWER=$(if $(6),$(6),$(CLOCK_POWER)) \
              CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(ROOT)/constraints/ccal_func.sdc \
              CLOCK_REPORT=$(BUILD)/clock_tree_$(1).rpt \
              $(call pnr_run,$(ROOT)/scripts/clock_tree.tcl) > $(BUILD)/clock_tree_$(1).log 2>&1
@@ -434,14 +506,15 @@ clock_figures = for group in registers srams all; do for side in late early; do 
                     grep -Eq "^$$part +[0-9]+ +[0-9]+[.][0-9]{3}\$$" $(1) || { echo "$(1): no power of $$part"; exit 1; }; done; fi
 
 clock-tree: $(FINAL_RESULTS)/6_final.odb
-	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(CLOCK_INSERTION_SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }
+	$(call clock_tree,ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(clock_bounds_SS)) || { tail -5 $(BUILD)/clock_tree_ss.log; exit 1; }
 	$(call clock_figures,$(BUILD)/clock_tree_ss.rpt)
-	$(call clock_tree,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF),$(CLOCK_INSERTION_FF)) || { tail -5 $(BUILD)/clock_tree_ff.log; exit 1; }
+	$(call clock_tree,ff,FF,$(call corner_libs,FAST),$(call clock_spef,FF),$(clock_bounds_FF)) || { tail -5 $(BUILD)/clock_tree_ff.log; exit 1; }
 	$(call clock_figures,$(BUILD)/clock_tree_ff.rpt)
 	sed -s -n -e 1p -e '/^group/,$$p' $(BUILD)/clock_tree_ss.rpt $(BUILD)/clock_tree_ff.rpt
 
 # Launch and capture clock arrival and slack of the worst path of each
-# critical path family: setup at SS, hold at FF, at both grades
+# critical path family: setup at SS, hold at FF, at each grade of the
+# outline
 .PHONY: path-families
 
 # $(call path_families,NAME,CORNER,LIBERTY,SPEF,PERIOD)
@@ -454,7 +527,7 @@ path_families = CCAL_PERIOD=$(5) FAMILY_CORNER=$(2) FAMILY_LIBS="$(strip $(3))" 
 
 path-families: $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)
-	for grade in 1 2; do \
+	for grade in $(OUTLINE_GRADES); do \
 	    period=$$([ $$grade = 1 ] && echo $(GRADE_1_PERIOD) || echo $(GRADE_2_PERIOD)); \
 	    { $(call path_families,grade$${grade}_ss,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$$period); } \
 	        || { tail -5 $(BUILD)/path_families_grade$${grade}_ss.log; exit 1; }; \
@@ -465,7 +538,8 @@ path-families: $(FINAL_RESULTS)/6_final.odb
 	done
 
 # Setup slack of the control and status cones at SS on the final
-# layout, at both grades; grade 2 must keep the cones' margin.
+# layout, at each grade of the outline; at CHECK_CONE_GRADE, the grade
+# that the layout is built for, they must keep their margin.
 .PHONY: cone-slack
 
 # The cones and their margin as the flow settings give them
@@ -479,32 +553,53 @@ cone_slack = CONE_REGISTERS="$(call cone_setting,CONE_REGISTERS)" CONE_PORTS="$(
              $(call pnr_run,$(ROOT)/scripts/cone_slack.tcl) > $(BUILD)/cone_slack_$(1).log 2>&1 \
              || { tail -5 $(BUILD)/cone_slack_$(1).log; exit 1; }
 
+cone_periods = $(foreach grade,$(OUTLINE_GRADES),$(GRADE_$(grade)_PERIOD))
+
 cone-slack: $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)
-	$(call cone_slack,$(GRADE_1_PERIOD))
-	$(call cone_slack,$(GRADE_2_PERIOD))
-	grep -h '^worst path\|^cones:' $(BUILD)/cone_slack_$(GRADE_1_PERIOD).log $(BUILD)/cone_slack_$(GRADE_2_PERIOD).log
-	awk '/^cones: setup/ { found = 1; if ($$3 < $(CONE_MARGIN)) { print "FAIL  cones under $(CONE_MARGIN) ps at grade 2"; exit 1 } } \
-	     END { if (!found) { print "FAIL  no cone figure"; exit 1 } }' $(BUILD)/cone_slack_$(GRADE_2_PERIOD).log
+	$(foreach period,$(cone_periods),$(call cone_slack,$(period));)
+	grep -h '^worst path\|^cones:' $(foreach period,$(cone_periods),$(BUILD)/cone_slack_$(period).log)
+	awk '/^cones: setup/ { found = 1; if ($$3 < $(CONE_MARGIN)) { print "FAIL  cones under $(CONE_MARGIN) ps at grade $(CHECK_CONE_GRADE)"; exit 1 } } \
+	     END { if (!found) { print "FAIL  no cone figure"; exit 1 } }' $(BUILD)/cone_slack_$(GRADE_$(CHECK_CONE_GRADE)_PERIOD).log
 
 # With a margin over the cones' slack the check must fail.
 .PHONY: cone-slack-bad
 cone-slack-bad:
 	! $(MAKE) --no-print-directory cone-slack CONE_MARGIN=200 > $(BUILD)/cone_slack_bad.log 2>&1
-	grep '^FAIL  cones under 200 ps at grade 2' $(BUILD)/cone_slack_bad.log
+	grep '^FAIL  cones under 200 ps at grade $(CHECK_CONE_GRADE)' $(BUILD)/cone_slack_bad.log
 
 # A missing extraction, a corner whose Liberty lacks the registers and
-# macros, so that it has no clock pins, an insertion target 20 ps away
-# and a missing power file: each must fail.
+# macros, so that it has no clock pins, and a missing power file must
+# each fail. So must the full size's insertion target 20 ps away, and
+# each of the compact outline's bounds alone set 1 ps under what a run
+# without bounds measures, with the other 1 ps over it.
+CLOCK_BAD_REFERENCE = $(BUILD)/clock_tree_bad_reference.rpt
+clock_measured      = $$(sed -n 's/^Register mean insertion \([0-9.]*\) ps, spread \([0-9.]*\) ps .*/\$(1)/p' $(CLOCK_BAD_REFERENCE))
+clock_moved         = $$(awk "BEGIN { print $(call clock_measured,$(1)) $(2) 1 }")
+
 clock-tree-bad: $(FINAL_RESULTS)/6_final.odb
-	! { $(call clock_tree,bad_spef,SS,$(call corner_libs,SLOW),$(BUILD)/no_parasitics/SS.spef,$(CLOCK_INSERTION_SS)); }
+	! { $(call clock_tree,bad_spef,SS,$(call corner_libs,SLOW),$(BUILD)/no_parasitics/SS.spef,$(clock_bounds_SS)); }
 	grep -q 'parasitics .* are missing' $(BUILD)/clock_tree_bad_spef.log
-	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS),$(CLOCK_INSERTION_SS)); }
+	! { $(call clock_tree,bad_pins,SS,$(foreach file,$(call corner_libs,SLOW),$(if $(findstring _SEQ_,$(file))$(findstring fakeram,$(file)),,$(file))),$(call clock_spef,SS),$(clock_bounds_SS)); }
 	grep -E '^(FAIL|clock_tree:)' $(BUILD)/clock_tree_bad_pins.log
 	grep -q '^FAIL  no register clock pins at SS' $(BUILD)/clock_tree_bad_pins.log
-	! { $(call clock_tree,bad_window,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(shell awk 'BEGIN { print $(CLOCK_INSERTION_SS) + 20 }')); }
+ifeq ($(CLOCK_INSERTION_SS_MAX),)
+	! { $(call clock_tree,bad_window,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(call clock_window,$(shell awk 'BEGIN { print $(CLOCK_INSERTION_SS) + 20 }'))); }
 	grep -q '^FAIL  register mean insertion .* outside' $(BUILD)/clock_tree_bad_window.log
-	! { $(call clock_tree,bad_power,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(CLOCK_INSERTION_SS),$(BUILD)/no_power.tsv); }
+else
+	$(call clock_tree,bad_reference,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),none) \
+	    || { tail -5 $(BUILD)/clock_tree_bad_reference.log; exit 1; }
+	grep -E '^Register mean insertion [0-9.]+ ps, spread [0-9.]+ ps ' $(CLOCK_BAD_REFERENCE)
+	! { $(call clock_tree,bad_insertion,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(call clock_ceiling,$(call clock_moved,1,-),$(call clock_moved,2,+))); }
+	grep -E '^FAIL' $(BUILD)/clock_tree_bad_insertion.log
+	grep -q '^FAIL  register mean insertion .* over' $(BUILD)/clock_tree_bad_insertion.log
+	! grep -q '^FAIL  register spread' $(BUILD)/clock_tree_bad_insertion.log
+	! { $(call clock_tree,bad_spread,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(call clock_ceiling,$(call clock_moved,1,+),$(call clock_moved,2,-))); }
+	grep -E '^FAIL' $(BUILD)/clock_tree_bad_spread.log
+	grep -q '^FAIL  register spread .* over' $(BUILD)/clock_tree_bad_spread.log
+	! grep -q '^FAIL  register mean insertion' $(BUILD)/clock_tree_bad_spread.log
+endif
+	! { $(call clock_tree,bad_power,SS,$(call corner_libs,SLOW),$(call clock_spef,SS),$(clock_bounds_SS),$(BUILD)/no_power.tsv); }
 	grep -q '^FAIL  instance power .* is missing' $(BUILD)/clock_tree_bad_power.log
 
 # ======================================================================
@@ -550,12 +645,13 @@ hold-buffers-bad: $(FINAL_RESULTS)/6_final.odb
 
 # Grade 2's static drop with the SRAMs' power 10 % over the locked
 # figures, which are the specification's at grade 1: a bound from
-# sign-off's drop at grade 2
-IR_REPORT_JSON ?= $(ROOT)/build/signoff/$(DESIGN)_grade2/report.json
+# sign-off's drop at grade 2, so for the full size only
+IR_REPORT_JSON ?= $(if $(SIGNOFF_GRADE2_DIR),$(SIGNOFF_GRADE2_DIR)/report.json)
 IR_SRAM_RAISE   = 10
 ir_estimate     = python3 $(ROOT)/scripts/ir_estimate.py $(1) --sram-raise $(IR_SRAM_RAISE) --limit 2.0
 
 ir-estimate:
+	@test -n "$(IR_REPORT_JSON)" || { echo "FAIL  no grade 2 sign-off on the $(OUTLINE) outline to bound the drop"; exit 1; }
 	mkdir -p $(BUILD)
 	$(call ir_estimate,$(IR_REPORT_JSON)) > $(BUILD)/ir_estimate.rpt || { cat $(BUILD)/ir_estimate.rpt; exit 1; }
 	cat $(BUILD)/ir_estimate.rpt
@@ -565,6 +661,7 @@ ir-estimate:
 IR_BAD = $(BUILD)/ir_bad
 
 ir-estimate-bad:
+	@test -n "$(IR_REPORT_JSON)" || { echo "FAIL  no grade 2 sign-off on the $(OUTLINE) outline to bound the drop"; exit 1; }
 	mkdir -p $(IR_BAD)
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	    [i.update(text="1.9 % (at most 2)") for i in r["checks"]["ir"]["items"] if i["name"] == "drop/VSS"]; \
@@ -582,8 +679,8 @@ ir-estimate-bad:
 # Sign-off's workload power by kind of cell and by unit, from its power
 # per instance and the final layout. POWER_ARGS=--units-by-kind adds the
 # registers of each unit, gated and not.
-POWER_DIR         ?= $(ROOT)/build/signoff/$(DESIGN)/power
-POWER_REPORT_JSON ?= $(ROOT)/build/signoff/$(DESIGN)/report.json
+POWER_DIR         ?= $(SIGNOFF_DIR)/power
+POWER_REPORT_JSON ?= $(SIGNOFF_DIR)/report.json
 POWER_DEF         ?= $(FINAL_RESULTS)/6_final.def
 POWER_LEFS        ?= $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                      $(foreach ram,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ram).lef)
@@ -594,13 +691,14 @@ power_breakdown = python3 $(ROOT)/scripts/power_breakdown.py --power $(1) --figu
                   --def $(POWER_DEF) --lef $(POWER_LEFS) \
                   --limits $(ROOT)/signoff/$(DESIGN).limits.toml --report $(3) $(POWER_ARGS)
 
-# Grade 2's run, on the same layout, has a breakdown of its own.
-POWER_GRADE2_DIR ?= $(ROOT)/build/signoff/$(DESIGN)_grade2
+# Grade 2's run of the full size, on the same layout, has a breakdown of
+# its own; the compact outline has grade 1's alone.
+POWER_GRADE2_DIR ?= $(SIGNOFF_GRADE2_DIR)
 
 power-breakdown:
 	mkdir -p $(BUILD)
 	$(call power_breakdown,$(POWER_DIR)/instances.tsv,$(POWER_REPORT_JSON),$(BUILD)/power_breakdown.rpt)
-	$(call power_breakdown,$(POWER_GRADE2_DIR)/power/instances.tsv,$(POWER_GRADE2_DIR)/report.json,$(BUILD)/power_breakdown_grade2.rpt)
+	$(if $(POWER_GRADE2_DIR),$(call power_breakdown,$(POWER_GRADE2_DIR)/power/instances.tsv,$(POWER_GRADE2_DIR)/report.json,$(BUILD)/power_breakdown_grade2.rpt))
 
 # Copies of sign-off's files with one register 0.05 mW higher, with one
 # line cut short, and without the clock figure: the breakdown must exit

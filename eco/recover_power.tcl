@@ -147,6 +147,40 @@ for {set round 1} {$round <= 20} {incr round} {
     if {!$back} break
 }
 
+# A swapped cell off a path can still slow it: through the load that it
+# puts on a net of the path, and through the slew at a side input of a
+# cell of the path, which the timer carries to that cell's output. Where
+# the worst setup ends under what it was before, the swapped cells on
+# the nets of the paths under that figure and of their cells' inputs go
+# back too.
+set setup_floor [expr {min($keep_margin, $setup_before)}]
+for {set round 1} {$round <= 5 && [lindex [worst] 0] < $setup_floor - 0.05} {incr round} {
+    set back 0
+    foreach path_end [failing_paths max $setup_floor] {
+        foreach point [get_property $path_end points] {
+            set pin  [get_property $point pin]
+            set nets [get_nets -quiet -of_objects $pin]
+            if {![get_property $pin is_port]} {
+                foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+                    lappend nets {*}[get_nets -quiet -of_objects $input]
+                }
+            }
+            foreach net $nets {
+                foreach load [get_pins -quiet -of_objects $net] {
+                    if {[get_property $load is_port]} continue
+                    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+                    if {![dict exists $swapped [$inst getName]]} continue
+                    $inst swapMaster [dict get $swapped [$inst getName]]
+                    dict unset swapped [$inst getName]
+                    incr back
+                }
+            }
+        }
+    }
+    puts "Side loads, round $round: $back cells back to SLVT"
+    if {!$back} break
+}
+
 lassign [worst] setup hold electrical
 puts [format "After: %d cells LVT, setup %.2f ps, hold %.1f ps, slew and capacitance %d" \
     [dict size $swapped] $setup $hold $electrical]

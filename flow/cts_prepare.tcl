@@ -30,7 +30,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Where the outline asks for it, the clock gates of each critical path
 # family's launch and capture registers stand together at their sinks'
 # centroid, one group a lane, and after the tree they hang on one leaf
-# buffer (flow/cts_repair.tcl). Launch and capture then share the tree
+# buffer (flow/cts_repair.tcl). Groups of more than four are left to the
+# tree builder. Launch and capture then share the tree
 # down to that buffer, so the derates of the unshared tree leave the
 # families' skew. The detailed placement after the tree makes the gates
 # legal.
@@ -75,6 +76,10 @@ if {$::env(CCAL_SHARED_GATES)} {
 
         dict for {lane members} $groups {
             if {[llength $members] < 2} { error "the family $family has one gate in lane '$lane'" }
+
+            # A lane's products and accumulators have thirteen gates over
+            # the lane's width; together they took a tree level more.
+            if {[llength $members] > 4} continue
 
             # Centroid of every sink of the group
             set sum_x 0.0

@@ -57,12 +57,9 @@ puts "Leaf buffers of the ungated tree: [llength $leaves]"
 
 # The gates of each group that flow/cts_prepare.tcl set side by side
 # take the clock from the net of the group's first gate, since the tree
-# builder may have split them between neighbouring buffers. A group of
-# more than four keeps the builder's leaves: one leaf that took the
-# thirteen gates of a lane's products and accumulators came 25 ps late.
+# builder may have split them between neighbouring buffers.
 set rehung 0
 foreach group $::shared_gate_groups {
-    if {[llength $group] > 4} continue
     set first [$block findInst [lindex $group 0]]
     set net   [[$first findITerm CLK] getNet]
     foreach name [lrange $group 1 end] {
@@ -208,7 +205,7 @@ if {$::env(CCAL_EARLY_LEAF) > 0} {
         set cell [get_cells -of_objects $pin]
         if {![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} continue
         set arrival [get_property $pin arrival_max_rise]
-        set leaf    [driver_of [[$block findInst [get_full_name $cell]] findITerm CLK] getNet]]
+        set leaf    [driver_of [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]]
         dict lappend arrivals $leaf $arrival
     }
     set all  [concat {*}[dict values $arrivals]]

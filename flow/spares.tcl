@@ -50,13 +50,15 @@ proc spares::survey {} {
     }
 }
 
-proc spares::clear {west south east north} {
+# The first boxes of the blocked list are the macros and the keep-out,
+# where no register stands; the sliced columns follow.
+proc spares::clear {west south east north {boxes end}} {
     variable blocked
     set core [[ord::get_db_block] getCoreArea]
     if {$west < [$core xMin] || $south < [$core yMin] || $east > [$core xMax] || $north > [$core yMax]} {
         return 0
     }
-    foreach box $blocked {
+    foreach box [lrange $blocked 0 $boxes] {
         lassign $box bw bs be bn
         if {$west < $be && $east > $bw && $south < $bn && $north > $bs} { return 0 }
     }
@@ -70,10 +72,14 @@ proc spares::clear {west south east north} {
 # Tiles of PITCH_X by PITCH_Y um centred on the core, each sampled at 12
 # by 10 points. A tile at least a third clear is a candidate, with its
 # island aimed at the clear sample nearest the centre of its clear ones,
-# so that a tile beside a macro puts its island into the channel.
+# so that a tile beside a macro puts its island into the channel. With
+# CCAL_SPARE_AIM set to registers, the centre and the samples that the
+# choice weighs take in the sliced columns too, where registers stand
+# but no island can.
 proc spares::tiles {pitch_x pitch_y} {
     variable samples
     set samples {}
+    set field [expr {$::env(CCAL_SPARE_AIM) eq "registers" ? 6 : "end"}]
     set core    [[ord::get_db_block] getCoreArea]
     set columns [expr {int(ceil(double([$core dx]) / $pitch_x))}]
     set rows    [expr {int(ceil(double([$core dy]) / $pitch_y))}]
@@ -84,18 +90,20 @@ proc spares::tiles {pitch_x pitch_y} {
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
             set clear {}
+            set open  {}
             for {set i 0} {$i < 12} {incr i} {
                 for {set j 0} {$j < 10} {incr j} {
                     set x [expr {$west0 + $column * $pitch_x + ($i * 2 + 1) * $pitch_x / 24}]
                     set y [expr {$south0 + $row * $pitch_y + ($j * 2 + 1) * $pitch_y / 20}]
                     if {[clear $x $y [expr {$x + 1}] [expr {$y + 1}]]} { lappend clear [list $x $y] }
+                    if {[clear $x $y [expr {$x + 1}] [expr {$y + 1}] $field]} { lappend open [list $x $y] }
                 }
             }
-            lappend samples {*}$clear
+            lappend samples {*}$open
             if {[llength $clear] * 3 < 120} continue
 
-            set mean_x [expr {[tcl::mathop::+ {*}[lmap point $clear {lindex $point 0}]] / [llength $clear]}]
-            set mean_y [expr {[tcl::mathop::+ {*}[lmap point $clear {lindex $point 1}]] / [llength $clear]}]
+            set mean_x [expr {[tcl::mathop::+ {*}[lmap point $open {lindex $point 0}]] / [llength $open]}]
+            set mean_y [expr {[tcl::mathop::+ {*}[lmap point $open {lindex $point 1}]] / [llength $open]}]
             set aim [lindex [lsort -real -index 0 [lmap point $clear {
                 list [expr {hypot([lindex $point 0] - $mean_x, [lindex $point 1] - $mean_y)}] {*}$point
             }]] 0]

@@ -25,6 +25,7 @@ export DIE_AREA          = 0 0 193.59 129.06
 export CORE_AREA         = 5.4 5.4 188.19 123.66
 export CCAL_KEEPOUT_ROWS = 121
 export CCAL_ARRANGEMENT  = south
+export CCAL_BAND_EAST_MARGIN = 10
 export CCAL_SPARE_PITCH  = 21.6 18.0
 export CCAL_SPARE_AIM    = registers
 export CCAL_WEST_PIN_MARGIN = 2.0

@@ -23,6 +23,7 @@ export DIE_AREA          = 0 0 212.22 141.48
 export CORE_AREA         = 5.4 5.4 206.82 136.08
 export CCAL_KEEPOUT_ROWS = 121
 export CCAL_ARRANGEMENT  = band
+export CCAL_BAND_EAST_MARGIN = 0
 export CCAL_SPARE_PITCH  = 24.0 20.0
 export CCAL_SPARE_AIM    = sites
 export CCAL_WEST_PIN_MARGIN = 1.0

@@ -98,8 +98,10 @@ set lanes     [lsort -integer [dict keys $registers]]
 
 # The band beside the coupler pair, split into one region per lane from
 # west to east. Above a pair on the south edge it runs from the west
-# column to the core's east edge; below a pair on the north edge, from
-# the core's west edge to the keep-out.
+# column to CCAL_BAND_EAST_MARGIN short of the core's east edge, where
+# spare islands then find room beside the last lane's accumulators;
+# below a pair on the north edge, from the core's west edge to the
+# keep-out.
 set core       [[ord::get_db_block] getCoreArea]
 set halo       [dbu 2.0]
 set row_height [[placement_site] getHeight]
@@ -111,7 +113,7 @@ if {$::env(CCAL_ARRANGEMENT) eq "north"} {
     set band_north [snap_y [expr {[[[sram_macro u_cpl0] getBBox] yMin] - $halo}]]
 } else {
     set band_west  [expr {[[[sram_macro u_cap0] getBBox] xMax] + $halo}]
-    set band_east  [$core xMax]
+    set band_east  [expr {[$core xMax] - [dbu $::env(CCAL_BAND_EAST_MARGIN)]}]
     set band_south [snap_y [expr {[[[sram_macro u_cpl0] getBBox] yMax] + $halo + $row_height - 1}]]
     set band_north [$core yMax]
 }

@@ -83,11 +83,11 @@ inputs_floorplan = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/c
 inputs_place     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
                    $(addprefix $(ROOT)/flow/,slices.tcl spares.tcl scan_chains.tcl repair.tcl)
 inputs_cts       = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/tools/tools.mk \
-                   $(addprefix $(ROOT)/flow/,cts_prepare.tcl cts_repair.tcl cones.tcl)
+                   $(addprefix $(ROOT)/flow/,cts_prepare.tcl cts_repair.tcl cones.tcl tree_balance.tcl)
 inputs_grt       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
                    $(addprefix $(ROOT)/flow/,cones.tcl grt_cones.tcl grt_report.tcl)
 inputs_route     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS)
-inputs_eco       = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/eco/eco.tcl $(ROOT)/eco/parasitics.tcl \
+inputs_eco       = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/eco/eco.tcl $(ROOT)/eco/parasitics.tcl $(ROOT)/flow/tree_balance.tcl \
                    $(ROOT)/flow/cones.tcl \
                    $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 inputs_recover   = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/eco/recover_power.tcl $(ROOT)/eco/parasitics.tcl \
@@ -1138,8 +1138,9 @@ include $(ROOT)/eco/metal.mk
 # mutants; the flow through global placement with its own checks, then
 # placement; the constraints and taps of the placed DEF; the floorplan,
 # scan and reset checks with their failing inputs, and the abstract
-# check's; and the equivalence of the placed, scan-inserted netlist to
-# the RTL.
+# check's; the equivalence of the placed, scan-inserted netlist to the
+# RTL; and the compact outline through placement, with its early
+# sign-off and its floorplan checks.
 CI_OUT = $(BUILD)/ci
 
 ci:
@@ -1155,3 +1156,6 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad gating-sim gating-sim-bad
 	$(MAKE) equiv
+	$(MAKE) OUTLINE=compact synth floorplan place
+	cd $(ROOT) && $(signoff_env) signoff run signoff/ccal_compact.toml --early build/ccal_compact/placed.def
+	$(MAKE) OUTLINE=compact check-floorplan check-outline-bad

@@ -17,9 +17,26 @@ set output $::env(RESULTS_DIR)/5_4_eco.odb
 
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] .. flow cones.tcl]
+source [file join [file dirname [info script]] .. flow tree_balance.tcl]
 
 file delete $::env(RESULTS_DIR)/5_4_eco.spef
 read_parasitics [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+
+# ======================================================================
+# Tree balance on the extracted layout
+# ======================================================================
+
+# Where the outline gives margins (ps, early then late), the clock gates,
+# buffers below them and leaves whose registers take the clock too early
+# or too late change to their twin of the other threshold, which has the
+# same footprint and pins, so no wire changes (flow/tree_balance.tcl).
+# The balance at the tree, on the placement's estimate, left 24 ps of
+# register spread there and 33 ps once routed.
+set balanced 0
+if {[lindex $::env(CCAL_TREE_BALANCE) 0] > 0} {
+    lassign $::env(CCAL_TREE_BALANCE) early late
+    set balanced [tree_balance::run $early $late 0 3 {}]
+}
 
 # ======================================================================
 # What is left
@@ -46,7 +63,11 @@ set cones [cone_worst]
 puts [format "Control and status cones: setup %.1f ps" $cones]
 if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0 && $cones >= $::env(CONE_MARGIN)} {
     puts "ECO: nothing left to repair, the routed layout passes on"
-    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $output
+    if {$balanced} {
+        write_db $output
+    } else {
+        file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $output
+    }
     exit
 }
 

@@ -96,8 +96,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # the tool settings in CTS_TREE_LIMITS.
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-                  -sink_clustering_size 24 \
-                  -sink_clustering_max_diameter 40 \
+                  -sink_clustering_size $(CCAL_CTS_CLUSTER) \
+                  -sink_clustering_max_diameter $(CCAL_CTS_DIAMETER) \
                   $(CTS_TREE_LIMITS)
 
 # Repair waits for the constraints to be read again on the built tree,

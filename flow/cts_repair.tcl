@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] cones.tcl]
+source [file join [file dirname [info script]] tree_balance.tcl]
 
 set block [ord::get_db_block]
 
@@ -190,36 +191,21 @@ read_sdc $::env(CCAL_TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 # ======================================================================
-# Early leaves
+# Tree balance
 # ======================================================================
 
-# Where the outline gives a margin, a leaf buffer whose registers take
-# the clock more than that margin before the registers' mean becomes its
-# LVT twin, which delays them by a few ps and moves no cell. On the
-# compact outline the ungated leaves came up to 20 ps early.
+# Where the outline gives margins (ps, early then late), the clock gates,
+# the buffers below them and the leaves whose registers take the clock
+# too early or too late against the registers' mean change threshold or
+# drive (flow/tree_balance.tcl). The tree builder left whole gate
+# subtrees 15 ps early or late on the compact outline, with its gates at
+# three levels, beyond what its skew bound holds. The routed repair round
+# repeats the balance with thresholds only, on the extraction.
 estimate_parasitics -placement
 
-if {$::env(CCAL_EARLY_LEAF) > 0} {
-    set arrivals {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        set cell [get_cells -of_objects $pin]
-        if {![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        set leaf    [driver_of [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]]
-        dict lappend arrivals $leaf $arrival
-    }
-    set all  [concat {*}[dict values $arrivals]]
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-
-    set swapped 0
-    dict for {leaf times} $arrivals {
-        if {$leaf eq "NULL" || ![string match BUF*_ASAP7_75t_SL [[$leaf getMaster] getName]]} continue
-        if {[tcl::mathop::+ {*}$times] / [llength $times] > $mean - $::env(CCAL_EARLY_LEAF)} continue
-        $leaf swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$leaf getMaster] getName] _L]]
-        incr swapped
-    }
-    puts [format "Early leaves to LVT: %d, register mean arrival %.1f ps" $swapped $mean]
-    estimate_parasitics -placement
+if {[lindex $::env(CCAL_TREE_BALANCE) 0] > 0} {
+    lassign $::env(CCAL_TREE_BALANCE) early late
+    tree_balance::run $early $late 1 3 {estimate_parasitics -placement}
 }
 
 # ======================================================================

@@ -40,8 +40,10 @@ export PLACE_DENSITY = 0.72
 # Clock tree
 # ======================================================================
 
+export CCAL_CTS_CLUSTER  = 16
+export CCAL_CTS_DIAMETER = 30
 export CCAL_SHARED_GATES = 1
-export CCAL_EARLY_LEAF   = 12
+export CCAL_TREE_BALANCE = 10 5
 
 # ======================================================================
 # Own checks

@@ -38,8 +38,10 @@ export PLACE_DENSITY = 0.62
 # Clock tree
 # ======================================================================
 
+export CCAL_CTS_CLUSTER  = 24
+export CCAL_CTS_DIAMETER = 40
 export CCAL_SHARED_GATES = 0
-export CCAL_EARLY_LEAF   = 0
+export CCAL_TREE_BALANCE = 0
 
 # ======================================================================
 # Own checks

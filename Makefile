@@ -97,13 +97,21 @@ inputs_gds       = $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS
 
 checksum = { echo $(CCAL_PERIOD); cat $(inputs_$(1)) 2>/dev/null; } | sha1sum | cut -d' ' -f1
 
+# A dry run (make -n) still runs a line that calls make, so there the
+# stage is only named and no stamp is touched.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 synth floorplan place cts grt route eco recover final gds:
+ifneq ($(DRY_RUN),)
+	@echo "$@: would run unless its inputs are unchanged"
+else
 	@mkdir -p $(STAMPS); \
 	if [ "$$($(call checksum,$@))" = "$$(cat $(STAMPS)/$@ 2>/dev/null)" ]; then \
 	    echo "$@: inputs unchanged, stage kept"; \
 	else \
 	    rm -f $(STAMPS)/$@ && $(MAKE) --no-print-directory run-$@ && $(call checksum,$@) > $(STAMPS)/$@; \
 	fi
+endif
 
 run-synth:
 	mkdir -p $(BUILD)/synth

@@ -150,7 +150,11 @@ foreach swire [$ground getSWires] {
 set straps [lsort -integer -unique $straps]
 if {![llength $straps]} { error "no M9 ground straps found" }
 
-set reach [expr {[dbu 10.8] / 2}]
+# A strap that overhangs the end of a row piece gets no stack down to
+# it: on the compact outline a buffer under such a strap, at the halo of
+# a capture macro, drew the ground rail 3.0 % down.
+set reach      [expr {[dbu 10.8] / 2}]
+set half_strap [dbu 0.8]
 set moved 0
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -169,7 +173,7 @@ foreach inst [$block getInsts] {
 
     set nearest ""
     foreach strap $straps {
-        if {$strap < [$piece xMin] || $strap > [$piece xMax]} continue
+        if {$strap - $half_strap < [$piece xMin] || $strap + $half_strap > [$piece xMax]} continue
         if {$nearest eq "" || abs($strap - $centre) < abs($nearest - $centre)} { set nearest $strap }
     }
     if {$nearest eq "" || abs($nearest - $centre) <= $reach} continue

@@ -6,11 +6,14 @@
 # The base is the rebuilt release's final layout (METAL_RELEASE of
 # eco/metal_route.mk); METAL_LAYOUT=FOLDER takes another one that holds
 # 6_final.def, 6_final.v and spares.txt.
-METAL_DIR     = $(METAL_BUILD)/logic
-METAL_PATCHES = $(ROOT)/eco/rehearsal_rtl.patch $(ROOT)/eco/rehearsal_bench.patch
-METAL_SYNTH   = $(METAL_DIR)/synth/$(DESIGN).v
-METAL_MAP     = $(METAL_DIR)
-METAL_LAYOUT ?= $(METAL_RELEASE)
+# The RTL patch is the outline's, since each outline has its own spare
+# grid and so its own spare_used entries, and the bench patch is shared.
+METAL_DIR        = $(METAL_BUILD)/logic
+METAL_RTL_PATCH ?= $(ROOT)/$(OUTLINE_METAL_PATCH)
+METAL_PATCHES    = $(METAL_RTL_PATCH) $(ROOT)/eco/rehearsal_bench.patch
+METAL_SYNTH      = $(METAL_DIR)/synth/$(DESIGN).v
+METAL_MAP        = $(METAL_DIR)
+METAL_LAYOUT    ?= $(METAL_RELEASE)
 
 .PHONY: metal-patch metal-synth metal-cones metal-map metal-map-bad metal-bench
 

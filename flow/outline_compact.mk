@@ -51,3 +51,12 @@ CHECK_UTILIZATION_BAND = 4
 CHECK_CONE_GRADE       = 1
 CLOCK_INSERTION_SS_MAX = 170.5
 CLOCK_SPREAD_SS_MAX    = 29.6
+
+# ======================================================================
+# Metal-only change
+# ======================================================================
+
+OUTLINE_METAL_BUILD   = build/metal_compact
+OUTLINE_METAL_DIGESTS = eco/compact_1_5.sha256
+OUTLINE_METAL_PATCH   = eco/compact_rehearsal_rtl.patch
+OUTLINE_METAL_DESIGNS = design

@@ -50,3 +50,14 @@ CHECK_CONE_GRADE       = 2
 CLOCK_INSERTION_SS     = 166.2
 CLOCK_INSERTION_FF     = 107.9
 CLOCK_INSERTION_WINDOW = 10
+
+# ======================================================================
+# Metal-only change
+# ======================================================================
+
+# Rebuilt release, its digests, the rehearsal's RTL patch and the
+# design files of its sign-off, as paths in the repository
+OUTLINE_METAL_BUILD   = build/metal
+OUTLINE_METAL_DIGESTS = eco/release_1_4.sha256
+OUTLINE_METAL_PATCH   = eco/rehearsal_rtl.patch
+OUTLINE_METAL_DESIGNS = design design_grade2

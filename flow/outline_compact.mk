@@ -56,6 +56,8 @@ CLOCK_SPREAD_SS_MAX    = 29.6
 # Metal-only change
 # ======================================================================
 
+# The digests are a trial build's until the layout is final, and must be
+# taken again from the release build then.
 OUTLINE_METAL_BUILD   = build/metal_compact
 OUTLINE_METAL_DIGESTS = eco/compact_1_5.sha256
 OUTLINE_METAL_PATCH   = eco/compact_rehearsal_rtl.patch

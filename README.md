@@ -247,7 +247,7 @@ is the project's sign-off.
 | `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |
 | `make drc-pairs` | The cells and row neighbours at the markers of `make drc-full` (LIG.LISD.S.7 and V0.S.1 unless `DRC_PAIRS_RULES` names others), by master, pair and gap, inside the spare islands and outside; `drc-pairs-bad` is its failing-input demonstration |
 | `make mutant-proofs` | The equivalence proof of mutant 96, and mutants 90 and 108 shown caught |
-| `make metal-release` | The release layout rebuilt in `build/metal/base` on 8 threads, whose final DEF and netlist must match `eco/release_1_4.sha256`; `make metal-digests` writes that file from a release build |
+| `make metal-release` | The release layout rebuilt in `build/metal/base` on 8 threads, whose final DEF and netlist must match `eco/release_1_4.sha256`; `make metal-digests` writes that file from a release build. With `OUTLINE=compact` the folder is `build/metal_compact` and the digests `eco/compact_1_5.sha256` |
 | `make metal-map` | The logic side of a metal-only change: the patches of `eco/` on a copy of `rtl/` and `tb/`, synthesis, changed cones, spares chosen and the edit list; `metal-bench` runs the bench on the patched RTL |
 | `make metal-change metal-final METAL_EDITS=LIST` | A metal-only change on the rebuilt release (see below), ending as flow variant `metal` with its own final DEF, netlist, SPEF and GDS; `make metal-trial` runs a small trial list |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the model; the nine cases that the bench reads are locked at release 1.1, and sign-off's lock check fails if they change |
@@ -284,6 +284,13 @@ rebuilt release, with `make metal-design` writing their `design.json` and
 equivalence script on the change's final netlist against the patched RTL,
 with each spare flop that carries a new register named after it, because
 the checker pairs registers by name before behaviour.
+
+Each outline has its own spare grid, so the metal flow takes its build
+folder, digests, RTL patch and design files from the outline's settings
+(`OUTLINE_METAL_*` in `flow/outline_*.mk`), and every `metal-*` target
+runs on the compact derivative with `OUTLINE=compact`. The derivative's
+rehearsal is `eco/compact_rehearsal_rtl.patch` with the shared bench
+patch, signed off at grade 1 by `signoff/ccal_compact_rehearsal.toml`.
 
 `make metal-base-check-bad`, `metal-edit-bad`, `metal-splice-bad` and
 `metal-compare-bad` show each check failing on a faulty input. No entry

@@ -63,6 +63,7 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 19   release 1.4, g. 1    +89.7     0     +7.9     0 (835)     0 / 0      8,947         56.7
 20   whole-die DRC        --        --    --       --          record     --            --
 21   metal-only change    +15.8     0     +7.7     --          0 / 0      8,947         56.7
+22   compact trial [#]_   +18.4     0     +9.7     --          0 / --     --            --
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -81,6 +82,8 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] The flow's extraction only; their figures are in the run record.
    From run 18 the overflow column gives the global route's last count of
    tracks over the adjusted capacity.
+.. [#] Metal-only change on a trial build of the compact outline, with
+   sign-off's frozen and slack checks only.
 
 3 Records
 =========
@@ -133,4 +136,6 @@ run20_drc_1_4.rst          Whole-die DRC of 1.4 and the markers by cell
                            (DR-52)
 run21_metal_1_4.rst        Metal-only change rehearsed on release 1.4 at
                            both grades (DR-54, DR-55)
+run22_metal_compact.rst    Metal-only change tried on a trial build of the
+                           compact outline (DR-64)
 =========================  ==================================================

@@ -54,3 +54,14 @@ CHECK_UTILIZATION_BAND = 4
 CHECK_CONE_GRADE       = 1
 CLOCK_INSERTION_SS_MAX = 170.5
 CLOCK_SPREAD_SS_MAX    = 29.6
+
+# ======================================================================
+# Metal-only change
+# ======================================================================
+
+# The digests are a trial build's until the layout is final, and must be
+# taken again from the release build then.
+OUTLINE_METAL_BUILD   = build/metal_compact
+OUTLINE_METAL_DIGESTS = eco/compact_1_5.sha256
+OUTLINE_METAL_PATCH   = eco/compact_rehearsal_rtl.patch
+OUTLINE_METAL_DESIGNS = design

@@ -1052,3 +1052,211 @@ drop at grade 2 counts them at the locked figures. ``make ir-estimate``
 bounds the drop with the SRAMs 10 % higher by sign-off's drop times 1.1,
 since the static drop of the grid is linear in the currents and each
 current adds to the drop at every node. Both must stay at most 2 %.
+
+15 Release 1.5
+==============
+
+15.1 Compact outline
+--------------------
+
+A cost-reduced front end has a slot of at most 25,000 um2 for this block,
+with the same neighbours on the same edges and the same process and thermal
+monitor in the southeast corner. It runs at grade 1 only. Release 1.5 adds
+this derivative, the same ``ccal`` at a compact outline, built from the RTL
+of 1.4 with its bench, chains and spare islands. The full-size block of 1.4
+stays as released, rebuilt to the same final DEF and netlist. The outlines
+are listed below.
+
+========================  =============================  ================================
+Item                      Full size                      Compact
+========================  =============================  ================================
+Die                       212.22 x 141.48 um,            193.59 x 129.06 um,
+                          30,024.9 um2                   24,984.7 um2
+Core                      201.42 x 130.68 um, 484 rows   182.79 x 118.26 um, 438 rows
+Keep-out                  32.67 um square (121 rows),    the same square, a little over
+                          a quarter of the core height   a quarter of the core height
+Grades                    1 and 2, built at 739.82 ps    1, built at 813.8 ps
+Sign-off                  ``signoff/ccal.toml``,         ``signoff/ccal_compact.toml``
+                          ``signoff/ccal_grade2.toml``
+Settings                  ``flow/outline_full.mk``       ``flow/outline_compact.mk``
+Build folder              ``build/ccal``                 ``build/ccal_compact``
+Views                     ``views/``                     ``views/compact/``
+========================  =============================  ================================
+
+``make OUTLINE=compact`` selects the derivative's settings for every
+stage, check, view and the metal-only flow. The settings file holds the
+outline, keep-out rows, arrangement, spare grid, placement density, clock
+tree settings and the figures of the outline's own checks, each given once.
+The flow scripts are one set for both outlines.
+
+The compact outline is derived from its first synthesis at grade 1 as
+section 7.1 derives the full size. The slot fixes the die, and the rows
+and sites fix the core, so the table below gives the utilization that
+follows rather than one chosen.
+
+=======================================  ==============
+Item                                     Value
+=======================================  ==============
+Standard cells after synthesis           7,414.2 um2
+Scan flops in place of plain flops       +857.8 um2
+Six macros (LEF outlines)                5,276.8 um2
+Sum                                      13,548.8 um2
+Die at most 25,000 um2, 3:2              H at most 129.10 um
+Die, whole rows and sites                193.59 x 129.06 um
+Core less keep-out                       20,549.4 um2
+Utilization at synthesis                 65.9%
+=======================================  ==============
+
+The die height is the core's 438 rows of 0.27 um and the two 5.4 um
+margins, and the width 1.5 times the height, which is 3,385 sites. The
+keep-out keeps its 121 rows because the monitor does not shrink. The
+utilization by the definition of section 7.1 is 65.9% at synthesis,
+67.5% placed and 68.8% final, against 54.1%, 56.1% and 57.7% on the full
+size.
+
+15.2 Floorplan
+--------------
+
+At a core height of 118.26 um the west column holds only the capture pair,
+two 42 um macros. The band above a coupler pair on the south edge falls
+from 44.7 to 32 um, while the lanes keep about 28,700 cells, so the lanes
+no longer fit the band alone. Two arrangements were placed, routed
+globally and compared (run 22), as listed below.
+
+==========  ===============================================================
+Name        Arrangement
+==========  ===============================================================
+``south``   The coupler pair on the south edge at the centre as on the full
+            size, ``u_corr`` back to back with ``u_cpl0`` on the south edge
+            (section 7.2 for a core under 130 um), ``u_ws`` east of the pair,
+            the lanes in the band above the pair and spreading down both
+            sides of it
+``north``   The coupler pair on the north edge with its read ports at the
+            south end of the channel, ``u_corr`` and ``u_ws`` on the north
+            edge beside it, and the lanes in a band along the south edge
+            from the west edge to the keep-out
+==========  ===============================================================
+
+The ``north`` arrangement gave shorter coupler read wiring (longest net
+10.2 against 26.0 um), shorter workspace feedback (9.6 against 30.4 um) and
+less global-route congestion (1,176 against 1,792 tracks over the adjusted
+capacity, no overflow in either). Its lanes stand 100 um from the ``clk``
+pin, though, and its tree put the registers' mean insertion at 190.4 ps,
+20 ps over the bound of section 15.4, against 162.9 ps for ``south``. Both
+routed without a violation, with the families' setup within a few ps of
+each other. ``south`` is kept, and its regions are listed below.
+
+================================  ===================================================
+Region                            Contents
+================================  ===================================================
+West column, 5 um in, MY          ``u_cap0`` (north) and ``u_cap1``, pins east toward
+                                  the ingest
+South edge, west of the pair      ``u_corr`` (MX), pins west toward the correlator
+South edge, centre                ``u_cpl0`` (R180) and ``u_cpl1`` (MX) across the
+                                  12 um channel, read data at its north end
+East of the coupler pair          ``u_ws`` (R180), pins east toward the solver
+Band above the coupler pair       The four lanes' sliced registers, the band ending
+                                  10 um short of the core's east edge
+Both sides of the coupler pair    Lane logic, ingest and correlator (west), solver,
+                                  reciprocal and output (east)
+Southeast corner                  Keep-out as in section 7.2
+================================  ===================================================
+
+The pins keep the edges, layers and order of section 7.3 and are spread
+by the same script. The west pins end 2 um under the core's north edge
+(1 um on the full size), because the capture pair's top macro steps down
+7 rows to put its pins on M4 tracks. The supply grid keeps the rules of
+section 8, with 17 M9 pairs at 10.8 um, so that both nets cross every
+SRAM.
+
+15.3 Slices and spare islands
+-----------------------------
+
+The slicing script places each lane's operand and accumulator registers
+in the band as on the full size, in 80-row columns. The band ends 10 um
+short of the core's east edge, so that spare islands find room east of the
+last lane's accumulators. Without that room the farthest register lay
+28.9 um from an island, beside the east edge.
+
+The island grid pitch follows the outline: tiles of 21.6 by 18 um give
+63 tiles, as 24 by 20 um does on the full size, of which 40 or more are at
+least a third clear. On the compact outline the islands are aimed at the
+register field (``CCAL_SPARE_AIM = registers``): the centre of each tile
+and the samples that the choice weighs take in the sliced columns, where
+registers stand but no island can. The farthest register then lies
+20.9 um from an island, against the check's 25 um.
+
+15.4 Clock tree
+---------------
+
+The derivative has its own tree for the new chip. Its register mean
+insertion at SS must be at most 170.5 ps and the spread of the register
+arrivals (latest less earliest, late) at most 29.6 ps, both 1.4's figures;
+FF is reported. The tree builder's own tree met neither on the compact
+outline: its gates stood at three levels, so whole gate subtrees came
+15 ps early or late, and the spread was 32 to 49 ps over the trials
+(run 23). Two steps of the flow act on it.
+
+The gates of each critical family's launch and capture registers stand
+side by side at their sinks' centroid before the tree is built, and after
+it they take the clock from one leaf buffer, so that launch and capture
+share the tree down to that leaf. This is done for the groups of up to
+four gates: a lane's operand and multiplier gates, the reciprocal's two and
+the correlator's four. A lane's products and accumulators have thirteen
+gates across the lane's width; on one leaf they came 25 ps late, so they
+are left to the tree builder.
+
+``flow/tree_balance.tcl`` then evens the arrivals out. Each clock gate,
+each buffer below a gate and each leaf buffer whose registers take the
+clock more than 10 ps before the registers' mean steps slower (SLVT to
+LVT, then a smaller drive), and each one more than 5 ps after it steps
+faster, in three rounds after the tree on the placement's estimate. The
+routed repair round repeats it on the extraction with threshold swaps
+alone, which keep every footprint and wire. The smaller late margin also
+brings the mean down. The outline's settings give the margins
+(``CCAL_TREE_BALANCE``); the full size does not balance.
+
+15.5 Own checks by outline
+--------------------------
+
+The own checks read each outline's figures from its settings file, given
+once there and listed below, and each outline's sign-off folder. The
+checks that simulate the RTL (reset and gating) and the grade 2 drop
+bound run on the full size only, since the RTL is the same.
+
+====================================  ======================  ======================
+Check                                 Full size               Compact
+====================================  ======================  ======================
+Utilization (7.1), at synthesis       54 +- 4%                66 +- 4%
+Keep-out                              121 rows                121 rows
+Macro rules                           section 7.2             section 15.2
+Register mean insertion, SS           166.2 +- 10 ps          at most 170.5 ps
+Register mean insertion, FF           107.9 +- 10 ps          reported
+Register arrival spread, SS           reported                at most 29.6 ps
+Cones (13.4), 40 ps at grade          2                       1
+Path families, grades                 1 and 2                 1
+Power breakdown, grades               1 and 2                 1
+Drop with SRAMs 10% higher            grade 2                 --
+Farthest register from an island      25 um                   25 um
+====================================  ======================  ======================
+
+The settings reader refuses a name set twice or missing, so that a figure
+can never come from the wrong outline. ``make check-outline-bad`` shows
+the compact layout failing the full size's figures, each settings fault,
+the south arrangement's macro rules and the 121-row keep-out. The clock
+bounds fail on their own in ``make OUTLINE=compact clock-tree-bad``, and
+the cones at grade 1 in ``make OUTLINE=compact cone-slack-bad``.
+
+15.6 Metal-only changes on the derivative
+-----------------------------------------
+
+The metal-only flow of section 13.5 takes the outline's build folder
+(``build/metal_compact``), release digests (``eco/compact_1_5.sha256``),
+rehearsal patch (``eco/compact_rehearsal_rtl.patch``) and design files
+from the settings, so ``make OUTLINE=compact metal-...`` runs the whole
+flow on the derivative. The rehearsal's change is the one of section 13.6,
+and its ``spare_used`` entries name the spares that the mapper chooses on
+the compact grid. ``signoff/ccal_compact_rehearsal.toml`` signs it off at
+grade 1 with the base layers, pins, pin order and outline frozen. The
+full-size patch, digests and both full-size rehearsal configurations stay
+as they are.

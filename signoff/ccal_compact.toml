@@ -88,3 +88,115 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in shift every chain flop takes its scan input; rst_n sets only the four synchronizer flops, which are on no chain"
 
+# ----------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------
+
+# Each own check of the compact outline in make signoff, with one fault
+# planted in a copy of its layout, netlist or views, must fail and say
+# why. The RTL's own checks run on the full size.
+
+[[fault]]
+name    = "sliced_register_off_site"
+build   = "tclsh tests/faults/sliced_off_site.tcl build/ccal_compact"
+command = "make check-floorplan OUTLINE=compact"
+says    = "sliced registers off their sites"
+needs   = ["build/ccal_compact/placed.def"]
+
+[[fault]]
+name    = "spare_cell_off_site"
+build   = "tclsh tests/faults/spare_off_site.tcl build/ccal_compact"
+command = "make check-floorplan-final OUTLINE=compact"
+says    = "spare cells off their sites"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "cell_in_keepout"
+build   = "tclsh tests/faults/keepout_cell.tcl build/ccal_compact"
+command = "make check-floorplan-final OUTLINE=compact"
+says    = "instances in the keep-out"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "wire_in_keepout"
+build   = "tclsh tests/faults/keepout_wire.tcl build/ccal_compact"
+command = "make check-floorplan-final OUTLINE=compact"
+says    = "M1 to M7 shapes in the keep-out"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "pin_on_wrong_edge"
+build   = "tclsh tests/faults/pin_wrong_edge.tcl build/ccal_compact"
+command = "make check-floorplan-final OUTLINE=compact"
+says    = "pins off their edge"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "tclsh tests/faults/chain_cut.tcl build/ccal_compact"
+command = "make scan-sim-final OUTLINE=compact"
+says    = "SCAN FAIL"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.v"]
+
+[[fault]]
+name    = "final_gate_changed"
+build   = "tclsh tests/faults/gate_swapped.tcl build/ccal_compact"
+command = "make equiv-final OUTLINE=compact"
+says    = "equivalence: FAIL"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.v"]
+
+[[fault]]
+name    = "keepout_obstructed_in_abstract"
+build   = "tclsh tests/faults/lef_keepout_obstruction.tcl build/ccal_compact"
+command = "make check-lef OUTLINE=compact"
+says    = "FAIL  keep-out overlapped"
+
+# The clock tree report reads the flow's extraction here, since the
+# fault edits a copy of it, and leaves out the power, which the copy
+# lacks.
+[[fault]]
+name    = "clock_net_unextracted"
+build   = "tclsh tests/faults/clock_net_unextracted.tcl build/ccal_compact"
+command = "make clock-tree CLOCK_SPEF_DIR= CLOCK_POWER= OUTLINE=compact"
+says    = "clock nets without parasitics"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.spef",
+           "build/ccal_compact/flow/results/asap7/ccal/base/6_final.odb"]
+
+[[fault]]
+name    = "timing_model_perturbed"
+build   = "tclsh tests/faults/model_perturbed.tcl build/ccal_compact"
+command = "make check-models OUTLINE=compact"
+says    = "MODEL FAIL  ccal_ss_func.lib"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.def",
+           "build/ccal_compact/flow/results/asap7/ccal/base/6_final.spef"]
+
+# ----------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------
+
+# make views writes each of them again from the final layout, and they
+# must equal the committed copies (Liberty within 1%).
+[[rebuilt]]
+committed = "views/compact/ccal.lef"
+built     = "build/ccal_compact/views/ccal.lef"
+
+[[rebuilt]]
+committed = "views/compact/ccal_*.lib"
+built     = "build/ccal_compact/views/ccal_*.lib"
+
+[[rebuilt]]
+committed = "views/compact/ccal_*.sdc"
+built     = "build/ccal_compact/views/ccal_*.sdc"
+
+[[rebuilt]]
+committed = "views/compact/ccal_chains.txt"
+built     = "build/ccal_compact/views/ccal_chains.txt"
+
+# The chain check compares with the shift simulation's log, which the
+# own checks write after the sign-off run, so the fault runs both.
+[[fault]]
+name    = "chain_description_wrong"
+build   = "tclsh tests/faults/chain_description_wrong.tcl build/ccal_compact"
+command = "make scan-sim-final check-chains OUTLINE=compact"
+says    = "chain 2: length 1469 described"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.v"]

@@ -7,6 +7,6 @@
 
 source [file join [file dirname [info script]] def_edit.tcl]
 
-replace_once build/ccal/views/ccal_chains.txt \
+replace_once $build/views/ccal_chains.txt \
     {^(chain 2\n  scan_in       scan_in\[2\]\n  scan_out      scan_out\[2\]\n  length        )1468$} \
     {\11469}

@@ -5,7 +5,8 @@
 # deliberate test bug: the leaf clock net clknet_leaf_2_clk loses its
 # section in the final layout's parasitics, so its wire goes unextracted.
 
-set results build/ccal/flow/results/asap7/ccal/base
+set build   [lindex [concat $argv build/ccal] 0]
+set results $build/flow/results/asap7/ccal/base
 set spef    $results/6_final.spef
 set net     clknet_leaf_2_clk
 

@@ -42,4 +42,6 @@ proc first_match {path pattern {groups 1}} {
     return [lrange $found 1 $groups]
 }
 
-set results build/ccal/flow/results/asap7/ccal/base
+# The build folder of the outline at hand, build/ccal unless named
+set build   [lindex [concat $argv build/ccal] 0]
+set results $build/flow/results/asap7/ccal/base

@@ -8,6 +8,6 @@
 
 source [file join [file dirname [info script]] def_edit.tcl]
 
-replace_once build/ccal/views/ccal.lef \
+replace_once $build/views/ccal.lef \
     {^(  OBS)$} \
-    "\\1\n    LAYER M3 ;\n      RECT 180.000 10.000 200.000 30.000 ;"
+    "\\1\n    LAYER M3 ;\n      RECT 175.000 10.000 190.000 30.000 ;"

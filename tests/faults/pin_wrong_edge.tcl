@@ -8,5 +8,5 @@
 source [file join [file dirname [info script]] def_edit.tcl]
 
 replace_once $results/6_final.def \
-    {^(    - sts_irq \+ NET sts_irq .*\n.*\n.*\n        \+ FIXED \( \d+ )141445( \) N ;)$} \
+    {^(    - sts_irq \+ NET sts_irq .*\n.*\n.*\n        \+ FIXED \( \d+ )\d+( \) N ;)$} \
     {\135\2}

@@ -7,6 +7,6 @@
 
 source [file join [file dirname [info script]] def_edit.tcl]
 
-replace_once build/ccal/placed.def \
-    {^(    - gen_lane\\\[0\\\]\.u_lane\.operand_a\\\[0\\\]\$_DFF_P_ \S+ \+ FIXED \( )30132( 108810 \) FS ;)$} \
-    {\130186\2}
+set pattern {^(    - gen_lane\\\[0\\\]\.u_lane\.operand_a\\\[0\\\]\$_DFF_P_ \S+ \+ FIXED \( )(\d+)( \d+ \) \S+ ;)$}
+set x [first_match $build/placed.def $pattern 2]
+replace_once $build/placed.def $pattern "\\1[expr {[lindex $x 1] + 54}]\\3"

@@ -1,11 +1,11 @@
 Rehearsal of a metal-only change on the compact derivative, the change of eco/rehearsal_rtl.patch:
 irq_sat_mask, control packet bits 41:38, keeps the saturation kinds that it names from raising
 sts_irq through flag 3. spare_used takes the spares that eco/spare_map.py chose out of the compact
-outline's islands (make OUTLINE=compact metal-map on the trial layout of eco/compact_1_5.sha256).
+outline's islands (make OUTLINE=compact metal-map on the release layout of eco/compact_1_5.sha256).
 Applied with patch -p1 to a copy by make OUTLINE=compact metal-patch.
 
 diff --git a/rtl/ccal.v b/rtl/ccal.v
-index 4693cd5..6402074 100644
+index 4693cd5..cf056ab 100644
 --- a/rtl/ccal.v
 +++ b/rtl/ccal.v
 @@ -57,6 +57,7 @@ module ccal #(
@@ -32,20 +32,18 @@ index 4693cd5..6402074 100644
      .sts_irq_clear  (sts_irq_clear),
      .busy_ingest    (busy_ingest),
      .busy_corr      (busy_corr),
-@@ -548,7 +551,17 @@ module ccal #(
+@@ -548,7 +551,15 @@ module ccal #(
  
    function [19:0] spare_used;
      input integer island;
 -    spare_used = 20'd0;
 +    case (island)
-+      12:      spare_used = 20'b0000_1100_0000_0000_0000;
++      13:      spare_used = 20'b0000_1100_0000_0000_0000;
 +      14:      spare_used = 20'b0000_1100_0000_0010_0000;
++      18:      spare_used = 20'b0000_0000_1100_0000_0011;
 +      19:      spare_used = 20'b0000_0000_0000_0000_0011;
-+      20:      spare_used = 20'b0000_0000_0000_0000_0011;
-+      22:      spare_used = 20'b0000_0000_1100_0000_0000;
-+      23:      spare_used = 20'b0000_0000_1110_0010_0000;
-+      29:      spare_used = 20'b0000_0100_0000_0000_0000;
-+      30:      spare_used = 20'b0000_0100_0110_0000_0000;
++      22:      spare_used = 20'b0000_0000_1110_0010_0000;
++      29:      spare_used = 20'b0000_1100_0110_0000_0000;
 +      default: spare_used = 20'd0;
 +    endcase
    endfunction

@@ -742,3 +742,103 @@ findings are listed below.
        to 37.0 ps.
      - ``make path-families`` and ``make clock-tree`` on every trial;
        sign-off clocks at grade 2 (runs 18 and 19)
+
+8 Findings on release 1.4 and the release 1.5 plan
+==================================================
+
+Release 1.4 was read for review, and the plan of release 1.5 (specification,
+section 15) was then read against the rest of the plan, the locked limits,
+sign-off's rules on blocks, projects, timing, layout and levels, the macro
+outlines, the flow scripts, own checks, Makefile, sign-off configurations,
+metal-only flow and run records 18 and 19. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-59
+     - The critical families' capture arrives 25.6 to 38.1 ps before their
+       launch at SS at grade 2 on 1.4, the third release with DR-39 open.
+       No clock trial gave a family's launch and capture a common subtree,
+       which is what takes the derates of the unshared tree out.
+     - medium
+     - The full size stays as released. On the derivative the gates of
+       each family of up to four gates stand side by side and hang on one
+       leaf buffer, so launch and capture share the tree to that leaf; a
+       lane's thirteen product and accumulator gates on one leaf came
+       25 ps late and are left to the tree builder. Each family's skew and
+       slack at SS and FF are recorded (specification, 15.4).
+     - ``make OUTLINE=compact path-families`` on the trials and the release
+       (runs 23 and 24)
+   * - DR-60
+     - The farthest register from a spare island rose from 22.8 to
+       24.2 um against the 25 um check, with the grid aimed before global
+       placement.
+     - low
+     - The derivative's grid is 21.6 by 18 um, 63 tiles as on the full size.
+       With the full size's aim the farthest register lay 28.4 um away,
+       beside the last lane's accumulators at the east edge. The islands
+       are now aimed at the register field, sliced columns included, and
+       the lanes' band ends 10 um short of the east edge: 20.9 um.
+     - ``scripts/check_floorplan.tcl`` on the compact trials and release
+       (runs 22 and 24)
+   * - DR-61
+     - The floorplan and abstract checks held full-size rules: 54 +- 4%
+       utilization, a keep-out of a quarter of the core height (110 rows on
+       the compact core, not 121), the settings read as text where the last
+       ``export`` wins, and the coupler pair on the south edge only.
+     - high
+     - Each outline's settings file gives its utilization band, keep-out
+       rows and arrangement, which both checks read. The reader refuses a
+       name set twice or missing. The macro rules follow the arrangement.
+     - ``make check-floorplan``, ``check-lef`` and ``check-outline-bad`` on
+       both outlines (run 24)
+   * - DR-62
+     - The clock, cone and power checks were written for the full size at
+       grade 2: the insertion window would fail a shorter tree that meets
+       the plan, no check held the spread, the cones were judged at
+       739.82 ps, and the drop and power checks read the full size's
+       sign-off folders.
+     - medium
+     - The derivative's own checks: mean insertion at SS at most 170.5 ps,
+       spread at most 29.6 ps, cones of 40 ps at grade 1, path families and
+       power at grade 1 from its own sign-off folder, and no grade 2 check
+       (specification, 15.5). Each new bound fails on its own in the bad
+       targets.
+     - The compact own checks of ``make signoff``; ``clock-tree-bad`` and
+       ``cone-slack-bad`` with ``OUTLINE=compact`` (run 24)
+   * - DR-63
+     - An RTL change for the derivative would change ``rtl/``, which every
+       configuration names, so the full-size rebuild would miss the 1.4
+       digests.
+     - medium
+     - No RTL change was needed: the derivative closed with the RTL of 1.4.
+       A derivative change would be a patch on a copy with a design file of
+       its own, as the metal-only rehearsal does.
+     - Full-size rebuild against ``eco/release_1_4.sha256`` (run 24)
+   * - DR-64
+     - The rehearsal patch names spares of the full-size grid; on the
+       compact grid the mapper chooses others and stops, and editing the
+       patch would break both full-size rehearsals.
+     - medium
+     - The derivative has its own patch and digests, and the metal-only
+       flow takes the patch, digests, build folder and design files from
+       the outline's settings.
+     - ``signoff/ccal_compact_rehearsal.toml`` (run 25); the full-size
+       rehearsal files unchanged
+   * - DR-65
+     - A flow variant alone would share the synthesized netlist, placed
+       database, views and stamps of one build folder, so a grade 1 build
+       of the derivative would overwrite the grade 2 netlist of the full
+       size.
+     - medium
+     - Each outline builds in its own folder, ``build/ccal`` and
+       ``build/ccal_compact``, selected with every setting by
+       ``OUTLINE``.
+     - ``make signoff`` building both outlines from one clean folder
+       (run 24)

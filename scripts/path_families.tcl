@@ -52,7 +52,20 @@ proc clock_pins {patterns} {
     return $pins
 }
 
-puts [format "%-30s %-6s %8s %9s %9s %8s" family check slack launch capture skew]
+# The shared part of the launch and capture clock paths is credited
+# back by the timer (clock reconvergence pessimism); the credit is read
+# from the path's report.
+proc shared_credit {path_end} {
+    sta::redirect_string_begin
+    sta::report_path_end $path_end
+    set text [sta::redirect_string_end]
+    if {[regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+        return $credit
+    }
+    return 0.0
+}
+
+puts [format "%-30s %-6s %8s %9s %9s %8s %8s" family check slack launch capture skew shared]
 foreach {name from to} $families {
     set launch  [clock_pins $from]
     set capture [clock_pins $to]
@@ -72,6 +85,6 @@ foreach {name from to} $families {
     set target   [get_pins -of_objects [get_cells -of_objects [get_property $path_end endpoint]] -filter "is_register_clock"]
     set arrive_l [get_property $source [expr {$late ? "arrival_max_rise" : "arrival_min_rise"}]]
     set arrive_c [get_property $target [expr {$late ? "arrival_min_rise" : "arrival_max_rise"}]]
-    puts [format "%-30s %-6s %8.1f %9.1f %9.1f %8.1f" $name [expr {$late ? "setup" : "hold"}] \
-        $slack $arrive_l $arrive_c [expr {$arrive_c - $arrive_l}]]
+    puts [format "%-30s %-6s %8.1f %9.1f %9.1f %8.1f %8.1f" $name [expr {$late ? "setup" : "hold"}] \
+        $slack $arrive_l $arrive_c [expr {$arrive_c - $arrive_l}] [shared_credit $path_end]]
 }

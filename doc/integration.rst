@@ -291,3 +291,40 @@ are the same at both grades. The block meets setup at grade 2 with
 The control, status and interrupt paths keep 57.8 ps of setup at grade 2
 (131.8 ps at grade 1), so that a later metal-only change of about release
 1.1's size can still close at grade 2 (section 8).
+
+10 Compact derivative
+=====================
+
+From release 1.5 a compact outline of the same block serves the
+cost-reduced front end, at grade 1 only. Its views are in
+``views/compact/`` and its pins in ``doc/pin_table_compact.rst``. The
+items that differ from the full size are listed below.
+
+=========================  ====================================================
+Item                       Compact outline
+=========================  ====================================================
+Outline                    193.59 x 129.06 um, 24,984.7 um2, 3:2
+Pins                       The full size's edges, layers and order: ``s_axis_*``
+                           west opposite the capture pair, ``m_axis_*`` east
+                           north of the keep-out, ``clk`` at the centre of the
+                           north edge with ``rst_n`` and ``sts_*``, ``scan_*``
+                           south west of the keep-out; spread over the shorter
+                           edges
+Keep-out                   32.67 um square in the southeast corner
+                           (155.52 to 193.59 um, 0 to 38.07 um): no cells and no
+                           routing on M1 to M7; M8 and M9 may cross
+Supply straps              M9 VDD and VSS pairs every 10.8 um, 17 of each net
+Insertion delay            Register mean 168.0 ps at SS and 110.0 ps at FF,
+                           spread 25.4 and 28.8 ps
+Hold margin                +9.1 ps at FF on sign-off's extraction
+Setup margin               +18.1 ps at SS
+Constraints                ``views/compact/ccal_func.sdc`` and ``ccal_shift.sdc``
+=========================  ====================================================
+
+The port budgets, drivers and loads of section 4 are the same, since the
+neighbours are as close as on the full size. The chip balances its tree to
+the insertion above, not to the full size's. The flat timing of a chip
+loses 4 to 6 ps of the block's hold margin (section 4), so the derivative
+keeps 3 ps or more. The drop inside the block is 1.24 % on VDD and 1.78 %
+on VSS with the SRAMs at the locked figures, and the chip's drop adds to
+it.

@@ -6,10 +6,115 @@
 Organettor-CCAL release notes
 ==============================
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Release
+-----------
+
+Organettor-CCAL 1.5 adds a compact derivative of the ``ccal`` hard macro
+for the cost-reduced front end: the same RTL, function, ports, pin order,
+spare islands and scan chains as 1.4 on a die of 193.59 x 129.06 um
+(24,984.7 um2, 17 % less), signed off at grade 1 only. The full-size block
+of 1.4 is unchanged: it rebuilds to the final DEF and netlist of 1.4 and
+its views are those of 1.4. Release 1.5 is commit @RELEASE@. It was built by
+``make signoff`` from an empty build folder, both outlines, and signed off
+in its three configurations on that build (run 24). The derivative is
+described in the specification, section 15.
+
+1.2 Which views each chip takes
+-------------------------------
+
+The two outlines are listed below with the views that each chip takes.
+
+=============================  ===============================  ===============================
+Item                           Full size (chips of 1.4)         Compact (cost-reduced chip)
+=============================  ===============================  ===============================
+Die                            212.22 x 141.48 um               193.59 x 129.06 um
+Abstract                       ``views/ccal.lef``, as 1.4       ``views/compact/ccal.lef``
+Timing models                  ``views/ccal_{ss,ff}_*.lib``      ``views/compact/ccal_{ss,ff}_*.lib``
+Constraints                    ``views/ccal_func.sdc`` (grade   ``views/compact/ccal_func.sdc``
+                               1), ``ccal_func_grade2.sdc``      (grade 1), ``ccal_shift.sdc``
+                               (grade 2), ``ccal_shift.sdc``
+Chains                         ``views/ccal_chains.txt``        ``views/compact/ccal_chains.txt``
+GDS, netlist, parasitics       ``build/ccal/views/``            ``build/ccal_compact/views/``
+Pin table                      ``doc/pin_table.rst``            ``doc/pin_table_compact.rst``
+=============================  ===============================  ===============================
+
+A chip of 1.4 needs nothing new. The compact abstract keeps the full
+size's edges, layers and pin order, spread over the shorter edges, the
+same 32.67 um keep-out in the southeast corner and the same supply pins on
+M9 at 10.8 um. The derivative's tree is its own: the registers' mean
+clock insertion is 168.0 ps at SS and 110.0 ps at FF (170.5 and 112.2 ps
+on the full size), and the chip's tree must be balanced to it. Its chains
+hold the same flops in the same lengths (5 x 1,468, 3 x 1,467) in a new
+order, so the scan patterns are generated from its own description.
+
+The table below gives the derivative's figures at grade 1 against the
+full size's (the SRAM figures are estimates, integration notes, section
+6).
+
+=========================================  ===========  ===========
+Figure                                     Full size    Compact
+=========================================  ===========  ===========
+Setup slack, SS                            +89.7 ps     +18.1 ps
+Hold slack, FF                             +7.9 ps      +9.1 ps
+Logic power at the workload, SS            16.72 mW     16.13 mW
+Sign-off total with the SRAMs              54.35 mW     53.75 mW
+Static drop, VDD and VSS                   1.30, 1.33%  1.24, 1.78%
+Placed logic cells, SLVT share             52,044,      50,326,
+                                           15.2%        11.0%
+=========================================  ===========  ===========
+
+1.3 Changes
+-----------
+
+* One make variable, ``OUTLINE`` (``full`` or ``compact``), selects the
+  outline's settings file for every stage, check, view and the metal-only
+  flow, and each outline builds in its own folder.
+* The compact floorplan was designed again: two arrangements were
+  compared and the coupler pair stays on the south edge with
+  ``u_corr`` beside it (specification, 15.2).
+* The compact tree has the gates of small critical families on one leaf
+  and a balance of gates, the buffers below them and leaves by threshold
+  and drive (specification, 15.4).
+* The own checks take each outline's figures from its settings file.
+* The derivative has its own release digests, rehearsal patch and
+  rehearsal sign-off configuration (specification, 15.6).
+* The full-size flow gained changes that do not act on it: the Vt recovery
+  gives back swapped cells beside a path that ended under its figure, and
+  tree buffers move only to a strap wholly over their row piece. The
+  full-size block rebuilds to the 1.4 digests.
+
+1.4 Sign-off
+------------
+
+``make signoff`` built both outlines from an empty build folder and ran
+``signoff/ccal.toml``, ``signoff/ccal_grade2.toml`` and
+``signoff/ccal_compact.toml``, each in its own folder, with every own
+check of both outlines (run 24). The figures are in the README and in
+run 24.
+
+1.5 Known limitations
+---------------------
+
+The limitations of 1.4 (section 2.6) stand for both outlines, with the
+following for the derivative.
+
+* Setup at SS is +18.1 ps, the Vt recovery's 20 ps on the flow's
+  extraction; the critical families keep 18 to 36 ps.
+* The static drop on VSS is 1.78 % of the 2 % limit, at a hold buffer
+  near the row ends beside the capture pair.
+* A lane's thirteen product and accumulator gates do not share a leaf
+  with their launch, so that family's capture still arrives 25 ps before
+  its launch with the shared path counted.
+* The rehearsal of a metal-only change was made on the derivative's own
+  grid; the full-size patch does not apply to it.
+
+2 Release 1.4
+=============
+
+2.1 Release
 -----------
 
 Organettor-CCAL 1.4 is a new layout of the ``ccal`` hard macro from
@@ -23,7 +128,7 @@ grades on that build, and the release runs of both sign-off configurations
 and the continuous-integration run passed at that commit (run 19). The
 changes are described in the specification, section 14.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 * The constraints take the clock period from ``CCAL_PERIOD`` (grade 1 by
@@ -41,7 +146,7 @@ changes are described in the specification, section 14.
   739.82 ps.
 * The RTL, the bench and the spare islands are those of 1.3.
 
-1.3 What the chip must take
+2.3 What the chip must take
 ---------------------------
 
 The views are listed below against those of 1.3.
@@ -92,7 +197,7 @@ Sign-off's static drop is 1.30 % on VDD and 1.33 % on VSS at grade 1 and
 figures for 1,228.8 MHz. With the SRAMs 10 % higher at grade 2 the drop is
 at most 1.57 % and 1.60 % (an estimate, specification, section 14.5).
 
-1.4 Slack kept for metal-only changes
+2.4 Slack kept for metal-only changes
 -------------------------------------
 
 The control, status and interrupt cones have 57.8 ps of setup at grade 2
@@ -107,7 +212,7 @@ The rehearsal of 1.3's change on the 1.4 layout and its figures are in run
 release, no cell added, removed, moved or resized, SIGNOFF PASS at both
 grades, and +74.1 ps of setup on the touched paths at grade 2.
 
-1.5 Sign-off
+2.5 Sign-off
 ------------
 
 The clean ``make signoff`` at 6f241d5 (same build inputs as a6813e5) ran
@@ -126,10 +231,10 @@ on that build. Grade 1's goal ``logic_power_mw`` reads 16.723 mW (at most
 17.4); grade 2's reads 18.269 mW (at most 19.1) with ``period_ns`` 0.73982.
 The other figures are in the README and in run 19.
 
-1.6 Known limitations
+2.6 Known limitations
 ---------------------
 
-The limitations of 1.3 (section 2.6) stand, with the following changes.
+The limitations of 1.3 (section 3.6) stand, with the following changes.
 
 * Setup at grade 2 is +15.8 ps at SS; at grade 1 it is +89.7 ps. Hold at
   FF is +7.9 ps at both grades.
@@ -141,10 +246,10 @@ The limitations of 1.3 (section 2.6) stand, with the following changes.
 * The whole-die DRC markers of LIG.LISD.S.7 and V0.S.1 in the spare
   islands lie in the islands' tie cells, as on every tie cell (run 20).
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Organettor-CCAL 1.3 is a new layout of the ``ccal`` hard macro from
@@ -158,7 +263,7 @@ signoff`` from an empty build folder, and the release run of the sign-off
 and the continuous-integration run passed at that commit (run 16). The
 changes are described in the specification, section 13.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 * 40 spare islands ``u_spare[0]`` to ``u_spare[39]``, 880 cells (1.7 % of
@@ -177,7 +282,7 @@ changes are described in the specification, section 13.
   1.2). Clock-tree buffers stand within half a strap pitch of an M9 ground
   strap.
 
-2.3 What the chip must take
+3.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -219,7 +324,7 @@ Block with the SRAMs at the                32.92 mW  32.84 mW
 specification's figures alone
 =========================================  ========  ========
 
-2.4 Metal-only changes
+3.4 Metal-only changes
 ----------------------
 
 A change after the chip's base layers are released is requested as a
@@ -255,7 +360,7 @@ Own checks                             bench, scan shift, reset and island-site
                                        check pass
 =====================================  ==============================================
 
-2.5 Sign-off
+3.5 Sign-off
 ------------
 
 The release run at d7a1628, on the build of the clean ``make signoff`` at
@@ -278,10 +383,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.844 mW. Setup is
 +14.7 ps at SS and hold +7.3 ps at FF. The other figures are given in the
 README and in run 16 (``runs/run16_release_1_3.rst``).
 
-2.6 Known limitations
+3.6 Known limitations
 ---------------------
 
-The limitations of 1.2 (section 3.5) stand, with the following changes.
+The limitations of 1.2 (section 4.5) stand, with the following changes.
 
 * Setup slack at SS is +14.7 ps (+17.7 ps in 1.2) and hold at FF +7.3 ps
   (+9.7 ps). The worst family loses its margin mostly in the gated tree
@@ -296,10 +401,10 @@ The limitations of 1.2 (section 3.5) stand, with the following changes.
   in the rules found on 1.1; LIG.LISD.S.7 and V0.S.1 have more, many of
   them in the spare islands, and none was fixed (run 16).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Organettor-CCAL 1.2 is a new layout of the ``ccal`` hard macro from
@@ -313,7 +418,7 @@ from an empty build folder, and the release run of the sign-off and the
 continuous-integration run passed at that commit (run 14). The changes are
 described in the specification, section 12.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 * 152 clock gates in place of 82. The lanes' product pipeline and read
@@ -332,7 +437,7 @@ described in the specification, section 12.
   registers of the lanes keep their names, and the slicing script is
   unchanged.
 
-3.3 What the chip must take
+4.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -372,7 +477,7 @@ Block with the SRAMs at the                37.55 mW  32.92 mW
 specification's figures alone
 =========================================  ========  ========
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 The release run at aa5823d, on the build of the clean ``make signoff`` at
@@ -395,10 +500,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.921 mW. Setup is
 +17.7 ps at SS and hold +9.7 ps at FF. The other figures are given in the
 README and in run 14 (``runs/run14_release_1_2.rst``).
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
-The limitations of 1.1 (section 4.6) stand, with the following changes.
+The limitations of 1.1 (section 5.6) stand, with the following changes.
 
 * Setup slack at SS is +17.7 ps (+28.6 ps in 1.1), because the Vt recovery
   spends the slack above 10 ps on paths through swapped cells. Hold at FF
@@ -410,10 +515,10 @@ The limitations of 1.1 (section 4.6) stand, with the following changes.
   gate monitor (``make gating-sim``), not by the bench. Mutants 96, 104 and
   108 survive as before (``tb/README.rst``).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Organettor-CCAL 1.1 adds one control field, ``irq_error_mask``, to the
@@ -427,7 +532,7 @@ sign-off and the continuous-integration run passed at 60d72c0 (run 11). The port
 in the Organettor-CCAL interface document, and the ECO in the
 specification, section 11.
 
-4.2 Change at the ports
+5.2 Change at the ports
 -----------------------
 
 Control packet bits 37:34 are ``irq_error_mask`` (reset 4'b0000). Bit i at 1
@@ -438,7 +543,7 @@ source that leaves them at 0 sees the block of 1.0, cycle for cycle. A
 source that wrote anything else there now masks those flags' interrupts,
 and must write 0 to keep the 1.0 behaviour.
 
-4.3 ECO
+5.3 ECO
 -------
 
 The 1.0 layout is rebuilt from its frozen RTL and scripts and must match
@@ -463,7 +568,7 @@ Nets rerouted                288    The patch's nets and the neighbours that the
 Each mask register joins a different chain among 1 to 7, so chains 0 to 4
 now hold 1,458 flops and chains 5 to 7 hold 1,457.
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 The views of 1.1 are built and checked as those of 1.0 (section 5.2). The
@@ -485,7 +590,7 @@ View                       Against 1.0               What the chip must do
                            inverting
 =========================  ========================  ===============================================
 
-4.5 Sign-off
+5.5 Sign-off
 ------------
 
 The sign-off of release 1.1 reads the ECO layout, the resynthesized netlist
@@ -506,10 +611,10 @@ Setup (+28.6 ps at SS) and hold (+9.1 ps at FF, +27.0 ps at SS) equal those
 of 1.0. The other figures of both releases are given in the README and in
 run 11 (``runs/run11_release_1_1.rst``).
 
-4.6 Known limitations
+5.6 Known limitations
 ---------------------
 
-The limitations of 1.0 (section 5.4) stand, with the following changes.
+The limitations of 1.0 (section 6.4) stand, with the following changes.
 
 * The flow's KLayout deck was run over the whole die section by section,
   every section to its end, on the GDS of both releases (run 10). Its
@@ -524,10 +629,10 @@ The limitations of 1.0 (section 5.4) stand, with the following changes.
   power with the SRAMs at the specification's figures alone is 37.55 mW
   (integration notes, section 6).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Organettor-CCAL 1.0 is the routed ``ccal`` hard macro, released at commit
@@ -540,7 +645,7 @@ those recorded by run 8. The ports are defined in the
 Organettor-CCAL interface document, and the block's placement, timing,
 reset and power in the Organettor-CCAL integration notes.
 
-5.2 Hand-off views
+6.2 Hand-off views
 ------------------
 
 ``make views`` writes the views into ``build/ccal/views/``, and ``make
@@ -577,7 +682,7 @@ The abstract, the four timing models, both constraints files and the chain
 description are committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%).
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 Run 9 ended as follows, with every own check of the target passing on
@@ -618,7 +723,7 @@ Mutants caught, all and control    26/30, 14/20        29/30, 17/20
 Fault entries caught               each                11 of 11
 =================================  ==================  ================================================
 
-5.4 Known limitations
+6.4 Known limitations
 ---------------------
 
 The following items are open in 1.0.

@@ -2,35 +2,42 @@
 
 Organettor-CCAL (`ccal`) is the coupler-network de-embedding calibrator of the
 64T64R digital front end: one flat ASAP7 hard macro with six SRAMs and about
-50,000 placed logic cells, signed off at two speed grades on one layout,
-1,228.8 MHz (grade 1) and 1,351.68 MHz (grade 2). It takes loopback captures
-and coupler matrices on an AXI4-Stream input, correlates them against the
-PRBS pilot, accumulates the normal equations of each group of four antenna
-chains on four shared complex 18 x 18 lanes, solves them by LDL^H
-factorization, and sends eight 24-bit complex responses per subband on an
-AXI4-Stream output.
+50,000 placed logic cells. The full-size block (212.22 x 141.48 um) is
+signed off at two speed grades on one layout, 1,228.8 MHz (grade 1) and
+1,351.68 MHz (grade 2); from release 1.5 a compact derivative of the same
+RTL (193.59 x 129.06 um, 24,984.7 um2) serves a cost-reduced chip at grade
+1. It takes loopback captures and coupler matrices on an AXI4-Stream input,
+correlates them against the PRBS pilot, accumulates the normal equations of
+each group of four antenna chains on four shared complex 18 x 18 lanes,
+solves them by LDL^H factorization, and sends eight 24-bit complex
+responses per subband on an AXI4-Stream output.
 
-![Routed ccal](doc/figures/ccal_routed.png)
+| Full size | Compact |
+|---|---|
+| ![Routed ccal](doc/figures/ccal_routed.png) | ![Routed compact ccal](doc/figures/ccal_compact_routed.png) |
 
-Routed layout of release 1.4 (run 19, the build of `make signoff` at
-5c57a5f): capture buffers and correlation store in the west column,
-coupler stores facing across a channel on the south edge, the workspace
-east of them, the empty keep-out in the southeast corner, and the 40
-spare-cell islands framed in yellow.
+Routed layouts of release 1.5 at the same scale (0.265 um a pixel): the
+full-size block as released in 1.4 (run 19; rebuilt to the same final
+DEF in run 24) and the compact derivative (run 24). Capture buffers in
+the west column, coupler stores facing across a channel on the south edge
+with the correlation store beside them on the compact die (in the west
+column on the full size), the workspace east of them, the empty keep-out in
+the southeast corner, and the 40 spare-cell islands framed in yellow.
 
 ## Releases
 
 | Release | Commit | Content |
 |---|---|---|
+| 1.5 | @RELEASE@ | Compact derivative at 24,984.7 um2 for a cost-reduced chip at grade 1, from the RTL of 1.4: own floorplan, clock tree, spare grid, views, digests and metal-only rehearsal; the full-size block unchanged (same final DEF and netlist as 1.4) |
 | 1.4 | a6813e5 | Speed grade 2 at 1,351.68 MHz beside grade 1 on one layout: constraints with the period as a variable, a sign-off configuration for each grade, synthesis and repair at grade 2, control and status cones kept at 40 ps for metal-only changes; new layout from synthesis, same function, abstract and spare islands |
 | 1.3 | d7a1628 | 40 islands of spare cells (880 cells) for metal-only changes, and the scripted flow that makes such a change, rehearsed on the released layout; chains ordered within clock-gate subtrees (hold buffers 5,490 to 1,610); new layout from synthesis, same function and abstract |
 | 1.2 | aa5823d | Logic power from 20.55 to 15.92 mW at 1,228.8 MHz: 152 clock gates by register group, Vt recovery after routing; new layout from synthesis, same abstract |
 | 1.1 | 60d72c0 | Error interrupt masks (`irq_error_mask`, control bits 37:34), made as a functional ECO on the routed 1.0 layout; same abstract |
 | 1.0 | a3945e0 | RTL frozen at 3352733 (LANES = 4), layout, hand-off views |
 
-`rtl/`, `tb/` and the rest of the tree hold release 1.4, and `make signoff`
-builds it. An earlier release is built by `git checkout COMMIT` and `make
-signoff` in a clean clone with an empty build folder: 1.3 at d7a1628, 1.2
+`rtl/`, `tb/` and the rest of the tree hold release 1.5, and `make signoff`
+builds both outlines. An earlier release is built by `git checkout COMMIT` and `make
+signoff` in a clean clone with an empty build folder: 1.4 at a6813e5, 1.3 at d7a1628, 1.2
 at aa5823d, 1.1 at 60d72c0 (which rebuilds the 1.0 layout, checks its
 digests and applies the ECO from the patches in `eco/` of that commit) and
 1.0 at a3945e0. The release notes are `doc/release_notes.rst`.

@@ -57,6 +57,11 @@ GRADE_1_PERIOD = 813.8
 GRADE_2_PERIOD = 739.82
 export CCAL_PERIOD ?= $(OUTLINE_PERIOD)
 
+# A make of one outline started from a make of the other must not keep
+# the period that the first exported, so such calls drop it
+# (env -u CCAL_PERIOD): a release build once laid the compact outline out
+# at grade 2.
+
 .PHONY: all synth floorplan place cts grt route eco recover final gds views signoff recover-bad \
         run-synth run-floorplan run-place run-cts run-grt run-route run-eco run-recover run-final run-gds \
         ci-flow early-def placed-picture routed-picture \
@@ -327,7 +332,7 @@ signoff:
 	mkdir -p $(RELEASE_LOGS)
 	cd $(ROOT) && status=0; \
 	    for outline in $(OUTLINES); do \
-	        { $(MAKE) --no-print-directory OUTLINE=$$outline layout > $(RELEASE_LOGS)/layout_$$outline.log 2>&1; \
+	        { env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline layout > $(RELEASE_LOGS)/layout_$$outline.log 2>&1; \
 	          echo $$? > $(RELEASE_LOGS)/layout_$$outline.status; } & \
 	    done; \
 	    wait; \
@@ -344,7 +349,7 @@ signoff:
 	        [ "$$(cat $(RELEASE_LOGS)/signoff_$$config.status)" = 0 ] || status=1; \
 	    done; \
 	    for outline in $(OUTLINES); do \
-	        $(MAKE) --no-print-directory OUTLINE=$$outline own-checks || status=1; \
+	        env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline own-checks || status=1; \
 	    done; \
 	    exit $$status
 
@@ -1164,6 +1169,6 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad gating-sim gating-sim-bad
 	$(MAKE) equiv
-	$(MAKE) OUTLINE=compact synth floorplan place
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact synth floorplan place
 	cd $(ROOT) && $(signoff_env) signoff run signoff/ccal_compact.toml --early build/ccal_compact/placed.def
-	$(MAKE) OUTLINE=compact check-floorplan check-outline-bad
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact check-floorplan check-outline-bad

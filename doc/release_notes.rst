@@ -63,7 +63,7 @@ Logic power at the workload, SS            16.72 mW     16.13 mW
 Sign-off total with the SRAMs              54.35 mW     53.75 mW
 Static drop, VDD and VSS                   1.30, 1.33%  1.24, 1.78%
 Placed logic cells, SLVT share             52,044,      50,326,
-                                           15.2%        11.0%
+                                           15.2%        9.8%
 =========================================  ===========  ===========
 
 1.3 Changes

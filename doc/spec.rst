@@ -1111,7 +1111,7 @@ The die height is the core's 438 rows of 0.27 um and the two 5.4 um
 margins, and the width 1.5 times the height, which is 3,385 sites. The
 keep-out keeps its 121 rows because the monitor does not shrink. The
 utilization by the definition of section 7.1 is 65.9% at synthesis,
-67.5% placed and 68.8% final, against 54.1%, 56.1% and 57.7% on the full
+67.5% placed and 68.7% final, against 54.1%, 56.1% and 57.7% on the full
 size.
 
 15.2 Floorplan

@@ -63,7 +63,13 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 19   release 1.4, g. 1    +89.7     0     +7.9     0 (835)     0 / 0      8,947         56.7
 20   whole-die DRC        --        --    --       --          record     --            --
 21   metal-only change    +15.8     0     +7.7     --          0 / 0      8,947         56.7
-22   compact trial [#]_   +18.4     0     +9.7     --          0 / --     --            --
+22   compact south [#]_   --        --    --       0 (1,429)   0 / --     --            --
+22   compact north        --        --    --       0 (1,070)   0 / --     --            --
+23   clock trial [#]_     +24.9     0     +9.0     --          0 / 0      8,769         68.8
+24   1.5 full, g. 1       +89.7     0     +7.9     0 (835)     0 / 0      8,947         56.7
+24   1.5 full, g. 2       +15.8     0     +7.9     0 (835)     0 / 0      8,947         56.7
+24   1.5 compact          +18.1     0     +9.1     0 (1,497)   0 / 0      8,762         68.7
+25   compact metal-only   @R25@
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -82,60 +88,68 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] The flow's extraction only; their figures are in the run record.
    From run 18 the overflow column gives the global route's last count of
    tracks over the adjusted capacity.
-.. [#] Metal-only change on a trial build of the compact outline, with
-   sign-off's frozen and slack checks only.
+.. [#] The two compact arrangements routed on the flow's extraction;
+   their figures are in the run record.
+.. [#] Trial l of the record, whose sign-off failed the drop on VSS
+   (2.97 %); the other trials ran on the flow's extraction only.
 
 3 Records
 =========
 
 Each run that decided something has a record, listed below.
 
-=========================  ==================================================
-Record                     Subject
-=========================  ==================================================
-run00_first_placement.rst  First synthesis, the lane count, the scan enable
-                           at placement
-run01_first_route.rst      SRAM clocks on the register tree, first routed
-                           layout, and a trial of the repair round
-run02_first_signoff.rst    First full sign-off, the M7 width rule at the
-                           supply via stacks
-run03_supply_stacks.rst    Via stacks of four columns, drop and hold
-run04_signoff.rst          Rebuild on the current RTL, sign-off of the
-                           routed layout
-run05_signoff_pass.rst     Recorded figures reproduced, SIGNOFF PASS, memory
-                           paths for DR-11
-run06_full_die_drc.rst     The flow's DRC deck over the whole die (DR-27)
-run07_hold_at_ff.rst       Hold ends at FF, their spread over runs 1 to 4,
-                           the routed-layout hold round
-run08_release.rst          Sign-off with every fault entry, the release run
-                           and the recorded figures
-run09_release_1_0.rst      Release 1.0: committed views, sign-off, release
-                           run and CI at one commit
-run10_drc_sections.rst     The flow's DRC deck over the whole die, section by
-                           section (DR-32)
-run11_release_1_1.rst      Release 1.1: the mask ECO on the rebuilt 1.0
-                           layout, its repair, preservation and sign-off
-run12_sources_1_2.rst      Release 1.1 sources in the tree, function checks
-                           on them, power by kind of 1.1 (DR-38, DR-40)
-run13_power_trials.rst     Release 1.2 trials: clock gating, Vt recovery,
-                           path families, insertion window (DR-39, DR-42)
-run14_release_1_2.rst      Release 1.2: clean build, sign-off, release run,
-                           whole-die DRC of the 1.2 GDS
-run15_spare_trials.rst     Release 1.3 trials: spare islands, drop at a rail
-                           stub, slack before and after the Vt recovery,
-                           hold buffers by kind, insertion delay (DR-44 to
-                           DR-46, DR-50)
-run16_release_1_3.rst      Release 1.3: clean build, sign-off, release run
-run17_metal_rehearsal.rst  Metal-only change rehearsed on the rebuilt 1.3
-                           release (DR-49, DR-51)
-run18_grade2_trials.rst    Release 1.4 trials: the levers of grade 2, the
-                           cones' margin (DR-53, DR-56, DR-58)
-run19_release_1_4.rst      Release 1.4: clean build, sign-off at both grades,
-                           release runs (DR-44, DR-56, DR-57)
-run20_drc_1_4.rst          Whole-die DRC of 1.4 and the markers by cell
-                           (DR-52)
-run21_metal_1_4.rst        Metal-only change rehearsed on release 1.4 at
-                           both grades (DR-54, DR-55)
-run22_metal_compact.rst    Metal-only change tried on a trial build of the
-                           compact outline (DR-64)
-=========================  ==================================================
+==============================  ==================================================
+Record                          Subject
+==============================  ==================================================
+run00_first_placement.rst       First synthesis, the lane count, the scan enable
+                                at placement
+run01_first_route.rst           SRAM clocks on the register tree, first routed
+                                layout, and a trial of the repair round
+run02_first_signoff.rst         First full sign-off, the M7 width rule at the
+                                supply via stacks
+run03_supply_stacks.rst         Via stacks of four columns, drop and hold
+run04_signoff.rst               Rebuild on the current RTL, sign-off of the
+                                routed layout
+run05_signoff_pass.rst          Recorded figures reproduced, SIGNOFF PASS, memory
+                                paths for DR-11
+run06_full_die_drc.rst          The flow's DRC deck over the whole die (DR-27)
+run07_hold_at_ff.rst            Hold ends at FF, their spread over runs 1 to 4,
+                                the routed-layout hold round
+run08_release.rst               Sign-off with every fault entry, the release run
+                                and the recorded figures
+run09_release_1_0.rst           Release 1.0: committed views, sign-off, release
+                                run and CI at one commit
+run10_drc_sections.rst          The flow's DRC deck over the whole die, section by
+                                section (DR-32)
+run11_release_1_1.rst           Release 1.1: the mask ECO on the rebuilt 1.0
+                                layout, its repair, preservation and sign-off
+run12_sources_1_2.rst           Release 1.1 sources in the tree, function checks
+                                on them, power by kind of 1.1 (DR-38, DR-40)
+run13_power_trials.rst          Release 1.2 trials: clock gating, Vt recovery,
+                                path families, insertion window (DR-39, DR-42)
+run14_release_1_2.rst           Release 1.2: clean build, sign-off, release run,
+                                whole-die DRC of the 1.2 GDS
+run15_spare_trials.rst          Release 1.3 trials: spare islands, drop at a rail
+                                stub, slack before and after the Vt recovery,
+                                hold buffers by kind, insertion delay (DR-44 to
+                                DR-46, DR-50)
+run16_release_1_3.rst           Release 1.3: clean build, sign-off, release run
+run17_metal_rehearsal.rst       Metal-only change rehearsed on the rebuilt 1.3
+                                release (DR-49, DR-51)
+run18_grade2_trials.rst         Release 1.4 trials: the levers of grade 2, the
+                                cones' margin (DR-53, DR-56, DR-58)
+run19_release_1_4.rst           Release 1.4: clean build, sign-off at both grades,
+                                release runs (DR-44, DR-56, DR-57)
+run20_drc_1_4.rst               Whole-die DRC of 1.4 and the markers by cell
+                                (DR-52)
+run21_metal_1_4.rst             Metal-only change rehearsed on release 1.4 at
+                                both grades (DR-54, DR-55)
+run22_compact_floorplans.rst    Release 1.5 trials: the compact arrangements,
+                                spare reach (DR-60)
+run23_compact_clock.rst         Release 1.5 trials: the compact clock tree, the
+                                drop under a strap end (DR-59, DR-62)
+run24_release_1_5.rst           Release 1.5: clean build of both outlines,
+                                three sign-offs, release runs (DR-61 to DR-65)
+run25_metal_compact.rst         Metal-only change rehearsed on the compact
+                                derivative (DR-64)
+==============================  ==================================================

@@ -22,29 +22,29 @@ wires estimated from the placement. Congestion is the global router's
 count of tracks over the adjusted capacity; neither arrangement had an
 overflow.
 
-============================================  ===============  ===============
-Figure                                        ``south``        ``north``
-============================================  ===============  ===============
-Lane bins, mean and peak density              71, 0.720, 0.950 74, 0.706, 0.918
-Bins over 0.85 density                        9                8
-Coupler read wiring, 256 nets                 1,788 um,        1,659 um,
-                                              longest 26.0 um  longest 10.2 um
-Workspace feedback, 64 nets                   866 um,          261 um,
-                                              longest 30.4 um  longest 9.6 um
-Correlation store, 64 nets                    1,151 um,        1,360 um,
-                                              longest 47.4 um  longest 44.6 um
-Congestion, tracks (cells) over capacity      1,792 (888)      1,176 (610)
-Setup after global routing                    +20.3 ps         +21.9 ps
-Families at the tree: lane operand, lane      +23.7, +62.0,    +21.2, +80.9,
-product, reciprocal, correlator 1-2, 2-3      +42.1, +69.3,    +24.6, +66.2,
-                                              +44.0            +26.6
-Routed: router violations                     0                0
-Routed: register mean insertion and spread,   162.9, 33.3 ps   190.4, 35.4 ps
-SS, flow's extraction
-============================================  ===============  ===============
+========================================  =========================  =========================
+Figure                                    ``south``                  ``north``
+========================================  =========================  =========================
+Lane bins, mean and peak density          71, 0.720, 0.950           74, 0.706, 0.918
+Bins over 0.85 density                    9                          8
+Coupler read wiring, 256 nets             1,788 um, longest 26.0 um  1,659 um, longest 10.2 um
+Workspace feedback, 64 nets               866 um, longest 30.4 um    261 um, longest 9.6 um
+Correlation store, 64 nets                1,151 um, longest 47.4 um  1,360 um, longest 44.6 um
+Congestion, tracks (cells) over capacity  1,792 (888)                1,176 (610)
+Edges over the adjusted capacity, tracks  1,348, 1,429               1,033, 1,070
+Setup after global routing                +20.3 ps                   +21.9 ps
+Families at the tree: lane operand        +23.7 ps                   +21.2 ps
+lane product                              +62.0 ps                   +80.9 ps
+reciprocal                                +42.1 ps                   +24.6 ps
+correlator 1 to 2                         +69.3 ps                   +66.2 ps
+correlator 2 to 3                         +44.0 ps                   +26.6 ps
+Routed: router violations                 0                          0
+Routed: register mean insertion, SS       162.9 ps                   190.4 ps
+Routed: register arrival spread, SS       33.3 ps                    35.4 ps
+========================================  =========================  =========================
 
 The full size of 1.4 had 991 tracks (556 cells) over the capacity at
-global routing, so the compact outline carries 19 % (``north``) to 81 %
+global routing (739 edges over the adjusted capacity by 835 tracks), so the compact outline carries 19 % (``north``) to 81 %
 (``south``) more, and both routed without a violation. The pictures below
 show each placed layout at 0.265 um a pixel with the global router's
 congested cells in red and the sliced registers in yellow. The congestion

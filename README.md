@@ -44,47 +44,73 @@ digests and applies the ECO from the patches in `eco/` of that commit) and
 
 ## Targets and results
 
-The table below gives each target of the specification against the figure
-of the full sign-off runs of release 1.4 at both grades on the one layout,
-built by `make signoff` from a clean build folder at 6f241d5
-(run 19), and of release 1.3 at c819070 (run 16), unless the row names
-another source. Where one figure serves both grades it stands in the grade
-1 column.
+The table below gives each target of the specification against the
+figures of the full sign-off runs of release 1.5, built by `make signoff`
+from a clean build folder at @BUILD@ (run 24): the full-size block at both
+grades on its one layout, which is the layout of 1.4 (same final DEF and
+netlist), and the compact derivative at grade 1. A row that names another
+source takes its figure from there; where one figure serves both grades of
+the full size it stands in the grade 1 column.
 
-| Target | Limit | 1.4 grade 1 | 1.4 grade 2 | 1.3 (run 16) | Source |
+| Target | Limit | Full size, grade 1 | Full size, grade 2 | Compact, grade 1 | Source |
 |---|---|---|---|---|---|
 | Clock | 1,228.8 MHz; grade 2 1,351.68 MHz | 813.8 ps | 739.82 ps (goal `period_ns` <= 0.73982) | 813.8 ps | sign-off goals |
-| Logic power, workload at SS (total less SRAMs) | <= 17.4 mW; grade 2 <= 19.1 mW | 16.72 mW | 18.27 mW | 15.84 mW | sign-off goals, power |
-| Setup, SS 0.63 V 100 C, 5% OCV, extracted | slack >= 0 | +89.7 ps | +15.8 ps | +14.7 ps | sign-off slack |
-| Setup before and after the Vt recovery | none | -- | +15.60 ps before, +15.75 ps after | +14.675, +14.677 ps (grade 1) | `make slack-before-recovery` |
-| Hold, FF and SS | slack >= 0 | +7.9 ps (FF), +24.6 ps (SS), both grades | | +7.3, +21.3 ps | sign-off slack |
-| Shift mode at 10 ns | slack >= 0 | +97.2 ps setup (SS, the `rst_n` bound of one grade 1 period), +7.9 ps hold | +23.2 ps setup (grade 2's bound) | +76.9 ps, +7.3 ps | sign-off slack |
-| Port budgets, skew at port registers | locked limits; 40.7 ps, grade 2 37.0 ps | pass, 13.7 ps (SS) | pass, 13.7 ps of 37.0 | pass | sign-off sdc, clocks |
+| Outline | 3:2; compact at most 25,000 um2 | 212.22 x 141.48 um, 30,024.9 um2 | same | 193.59 x 129.06 um, 24,984.7 um2 (goal `die_area_um2`) | sign-off goals |
+| Logic power, workload at SS (total less SRAMs) | <= 17.4 mW; grade 2 <= 19.1 mW | 16.72 mW | 18.27 mW | 16.13 mW | sign-off goals, power |
+| Setup, SS 0.63 V 100 C, 5% OCV, extracted | slack >= 0 | +89.7 ps | +15.8 ps | +18.1 ps | sign-off slack |
+| Hold, FF and SS | slack >= 0 | +7.9 ps (FF), +24.6 ps (SS), both grades | | +9.1 ps (FF), +25.6 ps (SS) | sign-off slack |
+| Shift mode at 10 ns | slack >= 0 | +97.2 ps setup, +7.9 ps hold | +23.2 ps setup (grade 2's `rst_n` bound) | +77.6 ps setup, +9.1 ps hold | sign-off slack |
+| Port budgets, skew at port registers | locked limits; 40.7 ps, grade 2 37.0 ps | pass, 13.7 ps | pass, 13.7 ps of 37.0 | pass, 9.4 ps | sign-off sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | sign-off electrical |
 | Throughput at LANES = 4 | <= 480 cycles a solve | 434 | 434 (bench at 739.82 ps) | 434 | bench `test=workload` |
-| Instances | about 50,000 (limit 100,000) | 47,245 synthesized, 52,044 placed logic cells | same layout | 45,550, 50,386 | sign-off size; `scripts/check_floorplan.tcl` |
-| Outline | 212.22 x 141.48 um | 30,024.9 um2 | same | same | sign-off goals |
-| Utilization less the keep-out (spec 7.1) | 54% at the start | 56.7% final | same | 56.1% | `scripts/check_floorplan.tcl` |
-| SLVT share | <= 35% of cells | 15.2% of 52,044 logic cells | same | 8.0% | `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | <= 2% | 1.30% VDD, 1.33% VSS | 1.43%, 1.45%; with the SRAMs 10% higher at most 1.57%, 1.60% (estimate) | 1.05%, 1.32% | sign-off ir; `make ir-estimate` |
+| Instances | about 50,000 (limit 100,000) | 47,245 synthesized, 52,044 placed logic cells | same layout | 45,550 synthesized, 50,326 placed | sign-off size; `scripts/check_floorplan.tcl` |
+| Utilization less the keep-out (spec 7.1) | full 54 +- 4%, compact 66 +- 4% at the start | 54.1% at the start, 56.7% final | same | 65.9% at the start, 68.7% final | `scripts/check_floorplan.tcl` |
+| SLVT share | <= 35% of cells | 15.2% of 52,044 logic cells | same | 9.8% of 50,326 | `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | <= 2% | 1.30% VDD, 1.33% VSS | 1.43%, 1.45%; with the SRAMs 10% higher at most 1.57%, 1.60% (estimate) | 1.24%, 1.78% | sign-off ir; `make ir-estimate` |
 | DRC, LVS, routing, antennas | clean | clean on sign-off's windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
-| Whole-die DRC, flow's deck | no marker | every section ended; markers only in the rules of 1.3 and 1.1, LIG.LISD.S.7 496 and V0.S.1 281, 320 and 80 of them in the islands' 80 tie cells at the same rate as every tie cell; none fixed (run 20) | same layout | markers only in the rules of 1.1 (run 16) | `make drc-full`, `make drc-pairs` |
+| Whole-die DRC, flow's deck | no marker | markers only in stock rule classes, none fixed (run 20, 1.4's GDS, the same layout) | same | not run | `make drc-full` |
 | Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL | same | same | sign-off equiv, rtl; `make equiv-final` |
-| Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | same | pass | `scripts/check_floorplan.tcl` |
-| Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 24.2 um | same | 22.8 um | `scripts/check_floorplan.tcl` |
-| Abstract | keep-out free below M8 | pass, byte-equal to 1.3's (and to 1.0's) | same | byte-equal | `make check-lef`, sign-off rebuilt |
-| Timing models, SS and FF, both modes | agree with the block | pass, 325 figures each; they serve both grades | same | pass | `make check-models` |
-| Register mean clock insertion, SS / FF | within 10 ps of 166.2 / 107.9 ps | 170.5 / 112.2 ps (spread 29.6 / 24.4 ps) | the same tree | 172.9 / 111.9 ps (37.2 / 29.0) | `make clock-tree` |
-| Clock cells | none | 881 SLVT buffers, 152 LVT gates | same | 891, 152 | `make clock-tree` |
-| Hold buffers | none | 1,524 | same | 1,610 | `make power-breakdown` |
-| Control and status cones (spec 14.4) | >= 40 ps at grade 2 | 131.8 ps | 57.8 ps (flow: 60.7 before, 57.6 after the recovery) | 45.3 ps (grade 1) | `make cone-slack`; recovery log |
-| Every clock gate closes in the workload | none | 152 of 152 | | 152 of 152 | `make gating-sim` |
-| Scan shift through every chain | 8 chains, within one flop | pass: chains 0 to 4 of 1,468, 5 to 7 of 1,467 | same | same | `make scan-sim-final` |
-| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass | | pass | `make reset-sim` |
-| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs, locked bench), 99.2% lines and 97.1% branches, 29/30 and 17/20 | pass at 739.82 ps, same coverage and mutants | same | sign-off function checks |
-| Faults of the own checks | each caught | 13 of 13 | judged in grade 1's run | 13 of 13 | sign-off faults |
-| Committed views (abstract, models, constraints of grade 1, grade 2 and shift, chains) | equal to the rebuilt ones | 9 of 9 | | 8 of 8 | sign-off rebuilt |
-| Metal-only change rehearsed (spec 13.6) | passes its sign-off with base layers frozen, at both grades | SIGNOFF PASS, 29 passed: 19 spares, 40 nets rerouted, 0 cells added, removed, moved or resized | SIGNOFF PASS; touched paths +74.1 ps setup, +24.8 ps hold | SIGNOFF PASS (run 17) | `signoff/ccal_rehearsal*.toml`, run 21 |
+| Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | same | pass (121-row keep-out, section 15.2 rules) | `scripts/check_floorplan.tcl` |
+| Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 24.2 um | same | 880 cells; 20.9 um | `scripts/check_floorplan.tcl` |
+| Abstract | keep-out free below M8 | pass, byte-equal to 1.4's | same | pass, `views/compact/ccal.lef` | `make check-lef`, sign-off rebuilt |
+| Timing models, SS and FF, both modes | agree with the block | pass; they serve both grades | same | pass | `make check-models` |
+| Register mean clock insertion, SS / FF | full: within 10 ps of 166.2 / 107.9 ps; compact: SS at most 170.5 ps, spread at most 29.6 ps | 170.5 / 112.2 ps (spread 29.6 / 24.4 ps) | the same tree | 168.0 / 110.0 ps (spread 25.4 / 28.8 ps) | `make clock-tree` |
+| Clock cells | none | 881 SLVT buffers, 152 LVT gates | same | 1,113 buffers (1,017 SLVT), 152 gates (61 SLVT) | `make clock-tree` |
+| Hold buffers | none | 1,524 | same | 1,413 | `make power-breakdown` |
+| Control and status cones (spec 13.4) | >= 40 ps at the outline's build grade | 131.8 ps | 57.8 ps | 49.4 ps | `make cone-slack` |
+| Every clock gate closes in the workload | none | 152 of 152 | | same RTL | `make gating-sim` |
+| Scan shift through every chain | 8 chains, within one flop | pass: chains 0 to 4 of 1,468, 5 to 7 of 1,467 | same | pass, same lengths | `make scan-sim-final` |
+| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass | | same RTL | `make reset-sim` |
+| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs, locked bench), 99.2% lines and 97.1% branches, 29/30 and 17/20 | pass at 739.82 ps | pass, 99.2% and 97.1%, 30/30 and 17/20 | sign-off function checks |
+| Faults of the own checks | each caught | 13 of 13 | judged in grade 1's run | 11 of 11 | sign-off faults |
+| Committed views | equal to the rebuilt ones | 9 of 9 (`views/`) | | 8 of 8 (`views/compact/`) | sign-off rebuilt |
+| Metal-only change rehearsed (spec 13.6, 15.6) | passes its sign-off with base layers frozen | SIGNOFF PASS at both grades on 1.4 (run 21) | | @REHEARSAL@ | `signoff/ccal_rehearsal*.toml`, `signoff/ccal_compact_rehearsal.toml` |
+
+## Compact derivative
+
+The derivative is `ccal` at a compact outline for a chip with a slot of
+25,000 um2 (specification, section 15): the same RTL, bench, chains and
+spare islands, the same keep-out square, pins on the same edges in the same
+order and the same supply rules, at grade 1 only. `make OUTLINE=compact`
+selects its settings (`flow/outline_compact.mk`) for every stage, check,
+view and the metal-only flow, and it builds in `build/ccal_compact`. Two
+floorplans were compared at placement and global routing (run 22):
+
+| Arrangement | Coupler read wiring, longest | Workspace feedback, longest | Lane bins, peak density | Congestion, tracks over capacity | Register mean insertion, SS | Kept |
+|---|---|---|---|---|---|---|
+| `south`: coupler pair on the south edge, `u_corr` beside it, lanes in the band above and down both sides | 26.0 um | 30.4 um | 0.950 | 1,792 | 162.9 ps | yes |
+| `north`: coupler pair on the north edge, lanes along the south edge | 10.2 um | 9.6 um | 0.918 | 1,176 | 190.4 ps | no, 20 ps over the bound |
+
+The families' setup was within a few ps between the two and both routed
+without a violation. The tree builder's own tree on `south` missed the
+spread bound (33 ps), so the derivative's tree is balanced by cell swaps
+on the gates, the buffers below them and the leaves, and the gates of the
+small critical families share a leaf buffer with their launch (run 23).
+With that, the lane operand family's capture arrives 10.3 ps before its
+launch once the shared path is counted, against 25.4 ps on the full size.
+The spare islands are aimed at the register field and the lanes' band
+ends 10 um short of the east edge, which took the farthest register from
+28.9 to 20.9 um (DR-60).
 
 ## Speed grades
 
@@ -142,22 +168,27 @@ drc-pairs`, run 20); no arrangement of the island changes them.
 ## Power
 
 The logic power by kind of cell, from sign-off's instance power at the
-workload (`make power-breakdown`, runs 16 and 19), is given below. Each
+workload (`make power-breakdown`, runs 19 and 24), is given below. Each
 kind holds its own leakage.
 
-| Kind | 1.3 mW (cells) | 1.4 grade 1 mW (cells) | 1.4 grade 2 mW |
+| Kind | 1.4 / 1.5 full size, grade 1 mW (cells) | full size, grade 2 mW | 1.5 compact, grade 1 mW (cells) |
 |---|---|---|---|
-| Registers clocked at every edge | 1.132 (836) | 1.174 (836) | 1.288 |
-| Gated registers | 4.393 (10,909) | 4.300 (10,909) | 4.695 |
-| Clock trunk above the gates | 1.132 (107) | 1.244 (114) | 1.367 |
-| Clock trees below the gates | 1.158 (778) | 1.195 (761) | 1.292 |
-| SRAM clock buffers | 0.109 (6) | 0.110 (6) | 0.121 |
-| Clock gates | 0.120 (152) | 0.113 (152) | 0.124 |
-| Repair buffers | 1.355 (2,679) | 1.380 (3,028) | 1.509 |
-| Hold buffers | 0.142 (1,610) | 0.160 (1,524) | 0.175 |
-| Other combinational logic | 6.304 (33,309) | 7.047 (34,714) | 7.699 |
-| Logic | 15.844 | 16.723 | 18.269 |
-| Leakage of the logic, of it SLVT | 1.049, 0.421 | 1.264, 0.656 | 1.264, 0.656 |
+| Registers clocked at every edge | 1.174 (836) | 1.288 | 1.131 (836) |
+| Gated registers | 4.300 (10,909) | 4.695 | 4.371 (10,909) |
+| Clock trunk above the gates | 1.244 (114) | 1.367 | 1.213 (115) |
+| Clock trees below the gates | 1.195 (761) | 1.292 | 1.200 (992) |
+| SRAM clock buffers | 0.110 (6) | 0.121 | 0.110 (6) |
+| Clock gates | 0.113 (152) | 0.124 | 0.153 (152) |
+| Repair buffers | 1.380 (3,028) | 1.509 | 1.404 (2,669) |
+| Hold buffers | 0.160 (1,524) | 0.175 | 0.146 (1,413) |
+| Other combinational logic | 7.047 (34,714) | 7.699 | 6.399 (33,234) |
+| Logic | 16.723 | 18.269 | 16.127 |
+| Leakage of the logic | 1.264 | 1.264 | 1.113 |
+
+The compact derivative, built at grade 1, takes 0.60 mW less than the
+full size at grade 1: less combinational logic and leakage, since grade 1
+needs less SLVT (9.8 % against 15.2 %), against a larger tree below the
+gates from the balance of section 15.4 of the specification.
 
 Grade 2 costs 1.55 mW over grade 1 on the same layout, 9.3 % for a clock
 10 % faster, since leakage does not scale with the clock. The 1.4 layout
@@ -170,30 +201,32 @@ about twice.
 
 ## Status
 
-Release 1.4 is commit a6813e5. A clean `make signoff` at 6f241d5 (the same
-build inputs; later commits up to a6813e5 add the rehearsal's figures,
-documents and the CI's grade 2 runs) built the layout once and ran both
-configurations side by side in 44.4 minutes: `signoff/ccal.toml` ended in
-SIGNOFF PASS (31 passed; frozen, antenna and levels not applicable) with
-the 17.4 mW goal met (16.72 mW), the lock passing on the locked 1.1 bench,
-all 13 fault entries caught, the 9 committed views equal to the rebuilt
-ones (the abstract byte-equal to 1.3's) and the record passing, and
-`signoff/ccal_grade2.toml` ended in SIGNOFF PASS (29 passed) with both
-goals met (period 0.73982 ns, 18.27 mW against at most 19.1 mW); every own
-check passed (run 19). At a6813e5, `signoff run ... --release` passed for
-both configurations on that build, and `.ci/run` passed in a fresh clone
-with an empty HOME (10 min 25 s). The rehearsal's configurations ended in
-SIGNOFF PASS with `--record` at both grades on the rebuilt release (run
-21). Later commits change only documents and run records.
-`signoff/pending` is empty; `tb/pending` lists mutant 104.
+Release 1.5 is commit @RELEASE@. A clean `make signoff` at @BUILD@ built
+both outlines side by side from an empty build folder and ran the three
+configurations, at most two at a time, in @TIME@ minutes (run 24):
+`signoff/ccal.toml` and `signoff/ccal_grade2.toml` on the full size, whose
+final DEF and netlist equal 1.4's (`eco/release_1_4.sha256`), and
+`signoff/ccal_compact.toml` on the derivative (`eco/compact_1_5.sha256`),
+each ending in SIGNOFF PASS with its goals met and the lock passing, and
+every own check of both outlines passed. `signoff run ... --release`
+passed for each on that build after the recorded run, and `.ci/run` passed
+in a fresh clone with an empty HOME (run 24). The derivative's rehearsal
+of a metal-only change is in run 25. `signoff/pending` is empty;
+`tb/pending` lists mutant 104.
 
-Sign-off's setup slack at grade 2 on the release layout before the Vt
-recovery stage is +15.60 ps and after it +15.75 ps (`make
-slack-before-recovery`, run 19), so the recovery on grade 2 timing cost
-nothing.
+The full-size figures are those of 1.4 (run 19): the same layout.
 
 Open or weak:
 
+- Compact derivative: setup at SS is +18.1 ps, the Vt recovery's margin;
+  the drop on VSS is 1.78 % of 2 %, at a hold buffer by the row ends
+  beside the capture pair; the lanes' products-to-accumulator family keeps
+  its capture 25 ps ahead of its launch, since its thirteen gates cannot
+  share one leaf; the whole-die DRC deck was not run on its GDS; its tree
+  figures are within 2.5 and 4.2 ps of their bounds on sign-off's
+  extraction.
+- The compact floorplan was chosen from two arrangements; a third
+  (shorter sliced columns) was not built, since the first closed.
 - Grade 2's setup margin is +15.8 ps at SS. Vt and drive closed it; no
   clock lever was kept, because the tree builder put a root buffer of its
   own at the clk pin over every scripted root, and the trial that moved the
@@ -240,15 +273,20 @@ step each runs), OpenROAD-flow-scripts with the ASAP7 platform at
 `$FLOW_HOME`, KLayout, Verilator, and the machine's `signoff` command, which
 is the project's sign-off.
 
+Every target takes `OUTLINE=full` (the default) or `OUTLINE=compact`,
+which selects the outline's settings file and build folder
+(`build/ccal`, `build/ccal_compact`).
+
 | Command | Result |
 |---|---|
-| `make ci` | The checks of every landing, with the bench and early sign-off at both grades (about 10 minutes); `.ci/run` installs what it needs and calls it |
+| `make ci` | The checks of every landing, with the bench and early sign-off at both grades and the compact outline through placement with its early sign-off and floorplan checks (about 15 minutes); `.ci/run` installs what it needs and calls it |
 | `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
-| `make views` | Hand-off views in `build/ccal/views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` |
+| `make views` | Hand-off views in the build folder's `views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` (full size) and `views/compact/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |
-| `make signoff` | Clean rebuild of the layout at grade 2 and the views, the sign-off runs of both grades side by side (`signoff/ccal.toml` with the fault entries, `signoff/ccal_grade2.toml`), each in its own folder under `build/signoff`, and the own checks (44.4 minutes in run 19) |
-| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `cone-slack`, `power-breakdown`, `ir-estimate`, `gating-sim`, `hold-buffers` | The project's own checks; each has a `-bad` or failing-input demonstration |
-| `make path-families` | Clock arrival, skew and slack of the critical path families at SS and FF, at both grades |
+| `make signoff` | Clean rebuild of both outlines side by side with their views, the three sign-off runs at most two at a time (`signoff/ccal.toml` and `signoff/ccal_compact.toml` with their fault entries, `signoff/ccal_grade2.toml`), each in its own folder under `build/signoff`, and the own checks of both outlines (@TIME@ minutes in run 24) |
+| `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `cone-slack`, `power-breakdown`, `ir-estimate`, `gating-sim`, `hold-buffers` | The project's own checks, against the outline's own figures; each has a `-bad` or failing-input demonstration, and `check-outline-bad` shows the outline settings' faults |
+| `make path-families` | Clock arrival, skew, shared-path credit and slack of the critical path families at SS and FF, at each grade of the outline |
+| `make trial-picture` | The placed layout with the global router's congested cells and the sliced registers, for floorplan trials |
 | `make recover-bad` | The Vt recovery stopping when the control and status cones end under their margin |
 | `make slack-before-recovery` | Sign-off's setup slack at grade 2 on the routed layout before the Vt recovery stage |
 | `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |

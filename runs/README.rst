@@ -69,7 +69,7 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 24   1.5 full, g. 1       +89.7     0     +7.9     0 (835)     0 / 0      8,947         56.7
 24   1.5 full, g. 2       +15.8     0     +7.9     0 (835)     0 / 0      8,947         56.7
 24   1.5 compact          +18.1     0     +9.1     0 (1,497)   0 / 0      8,762         68.7
-25   compact metal-only   @R25@
+25   compact metal-only   +18.1     0     +9.4     --          0 / 0      8,762         68.7
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from

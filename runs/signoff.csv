@@ -14,6 +14,36 @@ ccal,setup_slack_ns,0.089733
 ccal,synth_cells,47245
 ccal,timed_endpoints,48354
 ccal,wire_length_um,437124
+ccal_compact,bench_solve_cycles,434
+ccal_compact,cell_area_um2,8761.5
+ccal_compact,core_area_um2,21616.7
+ccal_compact,die_area_um2,24984.7
+ccal_compact,excepted_endpoints,16
+ccal_compact,exceptions,6
+ccal_compact,hold_slack_ns,0.009059
+ccal_compact,logic_power_mw,16.1271
+ccal_compact,max_delays_ns,0.8138
+ccal_compact,period_ns,0.8138
+ccal_compact,power_mw,53.7533
+ccal_compact,setup_slack_ns,0.018101
+ccal_compact,synth_cells,45550
+ccal_compact,timed_endpoints,48354
+ccal_compact,wire_length_um,419946
+ccal_compact_rehearsal,bench_solve_cycles,434
+ccal_compact_rehearsal,cell_area_um2,8761.5
+ccal_compact_rehearsal,core_area_um2,21616.7
+ccal_compact_rehearsal,die_area_um2,24984.7
+ccal_compact_rehearsal,excepted_endpoints,16
+ccal_compact_rehearsal,exceptions,6
+ccal_compact_rehearsal,hold_slack_ns,0.009407
+ccal_compact_rehearsal,logic_power_mw,16.1311
+ccal_compact_rehearsal,max_delays_ns,0.8138
+ccal_compact_rehearsal,period_ns,0.8138
+ccal_compact_rehearsal,power_mw,53.7573
+ccal_compact_rehearsal,setup_slack_ns,0.018137
+ccal_compact_rehearsal,synth_cells,45967
+ccal_compact_rehearsal,timed_endpoints,48362
+ccal_compact_rehearsal,wire_length_um,420945
 ccal_grade2,bench_solve_cycles,434
 ccal_grade2,cell_area_um2,8947.44
 ccal_grade2,core_area_um2,23223.7

@@ -17,7 +17,7 @@ for the cost-reduced front end: the same RTL, function, ports, pin order,
 spare islands and scan chains as 1.4 on a die of 193.59 x 129.06 um
 (24,984.7 um2, 17 % less), signed off at grade 1 only. The full-size block
 of 1.4 is unchanged: it rebuilds to the final DEF and netlist of 1.4 and
-its views are those of 1.4. Release 1.5 is commit @RELEASE@. It was built by
+its views are those of 1.4. Release 1.5 is commit b3cee06. It was built by
 ``make signoff`` from an empty build folder, both outlines, and signed off
 in its three configurations on that build (run 24). The derivative is
 described in the specification, section 15.

@@ -2,9 +2,9 @@
 .. run25_metal_compact.rst    Metal-only change rehearsed on the compact outline
 .. ----------------------------------------------------------------------
 
-=========================================================
+==========================================================
 Run 25: metal-only change rehearsed on the compact outline
-=========================================================
+==========================================================
 
 1 Base
 ======

@@ -28,7 +28,7 @@ the southeast corner, and the 40 spare-cell islands framed in yellow.
 
 | Release | Commit | Content |
 |---|---|---|
-| 1.5 | @RELEASE@ | Compact derivative at 24,984.7 um2 for a cost-reduced chip at grade 1, from the RTL of 1.4: own floorplan, clock tree, spare grid, views, digests and metal-only rehearsal; the full-size block unchanged (same final DEF and netlist as 1.4) |
+| 1.5 | b3cee06 | Compact derivative at 24,984.7 um2 for a cost-reduced chip at grade 1, from the RTL of 1.4: own floorplan, clock tree, spare grid, views, digests and metal-only rehearsal; the full-size block unchanged (same final DEF and netlist as 1.4) |
 | 1.4 | a6813e5 | Speed grade 2 at 1,351.68 MHz beside grade 1 on one layout: constraints with the period as a variable, a sign-off configuration for each grade, synthesis and repair at grade 2, control and status cones kept at 40 ps for metal-only changes; new layout from synthesis, same function, abstract and spare islands |
 | 1.3 | d7a1628 | 40 islands of spare cells (880 cells) for metal-only changes, and the scripted flow that makes such a change, rehearsed on the released layout; chains ordered within clock-gate subtrees (hold buffers 5,490 to 1,610); new layout from synthesis, same function and abstract |
 | 1.2 | aa5823d | Logic power from 20.55 to 15.92 mW at 1,228.8 MHz: 152 clock gates by register group, Vt recovery after routing; new layout from synthesis, same abstract |
@@ -46,7 +46,7 @@ digests and applies the ECO from the patches in `eco/` of that commit) and
 
 The table below gives each target of the specification against the
 figures of the full sign-off runs of release 1.5, built by `make signoff`
-from a clean build folder at @BUILD@ (run 24): the full-size block at both
+from a clean build folder at 9c02763 (run 24): the full-size block at both
 grades on its one layout, which is the layout of 1.4 (same final DEF and
 netlist), and the compact derivative at grade 1. A row that names another
 source takes its figure from there; where one figure serves both grades of
@@ -84,7 +84,7 @@ the full size it stands in the grade 1 column.
 | Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs, locked bench), 99.2% lines and 97.1% branches, 29/30 and 17/20 | pass at 739.82 ps | pass, 99.2% and 97.1%, 30/30 and 17/20 | sign-off function checks |
 | Faults of the own checks | each caught | 13 of 13 | judged in grade 1's run | 11 of 11 | sign-off faults |
 | Committed views | equal to the rebuilt ones | 9 of 9 (`views/`) | | 8 of 8 (`views/compact/`) | sign-off rebuilt |
-| Metal-only change rehearsed (spec 13.6, 15.6) | passes its sign-off with base layers frozen | SIGNOFF PASS at both grades on 1.4 (run 21) | | @REHEARSAL@ | `signoff/ccal_rehearsal*.toml`, `signoff/ccal_compact_rehearsal.toml` |
+| Metal-only change rehearsed (spec 13.6, 15.6) | passes its sign-off with base layers frozen | SIGNOFF PASS at both grades on 1.4 (run 21) | | SIGNOFF PASS, 29 passed: 19 spares, 40 nets rerouted, base layers, pins, pin order and outline unchanged; touched paths +67.2 ps setup, +24.0 ps hold (run 25) | `signoff/ccal_rehearsal*.toml`, `signoff/ccal_compact_rehearsal.toml` |
 
 ## Compact derivative
 
@@ -201,9 +201,9 @@ about twice.
 
 ## Status
 
-Release 1.5 is commit @RELEASE@. A clean `make signoff` at @BUILD@ built
+Release 1.5 is commit b3cee06. A clean `make signoff` at 9c02763 built
 both outlines side by side from an empty build folder and ran the three
-configurations, at most two at a time, in @TIME@ minutes (run 24):
+configurations, at most two at a time, in 52.4 minutes (run 24):
 `signoff/ccal.toml` and `signoff/ccal_grade2.toml` on the full size, whose
 final DEF and netlist equal 1.4's (`eco/release_1_4.sha256`), and
 `signoff/ccal_compact.toml` on the derivative (`eco/compact_1_5.sha256`),
@@ -283,7 +283,7 @@ which selects the outline's settings file and build folder
 | `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
 | `make views` | Hand-off views in the build folder's `views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` (full size) and `views/compact/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |
-| `make signoff` | Clean rebuild of both outlines side by side with their views, the three sign-off runs at most two at a time (`signoff/ccal.toml` and `signoff/ccal_compact.toml` with their fault entries, `signoff/ccal_grade2.toml`), each in its own folder under `build/signoff`, and the own checks of both outlines (@TIME@ minutes in run 24) |
+| `make signoff` | Clean rebuild of both outlines side by side with their views, the three sign-off runs at most two at a time (`signoff/ccal.toml` and `signoff/ccal_compact.toml` with their fault entries, `signoff/ccal_grade2.toml`), each in its own folder under `build/signoff`, and the own checks of both outlines (52.4 minutes in run 24) |
 | `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `cone-slack`, `power-breakdown`, `ir-estimate`, `gating-sim`, `hold-buffers` | The project's own checks, against the outline's own figures; each has a `-bad` or failing-input demonstration, and `check-outline-bad` shows the outline settings' faults |
 | `make path-families` | Clock arrival, skew, shared-path credit and slack of the critical path families at SS and FF, at each grade of the outline |
 | `make trial-picture` | The placed layout with the global router's congested cells and the sliced registers, for floorplan trials |

@@ -60,7 +60,7 @@ Utilization, synthesis / final   54.1 / 56.7 %   same            65.9 / 68.7 %
 SLVT share of logic cells        15.2 %          same            9.8 %
 Insertion SS / FF, mean          170.5 / 112.2   same            168.0 / 110.0
 Register spread SS / FF          29.6 / 24.4     same            25.4 / 28.8
-Cones (40 ps at the build grade) 131.8 ps        57.8 ps         49.4 ps
+Cones, 40 ps at build grade      131.8 ps        57.8 ps         49.4 ps
 Farthest register from island    24.2 um         same            20.9 um
 Hold buffers                     1,524           same            1,413
 Faults, views                    13/13, 9/9      --              11/11, 8/8
@@ -99,4 +99,15 @@ in the README was drawn from this layout.
 3 Release runs
 ==============
 
-@RELEASE_RUNS@
+At b3cee06, which adds only the recorded figures and run 25's record to
+the build inputs of 9c02763, ``signoff run ... --release`` ran on the same
+build, the two full-size configurations side by side and then the
+compact one, and each compared the figures with the record::
+
+    SIGNOFF PASS ccal: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ccal_grade2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ccal_compact: 31 passed; not applicable: frozen, antenna, levels
+
+``.ci/run`` passed at b3cee06 in a fresh clone with an empty HOME in
+22.6 minutes, over the 20-minute aim; the compact outline's placement and
+early sign-off added about 8 minutes to it.

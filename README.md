@@ -279,7 +279,7 @@ which selects the outline's settings file and build folder
 
 | Command | Result |
 |---|---|
-| `make ci` | The checks of every landing, with the bench and early sign-off at both grades and the compact outline through placement with its early sign-off and floorplan checks (about 15 minutes); `.ci/run` installs what it needs and calls it |
+| `make ci` | The checks of every landing, with the bench and early sign-off at both grades and the compact outline through placement with its early sign-off and floorplan checks (22.6 minutes in run 24, over the 20-minute aim); `.ci/run` installs what it needs and calls it |
 | `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
 | `make views` | Hand-off views in the build folder's `views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` (full size) and `views/compact/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |

@@ -2,15 +2,15 @@
 # metal.mk    Logic half of a metal-only change on spare cells
 # ----------------------------------------------------------------------
 
-# The patches go onto a copy of the RTL, the bench and the reset bench.
-# The base is the rebuilt release's final layout (METAL_RELEASE of
-# eco/metal_route.mk); METAL_LAYOUT=FOLDER takes another one that holds
-# 6_final.def, 6_final.v and spares.txt.
-# The RTL patch is the outline's, since each outline has its own spare
-# grid and so its own spare_used entries, and the bench patch is shared.
+# The patches go onto a copy of the RTL, the bench, the reset bench and
+# the model. The base is the rebuilt release's final layout
+# (METAL_RELEASE of eco/metal_route.mk); METAL_LAYOUT=FOLDER takes
+# another one that holds 6_final.def, 6_final.v and spares.txt.
+# The change's settings give the patches (eco/change_*.mk). The
+# spare_used entries are the outline's, since each outline has its own
+# spare grid, and the bench and model patches are shared.
 METAL_DIR        = $(METAL_BUILD)/logic
-METAL_RTL_PATCH ?= $(ROOT)/$(OUTLINE_METAL_PATCH)
-METAL_PATCHES    = $(METAL_RTL_PATCH) $(ROOT)/eco/rehearsal_bench.patch
+METAL_PATCHES    = $(METAL_RTL_PATCHES) $(METAL_BENCH_PATCHES) $(METAL_MODEL_PATCHES)
 METAL_SYNTH      = $(METAL_DIR)/synth/$(DESIGN).v
 METAL_MAP        = $(METAL_DIR)
 METAL_LAYOUT    ?= $(METAL_RELEASE)
@@ -19,8 +19,8 @@ METAL_LAYOUT    ?= $(METAL_RELEASE)
 
 metal-patch:
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)/tests
-	cp -r $(ROOT)/rtl $(ROOT)/tb $(METAL_SRC)/
-	cp -r $(ROOT)/tests/reset $(METAL_SRC)/tests/
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(METAL_SRC)/
+	cp -r $(ROOT)/tests/reset $(ROOT)/tests/test_model.py $(METAL_SRC)/tests/
 	for patch in $(METAL_PATCHES); do patch -p1 -s -N -d $(METAL_SRC) < $$patch || exit 1; done
 	! find $(METAL_SRC) -name '*.rej' -o -name '*.orig' | grep .
 	sed -e 's://.*::' -e '/^ *$$/d' -e 's:^:$(METAL_SRC)/:' $(RTL_LIST) > $(METAL_SRC)/files.f
@@ -81,10 +81,9 @@ metal-map-bad: metal-map
 	grep -q 'entries of .* differ from the spares chosen' $(METAL_BAD)/entries.log
 	tail -n 2 $(METAL_BAD)/gate.log $(METAL_BAD)/entries.log
 
-# Every run of the bench on the patched RTL, the new one included. The
-# spare islands' kit cells take models made from Liberty.
-METAL_RUNS  = workload backpressure malformed numerics control reset_packet reset_solve reset_first irq \
-              mask_ingest mask_result mask_saturation
+# Every run of the change (METAL_RUNS of its settings) on the patched
+# RTL and bench. The spare islands' kit cells take models made from
+# Liberty.
 METAL_BENCH = $(METAL_DIR)/bench
 
 metal-bench: metal-patch

@@ -25,7 +25,9 @@ def main():
             sys.exit(f"metal_design: no run {old}")
         runs[runs.index(old)] = new
     design["bench"]["files"] = moved(design["bench"]["files"], folder, ("tb/",))
-    missing = [name for name in design["files"] + design["bench"]["files"] if not os.path.isfile(name)]
+    design["model"] = moved([design["model"]], folder, ("model/",))[0]
+    missing = [name for name in design["files"] + design["bench"]["files"] + [design["model"]]
+               if not os.path.isfile(name)]
     if missing:
         sys.exit("metal_design: missing " + " ".join(missing))
     with open(output, "w") as handle:

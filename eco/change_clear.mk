@@ -16,6 +16,10 @@ METAL_RTL_PATCHES   = $(ROOT)/eco/clear_rtl.patch $(ROOT)/eco/clear_spares_$(OUT
 METAL_BENCH_PATCHES = $(ROOT)/eco/clear_bench.patch
 METAL_MODEL_PATCHES = $(ROOT)/eco/clear_model.patch
 
+# The sts_irq_clear path to the interrupt register, the block's worst
+# cone, takes no new cell.
+METAL_KEEP_PATHS = sts_irq_clear:u_status.irq_q
+
 # The new cases play inside the runs of 1.5, so no run is replaced, and
 # the bench runs each case of design.json once (the second reset_first
 # differs only in the simulator's start state).

@@ -12,6 +12,7 @@ METAL_VARIANT    = metal
 METAL_RTL_PATCHES   = $(ROOT)/$(OUTLINE_METAL_PATCH)
 METAL_BENCH_PATCHES = $(ROOT)/eco/rehearsal_bench.patch
 METAL_MODEL_PATCHES =
+METAL_KEEP_PATHS    =
 
 METAL_RUN_SWAPS ?= +test=numerics:+test=mask_saturation
 METAL_RUNS       = workload backpressure malformed numerics control reset_packet reset_solve reset_first irq \

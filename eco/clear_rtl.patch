@@ -103,25 +103,37 @@ diff --git a/rtl/ccal_status.v b/rtl/ccal_status.v
    input         sts_irq_clear,
  
    input         busy_ingest,
-@@ -57,7 +59,16 @@
-   wire [3:0]  error_kept     = sts_irq_clear ? 4'd0 : error_q;
+@@ -49,16 +51,28 @@
+ 
+   wire        group_done = beat_sent & beat_last & (beat_tag[11:9] == 3'd7) & (beat_tag[8:6] == 3'd7);
+ 
++  // The flags that error_clear leaves stay one net each through
++  // synthesis, so that a metal-only change can take them from spare cells
++  // in front of the clear's gates, whose path from the port is unchanged.
++  (* keep *)
++  wire [3:0]  error_left     = error_q & ~error_clear;
++
+   // sts_irq_clear acts at the edge where it is high, so it meets the flag
+   // registers directly; an event at the same edge still sets its flag.
+   // The mask is applied to the events ahead of that gate, to keep the
+   // clear's path from the port as short as before the mask.
+   wire [3:0]  event_unmasked = event_flags & ~irq_error_mask;
+-  wire [3:0]  error_kept     = sts_irq_clear ? 4'd0 : error_q;
++  wire [3:0]  error_kept     = sts_irq_clear ? 4'd0 : error_left;
    wire [3:0]  error_rise     = event_unmasked & ~error_kept;
    wire        irq_kept       = ~sts_irq_clear & irq_q;
--  wire        irq_set        = ((|error_rise) & irq_error_en) | (group_done & irq_done_en);
-+
-+  // A flag named by error_clear is cleared as sts_irq_clear clears it, so
-+  // an event at that edge rises again. This rise is formed apart from the
-+  // clear's, so that the sts_irq_clear path to irq_q keeps its gates;
-+  // irq_clear_only gates the clear of the flags alone.
-+  wire [3:0]  error_named    = error_q & error_clear;
-+  wire [3:0]  named_rise     = event_unmasked & error_named;
-+  wire        flag_clear     = sts_irq_clear & ~irq_clear_only;
-+  wire [3:0]  error_held     = flag_clear ? 4'd0 : error_q & ~error_clear;
-+  wire        irq_set        = ((|error_rise | |named_rise) & irq_error_en) | (group_done & irq_done_en);
+   wire        irq_set        = ((|error_rise) & irq_error_en) | (group_done & irq_done_en);
  
++  // A flag named by error_clear is cleared as sts_irq_clear clears it, so
++  // an event at that edge rises again. Only the flag registers see the
++  // clear gated by irq_clear_only.
++  wire        flag_clear     = sts_irq_clear & ~irq_clear_only;
++  wire [3:0]  error_held     = flag_clear ? 4'd0 : error_left;
++
    // ======================================================================
    // Registers
-@@ -71,7 +82,7 @@
+   // ======================================================================
+@@ -71,7 +85,7 @@
        irq_q   <= 1'b0;
      end else begin
        busy_q  <= busy_ingest | busy_corr | busy_neq | busy_solver | busy_output;

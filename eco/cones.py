@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------
 # cones.py    Changed registers and their new fan-in cones
 # ----------------------------------------------------------------------
-"""usage: cones.py BASE NEW --liberty LIB... --cones CONES.json --report REPORT.txt
+"""usage: cones.py BASE NEW --liberty LIB... --cones CONES.json --report REPORT.txt [--keep PORT:REGISTER]...
 
 BASE is the release's final or synthesized netlist and NEW the
 synthesized patched RTL. Every net of both is simulated on the same
@@ -13,7 +13,11 @@ cone of each changed or added register and port is taken from NEW and
 cut at the first nets that BASE already holds (the same or the inverted
 function), so that only logic that BASE lacks is listed. A changed
 register keeps its old cone where one input pin of it, given a net of
-NEW, yields the new next state with fewer new cells.
+NEW, yields the new next state with fewer new cells, or where several
+pins do so for the changed registers together. --keep names a path from
+an input port to a register (a prefix of its cell name) that takes no
+new cell: a pin whose net the port drives is left alone where its cell
+reaches that register.
 """
 
 import argparse
@@ -430,6 +434,37 @@ def forced(sim, net, cell, pin, value):
     return values[net]
 
 
+def forced_multi(sim, net, values):
+    """A net's value with several input pins of cells in its fan-in
+    forced: values maps (cell, pin) to the value of each."""
+    netlist = sim.netlist
+    cells = {cell for cell, _ in values}
+    result = {}
+    stack = [net]
+    while stack:
+        top = stack[-1]
+        if top in result:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(top)
+        if driver is None or netlist.sequential(driver[0]) or not any(reaches(netlist, cell, top) for cell in cells):
+            result[top] = sim.value(top)
+            stack.pop()
+            continue
+        master, connections = netlist.cells[driver[0]]
+        function = sim.function(master, driver[1])
+        missing = [connections[name] for name in function.inputs if name in connections and
+                   (driver[0], name) not in values and connections[name] not in result]
+        if missing:
+            stack.extend(missing)
+            continue
+        inputs = {name: values[(driver[0], name)] if (driver[0], name) in values else
+                  result[connections[name]] if name in connections else 0 for name in function.inputs}
+        result[top] = function(sim.mask, inputs) & sim.mask
+        stack.pop()
+    return result[net]
+
+
 FANOUT = {}
 
 
@@ -655,7 +690,7 @@ def rectify(base, new, base_sim, new_sim, index, endpoint, added, checks):
             continue
         master, connections = base.cells[cell]
         for pin in sorted(connections):
-            if base.library[master].direction(pin) != "input":
+            if base.library[master].direction(pin) != "input" or kept_path(base, cell, pin):
                 continue
             low, high = forced(base_sim, target, cell, pin, 0), forced(base_sim, target, cell, pin, MASK)
             care = low ^ high
@@ -663,6 +698,8 @@ def rectify(base, new, base_sim, new_sim, index, endpoint, added, checks):
                 continue
             want = ~(goal ^ high) & care & MASK
             for net, value in candidates.items():
+                if kept_net(base, new, cell, net):
+                    continue
                 for invert in (False, True):
                     if ((value ^ MASK if invert else value) & care) != want:
                         continue
@@ -680,6 +717,193 @@ def rectify(base, new, base_sim, new_sim, index, endpoint, added, checks):
                                    "register": f"{register}/{register_pin}", "target": target,
                                    "goal": endpoint["net"]})
     return best[1]
+
+
+KEPT = []
+
+
+def kept_path(netlist, cell, pin):
+    """Whether a new net at this pin would lie on a kept path."""
+    net = netlist.cells[cell][1][pin]
+    for port, register in KEPT:
+        if port not in netlist.inputs or not (net == port or reaches_from_port(netlist, port, net)):
+            continue
+        reaches(netlist, cell, None)
+        for out in FANOUT[(id(netlist), cell)]:
+            if any(netlist.sequential(load) and load.replace("\\", "").startswith(register)
+                   for load, _ in netlist.loads[out]):
+                return True
+    return False
+
+
+def kept_net(base, new, cell, net):
+    """Whether a net of NEW that a kept port drives would enter a kept
+    register through this base cell."""
+    for port, register in KEPT:
+        if port not in new.inputs or not (net == port or reaches_from_port(new, port, net)):
+            continue
+        reaches(base, cell, None)
+        for out in FANOUT[(id(base), cell)]:
+            if any(base.sequential(load) and load.replace("\\", "").startswith(register)
+                   for load, _ in base.loads[out]):
+                return True
+    return False
+
+
+PORT_FANOUT = {}
+
+
+def reaches_from_port(netlist, port, net):
+    key = (id(netlist), port)
+    if key not in PORT_FANOUT:
+        found, stack = set(), [port]
+        while stack:
+            top = stack.pop()
+            if top in found:
+                continue
+            found.add(top)
+            for load, _ in netlist.loads[top]:
+                if not netlist.sequential(load):
+                    stack.extend(netlist.outputs_of(load).values())
+        PORT_FANOUT[key] = found
+    return net in PORT_FANOUT[key]
+
+
+def confined(netlist, cell, ends):
+    """Whether every path from a cell ends at one of the register pins
+    given, and none at a port."""
+    reaches(netlist, cell, None)
+    for net in FANOUT[(id(netlist), cell)]:
+        if net in netlist.outputs:
+            return False
+        for load in netlist.loads[net]:
+            if netlist.sequential(load[0]) and load not in ends:
+                return False
+    return True
+
+
+def ones(value):
+    return bin(value).count("1")
+
+
+def joint_rectify(base, new, base_sim, new_sim, index, endpoints, added, checks, steps=20):
+    """Pins of the base cones of the changed registers at which nets of
+    the new netlist, put in place of the old ones, give every new next
+    state together. Where one base cell feeds several changed registers
+    (a flag's kept value feeds the flag and the interrupt), no pin is
+    exclusive to one register, so one pin cannot take the change.
+
+    Only a net of NEW that equals a base net while the added registers
+    hold 0 (their reset value) may take the place of that base net: the
+    change then leaves the old function wherever the new registers are
+    idle. A move puts such a net on every load of the base net inside the
+    changed cones, so that a case that the patterns seldom reach (an event
+    of flag 1 at a clearing edge) changes with the rest, or any net of
+    the new cones on one pin of a cell that feeds one changed register
+    alone. Moves are taken one at a time, each
+    the one that leaves the fewest patterns wrong (on both draws) for the
+    new cells that it costs. None where the mismatches do not reach zero."""
+    ends = {(end["name"], end["pin"]) for end in endpoints}
+    base_check, new_check = checks
+    draws = ((base_sim, new_sim), (base_check, new_check))
+    registers = []
+    for end in endpoints:
+        target = base.cells[end["name"]][1][end["pin"]]
+        registers.append({"register": f"{end['name']}/{end['pin']}", "target": target, "goal": end["net"],
+                          "values": [draw[1].value(end["net"]) for draw in draws],
+                          "cone": base_cone(base, target)})
+    cells = set().union(*(entry["cone"] for entry in registers))
+
+    # Nets of the new cones, and what each equals with the added
+    # registers idle
+    idle = Simulator(new)
+    for name in added:
+        for pin, net in new.outputs_of(name).items():
+            idle.values[net] = MASK if pin == "QN" else 0
+    candidates = set()
+    stack = [end["net"] for end in endpoints]
+    while stack:
+        net = stack.pop()
+        if net in candidates:
+            continue
+        candidates.add(net)
+        if net in new.driver and not new.sequential(new.driver[net][0]):
+            master, connections = new.cells[new.driver[net][0]]
+            stack.extend(connections[pin] for pin in connections if new.library[master].direction(pin) == "input")
+
+    moves = []
+    for net in sorted(candidates):
+        if idle.value(net) == new_sim.value(net):
+            continue
+        for base_net in index.get(idle.value(net), []):
+            loads = [(cell, pin) for cell, pin in base.loads[base_net]
+                     if cell in cells and confined(base, cell, ends) and not kept_path(base, cell, pin)
+                     and not kept_net(base, new, cell, net)]
+            if not loads:
+                continue
+            moves.append((net, tuple(loads)))
+
+    # Where a register has cells of its own, any net of the new cones may
+    # take one of their pins, as for a register alone. These moves come
+    # after the others.
+    groups = len(moves)
+    for entry, end in zip(registers, endpoints):
+        for cell in sorted(entry["cone"]):
+            if not exclusive(base, cell, end["name"], end["pin"]):
+                continue
+            master, connections = base.cells[cell]
+            for pin in sorted(connections):
+                if base.library[master].direction(pin) != "input" or kept_path(base, cell, pin):
+                    continue
+                moves += [(net, ((cell, pin),)) for net in sorted(candidates) if not kept_net(base, new, cell, net)]
+
+    costs = {}
+
+    def cost(net):
+        if net not in costs:
+            costs[net] = len(cut_cones(base, new, base_sim, new_sim, index, [{"net": net}], added)[0])
+        return costs[net]
+
+    def wrong_of(entry, chosen):
+        total = 0
+        for number, (base_draw, new_draw) in enumerate(draws):
+            values = {key: new_draw.value(net) for key, net in chosen.items() if key[0] in entry["cone"]}
+            got = forced_multi(base_draw, entry["target"], values) if values else base_draw.value(entry["target"])
+            total += ones(got ^ entry["values"][number])
+        return total
+
+    chosen = {}
+    wrong = [wrong_of(entry, chosen) for entry in registers]
+    phase = moves[:groups]
+    for _ in range(steps):
+        if not sum(wrong):
+            break
+        best = None
+        for net, loads in phase:
+            if any(load in chosen for load in loads):
+                continue
+            trial = {**chosen, **{load: net for load in loads}}
+            left = [wrong_of(entry, trial) if any(load[0] in entry["cone"] for load in loads) else wrong[number]
+                    for number, entry in enumerate(registers)]
+            if sum(left) >= sum(wrong):
+                continue
+            score = (sum(wrong) - sum(left)) / (cost(net) + 1)
+            if best is None or score > best[0] or (score == best[0] and sum(left) < sum(best[1])):
+                best = (score, left, trial)
+        if best is None and len(phase) < len(moves):
+            phase = moves
+            continue
+        if best is None:
+            break
+        wrong, chosen = best[1], best[2]
+    if sum(wrong):
+        return None
+
+    served = {key: [entry["register"] for entry in registers if key[0] in entry["cone"]] for key in chosen}
+    pin_ends = [{"kind": "pin", "name": cell, "pin": pin, "net": net, "invert": False,
+                 "register": " ".join(served[(cell, pin)])} for (cell, pin), net in sorted(chosen.items())]
+    rectified = [{"register": entry["register"], "target": entry["target"], "goal": entry["goal"]} for entry in registers]
+    return pin_ends, rectified
 
 
 def base_cone(netlist, net):
@@ -733,12 +957,24 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--cones", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--keep", action="append", default=[], metavar="PORT:REGISTER")
     args = parser.parse_args()
+    for path in args.keep:
+        port, _, register = path.partition(":")
+        if not port or not register:
+            fail(f"--keep {path}: not PORT:REGISTER")
+        KEPT.append((port, register))
 
     library = read_liberty(args.liberty)
     base = Netlist(args.base, library)
     new = Netlist(args.new, library)
     base_sim, new_sim = Simulator(base), Simulator(new)
+
+    for port, register in KEPT:
+        if port not in base.inputs:
+            fail(f"--keep: no input port {port} in the base")
+        if not any(base.sequential(name) and name.replace("\\", "").startswith(register) for name in base.cells):
+            fail(f"--keep: no register {register}* in the base")
 
     added, changed, ports, endpoints = find_changes(base, new, base_sim, new_sim)
     if not endpoints:
@@ -748,9 +984,26 @@ def main():
     # Changed registers keep what they can of their old cone; a second
     # draw of patterns checks each pin taken.
     checks = (Simulator(base, seed=f"{SEED}-check"), Simulator(new, seed=f"{SEED}-check"))
-    for number, endpoint in enumerate(endpoints):
+    alone = list(endpoints)
+    for number, endpoint in enumerate(alone):
         if endpoint["kind"] == "register" and endpoint["name"] not in added:
-            endpoints[number] = rectify(base, new, base_sim, new_sim, index, endpoint, set(added), checks) or endpoint
+            alone[number] = rectify(base, new, base_sim, new_sim, index, endpoint, set(added), checks) or endpoint
+    rectified = [{"register": end["register"], "target": end["target"], "goal": end["goal"]}
+                 for end in alone if end["kind"] == "pin"]
+    for end in alone:
+        if end["kind"] == "pin":
+            end.pop("target")
+            end.pop("goal")
+
+    # The changed registers together, where that takes fewer new cells
+    changed_ends = [end for end in endpoints if end["kind"] == "register" and end["name"] not in added]
+    joint = joint_rectify(base, new, base_sim, new_sim, index, changed_ends, set(added), checks) if changed_ends else None
+    endpoints = alone
+    if joint:
+        together = [end for end in alone if end not in changed_ends and end["kind"] != "pin"] + joint[0]
+        size = len(cut_cones(base, new, base_sim, new_sim, index, together, set(added))[0])
+        if size < len(cut_cones(base, new, base_sim, new_sim, index, alone, set(added))[0]):
+            endpoints, rectified = together, joint[1]
     cone, inputs = cut_cones(base, new, base_sim, new_sim, index, endpoints, set(added))
     left = unloaded(base, endpoints, {net for entry in inputs.values()
                                       for net in entry.get("nets", []) + entry.get("inverse", [])})
@@ -767,6 +1020,7 @@ def main():
         "registers_changed": changed,
         "ports_changed": ports,
         "endpoints": endpoints,
+        "rectified": rectified,
         "cells": {cell: {"master": master, "pins": connections, "functions": functions[cell]}
                   for cell, (master, connections) in sorted(cone.items())},
         "inputs": dict(sorted(inputs.items())),
@@ -798,6 +1052,7 @@ def main():
         *[f"  {end['register']} takes its new next state at {end['name']}/{end['pin']} "
           f"({base.cells[end['name']][0]}) from {'the inverse of ' if end['invert'] else ''}{end['net']}"
           for end in endpoints if end["kind"] == "pin"],
+        f"registers that keep their cones but for the pins above {len(rectified)}",
         f"cone cells         {len(cone)}",
         *[f"  {cell} {master}" for cell, (master, _) in sorted(cone.items())],
         f"cone inputs        {len(inputs)}",

@@ -49,7 +49,7 @@ metal-synth: metal-patch
 metal-cones: metal-synth
 	mkdir -p $(METAL_MAP)
 	python3 $(ROOT)/eco/cones.py $(METAL_LAYOUT)/6_final.v $(METAL_WHOLE)/synth/$(DESIGN).v --liberty $(SYNTH_LIBS) \
-	    --cones $(METAL_MAP)/cones.json --report $(METAL_MAP)/cones.txt
+	    --cones $(METAL_MAP)/cones.json --report $(METAL_MAP)/cones.txt $(METAL_KEEP_PATHS:%=--keep %)
 
 # The cones on spare gates and flops: the layout's edit list, and the
 # check of the RTL patch's spare_used entries

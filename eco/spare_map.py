@@ -595,16 +595,19 @@ def verify(change, taken, chosen, library, spares, base_sim, new_sim):
                 values[item] = function(cones.MASK, {pin: value(inputs[item][pin]) for pin in function.inputs})
         return values[item] & cones.MASK
 
+    # Base cells that take new nets are forced together, since one cell
+    # may feed several changed registers.
+    pins = {}
     for endpoint in change.data["endpoints"]:
         kind = "flop" if endpoint["name"] in change.data["registers_added"] else "base"
         driver = inputs[(kind, endpoint["name"])][endpoint["pin"]]
         if endpoint["kind"] == "pin":
-            got = cones.forced(base_sim, endpoint["target"], endpoint["name"], endpoint["pin"], value(driver))
-            want, where = new_sim.value(endpoint["goal"]), endpoint["register"]
-        else:
-            got, want, where = value(driver), new_sim.value(endpoint["net"]), f"{endpoint['name']}/{endpoint['pin']}"
-        if got != want:
-            fail(f"the change as mapped differs from the new netlist at {where}")
+            pins[(endpoint["name"], endpoint["pin"])] = value(driver)
+        elif value(driver) != new_sim.value(endpoint["net"]):
+            fail(f"the change as mapped differs from the new netlist at {endpoint['name']}/{endpoint['pin']}")
+    for entry in change.data["rectified"]:
+        if cones.forced_multi(base_sim, entry["target"], pins) != new_sim.value(entry["goal"]):
+            fail(f"the change as mapped differs from the new netlist at {entry['register']}")
 
 
 # ======================================================================
@@ -739,8 +742,8 @@ def main():
         report.append(f"  {item[1]:44s} {spare['master']:22s} {taken[item]}")
     for endpoint in data["endpoints"]:
         if endpoint["kind"] == "pin":
-            report.append(f"{endpoint['register']} keeps its cone but for {layout.name(endpoint['name'])} "
-                          f"{endpoint['pin']}, which takes the new logic")
+            report.append(f"{layout.name(endpoint['name'])} {endpoint['pin']} takes the new logic, "
+                          f"for {endpoint['register']}")
     report.append(f"gates of the synthesized cone {synthesized}, {reused} after reuse of base nets, "
                   f"{len(change.gates)} after inverters pushed into gates")
     report.append("base nets read, (patterns) where the match rests on the random patterns alone")

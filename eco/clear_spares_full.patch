@@ -1,0 +1,22 @@
+Release 1.6 on the full outline: the spares that eco/spare_map.py chose on this outline's
+grid for the change of eco/clear_rtl.patch, taken out of their islands. Applied with patch -p1 to
+a copy by make metal-patch, after eco/clear_rtl.patch.
+
+diff --git a/rtl/ccal.v b/rtl/ccal.v
+--- a/rtl/ccal.v
++++ b/rtl/ccal.v
+@@ -554,7 +554,13 @@
+ 
+   function [19:0] spare_used;
+     input integer island;
+-    spare_used = 20'd0;
++    case (island)
++      15:      spare_used = 20'b0000_0100_0111_1110_0111;
++      19:      spare_used = 20'b0000_0000_0010_0000_0000;
++      20:      spare_used = 20'b0000_0010_1111_1111_1100;
++      23:      spare_used = 20'b0000_0010_0100_0000_0000;
++      default: spare_used = 20'd0;
++    endcase
+   endfunction
+ 
+   genvar island;

@@ -557,10 +557,11 @@ path-families: $(FINAL_RESULTS)/6_final.odb
 
 # The cones and their margin as the flow settings give them
 cone_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
-CONE_MARGIN  = $(call cone_setting,CONE_MARGIN)
+CONE_MARGIN ?= $(call cone_setting,CONE_MARGIN)
+CONE_EXTRA  ?=
 
 # $(call cone_slack,PERIOD)
-cone_slack = CONE_REGISTERS="$(call cone_setting,CONE_REGISTERS)" CONE_PORTS="$(call cone_setting,CONE_PORTS)" \
+cone_slack = CONE_REGISTERS="$(call cone_setting,CONE_REGISTERS) $(CONE_EXTRA)" CONE_PORTS="$(call cone_setting,CONE_PORTS)" \
              CCAL_PERIOD=$(1) CONE_LIBS="$(strip $(call corner_libs,SLOW))" CONE_SPEF=$(call clock_spef,SS) \
              CONE_DB=$(FINAL_RESULTS)/6_final.odb CONE_SDC=$(ROOT)/constraints/ccal_func.sdc \
              $(call pnr_run,$(ROOT)/scripts/cone_slack.tcl) > $(BUILD)/cone_slack_$(1).log 2>&1 \

@@ -26,3 +26,7 @@ METAL_KEEP_PATHS = sts_irq_clear:u_status.irq_q
 METAL_RUN_SWAPS ?=
 METAL_RUNS       = $(shell python3 -c 'import json; print(" ".join(dict.fromkeys(arg.split()[0].split("=")[1] \
                    for arg in json.load(open("$(ROOT)/design.json"))["bench"]["plusargs"])))')
+
+# Sign-off configurations of the change: grade 1, and grade 2 where the
+# outline has it
+METAL_SIGNOFF = $(OUTLINE_BUILD)_clear $(if $(filter 2,$(OUTLINE_GRADES)),$(OUTLINE_BUILD)_clear_grade2)

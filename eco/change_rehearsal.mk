@@ -17,3 +17,5 @@ METAL_KEEP_PATHS    =
 METAL_RUN_SWAPS ?= +test=numerics:+test=mask_saturation
 METAL_RUNS       = workload backpressure malformed numerics control reset_packet reset_solve reset_first irq \
                    mask_ingest mask_result mask_saturation
+
+METAL_SIGNOFF = $(if $(filter full,$(OUTLINE)),ccal_rehearsal ccal_rehearsal_grade2,ccal_compact_rehearsal)

@@ -13,10 +13,18 @@ set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] .. flow cones.tcl]
 
-# Worst path of the cones, then the figure that the target reads
+# Worst path of each cone end, the worst of all, then the figure that
+# the target reads
 set worst ""
+set ends {}
 foreach path_end [cone_paths ""] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end   [get_full_name [get_property $path_end endpoint]]
+    lappend ends [list $start $end [get_property $path_end slack]]
     if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} { set worst $path_end }
+}
+foreach entry [lsort -unique -index 1 [lsort -real -decreasing -index 2 $ends]] {
+    puts [format "path %s %s %.1f" {*}$entry]
 }
 if {$worst eq ""} { error "no timed path in the control and status cones" }
 puts [format "worst path %s to %s" [get_full_name [get_property $worst startpoint]] \

@@ -176,27 +176,9 @@ says    = "MODEL FAIL  ccal_ss_func.lib"
 needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.def",
            "build/ccal/flow/results/asap7/ccal/base/6_final.spef"]
 
-# ----------------------------------------------------------------------
-# Committed hand-off views
-# ----------------------------------------------------------------------
-
-# make views writes each of them again from the final layout, and they
-# must equal the committed copies (Liberty within 1%).
-[[rebuilt]]
-committed = "views/ccal.lef"
-built     = "build/ccal/views/ccal.lef"
-
-[[rebuilt]]
-committed = "views/ccal_*.lib"
-built     = "build/ccal/views/ccal_*.lib"
-
-[[rebuilt]]
-committed = "views/ccal_*.sdc"
-built     = "build/ccal/views/ccal_*.sdc"
-
-[[rebuilt]]
-committed = "views/ccal_chains.txt"
-built     = "build/ccal/views/ccal_chains.txt"
+# The committed views are release 1.6's, which its own configuration
+# compares with views of the changed layout; this release's views are
+# compared at its own commit.
 
 # The chain check compares with the shift simulation's log, which the
 # own checks write after the sign-off run, so the fault runs both.

@@ -6,7 +6,8 @@
 # section in the final layout's parasitics, so its wire goes unextracted.
 
 set build   [lindex [concat $argv build/ccal] 0]
-set results $build/flow/results/asap7/ccal/base
+set variant [lindex [concat [lrange $argv 1 end] base] 0]
+set results $build/flow/results/asap7/ccal/$variant
 set spef    $results/6_final.spef
 set net     clknet_leaf_2_clk
 

@@ -42,6 +42,9 @@ proc first_match {path pattern {groups 1}} {
     return [lrange $found 1 $groups]
 }
 
-# The build folder of the outline at hand, build/ccal unless named
+# The build folder of the outline at hand, build/ccal unless named, and
+# the flow variant of its layout, base unless named (clear is the
+# metal-only change of release 1.6)
 set build   [lindex [concat $argv build/ccal] 0]
-set results $build/flow/results/asap7/ccal/base
+set variant [lindex [concat [lrange $argv 1 end] base] 0]
+set results $build/flow/results/asap7/ccal/$variant

@@ -1147,28 +1147,88 @@ include $(ROOT)/eco/metal.mk
 # Continuous integration
 # ======================================================================
 
-# The checks of every landing: model tests; the bench, coverage and
-# mutants; the flow through global placement with its own checks, then
-# placement; the constraints and taps of the placed DEF; the floorplan,
-# scan and reset checks with their failing inputs, and the abstract
-# check's; the equivalence of the placed, scan-inserted netlist to the
-# RTL; and the compact outline through placement, with its early
-# sign-off and its floorplan checks.
-CI_OUT = $(BUILD)/ci
+# The checks of every landing run in three groups side by side, each
+# with its own log under build/ci, and each runs to its end or to its
+# first failure:
+#
+#   full      the flow through global placement with its own checks, then
+#             placement; the constraints and taps of the placed DEF at
+#             both grades; the floorplan, scan and reset checks with their
+#             failing inputs, and the abstract check's; the equivalence of
+#             the placed, scan-inserted netlist to the RTL
+#   compact   the compact outline through placement, with its early
+#             sign-off and its floorplan checks
+#   function  model tests; the bench, coverage and mutants at both grades
+#
+# Every group has a fixed number of threads, 14 in all, so that a run
+# repeats. The full size takes 8 because the equivalence checker needs 8.
+CI_LOGS   = $(ROOT)/build/ci
+CI_OUT    = $(BUILD)/ci
+CI_GROUPS = full compact function
+CI_TAIL   = 20
 
+CI_THREADS_full     = 8
+CI_THREADS_compact  = 3
+CI_THREADS_function = 3
+
+# The outline's early sign-off runs share the group's threads.
+CI_EARLY_THREADS = $(shell expr $(NUM_CORES) / $(words $(OUTLINE_SIGNOFF)))
+
+.PHONY: ci ci-full ci-compact ci-function ci-early
+
+# $(call ci_group,GROUP): the group in the background, leaving its exit
+# code and seconds in GROUP.status
+ci_group = { start=$$(date +%s); \
+             $(MAKE) --no-print-directory NUM_CORES=$(CI_THREADS_$(1)) ci-$(1) > $(CI_LOGS)/$(1).log 2>&1; \
+             echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$(1).status; } &
+
+# A group that failed shows its whole log.
 ci:
-	cd $(ROOT) && /usr/bin/python3 -m pytest -q tests
-	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal.toml \
-	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml \
-	    --only lock,design,bench --out $(CI_OUT)/function_grade2
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(foreach group,$(CI_GROUPS),$(call ci_group,$(group))) wait; \
+	passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	    code=1; seconds=0; \
+	    [ -f $(CI_LOGS)/$$group.status ] && read code seconds < $(CI_LOGS)/$$group.status; \
+	    minutes=$$(awk -v seconds=$$seconds 'BEGIN { printf "%.1f", seconds / 60 }'); \
+	    if [ "$$code" = 0 ]; then \
+	        passed=$$((passed + 1)); \
+	        echo "==== $$group passed in $$minutes minutes, last lines of $(CI_LOGS)/$$group.log"; \
+	        tail -n $(CI_TAIL) $(CI_LOGS)/$$group.log; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "==== $$group failed after $$minutes minutes (exit $$code), $(CI_LOGS)/$$group.log"; \
+	        cat $(CI_LOGS)/$$group.log; \
+	        echo "==== $$group: the steps after the failed one did not run"; \
+	    fi; \
+	done; \
+	echo "groups: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+ci-full:
 	$(MAKE) ci-flow
 	$(MAKE) place early-def
-	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal.toml --early $(BUILD)/placed.def
-	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml --early $(BUILD)/placed.def
+	$(MAKE) ci-early
 	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad gating-sim gating-sim-bad
 	$(MAKE) equiv
+
+ci-compact:
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact synth floorplan place
-	cd $(ROOT) && $(signoff_env) signoff run signoff/ccal_compact.toml --early build/ccal_compact/placed.def
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact ci-early
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact check-floorplan check-outline-bad
+
+ci-function:
+	cd $(ROOT) && /usr/bin/python3 -m pytest -q tests
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal.toml -j $(NUM_CORES) \
+	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml -j $(NUM_CORES) \
+	    --only lock,design,bench --out $(CI_OUT)/function_grade2
+
+# Early sign-off of each configuration of the outline, side by side,
+# each run's lines together
+ci-early:
+	$(MAKE) -j $(words $(OUTLINE_SIGNOFF)) --output-sync=target $(addprefix ci-early-,$(OUTLINE_SIGNOFF))
+
+ci-early-%:
+	cd $(ROOT) && $(signoff_env) signoff run signoff/$*.toml --early $(BUILD)/placed.def -j $(CI_EARLY_THREADS)

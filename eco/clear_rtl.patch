@@ -103,7 +103,7 @@ diff --git a/rtl/ccal_status.v b/rtl/ccal_status.v
    input         sts_irq_clear,
  
    input         busy_ingest,
-@@ -49,16 +51,28 @@
+@@ -49,16 +51,31 @@
  
    wire        group_done = beat_sent & beat_last & (beat_tag[11:9] == 3'd7) & (beat_tag[8:6] == 3'd7);
  
@@ -126,14 +126,17 @@ diff --git a/rtl/ccal_status.v b/rtl/ccal_status.v
  
 +  // A flag named by error_clear is cleared as sts_irq_clear clears it, so
 +  // an event at that edge rises again. Only the flag registers see the
-+  // clear gated by irq_clear_only.
++  // clear gated by irq_clear_only. The flags that they keep stay one net
++  // each too, so that the gate sits just ahead of the flag's own gate.
 +  wire        flag_clear     = sts_irq_clear & ~irq_clear_only;
++
++  (* keep *)
 +  wire [3:0]  error_held     = flag_clear ? 4'd0 : error_left;
 +
    // ======================================================================
    // Registers
    // ======================================================================
-@@ -71,7 +85,7 @@
+@@ -71,7 +88,7 @@
        irq_q   <= 1'b0;
      end else begin
        busy_q  <= busy_ingest | busy_corr | busy_neq | busy_solver | busy_output;

@@ -11,10 +11,10 @@ diff --git a/rtl/ccal.v b/rtl/ccal.v
      input integer island;
 -    spare_used = 20'd0;
 +    case (island)
-+      15:      spare_used = 20'b0000_0100_0111_1110_0111;
-+      19:      spare_used = 20'b0000_0000_0010_0000_0000;
-+      20:      spare_used = 20'b0000_0010_1111_1111_1100;
-+      23:      spare_used = 20'b0000_0010_0100_0000_0000;
++      15:      spare_used = 20'b0000_0100_0011_1110_0111;
++      19:      spare_used = 20'b0000_0000_0110_0000_0000;
++      20:      spare_used = 20'b0000_0000_1111_1100_0000;
++      23:      spare_used = 20'b0000_0000_1111_1100_0000;
 +      default: spare_used = 20'd0;
 +    endcase
    endfunction

@@ -17,7 +17,8 @@ NEW, yields the new next state with fewer new cells, or where several
 pins do so for the changed registers together. --keep names a path from
 an input port to a register (a prefix of its cell name) that takes no
 new cell: a pin whose net the port drives is left alone where its cell
-reaches that register.
+reaches that register. The cone's inputs that such a port drives are
+marked late, so that the cone's synthesis keeps them near its outputs.
 """
 
 import argparse
@@ -1005,6 +1006,10 @@ def main():
         if size < len(cut_cones(base, new, base_sim, new_sim, index, alone, set(added))[0]):
             endpoints, rectified = together, joint[1]
     cone, inputs = cut_cones(base, new, base_sim, new_sim, index, endpoints, set(added))
+    for entry in inputs.values():
+        if entry["kind"] == "base":
+            entry["late"] = any(net == port or reaches_from_port(base, port, net)
+                                for port, _ in KEPT for net in entry["nets"] + entry["inverse"])
     left = unloaded(base, endpoints, {net for entry in inputs.values()
                                       for net in entry.get("nets", []) + entry.get("inverse", [])})
 

@@ -61,8 +61,9 @@ metal_map = python3 $(ROOT)/eco/spare_map.py map $(METAL_MAP)/cones.json $(1) \
 
 metal-map: metal-cones
 	python3 $(ROOT)/eco/spare_map.py cone $(METAL_MAP)/cones.json --def $(METAL_LAYOUT)/6_final.def \
-	    --spares $(METAL_LAYOUT)/spares.txt --module $(METAL_MAP)/cone.v --cells $(METAL_MAP)/cells.txt
-	$(call spare_synthesize,$(METAL_MAP)/cone.v,$$(cat $(METAL_MAP)/cells.txt),$(METAL_MAP)/mapped.v) \
+	    --spares $(METAL_LAYOUT)/spares.txt --module $(METAL_MAP)/cone.v --cells $(METAL_MAP)/cells.txt \
+	    --late $(METAL_MAP)/late.txt
+	$(call spare_synthesize,$(METAL_MAP)/cone.v,$$(cat $(METAL_MAP)/cells.txt),$(METAL_MAP)/mapped.v,$$(cat $(METAL_MAP)/late.txt)) \
 	    > $(METAL_MAP)/synth.log 2>&1 || { tail -20 $(METAL_MAP)/synth.log; exit 1; }
 	$(call metal_map,$(METAL_MAP)/mapped.v,$(METAL_SRC)/rtl/ccal.v,$(METAL_MAP))
 

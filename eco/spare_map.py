@@ -685,6 +685,7 @@ def main():
     parser.add_argument("--spares", required=True)
     parser.add_argument("--module")
     parser.add_argument("--cells")
+    parser.add_argument("--late")
     parser.add_argument("--liberty", nargs="+")
     parser.add_argument("--base")
     parser.add_argument("--new")
@@ -701,6 +702,11 @@ def main():
         write_cone(data, args.module)
         masters = sorted({spare["master"] for spare in spares.values() if spare["kind"] in LOGIC_KINDS})
         Path(args.cells).write_text(" ".join(masters) + "\n")
+        if args.late:
+            names = identifiers(data)[0]
+            late = sorted((names[net] for net, entry in data["inputs"].items() if entry.get("late")),
+                          key=lambda name: int(name[3:]))
+            Path(args.late).write_text(" ".join(late) + "\n")
         print(f"spare_map.py: {len(data['cells'])} cone cells in {args.module}, spare gates {' '.join(masters)}")
         return
 

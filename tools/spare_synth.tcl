@@ -28,7 +28,17 @@ set_layout_estimate -no_port_buffers
 read_rtl -top eco_cone $source
 
 # Without a clock the cone is built for area, which keeps the count of
-# spares low.
+# spares low. Inputs that a kept port path drives arrive late: a virtual
+# clock then times the cone, so that they pass few gates (built for area,
+# a status cone strung five spare gates between sts_irq_clear and the
+# flags, -83.8 ps at grade 2).
+set late [string trim [expr {[info exists ::env(SPARE_LATE)] ? $::env(SPARE_LATE) : ""}]]
+if {$late ne ""} {
+    create_clock -name cone -period 100
+    set_input_delay 0 -clock cone [all_inputs]
+    set_input_delay 60 -clock cone [get_ports $late]
+    set_output_delay 0 -clock cone [all_outputs]
+}
 synthesize
 
 report_cell_usage

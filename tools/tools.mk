@@ -27,8 +27,8 @@ synthesize = DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_E
              $(SYNTH_EXE) $(SYNTH_SCRIPT) $(3) $(4)
 
 # A cut cone of a metal-only change on the spare gates alone:
-# $(call spare_synthesize,CONE,CELLS,NETLIST)
-spare_synthesize = SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SPARE_CELLS="$(2)" \
+# $(call spare_synthesize,CONE,CELLS,NETLIST[,LATE_INPUTS])
+spare_synthesize = SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SPARE_CELLS="$(2)" SPARE_LATE="$(4)" \
                    $(SYNTH_EXE) $(ROOT)/tools/spare_synth.tcl $(1) $(3)
 
 # ======================================================================

@@ -82,6 +82,12 @@ metal-map-bad: metal-map
 	grep -q 'entries of .* differ from the spares chosen' $(METAL_BAD)/entries.log
 	tail -n 2 $(METAL_BAD)/gate.log $(METAL_BAD)/entries.log
 
+# The model's tests on the patched copy of the model
+.PHONY: metal-model
+
+metal-model: metal-patch
+	cd $(METAL_SRC) && /usr/bin/python3 -m pytest -q tests/test_model.py
+
 # Every run of the change (METAL_RUNS of its settings) on the patched
 # RTL and bench. The spare islands' kit cells take models made from
 # Liberty.

@@ -751,6 +751,24 @@ def kept_net(base, new, cell, net):
     return False
 
 
+def port_depths(netlist, ports):
+    """Cells between the ports given and each net that they drive."""
+    depth = {port: 0 for port in ports if port in netlist.inputs}
+    level = list(depth)
+    while level:
+        following = []
+        for net in level:
+            for load, _ in netlist.loads[net]:
+                if netlist.sequential(load):
+                    continue
+                for out in netlist.outputs_of(load).values():
+                    if out not in depth:
+                        depth[out] = depth[net] + 1
+                        following.append(out)
+        level = following
+    return depth
+
+
 PORT_FANOUT = {}
 
 
@@ -1006,10 +1024,12 @@ def main():
         if size < len(cut_cones(base, new, base_sim, new_sim, index, alone, set(added))[0]):
             endpoints, rectified = together, joint[1]
     cone, inputs = cut_cones(base, new, base_sim, new_sim, index, endpoints, set(added))
+    depth = port_depths(base, [port for port, _ in KEPT])
     for entry in inputs.values():
         if entry["kind"] == "base":
-            entry["late"] = any(net == port or reaches_from_port(base, port, net)
-                                for port, _ in KEPT for net in entry["nets"] + entry["inverse"])
+            entry["late"] = any(net in depth for net in entry["nets"] + entry["inverse"])
+            if entry["late"]:
+                entry["depth"] = {net: depth.get(net, len(base.cells)) for net in entry["nets"] + entry["inverse"]}
     left = unloaded(base, endpoints, {net for entry in inputs.values()
                                       for net in entry.get("nets", []) + entry.get("inverse", [])})
 

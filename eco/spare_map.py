@@ -325,7 +325,8 @@ class Change:
                 entry = data["inputs"][net]
                 if entry["kind"] == "base":
                     nets, inverse = carried(entry)
-                    entry = {"kind": "base", "nets": nets, "inverse": inverse, "proved": entry["proved"]}
+                    entry = {"kind": "base", "nets": nets, "inverse": inverse, "proved": entry["proved"],
+                             "late": entry.get("late", False), "depth": entry.get("depth", {})}
                 self.inputs[port] = entry
         self.alias = {body["Y"]: body["A"] for master, body in mapped.cells.values() if master == "assign"}
         self.gates = {cell: [master, dict(pins)] for cell, (master, pins) in mapped.cells.items() if master != "assign"}
@@ -502,8 +503,15 @@ class Change:
 
 def candidates(layout, change, net):
     """Base nets of a cut input, output ports and hold cells' nets only
-    where nothing else carries it."""
-    nets = [layout.name(name) for name in change.inputs[net]["nets"]]
+    where nothing else carries it. Of a late input, those fewest cells
+    from its port, since a hold buffer on the way costs the path it
+    delays (39 ps on sts_irq_clear)."""
+    entry = change.inputs[net]
+    names = entry["nets"]
+    if entry.get("late"):
+        fewest = min(entry["depth"].get(name, 1 << 30) for name in names)
+        names = [name for name in names if entry["depth"].get(name, 1 << 30) == fewest]
+    nets = [layout.name(name) for name in names]
     plain = [name for name in nets if name not in layout.outputs and layout.driver(name) and
              not layout.masters.get(layout.driver(name)[0], "").startswith("HB")]
     return plain or nets

@@ -44,7 +44,8 @@ Port               Dir  Width  Function
 ``sts_group``      out  4      Group of the last solve that left completely
 ``sts_error``      out  4      Sticky error flags (section 6)
 ``sts_irq``        out  1      Interrupt, sticky until cleared
-``sts_irq_clear``  in   1      Clears ``sts_irq`` and ``sts_error``
+``sts_irq_clear``  in   1      Clears ``sts_irq``, and ``sts_error`` while
+                               ``irq_clear_only`` is 0 (section 5)
 ``scan_en``        in   1      Scan shift enable, 0 in functional mode
 ``scan_in``        in   8      Scan chain inputs
 ``scan_out``       out  8      Scan chain outputs
@@ -84,34 +85,46 @@ beat, and on no earlier beat.
 3.2 Control packet
 ------------------
 
-The payload beat of a control packet holds the control registers. The ingest
-registers each beat before it decodes it (section 2), so the values commit at
-the rising edge after the transfer of the correct last beat, and act from the
-edge after that commit. The fields and their values after reset are listed
-below.
+The payload beat of a control packet holds the control registers and, from
+release 1.6, one action. The ingest registers each beat before it decodes it
+(section 2), so the values commit at the rising edge after the transfer of the
+correct last beat, and act from the edge after that commit. The fields and
+their values after reset are listed below.
 
-=======  ==================  =======  ================================================
-Bits     Field               Reset    Meaning
-=======  ==================  =======  ================================================
-3:0      ``pivot_shift``     6        m of the relative pivot test (spec section 4.6)
-16:8     ``pilot_seed``      9'h1FF   Start state of the pilot sequence (spec
-                                      section 4.2)
-32       ``irq_done_en``     1        Interrupt at the end of each group
-33       ``irq_error_en``    1        Interrupt when an error flag rises
-37:34    ``irq_error_mask``  4'b0000  Bit i at 1 keeps a rise of error flag i from
-                                      setting ``sts_irq`` (release 1.1)
-=======  ==================  =======  ================================================
+=======  ==================  ==========  ================================================
+Bits     Field               Reset       Meaning
+=======  ==================  ==========  ================================================
+3:0      ``pivot_shift``     6           m of the relative pivot test (spec section 4.6)
+16:8     ``pilot_seed``      9'h1FF      Start state of the pilot sequence (spec
+                                         section 4.2)
+32       ``irq_done_en``     1           Interrupt at the end of each group
+33       ``irq_error_en``    1           Interrupt when an error flag rises
+37:34    ``irq_error_mask``  4'b0000     Bit i at 1 keeps a rise of error flag i from
+                                         setting ``sts_irq`` (release 1.1)
+45:42    ``error_clear``     not stored  Bit i at 1 clears error flag i at the edge at
+                                         which the packet's values act (release 1.6)
+46       ``irq_clear_only``  0           At 1, ``sts_irq_clear`` clears ``sts_irq``
+                                         alone and leaves every flag (release 1.6)
+=======  ==================  ==========  ================================================
 
 All other bits are ignored. Release 1.0 ignores bits 37:34 as well, so a
 source that leaves them at 0 sees the block of 1.0, cycle for cycle, and a
-source that wrote other values there sees flags masked in 1.1.
-``irq_done_en``, ``irq_error_en`` and ``irq_error_mask`` are global and act on
-every set. A set takes a copy of the
+source that wrote other values there sees flags masked in 1.1. Releases 1.0
+to 1.5 ignore bits 46:42. With those bits at 0 in every control packet the
+block of 1.6 is the block of 1.5, cycle for cycle, and a source that wrote
+anything there sees a change.
+
+``irq_done_en``, ``irq_error_en``, ``irq_error_mask`` and ``irq_clear_only``
+are global and act on every set. A set takes a copy of the
 committed ``pivot_shift`` and ``pilot_seed`` when its coupler header is
 transferred, and keeps that copy through correlation, normal equations and
 solving. A control packet therefore changes the arithmetic only of sets whose
-coupler header arrives after its last beat. A control packet that ends early or
-late commits nothing (section 3.6).
+coupler header arrives after its last beat.
+
+``error_clear`` is an action, not a setting. It acts once, at the edge at
+which the packet's values act, and a later packet with the bit at 0 clears
+nothing (section 5). A control packet that ends early or late commits nothing
+and clears nothing (section 3.6).
 
 3.3 Coupler matrix packet
 -------------------------
@@ -248,39 +261,92 @@ beat whose tag bit 5, or any of tag bits 3 to 0, is high. A flag is set in this
 way whatever the interrupt settings. ``sts_irq`` is set when a flag rises while
 ``irq_error_en`` is 1 and its bit of ``irq_error_mask`` is 0, and when the
 result beat of unknown 7 of subband 7 is transferred while ``irq_done_en`` is 1.
-A flag rises at an edge where its event occurs and the flag is not already
-set. The enables and the mask are taken as committed before that edge. Only a
-rise interrupts, so unmasking a flag that is already set raises nothing, and
+A flag rises at an edge where its event occurs and the flag is either not set
+before that edge or cleared at it. The enables, the mask and
+``irq_clear_only`` are taken as committed before that edge. Only a rise
+interrupts, so unmasking a flag that is already set raises nothing, and
 masking it clears nothing.
 
-While ``sts_irq_clear`` is high at a rising edge, ``sts_irq`` and ``sts_error``
-are cleared at that edge, except that an event at the same edge sets its flag,
-and an unmasked one also sets the interrupt (the event wins). A masked event
-at that edge sets its flag and leaves ``sts_irq`` cleared. The cases are
-summarized below for one edge with ``irq_error_en`` at 1.
+While ``sts_irq_clear`` is high at a rising edge, ``sts_irq`` is cleared at
+that edge, and so is every flag while ``irq_clear_only`` is 0. From release
+1.6, with ``irq_clear_only`` at 1, ``sts_irq_clear`` clears ``sts_irq`` alone
+and the flags keep their values. Releases 1.0 to 1.5 clear every flag.
 
-========================  ===========  =======  =========================================
-Event at the edge         Flag before  Mask     After the edge
-========================  ===========  =======  =========================================
-None                      any          any      Flag and ``sts_irq`` as before, or
-                                                cleared with ``sts_irq_clear``
-Event                     0            0        Flag set, ``sts_irq`` set
-Event                     0            1        Flag set, ``sts_irq`` unchanged, or
-                                                cleared with ``sts_irq_clear``
-Event                     1            any      Flag stays set, ``sts_irq`` unchanged,
-                                                or with ``sts_irq_clear`` flag set again
-                                                and ``sts_irq`` set if the mask is 0
-========================  ===========  =======  =========================================
+From release 1.6, bit i of ``error_clear`` clears flag i at the edge at which
+its packet's values act (section 3.2). On that flag it has exactly the effect
+that ``sts_irq_clear`` has. The flags that it does not name are untouched, and
+it never clears ``sts_irq``. With ``sts_irq_clear`` and ``error_clear`` at one
+edge, the named flags are cleared whatever ``irq_clear_only`` holds.
+
+At a clearing edge the event wins. An event at the same edge sets its flag and
+counts as a rise, so an unmasked one sets ``sts_irq`` and a masked one sets its
+flag alone. At an edge with ``sts_irq_clear`` high this holds for every flag,
+as in releases 1.0 to 1.5, and ``irq_clear_only`` does not change it. An
+unmasked event then sets ``sts_irq`` even on a flag that was set before and is
+kept.
+
+The cases of one flag i at one edge are listed below, with ``irq_error_en`` at
+1 and no other event that sets ``sts_irq``. The ``error_clear`` column gives
+bit i of a control packet whose values act at that edge, and is 0 at every
+other edge. Read with ``error_clear`` and ``irq_clear_only`` at 0, the table
+gives releases 1.0 to 1.5. With ``irq_error_en`` at 0 no flag sets
+``sts_irq``, which is then 0 after an edge with ``sts_irq_clear`` high and as
+before otherwise.
+
+=====  ======  ====  =================  ===============  ==================  =========  ===========
+Event  Flag    Mask  ``sts_irq_clear``  ``error_clear``  ``irq_clear_only``  Flag       ``sts_irq``
+       before                                                                after      after
+=====  ======  ====  =================  ===============  ==================  =========  ===========
+0      any     any   0                  0                any                 as before  as before
+0      any     any   0                  1                any                 0          as before
+0      any     any   1                  0                0                   0          0
+0      any     any   1                  0                1                   as before  0
+0      any     any   1                  1                any                 0          0
+1      0       0     0                  any              any                 1          1
+1      0       1     0                  any              any                 1          as before
+1      1       0     0                  0                any                 1          as before
+1      1       0     0                  1                any                 1          1
+1      1       1     0                  any              any                 1          as before
+1      any     0     1                  any              any                 1          1
+1      any     1     1                  any              any                 1          0
+=====  ======  ====  =================  ===============  ==================  =========  ===========
 
 5.1 Reading and clearing
 ------------------------
 
-``sts_irq_clear`` clears every flag and the interrupt together. A controller
-reads ``sts_error`` when it takes an interrupt and raises ``sts_irq_clear``
-after the read. With flags masked, the done interrupt gives one interrupt for
-each group, at which the masked flags can be read and cleared in the same way.
-An event that sets a flag between the read and the clear is lost, in release
-1.0 as in 1.1. A controller that polls masked flags without an interrupt
+From release 1.6 a controller that sets ``irq_clear_only`` to 1 loses no
+event between its read of the flags and their clear. It reads and clears in
+the steps below.
+
+1. Take the interrupt and read ``sts_error``.
+2. Raise ``sts_irq_clear``, which clears ``sts_irq`` alone.
+3. Read ``sts_error`` again.
+4. Send a control packet whose ``error_clear`` names the flags set at the
+   second read, under the rule below.
+
+An event between the first read and the clear keeps its flag set and is seen
+at the second read. An event after the clear raises a new interrupt, unless
+its flag is still set. Only such a repeat of a flag that is already set goes
+unrecorded, as a sticky flag implies. An interrupt raised between the clear
+and the second read can find its flag already cleared by step 4.
+
+The controller cannot see at the ``sts_*`` ports when a clear has acted, and
+a control packet can wait in the stream behind a coupler packet or a full
+store (section 3.6). Two clears of one flag in flight can therefore erase a
+rise between them. The first acts, the flag rises again, and the second
+clears it before it is read. The controller sends a clear naming flag i only
+after every earlier clear naming flag i has acted, and otherwise leaves flag i
+out, so that it stays set for the next read. A clear has acted at the second
+rising edge after the transfer of its packet's last beat, which the stream's
+source sees.
+
+With ``irq_clear_only`` at 0, its reset value, ``sts_irq_clear`` clears every
+flag and the interrupt together, and the sequence of releases 1.0 to 1.5
+stands. A controller reads ``sts_error`` when it takes an interrupt and raises
+``sts_irq_clear`` after the read. With flags masked, the done interrupt gives
+one interrupt for each group, at which the masked flags can be read and
+cleared in the same way. An event that sets a flag between the read and the
+clear is lost. A controller that polls masked flags without an interrupt
 should therefore clear only when it takes an interrupt, not after each poll,
 since a clear after a poll also erases an unmasked flag that rose one edge
 before it.
@@ -306,7 +372,8 @@ empty.
 ============
 
 The table below gives the outcome wherever two requests can meet on one
-resource. None of them is visible at the ports except as timing.
+resource. Outside the status flags, none of them is visible at the ports
+except as timing.
 
 ==============================  ============================================================
 Resource                        Outcome
@@ -325,8 +392,13 @@ Coupler store, loading          A coupler matrix is written only into a free sto
 Capture buffers                 A reference capture is accepted only when both buffers are
                                 free
 Control commit against a set    A set uses the values committed before its coupler header
-Clear against a status event    The event wins; a masked event sets only its flag
-                                (section 5)
+Clear against a status event    The event wins over ``sts_irq_clear`` and ``error_clear``
+                                alike, and a masked event sets only its flag (section 5)
+Port clear and packet clear     At one edge the named flags are cleared, and every flag
+                                while ``irq_clear_only`` is 0 (section 5, release 1.6)
+Two clears of one flag          Each acts at its own edge, so the second erases a rise
+                                between them, and the controller keeps one in flight
+                                (section 5.1, release 1.6)
 Reset against a transfer        No port accepts a transfer while its logic is in reset
                                 (section 6)
 ==============================  ============================================================

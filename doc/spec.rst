@@ -801,7 +801,7 @@ flops, 2 to 5 the NAND2s, 6 to 9 the NOR2s, 10 and 11 the inverters, 12 and
 13 the AOI22s, 14 and 15 the OAI22s, 16 the XOR2, 17 the XNOR2, 18 the
 repair buffer, 19 the hold delay cell). A set bit leaves the cell out of
 the RTL. The top sets ``USED`` of each island from the function
-``spare_used``, which returns 0 in the release. The RTL patch of a
+``spare_used``, which returns 0 in ``rtl/``. The RTL patch of a
 metal-only change sets there the bits of the spares that the change takes,
 so that synthesis of the changed RTL lacks them and each new register
 pairs with the spare flop that carries it as a renamed register.
@@ -1041,7 +1041,8 @@ routing add the margin to the cones' paths while they run, the routed
 repair round repairs a cone under it by a setup pass of its own, and the
 Vt recovery fails when a cone ends under 40 ps. The flow settings name
 the cones (``CONE_REGISTERS``, ``CONE_PORTS``) and the margin
-(``CONE_MARGIN``).
+(``CONE_MARGIN``). From release 1.6 the margin binds a base layout, and a
+changed layout is judged at 0 ps (section 16.4).
 
 14.5 Power and drop
 -------------------
@@ -1262,3 +1263,191 @@ the compact grid. ``signoff/ccal_compact_rehearsal.toml`` signs it off at
 grade 1 with the base layers, pins, pin order and outline frozen. The
 full-size patch, digests and both full-size rehearsal configurations stay
 as they are.
+
+16 Release 1.6
+==============
+
+16.1 Function
+-------------
+
+Release 1.6 lets the radio controller clear error flags by name. It adds
+two control packet fields, ``error_clear`` (bits 45:42) and
+``irq_clear_only`` (bit 46), defined in the interface document, sections
+3.2 and 5. Bit i of ``error_clear`` clears flag i at the edge at which its
+packet's values act, and with ``irq_clear_only`` at 1 ``sts_irq_clear``
+clears the interrupt alone. A controller that reads the flags, clears the
+interrupt, reads the flags again and then clears by name the flags that it
+read loses no event between its read and its clear (interface, section
+5.1), where releases 1.0 to 1.5 lose such an event. With bits 46:42 at 0 in every control packet
+the block is the block of 1.5, cycle for cycle.
+
+The chip holds the base layers of 1.5 on both outlines, so the change is
+made in metal alone on the spare cells of section 13. ``rtl/``, ``tb/``
+and ``model/`` stay those of 1.5, so that ``make`` rebuilds both 1.5
+layouts to their digests, and the change is a set of patches applied to
+copies of them (section 16.3).
+
+16.2 Logic
+----------
+
+The ingest commits a control packet at the edge after the transfer of its
+last beat, and the values act from the edge after that.
+``ctrl_irq_clear_only`` is a control register like the masks. It commits
+with the others, takes the internal reset as a synchronous reset (reset
+value 0), and is global, so no set takes a copy of it.
+
+``error_clear`` is not stored. A commit flop, ``commit_ctrl_q``, carries
+the commit one edge, and the beat register ``beat_data_q`` still holds the
+payload beat at the act edge, so
+``error_clear = beat_data_q[45:42] & commit_ctrl_q`` acts at that edge
+alone. A packet that ends early or late raises no commit and clears
+nothing.
+
+In the status unit, ``error_left = error_q & ~error_clear`` holds the
+flags that ``error_clear`` leaves, and ``error_held`` the flags that the
+gated clear keeps. ``error_held`` is 0 while ``sts_irq_clear`` is high and
+``irq_clear_only`` is 0, and ``error_left`` otherwise, and each flag
+register takes ``error_held | event_flags``. Both nets are kept through
+synthesis, so that the metal-only change enters each flag's own gate.
+Only the flag registers see the clear gated by ``irq_clear_only``. The
+interrupt's rise takes ``error_left`` through the gates of 1.5, behind the
+ungated ``sts_irq_clear``, so the path from ``sts_irq_clear`` to ``irq_q``
+takes no new gate, and an unmasked event at a clearing edge counts as a
+rise whatever ``irq_clear_only`` holds.
+
+16.3 Metal-only change
+----------------------
+
+The change is made on both outlines, the full size of 1.4 and 1.5 and the
+compact outline of 1.5, with the spare islands of 1.3, by the flow of
+sections 13.5 and 15.6. ``eco/change_clear.mk`` gives its folders,
+patches, kept path and runs, so ``make metal-...`` and
+``make OUTLINE=compact metal-...`` run it on either outline. Each
+outline's 1.5 layout is first rebuilt from the committed files, and its
+final DEF and netlist must match the outline's digests
+(``eco/release_1_4.sha256``, ``eco/compact_1_5.sha256``).
+
+The patches are listed below. They are applied to copies of ``rtl/``,
+``tb/``, ``model/`` and the model's tests, and the spare grids differ, so
+each outline takes its own ``spare_used`` patch after the functional one.
+
+==================================  =======================================================
+Patch                               Content
+==================================  =======================================================
+``eco/clear_rtl.patch``             The two fields, the commit flop and the kept nets
+``eco/clear_spares_full.patch``     ``spare_used`` entries of the full size's spares
+``eco/clear_spares_compact.patch``  ``spare_used`` entries of the compact outline's spares
+``eco/clear_model.patch``           The fields in the reference model, with its tests
+``eco/clear_bench.patch``           The bench's cases of the fields (section 16.5)
+==================================  =======================================================
+
+The mapper of section 13.5 takes two additions for this change. The path
+from ``sts_irq_clear`` to ``irq_q``, the block's worst cone, is kept
+(``METAL_KEEP_PATHS``), and no new cell may enter it. A flag's kept value
+feeds both the flag and the interrupt, so no pin of the base cones belongs
+to one changed register alone, and the changed registers are fixed
+together. A net of the new netlist that equals a base net while the added
+registers are idle (at their reset value) is put on that base net's loads
+inside the changed cones, so the old function stands wherever the new
+registers are idle. The cone's inputs that the kept port drives are marked
+late for the cone's synthesis on spare gates, which keeps them near the
+outputs. ``sts_irq_clear`` then passes two spare gates to the flags, where
+the cone built for area put five on that path.
+
+The spares that the change takes are listed below by outline. The plan
+estimated 15 to 25. The two flops carry ``ctrl_irq_clear_only`` and
+``commit_ctrl_q``.
+
+==========  =================  ======================
+Kind        Full size          Compact
+==========  =================  ======================
+Flip-flop   2                  2
+NAND2       2                  4
+NOR2        13                 13
+Inverter    5                  5
+OAI22       1                  1
+Total       23                 25
+Islands     15, 19, 20, 23     11, 13, 14, 19, 23
+==========  =================  ======================
+
+Only spare cells gain connections, and no cell is placed, moved or
+resized. Only wires and vias on M1 to M7 change. The changed nets are
+routed as in section 13.5, and every other net's wiring, the components,
+the pins and the supply nets stay byte-equal to the rebuilt release. Ends
+under the repair margins are repaired with the islands' spare buffers and
+hold delay cells alone.
+
+.. figure pending: nets routed again, repair round kept and touched setup and hold slack at SS and FF, by outline and grade (run record of the change)
+
+16.4 Sign-off and own checks
+----------------------------
+
+The change is signed off by the three configurations listed below. Each
+holds the locked limits and the goals of 1.5 on its outline, and
+``[frozen]`` against its rebuilt 1.5 layout with
+``keep = ["base_layers", "pins", "pin_order", "outline"]``. Equivalence
+and the RTL checks read the patched copy.
+
+===================================  =========  =====  ============================================
+Configuration                        Outline    Grade  Goals
+===================================  =========  =====  ============================================
+``signoff/ccal_clear.toml``          Full size  1      Logic power at most 17.4 mW
+``signoff/ccal_clear_grade2.toml``   Full size  2      Period at most 0.73982 ns, logic power at
+                                                       most 19.1 mW
+``signoff/ccal_compact_clear.toml``  Compact    1      Die at most 25,000 um2, logic power at most
+                                                       17.4 mW
+===================================  =========  =====  ============================================
+
+From release 1.6 the committed views are held to the views written from
+the changed layouts, by the grade 1 configuration of each outline, and the
+faults of the own checks are planted in the changed layouts there. The
+1.5 configurations no longer compare the views, and they and the
+rehearsal configurations stay as they are and can be run by name.
+
+.. figure pending: sign-off results of the three configurations (run record of the change)
+
+``make metal-own-checks`` runs the outline's own checks on the changed
+layout, its views, the patched copy and the change's sign-off folders,
+then the equivalence of the changed netlist to the patched RTL, then the
+cone comparison. ``make metal-own-`` with a check's name
+(``metal-own-check-lef``) runs one of them. The spare flops that the
+change takes join the cones of section 13.4. The 40 ps cone margin of
+sections 13.4 and 14.4 binds a base layout, whose margin is there to be
+spent by a change, so a changed layout is judged at 0 ps.
+``make metal-cones-compare`` gives each cone path's setup slack on the
+release and on the change, on the flow's extraction, at each grade of the
+outline.
+
+.. figure pending: worst cone slack on the release and on the change, full size at grade 2 and compact at grade 1 (make metal-cones-compare)
+
+16.5 Bench
+----------
+
+The bench of 1.6 follows ``error_clear`` and ``irq_clear_only`` in every
+run as it follows the error mask, and predicts each flag and ``sts_irq``
+edge by edge by the rules of the interface document, section 5. It
+predicts flags 0 and 1 from the beats that it injects, by the ingest's
+framing and set rules, at the edge after the offending beat's transfer,
+where the bench of 1.5 took them from the block. The new cases play inside
+four of the existing twelve runs (``numerics``, ``mask_ingest``,
+``mask_result`` and ``reset_solve``), so no run is added or replaced. They
+clear each flag alone, meet events and ``sts_irq_clear`` with clears under
+both values of ``irq_clear_only``, name every flag in packets that end
+early or late, reset the block with ``irq_clear_only`` at 1, and play a
+workload under the clearing sequences of 1.5 and 1.6, with events between
+the read and the clear.
+
+The targets that run the bench on the change are listed below.
+
+=================================  ==============================================================
+Target                             Runs
+=================================  ==============================================================
+``make metal-bench``               Every run once, the patched bench on the patched RTL
+``make metal-bench-netlist``       Every run of the patched bench on the changed final netlist
+``make metal-bench-1-5``           Every run of the 1.5 bench on the patched RTL or a netlist, so
+                                   that each case of 1.5 is seen to pass on the changed block
+``make metal-mutants-clear``       Mutants of the 1.6 logic, each on a copy of the patched RTL,
+                                   each of which must fail the runs named with it
+=================================  ==============================================================
+
+.. figure pending: results of the four targets by outline, and the mutants with the runs that each fails (run record of the change)

@@ -328,3 +328,43 @@ loses 4 to 6 ps of the block's hold margin (section 4), so the derivative
 keeps 3 ps or more. The drop inside the block is 1.24 % on VDD and 1.78 %
 on VSS with the SRAMs at the locked figures, and the chip's drop adds to
 it.
+
+11 Release 1.6
+==============
+
+Release 1.6 lets the radio controller clear error flags by name, so that an
+event between its read of ``sts_error`` and its clear is no longer lost. It
+adds the two control packet fields listed below (interface, section 3.2).
+
+=======  ==================  ==========  ============================================
+Bits     Field               Reset       Meaning
+=======  ==================  ==========  ============================================
+45:42    ``error_clear``     not stored  Bit i at 1 clears error flag i at the edge at
+                                         which the packet's values act
+46       ``irq_clear_only``  0           At 1, ``sts_irq_clear`` clears ``sts_irq``
+                                         alone and leaves every flag
+=======  ==================  ==========  ============================================
+
+With ``irq_clear_only`` at 1 the controller takes the interrupt, reads
+``sts_error``, raises ``sts_irq_clear``, reads ``sts_error`` again and sends
+a control packet whose ``error_clear`` names the flags set at the second
+read (interface, section 5.1). It cannot see at the status ports when a
+clear has acted, so it names a flag only after every earlier clear naming
+that flag has acted, at the second edge after the transfer of that
+packet's last beat, and otherwise leaves the flag out. With
+``irq_clear_only`` at 0 the sequence of 1.5 and its loss stand.
+
+Releases 1.0 to 1.5 ignored bits 46:42, so a source that wrote anything
+there sees a change. With those bits at 0 in every control packet the
+block is that of 1.5, cycle for cycle.
+
+The change is made in metal alone on both outlines (specification,
+section 16). The pins, pin order, outline, cells, their places and the
+clock tree are those of 1.5, and the abstract is byte-equal to 1.5's. Each
+outline's GDS, netlist, parasitics, timing models and chain description
+are new and replace those of sections 2 and 10. The timing models change
+in the arcs of ``sts_irq_clear`` alone, by the change's cells on its path
+to the flags. The constraints, the port budgets and the chain lengths stay
+as they are.
+
+.. figure pending: setup slack from sts_irq_clear with its 450 ps input budget, by outline and grade

@@ -295,14 +295,18 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # Sign-off
 # ======================================================================
 
-# Both outlines from clean build folders to the final layout and the
-# views, side by side; then every sign-off configuration of both, at
+# Release 1.6. Both outlines' 1.5 layouts are rebuilt from clean build
+# folders side by side, with their views, and each is checked against
+# its digests and changed in metal (METAL_CHANGE=clear) in a clean folder
+# of the change; then every sign-off configuration of the change, at
 # most SIGNOFF_JOBS at a time, each in its own folder under
-# build/signoff; then each outline's own checks, which OWN_CHECKS names
-# as make targets. Everything runs, and any failure fails the target.
-# Sign-off reads the constraints as committed, so scan_en is held in
-# each mode there. The compact outline leaves out the RTL simulations,
-# which the full size runs on the same RTL, and the grade 2 drop bound.
+# build/signoff; then each outline's own checks on its changed layout,
+# with the bench of the change on its netlist. The RTL's own simulations
+# and the mutants run once, on the full size's patched copy, since the
+# copies differ only in spare_used. Everything runs, and any failure
+# fails the target. Sign-off reads the constraints as committed, so
+# scan_en is held in each mode there. The configurations of 1.5 and the
+# rehearsals are run by name (signoff run signoff/NAME.toml).
 OWN_CHECKS_full    = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
                      equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
 OWN_CHECKS_compact = check-floorplan check-floorplan-final scan-sim-final check-chains \
@@ -313,13 +317,21 @@ SIGNOFF_JOBS      ?= 2
 OUTLINES           = full compact
 RELEASE_LOGS       = $(ROOT)/build
 
-signoff_configs = $(foreach outline,$(OUTLINES),$(shell sed -n 's/^OUTLINE_SIGNOFF *= *//p' $(ROOT)/flow/outline_$(outline).mk))
+# The change's steps, on 4 threads for each outline, and its checks
+CHANGE_CORES     = 4
+CHANGE_STEPS     = metal-base-check metal-map metal-change metal-final metal-views metal-design
+CHANGE_CHECKS    = metal-own-checks metal-bench-netlist
+CHANGE_FUNCTION  = metal-model metal-bench metal-bench-1-5 metal-mutants-clear
+
+outline_setting = $(shell sed -n 's/^$(2) *= *//p' $(ROOT)/flow/outline_$(1).mk)
+signoff_configs = $(foreach outline,$(OUTLINES),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear \
+                    $(if $(filter 2,$(call outline_setting,$(outline),OUTLINE_GRADES)),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear_grade2))
 
 # Sign-off starts with none of the flow's settings in its environment,
 # so that the make commands of its faults take each outline's own.
 signoff_env = env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD -u CCAL_OUTLINE -u MAKEFLAGS -u MAKELEVEL -u MFLAGS
 
-.PHONY: layout own-checks
+.PHONY: layout own-checks change
 
 layout:
 	$(MAKE) synth floorplan place cts grt route eco recover final gds views
@@ -327,18 +339,25 @@ layout:
 own-checks:
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS))
 
+# The outline's 1.5 layout and its change in metal
+change:
+	$(MAKE) --no-print-directory layout
+	rm -rf $(METAL_BUILD)
+	$(MAKE) --no-print-directory NUM_CORES=$(CHANGE_CORES) METAL_CHANGE=clear $(CHANGE_STEPS)
+
 signoff:
 	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory OUTLINE=$(outline) clean &&) true
 	mkdir -p $(RELEASE_LOGS)
 	cd $(ROOT) && status=0; \
 	    for outline in $(OUTLINES); do \
-	        { env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline layout > $(RELEASE_LOGS)/layout_$$outline.log 2>&1; \
-	          echo $$? > $(RELEASE_LOGS)/layout_$$outline.status; } & \
+	        { env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline change > $(RELEASE_LOGS)/change_$$outline.log 2>&1; \
+	          echo $$? > $(RELEASE_LOGS)/change_$$outline.status; } & \
 	    done; \
 	    wait; \
 	    for outline in $(OUTLINES); do \
-	        tail -n 3 $(RELEASE_LOGS)/layout_$$outline.log; \
-	        [ "$$(cat $(RELEASE_LOGS)/layout_$$outline.status)" = 0 ] || status=1; \
+	        grep -h '^metal \(edit\|splice\|change\)\|^compare_nets' $(RELEASE_LOGS)/change_$$outline.log | tail -n 8; \
+	        tail -n 3 $(RELEASE_LOGS)/change_$$outline.log; \
+	        [ "$$(cat $(RELEASE_LOGS)/change_$$outline.status)" = 0 ] || status=1; \
 	    done; \
 	    [ $$status = 0 ] || exit 1; \
 	    printf '%s\n' $(signoff_configs) | xargs -P $(SIGNOFF_JOBS) -I {} sh -c \
@@ -349,8 +368,9 @@ signoff:
 	        [ "$$(cat $(RELEASE_LOGS)/signoff_$$config.status)" = 0 ] || status=1; \
 	    done; \
 	    for outline in $(OUTLINES); do \
-	        env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline own-checks || status=1; \
+	        env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline -k $(CHANGE_CHECKS) || status=1; \
 	    done; \
+	    env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=full -k $(CHANGE_FUNCTION) || status=1; \
 	    exit $$status
 
 # Sign-off's slack on the routed layout before the Vt recovery, at the

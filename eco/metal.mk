@@ -96,3 +96,6 @@ metal-bench: metal-patch
 	    printf '%-16s %s\n' $$run "$$(tail -n 1 $(METAL_BENCH)/$$run.log)"; \
 	    tail -n 1 $(METAL_BENCH)/$$run.log | grep -qx 'BENCH PASS' || status=1; \
 	done; exit $$status
+
+# Mutants of the change for its bench
+include $(ROOT)/eco/clear_bench.mk

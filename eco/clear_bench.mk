@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
-# clear_bench.mk    Mutants of the release 1.6 bench
+# clear_bench.mk    Bench mutants, netlist runs and 1.5 runs
 # ----------------------------------------------------------------------
 
-.PHONY: metal-mutants-clear
+.PHONY: metal-mutants-clear metal-bench-netlist metal-bench-1-5
 
 # $(call bench_runs,BENCH,SOURCES,FOLDER,VERDICT[,RUNS]) plays each run,
 # by default every run of METAL_RUNS, with FOLDER/cells.v and the SRAM
@@ -17,6 +17,9 @@ bench_runs = cd $(ROOT) && status=0; for run in $(or $(5),$(METAL_RUNS)); do \
 
 # $(call bench_cells,FOLDER,SOURCES)
 bench_cells = mkdir -p $(1) && $(CELL_MODELS) $(1)/cells.v --liberty $(SYNTH_LIBS) --sources $(2) > /dev/null
+
+# A netlist given on the command line replaces the RTL of the copy.
+NETLIST_GIVEN = $(filter command line environment,$(origin NETLIST))
 
 # ======================================================================
 # Mutants of release 1.6
@@ -56,3 +59,32 @@ metal-mutants-clear: metal-patch
 	    ( $(call bench_runs,$(METAL_SRC)/tb/ccal_tb.sv,$(call mutant_sources,$(mutant)),$(CLEAR_MUTANT_DIR)/$(mutant),BENCH FAIL,$($(mutant)_runs)) ) \
 	        || status=1;) \
 	exit $$status
+
+# ======================================================================
+# Gate-level runs
+# ======================================================================
+
+# Every run of the change on a netlist in place of the RTL, by default
+# the change's final netlist. The kit's cells take models made from
+# Liberty, as in the shift test.
+BENCH_NETLIST     = $(if $(NETLIST_GIVEN),$(NETLIST),$(METAL_RESULTS)/6_final.v)
+BENCH_NETLIST_DIR = $(METAL_DIR)/bench_netlist
+
+metal-bench-netlist: metal-patch
+	test -f $(BENCH_NETLIST)
+	$(call bench_cells,$(BENCH_NETLIST_DIR),$(BENCH_NETLIST))
+	$(call bench_runs,$(METAL_SRC)/tb/ccal_tb.sv,$(BENCH_NETLIST),$(BENCH_NETLIST_DIR),BENCH PASS)
+
+# ======================================================================
+# Release 1.5 bench on the change
+# ======================================================================
+
+# The bench of the repository, without the change's bench patch, on the
+# patched RTL or on NETLIST, so that every case of 1.5 is seen to pass
+# on the changed block.
+BENCH_1_5_DIR     = $(METAL_DIR)/bench_1_5
+BENCH_1_5_SOURCES = $(if $(NETLIST_GIVEN),$(NETLIST),$$(cat $(METAL_SRC)/files.f))
+
+metal-bench-1-5: metal-patch
+	$(call bench_cells,$(BENCH_1_5_DIR),$(BENCH_1_5_SOURCES))
+	$(call bench_runs,$(ROOT)/tb/ccal_tb.sv,$(BENCH_1_5_SOURCES),$(BENCH_1_5_DIR),BENCH PASS)

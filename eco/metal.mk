@@ -97,5 +97,5 @@ metal-bench: metal-patch
 	    tail -n 1 $(METAL_BENCH)/$$run.log | grep -qx 'BENCH PASS' || status=1; \
 	done; exit $$status
 
-# Mutants of the change for its bench
+# Mutants of the change, gate-level runs and the 1.5 bench on the change
 include $(ROOT)/eco/clear_bench.mk

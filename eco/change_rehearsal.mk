@@ -12,7 +12,10 @@ METAL_VARIANT    = metal
 METAL_RTL_PATCHES   = $(ROOT)/$(OUTLINE_METAL_PATCH)
 METAL_BENCH_PATCHES = $(ROOT)/eco/rehearsal_bench.patch
 METAL_MODEL_PATCHES =
+METAL_KEEP_PATHS    =
 
 METAL_RUN_SWAPS ?= +test=numerics:+test=mask_saturation
 METAL_RUNS       = workload backpressure malformed numerics control reset_packet reset_solve reset_first irq \
                    mask_ingest mask_result mask_saturation
+
+METAL_SIGNOFF = $(if $(filter full,$(OUTLINE)),ccal_rehearsal ccal_rehearsal_grade2,ccal_compact_rehearsal)

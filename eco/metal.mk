@@ -49,7 +49,7 @@ metal-synth: metal-patch
 metal-cones: metal-synth
 	mkdir -p $(METAL_MAP)
 	python3 $(ROOT)/eco/cones.py $(METAL_LAYOUT)/6_final.v $(METAL_WHOLE)/synth/$(DESIGN).v --liberty $(SYNTH_LIBS) \
-	    --cones $(METAL_MAP)/cones.json --report $(METAL_MAP)/cones.txt
+	    --cones $(METAL_MAP)/cones.json --report $(METAL_MAP)/cones.txt $(METAL_KEEP_PATHS:%=--keep %)
 
 # The cones on spare gates and flops: the layout's edit list, and the
 # check of the RTL patch's spare_used entries
@@ -61,8 +61,9 @@ metal_map = python3 $(ROOT)/eco/spare_map.py map $(METAL_MAP)/cones.json $(1) \
 
 metal-map: metal-cones
 	python3 $(ROOT)/eco/spare_map.py cone $(METAL_MAP)/cones.json --def $(METAL_LAYOUT)/6_final.def \
-	    --spares $(METAL_LAYOUT)/spares.txt --module $(METAL_MAP)/cone.v --cells $(METAL_MAP)/cells.txt
-	$(call spare_synthesize,$(METAL_MAP)/cone.v,$$(cat $(METAL_MAP)/cells.txt),$(METAL_MAP)/mapped.v) \
+	    --spares $(METAL_LAYOUT)/spares.txt --module $(METAL_MAP)/cone.v --cells $(METAL_MAP)/cells.txt \
+	    --late $(METAL_MAP)/late.txt
+	$(call spare_synthesize,$(METAL_MAP)/cone.v,$$(cat $(METAL_MAP)/cells.txt),$(METAL_MAP)/mapped.v,$$(cat $(METAL_MAP)/late.txt)) \
 	    > $(METAL_MAP)/synth.log 2>&1 || { tail -20 $(METAL_MAP)/synth.log; exit 1; }
 	$(call metal_map,$(METAL_MAP)/mapped.v,$(METAL_SRC)/rtl/ccal.v,$(METAL_MAP))
 
@@ -80,6 +81,12 @@ metal-map-bad: metal-map
 	! $(call metal_map,$(METAL_MAP)/mapped.v,$(METAL_BAD)/ccal.v,$(METAL_BAD)) > $(METAL_BAD)/entries.log 2>&1
 	grep -q 'entries of .* differ from the spares chosen' $(METAL_BAD)/entries.log
 	tail -n 2 $(METAL_BAD)/gate.log $(METAL_BAD)/entries.log
+
+# The model's tests on the patched copy of the model
+.PHONY: metal-model
+
+metal-model: metal-patch
+	cd $(METAL_SRC) && /usr/bin/python3 -m pytest -q tests/test_model.py
 
 # Every run of the change (METAL_RUNS of its settings) on the patched
 # RTL and bench. The spare islands' kit cells take models made from

@@ -103,3 +103,6 @@ metal-bench: metal-patch
 	    printf '%-16s %s\n' $$run "$$(tail -n 1 $(METAL_BENCH)/$$run.log)"; \
 	    tail -n 1 $(METAL_BENCH)/$$run.log | grep -qx 'BENCH PASS' || status=1; \
 	done; exit $$status
+
+# Mutants of the change, gate-level runs and the 1.5 bench on the change
+include $(ROOT)/eco/clear_bench.mk

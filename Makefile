@@ -320,7 +320,7 @@ RELEASE_LOGS       = $(ROOT)/build
 # The change's steps, on 4 threads for each outline, and its checks
 CHANGE_CORES     = 4
 CHANGE_STEPS     = metal-base-check metal-map metal-change metal-final metal-views metal-design
-CHANGE_CHECKS    = metal-own-checks metal-bench-netlist
+CHANGE_CHECKS    = metal-own-checks metal-bench-netlist metal-bench-1-5-netlist
 CHANGE_FUNCTION  = metal-model metal-bench metal-bench-1-5 metal-mutants-clear
 
 outline_setting = $(shell sed -n 's/^$(2) *= *//p' $(ROOT)/flow/outline_$(1).mk)
@@ -338,6 +338,12 @@ layout:
 
 own-checks:
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS))
+
+# Every run of the 1.5 bench on the change's netlist
+.PHONY: metal-bench-1-5-netlist
+
+metal-bench-1-5-netlist:
+	$(MAKE) --no-print-directory metal-bench-1-5 NETLIST=$(METAL_RESULTS)/6_final.v BENCH_1_5_DIR=$(METAL_DIR)/bench_1_5_netlist
 
 # The outline's 1.5 layout and its change in metal
 change:

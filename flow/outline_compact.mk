@@ -59,8 +59,12 @@ CLOCK_SPREAD_SS_MAX    = 29.6
 # Metal-only change
 # ======================================================================
 
-# The digests are a trial build's until the layout is final, and must be
-# taken again from the release build then.
+# The digests are those of the release 1.5 layout: taken at 9374b89,
+# whose layout inputs are the release's, and matched by the release
+# build (run 24). make metal-base-check holds every rebuild to them
+# before a metal-only change. They change only with a new release of
+# the base layers, whose build they are then taken from again (make
+# metal-digests).
 OUTLINE_METAL_BUILD   = build/metal_compact
 OUTLINE_METAL_DIGESTS = eco/compact_1_5.sha256
 OUTLINE_METAL_PATCH   = eco/compact_rehearsal_rtl.patch

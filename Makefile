@@ -302,11 +302,11 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # as make targets. Everything runs, and any failure fails the target.
 # Sign-off reads the constraints as committed, so scan_en is held in
 # each mode there. The compact outline leaves out the RTL simulations,
-# which the full size runs on the same RTL, and the grade 2 drop bound.
+# which the full size runs on the same RTL.
 OWN_CHECKS_full    = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
                      equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
 OWN_CHECKS_compact = check-floorplan check-floorplan-final scan-sim-final check-chains \
-                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown
+                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate
 OWN_CHECKS        ?= $(OWN_CHECKS_$(OUTLINE))
 SIGNOFF_ARGS      ?=
 SIGNOFF_JOBS      ?= 2
@@ -656,25 +656,25 @@ hold-buffers-bad: $(FINAL_RESULTS)/6_final.odb
 
 .PHONY: ir-estimate ir-estimate-bad
 
-# Grade 2's static drop with the SRAMs' power 10 % over the locked
-# figures, which are the specification's at grade 1: a bound from
-# sign-off's drop at grade 2, so for the full size only
-IR_REPORT_JSON ?= $(if $(SIGNOFF_GRADE2_DIR),$(SIGNOFF_GRADE2_DIR)/report.json)
+# Static drop with the SRAMs' power 10 % over the locked figures, which
+# are the specification's at grade 1. The bound scales sign-off's drop at
+# the outline's fastest grade: grade 2 on the full size, grade 1 on the
+# compact outline, which has no grade 2.
+IR_REPORT_JSON ?= $(or $(SIGNOFF_GRADE2_DIR),$(SIGNOFF_DIR))/report.json
+IR_REPORT      ?= $(BUILD)/ir_estimate.rpt
 IR_SRAM_RAISE   = 10
 ir_estimate     = python3 $(ROOT)/scripts/ir_estimate.py $(1) --sram-raise $(IR_SRAM_RAISE) --limit 2.0
 
 ir-estimate:
-	@test -n "$(IR_REPORT_JSON)" || { echo "FAIL  no grade 2 sign-off on the $(OUTLINE) outline to bound the drop"; exit 1; }
-	mkdir -p $(BUILD)
-	$(call ir_estimate,$(IR_REPORT_JSON)) > $(BUILD)/ir_estimate.rpt || { cat $(BUILD)/ir_estimate.rpt; exit 1; }
-	cat $(BUILD)/ir_estimate.rpt
+	mkdir -p $(dir $(IR_REPORT))
+	$(call ir_estimate,$(IR_REPORT_JSON)) > $(IR_REPORT) || { cat $(IR_REPORT); exit 1; }
+	cat $(IR_REPORT)
 
 # A drop of 1.9 % on VSS, whose bound is over the limit, and a report
 # without the drop figures: the estimate must fail on each.
-IR_BAD = $(BUILD)/ir_bad
+IR_BAD ?= $(BUILD)/ir_bad
 
 ir-estimate-bad:
-	@test -n "$(IR_REPORT_JSON)" || { echo "FAIL  no grade 2 sign-off on the $(OUTLINE) outline to bound the drop"; exit 1; }
 	mkdir -p $(IR_BAD)
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	    [i.update(text="1.9 % (at most 2)") for i in r["checks"]["ir"]["items"] if i["name"] == "drop/VSS"]; \

@@ -70,6 +70,7 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 24   1.5 full, g. 2       +15.8     0     +7.9     0 (835)     0 / 0      8,947         56.7
 24   1.5 compact          +18.1     0     +9.1     0 (1,497)   0 / 0      8,762         68.7
 25   compact metal-only   +18.1     0     +9.4     --          0 / 0      8,762         68.7
+26   compact DRC, drop    --        --    --       --          record     --            --
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -152,4 +153,6 @@ run24_release_1_5.rst           Release 1.5: clean build of both outlines,
                                 three sign-offs, release runs (DR-61 to DR-65)
 run25_metal_compact.rst         Metal-only change rehearsed on the compact
                                 derivative (DR-64)
+run26_drc_ir_compact.rst        Whole-die DRC and the VSS drop of the compact
+                                derivative, its drop bound (DR-66, DR-67)
 ==============================  ==================================================

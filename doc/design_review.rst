@@ -842,3 +842,143 @@ metal-only flow and run records 18 and 19. The findings are listed below.
        ``OUTLINE``.
      - ``make signoff`` building both outlines from one clean folder
        (run 24)
+
+9 Findings on release 1.5 and the release 1.6 plan
+==================================================
+
+Release 1.5 was read for review (README, release notes, the compact
+configuration and settings, run records 22 and 24, the continuous
+integration, the status unit and the interface's status section). The plan
+of release 1.6 (specification, section 16) was then read against the rest
+of the plan, the interface's control packet, framing and status sections,
+the status unit's and the ingest's RTL, the spare island, the metal-only
+flow with its rehearsal patches, the sign-off configurations, the bench and
+run records 11, 18, 19, 21 and 25. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-66
+     - The whole-die DRC deck had not run on the compact GDS, whose
+       placement, island grid and row ends are new, so run 20's finding
+       (only stock classes, from the kit's tie cells) did not carry over.
+     - medium
+     - ``make drc-full`` and ``make drc-pairs`` on the compact 1.5 GDS and
+       on both 1.6 GDS files, classes compared with run 20. No class
+       beyond run 20's 18 was found, so none was fixed.
+     - Runs 26 and 29
+   * - DR-67
+     - The compact's drop is 1.78 % on VSS against 1.24 % on VDD, worst at
+       a hold buffer by the row ends beside the capture pair, and the
+       estimate with the SRAMs 10 % higher had not been made there.
+     - medium
+     - Traced: 120 VSS rails there have no stack under the VSS strap that
+       overhangs the row end by 11 nm, since the SRAM grid's 2 um halo
+       ends 7 nm short of it, and the first stack is 11.59 um away (VDD's
+       3.39 um). ``make ir-estimate`` now serves the compact from its own
+       sign-off: 1.953 % on VSS, under 2 %, so the grid was not changed.
+       A 1.9 um halo would give every rail its stack in a new layout.
+     - Run 26
+   * - DR-68
+     - ``.ci/run`` took 22.6 minutes, the steps in series.
+     - low
+     - ``make ci`` runs the full size, the compact outline and the
+       function checks as three groups side by side on 8, 3 and 3
+       threads, each with its own log.
+     - Measured CI time (runs table, run 30)
+   * - DR-69
+     - The compact settings called the metal-only digests a trial
+       build's.
+     - low
+     - The comment says that they are the 1.5 layout's, matched by its
+       release build, and when they are taken again.
+     - ``flow/outline_compact.mk``
+   * - DR-70
+     - ``sts_irq_clear`` clears every flag with the interrupt, so an event
+       between the controller's read and its clear is lost.
+     - medium
+     - Release 1.6: ``error_clear`` (control bits 45:42) and
+       ``irq_clear_only`` (bit 46), interface sections 3.2, 5 and 5.1.
+     - The bench's lost-event workload at both settings of
+       ``irq_clear_only`` on the RTL and both changed netlists (runs 27
+       and 28)
+   * - DR-71
+     - The cones' 40 ps check would fail a changed layout that sign-off
+       passes, since the margin exists to be spent by such a change.
+     - high
+     - The 40 ps binds a base layout. On a changed layout the cones are
+       judged at 0 ps (``make metal-own-cone-slack``), and
+       ``make metal-cones-compare`` gives each cone path's slack on the
+       release and on the change.
+     - Cone tables of runs 27 and 28
+   * - DR-72
+     - With ``irq_clear_only`` at 1, an event of a set, unmasked flag at
+       the edge of ``sts_irq_clear`` had two readings, and one put a gate
+       on the ``irq_q`` cone.
+     - medium
+     - The interrupt side is 1.5's whatever ``irq_clear_only`` holds; only
+       the flag registers see the gated clear. The mapping keeps the
+       ``sts_irq_clear`` path to ``irq_q`` free of new cells (``--keep``
+       of ``eco/cones.py``).
+     - Bench cases ``only_meet`` with the flag 0 and 1 before, on the RTL
+       and both changed netlists; unchanged ``sts_irq_clear`` path in the
+       timing of runs 27 and 28
+   * - DR-73
+     - The bench took flags 0 and 1 from the block, so a mutant where a
+       clear beats a flag 0 event, or ``error_clear`` is ignored on a
+       masked flag 1, would pass.
+     - medium
+     - The bench patch predicts flags 0 and 1 from the beats that it
+       sends, and checks all four flags at every edge.
+     - Mutants ``clear_01`` and ``clear_02`` fail ``mask_ingest``
+       (``make metal-mutants-clear``, nine mutants in all)
+   * - DR-74
+     - With the 1.6 views committed, the 1.5 configurations' rebuilt
+       views would fail, and the 1.6 ones compared none.
+     - medium
+     - The ``[[rebuilt]]`` entries moved to ``ccal_clear.toml`` and
+       ``ccal_compact_clear.toml``, against views written from each
+       changed layout (``make metal-views``); the 1.5 views are
+       compared at the 1.5 commit.
+     - Sign-off rebuilt of the 1.6 configurations (runs 27, 28 and 30)
+   * - DR-75
+     - Acting from the commit pulse and the live payload would act one
+       edge early, so one to four flops must carry the action.
+     - low
+     - One commit flop carries the commit to the act edge, where the beat
+       register still holds the payload; with ``irq_clear_only`` two
+       flops. 23 spares on the full size and 25 on the compact, each over
+       four or five islands.
+     - Spares used by outline (runs 27 and 28)
+   * - DR-76
+     - Sign-off takes twelve bench runs at most and ``design.json`` lists
+       twelve.
+     - medium
+     - The new cases play inside ``numerics``, ``mask_ingest``,
+       ``mask_result`` and ``reset_solve``, each still playing its 1.5
+       case in full; no run was replaced. ``make metal-bench-1-5`` plays
+       the 1.5 bench on the 1.6 RTL and ``metal-bench-1-5-netlist`` on
+       each changed netlist.
+     - Results in runs 27 and 28
+   * - DR-77
+     - A second handler pass could send a clear while an earlier one
+       waits behind a coupler packet and erase a rise between them.
+     - medium
+     - The sequence names a flag only after every earlier clear of it has
+       acted (interface, 5.1); the workload overlaps handler passes with a
+       clear waiting in the stream.
+     - Lost-event workload (0 of 42 rises lost at ``irq_clear_only`` 1,
+       5 of 64 at 0, in ``numerics``)
+   * - DR-78
+     - One RTL patch cannot hold both outlines' ``spare_used`` entries.
+     - low
+     - ``eco/clear_rtl.patch`` and ``eco/clear_spares_full.patch`` or
+       ``eco/clear_spares_compact.patch``, a design file and ``equiv`` /
+       ``rtl`` per outline; the copies differ only in ``spare_used``.
+     - Sign-off of both changes (runs 27, 28 and 30)

@@ -918,6 +918,28 @@ def joint_rectify(base, new, base_sim, new_sim, index, endpoints, added, checks,
     if sum(wrong):
         return None
 
+    # A net of NEW that the change already builds, and that equals a base
+    # net while the added registers are idle, also takes that base net's
+    # other loads where every register stays right: the patterns may
+    # never reach the case that needs it (on the compact outline, an
+    # event of flag 1 at its clearing edge, which the interrupt then
+    # missed).
+    built, stack = set(), list(chosen.values())
+    while stack:
+        net = stack.pop()
+        if net in built:
+            continue
+        built.add(net)
+        if net in new.driver and not new.sequential(new.driver[net][0]):
+            master, connections = new.cells[new.driver[net][0]]
+            stack.extend(connections[pin] for pin in connections if new.library[master].direction(pin) == "input")
+    for net, loads in moves[:groups]:
+        if net not in built or any(load in chosen for load in loads):
+            continue
+        trial = {**chosen, **{load: net for load in loads}}
+        if all(wrong_of(entry, trial) == 0 for entry in registers):
+            chosen = trial
+
     served = {key: [entry["register"] for entry in registers if key[0] in entry["cone"]] for key in chosen}
     pin_ends = [{"kind": "pin", "name": cell, "pin": pin, "net": net, "invert": False,
                  "register": " ".join(served[(cell, pin)])} for (cell, pin), net in sorted(chosen.items())]

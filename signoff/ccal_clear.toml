@@ -134,26 +134,27 @@ says    = "SCAN FAIL"
 needs   = ["build/ccal/flow/results/asap7/ccal/clear/6_final.v"]
 
 # The reset simulation reads the patched copy, which metal-patch
-# writes again from the faulty RTL.
+# writes again; each fault changes the RTL patch of release 1.6.
 [[fault]]
 name    = "control_register_without_reset"
-patch   = "tests/faults/irq_without_reset.patch"
+patch   = "tests/faults/clear_irq_without_reset.patch"
 command = "make metal-patch metal-own-reset-sim"
 says    = "RESET FAIL"
 
 [[fault]]
 name    = "mask_register_without_reset"
-patch   = "tests/faults/mask_without_reset.patch"
+patch   = "tests/faults/clear_mask_without_reset.patch"
 command = "make metal-patch metal-own-reset-sim"
 says    = "RESET FAIL"
 
-# The patch changes eco/clear_rtl.patch, so that irq_clear_only loses
-# its reset in the copy.
+# irq_clear_only without its reset hides from the reset simulation, since
+# its unknown value meets only flags that are 0 there, so the bench of the
+# change, whose reset_solve run clears a set flag after a reset, catches it.
 [[fault]]
 name    = "clear_only_register_without_reset"
 patch   = "tests/faults/clear_only_without_reset.patch"
-command = "make metal-patch metal-own-reset-sim"
-says    = "RESET FAIL"
+command = "make metal-patch metal-bench"
+says    = "BENCH FAIL"
 
 [[fault]]
 name    = "final_gate_changed"

@@ -1185,7 +1185,9 @@ include $(ROOT)/eco/metal.mk
 #             the placed, scan-inserted netlist to the RTL
 #   compact   the compact outline through placement, with its early
 #             sign-off and its floorplan checks
-#   function  model tests; the bench, coverage and mutants at both grades
+#   function  model tests; the bench, coverage and mutants at both grades;
+#             release 1.6's model tests, bench and mutants on the patched
+#             copy, and its bench as sign-off runs it
 #
 # Every group has a fixed number of threads, 14 in all, so that a run
 # repeats. The full size takes 8 because the equivalence checker needs 8.
@@ -1251,6 +1253,9 @@ ci-function:
 	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml -j $(NUM_CORES) \
 	    --only lock,design,bench --out $(CI_OUT)/function_grade2
+	$(MAKE) METAL_CHANGE=clear metal-model metal-bench metal-mutants-clear metal-design
+	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_clear.toml -j $(NUM_CORES) \
+	    --only lock,design,bench --out $(CI_OUT)/function_clear
 
 # Early sign-off of each configuration of the outline, side by side,
 # each run's lines together

@@ -362,9 +362,23 @@ The change is made in metal alone on both outlines (specification,
 section 16). The pins, pin order, outline, cells, their places and the
 clock tree are those of 1.5, and the abstract is byte-equal to 1.5's. Each
 outline's GDS, netlist, parasitics, timing models and chain description
-are new and replace those of sections 2 and 10. The timing models change
-in the arcs of ``sts_irq_clear`` alone, by the change's cells on its path
-to the flags. The constraints, the port budgets and the chain lengths stay
-as they are.
+are new and replace those of sections 2 and 10. In the timing models the
+checks of ``sts_irq_clear`` move by the change's cells on its path to the
+flags, and the clock-to-output of ``sts_error`` by the spare gates that
+the flags now drive. Arcs of ports whose nets run beside changed wires
+(``m_axis_tdata[14]``, ``s_axis_tready`` on the full size) move by a few
+ps at the largest loads. The constraints, the port budgets and the chain
+lengths stay as they are, and the constraint files differ only in the
+register that each port budget is referred to, whose arrival is the
+register mean.
 
-.. figure pending: setup slack from sts_irq_clear with its 450 ps input budget, by outline and grade
+The setup slack of ``sts_irq_clear`` with its 450 ps input budget, on the
+changed layouts at SS (runs 27 and 28), is listed below.
+
+=====================  ===============  ==================  ======================
+Outline and grade      To ``irq_q``     To the flags        1.5, worst cone path
+=====================  ===============  ==================  ======================
+Full size, grade 1     +122.8 ps        +94.3 ps            +131.8 ps
+Full size, grade 2     +48.8 ps         +20.4 ps            +57.8 ps
+Compact, grade 1       +43.7 ps         +51.9 ps            +49.4 ps
+=====================  ===============  ==================  ======================

@@ -1358,17 +1358,17 @@ The spares that the change takes are listed below by outline. The plan
 estimated 15 to 25. The two flops carry ``ctrl_irq_clear_only`` and
 ``commit_ctrl_q``.
 
-==========  =================  ======================
+==========  =================  ==============================
 Kind        Full size          Compact
-==========  =================  ======================
+==========  =================  ==============================
 Flip-flop   2                  2
-NAND2       2                  4
-NOR2        13                 13
+NAND2       2                  3
+NOR2        13                 14
 Inverter    5                  5
 OAI22       1                  1
 Total       23                 25
-Islands     15, 19, 20, 23     11, 13, 14, 19, 23
-==========  =================  ======================
+Islands     15, 19, 20, 23     11, 13, 14, 15, 19, 20, 23
+==========  =================  ==============================
 
 Only spare cells gain connections, and no cell is placed, moved or
 resized. Only wires and vias on M1 to M7 change. The changed nets are
@@ -1377,7 +1377,19 @@ the pins and the supply nets stay byte-equal to the rebuilt release. Ends
 under the repair margins are repaired with the islands' spare buffers and
 hold delay cells alone.
 
-.. figure pending: nets routed again, repair round kept and touched setup and hold slack at SS and FF, by outline and grade (run record of the change)
+The change's figures are listed below (runs 27 and 28). The touched
+paths are timed on sign-off's extraction, one corner a session
+(``make metal-touched``).
+
+=========================================  ===============  ===============  ===============
+Figure                                     Full, grade 1    Full, grade 2    Compact
+=========================================  ===============  ===============  ===============
+Nets routed, others byte-equal             51, 55,164       same layout      58, 53,673
+Spare buffers added in repair              0                0                0
+Touched setup, SS                          +94.3 ps         +20.4 ps         +30.6 ps
+Touched hold, FF                           +19.0 ps         +19.0 ps         +17.2 ps
+``sts_irq_clear`` to ``irq_q``, SS setup   +122.8 ps        +48.8 ps         +43.7 ps
+=========================================  ===============  ===============  ===============
 
 16.4 Sign-off and own checks
 ----------------------------
@@ -1404,7 +1416,7 @@ faults of the own checks are planted in the changed layouts there. The
 1.5 configurations no longer compare the views, and they and the
 rehearsal configurations stay as they are and can be run by name.
 
-.. figure pending: sign-off results of the three configurations (run record of the change)
+The release's sign-off runs and their figures are in run 30.
 
 ``make metal-own-checks`` runs the outline's own checks on the changed
 layout, its views, the patched copy and the change's sign-off folders,
@@ -1418,7 +1430,10 @@ spent by a change, so a changed layout is judged at 0 ps.
 release and on the change, on the flow's extraction, at each grade of the
 outline.
 
-.. figure pending: worst cone slack on the release and on the change, full size at grade 2 and compact at grade 1 (make metal-cones-compare)
+On sign-off's extraction the cones keep 20.4 ps on the full size at grade
+2 (57.8 ps on the release) and 30.6 ps on the compact outline (49.4 ps),
+both above 0 ps (runs 27 and 28). The next change that touches the flags'
+clear has that room.
 
 16.5 Bench
 ----------
@@ -1450,4 +1465,8 @@ Target                             Runs
                                    each of which must fail the runs named with it
 =================================  ==============================================================
 
-.. figure pending: results of the four targets by outline, and the mutants with the runs that each fails (run record of the change)
+Every run passed on the patched RTL and on both changed netlists, with the
+bench of 1.6 and with that of 1.5, and each of the nine mutants failed the
+runs named with it (runs 27 and 28). In the lost-event workload of
+``numerics`` the sequence of 1.6 recorded all 42 flag rises that the bench
+predicted, and that of 1.5 lost 5 of 64.

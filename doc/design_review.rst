@@ -953,8 +953,8 @@ run records 11, 18, 19, 21 and 25. The findings are listed below.
      - low
      - One commit flop carries the commit to the act edge, where the beat
        register still holds the payload; with ``irq_clear_only`` two
-       flops. 23 spares on the full size and 25 on the compact, each over
-       four or five islands.
+       flops. 23 spares over four islands on the full size and 25 over
+       seven on the compact.
      - Spares used by outline (runs 27 and 28)
    * - DR-76
      - Sign-off takes twelve bench runs at most and ``design.json`` lists

@@ -18,11 +18,13 @@ arithmetic, floorplan and grid in the Organettor-CCAL specification.
 ================
 
 ``make views`` writes the hand-off views of the routed block into
-``build/ccal/views/``, and ``make signoff`` rebuilds them from a clean
-checkout. The views are those of release 1.4. Its abstract is byte-equal
-to that of 1.3, 1.2, 1.1 and 1.0, and its timing models, constraints,
-netlist, parasitics, GDS and chain description replace those of 1.3
-(release notes, section 1.3). The abstract, the timing models, the constraints and the chain
+``build/ccal/views/``, ``make metal-views`` those of the release 1.6
+change into ``build/ccal_clear/views/``, and ``make signoff`` rebuilds
+them from a clean checkout. The views are those of release 1.6, the
+change in metal of the 1.4 layout. Its abstract is byte-equal to that of
+1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, and its timing models, constraints,
+netlist, parasitics, GDS and chain description replace those of 1.5
+(release notes, section 1.2). The abstract, the timing models, the constraints and the chain
 description are also committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%). The GDS (83 MB),
 the netlist (6.9 MB) and the parasitics (72 MB) are built only. The views

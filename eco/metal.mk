@@ -88,6 +88,21 @@ metal-map-bad: metal-map
 metal-model: metal-patch
 	cd $(METAL_SRC) && /usr/bin/python3 -m pytest -q tests/test_model.py
 
+# A kept path whose port or register the base lacks must stop the cones.
+.PHONY: metal-keep-bad
+
+metal-keep-bad:
+	mkdir -p $(METAL_BAD)
+	! python3 $(ROOT)/eco/cones.py $(METAL_LAYOUT)/6_final.v $(METAL_WHOLE)/synth/$(DESIGN).v --liberty $(SYNTH_LIBS) \
+	    --cones $(METAL_BAD)/keep.json --report $(METAL_BAD)/keep.txt --keep sts_irq_clears:u_status.irq_q \
+	    > $(METAL_BAD)/keep_port.log 2>&1
+	! python3 $(ROOT)/eco/cones.py $(METAL_LAYOUT)/6_final.v $(METAL_WHOLE)/synth/$(DESIGN).v --liberty $(SYNTH_LIBS) \
+	    --cones $(METAL_BAD)/keep.json --report $(METAL_BAD)/keep.txt --keep sts_irq_clear:u_status.irq_flag \
+	    > $(METAL_BAD)/keep_register.log 2>&1
+	grep -q 'no input port sts_irq_clears' $(METAL_BAD)/keep_port.log
+	grep -q 'no register u_status.irq_flag' $(METAL_BAD)/keep_register.log
+	cat $(METAL_BAD)/keep_port.log $(METAL_BAD)/keep_register.log
+
 # Every run of the change (METAL_RUNS of its settings) on the patched
 # RTL and bench. The spare islands' kit cells take models made from
 # Liberty.

@@ -6,7 +6,8 @@ Organettor-CCAL (`ccal`) is the coupler-network de-embedding calibrator of the
 signed off at two speed grades on one layout, 1,228.8 MHz (grade 1) and
 1,351.68 MHz (grade 2); from release 1.5 a compact derivative of the same
 RTL (193.59 x 129.06 um, 24,984.7 um2) serves a cost-reduced chip at grade
-1. It takes loopback captures and coupler matrices on an AXI4-Stream input,
+1, and release 1.6 adds the clearing of error flags by name to both as a
+change in metal alone. It takes loopback captures and coupler matrices on an AXI4-Stream input,
 correlates them against the PRBS pilot, accumulates the normal equations of
 each group of four antenna chains on four shared complex 18 x 18 lanes,
 solves them by LDL^H factorization, and sends eight 24-bit complex
@@ -18,7 +19,9 @@ responses per subband on an AXI4-Stream output.
 
 Routed layouts of release 1.5 at the same scale (0.265 um a pixel): the
 full-size block as released in 1.4 (run 19; rebuilt to the same final
-DEF in run 24) and the compact derivative (run 24). Capture buffers in
+DEF in run 24) and the compact derivative (run 24). Release 1.6 rewires
+51 and 58 nets of them in metal and leaves every cell and every other wire
+in place (runs 27 and 28). Capture buffers in
 the west column, coupler stores facing across a channel on the south edge
 with the correlation store beside them on the compact die (in the west
 column on the full size), the workspace east of them, the empty keep-out in
@@ -28,6 +31,7 @@ the southeast corner, and the 40 spare-cell islands framed in yellow.
 
 | Release | Commit | Content |
 |---|---|---|
+| 1.6 | RELEASE_COMMIT | Error flags cleared by name (`error_clear`, control bits 45:42) and `sts_irq_clear` limited to the interrupt (`irq_clear_only`, bit 46), made in metal on spare cells on both outlines: 23 spares on the full size, 25 on the compact; abstracts byte-equal to 1.5's |
 | 1.5 | b3cee06 | Compact derivative at 24,984.7 um2 for a cost-reduced chip at grade 1, from the RTL of 1.4: own floorplan, clock tree, spare grid, views, digests and metal-only rehearsal; the full-size block unchanged (same final DEF and netlist as 1.4) |
 | 1.4 | a6813e5 | Speed grade 2 at 1,351.68 MHz beside grade 1 on one layout: constraints with the period as a variable, a sign-off configuration for each grade, synthesis and repair at grade 2, control and status cones kept at 40 ps for metal-only changes; new layout from synthesis, same function, abstract and spare islands |
 | 1.3 | d7a1628 | 40 islands of spare cells (880 cells) for metal-only changes, and the scripted flow that makes such a change, rehearsed on the released layout; chains ordered within clock-gate subtrees (hold buffers 5,490 to 1,610); new layout from synthesis, same function and abstract |
@@ -35,8 +39,14 @@ the southeast corner, and the 40 spare-cell islands framed in yellow.
 | 1.1 | 60d72c0 | Error interrupt masks (`irq_error_mask`, control bits 37:34), made as a functional ECO on the routed 1.0 layout; same abstract |
 | 1.0 | a3945e0 | RTL frozen at 3352733 (LANES = 4), layout, hand-off views |
 
-`rtl/`, `tb/` and the rest of the tree hold release 1.5, and `make signoff`
-builds both outlines. An earlier release is built by `git checkout COMMIT` and `make
+`rtl/`, `tb/` and `model/` hold the sources of 1.5, whose layouts are the
+base of 1.6, and the change of 1.6 is a set of patches in `eco/` that make
+applies to copies (`eco/clear_*.patch`). `make signoff` rebuilds both 1.5
+layouts, checks them against their digests, makes both changes and signs
+them off. The configurations of 1.5 (`signoff/ccal.toml`,
+`ccal_grade2.toml`, `ccal_compact.toml`) and of the rehearsals stay
+runnable by name on the 1.5 build; they compare no view, since the
+committed views are 1.6's, and 1.5's views are compared at b3cee06. An earlier release is built by `git checkout COMMIT` and `make
 signoff` in a clean clone with an empty build folder: 1.4 at a6813e5, 1.3 at d7a1628, 1.2
 at aa5823d, 1.1 at 60d72c0 (which rebuilds the 1.0 layout, checks its
 digests and applies the ECO from the patches in `eco/` of that commit) and
@@ -45,46 +55,76 @@ digests and applies the ECO from the patches in `eco/` of that commit) and
 ## Targets and results
 
 The table below gives each target of the specification against the
-figures of the full sign-off runs of release 1.5, built by `make signoff`
-from a clean build folder at 9c02763 (run 24): the full-size block at both
-grades on its one layout, which is the layout of 1.4 (same final DEF and
-netlist), and the compact derivative at grade 1. A row that names another
-source takes its figure from there; where one figure serves both grades of
-the full size it stands in the grade 1 column.
+figures of the sign-off runs of release 1.6, built by `make signoff` from
+a clean build folder (run 30): the full-size block at both grades on its
+changed layout and the compact derivative at grade 1 on its own. A row
+that names another source takes its figure from there; where one figure
+serves both grades of the full size it stands in the grade 1 column.
 
 | Target | Limit | Full size, grade 1 | Full size, grade 2 | Compact, grade 1 | Source |
 |---|---|---|---|---|---|
 | Clock | 1,228.8 MHz; grade 2 1,351.68 MHz | 813.8 ps | 739.82 ps (goal `period_ns` <= 0.73982) | 813.8 ps | sign-off goals |
 | Outline | 3:2; compact at most 25,000 um2 | 212.22 x 141.48 um, 30,024.9 um2 | same | 193.59 x 129.06 um, 24,984.7 um2 (goal `die_area_um2`) | sign-off goals |
-| Logic power, workload at SS (total less SRAMs) | <= 17.4 mW; grade 2 <= 19.1 mW | 16.72 mW | 18.27 mW | 16.13 mW | sign-off goals, power |
+| Logic power, workload at SS (total less SRAMs) | <= 17.4 mW; grade 2 <= 19.1 mW | 16.73 mW | 18.27 mW | 16.13 mW | sign-off goals, power |
 | Setup, SS 0.63 V 100 C, 5% OCV, extracted | slack >= 0 | +89.7 ps | +15.8 ps | +18.1 ps | sign-off slack |
-| Hold, FF and SS | slack >= 0 | +7.9 ps (FF), +24.6 ps (SS), both grades | | +9.1 ps (FF), +25.6 ps (SS) | sign-off slack |
-| Shift mode at 10 ns | slack >= 0 | +97.2 ps setup, +7.9 ps hold | +23.2 ps setup (grade 2's `rst_n` bound) | +77.6 ps setup, +9.1 ps hold | sign-off slack |
-| Port budgets, skew at port registers | locked limits; 40.7 ps, grade 2 37.0 ps | pass, 13.7 ps | pass, 13.7 ps of 37.0 | pass, 9.4 ps | sign-off sdc, clocks |
+| Hold, FF and SS | slack >= 0 | +7.4 ps (FF), +24.6 ps (SS), both grades | | +9.0 ps (FF), +25.6 ps (SS) | sign-off slack |
+| Shift mode at 10 ns | slack >= 0 | +97.5 ps setup, +7.4 ps hold | +23.5 ps setup (grade 2's `rst_n` bound) | +78.8 ps setup, +9.0 ps hold | sign-off slack |
+| Port budgets, skew at port registers | locked limits; 40.7 ps, grade 2 37.0 ps | pass, 13.8 ps | pass, 13.8 ps of 37.0 | pass, 9.3 ps | sign-off sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | sign-off electrical |
 | Throughput at LANES = 4 | <= 480 cycles a solve | 434 | 434 (bench at 739.82 ps) | 434 | bench `test=workload` |
-| Instances | about 50,000 (limit 100,000) | 47,245 synthesized, 52,044 placed logic cells | same layout | 45,550 synthesized, 50,326 placed | sign-off size; `scripts/check_floorplan.tcl` |
+| Instances | about 50,000 (limit 100,000) | 47,504 synthesized from the patched RTL, 52,044 placed logic cells | same layout | 45,941 synthesized, 50,326 placed | sign-off size; `scripts/check_floorplan.tcl` |
 | Utilization less the keep-out (spec 7.1) | full 54 +- 4%, compact 66 +- 4% at the start | 54.1% at the start, 56.7% final | same | 65.9% at the start, 68.7% final | `scripts/check_floorplan.tcl` |
 | SLVT share | <= 35% of cells | 15.2% of 52,044 logic cells | same | 9.8% of 50,326 | `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | <= 2% | 1.30% VDD, 1.33% VSS | 1.43%, 1.45%; with the SRAMs 10% higher at most 1.57%, 1.60% (estimate) | 1.24%, 1.78% | sign-off ir; `make ir-estimate` |
+| Static IR drop per rail | <= 2% | 1.31% VDD, 1.33% VSS | 1.44%, 1.45%; with the SRAMs 10% higher at most 1.58%, 1.60% (estimate) | 1.24%, 1.78%; with the SRAMs 10% higher 1.37%, 1.95% (estimate, run 26) | sign-off ir; `make ir-estimate` |
 | DRC, LVS, routing, antennas | clean | clean on sign-off's windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
-| Whole-die DRC, flow's deck | no marker | markers only in stock rule classes, none fixed (run 20, 1.4's GDS, the same layout) | same | not run | `make drc-full` |
-| Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL | same | same | sign-off equiv, rtl; `make equiv-final` |
-| Keep-out, pins, macros, chains, slices | as planned | pass on the placed and final layout | same | pass (121-row keep-out, section 15.2 rules) | `scripts/check_floorplan.tcl` |
+| Whole-die DRC, flow's deck | no marker | DRC_FULL_1_6 | same | DRC_COMPACT_1_6 | `make drc-full` |
+| Equivalence of the final netlist | proved | to the synthesized patched netlist and to the patched RTL | same | same | sign-off equiv, rtl; `make metal-equiv` |
+| Change in metal only | no cell added, removed, moved or resized; base layers, pins, pin order and outline of 1.5 | 0 of each; 51 nets rerouted, 55,164 others byte-equal | same layout | 0 of each; 58 nets rerouted, 53,673 others byte-equal | sign-off frozen, size; `eco/compare_nets.py` |
+| Spares taken (plan 15 to 25) | from the islands of 1.3 | 23 (2 flops, 21 gates) over islands 15, 19, 20, 23 | same | 25 (2 flops, 23 gates) over seven islands | `make metal-spares` |
+| Touched paths, sign-off's extraction | slack >= 0 | +94.3 ps setup (SS), +19.0 ps hold (FF) | +20.4 ps setup, +19.0 ps hold | +30.6 ps setup, +17.2 ps hold | `make metal-touched` |
+| Keep-out, pins, macros, chains, slices | as planned | pass on the changed layout | same | pass (121-row keep-out, section 15.2 rules) | `scripts/check_floorplan.tcl` |
 | Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 24.2 um | same | 880 cells; 20.9 um | `scripts/check_floorplan.tcl` |
-| Abstract | keep-out free below M8 | pass, byte-equal to 1.4's | same | pass, `views/compact/ccal.lef` | `make check-lef`, sign-off rebuilt |
+| Abstract | keep-out free below M8; 1.6 byte-equal to 1.5 | pass, byte-equal to 1.5's (and 1.0's) | same | pass, byte-equal to 1.5's | `make check-lef`, `metal-views`, sign-off rebuilt |
 | Timing models, SS and FF, both modes | agree with the block | pass; they serve both grades | same | pass | `make check-models` |
-| Register mean clock insertion, SS / FF | full: within 10 ps of 166.2 / 107.9 ps; compact: SS at most 170.5 ps, spread at most 29.6 ps | 170.5 / 112.2 ps (spread 29.6 / 24.4 ps) | the same tree | 168.0 / 110.0 ps (spread 25.4 / 28.8 ps) | `make clock-tree` |
-| Clock cells | none | 881 SLVT buffers, 152 LVT gates | same | 1,113 buffers (1,017 SLVT), 152 gates (61 SLVT) | `make clock-tree` |
-| Hold buffers | none | 1,524 | same | 1,413 | `make power-breakdown` |
-| Control and status cones (spec 13.4) | >= 40 ps at the outline's build grade | 131.8 ps | 57.8 ps | 49.4 ps | `make cone-slack` |
+| Register mean clock insertion, SS / FF | full: within 10 ps of 166.2 / 107.9 ps; compact: SS at most 170.5 ps, spread at most 29.6 ps | 170.6 / 112.3 ps | the same tree | 168.1 / 110.0 ps (spread 25.4 / 28.8 ps) | `make clock-tree` |
+| Control and status cones (spec 13.4, 16.4) | a base layout >= 40 ps at its build grade; a changed layout >= 0 ps | 94.3 ps (1.5: 131.8 ps) | 20.4 ps (1.5: 57.8 ps) | 30.6 ps (1.5: 49.4 ps) | `make metal-own-cone-slack`, `metal-cones-compare` |
 | Every clock gate closes in the workload | none | 152 of 152 | | same RTL | `make gating-sim` |
 | Scan shift through every chain | 8 chains, within one flop | pass: chains 0 to 4 of 1,468, 5 to 7 of 1,467 | same | pass, same lengths | `make scan-sim-final` |
-| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass | | same RTL | `make reset-sim` |
-| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs, locked bench), 99.2% lines and 97.1% branches, 29/30 and 17/20 | pass at 739.82 ps | pass, 99.2% and 97.1%, 30/30 and 17/20 | sign-off function checks |
-| Faults of the own checks | each caught | 13 of 13 | judged in grade 1's run | 11 of 11 | sign-off faults |
+| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass, patched RTL | | same RTL | `make reset-sim` |
+| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs of the 1.6 bench), 99.2% lines and 97.2% branches, 29/30 and 17/20 | pass at 739.82 ps | pass, same figures | sign-off function checks |
+| Bench on the changed netlists, lost events | every run passes; no rise lost with `irq_clear_only` at 1 | 11 of 11 runs of the 1.6 bench and 11 of 1.5's; 0 of 42 rises lost (5 of 64 at 0) | same netlist | 11 and 11 of 11 | `make metal-bench-netlist`, `metal-bench-1-5-netlist` |
+| Mutants of the change | each caught | 9 of 9, the two of DR-73 among them | | same RTL | `make metal-mutants-clear` |
+| Faults of the own checks | each caught | 13 of 13 | judged in grade 1's run | 13 of 13 | sign-off faults |
 | Committed views | equal to the rebuilt ones | 9 of 9 (`views/`) | | 8 of 8 (`views/compact/`) | sign-off rebuilt |
-| Metal-only change rehearsed (spec 13.6, 15.6) | passes its sign-off with base layers frozen | SIGNOFF PASS at both grades on 1.4 (run 21) | | SIGNOFF PASS, 29 passed: 19 spares, 40 nets rerouted, base layers, pins, pin order and outline unchanged; touched paths +67.2 ps setup, +24.0 ps hold (run 25) | `signoff/ccal_rehearsal*.toml`, `signoff/ccal_compact_rehearsal.toml` |
+| Metal-only change rehearsed (spec 13.6, 15.6) | passes its sign-off with base layers frozen | SIGNOFF PASS at both grades on 1.4 (run 21) | | SIGNOFF PASS, 29 passed: 19 spares, 40 nets rerouted (run 25) | `signoff/ccal_rehearsal*.toml`, `signoff/ccal_compact_rehearsal.toml` |
+
+## Release 1.6
+
+Release 1.6 lets the radio controller clear error flags by name
+(interface, sections 3.2, 5 and 5.1; specification, section 16). A control
+packet's `error_clear` (bits 45:42) clears the flags that it names at the
+edge at which its values act, as `sts_irq_clear` clears them, and
+`irq_clear_only` (bit 46) keeps `sts_irq_clear` from the flags. With the
+controller's sequence of interface section 5.1, the bench's workload
+records every one of 42 flag rises, where the sequence of 1.5 loses 5 of
+64. Both chips hold the 1.5 abstracts with their base layers released, so
+the change is made in metal alone on each outline's spare islands: one
+functional RTL patch, a `spare_used` patch per outline, and model and
+bench patches, all applied to copies. The spares left after it are listed
+below (runs 27 and 28).
+
+| Kind | Full size, left of 80 or 160 | Compact |
+|---|---|---|
+| Flops | 78 (none in island 15) | 78 |
+| NAND2 | 158 | 157 |
+| NOR2 | 147 (none in islands 15, 20, 23) | 146 (none in 13, 19, 23) |
+| Inverters | 75 (none in 20, 23) | 75 (none in 19, 23) |
+| AOI22, OAI22 | 80, 79 | 80, 79 |
+| XOR2, XNOR2, repair buffers, hold cells | 40 each | 40 each |
+
+The path from `sts_irq_clear` to `sts_irq` took no new cell. The flags'
+clear now passes two spare gates, which leaves the cones 20.4 ps at grade 2
+on the full size and 30.6 ps on the compact for the next change.
 
 ## Compact derivative
 
@@ -160,6 +200,10 @@ its touched paths keep +74.1 ps of setup at grade 2, and the project's
 equivalence script proved the changed netlist equal to the patched RTL
 (run 21).
 
+Release 1.6 is the first released change made this way, on both outlines
+(`METAL_CHANGE=clear`, the default, in `eco/change_clear.mk`; the
+rehearsals are `METAL_CHANGE=rehearsal`).
+
 The whole-die deck's LIG.LISD.S.7 and V0.S.1 markers inside the islands
 all lie within the islands' tie cells, 4 and 1 on each `TIEHIx1` and
 `TIELOx1` wherever it stands, as on every tie cell outside them (`make
@@ -201,30 +245,41 @@ about twice.
 
 ## Status
 
-Release 1.5 is commit b3cee06. A clean `make signoff` at 9c02763 built
-both outlines side by side from an empty build folder and ran the three
-configurations, at most two at a time, in 52.4 minutes (run 24):
-`signoff/ccal.toml` and `signoff/ccal_grade2.toml` on the full size, whose
-final DEF and netlist equal 1.4's (`eco/release_1_4.sha256`), and
-`signoff/ccal_compact.toml` on the derivative (`eco/compact_1_5.sha256`),
-each ending in SIGNOFF PASS with its goals met and the lock passing, and
-every own check of both outlines passed. `signoff run ... --release`
-passed for each on that build after the recorded run, and `.ci/run` passed
-in a fresh clone with an empty HOME (run 24). The derivative's rehearsal
-of a metal-only change is in run 25. `signoff/pending` is empty;
-`tb/pending` lists mutant 104.
-
-The full-size figures are those of 1.4 (run 19): the same layout.
+Release 1.6 is commit RELEASE_COMMIT. A clean `make signoff` in a fresh
+clone at BUILD_COMMIT rebuilt both 1.5 layouts side by side from an empty
+build folder, matched each to its digests (`eco/release_1_4.sha256`,
+`eco/compact_1_5.sha256`), made both changes in metal and ran the three
+configurations of 1.6, at most two at a time, in MAKE_MINUTES minutes (run
+30): `signoff/ccal_clear.toml` and `signoff/ccal_clear_grade2.toml` on the
+full size and `signoff/ccal_compact_clear.toml` on the compact, each
+ending in SIGNOFF PASS with its goals met, base layers, pins, pin order and
+outline unchanged and the lock passing, and every own check of both
+outlines passed on its changed layout. `signoff run ... --release` passed
+for each on that build after the recorded run, and `.ci/run` passed in a
+fresh clone with an empty HOME in CI_MINUTES minutes (run 30). The
+configurations of 1.5 and the rehearsals were not run for 1.6; they run by
+name on the 1.5 build. `signoff/pending` is empty; `tb/pending` lists
+mutant 104.
 
 Open or weak:
 
+- Release 1.6 leaves the cones 20.4 ps at grade 2 on the full size (30.6
+  ps on the compact), under the 40 ps bar of a base layout, which binds
+  no changed layout; the next change on the flags' clear has that room.
+- The metal-only mapper checks a change on random patterns, which can miss
+  a rare case: the compact's first mapping left the interrupt blind to an
+  event of flag 1 at its clearing edge, which only the bench on the
+  changed netlist found (run 28). The equivalence checks and the bench on
+  the changed netlists are what catch such a case.
+- The compact change takes 25 spares over seven islands, at the top of the
+  plan's range, and 21 and 23 gates against the planned 10 to 20.
 - Compact derivative: setup at SS is +18.1 ps, the Vt recovery's margin;
-  the drop on VSS is 1.78 % of 2 %, at a hold buffer by the row ends
-  beside the capture pair; the lanes' products-to-accumulator family keeps
-  its capture 25 ps ahead of its launch, since its thirteen gates cannot
-  share one leaf; the whole-die DRC deck was not run on its GDS; its tree
-  figures are within 2.5 and 4.2 ps of their bounds on sign-off's
-  extraction.
+  the drop on VSS is 1.78 % of 2 %, 1.95 % with the SRAMs 10 % higher, from
+  120 rails beside the capture pair with no stack under the overhanging
+  VSS strap, not fixed (run 26); the lanes' products-to-accumulator family
+  keeps its capture 25 ps ahead of its launch, since its thirteen gates
+  cannot share one leaf; its tree figures are within 2.4 and 4.3 ps of
+  their bounds on sign-off's extraction.
 - The compact floorplan was chosen from two arrangements; a third
   (shorter sliced columns) was not built, since the first closed.
 - Grade 2's setup margin is +15.8 ps at SS. Vt and drive closed it; no
@@ -236,8 +291,9 @@ Open or weak:
   after the capture at SS with derates (DR-39).
 - The farthest register from a spare island is 24.2 um, against about
   20 um planned and 22.8 um in 1.3; the check is at 25 um.
-- Hold at FF is +7.9 ps, the same at both grades, and flat timing of the
-  block in a chip loses 4 to 6 ps of it (integration notes, section 4).
+- Hold at FF is +7.4 ps on the full size after the change (+7.9 ps on
+  1.5), the same at both grades, and flat timing of the block in a chip
+  loses 4 to 6 ps of it (integration notes, section 4).
 - Repair of a metal-only change with spare buffers is weak: the SLVT buffer
   helps only in the island of the gate that it serves. Hold misses on scan
   paths through a rerouted net have no spare pin and are only reported.
@@ -252,8 +308,8 @@ Open or weak:
 - Mutants 96, 104 and 108 survive the bench's mutant run, and mutant 5 (a
   gate held open) is caught only by the gate monitor (`make gating-sim`);
   `tb/README.rst`, section 3.
-- The bench predicts flags 2 and 3 and their interrupts edge by edge, but
-  takes flags 0 and 1 from the block and checks only their interrupts.
+- The bench of 1.5 takes flags 0 and 1 from the block; the bench of 1.6,
+  a patch applied to a copy, predicts them from the beats that it sends.
 - The timing models ask up to 15 ps (SS) more hold of `s_axis_tdata` than
   the block needs (integration notes, section 2).
 - The SRAMs have typical-only timing views and no layout, so the power and
@@ -279,11 +335,11 @@ which selects the outline's settings file and build folder
 
 | Command | Result |
 |---|---|
-| `make ci` | The checks of every landing, with the bench and early sign-off at both grades and the compact outline through placement with its early sign-off and floorplan checks (22.6 minutes in run 24, over the 20-minute aim); `.ci/run` installs what it needs and calls it |
+| `make ci` | The checks of every landing in three groups side by side on 8, 3 and 3 threads: the full size through placement with its early sign-off at both grades and its floorplan, scan, reset, gating and equivalence checks; the compact outline through placement with its early sign-off and floorplan checks; the model tests, the bench, coverage and mutants at both grades, and release 1.6's model tests, bench and mutants on the patched copy with its bench as sign-off runs it (CI_MINUTES minutes in run 30); `.ci/run` installs what it needs and calls it |
 | `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
 | `make views` | Hand-off views in the build folder's `views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` (full size) and `views/compact/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |
-| `make signoff` | Clean rebuild of both outlines side by side with their views, the three sign-off runs at most two at a time (`signoff/ccal.toml` and `signoff/ccal_compact.toml` with their fault entries, `signoff/ccal_grade2.toml`), each in its own folder under `build/signoff`, and the own checks of both outlines (52.4 minutes in run 24) |
+| `make signoff` | Release 1.6 from clean build folders: both 1.5 layouts side by side with their views, each checked against its digests and changed in metal (`make change`), the three configurations of 1.6 at most two at a time (`signoff/ccal_clear.toml` and `signoff/ccal_compact_clear.toml` with their fault entries and rebuilt views, `signoff/ccal_clear_grade2.toml`), each in its own folder under `build/signoff`, then each outline's own checks on its changed layout with the bench on its netlist, and the change's RTL simulations and mutants (MAKE_MINUTES minutes in run 30) |
 | `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `cone-slack`, `power-breakdown`, `ir-estimate`, `gating-sim`, `hold-buffers` | The project's own checks, against the outline's own figures; each has a `-bad` or failing-input demonstration, and `check-outline-bad` shows the outline settings' faults |
 | `make path-families` | Clock arrival, skew, shared-path credit and slack of the critical path families at SS and FF, at each grade of the outline |
 | `make trial-picture` | The placed layout with the global router's congested cells and the sliced registers, for floorplan trials |
@@ -292,8 +348,11 @@ which selects the outline's settings file and build folder
 | `make drc-full` | The flow's KLayout deck over the whole die of the final GDS |
 | `make drc-pairs` | The cells and row neighbours at the markers of `make drc-full` (LIG.LISD.S.7 and V0.S.1 unless `DRC_PAIRS_RULES` names others), by master, pair and gap, inside the spare islands and outside; `drc-pairs-bad` is its failing-input demonstration |
 | `make mutant-proofs` | The equivalence proof of mutant 96, and mutants 90 and 108 shown caught |
-| `make metal-release` | The release layout rebuilt in `build/metal/base` on 8 threads, whose final DEF and netlist must match `eco/release_1_4.sha256`; `make metal-digests` writes that file from a release build. With `OUTLINE=compact` the folder is `build/metal_compact` and the digests `eco/compact_1_5.sha256` |
+| `make metal-release` | The base layout rebuilt and held to the outline's digests: for release 1.6 (`METAL_CHANGE=clear`) the outline's own build (`build/ccal`, `build/ccal_compact`) and `eco/release_1_4.sha256` or `eco/compact_1_5.sha256`; for the rehearsals (`METAL_CHANGE=rehearsal`) `build/metal/base` or `build/metal_compact/base`; `make metal-digests` writes the digests from a release build |
 | `make metal-map` | The logic side of a metal-only change: the patches of `eco/` on a copy of `rtl/` and `tb/`, synthesis, changed cones, spares chosen and the edit list; `metal-bench` runs the bench on the patched RTL |
+| `make metal-views`, `metal-design` | The views of the changed layout in the change's folder (`build/ccal_clear/views`), the abstract held byte-equal to the release's; the design files of the patched copy |
+| `make metal-own-checks`, `metal-own-CHECK` | Every own check of the outline, or one, on the changed layout, its views, the patched copy and the change's sign-off folders, with the cones at 0 ps; then `metal-equiv`, `metal-cones-compare` (each cone path on the release and the change), `metal-touched` (touched paths and the `sts_irq_clear` paths at SS and FF at each grade) and `metal-spares` (spares taken and left) |
+| `make metal-model`, `metal-bench`, `metal-bench-netlist`, `metal-bench-1-5`, `metal-bench-1-5-netlist`, `metal-mutants-clear` | The change's model tests; its bench on the patched RTL and on the changed netlist; the 1.5 bench on both; its nine mutants, each of which must fail its runs |
 | `make metal-change metal-final METAL_EDITS=LIST` | A metal-only change on the rebuilt release (see below), ending as flow variant `metal` with its own final DEF, netlist, SPEF and GDS; `make metal-trial` runs a small trial list |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the model; the nine cases that the bench reads are locked at release 1.1, and sign-off's lock check fails if they change |
 
@@ -330,12 +389,21 @@ equivalence script on the change's final netlist against the patched RTL,
 with each spare flop that carries a new register named after it, because
 the checker pairs registers by name before behaviour.
 
-Each outline has its own spare grid, so the metal flow takes its build
-folder, digests, RTL patch and design files from the outline's settings
-(`OUTLINE_METAL_*` in `flow/outline_*.mk`), and every `metal-*` target
-runs on the compact derivative with `OUTLINE=compact`. The derivative's
-rehearsal is `eco/compact_rehearsal_rtl.patch` with the shared bench
-patch, signed off at grade 1 by `signoff/ccal_compact_rehearsal.toml`.
+Each outline has its own spare grid, so the metal flow takes its digests
+and design files from the outline's settings (`OUTLINE_METAL_*` in
+`flow/outline_*.mk`), and every `metal-*` target runs on the compact
+derivative with `OUTLINE=compact`. The change's own settings
+(`METAL_CHANGE`, `eco/change_clear.mk` or `eco/change_rehearsal.mk`) give
+its folders, patches, kept port paths, runs and sign-off configurations.
+Release 1.6 builds in `build/ccal_clear` and `build/ccal_compact_clear`,
+its changed layouts being the flow variant `clear` of each outline's own
+build, and is signed off by `signoff/ccal_clear.toml`,
+`ccal_clear_grade2.toml` and `ccal_compact_clear.toml`. The rehearsals
+are `eco/rehearsal_rtl.patch` and `eco/compact_rehearsal_rtl.patch` with
+their bench patch, signed off by `signoff/ccal_rehearsal*.toml` and
+`signoff/ccal_compact_rehearsal.toml`. `make metal-map-bad`,
+`metal-touched-bad` and `metal-spares-bad` show the mapping, the touched
+path report and the spares report failing on a faulty input.
 
 `make metal-base-check-bad`, `metal-edit-bad`, `metal-splice-bad` and
 `metal-compare-bad` show each check failing on a faulty input. No entry
@@ -353,10 +421,10 @@ must stop on a negative slack of the round kept.
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | RTL, one module per file; `rtl/models` holds the SRAM simulation models |
 | `model/` | Bit-exact reference model and the case generator |
-| `tb/`, `tests/` | Top-level testbench (locked at release 1.1) and its pending list, model tests, generated cases, scan and reset benches, gate monitor, faults, mutant patches |
+| `tb/`, `tests/` | Top-level testbench (locked at release 1.1; the bench of 1.6 is a patch in `eco/`) and its pending list, model tests, generated cases, scan and reset benches, gate monitor, faults, mutant patches |
 | `constraints/` | One SDC per mode |
 | `flow/`, `scripts/` | Flow settings, layout scripts, own checks |
-| `eco/` | The repair round and the Vt recovery on the routed layout; the metal-only change flow and the release digests |
+| `eco/` | The repair round and the Vt recovery on the routed layout; the metal-only change flow, the release digests, and the patches and settings of release 1.6 and of the rehearsals |
 | `tools/` | Tool commands, synthesis script and versions |
 | `signoff/` | Sign-off configuration, locked limits, open items; the configuration of a metal-only change |
 | `runs/` | Run table, run records and the recorded sign-off figures |

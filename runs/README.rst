@@ -71,6 +71,9 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 24   1.5 compact          +18.1     0     +9.1     0 (1,497)   0 / 0      8,762         68.7
 25   compact metal-only   +18.1     0     +9.4     --          0 / 0      8,762         68.7
 26   compact DRC, drop    --        --    --       --          record     --            --
+27   1.6 full, g. 1 [#]_  +89.7     0     +7.4     --          0 / 0      8,947         56.7
+27   1.6 full, g. 2       +15.8     0     +7.4     --          0 / 0      8,947         56.7
+28   1.6 compact          +18.1     0     +9.0     --          0 / 0      8,762         68.7
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -93,6 +96,9 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
    their figures are in the run record.
 .. [#] Trial l of the record, whose sign-off failed the drop on VSS
    (2.97 %); the other trials ran on the flow's extraction only.
+.. [#] The changes in metal of release 1.6, 51 and 58 nets routed in a
+   copy with every other net frozen; the earlier mappings ran on the
+   flow's extraction and are in the records.
 
 3 Records
 =========
@@ -155,4 +161,9 @@ run25_metal_compact.rst         Metal-only change rehearsed on the compact
                                 derivative (DR-64)
 run26_drc_ir_compact.rst        Whole-die DRC and the VSS drop of the compact
                                 derivative, its drop bound (DR-66, DR-67)
+run27_clear_full.rst            Release 1.6 made in metal on the full size:
+                                mapping, spares, touched paths, cones (DR-71,
+                                DR-72, DR-75)
+run28_clear_compact.rst         Release 1.6 made in metal on the compact: the
+                                missed flag 1 case, spares, touched paths
 ==============================  ==================================================

@@ -314,6 +314,12 @@ OWN_CHECKS_compact = check-floorplan check-floorplan-final scan-sim-final check-
 OWN_CHECKS        ?= $(OWN_CHECKS_$(OUTLINE))
 SIGNOFF_ARGS      ?=
 SIGNOFF_JOBS      ?= 2
+
+# Threads of each sign-off run. Left to itself a run takes every core,
+# and the faults of release 1.6's configuration then ran eleven copies
+# of the block side by side beside the other run, which the kernel ended
+# for memory (run 30).
+SIGNOFF_THREADS   ?= 7
 OUTLINES           = full compact
 RELEASE_LOGS       = $(ROOT)/build
 
@@ -367,7 +373,7 @@ signoff:
 	    done; \
 	    [ $$status = 0 ] || exit 1; \
 	    printf '%s\n' $(signoff_configs) | xargs -P $(SIGNOFF_JOBS) -I {} sh -c \
-	        '$(signoff_env) signoff run signoff/{}.toml $(SIGNOFF_ARGS) > $(RELEASE_LOGS)/signoff_{}.log 2>&1; \
+	        '$(signoff_env) signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(RELEASE_LOGS)/signoff_{}.log 2>&1; \
 	         echo $$? > $(RELEASE_LOGS)/signoff_{}.status'; \
 	    for config in $(signoff_configs); do \
 	        cat $(RELEASE_LOGS)/signoff_$$config.log; \

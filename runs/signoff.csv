@@ -14,6 +14,36 @@ ccal,setup_slack_ns,0.089733
 ccal,synth_cells,47245
 ccal,timed_endpoints,48354
 ccal,wire_length_um,437124
+ccal_clear,bench_solve_cycles,434
+ccal_clear,cell_area_um2,8947.44
+ccal_clear,core_area_um2,23223.7
+ccal_clear,die_area_um2,30024.9
+ccal_clear,excepted_endpoints,16
+ccal_clear,exceptions,6
+ccal_clear,hold_slack_ns,0.007412
+ccal_clear,logic_power_mw,16.7278
+ccal_clear,max_delays_ns,0.8138
+ccal_clear,period_ns,0.8138
+ccal_clear,power_mw,54.358
+ccal_clear,setup_slack_ns,0.089735
+ccal_clear,synth_cells,47504
+ccal_clear,timed_endpoints,48358
+ccal_clear,wire_length_um,437803
+ccal_clear_grade2,bench_solve_cycles,434
+ccal_clear_grade2,cell_area_um2,8947.44
+ccal_clear_grade2,core_area_um2,23223.7
+ccal_clear_grade2,die_area_um2,30024.9
+ccal_clear_grade2,excepted_endpoints,16
+ccal_clear_grade2,exceptions,6
+ccal_clear_grade2,hold_slack_ns,0.007412
+ccal_clear_grade2,logic_power_mw,18.2742
+ccal_clear_grade2,max_delays_ns,0.73982
+ccal_clear_grade2,period_ns,0.73982
+ccal_clear_grade2,power_mw,57.8901
+ccal_clear_grade2,setup_slack_ns,0.015755
+ccal_clear_grade2,synth_cells,47504
+ccal_clear_grade2,timed_endpoints,48358
+ccal_clear_grade2,wire_length_um,437803
 ccal_compact,bench_solve_cycles,434
 ccal_compact,cell_area_um2,8761.5
 ccal_compact,core_area_um2,21616.7
@@ -29,6 +59,21 @@ ccal_compact,setup_slack_ns,0.018101
 ccal_compact,synth_cells,45550
 ccal_compact,timed_endpoints,48354
 ccal_compact,wire_length_um,419946
+ccal_compact_clear,bench_solve_cycles,434
+ccal_compact_clear,cell_area_um2,8761.5
+ccal_compact_clear,core_area_um2,21616.7
+ccal_compact_clear,die_area_um2,24984.7
+ccal_compact_clear,excepted_endpoints,16
+ccal_compact_clear,exceptions,6
+ccal_compact_clear,hold_slack_ns,0.009041
+ccal_compact_clear,logic_power_mw,16.1317
+ccal_compact_clear,max_delays_ns,0.8138
+ccal_compact_clear,period_ns,0.8138
+ccal_compact_clear,power_mw,53.758
+ccal_compact_clear,setup_slack_ns,0.0181
+ccal_compact_clear,synth_cells,45941
+ccal_compact_clear,timed_endpoints,48358
+ccal_compact_clear,wire_length_um,420745
 ccal_compact_rehearsal,bench_solve_cycles,434
 ccal_compact_rehearsal,cell_area_um2,8761.5
 ccal_compact_rehearsal,core_area_um2,21616.7

@@ -6,10 +6,126 @@
 Organettor-CCAL release notes
 ==============================
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Release
+-----------
+
+Organettor-CCAL 1.6 lets the radio controller clear error flags by name,
+as the block's first released metal-only change, on the full-size layout
+of 1.4 and 1.5 and on the compact layout of 1.5. Two control packet
+fields are added (interface, sections 3.2, 5 and 5.1):
+
+=======  ==================  =======  ================================================
+Bits     Field               Reset    Meaning
+=======  ==================  =======  ================================================
+45:42    ``error_clear``     --       Bit i at 1 clears error flag i at the edge at
+                                      which the packet's values act
+46       ``irq_clear_only``  0        At 1, ``sts_irq_clear`` clears ``sts_irq``
+                                      alone and leaves every flag
+=======  ==================  =======  ================================================
+
+With bits 46:42 at 0 in every control packet the block is that of 1.5,
+cycle for cycle. Releases 1.0 to 1.5 ignored these bits, so a source that
+wrote anything there sees a change from 1.6 on. Release 1.6 is commit
+568dc22. ``make signoff`` rebuilt both 1.5 layouts from an empty
+build folder, checked each against its digests, made both changes and
+signed them off in three configurations on that build (run 30). The
+change is described in the specification, section 16.
+
+1.2 Which views each chip takes again
+-------------------------------------
+
+Each chip keeps its abstract, which is byte-equal to 1.5's, and its pin
+table, so neither floorplan changes. Both take the views listed below
+again.
+
+=============================  ===============================  ===============================
+View                           Full size (chips of 1.4)         Compact (cost-reduced chip)
+=============================  ===============================  ===============================
+GDS, netlist, parasitics       ``build/ccal_clear/views/``      ``build/ccal_compact_clear/views/``
+Timing models                  ``views/ccal_{ss,ff}_*.lib``      ``views/compact/ccal_{ss,ff}_*.lib``
+Constraints                    ``views/ccal_*.sdc``             ``views/compact/ccal_*.sdc``
+Chain description              ``views/ccal_chains.txt``        ``views/compact/ccal_chains.txt``
+=============================  ===============================  ===============================
+
+The models move in the checks of ``sts_irq_clear`` and the
+clock-to-output of ``sts_error``, by up to a few tens of ps (integration
+notes, section 11). The constraints differ only in the register that each
+port budget is referred to, at the register mean as before. The chains
+hold the same flops in the same order, and only the netlist's digest in
+the description is new. The spare flops that the change takes were
+already on the chains.
+
+1.3 Spares and margins left
+---------------------------
+
+The two patched copies of the RTL differ only in the ``spare_used``
+entries, since the two spare grids give different islands. The spares
+that each change takes and those left are listed below (runs 27 and 28).
+
+=====================  ===========================  ===========================
+Figure                 Full size                    Compact
+=====================  ===========================  ===========================
+Spares taken           23 (2 flops, 21 gates)       25 (2 flops, 23 gates)
+Islands                15, 19, 20, 23               11, 13, 14, 15, 19, 20, 23
+Left                   78 flops, 158 NAND2, 147     78 flops, 157 NAND2, 146
+                       NOR2, 75 INV, 80 AOI22, 79   NOR2, 75 INV, 80 AOI22, 79
+                       OAI22, 40 each of XOR2,      OAI22, 40 each of XOR2,
+                       XNOR2, buffer, hold cell     XNOR2, buffer, hold cell
+Touched setup, SS      +94.3 ps (grade 1),          +30.6 ps
+                       +20.4 ps (grade 2)
+Touched hold, FF       +19.0 ps                     +17.2 ps
+Cones, 0 ps bar        +20.4 ps at grade 2          +30.6 ps
+=====================  ===========================  ===========================
+
+The next change on the flags' clear has about 20 ps at grade 2 on the full
+size. The path from ``sts_irq_clear`` to ``sts_irq`` took no new cell and
+keeps 48.8 ps at grade 2.
+
+1.4 Changes
+-----------
+
+* The metal-only flow takes the change's settings (``METAL_CHANGE``,
+  ``eco/change_clear.mk`` or ``eco/change_rehearsal.mk``), and the change
+  of 1.6 is made on each outline's own release build.
+* The mapper keeps a named port path free of new cells, fixes changed
+  registers together where one base cell feeds several, and gives late
+  inputs to the synthesis of the cone on spare gates (specification,
+  16.3).
+* The bench of 1.6 predicts flags 0 and 1 from the beats that it sends
+  and plays its cases inside four of the twelve runs; the 1.5 bench is
+  also played on the change.
+* ``make ir-estimate`` serves the compact outline from its own sign-off,
+  and ``make ci`` runs its three groups side by side.
+
+1.5 Sign-off
+------------
+
+``make signoff`` ran ``signoff/ccal_clear.toml``,
+``signoff/ccal_clear_grade2.toml`` and ``signoff/ccal_compact_clear.toml``
+on the changed layouts, each in its own folder, with every own check of
+both outlines on its changed layout (run 30). The configurations of 1.5
+and the rehearsals were not run in it; they are run by name.
+
+1.6 Known limitations
+---------------------
+
+The limitations of 1.5 (section 2.5) stand, with the following changes.
+
+* The cones keep 20.4 ps at grade 2 on the full size after the change,
+  against the 40 ps bar of a base layout.
+* The compact outline's change takes 25 spares over seven islands, at the
+  top of the plan's range.
+* A case that the mapper's random patterns do not reach is checked only
+  by the bench on the changed netlist and by the equivalence checks; the
+  compact's first mapping missed one and the bench found it (run 28).
+
+2 Release 1.5
+=============
+
+2.1 Release
 -----------
 
 Organettor-CCAL 1.5 adds a compact derivative of the ``ccal`` hard macro
@@ -22,7 +138,7 @@ its views are those of 1.4. Release 1.5 is commit b3cee06. It was built by
 in its three configurations on that build (run 24). The derivative is
 described in the specification, section 15.
 
-1.2 Which views each chip takes
+2.2 Which views each chip takes
 -------------------------------
 
 The two outlines are listed below with the views that each chip takes.
@@ -66,7 +182,7 @@ Placed logic cells, SLVT share             52,044,      50,326,
                                            15.2%        9.8%
 =========================================  ===========  ===========
 
-1.3 Changes
+2.3 Changes
 -----------
 
 * One make variable, ``OUTLINE`` (``full`` or ``compact``), selects the
@@ -86,7 +202,7 @@ Placed logic cells, SLVT share             52,044,      50,326,
   tree buffers move only to a strap wholly over their row piece. The
   full-size block rebuilds to the 1.4 digests.
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 ``make signoff`` built both outlines from an empty build folder and ran
@@ -95,10 +211,10 @@ Placed logic cells, SLVT share             52,044,      50,326,
 check of both outlines (run 24). The figures are in the README and in
 run 24.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
-The limitations of 1.4 (section 2.6) stand for both outlines, with the
+The limitations of 1.4 (section 3.6) stand for both outlines, with the
 following for the derivative.
 
 * Setup at SS is +18.1 ps, the Vt recovery's 20 ps on the flow's
@@ -111,10 +227,10 @@ following for the derivative.
 * The rehearsal of a metal-only change was made on the derivative's own
   grid; the full-size patch does not apply to it.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Organettor-CCAL 1.4 is a new layout of the ``ccal`` hard macro from
@@ -128,7 +244,7 @@ grades on that build, and the release runs of both sign-off configurations
 and the continuous-integration run passed at that commit (run 19). The
 changes are described in the specification, section 14.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 * The constraints take the clock period from ``CCAL_PERIOD`` (grade 1 by
@@ -146,7 +262,7 @@ changes are described in the specification, section 14.
   739.82 ps.
 * The RTL, the bench and the spare islands are those of 1.3.
 
-2.3 What the chip must take
+3.3 What the chip must take
 ---------------------------
 
 The views are listed below against those of 1.3.
@@ -197,7 +313,7 @@ Sign-off's static drop is 1.30 % on VDD and 1.33 % on VSS at grade 1 and
 figures for 1,228.8 MHz. With the SRAMs 10 % higher at grade 2 the drop is
 at most 1.57 % and 1.60 % (an estimate, specification, section 14.5).
 
-2.4 Slack kept for metal-only changes
+3.4 Slack kept for metal-only changes
 -------------------------------------
 
 The control, status and interrupt cones have 57.8 ps of setup at grade 2
@@ -212,7 +328,7 @@ The rehearsal of 1.3's change on the 1.4 layout and its figures are in run
 release, no cell added, removed, moved or resized, SIGNOFF PASS at both
 grades, and +74.1 ps of setup on the touched paths at grade 2.
 
-2.5 Sign-off
+3.5 Sign-off
 ------------
 
 The clean ``make signoff`` at 6f241d5 (same build inputs as a6813e5) ran
@@ -231,10 +347,10 @@ on that build. Grade 1's goal ``logic_power_mw`` reads 16.723 mW (at most
 17.4); grade 2's reads 18.269 mW (at most 19.1) with ``period_ns`` 0.73982.
 The other figures are in the README and in run 19.
 
-2.6 Known limitations
+3.6 Known limitations
 ---------------------
 
-The limitations of 1.3 (section 3.6) stand, with the following changes.
+The limitations of 1.3 (section 4.6) stand, with the following changes.
 
 * Setup at grade 2 is +15.8 ps at SS; at grade 1 it is +89.7 ps. Hold at
   FF is +7.9 ps at both grades.
@@ -246,10 +362,10 @@ The limitations of 1.3 (section 3.6) stand, with the following changes.
 * The whole-die DRC markers of LIG.LISD.S.7 and V0.S.1 in the spare
   islands lie in the islands' tie cells, as on every tie cell (run 20).
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Organettor-CCAL 1.3 is a new layout of the ``ccal`` hard macro from
@@ -263,7 +379,7 @@ signoff`` from an empty build folder, and the release run of the sign-off
 and the continuous-integration run passed at that commit (run 16). The
 changes are described in the specification, section 13.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 * 40 spare islands ``u_spare[0]`` to ``u_spare[39]``, 880 cells (1.7 % of
@@ -282,7 +398,7 @@ changes are described in the specification, section 13.
   1.2). Clock-tree buffers stand within half a strap pitch of an M9 ground
   strap.
 
-3.3 What the chip must take
+4.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -324,7 +440,7 @@ Block with the SRAMs at the                32.92 mW  32.84 mW
 specification's figures alone
 =========================================  ========  ========
 
-3.4 Metal-only changes
+4.4 Metal-only changes
 ----------------------
 
 A change after the chip's base layers are released is requested as a
@@ -360,7 +476,7 @@ Own checks                             bench, scan shift, reset and island-site
                                        check pass
 =====================================  ==============================================
 
-3.5 Sign-off
+4.5 Sign-off
 ------------
 
 The release run at d7a1628, on the build of the clean ``make signoff`` at
@@ -383,10 +499,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.844 mW. Setup is
 +14.7 ps at SS and hold +7.3 ps at FF. The other figures are given in the
 README and in run 16 (``runs/run16_release_1_3.rst``).
 
-3.6 Known limitations
+4.6 Known limitations
 ---------------------
 
-The limitations of 1.2 (section 4.5) stand, with the following changes.
+The limitations of 1.2 (section 5.5) stand, with the following changes.
 
 * Setup slack at SS is +14.7 ps (+17.7 ps in 1.2) and hold at FF +7.3 ps
   (+9.7 ps). The worst family loses its margin mostly in the gated tree
@@ -401,10 +517,10 @@ The limitations of 1.2 (section 4.5) stand, with the following changes.
   in the rules found on 1.1; LIG.LISD.S.7 and V0.S.1 have more, many of
   them in the spare islands, and none was fixed (run 16).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Organettor-CCAL 1.2 is a new layout of the ``ccal`` hard macro from
@@ -418,7 +534,7 @@ from an empty build folder, and the release run of the sign-off and the
 continuous-integration run passed at that commit (run 14). The changes are
 described in the specification, section 12.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 * 152 clock gates in place of 82. The lanes' product pipeline and read
@@ -437,7 +553,7 @@ described in the specification, section 12.
   registers of the lanes keep their names, and the slicing script is
   unchanged.
 
-4.3 What the chip must take
+5.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -477,7 +593,7 @@ Block with the SRAMs at the                37.55 mW  32.92 mW
 specification's figures alone
 =========================================  ========  ========
 
-4.4 Sign-off
+5.4 Sign-off
 ------------
 
 The release run at aa5823d, on the build of the clean ``make signoff`` at
@@ -500,10 +616,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.921 mW. Setup is
 +17.7 ps at SS and hold +9.7 ps at FF. The other figures are given in the
 README and in run 14 (``runs/run14_release_1_2.rst``).
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
-The limitations of 1.1 (section 5.6) stand, with the following changes.
+The limitations of 1.1 (section 6.6) stand, with the following changes.
 
 * Setup slack at SS is +17.7 ps (+28.6 ps in 1.1), because the Vt recovery
   spends the slack above 10 ps on paths through swapped cells. Hold at FF
@@ -515,10 +631,10 @@ The limitations of 1.1 (section 5.6) stand, with the following changes.
   gate monitor (``make gating-sim``), not by the bench. Mutants 96, 104 and
   108 survive as before (``tb/README.rst``).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Organettor-CCAL 1.1 adds one control field, ``irq_error_mask``, to the
@@ -532,7 +648,7 @@ sign-off and the continuous-integration run passed at 60d72c0 (run 11). The port
 in the Organettor-CCAL interface document, and the ECO in the
 specification, section 11.
 
-5.2 Change at the ports
+6.2 Change at the ports
 -----------------------
 
 Control packet bits 37:34 are ``irq_error_mask`` (reset 4'b0000). Bit i at 1
@@ -543,7 +659,7 @@ source that leaves them at 0 sees the block of 1.0, cycle for cycle. A
 source that wrote anything else there now masks those flags' interrupts,
 and must write 0 to keep the 1.0 behaviour.
 
-5.3 ECO
+6.3 ECO
 -------
 
 The 1.0 layout is rebuilt from its frozen RTL and scripts and must match
@@ -568,10 +684,10 @@ Nets rerouted                288    The patch's nets and the neighbours that the
 Each mask register joins a different chain among 1 to 7, so chains 0 to 4
 now hold 1,458 flops and chains 5 to 7 hold 1,457.
 
-5.4 Hand-off views
+6.4 Hand-off views
 ------------------
 
-The views of 1.1 are built and checked as those of 1.0 (section 5.2). The
+The views of 1.1 are built and checked as those of 1.0 (section 6.2). The
 table below says which changed.
 
 =========================  ========================  ===============================================
@@ -590,7 +706,7 @@ View                       Against 1.0               What the chip must do
                            inverting
 =========================  ========================  ===============================================
 
-5.5 Sign-off
+6.5 Sign-off
 ------------
 
 The sign-off of release 1.1 reads the ECO layout, the resynthesized netlist
@@ -611,10 +727,10 @@ Setup (+28.6 ps at SS) and hold (+9.1 ps at FF, +27.0 ps at SS) equal those
 of 1.0. The other figures of both releases are given in the README and in
 run 11 (``runs/run11_release_1_1.rst``).
 
-5.6 Known limitations
+6.6 Known limitations
 ---------------------
 
-The limitations of 1.0 (section 6.4) stand, with the following changes.
+The limitations of 1.0 (section 7.4) stand, with the following changes.
 
 * The flow's KLayout deck was run over the whole die section by section,
   every section to its end, on the GDS of both releases (run 10). Its
@@ -629,10 +745,10 @@ The limitations of 1.0 (section 6.4) stand, with the following changes.
   power with the SRAMs at the specification's figures alone is 37.55 mW
   (integration notes, section 6).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Organettor-CCAL 1.0 is the routed ``ccal`` hard macro, released at commit
@@ -645,7 +761,7 @@ those recorded by run 8. The ports are defined in the
 Organettor-CCAL interface document, and the block's placement, timing,
 reset and power in the Organettor-CCAL integration notes.
 
-6.2 Hand-off views
+7.2 Hand-off views
 ------------------
 
 ``make views`` writes the views into ``build/ccal/views/``, and ``make
@@ -682,7 +798,7 @@ The abstract, the four timing models, both constraints files and the chain
 description are committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%).
 
-6.3 Sign-off
+7.3 Sign-off
 ------------
 
 Run 9 ended as follows, with every own check of the target passing on
@@ -723,7 +839,7 @@ Mutants caught, all and control    26/30, 14/20        29/30, 17/20
 Fault entries caught               each                11 of 11
 =================================  ==================  ================================================
 
-6.4 Known limitations
+7.4 Known limitations
 ---------------------
 
 The following items are open in 1.0.

@@ -17,7 +17,10 @@ to a few minutes and the whole build about ten minutes. A full sign-off
 run takes 9 to 16 minutes alone. From release 1.4 ``make signoff`` runs
 the sign-off of both grades side by side and took 44.4 minutes in run
 19, with a rehearsal sign-off beside it for the last 20 minutes (36.8
-minutes in run 16 with one grade).
+minutes in run 16 with one grade). From release 1.6 it rebuilds both
+outlines' 1.5 layouts, makes both changes in metal and runs the three
+configurations of the change, two side by side on 7 threads each: 75.8
+minutes in run 30.
 
 2 Runs
 ======
@@ -74,6 +77,10 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 27   1.6 full, g. 1 [#]_  +89.7     0     +7.4     --          0 / 0      8,947         56.7
 27   1.6 full, g. 2       +15.8     0     +7.4     --          0 / 0      8,947         56.7
 28   1.6 compact          +18.1     0     +9.0     --          0 / 0      8,762         68.7
+29   1.6 whole-die DRC    --        --    --       --          record     --            --
+30   1.6 full, g. 1       +89.7     0     +7.4     --          0 / 0      8,947         56.7
+30   1.6 full, g. 2       +15.8     0     +7.4     --          0 / 0      8,947         56.7
+30   1.6 compact          +18.1     0     +9.0     --          0 / 0      8,762         68.7
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -166,4 +173,7 @@ run27_clear_full.rst            Release 1.6 made in metal on the full size:
                                 DR-72, DR-75)
 run28_clear_compact.rst         Release 1.6 made in metal on the compact: the
                                 missed flag 1 case, spares, touched paths
+run29_drc_1_6.rst               Whole-die DRC of both 1.6 GDS files (DR-66)
+run30_release_1_6.rst           Release 1.6: clean build of both changes, three
+                                sign-offs, release runs, CI time (DR-68)
 ==============================  ==================================================

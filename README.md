@@ -31,7 +31,7 @@ the southeast corner, and the 40 spare-cell islands framed in yellow.
 
 | Release | Commit | Content |
 |---|---|---|
-| 1.6 | RELEASE_COMMIT | Error flags cleared by name (`error_clear`, control bits 45:42) and `sts_irq_clear` limited to the interrupt (`irq_clear_only`, bit 46), made in metal on spare cells on both outlines: 23 spares on the full size, 25 on the compact; abstracts byte-equal to 1.5's |
+| 1.6 | 568dc22 | Error flags cleared by name (`error_clear`, control bits 45:42) and `sts_irq_clear` limited to the interrupt (`irq_clear_only`, bit 46), made in metal on spare cells on both outlines: 23 spares on the full size, 25 on the compact; abstracts byte-equal to 1.5's |
 | 1.5 | b3cee06 | Compact derivative at 24,984.7 um2 for a cost-reduced chip at grade 1, from the RTL of 1.4: own floorplan, clock tree, spare grid, views, digests and metal-only rehearsal; the full-size block unchanged (same final DEF and netlist as 1.4) |
 | 1.4 | a6813e5 | Speed grade 2 at 1,351.68 MHz beside grade 1 on one layout: constraints with the period as a variable, a sign-off configuration for each grade, synthesis and repair at grade 2, control and status cones kept at 40 ps for metal-only changes; new layout from synthesis, same function, abstract and spare islands |
 | 1.3 | d7a1628 | 40 islands of spare cells (880 cells) for metal-only changes, and the scripted flow that makes such a change, rehearsed on the released layout; chains ordered within clock-gate subtrees (hold buffers 5,490 to 1,610); new layout from synthesis, same function and abstract |
@@ -77,7 +77,7 @@ serves both grades of the full size it stands in the grade 1 column.
 | SLVT share | <= 35% of cells | 15.2% of 52,044 logic cells | same | 9.8% of 50,326 | `scripts/check_floorplan.tcl` |
 | Static IR drop per rail | <= 2% | 1.31% VDD, 1.33% VSS | 1.44%, 1.45%; with the SRAMs 10% higher at most 1.58%, 1.60% (estimate) | 1.24%, 1.78%; with the SRAMs 10% higher 1.37%, 1.95% (estimate, run 26) | sign-off ir; `make ir-estimate` |
 | DRC, LVS, routing, antennas | clean | clean on sign-off's windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
-| Whole-die DRC, flow's deck | no marker | DRC_FULL_1_6 | same | DRC_COMPACT_1_6 | `make drc-full` |
+| Whole-die DRC, flow's deck | no marker | markers only in run 20's 18 stock rule classes, none fixed (run 29, the 1.6 GDS) | same | the same 18 classes (runs 26 and 29) | `make drc-full`, `drc-pairs` |
 | Equivalence of the final netlist | proved | to the synthesized patched netlist and to the patched RTL | same | same | sign-off equiv, rtl; `make metal-equiv` |
 | Change in metal only | no cell added, removed, moved or resized; base layers, pins, pin order and outline of 1.5 | 0 of each; 51 nets rerouted, 55,164 others byte-equal | same layout | 0 of each; 58 nets rerouted, 53,673 others byte-equal | sign-off frozen, size; `eco/compare_nets.py` |
 | Spares taken (plan 15 to 25) | from the islands of 1.3 | 23 (2 flops, 21 gates) over islands 15, 19, 20, 23 | same | 25 (2 flops, 23 gates) over seven islands | `make metal-spares` |
@@ -245,18 +245,18 @@ about twice.
 
 ## Status
 
-Release 1.6 is commit RELEASE_COMMIT. A clean `make signoff` in a fresh
-clone at BUILD_COMMIT rebuilt both 1.5 layouts side by side from an empty
+Release 1.6 is commit 568dc22. A clean `make signoff` in a fresh
+clone at cbe8deb rebuilt both 1.5 layouts side by side from an empty
 build folder, matched each to its digests (`eco/release_1_4.sha256`,
 `eco/compact_1_5.sha256`), made both changes in metal and ran the three
-configurations of 1.6, at most two at a time, in MAKE_MINUTES minutes (run
+configurations of 1.6, at most two at a time, in 75.8 minutes (run
 30): `signoff/ccal_clear.toml` and `signoff/ccal_clear_grade2.toml` on the
 full size and `signoff/ccal_compact_clear.toml` on the compact, each
 ending in SIGNOFF PASS with its goals met, base layers, pins, pin order and
 outline unchanged and the lock passing, and every own check of both
 outlines passed on its changed layout. `signoff run ... --release` passed
 for each on that build after the recorded run, and `.ci/run` passed in a
-fresh clone with an empty HOME in CI_MINUTES minutes (run 30). The
+fresh clone with an empty HOME in 9.1 minutes (run 30). The
 configurations of 1.5 and the rehearsals were not run for 1.6; they run by
 name on the 1.5 build. `signoff/pending` is empty; `tb/pending` lists
 mutant 104.
@@ -304,7 +304,7 @@ Open or weak:
   classes that sign-off counts as stock (kit cells, the supply stacks' via
   arrays, deck errors); the tie cells carry 4 LIG.LISD.S.7 and 1 V0.S.1
   markers each, the 80 in the islands too, and none was fixed (runs 6, 10,
-  16 and 20). Sign-off's deck, on its windows, is the verdict.
+  16, 20, 26 and 29). Sign-off's deck, on its windows, is the verdict.
 - Mutants 96, 104 and 108 survive the bench's mutant run, and mutant 5 (a
   gate held open) is caught only by the gate monitor (`make gating-sim`);
   `tb/README.rst`, section 3.
@@ -335,11 +335,11 @@ which selects the outline's settings file and build folder
 
 | Command | Result |
 |---|---|
-| `make ci` | The checks of every landing in three groups side by side on 8, 3 and 3 threads: the full size through placement with its early sign-off at both grades and its floorplan, scan, reset, gating and equivalence checks; the compact outline through placement with its early sign-off and floorplan checks; the model tests, the bench, coverage and mutants at both grades, and release 1.6's model tests, bench and mutants on the patched copy with its bench as sign-off runs it (CI_MINUTES minutes in run 30); `.ci/run` installs what it needs and calls it |
+| `make ci` | The checks of every landing in three groups side by side on 8, 3 and 3 threads: the full size through placement with its early sign-off at both grades and its floorplan, scan, reset, gating and equivalence checks; the compact outline through placement with its early sign-off and floorplan checks; the model tests, the bench, coverage and mutants at both grades, and release 1.6's model tests, bench and mutants on the patched copy with its bench as sign-off runs it (9.1 minutes in run 30); `.ci/run` installs what it needs and calls it |
 | `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
 | `make views` | Hand-off views in the build folder's `views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` (full size) and `views/compact/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |
-| `make signoff` | Release 1.6 from clean build folders: both 1.5 layouts side by side with their views, each checked against its digests and changed in metal (`make change`), the three configurations of 1.6 at most two at a time (`signoff/ccal_clear.toml` and `signoff/ccal_compact_clear.toml` with their fault entries and rebuilt views, `signoff/ccal_clear_grade2.toml`), each in its own folder under `build/signoff`, then each outline's own checks on its changed layout with the bench on its netlist, and the change's RTL simulations and mutants (MAKE_MINUTES minutes in run 30) |
+| `make signoff` | Release 1.6 from clean build folders: both 1.5 layouts side by side with their views, each checked against its digests and changed in metal (`make change`), the three configurations of 1.6 at most two at a time (`signoff/ccal_clear.toml` and `signoff/ccal_compact_clear.toml` with their fault entries and rebuilt views, `signoff/ccal_clear_grade2.toml`), each in its own folder under `build/signoff`, then each outline's own checks on its changed layout with the bench on its netlist, and the change's RTL simulations and mutants (75.8 minutes in run 30) |
 | `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `cone-slack`, `power-breakdown`, `ir-estimate`, `gating-sim`, `hold-buffers` | The project's own checks, against the outline's own figures; each has a `-bad` or failing-input demonstration, and `check-outline-bad` shows the outline settings' faults |
 | `make path-families` | Clock arrival, skew, shared-path credit and slack of the critical path families at SS and FF, at each grade of the outline |
 | `make trial-picture` | The placed layout with the global router's congested cells and the sliced registers, for floorplan trials |

@@ -47,7 +47,7 @@ them off. The configurations of 1.5 (`signoff/ccal.toml`,
 `ccal_grade2.toml`, `ccal_compact.toml`) and of the rehearsals stay
 runnable by name on the 1.5 build; they compare no view, since the
 committed views are 1.6's, and 1.5's views are compared at b3cee06. An earlier release is built by `git checkout COMMIT` and `make
-signoff` in a clean clone with an empty build folder: 1.4 at a6813e5, 1.3 at d7a1628, 1.2
+signoff` in a clean clone with an empty build folder: 1.5 at b3cee06, 1.4 at a6813e5, 1.3 at d7a1628, 1.2
 at aa5823d, 1.1 at 60d72c0 (which rebuilds the 1.0 layout, checks its
 digests and applies the ECO from the patches in `eco/` of that commit) and
 1.0 at a3945e0. The release notes are `doc/release_notes.rst`.

@@ -3,6 +3,7 @@
 # metal_design.py    design.json of the patched copy of a change
 # ----------------------------------------------------------------------
 
+import argparse
 import json
 import os
 import sys
@@ -13,24 +14,32 @@ def moved(names, folder, prefixes):
 
 
 def main():
-    source, folder, output = sys.argv[1:4]
-    design = json.load(open(source))
-    design["files"] = moved(design["files"], folder, ("rtl/",))
+    parser = argparse.ArgumentParser(description="design.json of a patched copy")
+    parser.add_argument("source")
+    parser.add_argument("folder")
+    parser.add_argument("output")
+    parser.add_argument("swaps", nargs="*", metavar="OLD:NEW")
+    parser.add_argument("--macros", nargs="+", metavar="MACRO")
+    args = parser.parse_args()
+    design = json.load(open(args.source))
+    design["files"] = moved(design["files"], args.folder, ("rtl/",))
+    if args.macros:
+        design["macros"] = args.macros
 
     # runs replaced, given as OLD:NEW
     runs = design["bench"]["plusargs"]
-    for swap in sys.argv[4:]:
+    for swap in args.swaps:
         old, _, new = swap.partition(":")
         if old not in runs:
             sys.exit(f"metal_design: no run {old}")
         runs[runs.index(old)] = new
-    design["bench"]["files"] = moved(design["bench"]["files"], folder, ("tb/",))
-    design["model"] = moved([design["model"]], folder, ("model/",))[0]
+    design["bench"]["files"] = moved(design["bench"]["files"], args.folder, ("tb/",))
+    design["model"] = moved([design["model"]], args.folder, ("model/",))[0]
     missing = [name for name in design["files"] + design["bench"]["files"] + [design["model"]]
                if not os.path.isfile(name)]
     if missing:
         sys.exit("metal_design: missing " + " ".join(missing))
-    with open(output, "w") as handle:
+    with open(args.output, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
 

@@ -10,6 +10,9 @@ METAL_BUILD     ?= $(ROOT)/build/$(OUTLINE_BUILD)_clear
 METAL_BASE      ?= $(ROOT)/build/$(OUTLINE_BUILD)
 METAL_VARIANT    = clear
 
+# Digests of the released changed layout of the outline (release 1.6)
+METAL_CHANGE_DIGESTS = $(ROOT)/eco/clear_$(OUTLINE)_1_6.sha256
+
 # One functional patch, then the spare_used entries of the outline's
 # spare grid
 METAL_RTL_PATCHES   = $(ROOT)/eco/clear_rtl.patch $(ROOT)/eco/clear_spares_$(OUTLINE).patch

@@ -20,7 +20,7 @@ BUILD ?= $(ROOT)/build/$(OUTLINE_BUILD)
 # 2's only for an outline that is signed off at grade 2
 SIGNOFF_DIR        = $(ROOT)/build/signoff/$(firstword $(OUTLINE_SIGNOFF))
 SIGNOFF_GRADE2_DIR = $(if $(filter 2,$(OUTLINE_GRADES)),$(ROOT)/build/signoff/$(lastword $(OUTLINE_SIGNOFF)))
-RTL_LIST  ?= $(ROOT)/rtl/files.f
+RTL_LIST  ?= $(ROOT)/$(OUTLINE_RTL_LIST)
 
 FLOW_HOME   ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -31,7 +31,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 FINAL_RESULTS = $(FLOW_RESULTS)
 
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
-SRAM_MACROS   = fakeram_256x64 fakeram_256x128 fakeram7_128x64
+SRAM_MACROS   = $(CCAL_SRAM_MACROS)
 
 # Cells barred from synthesis and from the flow's repairs: the Q-output
 # flop, which has no scan twin, the scan flops and clock gates that only
@@ -41,6 +41,7 @@ DONT_USE = DFFHQx4_ASAP7_75t_* DFFL* DHLx* DLLx* SDF* ICG* \
            *x1p*_ASAP7* *xp*_ASAP7*
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/narrow_sources.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
@@ -83,7 +84,7 @@ RTL_FILES = $(addprefix $(ROOT)/,$(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_LI
 inputs_synth     = $(RTL_LIST) $(RTL_FILES) $(ROOT)/constraints/ccal_func.sdc \
                    $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
 inputs_floorplan = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/constraints/ccal_func.sdc \
-                   $(addprefix $(ROOT)/flow/,geometry.tcl spare_keep.tcl pins.tcl floorplan.tcl macros.tcl \
+                   $(addprefix $(ROOT)/flow/,geometry.tcl spare_keep.tcl pins.tcl floorplan.tcl macros.tcl macros_narrow.tcl \
                    tapcell.tcl pdn.tcl layer_rc.tcl)
 inputs_place     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
                    $(addprefix $(ROOT)/flow/,slices.tcl spares.tcl scan_chains.tcl repair.tcl)
@@ -105,6 +106,9 @@ checksum = { echo $(CCAL_PERIOD); cat $(inputs_$(1)) 2>/dev/null; } | sha1sum | 
 # A dry run (make -n) still runs a line that calls make, so there the
 # stage is only named and no stamp is touched.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# An outline whose RTL is a patched copy writes it first.
+synth: $(OUTLINE_SOURCES)
 
 synth floorplan place cts grt route eco recover final gds:
 ifneq ($(DRY_RUN),)
@@ -295,22 +299,29 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # Sign-off
 # ======================================================================
 
-# Release 1.6. Both outlines' 1.5 layouts are rebuilt from clean build
-# folders side by side, with their views, and each is checked against
-# its digests and changed in metal (METAL_CHANGE=clear) in a clean folder
-# of the change; then every sign-off configuration of the change, at
-# most SIGNOFF_JOBS at a time, each in its own folder under
-# build/signoff; then each outline's own checks on its changed layout,
-# with the bench of the change on its netlist. The RTL's own simulations
-# and the mutants run once, on the full size's patched copy, since the
-# copies differ only in spare_used. Everything runs, and any failure
-# fails the target. Sign-off reads the constraints as committed, so
-# scan_en is held in each mode there. The configurations of 1.5 and the
-# rehearsals are run by name (signoff run signoff/NAME.toml).
+# Release 1.7. Both outlines' 1.5 layouts are rebuilt from clean build
+# folders, with their views, and each is checked against its digests
+# and changed in metal (METAL_CHANGE=clear) in a clean folder of the
+# change, whose changed layout must match the digests of release 1.6;
+# beside them the derivative's layout is built with its views and
+# checked against its own digests. Then every sign-off configuration,
+# at most SIGNOFF_JOBS at a time, each in its own folder under
+# build/signoff; then each 1.6 outline's own checks on its changed
+# layout, with the bench of the change on its netlist, and the
+# derivative's own checks with its bench on its RTL and final netlist.
+# The RTL's own simulations and the mutants of the change run once, on
+# the full size's patched copy, since the copies differ only in
+# spare_used. Everything runs, and any failure fails the target.
+# Sign-off reads the constraints as committed, so scan_en is held in
+# each mode there. The configurations of 1.5 and the rehearsals are run
+# by name (signoff run signoff/NAME.toml).
 OWN_CHECKS_full    = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
                      equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
 OWN_CHECKS_compact = check-floorplan check-floorplan-final scan-sim-final check-chains \
                      equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate
+OWN_CHECKS_narrow  = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
+                     equiv-final check-lef check-abstract check-models clock-tree cone-slack power-breakdown \
+                     ir-estimate gating-sim narrow-bench narrow-bench-netlist narrow-mutants
 OWN_CHECKS        ?= $(OWN_CHECKS_$(OUTLINE))
 SIGNOFF_ARGS      ?=
 SIGNOFF_JOBS      ?= 2
@@ -321,23 +332,25 @@ SIGNOFF_JOBS      ?= 2
 # for memory (run 30).
 SIGNOFF_THREADS   ?= 7
 OUTLINES           = full compact
+DERIVATIVES        = narrow
 RELEASE_LOGS       = $(ROOT)/build
 
 # The change's steps, on 4 threads for each outline, and its checks
 CHANGE_CORES     = 4
-CHANGE_STEPS     = metal-base-check metal-map metal-change metal-final metal-views metal-design
+CHANGE_STEPS     = metal-base-check metal-map metal-change metal-final metal-change-check metal-views metal-design
 CHANGE_CHECKS    = metal-own-checks metal-bench-netlist metal-bench-1-5-netlist
 CHANGE_FUNCTION  = metal-model metal-bench metal-bench-1-5 metal-mutants-clear
 
 outline_setting = $(shell sed -n 's/^$(2) *= *//p' $(ROOT)/flow/outline_$(1).mk)
 signoff_configs = $(foreach outline,$(OUTLINES),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear \
-                    $(if $(filter 2,$(call outline_setting,$(outline),OUTLINE_GRADES)),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear_grade2))
+                    $(if $(filter 2,$(call outline_setting,$(outline),OUTLINE_GRADES)),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear_grade2)) \
+                  $(foreach outline,$(DERIVATIVES),$(call outline_setting,$(outline),OUTLINE_SIGNOFF))
 
 # Sign-off starts with none of the flow's settings in its environment,
 # so that the make commands of its faults take each outline's own.
 signoff_env = env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD -u CCAL_OUTLINE -u MAKEFLAGS -u MAKELEVEL -u MFLAGS
 
-.PHONY: layout own-checks change
+.PHONY: layout own-checks change derivative release-check check-abstract
 
 layout:
 	$(MAKE) synth floorplan place cts grt route eco recover final gds views
@@ -357,17 +370,39 @@ change:
 	rm -rf $(METAL_BUILD)
 	$(MAKE) --no-print-directory NUM_CORES=$(CHANGE_CORES) METAL_CHANGE=clear $(CHANGE_STEPS)
 
+# The final DEF and netlist of a release build against the outline's
+# digests
+release-check:
+	grep -v '^#' $(ROOT)/$(OUTLINE_METAL_DIGESTS) | grep -q . || { echo "no digests in $(OUTLINE_METAL_DIGESTS)"; exit 1; }
+	grep -v '^#' $(ROOT)/$(OUTLINE_METAL_DIGESTS) | (cd $(FLOW_RESULTS) && sha256sum --strict -c -)
+
+# A derivative's layout with its views, its digests and the design files
+# of its sign-off
+derivative:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory release-check narrow-design
+
+# The derivative's abstract must equal the full size's committed one.
+check-abstract:
+	cmp $(VIEWS)/$(DESIGN).lef $(ROOT)/views/$(DESIGN).lef
+	cmp $(ROOT)/$(OUTLINE_VIEWS)/$(DESIGN).lef $(ROOT)/views/$(DESIGN).lef
+	@echo "abstract $(VIEWS)/$(DESIGN).lef equals views/$(DESIGN).lef"
+
 signoff:
-	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory OUTLINE=$(outline) clean &&) true
+	$(foreach outline,$(OUTLINES) $(DERIVATIVES),$(MAKE) --no-print-directory OUTLINE=$(outline) clean &&) true
 	mkdir -p $(RELEASE_LOGS)
 	cd $(ROOT) && status=0; \
 	    for outline in $(OUTLINES); do \
 	        { env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline change > $(RELEASE_LOGS)/change_$$outline.log 2>&1; \
 	          echo $$? > $(RELEASE_LOGS)/change_$$outline.status; } & \
 	    done; \
+	    for outline in $(DERIVATIVES); do \
+	        { env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline derivative > $(RELEASE_LOGS)/change_$$outline.log 2>&1; \
+	          echo $$? > $(RELEASE_LOGS)/change_$$outline.status; } & \
+	    done; \
 	    wait; \
-	    for outline in $(OUTLINES); do \
-	        grep -h '^metal \(edit\|splice\|change\)\|^compare_nets' $(RELEASE_LOGS)/change_$$outline.log | tail -n 8; \
+	    for outline in $(OUTLINES) $(DERIVATIVES); do \
+	        grep -h '^metal \(edit\|splice\|change\)\|^compare_nets\|: OK$$' $(RELEASE_LOGS)/change_$$outline.log | tail -n 8; \
 	        tail -n 3 $(RELEASE_LOGS)/change_$$outline.log; \
 	        [ "$$(cat $(RELEASE_LOGS)/change_$$outline.status)" = 0 ] || status=1; \
 	    done; \
@@ -383,6 +418,9 @@ signoff:
 	        env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline -k $(CHANGE_CHECKS) || status=1; \
 	    done; \
 	    env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=full -k $(CHANGE_FUNCTION) || status=1; \
+	    for outline in $(DERIVATIVES); do \
+	        env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline own-checks || status=1; \
+	    done; \
 	    exit $$status
 
 # Sign-off's slack on the routed layout before the Vt recovery, at the

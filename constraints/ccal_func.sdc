@@ -45,7 +45,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM macros have a typical view only, so they get twice the margin.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_128x64}]
+# The kit names every SRAM master fakeram, so the query takes the
+# macros of each outline.
+set sram_cells [get_lib_cells {*/fakeram*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 

@@ -24,12 +24,9 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+# SRAM masters of the outline (CCAL_SRAM_MACROS in its settings)
+export SRAM_LEFS = $(foreach sram,$(CCAL_SRAM_MACROS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export SRAM_LIBS = $(foreach sram,$(CCAL_SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
 export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)

@@ -45,8 +45,11 @@ proc crowded {inst x y} {
 }
 
 proc place_sram {wrapper x y orientation} {
+    place_instance [sram_macro $wrapper] $wrapper $x $y $orientation
+}
+
+proc place_instance {inst label x y orientation} {
     set core   [[ord::get_db_block] getCoreArea]
-    set inst   [sram_macro $wrapper]
     set height [[$inst getMaster] getHeight]
     set row    [[placement_site] getHeight]
     set x      [snap_x [dbu $x]]
@@ -61,16 +64,23 @@ proc place_sram {wrapper x y orientation} {
             -orientation $orientation -exact
         if {[pins_on_track $inst]} { set placed 1; break }
     }
-    if {!$placed} { error "no row puts the pins of $wrapper on M4 tracks" }
+    if {!$placed} { error "no row puts the pins of $label on M4 tracks" }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
-    puts [format "%-8s %-5s %8.3f %8.3f  %8.3f %8.3f" $wrapper $orientation \
+    puts [format "%-8s %-5s %8.3f %8.3f  %8.3f %8.3f" $label $orientation \
         [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
 proc macro_size {name} {
     set master [[ord::get_db] findMaster $name]
     list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# The narrow outline's 32-bit macros have an arrangement script of their
+# own.
+if {$::env(CCAL_ARRANGEMENT) in {lanes rows}} {
+    source [file join [file dirname [info script]] macros_narrow.tcl]
+    return
 }
 
 lassign [macro_size fakeram_256x64]  width  capture_height

@@ -12,7 +12,15 @@ OUTLINE_PERIOD    = 813.8
 OUTLINE_GRADES    = 1
 OUTLINE_SIGNOFF   = ccal_compact
 OUTLINE_VIEWS     = views/compact
+OUTLINE_RTL_LIST  = rtl/files.f
 OUTLINE_PIN_TABLE = pin_table_compact
+
+# ======================================================================
+# Memories
+# ======================================================================
+
+export CCAL_SRAM_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_128x64
+export CCAL_SRAM_COUNT  = 6
 
 # ======================================================================
 # Floorplan

@@ -11,7 +11,15 @@ OUTLINE_PERIOD    = 739.82
 OUTLINE_GRADES    = 1 2
 OUTLINE_SIGNOFF   = ccal ccal_grade2
 OUTLINE_VIEWS     = views
+OUTLINE_RTL_LIST  = rtl/files.f
 OUTLINE_PIN_TABLE = pin_table
+
+# ======================================================================
+# Memories
+# ======================================================================
+
+export CCAL_SRAM_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_128x64
+export CCAL_SRAM_COUNT  = 6
 
 # ======================================================================
 # Floorplan

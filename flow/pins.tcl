@@ -57,7 +57,7 @@ proc spread_pins {names edge layers from to} {
 # CCAL_WEST_PIN_MARGIN under the core's north edge, because the pair's
 # top macro steps down as far as its pins' tracks take it (7 rows on
 # the compact outline).
-set capture_height [microns [[[ord::get_db] findMaster fakeram_256x64] getHeight]]
+set capture_height [microns [[[lindex [sram_macros u_cap0] 0] getMaster] getHeight]]
 set capture_south  [expr {$core_north - 2 * $capture_height - 2.0}]
 
 spread_pins [ports s_axis_tvalid s_axis_tlast {s_axis_tdata*} s_axis_tready] \

@@ -106,7 +106,10 @@ set core       [[ord::get_db_block] getCoreArea]
 set halo       [dbu 2.0]
 set row_height [[placement_site] getHeight]
 
-if {$::env(CCAL_ARRANGEMENT) eq "north"} {
+if {$::env(CCAL_ARRANGEMENT) in {lanes rows}} {
+    lassign [lane_band_x] band_west band_east
+    lassign [lane_band_y] band_south band_north
+} elseif {$::env(CCAL_ARRANGEMENT) eq "north"} {
     set band_west  [expr {[$core xMin] + $halo}]
     set band_east  [expr {[lindex [keepout_box] 0] - $halo}]
     set band_south [$core yMin]

@@ -21,8 +21,8 @@ namespace eval spares {
 proc spares::survey {} {
     variable blocked
     set halo [dbu 2.0]
-    foreach wrapper {u_cap0 u_cap1 u_corr u_cpl0 u_cpl1 u_ws} {
-        set box [[sram_macro $wrapper] getBBox]
+    foreach inst [all_srams] {
+        set box [$inst getBBox]
         lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
@@ -79,7 +79,7 @@ proc spares::clear {west south east north {boxes end}} {
 proc spares::tiles {pitch_x pitch_y} {
     variable samples
     set samples {}
-    set field [expr {$::env(CCAL_SPARE_AIM) eq "registers" ? 6 : "end"}]
+    set field [expr {$::env(CCAL_SPARE_AIM) eq "registers" ? $::env(CCAL_SRAM_COUNT) : "end"}]
     set core    [[ord::get_db_block] getCoreArea]
     set columns [expr {int(ceil(double([$core dx]) / $pitch_x))}]
     set rows    [expr {int(ceil(double([$core dy]) / $pitch_y))}]

@@ -1033,8 +1033,9 @@ check-chains-bad: $(CHAINS_TXT)
 	test $$(grep -c '^chain' $(CHAINS_BAD)/compare.log) -eq 1
 
 # RTL from an unknown state, idle and with one set of the bench cases.
-# RESET_SRC names a copy of the project that holds a mutant's RTL.
-RESET_SRC     ?= $(ROOT)
+# RESET_SRC names a copy of the project that holds a mutant's RTL; an
+# outline whose RTL is a patched copy (OUTLINE_SRC) takes that copy.
+RESET_SRC     ?= $(if $(OUTLINE_SRC),$(ROOT)/$(OUTLINE_SRC),$(ROOT))
 RESET_SOURCES  = $(addprefix $(RESET_SRC)/,$(shell sed -e 's://.*::' $(RESET_SRC)/rtl/files.f))
 reset_files    = $(RESET_SRC)/tests/reset/reset_tb.sv $(BUILD)/reset/cells.v $(RESET_SOURCES) $(ROOT)/rtl/models/*.v
 
@@ -1093,10 +1094,10 @@ equiv: $(NETLIST)
 
 # The bench's workload run with a monitor bound into every clock gate:
 # each gate must close at least once. GATING_SRC names a copy of the
-# project that holds a mutant's RTL.
+# project that holds a mutant's RTL, or the outline's copy as above.
 .PHONY: gating-sim gating-sim-bad
 
-GATING_SRC    ?= $(ROOT)
+GATING_SRC    ?= $(if $(OUTLINE_SRC),$(ROOT)/$(OUTLINE_SRC),$(ROOT))
 GATING_DIR    ?= $(BUILD)/gating
 GATING_SOURCES = $(addprefix $(GATING_SRC)/,$(shell sed -e 's://.*::' $(GATING_SRC)/rtl/files.f))
 
@@ -1213,6 +1214,7 @@ equiv-final:
 
 include $(ROOT)/eco/metal_route.mk
 include $(ROOT)/eco/metal.mk
+include $(ROOT)/scripts/drc_markers.mk
 
 # ======================================================================
 # Continuous integration

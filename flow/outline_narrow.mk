@@ -15,6 +15,7 @@ OUTLINE_SIGNOFF   = ccal_narrow ccal_narrow_grade2
 OUTLINE_VIEWS     = views/narrow
 OUTLINE_RTL_LIST  = build/ccal_narrow/src/files.f
 OUTLINE_SOURCES   = narrow-src
+OUTLINE_SRC       = build/ccal_narrow/src
 OUTLINE_PIN_TABLE = pin_table
 
 # ======================================================================
@@ -64,3 +65,23 @@ CHECK_CONE_GRADE       = 2
 CLOCK_INSERTION_SS     = 166.2
 CLOCK_INSERTION_FF     = 107.9
 CLOCK_INSERTION_WINDOW = 10
+
+# ======================================================================
+# Metal-only change
+# ======================================================================
+
+# The rehearsal (irq_sat_mask) is the derivative's only change, so it is
+# the default. Its copy starts as the derivative's sources do (1.6
+# patches, then the narrow wrappers) and takes the rehearsal's function,
+# spare_used entries and bench on top. Its run replaces malformed, whose
+# case mask_ingest still plays, since numerics carries cases of 1.6.
+METAL_CHANGE                  = rehearsal
+OUTLINE_METAL_BUILD           = build/metal_narrow
+OUTLINE_METAL_DIGESTS         = eco/narrow_1_7.sha256
+OUTLINE_METAL_SOURCE_PATCHES  = $(NARROW_PATCHES)
+OUTLINE_METAL_WRAPPERS        = $(NARROW_WRAPPERS)
+OUTLINE_METAL_PATCH           = eco/narrow_rehearsal_rtl.patch eco/narrow_rehearsal_spares.patch
+OUTLINE_METAL_BENCH_PATCH     = eco/narrow_rehearsal_bench.patch
+OUTLINE_METAL_SWAPS           = +test=malformed:+test=mask_saturation
+OUTLINE_METAL_MACROS          = $(NARROW_MACROS)
+OUTLINE_METAL_DESIGNS         = design

@@ -42,7 +42,8 @@ proc box_of {box} {
 source [file join [file dirname [info script]] settings.tcl]
 
 set needed {DIE_AREA 4 CORE_AREA 4 CCAL_KEEPOUT_ROWS 1 CCAL_ARRANGEMENT 0
-            CHECK_UTILIZATION 1 CHECK_UTILIZATION_BAND 1 MIN_ROUTING_LAYER 0 MAX_ROUTING_LAYER 0}
+            CHECK_UTILIZATION 1 CHECK_UTILIZATION_BAND 1 MIN_ROUTING_LAYER 0 MAX_ROUTING_LAYER 0
+            CCAL_SRAM_MACROS 0 CCAL_SRAM_COUNT 1}
 if {[catch {read_settings [list $::env(CHECK_OUTLINE) $::env(CHECK_CONFIG)] $needed} settings]} {
     foreach line [split $settings "\n"] { fault "settings: $line" }
     puts "check_floorplan: $faults faults"
@@ -51,6 +52,12 @@ if {[catch {read_settings [list $::env(CHECK_OUTLINE) $::env(CHECK_CONFIG)] $nee
 set keepout_rows [dict get $settings CCAL_KEEPOUT_ROWS]
 if {![string is integer -strict $keepout_rows] || $keepout_rows <= 0} {
     fault "settings: CCAL_KEEPOUT_ROWS is $keepout_rows, not a count of rows"
+    puts "check_floorplan: $faults faults"
+    exit 1
+}
+set sram_count [dict get $settings CCAL_SRAM_COUNT]
+if {![string is integer -strict $sram_count] || $sram_count <= 0} {
+    fault "settings: CCAL_SRAM_COUNT is $sram_count, not a count of macros"
     puts "check_floorplan: $faults faults"
     exit 1
 }
@@ -67,7 +74,7 @@ if {[dict get $settings MAX_ROUTING_LAYER] eq "M7" && [dict get $settings MIN_RO
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_lef $platform/lef/$sram.lef }
+foreach sram [dict get $settings CCAL_SRAM_MACROS] { read_lef $platform/lef/$sram.lef }
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -279,103 +286,372 @@ foreach name {VDD VSS} {
 # ======================================================================
 
 # Orientation, and place: the read and write pins of every SRAM face the
-# logic that uses them.
-set macros {}
+# logic that uses them. A wrapper holds one macro, u_macro, or several,
+# u_macro_0 upward, each a slice of the word.
+set found {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    if {[regexp {^(u_\w+)[./]u_macro$} [string map {\\ {}} [$inst getName]] -> wrapper]} {
-        dict set macros $wrapper $inst
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(u_\w+)[./]u_macro(?:_(\d+))?$} $name -> wrapper index]} {
+        lappend found [list $name $inst $wrapper $index]
     }
 }
+set macros     {}
+set slice      {}
+set sram_names {}
+foreach entry [lsort -dictionary -index 0 $found] {
+    lassign $entry name inst wrapper index
+    dict lappend macros $wrapper $inst
+    dict set slice $inst $index
+    dict set sram_names $inst $name
+}
+if {[dict size $slice] != $sram_count} {
+    fault "expected $sram_count SRAM macros, found [dict size $slice]"
+}
 
+# The wrapper's macros as one box
 proc macro_box {wrapper} {
     global macros
     if {![dict exists $macros $wrapper]} { return {} }
-    box_of [[dict get $macros $wrapper] getBBox]
+    set boxes [lmap inst [dict get $macros $wrapper] { box_of [$inst getBBox] }]
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    foreach box $boxes {
+        set x0 [expr {min($x0, [lindex $box 0])}]
+        set y0 [expr {min($y0, [lindex $box 1])}]
+        set x1 [expr {max($x1, [lindex $box 2])}]
+        set y1 [expr {max($y1, [lindex $box 3])}]
+    }
+    list $x0 $y0 $x1 $y1
 }
 
-# Orientation by arrangement. The band keeps the correlation store in the
-# west column with the capture pair; south and north put it on the
-# couplers' edge.
+proc wrapper_macros {wrapper} {
+    global macros
+    expr {[dict exists $macros $wrapper] ? [dict get $macros $wrapper] : {}}
+}
+
+# The side of a macro's signal pins as placed: the master's edge in R0,
+# with east and west swapped by MY and R180
+proc pin_side {master orient} {
+    set west 0
+    set east 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set box [$mterm getBBox]
+        if {[$box xMin] == 0} { incr west }
+        if {[$box xMax] == [$master getWidth]} { incr east }
+    }
+    if {$west == $east || $orient ni {R0 MX MY R180}} { return "" }
+    set side [expr {$west ? "west" : "east"}]
+    if {$orient in {MY R180}} { set side [expr {$side eq "west" ? "east" : "west"}] }
+    return $side
+}
+
 set arrangement [dict get $settings CCAL_ARRANGEMENT]
-switch $arrangement {
-    band    { set expected {u_cap0 MY u_cap1 MY u_corr MY u_cpl0 R180 u_cpl1 MX u_ws R180} }
-    south   { set expected {u_cap0 MY u_cap1 MY u_corr MX u_cpl0 R180 u_cpl1 MX u_ws R180} }
-    north   { set expected {u_cap0 MY u_cap1 MY u_corr R0 u_cpl0 MY u_cpl1 R0 u_ws MY} }
-    default { set expected {}; fault "no macro rules for the arrangement $arrangement" }
-}
 
-dict for {wrapper orient} $expected {
-    if {![dict exists $macros $wrapper]} { fault "no SRAM in $wrapper"; continue }
-    set inst [dict get $macros $wrapper]
-    if {[$inst getOrient] ne $orient} {
-        fault "$wrapper is [$inst getOrient], not $orient"
-    } else {
-        pass "$wrapper $orient"
-    }
-    set box [box_of [$inst getBBox]]
-    if {[overlaps $box $keepout]} { fault "$wrapper lies in the keep-out" }
-    if {([lindex $box 0] - $core_x0) % $site_width || ([lindex $box 1] - $core_y0) % $row_height} {
-        fault "$wrapper is off the placement grid"
-    }
-}
+if {$arrangement in {lanes rows}} {
 
-set column_x  [expr {$core_x0 + [dbu 5.0]}]
-set in_column {u_cap0 u_cap1}
-if {$arrangement eq "band"} { lappend in_column u_corr }
-foreach wrapper $in_column {
-    set box [macro_box $wrapper]
-    if {$box ne "" && abs([lindex $box 0] - $column_x) > $site_width} { fault "$wrapper is not 5 um from the west edge" }
-}
-if {[llength [macro_box u_cap0]] && [llength [macro_box u_cap1]] && [lindex [macro_box u_cap0] 1] < [lindex [macro_box u_cap1] 1]} {
-    fault "u_cap0 is not north of u_cap1"
-}
+    # ------------------------------------------------------------------
+    # Narrow arrangements
+    # ------------------------------------------------------------------
 
-# A macro on an edge stands on the outermost row that holds it whole, or
-# up to seven rows further in, where the macro script found its pins on
-# M4 tracks. The band's couplers stand on the core's south row itself.
-set edge      [expr {$arrangement eq "north" ? "north" : "south"}]
-set edge_rows [expr {$arrangement eq "band" ? 0 : 7}]
+    # Slices of 32 bits. Every store is a pair of slices facing one
+    # channel, u_macro_0 in the west with its pins east and u_macro_1 in
+    # the east with its pins west; coupler slice k of both stores faces
+    # one channel on the south edge under lane k, read data north. Each
+    # macro is judged on a line of its own.
+    set pitch      [dbu 10.8]
+    set least      [dbu 8.0]
+    set edge_reach [expr {8 * $row_height}]
+    set expected   {}
+    set notes      {}
+    set roles      {}
 
-proc on_edge {wrapper} {
-    global edge edge_rows row_height core_y0 core_y1
-    set box [macro_box $wrapper]
-    if {![llength $box]} { return 1 }
-    set gap [expr {$edge eq "south" ? [lindex $box 1] - $core_y0 : $core_y1 - [lindex $box 3]}]
-    expr {$gap >= 0 && $gap < ($edge_rows + 1) * $row_height}
-}
-
-set west [macro_box u_cpl0]
-set east [macro_box u_cpl1]
-if {[llength $west] && [llength $east]} {
-    set channel [microns [expr {[lindex $east 0] - [lindex $west 2]}]]
-    if {abs($channel - 12.0) > 0.06} { fault [format "coupler channel is %.3f um, not 12" $channel] } else { pass "coupler channel 12 um" }
-}
-foreach wrapper {u_cpl0 u_cpl1} {
-    if {![on_edge $wrapper]} { fault "coupler store $wrapper is off the $edge edge" }
-}
-
-set store     [macro_box u_corr]
-set workspace [macro_box u_ws]
-if {$arrangement in {south north} && [llength $store] && [llength $west]} {
-    if {![on_edge u_corr] || [lindex $store 2] > [lindex $west 0]} {
-        fault "u_corr is not on the $edge edge west of u_cpl0"
-    }
-}
-if {[llength $workspace] && [llength $east]} {
-    set east_of_pair [expr {[lindex $workspace 0] >= [lindex $east 2]}]
-    set clear        [expr {[lindex $workspace 2] <= $keep_west}]
-    switch $arrangement {
-        band {
-            if {!$east_of_pair || !$clear} { fault "u_ws is not between the coupler pair and the keep-out" }
-        }
-        south {
-            if {![on_edge u_ws] || !$east_of_pair || !$clear} {
-                fault "u_ws is not on the south edge between the coupler pair and the keep-out"
+    # M9 straps of each supply net as laid
+    set supply {VDD {} VSS {}}
+    foreach net [$block getNets] {
+        if {[$net getName] ni {VDD VSS}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9" || [$sbox getDY] <= [$sbox getDX]} continue
+                dict lappend supply [$net getName] [box_of $sbox]
             }
         }
-        north {
-            if {![on_edge u_ws] || !$east_of_pair} { fault "u_ws is not on the north edge east of u_cpl1" }
+    }
+
+    # Lane spans, west to east, of the sliced registers as placed
+    set spans {}
+    set records [open $::env(CHECK_SLICES) r]
+    foreach line [split [read $records] "\n"] {
+        set name [lindex [split [string trim $line]] 0]
+        if {![regexp {^gen_lane\[(\d+)\]} [string map {\\ {}} $name] -> lane]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign [box_of [$inst getBBox]] x0 - x1
+        if {[dict exists $spans $lane]} {
+            lassign [dict get $spans $lane] west east
+            set x0 [expr {min($x0, $west)}]
+            set x1 [expr {max($x1, $east)}]
+        }
+        dict set spans $lane [list $x0 $x1]
+    }
+    close $records
+    set lanes [lsort -integer [dict keys $spans]]
+
+    # Slices of each wrapper and their orientations
+    set stores {u_cap0 u_cap1 u_corr}
+    foreach store $stores {
+        set insts [wrapper_macros $store]
+        if {[lmap inst $insts { dict get $slice $inst }] ne {0 1}} {
+            fault "$store holds [llength $insts] macros, not the slices u_macro_0 and u_macro_1"
+        }
+        foreach inst $insts orient {MY R0} { dict set expected $inst $orient }
+    }
+    foreach store {u_cpl0 u_cpl1} orient {R180 MX} {
+        set indices [lmap inst [wrapper_macros $store] { dict get $slice $inst }]
+        if {$indices ne $lanes} {
+            fault "$store holds slices [expr {[llength $indices] ? $indices : {none}}], not one for each lane of $lanes"
+        }
+        foreach inst [wrapper_macros $store] { dict set expected $inst $orient }
+    }
+    set workspace [wrapper_macros u_ws]
+    if {[llength $workspace] != 1 || [dict get $slice [lindex $workspace 0]] ne ""} {
+        fault "u_ws holds [llength $workspace] macros, not u_macro alone"
+    }
+    foreach inst $workspace { dict set expected $inst MY }
+
+    # Stores: facing pairs, in the west column with the capture pair at
+    # the top (lanes), or on the north edge from the west corner (rows)
+    set corr_box [macro_box u_corr]
+    foreach store $stores {
+        if {[llength [wrapper_macros $store]] != 2} continue
+        lassign [wrapper_macros $store] low high
+        set low_box  [box_of [$low getBBox]]
+        set high_box [box_of [$high getBBox]]
+        if {[lindex $low_box 1] != [lindex $high_box 1] || [lindex $low_box 2] > [lindex $high_box 0]} {
+            dict lappend notes $low "not level with and west of its east slice"
+            dict lappend notes $high "not level with and east of its west slice"
+        }
+        set box [macro_box $store]
+        set north_gap [expr {$core_y1 - [lindex $box 3]}]
+        set on_north  [expr {$north_gap >= 0 && $north_gap < $edge_reach}]
+        if {$arrangement eq "lanes"} {
+            if {[lindex $low_box 0] - $core_x0 >= $pitch} { dict lappend notes $low "not in the west column" }
+            if {$store ne "u_corr" && [llength $corr_box] && [lindex $box 1] < [lindex $corr_box 3]} {
+                foreach inst [list $low $high] { dict lappend notes $inst "not above u_corr at the top of the column" }
+            }
+            if {$store eq "u_cap0" && !$on_north} {
+                foreach inst [list $low $high] { dict lappend notes $inst "not at the top of the column on the north edge" }
+            }
+        } else {
+            if {!$on_north} {
+                foreach inst [list $low $high] { dict lappend notes $inst "off the north edge" }
+            }
+            if {$store eq "u_cap0" && [lindex $low_box 0] - $core_x0 >= $pitch} {
+                dict lappend notes $low "not in the west corner"
+            }
+        }
+    }
+
+    # Coupler pair k on the south edge, centred within lane k's span
+    foreach lane $lanes {
+        set pair {}
+        foreach store {u_cpl0 u_cpl1} {
+            foreach inst [wrapper_macros $store] {
+                if {[dict get $slice $inst] eq $lane} { lappend pair $inst }
+            }
+        }
+        if {[llength $pair] != 2} {
+            foreach inst $pair { dict lappend notes $inst "faces no slice $lane of the other coupler store" }
+            continue
+        }
+        lassign $pair low high
+        set low_box  [box_of [$low getBBox]]
+        set high_box [box_of [$high getBBox]]
+        if {[lindex $low_box 1] != [lindex $high_box 1] || [lindex $low_box 2] > [lindex $high_box 0]} {
+            dict lappend notes $low "not level with and west of u_cpl1 slice $lane"
+            dict lappend notes $high "not level with and east of u_cpl0 slice $lane"
+        }
+        set centre [expr {([lindex $low_box 0] + [lindex $high_box 2]) / 2}]
+        lassign [dict get $spans $lane] span_west span_east
+        set span [format "lane %d (%.3f to %.3f um)" $lane [microns $span_west] [microns $span_east]]
+        foreach inst $pair {
+            set south_gap [expr {[lindex [box_of [$inst getBBox]] 1] - $core_y0}]
+            if {$south_gap < 0 || $south_gap >= $edge_reach} { dict lappend notes $inst "off the south edge" }
+            if {$centre < $span_west || $centre > $span_east} {
+                dict lappend notes $inst [format "pair centre %.3f um outside the registers of %s" [microns $centre] $span]
+            } else {
+                dict set roles $inst [format "%s, pair centre %.3f um" $span [microns $centre]]
+            }
+        }
+    }
+
+    # Workspace on the north edge, east of the correlation store (rows)
+    foreach inst $workspace {
+        set box [box_of [$inst getBBox]]
+        set north_gap [expr {$core_y1 - [lindex $box 3]}]
+        if {$north_gap < 0 || $north_gap >= $edge_reach} { dict lappend notes $inst "off the north edge" }
+        if {$arrangement eq "rows" && [llength $corr_box] && [lindex $box 0] < [lindex $corr_box 2]} {
+            dict lappend notes $inst "not east of u_corr"
+        }
+    }
+
+    # Every macro: orientation, core, keep-out, grid, overlaps, straps
+    # and the clear space before its pin edge, along its height, to the
+    # nearest macro or the core edge
+    set all [dict keys $slice]
+    foreach inst $all {
+        set name   [dict get $sram_names $inst]
+        set orient [$inst getOrient]
+        set box    [box_of [$inst getBBox]]
+        lassign $box x0 y0 x1 y1
+        set problems {}
+
+        if {![dict exists $expected $inst]} {
+            lappend problems "has no rule"
+        } elseif {$orient ne [dict get $expected $inst]} {
+            lappend problems "is $orient, not [dict get $expected $inst]"
+        }
+        if {[dict exists $notes $inst]} { lappend problems {*}[dict get $notes $inst] }
+        if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} { lappend problems "leaves the core" }
+        if {[overlaps $box $keepout]} { lappend problems "lies in the keep-out" }
+        if {($x0 - $core_x0) % $site_width || ($y0 - $core_y0) % $row_height} { lappend problems "is off the placement grid" }
+        foreach other $all {
+            if {$other ne $inst && [overlaps $box [box_of [$other getBBox]]]} {
+                lappend problems "overlaps [dict get $sram_names $other]"
+            }
+        }
+
+        set crossing {}
+        foreach net {VSS VDD} {
+            set strap ""
+            foreach candidate [dict get $supply $net] {
+                lassign $candidate sx0 sy0 sx1 sy1
+                if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 <= $y0 && $sy1 >= $y1} { set strap $sx0; break }
+            }
+            if {$strap eq ""} {
+                lappend problems "crossed by no M9 $net strap"
+            } else {
+                lappend crossing [format "%s %.3f" $net [microns $strap]]
+            }
+        }
+
+        set side [pin_side [$inst getMaster] $orient]
+        set clear 0
+        if {$side eq "east"} {
+            set limit $core_x1
+            foreach other $all {
+                lassign [box_of [$other getBBox]] ox0 oy0 ox1 oy1
+                if {$other ne $inst && $oy0 < $y1 && $oy1 > $y0 && $ox1 > $x1} { set limit [expr {min($limit, max($ox0, $x1))}] }
+            }
+            set clear [expr {$limit - $x1}]
+        } elseif {$side eq "west"} {
+            set limit $core_x0
+            foreach other $all {
+                lassign [box_of [$other getBBox]] ox0 oy0 ox1 oy1
+                if {$other ne $inst && $oy0 < $y1 && $oy1 > $y0 && $ox0 < $x0} { set limit [expr {max($limit, min($ox1, $x0))}] }
+            }
+            set clear [expr {$x0 - $limit}]
+        } else {
+            set side "on neither side"
+        }
+        if {$clear < $least} {
+            lappend problems [format "pins face %.3f um of clear space %s, under 8 um" [microns $clear] $side]
+        }
+
+        if {[llength $problems]} {
+            fault "$name [join $problems {; }]"
+        } else {
+            set text [format "%s %s at %.3f %.3f, straps %s, %.3f um channel %s" $name $orient \
+                [microns $x0] [microns $y0] [join $crossing { and }] [microns $clear] $side]
+            if {[dict exists $roles $inst]} { append text ", " [dict get $roles $inst] }
+            pass $text
+        }
+    }
+    pass "[llength $all] SRAM macros judged, of [join [lsort -unique [lmap inst $all { [$inst getMaster] getName }]] {, }]"
+
+} else {
+    # Orientation by arrangement. The band keeps the correlation store in the
+    # west column with the capture pair; south and north put it on the
+    # couplers' edge.
+    switch $arrangement {
+        band    { set expected {u_cap0 MY u_cap1 MY u_corr MY u_cpl0 R180 u_cpl1 MX u_ws R180} }
+        south   { set expected {u_cap0 MY u_cap1 MY u_corr MX u_cpl0 R180 u_cpl1 MX u_ws R180} }
+        north   { set expected {u_cap0 MY u_cap1 MY u_corr R0 u_cpl0 MY u_cpl1 R0 u_ws MY} }
+        default { set expected {}; fault "no macro rules for the arrangement $arrangement" }
+    }
+
+    dict for {wrapper orient} $expected {
+        if {![dict exists $macros $wrapper]} { fault "no SRAM in $wrapper"; continue }
+        set inst [lindex [dict get $macros $wrapper] 0]
+        if {[$inst getOrient] ne $orient} {
+            fault "$wrapper is [$inst getOrient], not $orient"
+        } else {
+            pass "$wrapper $orient"
+        }
+        set box [box_of [$inst getBBox]]
+        if {[overlaps $box $keepout]} { fault "$wrapper lies in the keep-out" }
+        if {([lindex $box 0] - $core_x0) % $site_width || ([lindex $box 1] - $core_y0) % $row_height} {
+            fault "$wrapper is off the placement grid"
+        }
+    }
+
+    set column_x  [expr {$core_x0 + [dbu 5.0]}]
+    set in_column {u_cap0 u_cap1}
+    if {$arrangement eq "band"} { lappend in_column u_corr }
+    foreach wrapper $in_column {
+        set box [macro_box $wrapper]
+        if {$box ne "" && abs([lindex $box 0] - $column_x) > $site_width} { fault "$wrapper is not 5 um from the west edge" }
+    }
+    if {[llength [macro_box u_cap0]] && [llength [macro_box u_cap1]] && [lindex [macro_box u_cap0] 1] < [lindex [macro_box u_cap1] 1]} {
+        fault "u_cap0 is not north of u_cap1"
+    }
+
+    # A macro on an edge stands on the outermost row that holds it whole, or
+    # up to seven rows further in, where the macro script found its pins on
+    # M4 tracks. The band's couplers stand on the core's south row itself.
+    set edge      [expr {$arrangement eq "north" ? "north" : "south"}]
+    set edge_rows [expr {$arrangement eq "band" ? 0 : 7}]
+
+    proc on_edge {wrapper} {
+        global edge edge_rows row_height core_y0 core_y1
+        set box [macro_box $wrapper]
+        if {![llength $box]} { return 1 }
+        set gap [expr {$edge eq "south" ? [lindex $box 1] - $core_y0 : $core_y1 - [lindex $box 3]}]
+        expr {$gap >= 0 && $gap < ($edge_rows + 1) * $row_height}
+    }
+
+    set west [macro_box u_cpl0]
+    set east [macro_box u_cpl1]
+    if {[llength $west] && [llength $east]} {
+        set channel [microns [expr {[lindex $east 0] - [lindex $west 2]}]]
+        if {abs($channel - 12.0) > 0.06} { fault [format "coupler channel is %.3f um, not 12" $channel] } else { pass "coupler channel 12 um" }
+    }
+    foreach wrapper {u_cpl0 u_cpl1} {
+        if {![on_edge $wrapper]} { fault "coupler store $wrapper is off the $edge edge" }
+    }
+
+    set store     [macro_box u_corr]
+    set workspace [macro_box u_ws]
+    if {$arrangement in {south north} && [llength $store] && [llength $west]} {
+        if {![on_edge u_corr] || [lindex $store 2] > [lindex $west 0]} {
+            fault "u_corr is not on the $edge edge west of u_cpl0"
+        }
+    }
+    if {[llength $workspace] && [llength $east]} {
+        set east_of_pair [expr {[lindex $workspace 0] >= [lindex $east 2]}]
+        set clear        [expr {[lindex $workspace 2] <= $keep_west}]
+        switch $arrangement {
+            band {
+                if {!$east_of_pair || !$clear} { fault "u_ws is not between the coupler pair and the keep-out" }
+            }
+            south {
+                if {![on_edge u_ws] || !$east_of_pair || !$clear} {
+                    fault "u_ws is not on the south edge between the coupler pair and the keep-out"
+                }
+            }
+            north {
+                if {![on_edge u_ws] || !$east_of_pair} { fault "u_ws is not on the north edge east of u_cpl1" }
+            }
         }
     }
 }
@@ -396,6 +672,14 @@ proc edge_of {box} {
 
 set capture_south [expr {[llength [macro_box u_cap1]] ? [lindex [macro_box u_cap1] 1] : $die_y1}]
 set capture_north [expr {[llength [macro_box u_cap0]] ? [lindex [macro_box u_cap0] 3] : $die_y0}]
+
+# In the rows arrangement the capture pair is one macro high, and the
+# stream keeps the full size's pins over two macro heights under the
+# pair's top, as the pin script spreads them.
+if {$arrangement eq "rows" && [llength [macro_box u_cap0]]} {
+    lassign [macro_box u_cap0] - bottom - top
+    set capture_south [expr {$top - 2 * ($top - $bottom) - [dbu 2.0]}]
+}
 set misplaced {}
 
 foreach bterm [$block getBTerms] {

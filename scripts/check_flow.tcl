@@ -17,7 +17,7 @@ proc fault {text} {
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_lef $platform/lef/$sram.lef }
+foreach sram $::env(CCAL_SRAM_MACROS) { read_lef $platform/lef/$sram.lef }
 
 foreach vt {LVT SLVT} {
     foreach file [list \
@@ -27,7 +27,7 @@ foreach vt {LVT SLVT} {
         read_liberty $platform/lib/NLDM/$file
     }
 }
-foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_liberty $platform/lib/NLDM/$sram.lib }
+foreach sram $::env(CCAL_SRAM_MACROS) { read_liberty $platform/lib/NLDM/$sram.lib }
 
 read_db $::env(DESIGN_DB)
 
@@ -95,7 +95,8 @@ foreach inst [$block getInsts] {
     }
     lappend macros $inst
 }
-if {[llength $macros] != 6} { fault "expected 6 SRAM macros, found [llength $macros]" }
+set expected $::env(CCAL_SRAM_COUNT)
+if {[llength $macros] != $expected} { fault "expected $expected SRAM macros, found [llength $macros]" }
 
 # ======================================================================
 # Supply connected

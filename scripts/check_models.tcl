@@ -95,7 +95,7 @@ if {$step eq "flat"} {
     set platform $::env(PLATFORM_DIR)
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-    foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_lef $platform/lef/$sram.lef }
+    foreach sram $::env(CCAL_SRAM_MACROS) { read_lef $platform/lef/$sram.lef }
     foreach file $::env(CHECK_LIBS) { read_liberty $file }
     read_def $::env(CHECK_DEF)
     read_spef $::env(CHECK_SPEF)

@@ -94,7 +94,9 @@ proc read_wiring {label wrappers} {
     set longest 0.0
     foreach wrapper $wrappers {
         foreach inst [[ord::get_db_block] getInsts] {
-            if {![[$inst getMaster] isBlock] || ![string match "${wrapper}?u_macro" [$inst getName]]} continue
+            set name [string map {\\ {}} [$inst getName]]
+            if {![[$inst getMaster] isBlock] || ![string match "${wrapper}?u_macro*" $name]
+                || ![regexp {u_macro(_\d+)?$} $name]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]

@@ -6,7 +6,7 @@ set platform $::env(PLATFORM_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_lef $platform/lef/$sram.lef }
+foreach sram $::env(CCAL_SRAM_MACROS) { read_lef $platform/lef/$sram.lef }
 read_def $::env(PICTURE_DEF)
 
 # The supply straps and the M9 pins on them cover the cells in a picture

@@ -20,6 +20,13 @@ BUILD ?= $(ROOT)/build/$(OUTLINE_BUILD)
 # 2's only for an outline that is signed off at grade 2
 SIGNOFF_DIR        = $(ROOT)/build/signoff/$(firstword $(OUTLINE_SIGNOFF))
 SIGNOFF_GRADE2_DIR = $(if $(filter 2,$(OUTLINE_GRADES)),$(ROOT)/build/signoff/$(lastword $(OUTLINE_SIGNOFF)))
+
+# Folders that hold the outline's power and drop: those of its own
+# configurations, or of OUTLINE_POWER_SIGNOFF where its settings name
+# others, with the macro power table of POWER_LIMITS
+POWER_SIGNOFF_DIR        = $(if $(OUTLINE_POWER_SIGNOFF),$(ROOT)/build/signoff/$(firstword $(OUTLINE_POWER_SIGNOFF)),$(SIGNOFF_DIR))
+POWER_SIGNOFF_GRADE2_DIR = $(if $(OUTLINE_POWER_SIGNOFF),$(if $(filter 2,$(OUTLINE_GRADES)),$(ROOT)/build/signoff/$(lastword $(OUTLINE_POWER_SIGNOFF))),$(SIGNOFF_GRADE2_DIR))
+POWER_LIMITS            ?= signoff/$(DESIGN).limits.toml
 RTL_LIST  ?= $(ROOT)/$(OUTLINE_RTL_LIST)
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -344,8 +351,12 @@ CHANGE_FUNCTION  = metal-model metal-bench metal-bench-1-5 metal-mutants-clear
 outline_setting = $(shell sed -n 's/^$(2) *= *//p' $(ROOT)/flow/outline_$(1).mk)
 signoff_configs = $(foreach outline,$(OUTLINES),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear \
                     $(if $(filter 2,$(call outline_setting,$(outline),OUTLINE_GRADES)),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear_grade2)) \
-                  $(foreach outline,$(DERIVATIVES),$(call outline_setting,$(outline),OUTLINE_SIGNOFF))
+                  $(foreach outline,$(DERIVATIVES),$(call outline_setting,$(outline),OUTLINE_SIGNOFF) \
+                    $(call outline_setting,$(outline),OUTLINE_POWER_SIGNOFF))
 
+# The configurations that stand in for sign-off's power and drop checks
+# (signoff/pending) run those checks alone.
+#
 # Sign-off starts with none of the flow's settings in its environment,
 # so that the make commands of its faults take each outline's own.
 signoff_env = env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD -u CCAL_OUTLINE -u MAKEFLAGS -u MAKELEVEL -u MFLAGS
@@ -408,7 +419,8 @@ signoff:
 	    done; \
 	    [ $$status = 0 ] || exit 1; \
 	    printf '%s\n' $(signoff_configs) | xargs -P $(SIGNOFF_JOBS) -I {} sh -c \
-	        '$(signoff_env) signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(RELEASE_LOGS)/signoff_{}.log 2>&1; \
+	        'case {} in *_supply*) args="--only power,ir,goals";; *) args="$(SIGNOFF_ARGS)";; esac; \
+	         $(signoff_env) signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) $$args > $(RELEASE_LOGS)/signoff_{}.log 2>&1; \
 	         echo $$? > $(RELEASE_LOGS)/signoff_{}.status'; \
 	    for config in $(signoff_configs); do \
 	        cat $(RELEASE_LOGS)/signoff_$$config.log; \
@@ -560,7 +572,7 @@ clock_spef  = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS
 # balanced to the registers' mean insertion delay of release 1.2 at each
 # corner, which the block keeps within the window. The compact outline
 # bounds the registers' mean insertion and spread at SS and reports FF.
-CLOCK_POWER           ?= $(SIGNOFF_DIR)/power/instances.tsv
+CLOCK_POWER           ?= $(POWER_SIGNOFF_DIR)/power/instances.tsv
 
 clock_window  = window $(1) $(CLOCK_INSERTION_WINDOW)
 clock_ceiling = ceiling $(1) $(2)
@@ -731,7 +743,7 @@ hold-buffers-bad: $(FINAL_RESULTS)/6_final.odb
 # are the specification's at grade 1. The bound scales sign-off's drop at
 # the outline's fastest grade: grade 2 on the full size, grade 1 on the
 # compact outline, which has no grade 2.
-IR_REPORT_JSON ?= $(or $(SIGNOFF_GRADE2_DIR),$(SIGNOFF_DIR))/report.json
+IR_REPORT_JSON ?= $(or $(POWER_SIGNOFF_GRADE2_DIR),$(POWER_SIGNOFF_DIR))/report.json
 IR_REPORT      ?= $(BUILD)/ir_estimate.rpt
 IR_SRAM_RAISE   = 10
 ir_estimate     = python3 $(ROOT)/scripts/ir_estimate.py $(1) --sram-raise $(IR_SRAM_RAISE) --limit 2.0
@@ -763,8 +775,8 @@ ir-estimate-bad:
 # Sign-off's workload power by kind of cell and by unit, from its power
 # per instance and the final layout. POWER_ARGS=--units-by-kind adds the
 # registers of each unit, gated and not.
-POWER_DIR         ?= $(SIGNOFF_DIR)/power
-POWER_REPORT_JSON ?= $(SIGNOFF_DIR)/report.json
+POWER_DIR         ?= $(POWER_SIGNOFF_DIR)/power
+POWER_REPORT_JSON ?= $(POWER_SIGNOFF_DIR)/report.json
 POWER_DEF         ?= $(FINAL_RESULTS)/6_final.def
 POWER_LEFS        ?= $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                      $(foreach ram,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ram).lef)
@@ -773,11 +785,11 @@ POWER_ARGS        ?=
 # $(call power_breakdown,INSTANCES,REPORT_JSON,REPORT)
 power_breakdown = python3 $(ROOT)/scripts/power_breakdown.py --power $(1) --figures $(2) \
                   --def $(POWER_DEF) --lef $(POWER_LEFS) \
-                  --limits $(ROOT)/signoff/$(DESIGN).limits.toml --report $(3) $(POWER_ARGS)
+                  --limits $(ROOT)/$(POWER_LIMITS) --report $(3) $(POWER_ARGS)
 
 # Grade 2's run of the full size, on the same layout, has a breakdown of
 # its own; the compact outline has grade 1's alone.
-POWER_GRADE2_DIR ?= $(SIGNOFF_GRADE2_DIR)
+POWER_GRADE2_DIR ?= $(POWER_SIGNOFF_GRADE2_DIR)
 
 power-breakdown:
 	mkdir -p $(BUILD)
@@ -1215,6 +1227,7 @@ equiv-final:
 include $(ROOT)/eco/metal_route.mk
 include $(ROOT)/eco/metal.mk
 include $(ROOT)/scripts/drc_markers.mk
+include $(ROOT)/scripts/narrow_checks.mk
 
 # ======================================================================
 # Continuous integration
@@ -1229,27 +1242,30 @@ include $(ROOT)/scripts/drc_markers.mk
 #             both grades; the floorplan, scan and reset checks with their
 #             failing inputs, and the abstract check's; the equivalence of
 #             the placed, scan-inserted netlist to the RTL
-#   compact   the compact outline through placement, with its early
-#             sign-off and its floorplan checks
+#   outlines  the compact outline through placement, with its early
+#             sign-off and its floorplan checks; then the 256 x 32
+#             derivative through global placement with the flow's own
+#             checks, then placement, its early sign-off at both grades
+#             and its floorplan checks with their failing inputs
 #   function  model tests; the bench, coverage and mutants at both grades;
 #             release 1.6's model tests, bench and mutants on the patched
 #             copy, and its bench as sign-off runs it
 #
-# Every group has a fixed number of threads, 14 in all, so that a run
+# Every group has a fixed number of threads, 15 in all, so that a run
 # repeats. The full size takes 8 because the equivalence checker needs 8.
 CI_LOGS   = $(ROOT)/build/ci
 CI_OUT    = $(BUILD)/ci
-CI_GROUPS = full compact function
+CI_GROUPS = full outlines function
 CI_TAIL   = 20
 
 CI_THREADS_full     = 8
-CI_THREADS_compact  = 3
+CI_THREADS_outlines = 4
 CI_THREADS_function = 3
 
 # The outline's early sign-off runs share the group's threads.
 CI_EARLY_THREADS = $(shell expr $(NUM_CORES) / $(words $(OUTLINE_SIGNOFF)))
 
-.PHONY: ci ci-full ci-compact ci-function ci-early
+.PHONY: ci ci-full ci-compact ci-narrow ci-outlines ci-function ci-early
 
 # $(call ci_group,GROUP): the group in the background, leaving its exit
 # code and seconds in GROUP.status
@@ -1292,6 +1308,16 @@ ci-compact:
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact synth floorplan place
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact ci-early
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact check-floorplan check-outline-bad
+
+ci-narrow:
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow ci-flow
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow place narrow-design
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow ci-early
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow check-floorplan check-narrow-bad
+
+ci-outlines:
+	$(MAKE) ci-compact
+	$(MAKE) ci-narrow
 
 ci-function:
 	cd $(ROOT) && /usr/bin/python3 -m pytest -q tests

@@ -115,7 +115,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # ======================================================================
 
 # On the north edge, over the band's centre but clear of the clock pin
-# (lanes), or east of the correlation store (rows), read data south
+# (lanes), or back to back with the correlation store (rows), read data
+# south and pins east
 set centre [expr {($band_west + $band_east) / 2}]
 if {$arrangement eq "lanes"} {
     place_instance [sram_macro u_ws] u_ws [expr {$centre - $workspace_width - 4.0}] \
@@ -123,7 +124,7 @@ if {$arrangement eq "lanes"} {
 } else {
     set store_east [microns [[[lindex [sram_macros u_corr] end] getBBox] xMax]]
     place_instance [sram_macro u_ws] u_ws [expr {max($centre, $store_east) + 4.0}] \
-        [expr {$core_north - $workspace_height}] R0
+        [expr {$core_north - $workspace_height}] MY
 }
 
 all_srams

@@ -18,6 +18,12 @@ OUTLINE_SOURCES   = narrow-src
 OUTLINE_SRC       = build/ccal_narrow/src
 OUTLINE_PIN_TABLE = pin_table
 
+# Sign-off's power and drop checks cannot take the locked macro power
+# table on these memories, so configurations of their own measure them
+# (signoff/pending).
+OUTLINE_POWER_SIGNOFF = ccal_narrow_supply ccal_narrow_supply_grade2
+POWER_LIMITS          = signoff/ccal_narrow_supply.toml
+
 # ======================================================================
 # Memories
 # ======================================================================
@@ -45,6 +51,7 @@ export CCAL_WEST_PIN_MARGIN = 1.0
 # ======================================================================
 
 export PLACE_DENSITY = 0.62
+export CCAL_KEEP_PORT_BUFFERS = 1
 
 # ======================================================================
 # Clock tree
@@ -75,6 +82,12 @@ CLOCK_INSERTION_WINDOW = 10
 # patches, then the narrow wrappers) and takes the rehearsal's function,
 # spare_used entries and bench on top. Its run replaces malformed, whose
 # case mask_ingest still plays, since numerics carries cases of 1.6.
+#
+# As in release 1.6, the sts_irq_clear path to the interrupt register
+# takes no new cell. Both OAI22 gates of island 13 are withheld: the
+# frozen M2 wires over that island leave their inputs no room, and the
+# router left 3 to 9 end-of-line faults on M2 at their inputs in every
+# mapping that took one of them.
 METAL_CHANGE                  = rehearsal
 OUTLINE_METAL_BUILD           = build/metal_narrow
 OUTLINE_METAL_DIGESTS         = eco/narrow_1_7.sha256
@@ -83,5 +96,7 @@ OUTLINE_METAL_WRAPPERS        = $(NARROW_WRAPPERS)
 OUTLINE_METAL_PATCH           = eco/narrow_rehearsal_rtl.patch eco/narrow_rehearsal_spares.patch
 OUTLINE_METAL_BENCH_PATCH     = eco/narrow_rehearsal_bench.patch
 OUTLINE_METAL_SWAPS           = +test=malformed:+test=mask_saturation
+OUTLINE_METAL_KEEP_PATHS      = sts_irq_clear:u_status.irq_q
+OUTLINE_METAL_WITHHELD        = u_spare[13].u_island.g_oai_0.u_oai_0 u_spare[13].u_island.g_oai_1.u_oai_1
 OUTLINE_METAL_MACROS          = $(NARROW_MACROS)
 OUTLINE_METAL_DESIGNS         = design

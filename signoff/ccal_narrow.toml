@@ -1,0 +1,199 @@
+# ----------------------------------------------------------------------
+# ccal_narrow.toml    Sign-off of the 256 x 32 derivative at grade 1
+# ----------------------------------------------------------------------
+
+include = "signoff/ccal.limits.toml"
+design  = "build/ccal_narrow/design.json"
+patience = 2
+
+# The derivative's RTL is the release 1.6 copy with the narrow wrappers,
+# which make narrow-design names with its bench and model copies.
+[vars]
+layout_def = "build/ccal_narrow/flow/results/asap7/ccal/base/6_final.def"
+
+[files]
+synth = "build/ccal_narrow/synth/ccal.v"
+def   = "$layout_def"
+gds   = "build/ccal_narrow/flow/results/asap7/ccal/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The full size's logic power bar at grade 1, the workload power at SS
+# less the SRAM macros
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 17.4
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+# Grade 1, 1,228.8 MHz (the constraints' default, given here so
+# that no period in the environment can change it)
+[[mode]]
+name = "func"
+sdc  = ["constraints/ccal_func.sdc"]
+vars = { CCAL_PERIOD = "813.8" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ccal_shift.sdc"]
+vars = { CCAL_PERIOD = "813.8" }
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+
+# Fourteen 256 x 32 macros and the 128 x 64 workspace, each simulated
+# by its own overwrite model
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+# Sign-off takes one figure a macro name. A 256 x 32 macro takes the
+# larger share of the specification's figures: half of a 256 x 64's
+# 2.5 mW (a quarter of a 256 x 128's 4 mW would be 1.0 mW).
+[power.macro_mw]
+fakeram7_256x32 = 1.25
+
+# ----------------------------------------------------------------------
+# Scan and reset
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset from the chip, synchronized by two pairs of two stages"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in shift every chain flop takes its scan input; rst_n sets only the four synchronizer flops, which are on no chain"
+
+# ----------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------
+
+# Each own check of the derivative in make signoff, with one fault
+# planted in a copy of its layout, netlist, views or RTL, must fail and
+# say why.
+
+[[fault]]
+name    = "sliced_register_off_site"
+build   = "tclsh tests/faults/sliced_off_site.tcl build/ccal_narrow"
+command = "make check-floorplan OUTLINE=narrow"
+says    = "sliced registers off their sites"
+needs   = ["build/ccal_narrow/placed.def"]
+
+[[fault]]
+name    = "spare_cell_off_site"
+build   = "tclsh tests/faults/spare_off_site.tcl build/ccal_narrow"
+command = "make check-floorplan-final OUTLINE=narrow"
+says    = "spare cells off their sites"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "cell_in_keepout"
+build   = "tclsh tests/faults/keepout_cell.tcl build/ccal_narrow"
+command = "make check-floorplan-final OUTLINE=narrow"
+says    = "instances in the keep-out"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "wire_in_keepout"
+build   = "tclsh tests/faults/keepout_wire.tcl build/ccal_narrow"
+command = "make check-floorplan-final OUTLINE=narrow"
+says    = "M1 to M7 shapes in the keep-out"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "pin_on_wrong_edge"
+build   = "tclsh tests/faults/pin_wrong_edge.tcl build/ccal_narrow"
+command = "make check-floorplan-final OUTLINE=narrow"
+says    = "pins off their edge"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.def"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "tclsh tests/faults/chain_cut.tcl build/ccal_narrow"
+command = "make scan-sim-final OUTLINE=narrow"
+says    = "SCAN FAIL"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.v"]
+
+[[fault]]
+name    = "final_gate_changed"
+build   = "tclsh tests/faults/gate_swapped.tcl build/ccal_narrow"
+command = "make equiv-final OUTLINE=narrow"
+says    = "equivalence: FAIL"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.v"]
+
+[[fault]]
+name    = "keepout_obstructed_in_abstract"
+build   = "tclsh tests/faults/lef_keepout_obstruction.tcl build/ccal_narrow"
+command = "make check-lef OUTLINE=narrow"
+says    = "FAIL  keep-out overlapped"
+
+# The clock tree report reads the flow's extraction here, since the
+# fault edits a copy of it, and leaves out the power, which the copy
+# lacks.
+[[fault]]
+name    = "clock_net_unextracted"
+build   = "tclsh tests/faults/clock_net_unextracted.tcl build/ccal_narrow"
+command = "make clock-tree CLOCK_SPEF_DIR= CLOCK_POWER= OUTLINE=narrow"
+says    = "clock nets without parasitics"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.spef",
+           "build/ccal_narrow/flow/results/asap7/ccal/base/6_final.odb"]
+
+[[fault]]
+name    = "timing_model_perturbed"
+build   = "tclsh tests/faults/model_perturbed.tcl build/ccal_narrow"
+command = "make check-models OUTLINE=narrow"
+says    = "MODEL FAIL  ccal_ss_func.lib"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.def",
+           "build/ccal_narrow/flow/results/asap7/ccal/base/6_final.spef"]
+
+# The chain check compares with the shift simulation's log, which the
+# own checks write after the sign-off run, so the fault runs both.
+[[fault]]
+name    = "chain_description_wrong"
+build   = "tclsh tests/faults/chain_description_wrong.tcl build/ccal_narrow"
+command = "make scan-sim-final check-chains OUTLINE=narrow"
+says    = "chain 2: length 1469 described"
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.v"]
+
+# ----------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------
+
+# make views OUTLINE=narrow writes each of them again from the layout,
+# and they must equal the committed ones (Liberty within 1%).
+[[rebuilt]]
+committed = "views/narrow/ccal.lef"
+built     = "build/ccal_narrow/views/ccal.lef"
+
+[[rebuilt]]
+committed = "views/narrow/ccal_*.lib"
+built     = "build/ccal_narrow/views/ccal_*.lib"
+
+[[rebuilt]]
+committed = "views/narrow/ccal_*.sdc"
+built     = "build/ccal_narrow/views/ccal_*.sdc"
+
+[[rebuilt]]
+committed = "views/narrow/ccal_chains.txt"
+built     = "build/ccal_narrow/views/ccal_chains.txt"

@@ -5,16 +5,22 @@
 """usage: spare_map.py cone CONES.json --def DEF --spares SPARES.txt --module CONE.v --cells CELLS.txt
        spare_map.py map CONES.json MAPPED.v --def DEF --spares SPARES.txt --liberty LIB...
                     --base BASE.v --new NEW.v --rtl CCAL.v --edits EDITS.tsv --report REPORT.txt
+                    [--rejected EDITS.tsv]
 
 cone writes the cut cones of cones.py as one module, and the masters of
 the layout's spare gates, for synthesis with those cells alone. map
 takes the synthesized module, gives each of its gates and each added
 register the free spare of its kind in the nearest island, and writes
-the layout's edit list and the spare_used entries of the RTL patch. It
-stops where the patch's entries differ from those chosen.
+the layout's edit list and the spare_used entries of the RTL patch.
+Before the list is written, the next state of every register and port
+that the edits reach is proved equal to the new netlist's on a SAT
+miter, with registers, macros and ports as its inputs. It stops where
+that proof fails, writing the list only to --rejected if given, and
+where the patch's entries differ from those chosen.
 """
 
 import argparse
+import copy
 import hashlib
 import json
 import re
@@ -619,6 +625,157 @@ def verify(change, taken, chosen, library, spares, base_sim, new_sim):
 
 
 # ======================================================================
+# Proof of the edit list
+# ======================================================================
+
+def edited_netlist(base, lines):
+    """The base netlist with the edit list applied, and the pins that
+    take a net."""
+    netlist = copy.copy(base)
+    netlist.path = f"{base.path} with the edits"
+    netlist.cells = dict(base.cells)
+    netlist.driver = dict(base.driver)
+    netlist.loads = defaultdict(list, base.loads)
+    connected = []
+    for line in lines:
+        if not line or line.startswith("#"):
+            continue
+        words = [word.replace("\\", "") for word in line.split("\t")]
+        if words[0] == "net":
+            continue
+        kind, cell, pin = words[:3]
+        if cell not in netlist.cells:
+            fail(f"edit '{line}': no cell {cell} in {base.path}")
+        master, connections = netlist.cells[cell]
+        connections = dict(connections)
+        netlist.cells[cell] = (master, connections)
+        output = base.library[master].direction(pin) == "output"
+        if kind == "disconnect":
+            net = connections.pop(pin, None)
+            if net is None:
+                fail(f"edit '{line}': {cell}/{pin} is not connected")
+            if output:
+                del netlist.driver[net]
+            else:
+                netlist.loads[net] = [load for load in netlist.loads[net] if load != (cell, pin)]
+        elif kind == "connect":
+            net = words[3]
+            if pin in connections:
+                fail(f"edit '{line}': {cell}/{pin} is still connected")
+            connections[pin] = net
+            if output:
+                if net in netlist.driver:
+                    fail(f"edit '{line}': net {net} has a driver already")
+                netlist.driver[net] = (cell, pin)
+            else:
+                netlist.loads[net] = netlist.loads[net] + [(cell, pin)]
+            connected.append((cell, pin))
+        else:
+            fail(f"edit '{line}': unknown entry {kind}")
+    return netlist, connected
+
+
+def proof_points(edited, connected):
+    """Register pins and output ports whose function the edits can
+    change: those that a connected pin reaches without passing a
+    register."""
+    points, stack, seen = set(), [], set()
+    for cell, pin in connected:
+        if edited.sequential(cell):
+            points.add((cell, pin))
+        else:
+            stack.extend(edited.outputs_of(cell).values())
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in edited.outputs:
+            points.add(("port", net))
+        for load, pin in edited.loads[net]:
+            if edited.sequential(load):
+                points.add((load, pin))
+            else:
+                stack.extend(edited.outputs_of(load).values())
+    return sorted(points)
+
+
+def smallest_case(edited, edited_net, new, new_net, names, leaves):
+    """The case of a difference with as few registers and inputs at 1 as
+    keep it. A leaf on a QN pin holds the inverse of its register."""
+    def state(key, value):
+        return value ^ key.endswith("/QN")
+
+    def values(case):
+        keys = dict(case)
+        for spare, register in names.items():
+            for key, value in case.items():
+                if key.startswith(f"cell:{register}/"):
+                    keys[f"cell:{spare}/{key.split('/')[-1]}"] = value
+        return (cones.Simulator(edited, keys, 1).value(edited_net), cones.Simulator(new, case, 1).value(new_net))
+
+    case = dict(leaves)
+    first, second = values(case)
+    if first == second:
+        fail("proof: the solver's case does not show the difference it claims")
+    for key in sorted(case):
+        if state(key, case[key]):
+            case[key] ^= 1
+            trial = values(case)
+            if trial[0] == trial[1]:
+                case[key] ^= 1
+            else:
+                first, second = trial
+    high = [key.split(":", 1)[1].rsplit("/", 1)[0] if key.startswith("cell:") else key.split(":", 1)[1]
+            for key in sorted(case) if state(key, case[key])]
+    return high, len(case), first, second
+
+
+def prove(base, new, data, lines, taken):
+    """Every register pin and output port that the edits reach, in the
+    edited netlist against the new netlist, as a function of registers,
+    macros and input ports (scan_en at 0). The spare flops stand for the
+    added registers that they carry. Returns the report's lines, and
+    the failures."""
+    edited, connected = edited_netlist(base, lines)
+    names = {taken[item].replace("\\", ""): item[1] for item in taken if item[0] == "flop"}
+    points = proof_points(edited, connected)
+    report, failures = [], []
+    wanted = set(data["registers_changed"]) | {f"{name}/D" for name in data["registers_added"]}
+    for cell, pin in points:
+        if cell == "port":
+            name, edited_net, new_net = pin, pin, pin
+            if pin not in new.outputs:
+                failures.append(f"the edits reach output {pin}, which the new netlist lacks")
+                continue
+        else:
+            name = f"{names.get(cell, cell)}/{pin}"
+            master = edited.cells[cell][0]
+            if pin in cones.SCAN_PINS or pin == "CLK" or pin.lower().startswith("clk"):
+                failures.append(f"the edits reach {cell}/{pin} ({master}), a clock or scan pin")
+                continue
+            register = names.get(cell, cell)
+            if register not in new.cells or pin not in new.cells[register][1]:
+                failures.append(f"the edits reach {cell}/{pin}, which has no counterpart in the new netlist")
+                continue
+            edited_net, new_net = edited.cells[cell][1][pin], new.cells[register][1][pin]
+        wanted.discard(name)
+        verdict, leaves = cones.prove_same(edited, edited_net, new, new_net, names)
+        if verdict == "equal":
+            report.append(f"  {name}")
+        elif verdict == "undecided":
+            failures.append(f"the next state of {name} was neither proved nor disproved within "
+                            f"{cones.CONFLICT_LIMIT} conflicts")
+        else:
+            high, count, first, second = smallest_case(edited, edited_net, new, new_net, names, leaves)
+            failures.append(f"the next state of {name} is {first} in the edited netlist and {second} in the new "
+                            f"netlist with {', '.join(high) or 'nothing'} at 1 and the other {count - len(high)} "
+                            f"registers and inputs of both cones at 0")
+    failures += [f"{name} takes no edit, so it keeps its old next state" for name in sorted(wanted)]
+    return report, failures
+
+
+# ======================================================================
 # Edit list and spare_used entries
 # ======================================================================
 
@@ -700,6 +857,7 @@ def main():
     parser.add_argument("--rtl")
     parser.add_argument("--edits")
     parser.add_argument("--report")
+    parser.add_argument("--rejected")
     args = parser.parse_args()
 
     data = json.loads(Path(args.cones).read_text())
@@ -744,7 +902,8 @@ def main():
     header = ["# Generated by eco/spare_map.py, do not edit",
               f"# final DEF sha256 {layout.digest}",
               f"# cones of {data['new']['path']} sha256 {data['new']['sha256']}", ""]
-    Path(args.edits).write_text("\n".join(header + lines) + "\n")
+
+    proved, failures = prove(base, new, data, lines, taken)
 
     used = used_entries(taken, spares)
     kinds = defaultdict(int)
@@ -763,6 +922,9 @@ def main():
     report.append("base nets read, (patterns) where the match rests on the random patterns alone")
     report += sorted({f"  {chosen[driver[1]]}" + ("" if change.inputs[driver[1]].get("proved", True) else "  (patterns)")
                       for driver in change.signals if driver[0] == "input"})
+    report.append("next state proved equal to the new netlist's, registers cut, spare flops as their registers")
+    report += proved
+    report += [f"proof: {failure}" for failure in failures]
     report.append("spare_used entries")
     report += [f"  {entry_text(island, bits)}" for island, bits in used.items()]
 
@@ -780,6 +942,16 @@ def main():
     report.append(f"longest new connection {longest[0]:.1f} um half perimeter (from {longest[1]})")
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
+
+    # No edit list goes out before the proof holds. A fault case may
+    # still take the list that failed, from --rejected.
+    if failures:
+        if args.rejected:
+            Path(args.rejected).write_text("\n".join(header + lines) + "\n")
+        print("\n".join(f"spare_map.py: proof: {failure}" for failure in failures))
+        fail(f"the edited netlist is not proved equal to {args.new} at {len(failures)} of "
+             f"{len(proved) + len(failures)} points; no edit list written")
+    Path(args.edits).write_text("\n".join(header + lines) + "\n")
 
     committed = patch_entries(args.rtl)
     if committed != used:

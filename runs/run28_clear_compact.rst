@@ -20,9 +20,12 @@ The change is run 27's, from the same functional patch and the compact's
 take new nets: ``error_left[i]`` on each flag's kept gate and
 ``error_held[i]`` on each flag's own gate.
 
-The first compact layout took seven pins and passed every sign-off check,
-but the change's bench failed its run ``mask_ingest`` on the changed
-netlist, while it passed on the RTL::
+The first compact layout took seven pins. Its own checks and sign-off
+were not run on it: the only sign-off run of the compact change and its
+own equivalence ran on the corrected layout below (corrected in run 31,
+where sign-off's ``equiv`` and ``rtl`` fail the first mapping at
+``u_status.irq_q``). The change's bench failed its run ``mask_ingest`` on
+the first changed netlist, while it passed on the RTL::
 
     bench: error at cycle 15985: sts_irq 0, expected 1 (clear 0, flags 0011 to 0011, mask 0001, done 0)
     case clear_event flag 1 unmasked, flag 1 before: FAIL (seen 1)

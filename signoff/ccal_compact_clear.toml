@@ -163,6 +163,17 @@ patch   = "tests/faults/clear_only_without_reset.patch"
 command = "make OUTLINE=compact metal-patch metal-bench"
 says    = "BENCH FAIL"
 
+# The mapper of the compact's first mapping (run 31): the map of the
+# change must stop at its proof of the interrupt register and write no
+# edit list.
+[[fault]]
+name    = "first_compact_mapping"
+patch   = "tests/faults/dr79_first_mapping.patch"
+command = "make OUTLINE=compact metal-map"
+says    = "proof: the next state of u_status.irq_q"
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.v",
+           "build/ccal_compact/flow/results/asap7/ccal/base/6_final.def"]
+
 [[fault]]
 name    = "final_gate_changed"
 build   = "tclsh tests/faults/gate_swapped.tcl build/ccal_compact clear"

@@ -94,7 +94,7 @@ inputs_floorplan = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/c
                    $(addprefix $(ROOT)/flow/,geometry.tcl spare_keep.tcl pins.tcl floorplan.tcl macros.tcl macros_narrow.tcl \
                    tapcell.tcl pdn.tcl layer_rc.tcl)
 inputs_place     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
-                   $(addprefix $(ROOT)/flow/,slices.tcl spares.tcl scan_chains.tcl repair.tcl)
+                   $(addprefix $(ROOT)/flow/,slices.tcl spares.tcl scan_chains.tcl repair.tcl port_buffers.tcl)
 inputs_cts       = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/tools/tools.mk \
                    $(addprefix $(ROOT)/flow/,cts_prepare.tcl cts_repair.tcl cones.tcl tree_balance.tcl)
 inputs_grt       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
@@ -1226,6 +1226,7 @@ equiv-final:
 
 include $(ROOT)/eco/metal_route.mk
 include $(ROOT)/eco/metal.mk
+include $(ROOT)/eco/proof.mk
 include $(ROOT)/scripts/drc_markers.mk
 include $(ROOT)/scripts/narrow_checks.mk
 

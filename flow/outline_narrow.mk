@@ -51,7 +51,7 @@ export CCAL_WEST_PIN_MARGIN = 1.0
 # ======================================================================
 
 export PLACE_DENSITY = 0.62
-export CCAL_KEEP_PORT_BUFFERS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 
 # ======================================================================
 # Clock tree
@@ -82,12 +82,9 @@ CLOCK_INSERTION_WINDOW = 10
 # patches, then the narrow wrappers) and takes the rehearsal's function,
 # spare_used entries and bench on top. Its run replaces malformed, whose
 # case mask_ingest still plays, since numerics carries cases of 1.6.
-#
 # As in release 1.6, the sts_irq_clear path to the interrupt register
-# takes no new cell. Both OAI22 gates of island 13 are withheld: the
-# frozen M2 wires over that island leave their inputs no room, and the
-# router left 3 to 9 end-of-line faults on M2 at their inputs in every
-# mapping that took one of them.
+# takes no new cell, and the change enters flag 3's rise gate by the net
+# that its RTL keeps (sat_event).
 METAL_CHANGE                  = rehearsal
 OUTLINE_METAL_BUILD           = build/metal_narrow
 OUTLINE_METAL_DIGESTS         = eco/narrow_1_7.sha256
@@ -97,6 +94,5 @@ OUTLINE_METAL_PATCH           = eco/narrow_rehearsal_rtl.patch eco/narrow_rehear
 OUTLINE_METAL_BENCH_PATCH     = eco/narrow_rehearsal_bench.patch
 OUTLINE_METAL_SWAPS           = +test=malformed:+test=mask_saturation
 OUTLINE_METAL_KEEP_PATHS      = sts_irq_clear:u_status.irq_q
-OUTLINE_METAL_WITHHELD        = u_spare[13].u_island.g_oai_0.u_oai_0 u_spare[13].u_island.g_oai_1.u_oai_1
 OUTLINE_METAL_MACROS          = $(NARROW_MACROS)
 OUTLINE_METAL_DESIGNS         = design

@@ -94,7 +94,7 @@ inputs_floorplan = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/c
                    $(addprefix $(ROOT)/flow/,geometry.tcl spare_keep.tcl pins.tcl floorplan.tcl macros.tcl macros_narrow.tcl \
                    tapcell.tcl pdn.tcl layer_rc.tcl)
 inputs_place     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
-                   $(addprefix $(ROOT)/flow/,slices.tcl spares.tcl scan_chains.tcl repair.tcl port_buffers.tcl)
+                   $(addprefix $(ROOT)/flow/,slices.tcl spares.tcl scan_chains.tcl repair.tcl port_buffers.tcl sram_trees.tcl)
 inputs_cts       = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) $(ROOT)/tools/tools.mk \
                    $(addprefix $(ROOT)/flow/,cts_prepare.tcl cts_repair.tcl cones.tcl tree_balance.tcl)
 inputs_grt       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(OUTLINE_SETTINGS) \
@@ -635,6 +635,17 @@ path-families: $(FINAL_RESULTS)/6_final.odb
 # Setup slack of the control and status cones at SS on the final
 # layout, at each grade of the outline; at CHECK_CONE_GRADE, the grade
 # that the layout is built for, they must keep their margin.
+# The shared address and control nets of each store on several macros
+# at SS at the outline's fastest grade, on the flow's extraction
+.PHONY: sram-nets
+
+sram-nets: $(FINAL_RESULTS)/6_final.odb
+	CCAL_PERIOD=$(OUTLINE_PERIOD) SRAM_NETS_LIBS="$(strip $(call corner_libs,SLOW))" SRAM_NETS_DB=$< \
+	    SRAM_NETS_SDC=$(ROOT)/constraints/ccal_func.sdc SRAM_NETS_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	    $(call pnr_run,$(ROOT)/scripts/sram_nets.tcl) > $(BUILD)/sram_nets.log 2>&1 \
+	    || { tail -20 $(BUILD)/sram_nets.log; exit 1; }
+	grep -E '^(u_|FAIL|sram_nets)' $(BUILD)/sram_nets.log
+
 .PHONY: cone-slack
 
 # The cones and their margin as the flow settings give them

@@ -52,6 +52,7 @@ export CCAL_WEST_PIN_MARGIN = 1.0
 
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PRE_RESIZE_TCL       = $(FLOW_DIR)/sram_trees.tcl
 
 # ======================================================================
 # Clock tree

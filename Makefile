@@ -399,7 +399,12 @@ check-abstract:
 	cmp $(ROOT)/$(OUTLINE_VIEWS)/$(DESIGN).lef $(ROOT)/views/$(DESIGN).lef
 	@echo "abstract $(VIEWS)/$(DESIGN).lef equals views/$(DESIGN).lef"
 
+# make -n would run the recipe's sign-off lines, since they name make,
+# so a dry run only names the target.
 signoff:
+ifneq ($(DRY_RUN),)
+	@echo "signoff: rebuilds every layout and runs $(signoff_configs)"
+else
 	$(foreach outline,$(OUTLINES) $(DERIVATIVES),$(MAKE) --no-print-directory OUTLINE=$(outline) clean &&) true
 	mkdir -p $(RELEASE_LOGS)
 	cd $(ROOT) && status=0; \
@@ -434,6 +439,7 @@ signoff:
 	        env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline own-checks || status=1; \
 	    done; \
 	    exit $$status
+endif
 
 # Sign-off's slack on the routed layout before the Vt recovery, at the
 # grade that the layout is built for (the last of the outline's sign-off

@@ -83,6 +83,28 @@ puts [format "metal scratch: %d nets frozen as %d special shapes in %.1f s" \
     $frozen $shapes [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # ======================================================================
+# Boxes kept free
+# ======================================================================
+
+# The router knows no minimum parallel run length on adjacent tracks.
+# Where an earlier pass of the change made a run shorter than the deck
+# allows, a blockage on the changed net's track keeps the next route
+# off that place.
+if {[info exists ::env(METAL_BLOCKAGES)] && [file exists $::env(METAL_BLOCKAGES)]} {
+    set channel [open $::env(METAL_BLOCKAGES) r]
+    set blocked 0
+    while {[gets $channel line] >= 0} {
+        lassign $line name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { error "metal scratch: no layer $name in $::env(METAL_BLOCKAGES)" }
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        incr blocked
+    }
+    close $channel
+    puts "metal scratch: $blocked boxes kept free of the changed nets"
+}
+
+# ======================================================================
 # Routing
 # ======================================================================
 

@@ -131,3 +131,124 @@ The whole-die DRC of the 1.5 full size was not run again. Its M4 section
 alone, which holds both rules, took 263 s and 920 MB in run 20, and it
 would allow the comparison by location and place the three vanished
 M4.S.5 places. No marker was fixed.
+
+5 Fix in the metal flow
+=======================
+
+The deck checks the two rules as
+``m4.space(25.nm, projection).edges.with_angle(0).with_length(0..44.nm)``,
+and M5 alike on its vertical edges. M4 and M5 have a pitch of 48 nm and a
+width of 24 nm, so the rule marks a wire whose end passes the end of a
+wire on the next track by less than 44 nm. The technology LEF that the
+router reads gives both layers a spacing of 24 nm and no condition on the
+run length, so every such place is legal to the router. The changed nets
+are routed among frozen wires, and their ends fall where the pins and
+the free tracks put them.
+
+A change now clears these places when its settings set
+``METAL_SHORT_RUN_ROUNDS`` (``eco/metal_route.mk``, 0 by default). After
+each splice, ``eco/short_runs.py`` reads the spliced DEF and the
+release's final DEF with KLayout's DEF reader, as the GDS step reads
+them, and runs the two rules with the distance, angle and lengths taken
+from the kit's deck. A marker that the release lacks at the same place is
+new. For each new marker a box is appended to the round's
+``blockages.txt``, on the changed net's track over the marker's extent
+and one wire width beyond each end. The scratch session places the boxes
+as routing obstructions and routes the changed nets again, and the
+splice follows. The route stops when new markers remain after
+``METAL_SHORT_RUN_ROUNDS`` routes, or when a new marker lies on no routed
+net. The obstructions exist only in the scratch session, so the splice
+and the byte comparison of the untouched nets are as before.
+
+At 0 the route is that of release 1.6. Both changes rebuilt with these
+scripts in scratch folders matched ``eco/clear_compact_1_6.sha256`` and
+``eco/clear_full_1_6.sha256`` (``6_final.def: OK``, ``6_final.v: OK``).
+On the compact's 1.5 and 1.6 DEFs the script counts 5868 and 5902
+M4.S.5 markers and 1668 and 1682 M5.S.5 markers, the deck's own counts,
+and finds the 60 new markers of section 2.
+
+Both changes were made again from their released edit lists with
+``METAL_SHORT_RUN_ROUNDS=6``. The new markers at each check, and the
+boxes in place for the route that followed, were:
+
+=====  ==================  ==================
+Check  Compact             Full size
+=====  ==================  ==================
+1      60 (35 boxes)       20 (11 boxes)
+2      14 (43 boxes)       6 (14 boxes)
+3      4 (45 boxes)        4 (18 boxes)
+4      0                   0
+=====  ==================  ==================
+
+Three further routes moved 28 of the compact's 58 routed nets (1,536.3
+to 1,540.7 um in all) and 11 of the full size's 50 (1,237.8 to
+1,236.3 um). With its final steps the change took 5.1 min on the compact
+and 5.6 min on the full size on 4 threads, against 1.0 and 0.9 min
+without the check.
+
+The deck's M4 section (groups M4, M5, V4 and V5, as ``make drc-full``
+writes it) then ran on both new GDS files and on the full size's 1.5 GDS,
+whose report section 3 lacked (183 s, 920 MB). ``make drc-new-markers``
+compared the reports by location, against run 26 on the compact::
+
+    rule         before    after    new   gone  new_on_changed  gone_on_changed
+    M4.S.5         5868     5858      0     10               0               10
+    M5.S.5         1668     1666      0      2               0                2
+
+The markers of the two rules on each layout, and those that each change
+added at new places, are listed below.
+
+=======  ======  =====  =====  =========  ==========  ==============
+Layout   Rule    1.5    1.6    1.6 fixed  New, 1.6    New, 1.6 fixed
+=======  ======  =====  =====  =========  ==========  ==============
+Compact  M4.S.5  5868   5902   5858       44          0
+Compact  M5.S.5  1668   1682   1666       16          0
+Full     M4.S.5  5334   5338   5328       10          0
+Full     M5.S.5  1420   1430   1420       10          0
+=======  ======  =====  =====  =========  ==========  ==============
+
+The markers that 1.6 removed are gone from the fixed layouts too (12 on
+the compact, 6 on the full size), all on routed nets. The deck's counts
+on the fixed GDS files equal those of the last check on their DEFs. The
+other rules of the M4 section kept their counts, and so did the M2, M3
+and top sections, run on the fixed compact only (8, 18,516 and 11,860
+markers).
+
+The full size's 1.5 report also locates the three places that vanished
+on 1.6: ``net3724`` facing ``net1661`` at x = 68.005 to 68.033 um,
+y = 66.456 and 66.480 um, ``net3724`` facing ``_023433_`` at
+x = 107.170 um, y = 85.128 and 85.152 um, and ``net192`` facing
+``_037393_`` at x = 119.842 um, y = 95.784 and 95.808 um. Compared by
+location, the new places of 1.6 are the ten of section 3, and the kept
+place on ``_012348_`` is on the fixed layout as well.
+
+Timing was taken from sign-off's slack checks, run on copies of the
+change's configurations that point at the fixed layouts, and from
+``make metal-touched`` on their extraction (ps):
+
+==========================  =======  =========  ======  =========
+Figure                      Compact  Compact    Full    Full
+                            1.6      fixed      1.6     fixed
+==========================  =======  =========  ======  =========
+Sign-off setup, grade 1     18.1     18.1       89.7    89.7
+Sign-off setup, grade 2     --       --         15.8    15.8
+Sign-off hold               9.04     9.04       7.41    7.42
+Touched setup, SS, grade 1  30.6     30.9       94.3    94.1
+Touched setup, SS, grade 2  --       --         20.4    20.1
+Touched hold, FF            17.2     17.2       19.0    19.0
+Neighbour hold, FF          10.2     9.0        7.5     7.5
+==========================  =======  =========  ======  =========
+
+On the fixed compact the root clock net ``clknet_0_clk`` couples 0.12 fF
+to ``eco_n3``, so the block's worst paths join the neighbour list. The
+neighbour hold of 9.0 ps runs from flop 1 to the scan input of flop 0 in
+``u_spare[22]``, which is sign-off's worst hold path at FF, 9.04 ps.
+
+Not checked: the M1, local, front-end and latch-up sections did not run
+on the fixed layouts, since the change routes on M2 to M7 alone, and only
+the M4 section ran on the full size's. The fixed layouts are no release.
+Their digests were not taken, and sign-off ran their slack checks alone.
+The check clears only new markers of the two rules. A place of the
+release that a rerouted net takes again (``_012348_`` above) stays. The
+loop is not bound to converge, and a change whose route keeps making new
+places stops.

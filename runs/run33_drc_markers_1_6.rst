@@ -127,10 +127,11 @@ removed. They cannot be located without the 1.5 report.
 4 Not run
 =========
 
-The whole-die DRC of the 1.5 full size was not run again. Its M4 section
-alone, which holds both rules, took 263 s and 920 MB in run 20, and it
-would allow the comparison by location and place the three vanished
-M4.S.5 places. No marker was fixed.
+The whole-die DRC of the 1.5 full size was not run again before the
+attribution above; its M4 section ran later, in section 5, which also
+places the three vanished M4.S.5 places. The released 1.6 layouts keep
+their markers, since they stay as released; section 5 gives the fix in
+the metal flow that later changes take.
 
 5 Fix in the metal flow
 =======================

@@ -46,8 +46,8 @@ foreach wrapper {u_cap0 u_cap1 u_corr u_cpl0 u_cpl1} {
                 incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
             }
             set name   [string map {[ _ ] {}} "${wrapper}_${pin}_$added"]
-            set buffer [odb::dbInst_create $block $master "sram_tree_$name"]
-            set branch [odb::dbNet_create $block "sram_tree_$name"]
+            set buffer [odb::dbInst_create $block $master "sram_tree_buffer_$name"]
+            set branch [odb::dbNet_create $block "sram_tree_net_$name"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $branch
             foreach iterm $own {

@@ -982,3 +982,112 @@ run records 11, 18, 19, 21 and 25. The findings are listed below.
        ``eco/clear_spares_compact.patch``, a design file and ``equiv`` /
        ``rtl`` per outline; the copies differ only in ``spare_used``.
      - Sign-off of both changes (runs 27, 28 and 30)
+
+10 Findings on release 1.6 and the release 1.7 plan
+===================================================
+
+Release 1.6 was read for review (README, release notes, run records 27 to
+30, the metal-only flow and its mapper). The plan of release 1.7
+(specification, section 17) was then read against the rest of the plan,
+the requirements, the locked limits, the kit's macro abstracts and
+Liberty files, the RTL wrappers, constraints, flow scripts, own checks,
+metal-only flow and patches and the sign-off configurations. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-79
+     - Run 28 said that the compact's first changed layout passed every
+       sign-off check while the bench failed ``mask_ingest`` on its
+       netlist, a difference in the next state of ``u_status.irq_q``
+       that a register-by-register proof must find, and the mapper
+       accepted a change on random patterns.
+     - high
+     - The first mapping was rebuilt as a fault input. Sign-off's
+       ``equiv`` and ``rtl`` fail it at ``u_status.irq_q``; the own
+       equivalence fails it undecided. Neither had run on it in run 28,
+       whose record is corrected. The mapper now proves the next state
+       of every register and port that an edit reaches before it writes
+       the edit list; the first mapping stops there.
+     - Run 31; fault ``first_compact_mapping`` of the compact change's
+       sign-off; ``make metal-map-proof-bad``
+   * - DR-80
+     - Hold at FF fell from +7.9 to +7.4 ps on the full size with the
+       change, while the worst touched path held +19.0 ps, and no record
+       named the path that moved.
+     - low
+     - The same path before and after (``u_ingest.beat_data_q[17]`` to
+       ``u_cap0`` ``wd_in[17]``): a new net on the next M7 track beside
+       the SRAM's clock net adds 1.68 fF to it. ``make metal-touched``
+       now also times the untouched nets coupled to rerouted nets.
+     - Run 32; ``make metal-touched``
+   * - DR-81
+     - The whole-die deck found 4 and 10 more M4.S.5 and M5.S.5 markers on
+       the full size and 34 and 14 more on the compact, not traced.
+     - low
+     - Every new marker lies on a net that the change routed. The metal
+       flow can now check its route for these rules and route the
+       changed nets again around each new marker
+       (``METAL_SHORT_RUN_ROUNDS``): both 1.6 changes, rebuilt in scratch
+       folders with it, have no new marker in the deck's M4 section. The
+       released 1.6 layouts stay as released; the derivative's rehearsal
+       takes the check.
+     - Run 33; ``make drc-new-markers``
+   * - DR-82
+     - The SRAM derate list named the three 1.6 masters, so on the
+       derivative two names match nothing and the 256 x 32 macros get
+       5 %.
+     - high
+     - Both modes' constraints take the derate list by a query on the
+       kit's SRAM masters (``*/fakeram*``), which gives the 1.6 list on
+       the 1.6 blocks (views unchanged, layouts on their digests) and
+       the derivative's own macros there.
+     - Sign-off ``sdc`` on both derivative configurations (20 of 20)
+   * - DR-83
+     - SRAM power for the drop is 70.6 and 75.6 mW on the derivative
+       (Liberty clock energy of 15 macros plus ``macro_mw``), against
+       37.6 and 39.6 mW in 1.6; scaled, 2.1 and 2.3 %.
+     - high
+     - Estimated on the first floorplan of the kept arrangement: 75.5 mW
+       of SRAM power, 1.12 % VDD and 1.22 % VSS at grade 2, under the
+       full size's 1.45 %, since every slice stands under a strap pair
+       with stacks to its pins. No lever was needed and the M9 straps and
+       abstract are unchanged. Sign-off's own drop check cannot take the
+       locked macro table on these memories (``tool:`` row); two
+       configurations with the derivative's table stand in.
+     - Stand-in sign-off at both grades; ``make ir-estimate``
+   * - DR-84
+     - The rehearsal's patches fail most hunks after the 1.6 patches, and
+       its run swap replaces ``numerics``, which carries 1.6 cases.
+     - medium
+     - The rehearsal change rebased onto the 1.6 patches as a
+       function-only patch, the derivative's ``spare_used`` entries as a
+       patch of their own, and a run swap on a run without 1.6 cases.
+     - The derivative's rehearsal sign-off (run 36)
+   * - DR-85
+     - The geometry script, spare grid, pin script, flow check and
+       floorplan check assumed one macro per wrapper or six macros.
+     - medium
+     - Each finds the macros by query, with masters and count from the
+       outline's settings. Both 1.5 layouts rebuilt with the new scripts
+       still match their digests, the 1.6 changed layouts have digests
+       of their own (``make metal-change-check``), and the floorplan
+       check judges the derivative's 15 macros one by one.
+     - Digest checks in ``make signoff``; ``make check-narrow-bad``
+   * - DR-86
+     - Slices placed lane by lane stand two strap pitches apart, so a
+       store's shared nets span 60 um or more.
+     - medium
+     - Each store's shared address, enable and write pins get a buffer
+       of their own where they share a net with other loads (the capture
+       pair shares its address and write in the RTL), and ``make
+       sram-nets`` checks that each store's nets reach its slices alone
+       and meet setup. Coupler slice k stands under lane k.
+     - Run 34; ``make sram-nets``; sign-off timing

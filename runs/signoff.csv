@@ -104,6 +104,45 @@ ccal_grade2,setup_slack_ns,0.015753
 ccal_grade2,synth_cells,47245
 ccal_grade2,timed_endpoints,48354
 ccal_grade2,wire_length_um,437124
+ccal_narrow,bench_solve_cycles,434
+ccal_narrow,cell_area_um2,9155.04
+ccal_narrow,core_area_um2,26321.6
+ccal_narrow,die_area_um2,30024.9
+ccal_narrow,excepted_endpoints,16
+ccal_narrow,exceptions,6
+ccal_narrow,hold_slack_ns,0.008376
+ccal_narrow,max_delays_ns,0.8138
+ccal_narrow,period_ns,0.8138
+ccal_narrow,setup_slack_ns,0.0924
+ccal_narrow,synth_cells,49583
+ccal_narrow,timed_endpoints,48542
+ccal_narrow,wire_length_um,440332
+ccal_narrow_grade2,bench_solve_cycles,434
+ccal_narrow_grade2,cell_area_um2,9155.04
+ccal_narrow_grade2,core_area_um2,26321.6
+ccal_narrow_grade2,die_area_um2,30024.9
+ccal_narrow_grade2,excepted_endpoints,16
+ccal_narrow_grade2,exceptions,6
+ccal_narrow_grade2,hold_slack_ns,0.008376
+ccal_narrow_grade2,max_delays_ns,0.73982
+ccal_narrow_grade2,period_ns,0.73982
+ccal_narrow_grade2,setup_slack_ns,0.01842
+ccal_narrow_grade2,synth_cells,49583
+ccal_narrow_grade2,timed_endpoints,48542
+ccal_narrow_grade2,wire_length_um,440332
+ccal_narrow_rehearsal,bench_solve_cycles,434
+ccal_narrow_rehearsal,cell_area_um2,9155.04
+ccal_narrow_rehearsal,core_area_um2,26321.6
+ccal_narrow_rehearsal,die_area_um2,30024.9
+ccal_narrow_rehearsal,excepted_endpoints,16
+ccal_narrow_rehearsal,exceptions,6
+ccal_narrow_rehearsal,hold_slack_ns,0.00845
+ccal_narrow_rehearsal,max_delays_ns,0.8138
+ccal_narrow_rehearsal,period_ns,0.8138
+ccal_narrow_rehearsal,setup_slack_ns,0.092402
+ccal_narrow_rehearsal,synth_cells,48332
+ccal_narrow_rehearsal,timed_endpoints,48550
+ccal_narrow_rehearsal,wire_length_um,441318
 ccal_rehearsal,bench_solve_cycles,434
 ccal_rehearsal,cell_area_um2,8947.44
 ccal_rehearsal,core_area_um2,23223.7

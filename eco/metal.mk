@@ -15,12 +15,37 @@ METAL_SYNTH      = $(METAL_DIR)/synth/$(DESIGN).v
 METAL_MAP        = $(METAL_DIR)
 METAL_LAYOUT    ?= $(METAL_RELEASE)
 
+# The rebuild of a release whose RTL is a patched copy (metal-release,
+# whose make has BUILD=METAL_BASE) writes that copy in its own folder,
+# not in the release build's, and synthesizes it from there.
+ifneq ($(OUTLINE_SOURCES),)
+ifeq ($(abspath $(BUILD)),$(abspath $(METAL_BASE)))
+NARROW_BUILD := $(abspath $(BUILD))
+RTL_LIST     := $(NARROW_BUILD)/src/files.f
+endif
+endif
+
+# Own checks of the narrow derivative on its change: the full size's,
+# and its abstract against the full size's
+METAL_OWN_CHECKS_narrow = $(METAL_OWN_CHECKS_full) check-abstract
+
 .PHONY: metal-patch metal-synth metal-cones metal-map metal-map-bad metal-bench
 
+# The copy lists its sources in the repository's order, whatever list
+# the outline's own build reads.
+metal-patch metal-synth metal-equiv metal-mutants-clear: RTL_LIST = $(ROOT)/rtl/files.f
+
+# An outline whose RTL is a patched copy first gets that copy, made as
+# its own build makes it: the copy's patches, then its wrappers in place
+# of rtl/'s and of their own folder (METAL_SOURCE_PATCHES and
+# METAL_SOURCE_WRAPPERS of the change's settings).
 metal-patch:
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)/tests
 	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(METAL_SRC)/
 	cp -r $(ROOT)/tests/reset $(ROOT)/tests/test_model.py $(METAL_SRC)/tests/
+	$(if $(METAL_SOURCE_PATCHES),for patch in $(METAL_SOURCE_PATCHES); do patch -p1 -s -N -d $(METAL_SRC) < $$patch || exit 1; done)
+	$(if $(METAL_SOURCE_WRAPPERS),rm -r $(patsubst $(ROOT)/%,$(METAL_SRC)/%,$(sort $(dir $(METAL_SOURCE_WRAPPERS)))) && \
+	    cp $(METAL_SOURCE_WRAPPERS) $(METAL_SRC)/rtl/)
 	for patch in $(METAL_PATCHES); do patch -p1 -s -N -d $(METAL_SRC) < $$patch || exit 1; done
 	! find $(METAL_SRC) -name '*.rej' -o -name '*.orig' | grep .
 	sed -e 's://.*::' -e '/^ *$$/d' -e 's:^:$(METAL_SRC)/:' $(RTL_LIST) > $(METAL_SRC)/files.f

@@ -97,3 +97,7 @@ OUTLINE_METAL_SWAPS           = +test=malformed:+test=mask_saturation
 OUTLINE_METAL_KEEP_PATHS      = sts_irq_clear:u_status.irq_q
 OUTLINE_METAL_MACROS          = $(NARROW_MACROS)
 OUTLINE_METAL_DESIGNS         = design
+
+# The route of a change on this outline is checked for the deck's short
+# parallel runs and routed again around each new one (run 33).
+METAL_SHORT_RUN_ROUNDS        = 6

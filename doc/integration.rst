@@ -24,7 +24,7 @@ them from a clean checkout. The views are those of release 1.6, the
 change in metal of the 1.4 layout. Its abstract is byte-equal to that of
 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, and its timing models, constraints,
 netlist, parasitics, GDS and chain description replace those of 1.5
-(release notes, section 1.2). The abstract, the timing models, the constraints and the chain
+(release notes, section 2.2). The abstract, the timing models, the constraints and the chain
 description are also committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%). The GDS (83 MB),
 the netlist (6.9 MB) and the parasitics (72 MB) are built only. The views
@@ -384,3 +384,107 @@ Full size, grade 1     +122.8 ps        +94.3 ps            +131.8 ps
 Full size, grade 2     +48.8 ps         +20.4 ps            +57.8 ps
 Compact, grade 1       +43.7 ps         +51.9 ps            +49.4 ps
 =====================  ===============  ==================  ======================
+
+12 Narrow derivative
+====================
+
+From release 1.7 a derivative of the full-size block serves chips that take
+every SRAM from the kit's fakeram7 family. It holds fourteen
+fakeram7_256x32 macros and the fakeram7_128x64 workspace in place of the
+six SRAMs of section 1, has the function of release 1.6 (section 11) and
+runs at both grades on one layout (specification, section 17). Its views are
+in ``views/narrow/`` and ``build/ccal_narrow/views/``.
+
+A chip of 1.4 that moves to the derivative keeps its floorplan. The items
+that it keeps and those that it takes again are listed below.
+
+==========================  ==============================  ===================================
+Item                        Derivative                      Chip
+==========================  ==============================  ===================================
+Abstract                    Byte-equal to the full size's   Keeps it
+Pin table                   The Organettor-CCAL pin table   Keeps it
+Clocks, port budgets,       Those of sections 4 and 9       Keeps them
+drivers and loads
+Insertion delay             Within the window of section    Keeps the balance of its tree
+                            4 at SS and FF
+Timing models               Same pins and arcs, new values  Takes
+                                                            ``views/narrow/ccal_{ss,ff}_*.lib``
+Constraints                 New SRAM derate lines           Takes ``views/narrow/ccal_*.sdc``
+Netlist, GDS, parasitics    New layout                      Takes them from
+                                                            ``build/ccal_narrow/views/``
+Chain description           8 chains, new lengths and       Takes
+                            order                           ``views/narrow/ccal_chains.txt``
+SRAM views                  14 fakeram7_256x32,             Takes the real memories' views
+                            1 fakeram7_128x64               and layout of these masters
+==========================  ==============================  ===================================
+
+The derivative's three constraint files differ from the full size's in
+three places alone: the library list in the header, the register to which
+the 326 port delay lines are referred (a register at the mean arrival of
+each layout), and the SRAM derate lines, which name fakeram7_256x32 and
+fakeram7_128x64 in place of fakeram_256x64, fakeram_256x128 and
+fakeram7_128x64. The clock, the period of each grade, the bound on
+``rst_n``, the budgets, uncertainty, OCV, drivers and loads are the same.
+The chip's own timing must take the derivative's derate list, so that the
+256 x 32 macros take the 10 % derate of section 7 and not the 5 % OCV.
+
+The four timing models have the same pins and arcs as the full size's, and
+their figures move with the new layout. At the smallest slew and load of
+each table at SS, the stream inputs (``s_axis_tdata``, ``s_axis_tvalid``)
+ask up to 82 ps more setup and up to 68 ps less hold, ``sts_irq_clear``
+asks 59 ps less setup, and the clock-to-output of ``m_axis_tdata`` moves by
+-60 to +32 ps. At FF the moves are up to 34 ps. ``make check-models`` passes
+on the derivative's models.
+
+The chain description lists 11,743 scan flops against the full size's
+11,741, because the two registers of 1.6 are flops of their own on the
+derivative, where the full size's change carries them in two spare flops.
+Chains 0 to 6 hold 1,468 flops and chain 7 holds 1,467, against 1,468 on
+chains 0 to 4 and 1,467 on chains 5 to 7, so chains 5 and 6 no longer
+invert. The 80 spare flops are on the chains as before. The order is new,
+and only 5,251 of the 11,741 flops that both describe stand on the same
+chain, so the scan patterns must be generated from the derivative's own
+description.
+
+The delay from ``clk`` to the 11,747 registers of the final layout is
+listed below, as the late arrivals on sign-off's extraction without
+derates (``make OUTLINE=narrow clock-tree``). The register mean lies within
+10 ps of 166.2 ps at SS and 107.9 ps at FF, the window of section 4 to
+which a chip's tree may have been balanced.
+
+=======  ==========  ===========  ==========  ===========
+Corner   Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
+=======  ==========  ===========  ==========  ===========
+SS       156.8       168.7        181.2       24.4
+FF       105.4       115.2        126.6       21.2
+=======  ==========  ===========  ==========  ===========
+
+The tree has 797 buffers and 152 clock gates, and no inverter. The block
+meets setup with +92.4 ps at grade 1 and +18.4 ps at grade 2 at SS, and
+hold with +8.4 ps at FF at both grades, on sign-off's extraction. The flat
+timing of a chip loses 4 to 6 ps of the hold margin (section 4), so the
+derivative keeps 2 ps or more. The control, status and interrupt cones keep
+68.5 ps of setup at grade 2 (142.5 ps at grade 1).
+
+The derivative's power and drop at SS, from the configurations that stand
+in for sign-off's own checks, are listed below. Sign-off's own power and
+drop checks stop on the locked macro power table, which names memories that
+the derivative does not hold, so the derivative is not signed off on them.
+The SRAM figures count each macro's placeholder Liberty clock energy and
+1.25 mW for each fakeram7_256x32 and 1.5 mW for the workspace, so they count
+the SRAMs about twice, as in section 6.
+
+================================  ============  ============
+Figure                            Grade 1       Grade 2
+================================  ============  ============
+Logic                             17.21 mW      18.81 mW
+SRAMs                             70.54 mW      75.50 mW
+Sign-off total                    87.75 mW      94.31 mW
+Static drop, VDD                  1.05 %        1.15 %
+Static drop, VSS                  1.04 %        1.10 %
+================================  ============  ============
+
+With the SRAMs at those 1.25 and 1.5 mW alone (19.00 mW) the block takes
+17.21 + 19.00 = 36.21 mW at grade 1. With the SRAMs 10 % higher at grade 2
+the drop is at most 1.26 % on VDD and 1.22 % on VSS (an estimate). The
+chip's grid adds its own drop at the M9 pins, which are the full size's.

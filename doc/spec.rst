@@ -1470,3 +1470,355 @@ bench of 1.6 and with that of 1.5, and each of the nine mutants failed the
 runs named with it (runs 27 and 28). In the lost-event workload of
 ``numerics`` the sequence of 1.6 recorded all 42 flag rises that the bench
 predicted, and that of 1.5 lost 5 of 64.
+
+17 Release 1.7
+==============
+
+17.1 Narrow derivative
+----------------------
+
+A chip that takes every SRAM from the kit's fakeram7 family needs the block
+on 256 x 32 memories. Release 1.7 adds this derivative, ``ccal`` with the
+function of 1.6 on the full size's outline, pins, supply straps and keep-out,
+built at grade 2 and signed off at both grades on one layout. Its abstract is
+byte-equal to the full size's. The full-size and compact blocks of 1.6 stay as
+released. The two blocks of the full-size outline are compared below.
+
+========================  ==============================  ==============================
+Item                      Full size                       Narrow
+========================  ==============================  ==============================
+Memories                  3 fakeram_256x64,               14 fakeram7_256x32,
+                          2 fakeram_256x128,              1 fakeram7_128x64
+                          1 fakeram7_128x64
+Macro outlines            5,276.8 um2                     5,276.8 um2
+Function                  1.6, in metal on the layout     1.6, from synthesis, every
+                          of 1.4                          spare island free
+Die, core, keep-out       Section 7.1                     The same
+Grades                    1 and 2, built at 739.82 ps     The same
+Sign-off                  ``signoff/ccal_clear.toml``,    ``signoff/ccal_narrow.toml``,
+                          ``ccal_clear_grade2.toml``      ``ccal_narrow_grade2.toml``
+Settings                  ``flow/outline_full.mk``        ``flow/outline_narrow.mk``
+Build folder              ``build/ccal``                  ``build/ccal_narrow``
+Views                     ``views/``                      ``views/narrow/``
+Release digests           ``eco/clear_full_1_6.sha256``   ``eco/narrow_1_7.sha256``
+========================  ==============================  ==============================
+
+``make OUTLINE=narrow`` selects the derivative's settings for every stage,
+check, view and the metal-only flow. Each store of section 3 is split into
+32-bit slices, as listed below. A 64-bit word of the capture and correlation
+stores holds two 32-bit halves, and a coupler word holds four complex Q1.15
+entries, entry k being the one that lane k reads.
+
+==========================  =====================================  ==========================
+Instance                    Macros                                 Slice k holds
+==========================  =====================================  ==========================
+``u_cap0``, ``u_cap1``,     Two fakeram7_256x32, ``u_macro_0``     Bits 32k+31:32k
+``u_corr``                  and ``u_macro_1``
+``u_cpl0``, ``u_cpl1``      Four fakeram7_256x32, ``u_macro_0``    Bits 32k+31:32k, the entry
+                            to ``u_macro_3``                       that lane k reads
+``u_ws``                    fakeram7_128x64 ``u_macro``            As in section 3
+==========================  =====================================  ==========================
+
+The wrappers in ``rtl/narrow`` keep the module names and ports of the full
+size's. Every slice of a store takes the store's address, enable and write,
+and its own 32 bits of write and read data. The model
+``rtl/models/fakeram7_256x32.v`` behaves as the project's other models. A
+write replaces the word, and the read data changes only on a read.
+
+The derivative's RTL is a copy that ``make narrow-src`` writes to
+``build/ccal_narrow/src``. It holds ``rtl/`` with the functional patch of 1.6
+(``eco/clear_rtl.patch``) and no ``spare_used`` entries, so that every spare
+is free, with the two wrappers replaced, and the bench and model with their
+1.6 patches. ``LANES`` is 4. Synthesis at grade 2 gives 49,598 cells, of which
+11,747 are registers, against 47,251 for the RTL of 1.5 and 49,847 for the
+function of 1.6 with every spare free on the full size's wrappers. The
+utilization of section 7.1 is 52.4 % at synthesis (51.7 % on the full size),
+56.6 % placed and 57.7 % final, inside the full size's band of 54 +- 4 %.
+
+17.2 Floorplan
+--------------
+
+A 32-bit slice is 8.36 um wide, and a supply pair of section 8 is 4.2 um
+from the west edge of its VSS strap to the east edge of its VDD strap. A
+slice is therefore crossed by both nets only with its west edge within
+4.16 um west of the pair's west edge. Each slice is placed centred on a pair,
+unless the core edge stops it, with its M4 supply pins stacked to the pair.
+Two slices that share a channel stand on supply pairs two pitches apart, so
+the channel is two pitches less a slice, 13.24 um. The west one turns its pins
+east and the east one keeps them west.
+
+Lane k reads slice k of both coupler stores, so slice k of ``u_cpl0`` (R180)
+and of ``u_cpl1`` (MX) face one channel on the south edge under lane k, read
+data at the north end. The script (``flow/macros_narrow.tcl``, sourced by
+``flow/macros.tcl``) takes for the four pairs the supply pairs that bring
+their centres nearest their lanes' centres by least squares, each east of the
+one before and all clear of the keep-out. The centres on the release layout
+are listed below. The keep-out holds lane 3's pair 12 um west of its lane.
+
+====  ============  ================
+Lane  Lane centre   Coupler pair
+      (um)          centre (um)
+====  ============  ================
+0     29.3          29.7
+1     73.2          72.9
+2     117.0         116.1
+3     160.9         148.5
+====  ============  ================
+
+The three 256 x 64 stores were placed in two arrangements, which were
+built from one grade 2 synthesis through placement, global routing and the
+routed layout and compared (run 34). They are listed below.
+
+=========  ===============================================================
+Name       Arrangement
+=========  ===============================================================
+``lanes``  The stores in a column on the west edge, the capture pair at the
+           top as on the full size, each store's slices facing one
+           channel, ``u_ws`` on the north edge near the centre, the lane
+           band from the column to 24 um short of the east edge (36.7 um a
+           lane)
+``rows``   The stores in a row along the north edge from the west corner,
+           each store's slices facing one channel, ``u_ws`` beside the
+           correlation store, the lane band from the west edge to 24 um
+           short of the east edge (43.9 um a lane)
+=========  ===============================================================
+
+``rows`` is kept. Its register mean insertion was 168.6 ps at SS, inside the
+full size's window of section 15.5 (166.2 +- 10 ps), where the tree of
+``lanes`` put a fifth level of gates under the root and reached 190.6 ps.
+Its wider lanes keep the operand columns clear of the accumulator columns,
+and the lane operand family kept +16.4 ps at grade 2 on the flow's
+extraction against +2.8 ps. Its store reads are shorter (the correlation
+store's longest read net 51.3 against 128.6 um), because the stores stand
+over the west half of the band, where the correlator and the normal-equation
+unit read them. ``lanes`` had 119 fewer tracks over capacity, and both
+routed without a violation. The regions of ``rows`` are listed below.
+
+=================================  ===================================================
+Region                             Contents
+=================================  ===================================================
+North edge, from the west corner   ``u_cap0``, ``u_cap1`` and ``u_corr``, each store's
+                                   west slice MY (pins east) and east slice R0 (pins
+                                   west) across one channel
+North edge, east of ``u_corr``     ``u_ws`` (MY), pins east into the band, its back
+                                   4 um from the correlation store's
+South edge, under each lane        Coupler slice k of ``u_cpl0`` (R180) and ``u_cpl1``
+                                   (MX) across a 13.24 um channel, read data at its
+                                   north end
+Between the two rows               The four lanes' sliced registers, 43.9 um a lane,
+                                   the band ending 24 um short of the core's east edge
+Southeast corner                   Keep-out as in section 7.2
+=================================  ===================================================
+
+The west slice of ``u_cap0`` stands at the core's west edge, so its channel
+is 11.73 um. The pins, their edges, layers and order and the supply grid are
+those of sections 7.3 and 8. The first floorplan check on ``rows`` found the
+workspace's pins facing 4 um of space against the correlation store's back,
+under the 8 um of a channel, and the workspace was turned to MY.
+
+``scripts/check_floorplan.tcl`` judges each of the 15 macros: a strap of each
+net across it, its orientation, a channel of at least 8 um before each pin
+edge, coupler slice k under lane k and facing slice k of the other coupler
+store, and the stores in their row. ``make check-narrow-bad`` shows it
+failing on a slice moved off its strap, a slice turned and a slice removed.
+
+17.3 Port buffers and store trees
+---------------------------------
+
+On this outline the timing-driven global placement took the port buffers of
+four stream inputs out, and those ports then met logic directly, which
+sign-off's electrical check (``port_buffers``) failed. The flow buffers the
+ports after the hook ``flow/port_buffers.tcl`` is read, and the hook marks
+each port net do-not-touch as soon as that step returns, so that every port
+keeps its buffer through the later repairs (163 port nets, ``clk`` apart).
+
+Slices placed under their lanes stand up to 150 um apart, and the capture
+pair shares its address and write nets with other loads in the RTL. Before
+the repair at placement, ``flow/sram_trees.tcl`` gives each address, enable
+and write pin of a store that shares a net with other loads a buffer of its
+own at the centre of the store's pins, so that the repair builds each
+store's tree apart and balances it within the store (22 buffers on the
+release layout). ``make sram-nets`` checks that each store's shared nets
+reach its own slices alone and meet setup. Its figures at grade 2, on the
+flow's extraction, are listed below.
+
+==========  ======  ===========  ===========
+Store       Slices  Shared pins  Worst setup
+==========  ======  ===========  ===========
+``u_cap0``  2       10           253.1 ps
+``u_cap1``  2       10           317.2 ps
+``u_corr``  2       10           123.1 ps
+``u_cpl0``  4       10           216.8 ps
+``u_cpl1``  4       10           117.2 ps
+==========  ======  ===========  ===========
+
+The read wiring of the release layout, by the floorplan trial script of
+run 34 on its placed database, is listed below against the full size's.
+
+========================================  ========================  ========================
+Figure                                    Full size                 Narrow
+========================================  ========================  ========================
+Coupler read wiring, 256 nets             1,971 um, longest 18.1    2,275 um, longest 29.9
+                                          um                        um
+Workspace feedback, 64 nets               533 um, longest 40.7 um   884 um, longest 35.3 um
+Correlation store, 64 nets                3,842 um, longest 126.2   1,276 um, longest 43.5
+                                          um                        um
+Tracks over the adjusted capacity after   991 on 867 edges          1,787 on 1,562 edges
+the first global route
+========================================  ========================  ========================
+
+No edge of the global route is short of tracks, and the router ends with no
+violation.
+
+17.4 Constraints and clock tree
+-------------------------------
+
+The clocks, budgets, uncertainty, OCV, drivers and loads of sections 6 and
+14 are unchanged. The SRAM derate of both modes now takes its cells by a
+query on the kit's SRAM masters (``*/fakeram*``), where it named the three
+masters of 1.6, so that the 256 x 32 macros take the 10 % derate and not the
+5 % OCV. On the 1.6 blocks the query gives the same three masters, and their
+layouts and views are unchanged. A chip takes the derivative's constraints
+(``views/narrow/ccal_func.sdc``, ``ccal_func_grade2.sdc`` and
+``ccal_shift.sdc``).
+
+The tree takes the compact's two steps of section 15.4, the critical
+families' gates on a shared leaf (``CCAL_SHARED_GATES = 1``) and the balance
+by cell swaps with margins of 10 and 5 ps (``CCAL_TREE_BALANCE``). Its
+register mean insertion must stay within the full size's window of
+section 15.5. The delays from ``clk`` to the 11,747 registers on sign-off's
+extraction are listed below.
+
+======  ========  =========  ========  ==========  ===========
+Corner  Min (ps)  Mean (ps)  Max (ps)  Spread      Window (ps)
+                                       (ps)
+======  ========  =========  ========  ==========  ===========
+SS      156.8     168.7      181.2     24.4        166.2 +- 10
+FF      105.4     115.2      126.6     21.2        107.9 +- 10
+======  ========  =========  ========  ==========  ===========
+
+The tree has 797 buffers and 152 clock gates, at levels 3 to 5 under the
+root.
+
+17.5 Timing, spares and chains
+------------------------------
+
+The release layout's timing on sign-off's extraction is listed below.
+
+=========================================  =============  =============
+Figure                                     Grade 1        Grade 2
+=========================================  =============  =============
+Setup, SS                                  +92.4 ps       +18.4 ps
+Hold, FF                                   +8.4 ps        +8.4 ps
+Cones of section 13.4, setup at SS         142.5 ps       68.5 ps
+=========================================  =============  =============
+
+The cones keep more than the 40 ps of section 14.4 at grade 2, the grade
+that the layout is built for. SLVT is 12.9 % of the 54,197 logic cells
+(15.8 % at placement). The 880 cells of the 40 spare islands stand on their
+sites, and the farthest register lies 23.9 um from an island. The chains
+hold 1,468 flops each on chains 0 to 6 and 1,467 on chain 7. The two
+registers of 1.6 are flops of their own on the derivative, where the full
+size's change carries them in two spare flops, so the chains hold two more
+flops than the full size's.
+
+17.6 Power and drop
+-------------------
+
+Sign-off counts for each macro its Liberty clock energy and the figure of
+its master in the macro power table. The locked table names fakeram_256x64
+and fakeram_256x128, masters that the derivative does not hold, and
+sign-off's power and drop checks stop on it
+(``power.macro_mw: fakeram_256x128 must be a macro of the layout``). Those
+checks and the logic power goal stand open as tool rows in
+``signoff/pending``. ``signoff/ccal_narrow_supply.toml`` and
+``ccal_narrow_supply_grade2.toml`` run sign-off's power and drop checks
+with the derivative's table and the 2 % limit of section 8. A 256 x 32 macro
+takes 1.25 mW, half of a 256 x 64's 2.5 mW, which is the larger share (a
+quarter of a 256 x 128's 4 mW would be 1.0 mW), and the workspace its
+1.5 mW. The figures of the release layout are listed below.
+
+=========================================  ============  ============
+Figure                                     Grade 1       Grade 2
+=========================================  ============  ============
+Logic power at the workload, SS            17.21 mW      18.81 mW
+Bar                                        17.4 mW       19.1 mW
+SRAMs, Liberty clock energy and table      70.54 mW      75.50 mW
+Sign-off total                             87.75 mW      94.31 mW
+Static drop, VDD                           1.050 %       1.148 %
+Static drop, VSS                           1.035 %       1.104 %
+Drop with the SRAMs 10 % higher            --            1.263 %, 1.215 %
+=========================================  ============  ============
+
+The first floorplan of ``rows`` gave 94.2 mW at grade 2 with 75.5 mW of
+SRAMs and a drop of 1.12 % on VDD and 1.22 % on VSS. The SRAM power is
+about twice the full size's, but the drop is lower than the full size's
+1.45 %, because every slice stands under a strap pair with stacks down to
+its M4 supply pins. No lever was needed, and the M9 straps and the abstract
+are unchanged.
+
+17.7 Shared scripts and own checks
+----------------------------------
+
+The layout scripts and the own checks find the SRAM macros by query, with
+the masters and their count from the outline's settings
+(``CCAL_SRAM_MACROS``, ``CCAL_SRAM_COUNT``). This covers the geometry, the
+macro placement, the pins, the slices, the spare grid, the flow check, the
+floorplan check, the model check and the pictures. With these scripts both
+1.5 layouts rebuild to their digests, and both 1.6 changed layouts to
+digests of their own (``eco/clear_full_1_6.sha256``,
+``eco/clear_compact_1_6.sha256``), which ``make metal-change-check`` holds.
+
+The derivative's own checks take the full size's figures of section 15.5,
+given once in its settings file, with the macro rules of section 17.2. The
+power breakdown and the drop bound read the stand-in configurations of
+section 17.6. ``make check-abstract`` holds the derivative's abstract
+byte-equal to the full size's committed one.
+
+17.8 Bench and sign-off
+-----------------------
+
+``make narrow-bench`` plays each of the eleven runs of the patched 1.6 bench
+once on the derivative's RTL, and ``make narrow-bench-netlist`` on its final
+netlist. Every run passed on both at 434 cycles a solve. ``make
+narrow-mutants`` applies each of the nine mutants of section 16.5 to a copy
+of the derivative's RTL, and each failed the runs named with it.
+
+The derivative is signed off by the configurations listed below.
+
+==========================================  =====  =============================================
+Configuration                               Grade  Result
+==========================================  =====  =============================================
+``signoff/ccal_narrow.toml``                1      SIGNOFF OPEN, 27 passed, open ``power``,
+                                                   ``ir`` and the logic power goal on their
+                                                   tool rows alone, faults 11 of 11, rebuilt
+                                                   views 9 of 9
+``signoff/ccal_narrow_grade2.toml``         2      SIGNOFF OPEN, 25 passed, the same open items
+``signoff/ccal_narrow_supply.toml``         1      ``power``, ``ir`` and goals pass
+``signoff/ccal_narrow_supply_grade2.toml``  2      ``power``, ``ir`` and goals pass
+==========================================  =====  =============================================
+
+The derivative is not signed off until sign-off takes the locked macro
+power table on these memories.
+
+17.9 Metal-only changes on the derivative
+-----------------------------------------
+
+The metal-only flow takes the derivative's build folder
+(``build/metal_narrow``), release digests, source patches, wrappers and
+macros from its settings, so ``make OUTLINE=narrow metal-...`` makes the
+change's copy as ``make narrow-src`` makes the derivative's sources. The
+rehearsal's change of section 13.6 is rebased onto the 1.6 patches as a
+function-only patch (``eco/narrow_rehearsal_rtl.patch``), the derivative's
+``spare_used`` entries in a patch of their own
+(``eco/narrow_rehearsal_spares.patch``) and a bench patch
+(``eco/narrow_rehearsal_bench.patch``). Its ``mask_saturation`` run takes
+the place of ``malformed``, whose case ``mask_ingest`` also plays, since
+``numerics`` carries cases of 1.6. As in release 1.6, the path from
+``sts_irq_clear`` to ``irq_q`` takes no new cell, and the change enters flag
+3's rise gate by a net that its RTL keeps through synthesis
+(``sat_event``). The route of a change on this outline is checked for short
+parallel runs (``METAL_SHORT_RUN_ROUNDS = 6``).
+``signoff/ccal_narrow_rehearsal.toml`` signs the rehearsal off at grade 1
+with the base layers, pins, pin order and outline frozen. Its figures are in
+run 36.

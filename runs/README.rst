@@ -81,6 +81,15 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 30   1.6 full, g. 1       +89.7     0     +7.4     --          0 / 0      8,947         56.7
 30   1.6 full, g. 2       +15.8     0     +7.4     --          0 / 0      8,947         56.7
 30   1.6 compact          +18.1     0     +9.0     --          0 / 0      8,762         68.7
+31   first mapping [#]_   --        --    --       --          --         --            --
+32   1.6 hold at FF [#]_  --        --    +7.4     --          --         --            --
+33   1.6 DRC markers      --        --    --       --          record     --            --
+33   compact fixed [#]_   +18.1     0     +9.0     --          --         8,762         68.7
+33   full fixed, g. 1     +89.7     0     +7.4     --          --         8,947         56.7
+33   full fixed, g. 2     +15.8     0     +7.4     --          --         8,947         56.7
+34   narrow lanes [#]_    --        --    --       0 (857)     0 / --     --            --
+34   narrow rows          --        --    --       0 (1,192)   0 / --     --            --
+36   narrow metal-only    +92.4     0     +8.5     --          0 / 0      9,155         57.7
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -106,6 +115,15 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] The changes in metal of release 1.6, 51 and 58 nets routed in a
    copy with every other net frozen; the earlier mappings ran on the
    flow's extraction and are in the records.
+.. [#] The compact's first 1.6 mapping rebuilt as a fault input with its
+   new nets unrouted; sign-off's equivalence and RTL checks only.
+.. [#] Run 30's full-size layout timed again with the untouched nets
+   coupled to the change's routed nets.
+.. [#] Both 1.6 changes routed again around their new short parallel runs
+   in scratch folders, not released; sign-off's slack checks only.
+.. [#] The two arrangements of the 256 x 32 derivative, routed at grade 2
+   on the flow's extraction; the record gives the first global route's
+   count of tracks over capacity and the figures of both.
 
 3 Records
 =========
@@ -176,4 +194,14 @@ run28_clear_compact.rst         Release 1.6 made in metal on the compact: the
 run29_drc_1_6.rst               Whole-die DRC of both 1.6 GDS files (DR-66)
 run30_release_1_6.rst           Release 1.6: clean build of both changes, three
                                 sign-offs, release runs, CI time (DR-68)
+run31_dr79_equivalence.rst      Equivalence checks on the compact's first 1.6
+                                mapping, the map's proof of its edits (DR-79)
+run32_hold_1_6.rst              Hold at FF after the 1.6 change, the nets coupled
+                                to the rerouted nets (DR-80)
+run33_drc_markers_1_6.rst       New M4.S.5 and M5.S.5 markers of 1.6 by net, the
+                                route around them (DR-81)
+run34_narrow_floorplans.rst     Release 1.7 trials: the narrow derivative's
+                                arrangements, port buffers (DR-86)
+run36_metal_narrow.rst          Metal-only change rehearsed on the narrow
+                                derivative (DR-84)
 ==============================  ==================================================

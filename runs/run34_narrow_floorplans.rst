@@ -93,12 +93,18 @@ The floorplan check on ``rows`` then found the workspace's pins facing
 4 um of space against the correlation store's back, under the 8 um of a
 channel, and the workspace turned to MY, pins east into the band. A
 grade 2 sign-off run of that layout failed ``electrical`` with four
-stream inputs meeting logic with no buffer (``port_buffers``): the setup
-repair at placement had taken their port buffers out. On this outline the port nets are marked do-not-touch before that
-repair (``CCAL_KEEP_PORT_BUFFERS``). The rebuilt layout has the
-workspace feedback at 857 um (longest 34.8 um), the correlation store
-at 1,253 um (40.2 um), 1,808 tracks over capacity and +14.8 ps worst
-setup on the flow's extraction, and is the release layout of run 35.
+stream inputs meeting logic with no buffer (``port_buffers``): the
+timing-driven global placement had taken their port buffers out. On this
+outline each port net is marked do-not-touch as soon as the flow buffers
+the ports (``flow/port_buffers.tcl``). ``make sram-nets`` then found the
+capture pair's address and write nets shared by both stores, as the RTL
+drives them, and a placement hook now gives each store's shared pins a
+buffer of their own (``flow/sram_trees.tcl``, 22 buffers; worst setup at
+the stores' pins 117.2 ps at grade 2). The release layout of run 37 has
+the coupler reads at 2,275 um (longest 29.9 um), the workspace feedback at
+884 um (35.3 um), the correlation store at 1,276 um (43.5 um), 1,787
+tracks over capacity after the first global route, and +11.9 ps worst
+setup at grade 2 on the flow's extraction.
 
 4 Not done
 ==========

@@ -1068,8 +1068,12 @@ findings are listed below.
        its run swap replaces ``numerics``, which carries 1.6 cases.
      - medium
      - The rehearsal change rebased onto the 1.6 patches as a
-       function-only patch, the derivative's ``spare_used`` entries as a
-       patch of their own, and a run swap on a run without 1.6 cases.
+       function-only patch (with a kept net, ``sat_event``, for its
+       timing at grade 2), the derivative's ``spare_used`` entries as a
+       patch of their own, and ``mask_saturation`` in place of
+       ``malformed``, whose case ``mask_ingest`` also plays. 18 spares,
+       41 nets rerouted, no new short parallel run; base layers frozen.
+       SIGNOFF OPEN on the power and drop tool rows alone.
      - The derivative's rehearsal sign-off (run 36)
    * - DR-85
      - The geometry script, spare grid, pin script, flow check and

@@ -89,7 +89,14 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 33   full fixed, g. 2     +15.8     0     +7.4     --          --         8,947         56.7
 34   narrow lanes [#]_    --        --    --       0 (857)     0 / --     --            --
 34   narrow rows          --        --    --       0 (1,192)   0 / --     --            --
+35   narrow, g. 1         +92.4     0     +8.4     0 (1,123)   0 / 0      9,155         57.7
+35   narrow, g. 2         +18.4     0     +8.4     0 (1,123)   0 / 0      9,155         57.7
 36   narrow metal-only    +92.4     0     +8.5     --          0 / 0      9,155         57.7
+37   1.7 full, g. 1       +89.7     0     +7.4     --          0 / 0      8,947         56.7
+37   1.7 full, g. 2       +15.8     0     +7.4     --          0 / 0      8,947         56.7
+37   1.7 compact          +18.1     0     +9.0     --          0 / 0      8,762         68.7
+37   1.7 narrow, g. 1     +92.4     0     +8.4     0 (1,123)   0 / 0      9,155         57.7
+37   1.7 narrow, g. 2     +18.4     0     +8.4     0 (1,123)   0 / 0      9,155         57.7
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -202,6 +209,8 @@ run33_drc_markers_1_6.rst       New M4.S.5 and M5.S.5 markers of 1.6 by net, the
                                 route around them (DR-81)
 run34_narrow_floorplans.rst     Release 1.7 trials: the narrow derivative's
                                 arrangements, port buffers (DR-86)
+run35_narrow_release.rst        The derivative's release layout in five builds,
+                                its sign-off and stand-in power and drop
 run36_metal_narrow.rst          Metal-only change rehearsed on the narrow
                                 derivative (DR-84)
 ==============================  ==================================================

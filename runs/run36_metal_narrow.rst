@@ -219,3 +219,42 @@ From a clean ``build/metal_narrow``::
 
 Where ``metal-map`` stops on the spares patch's entries, the entries that
 it prints go into ``eco/narrow_rehearsal_spares.patch``.
+
+6 Route checked for short parallel runs
+=======================================
+
+The derivative's changes take the check of run 33
+(``METAL_SHORT_RUN_ROUNDS = 6`` in its settings), so the change was routed
+again from the same edit list (``make OUTLINE=narrow metal-change
+metal-final metal-views metal-design``). The new M4.S.5 and M5.S.5 places
+on routed nets went 38, 10, 0 over three checks::
+
+    rule      release   change   new  on_routed
+    M4.S.5       5330     5330     0          0
+    M5.S.5       1420     1418     0          0
+
+    metal edit: 124 entries (14 net, 55 connect, 55 disconnect), 41 nets to route, 14 removed
+    metal splice: 0 routing violations, 0 wiring faults, 0 antenna violations
+    compare_nets: 57245 nets before, 57245 after; 57204 untouched nets byte-equal, 27 touched nets rewired, 0 faults
+
+Sign-off then ran again on that layout with ``--record`` on 4 threads::
+
+    SIGNOFF OPEN ccal_narrow_rehearsal (not signed off): 26 passed; open: power, ir, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Base layers, pins, pin order and outline had 0 changes, setup +92.4 ps
+and hold +8.45 ps. ``make metal-touched`` on its extraction gave the
+touched paths below, with 246 untouched nets coupled to them by 0.1 fF or
+more.
+
+====================================  ==============  ==============
+Path                                  Grade 1         Grade 2
+====================================  ==============  ==============
+Touched, setup at SS                  +122.8 ps       +48.8 ps
+Touched, hold at FF                   +27.8 ps        +27.8 ps
+Coupled neighbour, setup at SS        +101.1 ps       +27.1 ps
+Coupled neighbour, hold at FF         +9.2 ps         +9.2 ps
+``sts_irq_clear`` to ``irq_q``, SS    --              +150.9 ps setup
+====================================  ==============  ==============
+
+The whole-die deck was not run on this GDS; the check above runs the
+deck's two rules alone.

@@ -136,13 +136,13 @@ ccal_narrow_rehearsal,core_area_um2,26321.6
 ccal_narrow_rehearsal,die_area_um2,30024.9
 ccal_narrow_rehearsal,excepted_endpoints,16
 ccal_narrow_rehearsal,exceptions,6
-ccal_narrow_rehearsal,hold_slack_ns,0.00845
+ccal_narrow_rehearsal,hold_slack_ns,0.008453
 ccal_narrow_rehearsal,max_delays_ns,0.8138
 ccal_narrow_rehearsal,period_ns,0.8138
-ccal_narrow_rehearsal,setup_slack_ns,0.092402
+ccal_narrow_rehearsal,setup_slack_ns,0.092403
 ccal_narrow_rehearsal,synth_cells,48332
 ccal_narrow_rehearsal,timed_endpoints,48550
-ccal_narrow_rehearsal,wire_length_um,441318
+ccal_narrow_rehearsal,wire_length_um,441321
 ccal_rehearsal,bench_solve_cycles,434
 ccal_rehearsal,cell_area_um2,8947.44
 ccal_rehearsal,core_area_um2,23223.7

@@ -399,12 +399,20 @@ check-abstract:
 	cmp $(ROOT)/$(OUTLINE_VIEWS)/$(DESIGN).lef $(ROOT)/views/$(DESIGN).lef
 	@echo "abstract $(VIEWS)/$(DESIGN).lef equals views/$(DESIGN).lef"
 
+# The distribution packages that the checks need (scripts/packages.sh)
+.PHONY: packages
+
+packages:
+	$(ROOT)/scripts/packages.sh
+
 # make -n would run the recipe's sign-off lines, since they name make,
-# so a dry run only names the target.
+# so a dry run only names the target. A missing package stops the run
+# before any layout is built, not at the check that needs it.
 signoff:
 ifneq ($(DRY_RUN),)
 	@echo "signoff: rebuilds every layout and runs $(signoff_configs)"
 else
+	$(ROOT)/scripts/packages.sh --check
 	$(foreach outline,$(OUTLINES) $(DERIVATIVES),$(MAKE) --no-print-directory OUTLINE=$(outline) clean &&) true
 	mkdir -p $(RELEASE_LOGS)
 	cd $(ROOT) && status=0; \

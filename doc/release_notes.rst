@@ -113,6 +113,9 @@ down to its supply pins.
   the full size's.
 * Two stand-in configurations measure the derivative's power and drop with
   its own macro power table (specification, 17.6).
+* ``make packages`` (``scripts/packages.sh``) installs the distribution
+  packages that the checks need, and ``make signoff`` checks them before
+  it builds anything (run 37).
 * The metal-only flow takes the derivative's settings, and the rehearsal's
   change is rebased onto the 1.6 patches (run 36). ``make
   metal-change-check`` holds each rebuilt 1.6 change to digests of its own
@@ -191,8 +194,10 @@ following for the derivative.
   stand-in configurations measure them.
 * A fakeram7_256x32 is counted at 1.25 mW, half of the specification's
   figure for a 256 x 64, since the specification gives none for it.
-* The whole-die DRC with the flow's deck was not run on the derivative's
-  GDS. Sign-off's deck passes on its windows.
+* The whole-die DRC with the flow's deck finds on the derivative's GDS 17
+  of the 18 rule classes that every routed layout of the flow carries and
+  no other (run 38). None was fixed; M8.W.2 has 1,176 more markers than on
+  the full size, which were not traced by location.
 * The keep-out holds lane 3's coupler pair 12 um west of its lane, and the
   longest coupler read net is 29.9 um, against 18.1 um on the full size.
 * The global route ends its first pass 1,787 tracks over the adjusted

@@ -20,7 +20,9 @@ the sign-off of both grades side by side and took 44.4 minutes in run
 minutes in run 16 with one grade). From release 1.6 it rebuilds both
 outlines' 1.5 layouts, makes both changes in metal and runs the three
 configurations of the change, two side by side on 7 threads each: 75.8
-minutes in run 30.
+minutes in run 30. From release 1.7 it builds the 256 x 32 derivative
+beside them and runs five configurations and the derivative's two
+stand-ins: 114.8 minutes in run 37.
 
 2 Runs
 ======
@@ -213,4 +215,7 @@ run35_narrow_release.rst        The derivative's release layout in five builds,
                                 its sign-off and stand-in power and drop
 run36_metal_narrow.rst          Metal-only change rehearsed on the narrow
                                 derivative (DR-84)
+run37_release_1_7.rst           Release 1.7: clean build of the 1.6 blocks and the
+                                derivative, five sign-offs, release runs, CI time
+run38_drc_narrow.rst            Whole-die DRC of the derivative's release GDS
 ==============================  ==================================================

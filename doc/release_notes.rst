@@ -22,7 +22,7 @@ full size's outline, pins, pin order, supply straps and keep-out. Its
 abstract is byte-equal to the full size's. It is built at grade 2 and
 signed off at both grades on one layout. The full-size and compact blocks
 of 1.6 rebuild to their digests, and their views are unchanged. Release
-1.7 is commit ba64ec0. ``make signoff`` rebuilt both 1.5 layouts and
+1.7 is commit 9d13670. ``make signoff`` rebuilt both 1.5 layouts and
 both 1.6 changes, each against its digests, and the derivative against its
 own from an empty build folder, and ran the five configurations and the
 derivative's two stand-in configurations on that build (run 37). The

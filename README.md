@@ -6,16 +6,18 @@ Organettor-CCAL (`ccal`) is the coupler-network de-embedding calibrator of the
 signed off at two speed grades on one layout, 1,228.8 MHz (grade 1) and
 1,351.68 MHz (grade 2); from release 1.5 a compact derivative of the same
 RTL (193.59 x 129.06 um, 24,984.7 um2) serves a cost-reduced chip at grade
-1, and release 1.6 adds the clearing of error flags by name to both as a
-change in metal alone. It takes loopback captures and coupler matrices on an AXI4-Stream input,
+1, release 1.6 adds the clearing of error flags by name to both as a
+change in metal alone, and release 1.7 adds a derivative of the full size
+on the kit's 256 x 32 SRAMs (15 macros) for chips that take every SRAM
+from one family, with the outline, pins and abstract of the full size. It takes loopback captures and coupler matrices on an AXI4-Stream input,
 correlates them against the PRBS pilot, accumulates the normal equations of
 each group of four antenna chains on four shared complex 18 x 18 lanes,
 solves them by LDL^H factorization, and sends eight 24-bit complex
 responses per subband on an AXI4-Stream output.
 
-| Full size | Compact |
-|---|---|
-| ![Routed ccal](doc/figures/ccal_routed.png) | ![Routed compact ccal](doc/figures/ccal_compact_routed.png) |
+| Full size | Compact | 256 x 32 derivative |
+|---|---|---|
+| ![Routed ccal](doc/figures/ccal_routed.png) | ![Routed compact ccal](doc/figures/ccal_compact_routed.png) | ![Routed narrow ccal](doc/figures/ccal_narrow_routed.png) |
 
 Routed layouts of release 1.5 at the same scale (0.265 um a pixel): the
 full-size block as released in 1.4 (run 19; rebuilt to the same final
@@ -25,12 +27,17 @@ in place (runs 27 and 28). Capture buffers in
 the west column, coupler stores facing across a channel on the south edge
 with the correlation store beside them on the compact die (in the west
 column on the full size), the workspace east of them, the empty keep-out in
-the southeast corner, and the 40 spare-cell islands framed in yellow.
+the southeast corner, and the 40 spare-cell islands framed in yellow. The
+derivative of release 1.7 (run 35) has its capture and correlation
+stores in a row along the north edge, each store's two slices facing one
+channel, and each lane's two coupler slices facing a channel on the south
+edge below the lane.
 
 ## Releases
 
 | Release | Commit | Content |
 |---|---|---|
+| 1.7 | 9d13670 | Derivative of the full size on fakeram7_256x32 SRAMs (15 macros), with the function of 1.6, the full size's outline, pins, supply straps and abstract (byte-equal), its own floorplan, views and digests, signed off at both grades on one layout (power and drop on stand-in configurations, `signoff/pending`); the 1.6 blocks unchanged on their digests; the metal-only mapper proves each changed register |
 | 1.6 | 568dc22 | Error flags cleared by name (`error_clear`, control bits 45:42) and `sts_irq_clear` limited to the interrupt (`irq_clear_only`, bit 46), made in metal on spare cells on both outlines: 23 spares on the full size, 25 on the compact; abstracts byte-equal to 1.5's |
 | 1.5 | b3cee06 | Compact derivative at 24,984.7 um2 for a cost-reduced chip at grade 1, from the RTL of 1.4: own floorplan, clock tree, spare grid, views, digests and metal-only rehearsal; the full-size block unchanged (same final DEF and netlist as 1.4) |
 | 1.4 | a6813e5 | Speed grade 2 at 1,351.68 MHz beside grade 1 on one layout: constraints with the period as a variable, a sign-off configuration for each grade, synthesis and repair at grade 2, control and status cones kept at 40 ps for metal-only changes; new layout from synthesis, same function, abstract and spare islands |
@@ -41,9 +48,12 @@ the southeast corner, and the 40 spare-cell islands framed in yellow.
 
 `rtl/`, `tb/` and `model/` hold the sources of 1.5, whose layouts are the
 base of 1.6, and the change of 1.6 is a set of patches in `eco/` that make
-applies to copies (`eco/clear_*.patch`). `make signoff` rebuilds both 1.5
-layouts, checks them against their digests, makes both changes and signs
-them off. The configurations of 1.5 (`signoff/ccal.toml`,
+applies to copies (`eco/clear_*.patch`). The derivative of 1.7 builds
+from a copy of `rtl/` with the 1.6 functional patch and the wrappers of
+`rtl/narrow` (`make narrow-src`). `make signoff` rebuilds both 1.5
+layouts, checks them against their digests, makes both changes and checks
+the changed layouts against digests of their own, builds the derivative
+and checks it against its digests, and signs all of them off. The configurations of 1.5 (`signoff/ccal.toml`,
 `ccal_grade2.toml`, `ccal_compact.toml`) and of the rehearsals stay
 runnable by name on the 1.5 build; they compare no view, since the
 committed views are 1.6's, and 1.5's views are compared at b3cee06. An earlier release is built by `git checkout COMMIT` and `make
@@ -55,48 +65,98 @@ digests and applies the ECO from the patches in `eco/` of that commit) and
 ## Targets and results
 
 The table below gives each target of the specification against the
-figures of the sign-off runs of release 1.6, built by `make signoff` from
-a clean build folder (run 30): the full-size block at both grades on its
-changed layout and the compact derivative at grade 1 on its own. A row
+figures of the sign-off runs of release 1.7, built by `make signoff` from
+a clean build folder (run 37): the full-size block at both grades on its
+1.6 changed layout, the compact derivative at grade 1 on its own (both as
+in run 30, on the same digests), and the 256 x 32 derivative at both grades
+on its layout. A row
 that names another source takes its figure from there; where one figure
 serves both grades of the full size it stands in the grade 1 column.
 
-| Target | Limit | Full size, grade 1 | Full size, grade 2 | Compact, grade 1 | Source |
-|---|---|---|---|---|---|
-| Clock | 1,228.8 MHz; grade 2 1,351.68 MHz | 813.8 ps | 739.82 ps (goal `period_ns` <= 0.73982) | 813.8 ps | sign-off goals |
-| Outline | 3:2; compact at most 25,000 um2 | 212.22 x 141.48 um, 30,024.9 um2 | same | 193.59 x 129.06 um, 24,984.7 um2 (goal `die_area_um2`) | sign-off goals |
-| Logic power, workload at SS (total less SRAMs) | <= 17.4 mW; grade 2 <= 19.1 mW | 16.73 mW | 18.27 mW | 16.13 mW | sign-off goals, power |
-| Setup, SS 0.63 V 100 C, 5% OCV, extracted | slack >= 0 | +89.7 ps | +15.8 ps | +18.1 ps | sign-off slack |
-| Hold, FF and SS | slack >= 0 | +7.4 ps (FF), +24.6 ps (SS), both grades | | +9.0 ps (FF), +25.6 ps (SS) | sign-off slack |
-| Shift mode at 10 ns | slack >= 0 | +97.5 ps setup, +7.4 ps hold | +23.5 ps setup (grade 2's `rst_n` bound) | +78.8 ps setup, +9.0 ps hold | sign-off slack |
-| Port budgets, skew at port registers | locked limits; 40.7 ps, grade 2 37.0 ps | pass, 13.8 ps | pass, 13.8 ps of 37.0 | pass, 9.3 ps | sign-off sdc, clocks |
-| Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | sign-off electrical |
-| Throughput at LANES = 4 | <= 480 cycles a solve | 434 | 434 (bench at 739.82 ps) | 434 | bench `test=workload` |
-| Instances | about 50,000 (limit 100,000) | 47,504 synthesized from the patched RTL, 52,044 placed logic cells | same layout | 45,941 synthesized, 50,326 placed | sign-off size; `scripts/check_floorplan.tcl` |
-| Utilization less the keep-out (spec 7.1) | full 54 +- 4%, compact 66 +- 4% at the start | 54.1% at the start, 56.7% final | same | 65.9% at the start, 68.7% final | `scripts/check_floorplan.tcl` |
-| SLVT share | <= 35% of cells | 15.2% of 52,044 logic cells | same | 9.8% of 50,326 | `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | <= 2% | 1.31% VDD, 1.33% VSS | 1.44%, 1.45%; with the SRAMs 10% higher at most 1.58%, 1.60% (estimate) | 1.24%, 1.78%; with the SRAMs 10% higher 1.37%, 1.95% (estimate, run 26) | sign-off ir; `make ir-estimate` |
-| DRC, LVS, routing, antennas | clean | clean on sign-off's windows (antennas: no ASAP7 rules) | same | same | sign-off drc, lvs, routing |
-| Whole-die DRC, flow's deck | no marker | markers only in run 20's 18 stock rule classes, none fixed (run 29, the 1.6 GDS) | same | the same 18 classes (runs 26 and 29) | `make drc-full`, `drc-pairs` |
-| Equivalence of the final netlist | proved | to the synthesized patched netlist and to the patched RTL | same | same | sign-off equiv, rtl; `make metal-equiv` |
-| Change in metal only | no cell added, removed, moved or resized; base layers, pins, pin order and outline of 1.5 | 0 of each; 51 nets rerouted, 55,164 others byte-equal | same layout | 0 of each; 58 nets rerouted, 53,673 others byte-equal | sign-off frozen, size; `eco/compare_nets.py` |
-| Spares taken (plan 15 to 25) | from the islands of 1.3 | 23 (2 flops, 21 gates) over islands 15, 19, 20, 23 | same | 25 (2 flops, 23 gates) over seven islands | `make metal-spares` |
-| Touched paths, sign-off's extraction | slack >= 0 | +94.3 ps setup (SS), +19.0 ps hold (FF) | +20.4 ps setup, +19.0 ps hold | +30.6 ps setup, +17.2 ps hold | `make metal-touched` |
-| Keep-out, pins, macros, chains, slices | as planned | pass on the changed layout | same | pass (121-row keep-out, section 15.2 rules) | `scripts/check_floorplan.tcl` |
-| Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 24.2 um | same | 880 cells; 20.9 um | `scripts/check_floorplan.tcl` |
-| Abstract | keep-out free below M8; 1.6 byte-equal to 1.5 | pass, byte-equal to 1.5's (and 1.0's) | same | pass, byte-equal to 1.5's | `make check-lef`, `metal-views`, sign-off rebuilt |
-| Timing models, SS and FF, both modes | agree with the block | pass; they serve both grades | same | pass | `make check-models` |
-| Register mean clock insertion, SS / FF | full: within 10 ps of 166.2 / 107.9 ps; compact: SS at most 170.5 ps, spread at most 29.6 ps | 170.6 / 112.3 ps | the same tree | 168.1 / 110.0 ps (spread 25.4 / 28.8 ps) | `make clock-tree` |
-| Control and status cones (spec 13.4, 16.4) | a base layout >= 40 ps at its build grade; a changed layout >= 0 ps | 94.3 ps (1.5: 131.8 ps) | 20.4 ps (1.5: 57.8 ps) | 30.6 ps (1.5: 49.4 ps) | `make metal-own-cone-slack`, `metal-cones-compare` |
-| Every clock gate closes in the workload | none | 152 of 152 | | same RTL | `make gating-sim` |
-| Scan shift through every chain | 8 chains, within one flop | pass: chains 0 to 4 of 1,468, 5 to 7 of 1,467 | same | pass, same lengths | `make scan-sim-final` |
-| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass, patched RTL | | same RTL | `make reset-sim` |
-| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs of the 1.6 bench), 99.2% lines and 97.2% branches, 29/30 and 17/20 | pass at 739.82 ps | pass, same figures | sign-off function checks |
-| Bench on the changed netlists, lost events | every run passes; no rise lost with `irq_clear_only` at 1 | 11 of 11 runs of the 1.6 bench and 11 of 1.5's; 0 of 42 rises lost (5 of 64 at 0) | same netlist | 11 and 11 of 11 | `make metal-bench-netlist`, `metal-bench-1-5-netlist` |
-| Mutants of the change | each caught | 9 of 9, the two of DR-73 among them | | same RTL | `make metal-mutants-clear` |
-| Faults of the own checks | each caught | 13 of 13 | judged in grade 1's run | 13 of 13 | sign-off faults |
-| Committed views | equal to the rebuilt ones | 9 of 9 (`views/`) | | 8 of 8 (`views/compact/`) | sign-off rebuilt |
-| Metal-only change rehearsed (spec 13.6, 15.6) | passes its sign-off with base layers frozen | SIGNOFF PASS at both grades on 1.4 (run 21) | | SIGNOFF PASS, 29 passed: 19 spares, 40 nets rerouted (run 25) | `signoff/ccal_rehearsal*.toml`, `signoff/ccal_compact_rehearsal.toml` |
+| Target | Limit | Full size, grade 1 | Full size, grade 2 | Compact, grade 1 | 256 x 32 derivative, grade 1 | 256 x 32 derivative, grade 2 | Source |
+|---|---|---|---|---|---|---|---|
+| Clock | 1,228.8 MHz; grade 2 1,351.68 MHz | 813.8 ps | 739.82 ps (goal `period_ns` <= 0.73982) | 813.8 ps | 813.8 ps | 739.82 ps (goal `period_ns` <= 0.73982) | sign-off goals |
+| Outline | 3:2; compact at most 25,000 um2 | 212.22 x 141.48 um, 30,024.9 um2 | same | 193.59 x 129.06 um, 24,984.7 um2 (goal `die_area_um2`) | the full size's, 30,024.9 um2 | same | sign-off goals |
+| Logic power, workload at SS (total less SRAMs) | <= 17.4 mW; grade 2 <= 19.1 mW | 16.73 mW | 18.27 mW | 16.13 mW | 17.21 mW (stand-in configuration, `signoff/pending`) | 18.81 mW (stand-in) | sign-off goals, power |
+| Setup, SS 0.63 V 100 C, 5% OCV, extracted | slack >= 0 | +89.7 ps | +15.8 ps | +18.1 ps | +92.4 ps | +18.4 ps | sign-off slack |
+| Hold, FF and SS | slack >= 0 | +7.4 ps (FF), +24.6 ps (SS), both grades | | +9.0 ps (FF), +25.6 ps (SS) | +8.4 ps (FF), +25.7 ps (SS), both grades |  | sign-off slack |
+| Shift mode at 10 ns | slack >= 0 | +97.5 ps setup, +7.4 ps hold | +23.5 ps setup (grade 2's `rst_n` bound) | +78.8 ps setup, +9.0 ps hold | +113.6 ps setup, +8.4 ps hold | +39.6 ps setup (grade 2's `rst_n` bound) | sign-off slack |
+| Port budgets, skew at port registers | locked limits; 40.7 ps, grade 2 37.0 ps | pass, 13.8 ps | pass, 13.8 ps of 37.0 | pass, 9.3 ps | pass, 8.5 ps | pass, 8.5 ps of 37.0 | sign-off sdc, clocks |
+| Slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass | sign-off electrical |
+| Throughput at LANES = 4 | <= 480 cycles a solve | 434 | 434 (bench at 739.82 ps) | 434 | 434 | 434 (bench at 739.82 ps) | bench `test=workload` |
+| Instances | about 50,000 (limit 100,000) | 47,504 synthesized from the patched RTL, 52,044 placed logic cells | same layout | 45,941 synthesized, 50,326 placed | 49,583 synthesized, 54,197 placed logic cells | same layout | sign-off size; `scripts/check_floorplan.tcl` |
+| Utilization less the keep-out (spec 7.1) | full 54 +- 4%, compact 66 +- 4% at the start | 54.1% at the start, 56.7% final | same | 65.9% at the start, 68.7% final | 56.6% placed, 57.7% final (band of the full size) | same | `scripts/check_floorplan.tcl` |
+| SLVT share | <= 35% of cells | 15.2% of 52,044 logic cells | same | 9.8% of 50,326 | 12.9% of 54,197 | same | `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | <= 2% | 1.31% VDD, 1.33% VSS | 1.44%, 1.45%; with the SRAMs 10% higher at most 1.58%, 1.60% (estimate) | 1.24%, 1.78%; with the SRAMs 10% higher 1.37%, 1.95% (estimate, run 26) | 1.05% VDD, 1.04% VSS (stand-in) | 1.15%, 1.10%; with the SRAMs 10% higher 1.26%, 1.22% (estimate) | sign-off ir; `make ir-estimate` |
+| DRC, LVS, routing, antennas | clean | clean on sign-off's windows (antennas: no ASAP7 rules) | same | same | clean on sign-off's windows | same | sign-off drc, lvs, routing |
+| Whole-die DRC, flow's deck | no marker | markers only in run 20's 18 stock rule classes, none fixed (run 29, the 1.6 GDS) | same | the same 18 classes (runs 26 and 29) | 17 of the 18 classes, no other, none fixed (run 38) | same layout | `make drc-full`, `drc-pairs` |
+| Equivalence of the final netlist | proved | to the synthesized patched netlist and to the patched RTL | same | same | to the synthesized netlist and to the derivative's RTL | same | sign-off equiv, rtl; `make metal-equiv` |
+| Change in metal only | no cell added, removed, moved or resized; base layers, pins, pin order and outline of 1.5 | 0 of each; 51 nets rerouted, 55,164 others byte-equal | same layout | 0 of each; 58 nets rerouted, 53,673 others byte-equal | rehearsal: 0 of each, 41 nets rerouted, 57,204 others byte-equal (run 36) |  | sign-off frozen, size; `eco/compare_nets.py` |
+| Spares taken (plan 15 to 25) | from the islands of 1.3 | 23 (2 flops, 21 gates) over islands 15, 19, 20, 23 | same | 25 (2 flops, 23 gates) over seven islands | every island free; the rehearsal takes 18 (4 flops, 14 gates) over seven islands |  | `make metal-spares` |
+| Touched paths, sign-off's extraction | slack >= 0 | +94.3 ps setup (SS), +19.0 ps hold (FF) | +20.4 ps setup, +19.0 ps hold | +30.6 ps setup, +17.2 ps hold | rehearsal: +122.8 ps setup (SS), +27.8 ps hold (FF) | rehearsal: +48.8 ps setup | `make metal-touched` |
+| Keep-out, pins, macros, chains, slices | as planned | pass on the changed layout | same | pass (121-row keep-out, section 15.2 rules) | pass, 15 macros judged one by one (section 17 rules) | same | `scripts/check_floorplan.tcl` |
+| Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands; farthest register 24.2 um | same | 880 cells; 20.9 um | 880 cells; 23.9 um | same | `scripts/check_floorplan.tcl` |
+| Abstract | keep-out free below M8; 1.6 byte-equal to 1.5 | pass, byte-equal to 1.5's (and 1.0's) | same | pass, byte-equal to 1.5's | byte-equal to the full size's | same | `make check-lef`, `metal-views`, sign-off rebuilt |
+| Timing models, SS and FF, both modes | agree with the block | pass; they serve both grades | same | pass | pass | same | `make check-models` |
+| Register mean clock insertion, SS / FF | full: within 10 ps of 166.2 / 107.9 ps; compact: SS at most 170.5 ps, spread at most 29.6 ps | 170.6 / 112.3 ps | the same tree | 168.1 / 110.0 ps (spread 25.4 / 28.8 ps) | 168.7 / 115.2 ps (spread 24.4 / 21.2 ps) | the same tree | `make clock-tree` |
+| Control and status cones (spec 13.4, 16.4) | a base layout >= 40 ps at its build grade; a changed layout >= 0 ps | 94.3 ps (1.5: 131.8 ps) | 20.4 ps (1.5: 57.8 ps) | 30.6 ps (1.5: 49.4 ps) | 142.5 ps | 68.5 ps | `make metal-own-cone-slack`, `metal-cones-compare` |
+| Every clock gate closes in the workload | none | 152 of 152 | | same RTL | 152 of 152 |  | `make gating-sim` |
+| Scan shift through every chain | 8 chains, within one flop | pass: chains 0 to 4 of 1,468, 5 to 7 of 1,467 | same | pass, same lengths | pass: 7 chains of 1,468, one of 1,467 | same | `make scan-sim-final` |
+| Reset: no unknown control output, no transfer or store write in reset | four-state, both release orders | pass, patched RTL | | same RTL | pass, the derivative's RTL copy |  | `make reset-sim` |
+| Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs of the 1.6 bench), 99.2% lines and 97.2% branches, 29/30 and 17/20 | pass at 739.82 ps | pass, same figures | pass (11 runs of the 1.6 bench), 99.2% lines, 97.2% branches, 29/30 and 17/20 | pass at 739.82 ps | sign-off function checks |
+| Bench on the changed netlists, lost events | every run passes; no rise lost with `irq_clear_only` at 1 | 11 of 11 runs of the 1.6 bench and 11 of 1.5's; 0 of 42 rises lost (5 of 64 at 0) | same netlist | 11 and 11 of 11 | 11 of 11 runs on the final netlist | same netlist | `make metal-bench-netlist`, `metal-bench-1-5-netlist` |
+| Mutants of the change | each caught | 9 of 9, the two of DR-73 among them | | same RTL | 9 of 9 on the derivative's RTL |  | `make metal-mutants-clear` |
+| Faults of the own checks | each caught | 13 of 13 | judged in grade 1's run | 13 of 13 | 11 of 11 | judged in grade 1's run | sign-off faults |
+| Committed views | equal to the rebuilt ones | 9 of 9 (`views/`) | | 8 of 8 (`views/compact/`) | 9 of 9 (`views/narrow/`) |  | sign-off rebuilt |
+| Metal-only change rehearsed (spec 13.6, 15.6) | passes its sign-off with base layers frozen | SIGNOFF PASS at both grades on 1.4 (run 21) | | SIGNOFF PASS, 29 passed: 19 spares, 40 nets rerouted (run 25) | SIGNOFF OPEN, 26 passed (open only on the power and drop tool rows): 18 spares, 41 nets rerouted, base layers frozen (run 36) |  | `signoff/ccal_rehearsal*.toml`, `signoff/ccal_compact_rehearsal.toml` |
+
+## Release 1.7
+
+Release 1.7 adds a derivative of the full-size block for chips that take
+every SRAM from the kit's fakeram7 family (specification, section 17).
+The three 256 x 64 stores hold two fakeram7_256x32 macros each and the two
+256 x 128 coupler stores four each, one complex entry a macro, so that
+lane k reads slice k of both coupler stores alone. The wrappers in
+`rtl/narrow` keep their module names and ports; the rest of the RTL is
+that of 1.6 with every spare island free. Outline, pins, supply straps,
+clocks and port budgets are the full size's, and the abstract is
+byte-equal to the full size's, so a chip of 1.4 keeps its floorplan and
+takes new timing models, constraints, netlist, GDS, parasitics and chains
+(integration notes, section 12). `OUTLINE=narrow` selects the
+derivative's settings for every stage, check, view and the metal-only
+flow; it builds in `build/ccal_narrow` and its release digests are
+`eco/narrow_1_7.sha256`.
+
+Two arrangements were compared at placement, global routing and the
+routed layout (run 34); `rows` was kept.
+
+| Arrangement | Coupler read wiring, longest | Workspace feedback, longest | Correlation store, longest | Congestion, tracks over capacity | Lane operand family, grade 2 | Register mean insertion, SS | Kept |
+|---|---|---|---|---|---|---|---|
+| `lanes`: stores in a west column, coupler pairs under their lanes | 26.5 um | 92.2 um | 128.6 um | 1,577 | +2.8 ps | 190.6 ps | no, 14 ps outside the window |
+| `rows`: stores in a row along the north edge, coupler pairs under their lanes | 31.3 um | 64.1 um | 51.3 um | 1,696 | +16.4 ps | 168.6 ps | yes |
+
+The kept layout turns the workspace's pins east, keeps the port buffers
+that the timing-driven global placement had taken out of four stream
+inputs, and gives each store's shared address, enable and write nets a
+buffer tree of its own (`make sram-nets`: worst setup 117 ps at grade 2).
+Sign-off counts 75.5 mW of SRAM power at grade 2 on the derivative, twice
+the full size's, yet its drop is lower (1.15 % against 1.45 %), since
+every slice stands under a strap pair with stacks down to its pins, so
+no lever of the plan was needed and the M9 straps are unchanged.
+
+Release 1.7 also settles the evidence behind the change of 1.6. The
+compact's first mapping, rebuilt as a fault input, fails sign-off's
+`equiv` and `rtl` at `u_status.irq_q`; neither had run on it in run 28,
+whose record is corrected (run 31). The mapper now proves the next state
+of every register and port that an edit reaches before it writes its edit
+list, and stops on that mapping. The full size's worst hold path at FF
+moved from +7.9 to +7.4 ps because a new net runs beside the SRAM clock
+net that captures it (run 32); `make metal-touched` now times such
+neighbours. Every new M4.S.5 and M5.S.5 marker of the whole-die deck on
+the 1.6 layouts lies on a net that the change routed (run 33); the metal
+flow can now route the changed nets again around each new marker
+(`METAL_SHORT_RUN_ROUNDS`), which the derivative's rehearsal uses, while
+the 1.6 layouts stay as released.
 
 ## Release 1.6
 
@@ -245,32 +305,67 @@ about twice.
 
 ## Status
 
-Release 1.6 is commit 568dc22. A clean `make signoff` in a fresh
-clone at cbe8deb rebuilt both 1.5 layouts side by side from an empty
-build folder, matched each to its digests (`eco/release_1_4.sha256`,
-`eco/compact_1_5.sha256`), made both changes in metal and ran the three
-configurations of 1.6, at most two at a time, in 75.8 minutes (run
-30): `signoff/ccal_clear.toml` and `signoff/ccal_clear_grade2.toml` on the
-full size and `signoff/ccal_compact_clear.toml` on the compact, each
-ending in SIGNOFF PASS with its goals met, base layers, pins, pin order and
-outline unchanged and the lock passing, and every own check of both
-outlines passed on its changed layout. `signoff run ... --release` passed
-for each on that build after the recorded run, and `.ci/run` passed in a
-fresh clone with an empty HOME in 9.1 minutes (run 30). The
-configurations of 1.5 and the rehearsals were not run for 1.6; they run by
-name on the 1.5 build. `signoff/pending` is empty; `tb/pending` lists
-mutant 104.
+Release 1.7 is commit 9d13670. A clean `make signoff` in a fresh
+clone at 9d13670 rebuilt both 1.5 layouts and the derivative side by side
+from an empty build folder, matched each 1.5 layout to its digests, made
+both 1.6 changes in metal and matched each changed layout to its 1.6
+digests (`eco/clear_full_1_6.sha256`, `eco/clear_compact_1_6.sha256`),
+matched the derivative to `eco/narrow_1_7.sha256`, and ran the
+configurations, at most two at a time, in 114.8 minutes (run 37, attempt
+c): `signoff/ccal_clear.toml`, `ccal_clear_grade2.toml` and
+`ccal_compact_clear.toml` ended in SIGNOFF PASS with their goals met,
+base layers, pins, pin order and outline unchanged and the lock passing,
+as in run 30; `signoff/ccal_narrow.toml` and `ccal_narrow_grade2.toml`
+ended in SIGNOFF OPEN with every check passing but the open items below;
+and every own check of the three blocks passed. `signoff run ...
+--release` passed for the three 1.6 configurations on that build after
+the recorded run, and `.ci/run` passed in a
+fresh clone with an empty HOME in 8.7 minutes (519 s). An earlier attempt at
+a10c5ca on this machine stopped after 110 minutes at the model's tests,
+since the machine had no pytest; `make signoff` now checks the packages
+first (`make packages`). Later commits change documents and run records
+only.
+
+The derivative is not signed off: sign-off's `power` and `ir` checks and
+the logic power goal stop on the locked macro power table, which names
+256 x 64 and 256 x 128 macros that the derivative does not hold
+(`power.macro_mw: fakeram_256x128 must be a macro of the layout`), and a
+configuration can only add to it; sign-off 1.6d, tried again on the
+release build, stops the same way (run 37). These items stand open as `tool:` rows
+in `signoff/pending`, so both derivative configurations end in SIGNOFF
+OPEN with every other check passing. `signoff/ccal_narrow_supply.toml`
+and `ccal_narrow_supply_grade2.toml` stand in: they run sign-off's power
+and drop checks with the derivative's macro table and the specification's
+2 % limit, and pass (drop at most 1.15 %, logic power 17.21 and 18.81 mW).
+`signoff/pending` also lists mutant 104.
 
 Open or weak:
 
 - Release 1.6 leaves the cones 20.4 ps at grade 2 on the full size (30.6
   ps on the compact), under the 40 ps bar of a base layout, which binds
   no changed layout; the next change on the flags' clear has that room.
-- The metal-only mapper checks a change on random patterns, which can miss
-  a rare case: the compact's first mapping left the interrupt blind to an
-  event of flag 1 at its clearing edge, which only the bench on the
-  changed netlist found (run 28). The equivalence checks and the bench on
-  the changed netlists are what catch such a case.
+- The metal-only mapper's proof covers every register and port that an
+  edit reaches and every register that the cones found changed; a
+  register whose change the random patterns miss and that no edit reaches
+  is left to sign-off's `equiv` and `rtl`, which fail the compact's first
+  mapping (run 31). The own equivalence gives no answer on that mapping
+  within its budget, which fails but names no register.
+- The 1.6 layouts keep the 40 new M4.S.5 and M5.S.5 places of the
+  whole-die deck that their changes routed, since they stay as released;
+  the check that routes around them (`METAL_SHORT_RUN_ROUNDS`) serves later
+  changes and may stop unconverged after its rounds (run 33).
+- The 256 x 32 derivative: its whole-die DRC with the flow's deck (run 38)
+  has 1,176 more M8.W.2 markers than the full size, a stock class, not
+  traced by location; its floorplan was chosen
+  from two arrangements, and a third was not built, since `rows` closed
+  both grades with +18.4 ps at grade 2; its utilization band is the full
+  size's (54 +- 4 %), with 57.7 % final against 56.7 % on the full size.
+- Three metal-flow scripts mishandle net names with brackets or `$`,
+  which no 1.6 change used: the mapper's edit list escapes a bus net's
+  name twice, the scratch route freezes an escaped touched net, and the
+  edit check reports a rewired register pin as moved. The derivative's
+  rehearsal keeps a named net (`sat_event`) in its RTL and avoids them
+  (run 36); they are not fixed.
 - The compact change takes 25 spares over seven islands, at the top of the
   plan's range, and 21 and 23 gates against the planned 10 to 20.
 - Compact derivative: setup at SS is +18.1 ps, the Vt recovery's margin;
@@ -327,20 +422,29 @@ The flow needs the installed tools that `tools/README.rst` lists (synthesis,
 place and route, simulation and equivalence, with their versions and the
 step each runs), OpenROAD-flow-scripts with the ASAP7 platform at
 `$FLOW_HOME`, KLayout, Verilator, and the machine's `signoff` command, which
-is the project's sign-off.
+is the project's sign-off. The distribution packages that the checks need
+besides (pytest for the model's tests, make, patch, rsync) are installed by
+`make packages` (`scripts/packages.sh`, which `.ci/run` also calls); `make
+signoff` stops at its start when one is missing.
 
-Every target takes `OUTLINE=full` (the default) or `OUTLINE=compact`,
-which selects the outline's settings file and build folder
-(`build/ccal`, `build/ccal_compact`).
+Every target takes `OUTLINE=full` (the default), `OUTLINE=compact` or
+`OUTLINE=narrow` (the 256 x 32 derivative), which selects the outline's
+settings file and build folder (`build/ccal`, `build/ccal_compact`,
+`build/ccal_narrow`).
 
 | Command | Result |
 |---|---|
-| `make ci` | The checks of every landing in three groups side by side on 8, 3 and 3 threads: the full size through placement with its early sign-off at both grades and its floorplan, scan, reset, gating and equivalence checks; the compact outline through placement with its early sign-off and floorplan checks; the model tests, the bench, coverage and mutants at both grades, and release 1.6's model tests, bench and mutants on the patched copy with its bench as sign-off runs it (9.1 minutes in run 30); `.ci/run` installs what it needs and calls it |
+| `make ci` | The checks of every landing in three groups side by side on 8, 4 and 3 threads: the full size through placement with its early sign-off at both grades and its floorplan, scan, reset, gating and equivalence checks; the compact outline and then the 256 x 32 derivative through placement, each with its early sign-off and floorplan checks (the derivative's with its failing inputs); the model tests, the bench, coverage and mutants at both grades, and release 1.6's model tests, bench and mutants on the patched copy with its bench as sign-off runs it (8.7 minutes in run 37); `.ci/run` installs what it needs and calls it |
 | `make synth floorplan place cts grt route eco recover final gds` | The layout, each stage from the saved database of the one before, redone only when its inputs change; `eco` is the routed repair round and `recover` the Vt recovery |
 | `make views` | Hand-off views in the build folder's `views/`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, SDC of each mode, chain description; the LEF, Liberty, SDC and chain description are also committed under `views/` (full size) and `views/compact/` |
 | `make pin-table` | The pin and supply strap tables of the integration notes, from the abstract |
-| `make signoff` | Release 1.6 from clean build folders: both 1.5 layouts side by side with their views, each checked against its digests and changed in metal (`make change`), the three configurations of 1.6 at most two at a time (`signoff/ccal_clear.toml` and `signoff/ccal_compact_clear.toml` with their fault entries and rebuilt views, `signoff/ccal_clear_grade2.toml`), each in its own folder under `build/signoff`, then each outline's own checks on its changed layout with the bench on its netlist, and the change's RTL simulations and mutants (75.8 minutes in run 30) |
+| `make signoff` | Release 1.7 from clean build folders: both 1.5 layouts side by side with their views, each checked against its digests, changed in metal (`make change`) and held to the 1.6 digests of its changed layout (`metal-change-check`), and beside them the derivative's layout with its views and digests (`make derivative`); the five configurations (`signoff/ccal_clear.toml`, `ccal_clear_grade2.toml`, `ccal_compact_clear.toml`, `ccal_narrow.toml`, `ccal_narrow_grade2.toml`) and the derivative's two stand-in power and drop configurations, at most two at a time, each in its own folder under `build/signoff`; then each 1.6 outline's own checks on its changed layout with the bench on its netlist, the change's RTL simulations and mutants, and the derivative's own checks with its bench on its RTL and netlist and the change's mutants on its RTL (114.8 minutes in run 37) |
 | `make check-floorplan`, `scan-sim`, `reset-sim`, `equiv`, `check-lef`, `check-models`, `clock-tree`, `cone-slack`, `power-breakdown`, `ir-estimate`, `gating-sim`, `hold-buffers` | The project's own checks, against the outline's own figures; each has a `-bad` or failing-input demonstration, and `check-outline-bad` shows the outline settings' faults |
+| `make sram-nets` | Each store on several macros: its shared address, enable and write nets reach its own slices alone and meet setup at the outline's fastest grade |
+| `make check-narrow-bad`, `check-abstract` | The derivative's floorplan check failing on a slice off its strap, a slice turned and a slice removed; the derivative's abstract against the full size's |
+| `make narrow-src`, `narrow-design`, `narrow-bench`, `narrow-bench-netlist`, `narrow-mutants` | The derivative's source copy and sign-off design files; the 1.6 bench on its RTL and final netlist at 434 cycles a solve; the 1.6 change's mutants on its RTL |
+| `make drc-new-markers` | The markers of a whole-die DRC report that another report lacks, by location, each with its nets and whether a change routed them |
+| `make metal-first-mapping`, `metal-first-bench`, `metal-first-equiv`, `metal-map-proof-bad` | The compact's first 1.6 mapping rebuilt as a fault input, the bench and the own equivalence on it, and the mapper's proof stopping on it |
 | `make path-families` | Clock arrival, skew, shared-path credit and slack of the critical path families at SS and FF, at each grade of the outline |
 | `make trial-picture` | The placed layout with the global router's congested cells and the sliced registers, for floorplan trials |
 | `make recover-bad` | The Vt recovery stopping when the control and status cones end under their margin |

@@ -415,6 +415,7 @@ class Ccal:
         self.irq_done_en = 1
         self.irq_error_en = 1
         self.irq_error_mask = 0
+        self.irq_clear_only = 0
         self.results = []
         self.error = 0
         self.group = 0
@@ -429,8 +430,14 @@ class Ccal:
 
     def clear(self):
         """sts_irq_clear at one edge between two beats."""
-        self.error = 0
+        if not self.irq_clear_only:
+            self.error = 0
         self.irq = 0
+
+    def clear_named(self, flags):
+        """error_clear of a committed control packet, at the edge after its
+        commit; an event at that edge comes after it here."""
+        self.error &= ~flags
 
     def drop_set(self):
         if self.set is not None:
@@ -530,6 +537,8 @@ class Ccal:
             self.irq_done_en = (word >> 32) & 1
             self.irq_error_en = (word >> 33) & 1
             self.irq_error_mask = (word >> 34) & 0xF
+            self.irq_clear_only = (word >> 46) & 1
+            self.clear_named((word >> 42) & 0xF)
             return
         self.set[role] = packet["beats"]
         self.set["stage"] = role

@@ -57,6 +57,8 @@ module ccal #(
   wire          irq_done_en;
   wire          irq_error_en;
   wire  [3:0]   irq_error_mask;
+  wire          irq_clear_only;
+  wire  [3:0]   error_clear;
   wire          ing_cap_wr_en;
   wire          ing_cap_wr_sel;
   wire [7:0]    ing_cap_wr_addr;
@@ -278,6 +280,8 @@ module ccal #(
     .irq_done_en     (irq_done_en),
     .irq_error_en    (irq_error_en),
     .irq_error_mask  (irq_error_mask),
+    .irq_clear_only  (irq_clear_only),
+    .error_clear     (error_clear),
     .cap_wr_en       (ing_cap_wr_en),
     .cap_wr_sel      (ing_cap_wr_sel),
     .cap_wr_addr     (ing_cap_wr_addr),
@@ -525,6 +529,8 @@ module ccal #(
     .irq_done_en    (irq_done_en),
     .irq_error_en   (irq_error_en),
     .irq_error_mask (irq_error_mask),
+    .irq_clear_only (irq_clear_only),
+    .error_clear    (error_clear),
     .sts_irq_clear  (sts_irq_clear),
     .busy_ingest    (busy_ingest),
     .busy_corr      (busy_corr),

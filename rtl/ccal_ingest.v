@@ -16,6 +16,8 @@ module ccal_ingest (
   output         irq_done_en,
   output         irq_error_en,
   output [3:0]   irq_error_mask,
+  output         irq_clear_only,
+  output [3:0]   error_clear,
 
   output         cap_wr_en,
   output         cap_wr_sel,
@@ -102,6 +104,8 @@ module ccal_ingest (
   reg          ctrl_irq_done_en;
   reg          ctrl_irq_error_en;
   reg  [3:0]   ctrl_irq_error_mask;
+  reg          ctrl_irq_clear_only;
+  reg          commit_ctrl_q;
 
   reg          cap_wr_en_q;
   reg          cap_wr_sel_q;
@@ -134,6 +138,7 @@ module ccal_ingest (
                           | ((type_ref | type_loop) & (hdr_length == 16'd256));
   wire         hdr_good   = hdr_sync & length_ok & ~in_last;
   wire         hdr_of_set = hdr_sync & (type_cpl | type_ref | type_loop);
+  wire         cpl_header = beat & (mode == MODE_HEADER) & hdr_good & type_cpl;
 
   // ======================================================================
   // Store availability
@@ -363,7 +368,7 @@ module ccal_ingest (
         in_valid <= s_axis_tvalid;
       if (!in_hold)
         in_taken <= ready_q;
-      ready_q <= ready_next;
+      ready_q <= ready_next & ~port_hold;
     end
   end
 
@@ -440,13 +445,25 @@ module ccal_ingest (
       ctrl_irq_done_en    <= 1'b1;
       ctrl_irq_error_en   <= 1'b1;
       ctrl_irq_error_mask <= 4'd0;
+      ctrl_irq_clear_only <= 1'b0;
     end else if (commit_ctrl) begin
       ctrl_pivot_shift    <= in_data[3:0];
       ctrl_pilot_seed     <= in_data[16:8];
       ctrl_irq_done_en    <= in_data[32];
       ctrl_irq_error_en   <= in_data[33];
       ctrl_irq_error_mask <= in_data[37:34];
+      ctrl_irq_clear_only <= in_data[46];
     end
+  end
+
+  // error_clear is an action, not a setting, and acts once, at the edge
+  // after the commit. The beat register still holds the payload then, so
+  // only the commit is carried to that edge.
+  always @(posedge clk) begin
+    if (rst)
+      commit_ctrl_q <= 1'b0;
+    else
+      commit_ctrl_q <= commit_ctrl;
   end
 
   // ======================================================================
@@ -505,13 +522,13 @@ module ccal_ingest (
   // Outputs
   // ======================================================================
 
-  // The reset copy asserts as soon as rst_n falls, so ready drops at
-  // once instead of at the next edge.
-  assign s_axis_tready   = ready_q & ~port_hold;
+  assign s_axis_tready   = ready_q;
 
   assign irq_done_en     = ctrl_irq_done_en;
   assign irq_error_en    = ctrl_irq_error_en;
   assign irq_error_mask  = ctrl_irq_error_mask;
+  assign irq_clear_only  = ctrl_irq_clear_only;
+  assign error_clear     = beat_data_q[45:42] & {4{commit_ctrl_q}};
 
   assign cap_wr_en       = cap_wr_en_q;
   assign cap_wr_sel      = cap_wr_sel_q;
@@ -532,6 +549,9 @@ module ccal_ingest (
 
   assign flag_malformed  = malformed & ~rst;
   assign flag_dropped    = ((drop & set_open) | drop_new) & ~rst;
-  assign busy            = set_open | done_valid | (mode == MODE_WAIT);
+  // A coupler header counts from the cycle after its transfer, before it
+  // sets stage, so a set that enters as another leaves the output keeps
+  // sts_busy high.
+  assign busy            = set_open | done_valid | (mode == MODE_WAIT) | cpl_header;
 
 endmodule

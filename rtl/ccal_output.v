@@ -99,7 +99,7 @@ module ccal_output (
   // ======================================================================
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst | port_hold)
       tvalid_q <= 1'b0;
     else if (advance)
       tvalid_q <= filled;
@@ -137,8 +137,7 @@ module ccal_output (
 
   assign res_ready     = res_ready_q;
   assign m_axis_tdata  = tdata_q;
-  // Cleared at once by the asynchronously asserted reset
-  assign m_axis_tvalid = tvalid_q & ~port_hold;
+  assign m_axis_tvalid = tvalid_q;
   assign m_axis_tlast  = tlast_q;
   assign beat_sent     = sent_q;
   assign beat_tag      = sent_tag_q;

@@ -72,8 +72,9 @@ def test_singular_weak_column_flagged_by_floor():
 # Interrupt and error mask
 # ======================================================================
 
-def control_packet(mask=0, done_en=1, error_en=1):
+def control_packet(mask=0, done_en=1, error_en=1, error_clear=0, clear_only=0):
     word = gen_cases.control_word(done_en=done_en, error_en=error_en) | (mask << 34)
+    word |= (error_clear << 42) | (clear_only << 46)
     return gen_cases.packet(model.TYPE_CONTROL, 0, [word])
 
 
@@ -203,3 +204,60 @@ def test_reset_unmasks_and_clears_interrupt():
     assert (block.irq_error_mask, block.error, block.irq) == (0, 0, 0)
     raise_flag(block.run(gen_cases.FLUSH), model.ERROR_MALFORMED)
     assert block.irq == 1
+
+
+# ======================================================================
+# Flags cleared by name (release 1.6)
+# ======================================================================
+
+@pytest.mark.parametrize("bit", range(4))
+def test_error_clear_clears_its_flag_alone(bit):
+    block = started(mask=0)
+    for flag in range(4):
+        raise_flag(block, flag)
+    assert (block.error, block.irq) == (0xF, 1)
+
+    block.run(control_packet(error_clear=1 << bit))
+    assert (block.error, block.irq) == (0xF ^ (1 << bit), 1)
+    block.run(control_packet())
+    assert block.error == 0xF ^ (1 << bit)
+
+
+@pytest.mark.parametrize("bit", range(4))
+def test_flag_rises_again_after_error_clear(bit):
+    block = raise_flag(started(mask=0), bit)
+    block.clear()
+    block.run(control_packet(error_clear=1 << bit, clear_only=1))
+    assert (block.error, block.irq) == (0, 0)
+    raise_flag(block, bit)
+    assert (block.error, block.irq) == (1 << bit, 1)
+
+
+@pytest.mark.parametrize("bad", ["tlast_on_header", "too_long"])
+def test_error_clear_of_rejected_packet_clears_nothing(bad):
+    word = gen_cases.control_word() | (0xF << 42) | (1 << 46)
+    header = gen_cases.header(model.TYPE_CONTROL, 0, 1)
+    beats = {"tlast_on_header": [(1, header), (1, word)],
+             "too_long":        [(0, header), (0, word), (1, 0)]}
+    block = raise_flag(started(mask=0), model.ERROR_PIVOT).run(beats[bad])
+    flags = (1 << model.ERROR_PIVOT) | (1 << model.ERROR_MALFORMED)
+    assert (block.error, block.irq, block.irq_clear_only) == (flags, 1, 0)
+
+
+def test_irq_clear_only_keeps_the_flags():
+    block = started()
+    block.run(control_packet(clear_only=1))
+    raise_flag(block, model.ERROR_SATURATION)
+    block.clear()
+    assert (block.error, block.irq) == (1 << model.ERROR_SATURATION, 0)
+
+    block.run(control_packet(clear_only=0))
+    block.clear()
+    assert (block.error, block.irq) == (0, 0)
+
+
+def test_reset_clears_irq_clear_only():
+    block = started()
+    block.run(control_packet(clear_only=1))
+    block.reset()
+    assert block.irq_clear_only == 0

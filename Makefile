@@ -6,9 +6,10 @@ ROOT      := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 DESIGN    := ccal
 NUM_CORES ?= 8
 
-# The outline selects the settings of every stage, check, view and the
-# metal-only flow: full, the released block, or compact, the derivative
-# for the cost-reduced die. Each builds in a folder of its own.
+# The outline selects the settings of every stage, check and view: full,
+# the released block, compact, the derivative for the cost-reduced die,
+# or narrow, the derivative on 256 x 32 SRAMs. Each builds in a folder
+# of its own.
 OUTLINE          ?= full
 OUTLINE_SETTINGS  = $(ROOT)/flow/outline_$(OUTLINE).mk
 include $(OUTLINE_SETTINGS)
@@ -49,6 +50,7 @@ DONT_USE = DFFHQx4_ASAP7_75t_* DFFL* DHLx* DLLx* SDF* ICG* \
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/narrow_sources.mk
+include $(ROOT)/scripts/bench.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
@@ -306,52 +308,41 @@ check-models-bad: $(CHECK_MODELS)/ss_func/flat.tsv
 # Sign-off
 # ======================================================================
 
-# Release 1.7. Both outlines' 1.5 layouts are rebuilt from clean build
-# folders, with their views, and each is checked against its digests
-# and changed in metal (METAL_CHANGE=clear) in a clean folder of the
-# change, whose changed layout must match the digests of release 1.6;
-# beside them the derivative's layout is built with its views and
-# checked against its own digests. Then every sign-off configuration,
-# at most SIGNOFF_JOBS at a time, each in its own folder under
-# build/signoff; then each 1.6 outline's own checks on its changed
-# layout, with the bench of the change on its netlist, and the
-# derivative's own checks with its bench on its RTL and final netlist.
-# The RTL's own simulations and the mutants of the change run once, on
-# the full size's patched copy, since the copies differ only in
-# spare_used. Everything runs, and any failure fails the target.
-# Sign-off reads the constraints as committed, so scan_en is held in
-# each mode there. The configurations of 1.5 and the rehearsals are run
-# by name (signoff run signoff/NAME.toml).
-OWN_CHECKS_full    = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
-                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim
-OWN_CHECKS_compact = check-floorplan check-floorplan-final scan-sim-final check-chains \
-                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate
-OWN_CHECKS_narrow  = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim \
+# Release 1.8. The three layouts are built side by side from clean build
+# folders, each with its views and design files, and each is checked
+# against its release digests. Then every sign-off configuration, at
+# most SIGNOFF_JOBS at a time, each in its own folder under
+# build/signoff; then each outline's own checks, with the bench on its
+# final netlist; and once, on the full size's RTL, the model tests, the
+# bench in the project's simulator and the mutants of the function
+# changes. Everything runs, and any failure fails the target. Sign-off
+# reads the constraints as committed, so scan_en is held in each mode
+# there.
+OWN_CHECKS_full    = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim reset-paths \
+                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate gating-sim \
+                     bench-netlist
+OWN_CHECKS_compact = check-floorplan check-floorplan-final scan-sim-final check-chains reset-paths \
+                     equiv-final check-lef check-models clock-tree cone-slack power-breakdown ir-estimate \
+                     bench-netlist
+OWN_CHECKS_narrow  = check-floorplan check-floorplan-final scan-sim-final check-chains reset-sim reset-paths \
                      equiv-final check-lef check-abstract check-models clock-tree cone-slack power-breakdown \
-                     ir-estimate gating-sim narrow-bench narrow-bench-netlist narrow-mutants
+                     ir-estimate gating-sim bench bench-netlist mutants-change
 OWN_CHECKS        ?= $(OWN_CHECKS_$(OUTLINE))
+FUNCTION_CHECKS    = model-tests bench mutants-change
 SIGNOFF_ARGS      ?=
 SIGNOFF_JOBS      ?= 2
 
 # Threads of each sign-off run. Left to itself a run takes every core,
-# and the faults of release 1.6's configuration then ran eleven copies
-# of the block side by side beside the other run, which the kernel ended
-# for memory (run 30).
+# and the faults of one configuration then ran eleven copies of the
+# block side by side beside the other run, which the kernel ended for
+# memory (run 30).
 SIGNOFF_THREADS   ?= 7
-OUTLINES           = full compact
-DERIVATIVES        = narrow
+OUTLINES           = full compact narrow
 RELEASE_LOGS       = $(ROOT)/build
-
-# The change's steps, on 4 threads for each outline, and its checks
-CHANGE_CORES     = 4
-CHANGE_STEPS     = metal-base-check metal-map metal-change metal-final metal-change-check metal-views metal-design
-CHANGE_CHECKS    = metal-own-checks metal-bench-netlist metal-bench-1-5-netlist
-CHANGE_FUNCTION  = metal-model metal-bench metal-bench-1-5 metal-mutants-clear
+RELEASE_CORES      = 4
 
 outline_setting = $(shell sed -n 's/^$(2) *= *//p' $(ROOT)/flow/outline_$(1).mk)
-signoff_configs = $(foreach outline,$(OUTLINES),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear \
-                    $(if $(filter 2,$(call outline_setting,$(outline),OUTLINE_GRADES)),$(call outline_setting,$(outline),OUTLINE_BUILD)_clear_grade2)) \
-                  $(foreach outline,$(DERIVATIVES),$(call outline_setting,$(outline),OUTLINE_SIGNOFF) \
+signoff_configs = $(foreach outline,$(OUTLINES),$(call outline_setting,$(outline),OUTLINE_SIGNOFF) \
                     $(call outline_setting,$(outline),OUTLINE_POWER_SIGNOFF))
 
 # The configurations that stand in for sign-off's power and drop checks
@@ -361,7 +352,7 @@ signoff_configs = $(foreach outline,$(OUTLINES),$(call outline_setting,$(outline
 # so that the make commands of its faults take each outline's own.
 signoff_env = env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD -u CCAL_OUTLINE -u MAKEFLAGS -u MAKELEVEL -u MFLAGS
 
-.PHONY: layout own-checks change derivative release-check check-abstract
+.PHONY: layout own-checks release-build release-check check-abstract
 
 layout:
 	$(MAKE) synth floorplan place cts grt route eco recover final gds views
@@ -369,29 +360,17 @@ layout:
 own-checks:
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS))
 
-# Every run of the 1.5 bench on the change's netlist
-.PHONY: metal-bench-1-5-netlist
-
-metal-bench-1-5-netlist:
-	$(MAKE) --no-print-directory metal-bench-1-5 NETLIST=$(METAL_RESULTS)/6_final.v BENCH_1_5_DIR=$(METAL_DIR)/bench_1_5_netlist
-
-# The outline's 1.5 layout and its change in metal
-change:
-	$(MAKE) --no-print-directory layout
-	rm -rf $(METAL_BUILD)
-	$(MAKE) --no-print-directory NUM_CORES=$(CHANGE_CORES) METAL_CHANGE=clear $(CHANGE_STEPS)
-
 # The final DEF and netlist of a release build against the outline's
 # digests
 release-check:
-	grep -v '^#' $(ROOT)/$(OUTLINE_METAL_DIGESTS) | grep -q . || { echo "no digests in $(OUTLINE_METAL_DIGESTS)"; exit 1; }
-	grep -v '^#' $(ROOT)/$(OUTLINE_METAL_DIGESTS) | (cd $(FLOW_RESULTS) && sha256sum --strict -c -)
+	grep -v '^#' $(ROOT)/$(OUTLINE_DIGESTS) | grep -q . || { echo "no digests in $(OUTLINE_DIGESTS)"; exit 1; }
+	grep -v '^#' $(ROOT)/$(OUTLINE_DIGESTS) | (cd $(FLOW_RESULTS) && sha256sum --strict -c -)
 
-# A derivative's layout with its views, its digests and the design files
+# The outline's layout with its views, its digests and the design files
 # of its sign-off
-derivative:
+release-build:
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory release-check narrow-design
+	$(MAKE) --no-print-directory release-check design-files
 
 # The derivative's abstract must equal the full size's committed one.
 check-abstract:
@@ -413,22 +392,20 @@ ifneq ($(DRY_RUN),)
 	@echo "signoff: rebuilds every layout and runs $(signoff_configs)"
 else
 	$(ROOT)/scripts/packages.sh --check
-	$(foreach outline,$(OUTLINES) $(DERIVATIVES),$(MAKE) --no-print-directory OUTLINE=$(outline) clean &&) true
+	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory OUTLINE=$(outline) clean &&) true
+	rm -rf $(BENCH_SRC)
 	mkdir -p $(RELEASE_LOGS)
 	cd $(ROOT) && status=0; \
 	    for outline in $(OUTLINES); do \
-	        { env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline change > $(RELEASE_LOGS)/change_$$outline.log 2>&1; \
-	          echo $$? > $(RELEASE_LOGS)/change_$$outline.status; } & \
-	    done; \
-	    for outline in $(DERIVATIVES); do \
-	        { env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline derivative > $(RELEASE_LOGS)/change_$$outline.log 2>&1; \
-	          echo $$? > $(RELEASE_LOGS)/change_$$outline.status; } & \
+	        { env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline NUM_CORES=$(RELEASE_CORES) release-build \
+	              > $(RELEASE_LOGS)/release_$$outline.log 2>&1; \
+	          echo $$? > $(RELEASE_LOGS)/release_$$outline.status; } & \
 	    done; \
 	    wait; \
-	    for outline in $(OUTLINES) $(DERIVATIVES); do \
-	        grep -h '^metal \(edit\|splice\|change\)\|^compare_nets\|: OK$$' $(RELEASE_LOGS)/change_$$outline.log | tail -n 8; \
-	        tail -n 3 $(RELEASE_LOGS)/change_$$outline.log; \
-	        [ "$$(cat $(RELEASE_LOGS)/change_$$outline.status)" = 0 ] || status=1; \
+	    for outline in $(OUTLINES); do \
+	        grep -h ': OK$$' $(RELEASE_LOGS)/release_$$outline.log; \
+	        tail -n 3 $(RELEASE_LOGS)/release_$$outline.log; \
+	        [ "$$(cat $(RELEASE_LOGS)/release_$$outline.status)" = 0 ] || status=1; \
 	    done; \
 	    [ $$status = 0 ] || exit 1; \
 	    printf '%s\n' $(signoff_configs) | xargs -P $(SIGNOFF_JOBS) -I {} sh -c \
@@ -440,12 +417,9 @@ else
 	        [ "$$(cat $(RELEASE_LOGS)/signoff_$$config.status)" = 0 ] || status=1; \
 	    done; \
 	    for outline in $(OUTLINES); do \
-	        env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline -k $(CHANGE_CHECKS) || status=1; \
-	    done; \
-	    env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=full -k $(CHANGE_FUNCTION) || status=1; \
-	    for outline in $(DERIVATIVES); do \
 	        env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=$$outline own-checks || status=1; \
 	    done; \
+	    env -u CCAL_PERIOD $(MAKE) --no-print-directory OUTLINE=full -k $(FUNCTION_CHECKS) || status=1; \
 	    exit $$status
 endif
 
@@ -1087,9 +1061,10 @@ reset-cells:
 	$(CELL_MODELS) $(BUILD)/reset/cells.v --liberty $(SYNTH_LIBS) --sources $(RESET_SOURCES) > /dev/null
 
 # The same case offered from the first cycle and checked against its
-# results, with each synchronizer pair released one edge after the
-# other, also on a second reset while a result leaves, and with a second
-# reset inside the coupler packet at each phase of its write pairs.
+# results, with the release sampled one edge late, and with a second
+# reset while a result leaves, at three phases of the clock and with the
+# fall sampled one edge late, or inside the coupler packet at each phase
+# of its write pairs.
 RESET_CASE  = $(ROOT)/tests/cases/reset_first
 reset_early = +reset_cycles=8 +early +stream=$(RESET_CASE)/stream.hex \
               +expected=$(RESET_CASE)/expected.hex +plan=$(RESET_CASE)/plan.hex
@@ -1098,17 +1073,19 @@ reset-sim: reset-cells
 	$(call reset_run,idle,+reset_cycles=8)
 	$(call reset_run,stream,+reset_cycles=8 +stream=$(ROOT)/tests/cases/reset_first/stream.hex)
 	$(call reset_run,early,$(reset_early))
-	$(call reset_run,rst_late,$(reset_early) +late=rst)
-	$(call reset_run,hold_late,$(reset_early) +late=port_hold)
-	$(call reset_run,second_rst_late,$(reset_early) +output_reset +late=rst)
-	$(call reset_run,second_hold_late,$(reset_early) +output_reset +late=port_hold)
+	$(call reset_run,release_late,$(reset_early) +late=release)
+	$(call reset_run,second,$(reset_early) +output_reset)
+	$(call reset_run,second_after_edge,$(reset_early) +output_reset +fall_at=1)
+	$(call reset_run,second_before_edge,$(reset_early) +output_reset +fall_at=999)
+	$(call reset_run,second_fall_late,$(reset_early) +output_reset +late=fall)
 	$(call reset_run,coupler_reset,$(reset_early) +input_reset=12)
 	$(call reset_run,coupler_reset_odd,$(reset_early) +input_reset=13)
 
 # A reset of one cycle, below the minimum: outputs must stay unknown.
-# Then each port opened in reset, a port hold released two edges after
-# the reset, a port hold raised for two edges on a waiting result and a
-# store written in reset: each must fail by its own count.
+# Then each port opened in reset, both ports closed as rst_n falls, the
+# synchronizer released one edge early, sts_busy held high one edge too
+# long in a reset, a port hold raised for two edges on a waiting result
+# and a store written in reset: each must fail by its own count.
 # $(call reset_bad,NAME,PLUSARGS,PATTERN)
 reset_bad = ! $(call simulate,reset_tb,$(BUILD)/reset/$(1).log,$(reset_files) $(reset_early) $(2)) && \
             grep -E '^reset|RESET' $(BUILD)/reset/$(1).log && \
@@ -1120,10 +1097,13 @@ reset-sim-bad: reset-cells
 	grep -q 'RESET FAIL' $(BUILD)/reset/short.log
 	$(call reset_bad,bad_tready,+fault=tready,tready high at [1-9])
 	$(call reset_bad,bad_tvalid,+fault=tvalid,tvalid high at [1-9])
-	$(call reset_bad,bad_hold_late,+late=port_hold +late_edges=2,disagree at [1-9][0-9]* s_axis)
-	grep -q 'status: sts_error 0001 sts_group 4, expected 0000' $(BUILD)/reset/bad_hold_late.log
-	$(call reset_bad,bad_hold_beat,+fault=port_hold,and [1-9][0-9]* m_axis edges)
-	grep -Eq 'compared, [1-9][0-9]* mismatches' $(BUILD)/reset/bad_hold_beat.log
+	$(call reset_bad,bad_close_in,+input_reset=12 +fault=close,disagree at [1-9][0-9]* s_axis)
+	$(call reset_bad,bad_close_out,+output_reset +fault=close,and [1-9][0-9]* m_axis edges)
+	grep -q 'window: [0-9]* s_axis and 0 m_axis' $(BUILD)/reset/bad_close_out.log
+	$(call reset_bad,bad_open_early,+fault=open_early,releases not at the edges)
+	grep -q 'tready high at [1-9]' $(BUILD)/reset/bad_open_early.log
+	$(call reset_bad,bad_status,+output_reset +fault=status,not 0 at [1-9][0-9]* edges)
+	$(call reset_bad,bad_hold_beat,+fault=port_hold,[1-9][0-9]* mismatches)
 	$(call reset_bad,bad_store,+fault=store,stores: [1-9][0-9]* writes)
 
 equiv: $(NETLIST)
@@ -1140,10 +1120,10 @@ GATING_SOURCES = $(addprefix $(GATING_SRC)/,$(shell sed -e 's://.*::' $(GATING_S
 
 # Kit cells of the RTL (clock gates, spare cells) run on models made
 # from the Liberty views.
-gating-sim:
+gating-sim: bench-src
 	mkdir -p $(GATING_DIR)
 	$(CELL_MODELS) $(GATING_DIR)/cells.v --liberty $(SYNTH_LIBS) --sources $(GATING_SOURCES) > /dev/null
-	cd $(ROOT) && $(call simulate,ccal_tb,$(GATING_DIR)/workload.log,$(ROOT)/tb/ccal_tb.sv $(GATING_DIR)/cells.v \
+	cd $(ROOT) && $(call simulate,ccal_tb,$(GATING_DIR)/workload.log,$(BENCH_TB) $(GATING_DIR)/cells.v \
 	    $(GATING_SOURCES) $(ROOT)/rtl/models/*.v $(ROOT)/tests/gating/gate_monitor.sv +test=workload) \
 	    || { tail -n 15 $(GATING_DIR)/workload.log; exit 1; }
 	grep '^gate ' $(GATING_DIR)/workload.log | sort -t' ' -k4 -g
@@ -1246,14 +1226,11 @@ equiv-final:
 	$(MAKE) equiv NETLIST=$(FINAL_RESULTS)/6_final.v
 
 # ======================================================================
-# Metal-only change on the released layout
+# Derivative and reset path checks
 # ======================================================================
 
-include $(ROOT)/eco/metal_route.mk
-include $(ROOT)/eco/metal.mk
-include $(ROOT)/eco/proof.mk
-include $(ROOT)/scripts/drc_markers.mk
 include $(ROOT)/scripts/narrow_checks.mk
+-include $(ROOT)/scripts/reset_paths.mk
 
 # ======================================================================
 # Continuous integration
@@ -1274,8 +1251,8 @@ include $(ROOT)/scripts/narrow_checks.mk
 #             checks, then placement, its early sign-off at both grades
 #             and its floorplan checks with their failing inputs
 #   function  model tests; the bench, coverage and mutants at both grades;
-#             release 1.6's model tests, bench and mutants on the patched
-#             copy, and its bench as sign-off runs it
+#             the mutants of the function changes in the project's
+#             simulator
 #
 # Every group has a fixed number of threads, 15 in all, so that a run
 # repeats. The full size takes 8 because the equivalence checker needs 8.
@@ -1337,7 +1314,7 @@ ci-compact:
 
 ci-narrow:
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow ci-flow
-	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow place narrow-design
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow place design-files
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow ci-early
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=narrow check-floorplan check-narrow-bad
 
@@ -1347,13 +1324,12 @@ ci-outlines:
 
 ci-function:
 	cd $(ROOT) && /usr/bin/python3 -m pytest -q tests
+	$(MAKE) design-files
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal.toml -j $(NUM_CORES) \
 	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_grade2.toml -j $(NUM_CORES) \
 	    --only lock,design,bench --out $(CI_OUT)/function_grade2
-	$(MAKE) METAL_CHANGE=clear metal-model metal-bench metal-mutants-clear metal-design
-	cd $(ROOT) && env -u CCAL_SCAN_EN_FREE -u CCAL_PERIOD signoff run signoff/ccal_clear.toml -j $(NUM_CORES) \
-	    --only lock,design,bench --out $(CI_OUT)/function_clear
+	$(MAKE) mutants-change
 
 # Early sign-off of each configuration of the outline, side by side,
 # each run's lines together

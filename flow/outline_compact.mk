@@ -64,16 +64,10 @@ CLOCK_INSERTION_SS_MAX = 170.5
 CLOCK_SPREAD_SS_MAX    = 29.6
 
 # ======================================================================
-# Metal-only change
+# Release
 # ======================================================================
 
-# The digests are those of the release 1.5 layout: taken at 9374b89,
-# whose layout inputs are the release's, and matched by the release
-# build (run 24). make metal-base-check holds every rebuild to them
-# before a metal-only change. They change only with a new release of
-# the base layers, whose build they are then taken from again (make
-# metal-digests).
-OUTLINE_METAL_BUILD   = build/metal_compact
-OUTLINE_METAL_DIGESTS = eco/compact_1_5.sha256
-OUTLINE_METAL_PATCH   = eco/compact_rehearsal_rtl.patch
-OUTLINE_METAL_DESIGNS = design
+# Sign-off design files, and the digests of the final DEF and netlist of
+# the release build, which make release-check holds every rebuild to
+OUTLINE_DESIGNS = design
+OUTLINE_DIGESTS = eco/compact_1_8.sha256

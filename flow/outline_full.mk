@@ -63,12 +63,10 @@ CLOCK_INSERTION_FF     = 107.9
 CLOCK_INSERTION_WINDOW = 10
 
 # ======================================================================
-# Metal-only change
+# Release
 # ======================================================================
 
-# Rebuilt release, its digests, the rehearsal's RTL patch and the
-# design files of its sign-off, as paths in the repository
-OUTLINE_METAL_BUILD   = build/metal
-OUTLINE_METAL_DIGESTS = eco/release_1_4.sha256
-OUTLINE_METAL_PATCH   = eco/rehearsal_rtl.patch
-OUTLINE_METAL_DESIGNS = design design_grade2
+# Sign-off design files, and the digests of the final DEF and netlist of
+# the release build, which make release-check holds every rebuild to
+OUTLINE_DESIGNS = design design_grade2
+OUTLINE_DIGESTS = eco/full_1_8.sha256

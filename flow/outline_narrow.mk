@@ -7,7 +7,7 @@
 # ======================================================================
 
 # The full size's outline, pins and grades on other memories; the RTL is
-# the release 1.6 copy with the narrow wrappers (flow/narrow_sources.mk).
+# a copy of rtl/ with the narrow wrappers (flow/narrow_sources.mk).
 OUTLINE_BUILD     = ccal_narrow
 OUTLINE_PERIOD    = 739.82
 OUTLINE_GRADES    = 1 2
@@ -75,29 +75,10 @@ CLOCK_INSERTION_FF     = 107.9
 CLOCK_INSERTION_WINDOW = 10
 
 # ======================================================================
-# Metal-only change
+# Release
 # ======================================================================
 
-# The rehearsal (irq_sat_mask) is the derivative's only change, so it is
-# the default. Its copy starts as the derivative's sources do (1.6
-# patches, then the narrow wrappers) and takes the rehearsal's function,
-# spare_used entries and bench on top. Its run replaces malformed, whose
-# case mask_ingest still plays, since numerics carries cases of 1.6.
-# As in release 1.6, the sts_irq_clear path to the interrupt register
-# takes no new cell, and the change enters flag 3's rise gate by the net
-# that its RTL keeps (sat_event).
-METAL_CHANGE                  = rehearsal
-OUTLINE_METAL_BUILD           = build/metal_narrow
-OUTLINE_METAL_DIGESTS         = eco/narrow_1_7.sha256
-OUTLINE_METAL_SOURCE_PATCHES  = $(NARROW_PATCHES)
-OUTLINE_METAL_WRAPPERS        = $(NARROW_WRAPPERS)
-OUTLINE_METAL_PATCH           = eco/narrow_rehearsal_rtl.patch eco/narrow_rehearsal_spares.patch
-OUTLINE_METAL_BENCH_PATCH     = eco/narrow_rehearsal_bench.patch
-OUTLINE_METAL_SWAPS           = +test=malformed:+test=mask_saturation
-OUTLINE_METAL_KEEP_PATHS      = sts_irq_clear:u_status.irq_q
-OUTLINE_METAL_MACROS          = $(NARROW_MACROS)
-OUTLINE_METAL_DESIGNS         = design
-
-# The route of a change on this outline is checked for the deck's short
-# parallel runs and routed again around each new one (run 33).
-METAL_SHORT_RUN_ROUNDS        = 6
+# Sign-off design files, and the digests of the final DEF and netlist of
+# the release build, which make release-check holds every rebuild to
+OUTLINE_DESIGNS = design design_grade2
+OUTLINE_DIGESTS = eco/narrow_1_8.sha256

@@ -3,8 +3,11 @@
 # ----------------------------------------------------------------------
 
 include = "signoff/ccal.limits.toml"
-design  = "design.json"
+design  = "build/ccal_compact/design.json"
 patience = 2
+
+# The design file is design.json with the bench copy of the release, which
+# make design-files writes.
 
 # The routed layout is the final one unless a run names another with
 # -D layout_def=FILE, such as the layout before the Vt recovery.
@@ -80,13 +83,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset from the chip, synchronized by two pairs of two stages"
+reason = "asynchronous reset from the chip, synchronized by two stages whose last one feeds the port hold and, with a third stage, the internal reset"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "in shift every chain flop takes its scan input; rst_n sets only the four synchronizer flops, which are on no chain"
+reason = "in shift every chain flop takes its scan input, the synchronizer's three among them, so rst_n reaches no flop there"
 
 # ----------------------------------------------------------------------
 # Faults of the own checks
@@ -170,10 +173,6 @@ says    = "MODEL FAIL  ccal_ss_func.lib"
 needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.def",
            "build/ccal_compact/flow/results/asap7/ccal/base/6_final.spef"]
 
-# The committed views are release 1.6's, which its own configuration
-# compares with views of the changed layout; this release's views are
-# compared at its own commit.
-
 # The chain check compares with the shift simulation's log, which the
 # own checks write after the sign-off run, so the fault runs both.
 [[fault]]
@@ -182,3 +181,25 @@ build   = "tclsh tests/faults/chain_description_wrong.tcl build/ccal_compact"
 command = "make scan-sim-final check-chains OUTLINE=compact"
 says    = "chain 2: length 1469 described"
 needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.v"]
+
+# ----------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------
+
+# make views writes each of them again from the layout, and they must
+# equal the committed ones (Liberty within 1%).
+[[rebuilt]]
+committed = "views/compact/ccal.lef"
+built     = "build/ccal_compact/views/ccal.lef"
+
+[[rebuilt]]
+committed = "views/compact/ccal_*.lib"
+built     = "build/ccal_compact/views/ccal_*.lib"
+
+[[rebuilt]]
+committed = "views/compact/ccal_*.sdc"
+built     = "build/ccal_compact/views/ccal_*.sdc"
+
+[[rebuilt]]
+committed = "views/compact/ccal_chains.txt"
+built     = "build/ccal_compact/views/ccal_chains.txt"

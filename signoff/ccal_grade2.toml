@@ -3,8 +3,11 @@
 # ----------------------------------------------------------------------
 
 include = "signoff/ccal.limits.toml"
-design  = "design_grade2.json"
+design  = "build/ccal/design_grade2.json"
 patience = 2
+
+# The design file is design_grade2.json with the bench copy of the release, which
+# make design-files writes.
 
 # The routed layout is the final one unless a run names another with
 # -D layout_def=FILE, such as the layout before the Vt recovery.
@@ -81,13 +84,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset from the chip, synchronized by two pairs of two stages"
+reason = "asynchronous reset from the chip, synchronized by two stages whose last one feeds the port hold and, with a third stage, the internal reset"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "in shift every chain flop takes its scan input; rst_n sets only the four synchronizer flops, which are on no chain"
+reason = "in shift every chain flop takes its scan input, the synchronizer's three among them, so rst_n reaches no flop there"
 
 # ----------------------------------------------------------------------
 # Own checks and views

@@ -6,8 +6,8 @@ include = "signoff/ccal.limits.toml"
 design  = "build/ccal_narrow/design.json"
 patience = 2
 
-# The derivative's RTL is the release 1.6 copy with the narrow wrappers,
-# which make narrow-design names with its bench and model copies.
+# The derivative's RTL is a copy of rtl/ with the narrow wrappers, which
+# make design-files names with the bench copy of the release.
 [vars]
 layout_def = "build/ccal_narrow/flow/results/asap7/ccal/base/6_final.def"
 
@@ -77,13 +77,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset from the chip, synchronized by two pairs of two stages"
+reason = "asynchronous reset from the chip, synchronized by two stages whose last one feeds the port hold and, with a third stage, the internal reset"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "in shift every chain flop takes its scan input; rst_n sets only the four synchronizer flops, which are on no chain"
+reason = "in shift every chain flop takes its scan input, the synchronizer's three among them, so rst_n reaches no flop there"
 
 # ----------------------------------------------------------------------
 # Faults of the own checks

@@ -163,10 +163,16 @@ following rules.
   coupler matrix and nothing more, and the groups match. A loopback capture
   header continues it only if it also holds the reference capture, and the
   groups match.
-* A capture header that does not continue a set drops the set in progress, if
-  any, and the packet is discarded.
+* A capture header that passes the header checks of section 3.6 but does not
+  continue a set drops the set in progress, if any, and the packet is
+  discarded without error flag 0.
 * A packet of the set that is not correct (truncated, too long, wrong length
-  field) drops the set.
+  field) drops the set, and so does a coupler or capture header of any group
+  that fails the header checks.
+* A coupler packet that is not correct sets error flag 1 even with no set in
+  progress.
+* A beat without the sync word, a packet of unknown type and a control packet
+  that is not correct leave the set in progress alone.
 
 Dropping a set frees the stores it had taken and sets error flag 1. Only the
 group of the dropped set is lost; a correct later set of any group is solved
@@ -176,24 +182,36 @@ normally.
 -------------------------------------
 
 After a reset, and after any error, the ingest discards beats up to and
-including the next beat with ``s_axis_tlast`` high. It then takes a beat as a
-header only if the beat carries the sync word. A beat without the sync word
-where a header is expected is an error, and discarding starts again with that
-beat. A source must therefore send one beat with ``s_axis_tlast`` high (any
-data) after each reset of the block before its first packet.
+including the next beat with ``s_axis_tlast`` high. The discard after an error
+starts with the offending beat, so a packet that ends early is followed
+directly by a header. The ingest takes a beat as a header only if the beat
+carries the sync word. A source must therefore send one beat with
+``s_axis_tlast`` high (any data) after each reset of the block before its
+first packet.
 
 Error flag 0 is set by: a missing sync word where a header is expected, an
 unknown type, a wrong length field, a header beat with ``s_axis_tlast`` high,
-and a packet that ends early or runs past its length. Discarded beats are
-accepted at full rate and set no flag.
+and a packet that ends early or runs past its length. A packet that runs past
+its length is flagged at the beat where ``s_axis_tlast`` was due. Discarded
+beats set no flag.
 
-The ingest holds ``s_axis_tready`` low on a header beat that it will accept
-while the store that the packet needs is taken, and releases it when the store
-is free. A coupler matrix needs a free coupler store (the block has two; a
-store is taken from its coupler header until the normal-equation unit has read
-the group for the last time). A reference capture needs both capture buffers,
-which are free once the correlator has read the previous set. Payload beats
-are taken at one a cycle. A header that will be discarded is not held.
+A coupler matrix needs a free coupler store (the block has two; a store is
+taken from its coupler header until the normal-equation unit has read the
+group for the last time). A reference capture that continues a set needs both
+capture buffers, which are free once the correlator has read the previous set.
+
+``s_axis_tready`` is decided before the beat at its edge is seen (section 2).
+While a header could need a store that is taken (both coupler stores taken and
+no set left open, or the capture buffers taken while a set loads or holds its
+coupler matrix alone), ``s_axis_tready`` can therefore be low for up to two
+edges at any beat that can be a header, which is the beat after one with
+``s_axis_tlast`` high or after the last beat that a length field gives, and at
+the first and the last payload beat of a packet. A header whose store is taken
+is held until the store is free. A header that follows a packet that ended
+early or a discarded packet can be taken even then, and its first payload beat
+is held instead until the store is free. Otherwise payload beats are taken at
+one a cycle and discarded beats at full rate. No beat is lost, changed or
+reordered.
 
 4 Results
 =========
@@ -227,15 +245,22 @@ Bits     Meaning
 0        A value of the substitutions saturated (z, w or x)
 =======  ====================================================================
 
+Bits 5, 1 and 0 describe the whole solve and are the same on its eight beats.
+Every x(i), x(0) included, counts towards bit 0.
+
 The block buffers two solves of results (16 beats). With ``m_axis_tready`` low,
 solving stops once the buffer and the solver's own results are full, and the
 input stream stops when its stores are taken. No result is lost or changed by
 back-pressure of any length.
 
-After a stall of ``m_axis_tready`` of at least 1,500 cycles, with at least
-four solves waiting on complete sets, the first beat of the fourth solve is
-valid within 300 cycles of the first edge with ``m_axis_tready`` high, as long
-as it stays high (specification, section 5.4).
+With at least four solves waiting on complete sets when a stall of
+``m_axis_tready`` ends, the first beat of the fourth of them is valid within
+300 cycles of the first edge with ``m_axis_tready`` high, as long as it stays
+high, if the stall has lasted at least 2,053 cycles (2,370 and 1,925 cycles in
+builds with the size parameter ``LANES`` at 3 and 5 in place of 4). The stall
+is counted from the later of its first edge with ``m_axis_tready`` low and the
+transfer of the last loopback beat of the set that holds the fourth solve
+(specification, section 5.4).
 
 5 Status
 ========
@@ -255,17 +280,18 @@ Output             Meaning
 ``sts_irq``        Sticky interrupt
 =================  ==========================================================
 
-Flags 0 and 1 are set by the ingest in the cycle after the offending beat's
-transfer. Flags 2 and 3 are set in the cycle after the transfer of a result
-beat whose tag bit 5, or any of tag bits 3 to 0, is high. A flag is set in this
-way whatever the interrupt settings. ``sts_irq`` is set when a flag rises while
-``irq_error_en`` is 1 and its bit of ``irq_error_mask`` is 0, and when the
-result beat of unknown 7 of subband 7 is transferred while ``irq_done_en`` is 1.
-A flag rises at an edge where its event occurs and the flag is either not set
-before that edge or cleared at it. The enables, the mask and
-``irq_clear_only`` are taken as committed before that edge. Only a rise
-interrupts, so unmasking a flag that is already set raises nothing, and
-masking it clears nothing.
+Flags 0 and 1 are set at the first rising edge after the offending beat's
+transfer, and flags 2 and 3, the done interrupt and ``sts_group`` at the first
+rising edge after the result beat's transfer. Flag 2 is set by a result beat
+whose tag bit 5 is high, and flag 3 by one with any of tag bits 3 to 0 high. A
+flag is set in this way whatever the interrupt settings. ``sts_irq`` is set
+when a flag rises while ``irq_error_en`` is 1 and its bit of
+``irq_error_mask`` is 0, and when the result beat of unknown 7 of subband 7 is
+transferred while ``irq_done_en`` is 1. A flag rises at an edge where its
+event occurs and the flag is either not set before that edge or cleared at it.
+The enables, the mask and ``irq_clear_only`` are taken as committed before
+that edge. Only a rise interrupts, so unmasking a flag that is already set
+raises nothing, and masking it clears nothing.
 
 While ``sts_irq_clear`` is high at a rising edge, ``sts_irq`` is cleared at
 that edge, and so is every flag while ``irq_clear_only`` is 0. From release

@@ -293,14 +293,11 @@ solver measures it on every pivot of every run.
 The solver wins every lane slot and every workspace access, so its schedule
 from hand-over to release depends neither on the data nor on the
 normal-equation unit. It sets the pace of the results where the next Gram
-matrix is already drained, as after a long stall of the result stream. A
-stall of ``m_axis_tready`` of at least 1,500 cycles (the block fills after at
-most three solves of 434 cycles, 475 with a second drain), with at least
-four solves waiting on complete sets, leaves two solves in the output
-buffer, a third held by the solver and the next Gram matrix in the
-workspace. The time from the first edge with ``m_axis_tready`` high to the
-first beat of the fourth solve after it, while ``m_axis_tready`` stays high,
-is built up as listed below.
+matrix is already drained, as after a long stall of the result stream. With
+two solves in the output buffer, a third held by the solver and the Gram
+matrix of the fourth in the workspace, the time from the first edge with
+``m_axis_tready`` high to the first beat of the fourth solve, while
+``m_axis_tready`` stays high, is built up as listed below.
 
 ==============================================  ======
 Step                                            Cycles
@@ -313,6 +310,35 @@ Bound on the first beat of the fourth solve     300
 
 The first result of a solve reaches the port before the solver's release,
 so the bound holds with the margin of the sum. The RTL gives 292 cycles.
+
+The stall must last until the fourth Gram matrix is drained. The longest case
+is a set that holds all four solves and is not yet correlated when the stall
+begins, so the stall is counted from the later of its first edge and the
+transfer of the last loopback beat of the set that holds the fourth solve.
+From there the correlator takes the set and correlates it, the normal-equation
+unit makes its first pass with the solver idle, and three more passes follow
+at the sustained pace (559, 480 and 448 cycles a pass at ``LANES`` of 3, 4 and
+5), in which the solver's lane operations take priority. Every pass is counted
+with a second drain. Where earlier sets hold some of the four solves, their
+remaining passes take the place of the correlation and the first pass, and
+take less time. The steps, measured on the RTL with a second drain in every
+solve, are listed below for each accepted ``LANES``.
+
+==============================================  =========  =========  =========
+Step                                            LANES = 3  LANES = 4  LANES = 5
+==============================================  =========  =========  =========
+Correlator takes the set                        2          2          2
+Correlation, up to the first pass               296        296        296
+First pass, up to the hand-over to the solver   395        315        283
+Three passes at the sustained pace              1,677      1,440      1,344
+Stall that the bound needs                      2,370      2,053      1,925
+==============================================  =========  =========  =========
+
+Over stalls begun at every 29th edge from the reset, with three sets whose
+every solve drains twice, 300 cycles needed a stall of at most 2,355, 2,038
+and 1,911 cycles, the most where the stall began before the first set was
+correlated. With sets of realistic data, which drain once, they needed at
+most 2,171, 1,854 and 1,727 cycles.
 
 6 Clocking and reset
 ====================

@@ -196,10 +196,19 @@ The findings and their coverage are listed below.
        high for up to two edges after ``rst_n`` falls, so a beat is taken by
        logic that is about to be reset, and the source counts it as sent.
      - medium
-     - The synchronizer asserts asynchronously and a low-fanout copy gates
-       ``s_axis_tready`` and ``m_axis_tvalid`` (spec 6.2, interface 6).
-     - ``test=reset_packet``, ``test=reset_solve`` (no transfer while
-       ``rst_n`` is low)
+     - The synchronizer is three flip-flops that assert and release at
+       edges. Its second stage, the port hold, clears the registers that
+       drive ``s_axis_tready`` and ``m_axis_tvalid`` one edge before the
+       internal reset, so both ports are closed from the first edge at which
+       the logic takes the reset (E + 3), and a beat taken up to E + 2 is
+       dropped with its set. ``rst_n`` reaches only the first flip-flop, so
+       every path from it to a port passes a register (spec 6.2,
+       interface 6).
+     - ``test=reset_packet``, ``test=reset_solve`` (no transfer from E + 3
+       to R + 2, and the ``sts_busy`` rule after every edge);
+       ``make reset-sim``; ``make reset-paths``, which times every path from
+       ``rst_n`` with the set and clear arcs enabled and fails if ``rst_n``
+       reaches either handshake output
 
 3 Findings on the signed-off layout
 ===================================
@@ -262,13 +271,13 @@ the strength of the evidence, not the function, and are listed below.
        documents disagreed on the number of flops and on whether they are
        chain members.
      - medium
-     - None in the RTL: in either order no port is open while the logic
-       behind it is in reset (spec 6.2). The specification, interface,
-       integration notes, constraints and the sign-off crossing now say four
-       flip-flops in two pairs, with an asynchronous set, on no chain.
-     - ``make reset-sim``: runs with the internal reset pair and the port
-       hold pair each released one edge late, also on a second reset that
-       meets a waiting result; four bad runs in ``make reset-sim-bad``
+     - The synchronizer is one row of three flip-flops, so the port hold and
+       the internal reset take each change of ``rst_n`` from the same stage
+       and fall together on release (spec 6.2). The three are ordinary scan
+       flip-flops on the chains, with no asynchronous set or clear, as the
+       specification, interface and integration notes say.
+     - ``make reset-sim``; ``make reset-paths``; the bench's reset runs
+       (DR-20)
    * - DR-25
      - The SLVT share of 8.7% counted fill and tap cells in its denominator,
        well below the share of logic cells that the 35% limit is about.

@@ -154,24 +154,36 @@ timing of the block inside a chip loses 4 to 6 ps of this margin on the
 block's registers, so the chip's own flat timing must still show that hold
 met.
 
-``rst_n`` is asynchronous. Its release must reach the pin within one clock
-period of its source, which the block's constraints bound from the pin.
+``rst_n`` is asynchronous to ``clk`` and is sampled at ``clk`` by the first
+flip-flop of the block's reset synchronizer alone, so no path from it reaches
+an output. Its release must reach the pin within one clock period of its
+source, which the block's constraints bound from the pin.
 
 5 Reset, stream start and scan
 ==============================
 
-``rst_n`` must stay low for at least 8 clock edges. After each reset the
-source of the capture stream must send one beat with ``s_axis_tlast`` high
-before its first packet, because the block discards beats up to the first
-tlast after a reset. The SRAM contents survive a reset but are never used
-again.
+``rst_n`` must be sampled low by at least 8 rising edges of ``clk``. The
+stream handshakes ``s_axis_tready`` and ``m_axis_tvalid`` are low after the
+third edge that samples it low (E + 2 in the Organettor-CCAL interface,
+section 6), and either stream can still transfer at that edge. Both
+handshakes are register outputs, so the block can be reset alone while the
+FFT and the correction-table writer keep running, and their handshake
+registers see only changes timed to ``clk``. At power-up the handshakes are
+known only once the clock has sampled ``rst_n`` low for 3 edges, so the
+neighbours' stream logic must be in reset or ignore them until then.
+
+After each reset the source of the capture stream must send one beat with
+``s_axis_tlast`` high before its first packet, because the block discards
+beats up to the first tlast after a reset. The SRAM contents survive a reset
+but are never used again.
 
 The 8 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 10 ns with
 ``scan_en`` high. Chains invert between flops. Chains 0 to 4 hold 1,468
 flops and chains 5 to 7 hold 1,467, with the 80 spare flops, and the flops
 of one clock gate stand together within each half of a chain, so scan
-patterns must be generated from the 1.3 description. The four flip-flops of the reset synchronizer have an asynchronous
-set and are on no chain. ``rst_n`` is held high while the chains shift.
+patterns must be generated from the 1.3 description. The three flip-flops
+of the reset synchronizer are scan flops on the chains like every other flop,
+and none of them has an asynchronous set or clear.
 
 The chain description ``ccal_chains.txt`` is written from the final netlist
 by ``make chains``. Its header gives the block, the shift clock (``clk`` at

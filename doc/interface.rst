@@ -21,11 +21,13 @@ reference model.
 2 Ports
 =======
 
-All outputs are driven from registers, and ``s_axis_tready`` and
-``m_axis_tvalid`` are also forced low while the block is in reset. Inputs are
-registered before they reach any logic, except ``rst_n``, ``m_axis_tready``
-(the load enable of the output register) and ``sts_irq_clear`` (the clear of
-the status registers). The ports are listed below.
+Every output is driven directly by a register, ``s_axis_tready`` and
+``m_axis_tvalid`` included, so every output changes only at a rising edge of
+``clk``. Inputs are registered before they reach any logic, except
+``m_axis_tready`` (the load enable of the output register) and
+``sts_irq_clear`` (the clear of the status registers). ``rst_n`` reaches only
+the first flip-flop of the reset synchronizer (section 6). The ports are
+listed below.
 
 =================  ===  =====  =====================================================
 Port               Dir  Width  Function
@@ -280,6 +282,14 @@ Output             Meaning
 ``sts_irq``        Sticky interrupt
 =================  ==========================================================
 
+``sts_busy`` is high from the first rising edge after the transfer of a
+correct coupler header until the first rising edge after the transfer of the
+set's last result beat (unknown 7 of subband 7), or, for a set that the ingest
+drops, until the first rising edge after the edge that sets flag 1. With
+several sets in the block it stays high until the last of them ends, also
+where the last result beat of one set and the coupler header of the next are
+transferred at one edge.
+
 Flags 0 and 1 are set at the first rising edge after the offending beat's
 transfer, and flags 2 and 3, the done interrupt and ``sts_group`` at the first
 rising edge after the result beat's transfer. Flag 2 is set by a result beat
@@ -380,19 +390,37 @@ before it.
 6 Reset
 =======
 
-``rst_n`` is asynchronous and active low, and must stay low for at least 8
-rising edges of ``clk`` (specification, section 6.2). ``s_axis_tready`` and
-``m_axis_tvalid`` fall as soon as ``rst_n`` falls, so no transfer takes place
-at any edge while ``rst_n`` is low. From the second rising edge after ``rst_n``
-falls until the third after it rises, ``sts_busy`` and ``sts_irq`` are low and
-``sts_group`` and ``sts_error`` are 0, and no transfer takes place at the first
-three rising edges after ``rst_n`` rises. ``s_axis_tready`` is high at the
-fourth when the block can take a beat, or at the fifth where the
-synchronizer's internal reset pair resolves the release an edge after its
-port hold pair. A reset drops every set and every result that has not
-left, and clears the control registers to their reset values. The SRAM
-contents are kept but are never used after a reset: every store is marked
-empty.
+``rst_n`` is asynchronous and active low. It is sampled at rising edges of
+``clk`` through a synchronizer of three flip-flops, and must be sampled low
+by at least 8 edges (specification, section 6.2). The edges of a reset are
+listed below. E is the first rising edge that samples ``rst_n`` low, which is
+the first or the second edge after its fall, and R = E + L is the first that
+samples it high again, L being 8 or more.
+
+==============  ================================================================
+Edge            Effect
+==============  ================================================================
+E to E + 2      Both streams can still transfer. A beat taken at these edges
+                is dropped by the reset, and a result beat transferred at them
+                has left the block.
+E + 2           ``s_axis_tready`` and ``m_axis_tvalid`` are low after this edge
+E + 3 to R + 1  The logic takes the reset
+E + 3 to R + 2  No transfer on either stream. After each of these edges
+                ``sts_busy`` and ``sts_irq`` are low and ``sts_group`` and
+                ``sts_error`` are 0.
+R + 2           The logic acts again. ``s_axis_tready`` is high after this edge
+                when the block can take a beat.
+R + 3           First edge at which ``s_axis`` can transfer
+==============  ================================================================
+
+A reset drops every set and every result that has not left, and clears the
+control registers to their reset values. The SRAM contents are kept but are
+never used after a reset: every store is marked empty.
+
+At power-up every output is unknown until the clock has sampled ``rst_n``
+low. ``s_axis_tready`` and ``m_axis_tvalid`` are low after E + 2 and the
+status outputs after E + 3, and in a four-state simulation they are X until
+then.
 
 7 Contention
 ============

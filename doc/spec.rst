@@ -46,8 +46,8 @@ Reciprocal          ``ccal_recip``         Pivot reciprocal and pivot test      
 Solver              ``ccal_solver``        LDL^H, substitutions, results             (above)  8,360
 Output              ``ccal_output``        Result buffer and ``m_axis``              1,000    2,118
 Status              ``ccal_status``        Flags, group, interrupt                   (above)  about 530
-Wrappers            ``ccal_sram_*``,       Kit macros and cells                      
-                    ``ccal_clock_gate``,
+Wrappers            ``ccal_sram_*``,       Kit macros, clock gate, reset             
+                    ``ccal_clock_gate``,   synchronizer
                     ``ccal_reset_sync``
 Total                                                                                about    48,887
                                                                                      50,000
@@ -362,41 +362,48 @@ SRAMs, whose views are typical only.
 6.2 Reset
 ---------
 
-``rst_n`` is synchronized in ``ccal_reset_sync`` by two pairs of
-flip-flops of two stages each. Both pairs are set asynchronously while
-``rst_n`` is low and clear after the second rising edge of ``clk`` once it
-has risen. The first pair drives the internal reset. The second pair, the
-port hold, is a low-fanout copy that forces ``s_axis_tready`` and
-``m_axis_tvalid`` low, so that the ports close as soon as ``rst_n`` falls,
-without waiting on the reset tree. The four flip-flops are the kit's
-DFFASRHQNx1 with the reset input tied inactive. They are the only
-flip-flops with an asynchronous set, and they are on no scan chain
-(section 9.3). Every other control register takes the internal reset as a
-synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-reset. The internal reset is ORed into the enable of every clock gate,
-because a gated register would not otherwise clock its reset in. Datapath
-registers whose contents are always written before they are read take no
-reset. A store may take one write at the first rising edge after ``rst_n``
-falls, of a beat accepted before the reset, and takes none at a later edge
+``rst_n`` is synchronized in ``ccal_reset_sync`` by three ordinary
+flip-flops in a row, none with an asynchronous set or clear. The first
+samples ``rst_n``, inverted, and the second is the port hold. The internal
+reset is the AND of the second and the third, so it rises one edge after the
+port hold and falls with it. With E the first rising edge that samples
+``rst_n`` low, the port hold is high after E + 1 and the internal reset after
+E + 2.
+
+The port hold clears the ingest's ready register and the output's valid
+register, which drive ``s_axis_tready`` and ``m_axis_tvalid`` directly, so
+both are low after E + 2, and the logic behind them takes the reset first at
+E + 3. The port hold leads because the handshakes are registers, which close a
+port one edge after the port hold rises. Each port is therefore closed at
+E + 3, the first edge at which the logic behind it takes the reset, and every
+transfer (the last at E + 2) meets logic that is not in reset. A beat taken at
+E to E + 2 is then dropped by the reset, as every set in progress is.
+``rst_n`` reaches only the first flip-flop's D input, so no asynchronous path
+runs from it to a port, and both handshakes are timed as register outputs.
+
+Every control register takes the internal reset as a synchronous reset,
+because no ASAP7 scan flip-flop has an asynchronous reset. The internal reset
+is ORed into the enable of every clock gate, because a gated register would
+not otherwise clock its reset in. Datapath registers whose contents are
+always written before they are read take no reset. A store may take one write
+at E + 3, of a beat taken before the reset, and takes none at a later edge
 until the internal reset falls.
 
-The two pairs sample the rise of ``rst_n`` independently, so one pair can
-release an edge after the other. Either order is safe. If the internal
-reset is later, ``s_axis_tready`` rises one edge later. If the port hold is
-later, it falls at the edge where the ingest's ready register is first set,
-so the port and the logic still agree on every transfer. A port hold two
-edges late would let the ingest take a beat that was never transferred,
-which needs both stages of one pair to resolve late in a row.
-
 The minimum reset length is set by the registers that must take the reset at
-an edge. A gated register needs the gate's latch to open (the low phase after
-the first edge) and then an edge, which is 2 rising edges while ``rst_n`` is
-low. Every handshake and pipeline valid bit is a reset register, so nothing
-longer must be cleared. The block requires 8 edges, which leaves margin for
-the asynchronous edge and for the simulator's random start state. After
-``rst_n`` rises, the internal reset falls after the second rising edge and
-``s_axis_tready`` rises after the third, each one edge later where the
-internal reset pair resolves the release late.
+an edge. A gated register takes the reset within 2 edges of internal reset,
+because its gate's latch passes the internal reset in the low phase after it
+rises and the register clocks at the next edge. Every handshake and pipeline
+valid bit is a reset register, so nothing longer must be cleared. With L edges
+that sample ``rst_n`` low, the internal reset is high at L - 1 edges (E + 3 to
+E + L + 1). The block requires L of 8 or more, so 7 edges of internal reset,
+which leaves margin for the asynchronous edge and for the simulator's random
+start state.
+
+On release, with R = E + L the first edge that samples ``rst_n`` high, the
+port hold and the internal reset fall together after R + 1, so the logic acts
+from R + 2 and ``s_axis_tready`` can rise after R + 2. Because ``rst_n`` is
+asynchronous, E and R are each the first or the second edge after its fall and
+its rise.
 
 7 Floorplan
 ===========
@@ -554,23 +561,22 @@ listed in section 12.2. The SRAM clocks are never gated.
 9.3 Scan
 --------
 
-Every flip-flop except the four of the reset synchronizer is replaced by the
-kit's scan flip-flop after the floorplan, of the same drive. The
-synchronizer's flip-flops keep their asynchronous set, which no scan
-flip-flop has. They are on no chain and hold the internal reset while the
-chains shift. ASAP7's scan
-flip-flop has only an inverted output, so chains invert between flops. After
-the first global placement the flops are stitched by location into 8 chains,
-balanced within one flop, from ``scan_in[i]`` to ``scan_out[i]``, and
-``scan_en`` is buffered as a tree. From release 1.3 the flops of one clock
-gate are linked one after another within each half of a chain's stripe,
-because in shift every gate is open and a link between two gates'
-subtrees carries their skew with little shared clock path. In 1.2 hold
-repair padded two thirds of such links. In release 1.0 chain 0 holds 1,458 flops
-and chains 1 to 7 hold 1,457. Release 1.1 adds one flop to each of chains 1
-to 4 (section 11.3), so chains 0 to 4 hold 1,458 and chains 5 to 7 hold
-1,457. Release 1.3 adds the 80 spare flops (section 13.3), so chains 0 to
-4 hold 1,468 and chains 5 to 7 hold 1,467. In shift mode ``scan_en`` is 1
+Every flip-flop, the three of the reset synchronizer included, is replaced by
+the kit's scan flip-flop after the floorplan, of the same drive, and joins the
+chains like every other flop. The synchronizer's first stage samples
+``rst_n``, so the flow keeps it from ending a chain, where its value would
+reach a ``scan_out`` port. ASAP7's scan flip-flop has only an inverted output,
+so chains invert between flops. After the first global placement the flops are
+stitched by location into 8 chains, balanced within one flop, from
+``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` is buffered as a tree. From
+release 1.3 the flops of one clock gate are linked one after another within
+each half of a chain's stripe, because in shift every gate is open and a link
+between two gates' subtrees carries their skew with little shared clock path.
+In 1.2 hold repair padded two thirds of such links. In release 1.0 chain 0
+holds 1,458 flops and chains 1 to 7 hold 1,457. Release 1.1 adds one flop to
+each of chains 1 to 4 (section 11.3), so chains 0 to 4 hold 1,458 and chains 5
+to 7 hold 1,457. Release 1.3 adds the 80 spare flops (section 13.3), so chains
+0 to 4 hold 1,468 and chains 5 to 7 hold 1,467. In shift mode ``scan_en`` is 1
 and ``clk`` runs at 10 ns.
 
 10 RTL freeze

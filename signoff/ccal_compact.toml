@@ -85,11 +85,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset from the chip, synchronized by two stages whose last one feeds the port hold and, with a third stage, the internal reset"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in shift every chain flop takes its scan input, the synchronizer's three among them, so rst_n reaches no flop there"
 
 # ----------------------------------------------------------------------
 # Faults of the own checks

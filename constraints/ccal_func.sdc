@@ -112,15 +112,15 @@ if {[info exists ::env(CCAL_SCAN_EN_FREE)]} {
 # Reset
 # ======================================================================
 
-# rst_n is asynchronous to clk and only drives the asynchronous set of
-# the four synchronizer flops. It takes the budget of the other ports, so
-# that every path from it is timed, and the bound of one period from the pin
-# keeps its wire and buffers short enough for the release to land within
-# the cycle counts of the specification.
+# rst_n is asynchronous to clk and drives only the D input of the reset
+# synchronizer's first flop, so no path from it reaches an output. It
+# takes the budget of the other ports, and the bound of one period from
+# the pin keeps its wire and buffers short enough for both its fall and
+# its rise to be taken within the cycle counts of the specification.
 set_input_delay {*}$outside -max 450 [get_ports rst_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 
-# The synchronizer's two stages resolve a release of rst_n at any time,
-# so there is no removal or hold requirement on it.
+# The synchronizer's first two stages resolve a change of rst_n at any
+# time, so there is no hold requirement on it.
 set_false_path -hold -from [get_ports rst_n]

@@ -80,14 +80,14 @@ if {[info exists ::env(CCAL_PERIOD)]} {
     set functional_period $::env(CCAL_PERIOD)
 }
 
-# rst_n is asynchronous to clk and only drives the asynchronous set of
-# the four synchronizer flops. It takes the budget of the other ports, so
-# that every path from it is timed. Its wire is the same as in functional
-# mode, so it keeps the bound of one functional period.
+# rst_n is asynchronous to clk and drives only the D input of the reset
+# synchronizer's first flop, which takes its scan input in this mode. It
+# takes the budget of the other ports. Its wire is the same as in
+# functional mode, so it keeps the bound of one functional period.
 set_input_delay {*}$outside -max 450 [get_ports rst_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_n]
 set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 
-# The synchronizer's two stages resolve a release of rst_n at any time,
-# so there is no removal or hold requirement on it.
+# The synchronizer's first two stages resolve a change of rst_n at any
+# time, so there is no hold requirement on it.
 set_false_path -hold -from [get_ports rst_n]

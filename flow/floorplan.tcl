@@ -30,11 +30,10 @@ puts "Keep-out [microns $west] [microns $south] [microns $east] [microns $north]
 # The flow has no scan insertion for this kit. Each DFFHQN flop becomes
 # the SDFH of the same drive and threshold, which has QN only as well,
 # so data keeps its polarity. SE and SI are joined when the chains are
-# stitched after the first global placement. The reset synchronizer's
-# two flops have an asynchronous set, which no scan flop has, so they
-# stay out of the chains. Spare flops lose the keep mark of the
-# floorplan's first step here, since the tree builder refuses marked
-# flops.
+# stitched after the first global placement. No flop has an asynchronous
+# set or clear, so every flop, the reset synchronizer's included, is
+# swapped. Spare flops lose the keep mark of the floorplan's first step
+# here, since the tree builder refuses marked flops.
 set db [ord::get_db]
 set swapped 0
 

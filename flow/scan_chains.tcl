@@ -73,8 +73,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The synchronizer's first stage samples rst_n, directly or through one
-# inverter. It must not end a chain, where its value would reach a port.
+# The reset synchronizer's first stage samples rst_n, directly or
+# through one buffer or inverter. It must not end a chain, where its
+# value would reach a port.
 proc samples_reset {inst} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} { return 0 }

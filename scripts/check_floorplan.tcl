@@ -777,10 +777,15 @@ proc samples_reset {inst} {
     return 0
 }
 
+# Every flop is a scan flop, the reset synchronizer's included.
 set scan_flops 0
+set plain {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match DFF* $master]} { lappend plain [$inst getName] }
 }
+if {[llength $plain]} { fault "[llength $plain] flops without scan, such as [join [lrange $plain 0 2] {, }]" }
 
 set lengths {}
 set chained 0

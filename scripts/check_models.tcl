@@ -29,7 +29,8 @@ file mkdir $work
 # without the port drivers and without the mean-arrival reference,
 # which a model has no registers for. The bound on rst_n from the pin
 # ignores the clock latency, which a model carries inside its checks,
-# so rst_n is compared by its recovery check instead.
+# so rst_n is compared by the setup check of the synchronizer's first
+# flop instead.
 proc read_mode {sdc} {
     unset -nocomplain ::env(CCAL_SCAN_EN_FREE) ::clock_tree_built
     set channel [open $sdc r]

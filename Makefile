@@ -503,6 +503,7 @@ check-floorplan-bad:
 	grep -q '^FAIL  1 of 1 spare cells off their sites' $(FLOORPLAN_BAD_LOG)
 	grep -q '^FAIL  1 spare cells without a scripted site' $(FLOORPLAN_BAD_LOG)
 	grep -q '^FAIL  farthest register from a spare island .* over' $(FLOORPLAN_BAD_LOG)
+	grep -q '^FAIL  1 flops without scan, such as plain_flop$$' $(FLOORPLAN_BAD_LOG)
 
 # The outline's own figures must be the ones checked. The compact placed
 # layout against the full size's settings must fail on the die and the
@@ -1244,7 +1245,7 @@ equiv-final:
 # ======================================================================
 
 include $(ROOT)/scripts/narrow_checks.mk
--include $(ROOT)/scripts/reset_paths.mk
+include $(ROOT)/scripts/reset_paths.mk
 
 # ======================================================================
 # Continuous integration
@@ -1317,7 +1318,7 @@ ci-full:
 	$(MAKE) ci-flow
 	$(MAKE) place early-def
 	$(MAKE) ci-early
-	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad reset-paths-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad gating-sim gating-sim-bad
 	$(MAKE) equiv
 

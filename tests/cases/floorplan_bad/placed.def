@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 212220 141480 ) ;
 ROW ROW_0 asap7sc7p5t 5400 5400 N DO 3700 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 5400 100440 FS DO 300 BY 1 STEP 54 0 ;
-COMPONENTS 20 ;
+COMPONENTS 21 ;
     - u_cap0.u_macro fakeram_256x64 + FIXED ( 10368 93960 ) FN ;
     - u_cap1.u_macro fakeram_256x64 + FIXED ( 10368 49950 ) FN ;
     - u_corr.u_macro fakeram_256x64 + FIXED ( 30000 5940 ) FN ;
@@ -16,6 +16,7 @@ COMPONENTS 20 ;
     - flop_a SDFHx1_ASAP7_75t_L + PLACED ( 40014 100440 ) FS ;
     - flop_b SDFHx1_ASAP7_75t_SL + PLACED ( 42012 100440 ) FS ;
     - flop_c SDFHx1_ASAP7_75t_SL + PLACED ( 44010 100440 ) FS ;
+    - plain_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 46008 100440 ) FS ;
     - stray BUFx2_ASAP7_75t_SL + PLACED ( 190026 10260 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_L + PLACED ( 59994 100440 ) FS ;
     - tap_1 TAPCELL_ASAP7_75t_L + PLACED ( 60102 100440 ) FS ;

@@ -408,6 +408,7 @@ else
 	$(ROOT)/scripts/packages.sh --check
 	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory OUTLINE=$(outline) clean &&) true
 	rm -rf $(BENCH_SRC)
+	$(MAKE) --no-print-directory bench-src
 	mkdir -p $(RELEASE_LOGS)
 	cd $(ROOT) && status=0; \
 	    for outline in $(OUTLINES); do \

@@ -51,7 +51,12 @@ export PLACE_DENSITY = 0.72
 export CCAL_CTS_CLUSTER  = 16
 export CCAL_CTS_DIAMETER = 30
 export CCAL_SHARED_GATES = 1
-export CCAL_TREE_BALANCE = 10 5
+
+# The balance speeds up every cell whose registers take the clock more
+# than 2 ps after the mean, which holds the register mean insertion under
+# its ceiling where the tree builder puts a quarter of the gates at the
+# fifth level.
+export CCAL_TREE_BALANCE = 10 2
 
 # ======================================================================
 # Own checks

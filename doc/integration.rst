@@ -18,17 +18,19 @@ arithmetic, floorplan and grid in the Organettor-CCAL specification.
 ================
 
 ``make views`` writes the hand-off views of the routed block into
-``build/ccal/views/``, ``make metal-views`` those of the release 1.6
-change into ``build/ccal_clear/views/``, and ``make signoff`` rebuilds
-them from a clean checkout. The views are those of release 1.6, the
-change in metal of the 1.4 layout. Its abstract is byte-equal to that of
-1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, and its timing models, constraints,
-netlist, parasitics, GDS and chain description replace those of 1.5
-(release notes, section 2.2). The abstract, the timing models, the constraints and the chain
-description are also committed under ``views/``, and sign-off holds each
-committed copy to the one just built (Liberty within 1%). The GDS (83 MB),
-the netlist (6.9 MB) and the parasitics (72 MB) are built only. The views
-are listed below.
+``build/ccal/views/``, and ``make signoff`` rebuilds them from a clean
+checkout. The views are those of release 1.8, a new layout from synthesis of
+the RTL, which holds the function of release 1.6 (section 11). The abstract
+is byte-equal to that of every earlier release, and the timing models,
+constraints, netlist, parasitics, GDS and chain description replace those of
+1.6 (specification, section 18). The abstract, the timing models, the
+constraints and the chain description are also committed under ``views/``,
+and sign-off holds each committed copy to the one just built (Liberty within
+1%). The GDS (83 MB), the netlist (6.9 MB) and the parasitics (72 MB) are
+built only. The views of the two derivatives are written in the same way to
+``build/ccal_compact/views/`` and ``build/ccal_narrow/views/`` and committed
+under ``views/compact/`` and ``views/narrow/`` (sections 10 and 12). The
+views are listed below.
 
 ========================  ===========================================================
 File                      Contents
@@ -178,12 +180,15 @@ beats up to the first tlast after a reset. The SRAM contents survive a reset
 but are never used again.
 
 The 8 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 10 ns with
-``scan_en`` high. Chains invert between flops. Chains 0 to 4 hold 1,468
-flops and chains 5 to 7 hold 1,467, with the 80 spare flops, and the flops
-of one clock gate stand together within each half of a chain, so scan
-patterns must be generated from the 1.3 description. The three flip-flops
-of the reset synchronizer are scan flops on the chains like every other flop,
-and none of them has an asynchronous set or clear.
+``scan_en`` high. Chains invert between flops. On every outline the chains
+hold 11,746 flops: chains 0 and 1 hold 1,469 and invert from ``scan_in`` to
+``scan_out``, and chains 2 to 7 hold 1,468 and do not. The 80 spare flops, the
+two registers of release 1.6 and the three flip-flops of the reset
+synchronizer are scan flops on the chains like every other flop, and none of
+them has an asynchronous set or clear. The flops of one clock gate stand
+together within each half of a chain. The order is new in release 1.8 and
+differs between the outlines, so scan patterns must be generated from each
+outline's own description.
 
 The chain description ``ccal_chains.txt`` is written from the final netlist
 by ``make chains``. Its header gives the block, the shift clock (``clk`` at
@@ -276,6 +281,11 @@ constraints where the ports' budgets change and, if a spare flop was used,
 a new chain description. The chain lengths do not change, since the spare
 flops are already on the chains. The abstract stays byte-equal.
 
+The flow runs at commit f074712, on the layouts of release 1.7 and earlier.
+Before it can change a layout of 1.8, it must be given the outline's 1.8
+digests, and the rehearsal patches must be rebased onto the RTL of 1.8
+(specification, section 18.5).
+
 The rehearsals of the flow and their figures are in the release notes,
 sections 1.4 and 2.4, and runs 17 and 21.
 
@@ -311,8 +321,9 @@ The control, status and interrupt paths keep 57.8 ps of setup at grade 2
 
 From release 1.5 a compact outline of the same block serves the
 cost-reduced front end, at grade 1 only. Its views are in
-``views/compact/`` and its pins in ``doc/pin_table_compact.rst``. The
-items that differ from the full size are listed below.
+``views/compact/`` and ``build/ccal_compact/views/``, and its pins in the
+Organettor-CCAL compact outline pin table. The items that differ from the
+full size are listed below.
 
 =========================  ====================================================
 Item                       Compact outline
@@ -370,24 +381,17 @@ packet's last beat, and otherwise leaves the flag out. With
 
 Releases 1.0 to 1.5 ignored bits 46:42, so a source that wrote anything
 there sees a change. With those bits at 0 in every control packet the
-block is that of 1.5, cycle for cycle.
+block behaves as that of 1.5, but for the reset and ``sts_busy`` edges that
+release 1.8 mends (specification, section 18.1).
 
-The change is made in metal alone on both outlines (specification,
-section 16). The pins, pin order, outline, cells, their places and the
-clock tree are those of 1.5, and the abstract is byte-equal to 1.5's. Each
-outline's GDS, netlist, parasitics, timing models and chain description
-are new and replace those of sections 2 and 10. In the timing models the
-checks of ``sts_irq_clear`` move by the change's cells on its path to the
-flags, and the clock-to-output of ``sts_error`` by the spare gates that
-the flags now drive. Arcs of ports whose nets run beside changed wires
-(``m_axis_tdata[14]``, ``s_axis_tready`` on the full size) move by a few
-ps at the largest loads. The constraints, the port budgets and the chain
-lengths stay as they are, and the constraint files differ only in the
-register that each port budget is referred to, whose arrival is the
-register mean.
+Release 1.6 made the change in metal alone on the layouts of 1.5
+(specification, section 16). From release 1.8 the function stands in the
+RTL, and every outline is a new layout from synthesis with it, whose views
+are those of sections 2, 10 and 12. The layouts changed in metal are no
+longer delivered.
 
 The setup slack of ``sts_irq_clear`` with its 450 ps input budget, on the
-changed layouts at SS (runs 27 and 28), is listed below.
+changed layouts of release 1.6 at SS (runs 27 and 28), is listed below.
 
 =====================  ===============  ==================  ======================
 Outline and grade      To ``irq_q``     To the flags        1.5, worst cone path
@@ -448,14 +452,9 @@ asks 59 ps less setup, and the clock-to-output of ``m_axis_tdata`` moves by
 -60 to +32 ps. At FF the moves are up to 34 ps. ``make check-models`` passes
 on the derivative's models.
 
-The chain description lists 11,743 scan flops against the full size's
-11,741, because the two registers of 1.6 are flops of their own on the
-derivative, where the full size's change carries them in two spare flops.
-Chains 0 to 6 hold 1,468 flops and chain 7 holds 1,467, against 1,468 on
-chains 0 to 4 and 1,467 on chains 5 to 7, so chains 5 and 6 no longer
-invert. The 80 spare flops are on the chains as before. The order is new,
-and only 5,251 of the 11,741 flops that both describe stand on the same
-chain, so the scan patterns must be generated from the derivative's own
+The chain description lists 11,746 scan flops, as on the full size: chains
+0 and 1 hold 1,469 flops and chains 2 to 7 hold 1,468 (section 5). The order
+is the derivative's own, so the scan patterns must be generated from its own
 description.
 
 The delay from ``clk`` to the 11,747 registers of the final layout is

@@ -576,8 +576,10 @@ In 1.2 hold repair padded two thirds of such links. In release 1.0 chain 0
 holds 1,458 flops and chains 1 to 7 hold 1,457. Release 1.1 adds one flop to
 each of chains 1 to 4 (section 11.3), so chains 0 to 4 hold 1,458 and chains 5
 to 7 hold 1,457. Release 1.3 adds the 80 spare flops (section 13.3), so chains
-0 to 4 hold 1,468 and chains 5 to 7 hold 1,467. In shift mode ``scan_en`` is 1
-and ``clk`` runs at 10 ns.
+0 to 4 hold 1,468 and chains 5 to 7 hold 1,467. Release 1.8 adds the two
+registers of release 1.6 and the synchronizer's three flops, so on every
+outline chains 0 and 1 hold 1,469 flops and chains 2 to 7 hold 1,468, which
+is 11,746 in all. In shift mode ``scan_en`` is 1 and ``clk`` runs at 10 ns.
 
 10 RTL freeze
 =============
@@ -588,7 +590,8 @@ starting utilization rests on 8,380.7 um2 of standard cells with scan flops
 and 5,276.8 um2 of macros in 25,254 um2 of core less the keep-out. A later
 change of the RTL needs a reason from a report, a review or a failing test,
 and goes through the same review as the plan. Release 1.2 changed the RTL
-for power, for the reasons given in section 12.
+for power (section 12). Release 1.8 took the function of release 1.6 into
+the RTL and mended two defects (section 18).
 
 11 Release 1.1
 ==============
@@ -960,7 +963,7 @@ Sign-off        ``signoff/ccal_rehearsal.toml``: the locked limits,
 The change's own checks are the bench on the patched RTL and netlist, the
 scan shift and reset simulations on the changed netlist and patched RTL,
 and the floorplan check, which finds every spare cell, used or not, on its
-site.
+site. The flow runs at commit f074712 (section 18.5).
 
 13.6 Rehearsal
 --------------
@@ -1117,9 +1120,9 @@ Views                     ``views/``                     ``views/compact/``
 ========================  =============================  ================================
 
 ``make OUTLINE=compact`` selects the derivative's settings for every
-stage, check, view and the metal-only flow. The settings file holds the
-outline, keep-out rows, arrangement, spare grid, placement density, clock
-tree settings and the figures of the outline's own checks, each given once.
+stage, check and view. The settings file holds the outline, keep-out rows,
+arrangement, spare grid, placement density, clock tree settings and the
+figures of the outline's own checks, each given once.
 The flow scripts are one set for both outlines.
 
 The compact outline is derived from its first synthesis at grade 1 as
@@ -1242,14 +1245,17 @@ are left to the tree builder.
 ``flow/tree_balance.tcl`` then evens the arrivals out. Each clock gate,
 each buffer below a gate and each leaf buffer whose registers take the
 clock more than 10 ps before the registers' mean steps slower (SLVT to
-LVT, then a smaller drive), and each one more than 5 ps after it steps
+LVT, then a smaller drive), and each one more than 2 ps after it steps
 faster, in three rounds after the tree on the placement's estimate. The
 routed repair round repeats it on the extraction with threshold swaps
 alone, which keep every footprint and wire. The smaller late margin also
 brings the mean down. The outline's settings give the margins
-(``CCAL_TREE_BALANCE``); the full size does not balance. On the release
-layout the register mean insertion is 168.0 ps at SS and 110.0 ps at FF
-and the spread 25.4 and 28.8 ps, on sign-off's extraction.
+(``CCAL_TREE_BALANCE``); the full size does not balance. The late margin
+is 2 ps, where it was 5 ps up to release 1.7, because with 5 ps the deeper
+tree of the 1.8 layout left the register mean over the ceiling
+(section 18.3). On the release layout of 1.5 the register mean insertion
+was 168.0 ps at SS and 110.0 ps at FF and the spread 25.4 and 28.8 ps, on
+sign-off's extraction.
 
 15.5 Own checks by outline
 --------------------------
@@ -1294,7 +1300,7 @@ and its ``spare_used`` entries name the spares that the mapper chooses on
 the compact grid. ``signoff/ccal_compact_rehearsal.toml`` signs it off at
 grade 1 with the base layers, pins, pin order and outline frozen. The
 full-size patch, digests and both full-size rehearsal configurations stay
-as they are.
+as they are. The flow runs at commit f074712 (section 18.5).
 
 16 Release 1.6
 ==============
@@ -1317,7 +1323,9 @@ The chip holds the base layers of 1.5 on both outlines, so the change is
 made in metal alone on the spare cells of section 13. ``rtl/``, ``tb/``
 and ``model/`` stay those of 1.5, so that ``make`` rebuilds both 1.5
 layouts to their digests, and the change is a set of patches applied to
-copies of them (section 16.3).
+copies of them (section 16.3). From release 1.8 the function stands in
+``rtl/`` and ``model/``, and the change in metal runs at commit f074712
+(section 18).
 
 16.2 Logic
 ----------
@@ -1446,7 +1454,9 @@ From release 1.6 the committed views are held to the views written from
 the changed layouts, by the grade 1 configuration of each outline, and the
 faults of the own checks are planted in the changed layouts there. The
 1.5 configurations no longer compare the views, and they and the
-rehearsal configurations stay as they are and can be run by name.
+rehearsal configurations stay as they are and can be run by name. From
+release 1.8 the release configurations compare the views again
+(section 18.2).
 
 The release's sign-off runs and their figures are in run 30.
 
@@ -1514,7 +1524,8 @@ on 256 x 32 memories. Release 1.7 adds this derivative, ``ccal`` with the
 function of 1.6 on the full size's outline, pins, supply straps and keep-out,
 built at grade 2 and signed off at both grades on one layout. Its abstract is
 byte-equal to the full size's. The full-size and compact blocks of 1.6 stay as
-released. The two blocks of the full-size outline are compared below.
+released. The two blocks of the full-size outline in release 1.7 are compared
+below.
 
 ========================  ==============================  ==============================
 Item                      Full size                       Narrow
@@ -1536,10 +1547,10 @@ Release digests           ``eco/clear_full_1_6.sha256``   ``eco/narrow_1_7.sha25
 ========================  ==============================  ==============================
 
 ``make OUTLINE=narrow`` selects the derivative's settings for every stage,
-check, view and the metal-only flow. Each store of section 3 is split into
-32-bit slices, as listed below. A 64-bit word of the capture and correlation
-stores holds two 32-bit halves, and a coupler word holds four complex Q1.15
-entries, entry k being the one that lane k reads.
+check and view. Each store of section 3 is split into 32-bit slices, as
+listed below. A 64-bit word of the capture and correlation stores holds two
+32-bit halves, and a coupler word holds four complex Q1.15 entries, entry k
+being the one that lane k reads.
 
 ==========================  =====================================  ==========================
 Instance                    Macros                                 Slice k holds
@@ -1557,15 +1568,15 @@ and its own 32 bits of write and read data. The model
 ``rtl/models/fakeram7_256x32.v`` behaves as the project's other models. A
 write replaces the word, and the read data changes only on a read.
 
-The derivative's RTL is a copy that ``make narrow-src`` writes to
-``build/ccal_narrow/src``. It holds ``rtl/`` with the functional patch of 1.6
-(``eco/clear_rtl.patch``) and no ``spare_used`` entries, so that every spare
-is free, with the two wrappers replaced, and the bench and model with their
-1.6 patches. ``LANES`` is 4. Synthesis at grade 2 gives 49,598 cells, of which
-11,747 are registers, against 47,251 for the RTL of 1.5 and 49,847 for the
-function of 1.6 with every spare free on the full size's wrappers. The
-utilization of section 7.1 is 52.4 % at synthesis (51.7 % on the full size),
-56.6 % placed and 57.7 % final, inside the full size's band of 54 +- 4 %.
+The derivative's RTL is a copy of ``rtl/`` with the two wrappers of
+``rtl/narrow`` in place of the full size's, which ``make narrow-src`` writes to
+``build/ccal_narrow/src`` with the reset simulation's bench beside it. Its
+bench is the release's bench copy (section 18.4). ``LANES`` is 4. In release
+1.7 synthesis at grade 2 gave 49,598 cells, of which 11,747 were registers,
+against 47,251 for the RTL of 1.5 and 49,847 for the function of 1.6 with
+every spare free on the full size's wrappers. The utilization of section 7.1
+was 52.4 % at synthesis (51.7 % on the full size), 56.6 % placed and 57.7 %
+final, inside the full size's band of 54 +- 4 %.
 
 17.2 Floorplan
 --------------
@@ -1796,10 +1807,11 @@ The layout scripts and the own checks find the SRAM macros by query, with
 the masters and their count from the outline's settings
 (``CCAL_SRAM_MACROS``, ``CCAL_SRAM_COUNT``). This covers the geometry, the
 macro placement, the pins, the slices, the spare grid, the flow check, the
-floorplan check, the model check and the pictures. With these scripts both
-1.5 layouts rebuild to their digests, and both 1.6 changed layouts to
-digests of their own (``eco/clear_full_1_6.sha256``,
-``eco/clear_compact_1_6.sha256``), which ``make metal-change-check`` holds.
+floorplan check, the model check and the pictures. With these scripts every
+outline rebuilds to its release digests (section 18.2). The 1.6 changed
+layouts rebuild to digests of their own (``eco/clear_full_1_6.sha256``,
+``eco/clear_compact_1_6.sha256``) at commit f074712, where ``make
+metal-change-check`` holds them.
 
 The derivative's own checks take the full size's figures of section 15.5,
 given once in its settings file, with the macro rules of section 17.2. The
@@ -1810,13 +1822,16 @@ byte-equal to the full size's committed one.
 17.8 Bench and sign-off
 -----------------------
 
-``make narrow-bench`` plays each of the eleven runs of the patched 1.6 bench
-once on the derivative's RTL, and ``make narrow-bench-netlist`` on its final
-netlist. Every run passed on both at 434 cycles a solve. ``make
-narrow-mutants`` applies each of the nine mutants of section 16.5 to a copy
-of the derivative's RTL, and each failed the runs named with it.
+``make OUTLINE=narrow bench`` plays each run of the release's bench
+(section 18.4) once on the derivative's RTL, and ``make OUTLINE=narrow
+bench-netlist`` on its final netlist. ``make OUTLINE=narrow mutants-change``
+applies each mutant of the function changes to a copy of the derivative's RTL.
+In release 1.7, with the bench of 1.6, every run passed on both at 434 cycles
+a solve, and each of the nine mutants of section 16.5 failed the runs named
+with it.
 
-The derivative is signed off by the configurations listed below.
+The derivative is signed off by the configurations listed below, with their
+results in release 1.7.
 
 ==========================================  =====  =============================================
 Configuration                               Grade  Result
@@ -1836,7 +1851,9 @@ power table on these memories.
 17.9 Metal-only changes on the derivative
 -----------------------------------------
 
-The metal-only flow takes the derivative's build folder
+The metal-only flow on the derivative runs at commit f074712, where
+``make narrow-src`` applied the 1.6 patches to the derivative's copy
+(section 18.5). There the flow takes the derivative's build folder
 (``build/metal_narrow``), release digests, source patches, wrappers and
 macros from its settings, so ``make OUTLINE=narrow metal-...`` makes the
 change's copy as ``make narrow-src`` makes the derivative's sources. The
@@ -1854,3 +1871,137 @@ parallel runs (``METAL_SHORT_RUN_ROUNDS = 6``).
 ``signoff/ccal_narrow_rehearsal.toml`` signs the rehearsal off at grade 1
 with the base layers, pins, pin order and outline frozen. Its figures are in
 run 36.
+
+18 Release 1.8
+==============
+
+18.1 Function
+-------------
+
+Release 1.8 moves the function of release 1.6 (section 16), with
+``error_clear`` and ``irq_clear_only``, into ``rtl/`` and ``model/``, so that
+every outline is laid out from the tree's RTL and no change in metal is
+needed to build it. The release also mends two defects, described below.
+
+The reset synchronizer of the earlier releases set its port hold pair
+asynchronously from ``rst_n``, which then reached ``s_axis_tready`` and
+``m_axis_tvalid`` by paths that neither the flow nor sign-off timed and that
+missed their bound on every layout of 1.6 and 1.7 (run 39). The synchronizer
+is now three ordinary flops that assert synchronously, the two handshake
+outputs are registers, and the port hold rises one edge before the internal
+reset (section 6.2 and the interface document, section 6).
+
+``sts_busy`` fell for one cycle when the last result beat of one set and the
+coupler header of the next were transferred at one edge, because the ingest
+counted a set as busy only once its header had set the set's stage. An
+accepted correct coupler header now counts as busy from the edge after its
+transfer (interface, section 5).
+
+18.2 Layouts
+------------
+
+Every outline is laid out anew from ``rtl/``, the 256 x 32 derivative from
+the copy with the wrappers of ``rtl/narrow`` that ``make narrow-src`` writes
+(section 17.1). The abstracts are byte-equal to those of the previous
+releases. The outlines are listed below.
+
+==========  ==============  ==============================  ==========================  ======================================
+Outline     Grades          Sign-off                        Release digests             Views
+==========  ==============  ==============================  ==========================  ======================================
+Full size   1 and 2, one    ``signoff/ccal.toml``,          ``eco/full_1_8.sha256``     ``views/``, ``build/ccal/views/``
+            layout built    ``ccal_grade2.toml``
+            at grade 2
+Compact     1               ``signoff/ccal_compact.toml``   ``eco/compact_1_8.sha256``  ``views/compact/``,
+                                                                                        ``build/ccal_compact/views/``
+256 x 32    1 and 2, one    ``signoff/ccal_narrow.toml``,   ``eco/narrow_1_8.sha256``   ``views/narrow/``,
+            layout built    ``ccal_narrow_grade2.toml``                                 ``build/ccal_narrow/views/``
+            at grade 2
+==========  ==============  ==============================  ==========================  ======================================
+
+The abstract, timing models, constraints and chain description of each
+outline are committed in the first of its view folders above, and its
+release configurations hold them to the ones that ``make views`` writes to
+the second. The GDS, the netlist and the parasitics are written to the
+second alone. ``make release-digests`` writes the digests of an outline's
+final DEF and netlist from its build, and ``make release-check`` holds every
+rebuild to them. The derivative's power and drop are measured by the
+configurations of section 17.6.
+
+No metal-only change is made on these layouts, so all 40 spare islands of
+each are free. The chains hold 11,746 flops on every outline. Chains 0 and 1
+hold 1,469 and chains 2 to 7 hold 1,468, with the 80 spare flops, the two
+registers of release 1.6 (``ctrl_irq_clear_only`` and ``commit_ctrl_q``) and
+the synchronizer's three flops all on chains (section 9.3). The order is new
+on every outline.
+
+18.3 Compact clock tree
+-----------------------
+
+On the compact outline the tree balance of section 15.4 speeds up every
+clock cell whose registers take the clock more than 2 ps after the
+registers' mean, where it took 5 ps (``CCAL_TREE_BALANCE = 10 2``). On the
+1.8 layout the tree builder put 37 of the 152 gates at the fifth level,
+against 5 on the layout of 1.7, and with margins of 10 and 5 ps the register
+mean insertion at SS reached 171.69 ps on sign-off's extraction, over the
+compact's ceiling of 170.5 ps. With 10 and 2 ps it is 170.05 ps. The
+derivative keeps 10 and 5 ps (section 17.4).
+
+18.4 Bench and checks
+---------------------
+
+The release's bench is the locked bench ``tb/ccal_tb.sv`` with two patches
+applied to a copy: ``eco/clear_bench.patch``, the cases of release 1.6
+(section 16.5), and ``tb/busy_reset.patch``, which judges the ports by the
+reset edges of the interface, section 6, and checks ``sts_busy`` after every
+edge against the sets in the block. ``make bench-src`` writes the copy,
+which every outline shares, to ``build/bench``, and ``make design-files``
+writes each outline's sign-off design files, naming its RTL, the bench copy
+and its macros. The targets below take the outline from ``OUTLINE`` like every
+other.
+
+=========================  ======================================================================
+Target                     Runs
+=========================  ======================================================================
+``make bench``             Every run of the bench once on the outline's RTL, at 434 cycles a solve
+``make bench-netlist``     Every run of the bench on the outline's final netlist
+``make mutants-change``    The nine mutants of release 1.6 and four of release 1.8, each on a copy
+                           of the outline's RTL, each of which must fail the runs named with it,
+                           or the reset simulation for the mutant that resets the logic at the
+                           edge at which the ports close
+``make model-tests``       The reference model's tests
+``make reset-paths``       Every path from ``rst_n`` on the final netlist and extraction
+``make reset-paths-bad``   ``make reset-paths`` on a small netlist of the old port hold pair,
+                           which must fail on both handshake outputs
+=========================  ======================================================================
+
+``make reset-paths`` is an own check of every outline. It runs the timer with
+the set and clear arcs of flops enabled, which the flow and sign-off leave
+off, in each mode and grade that the outline is signed off in, at SS and FF.
+It fails if ``rst_n`` reaches ``s_axis_tready`` or ``m_axis_tvalid``, or if a
+path from ``rst_n`` is unconstrained or misses its bound.
+
+``make signoff`` writes the bench copy, builds the three layouts from clean
+folders and holds each to its release digests, then runs every sign-off
+configuration, each outline's own checks with the bench on its final
+netlist, and once the model tests, the bench and the mutants. The release's
+sign-off runs and their figures are in run 40.
+
+18.5 Metal-only flow
+--------------------
+
+The metal-only flow of sections 13.5, 15.6, 16.3 and 17.9 stays in the tree
+but outside the build and CI. This covers ``eco/metal*.mk`` and the other
+make files of ``eco/``, the patches of release 1.6 other than the bench's,
+the rehearsals' patches and the configurations ``signoff/ccal_clear.toml``,
+``ccal_clear_grade2.toml``, ``ccal_compact_clear.toml`` and those of the
+rehearsals. The flow runs at commit f074712, on the released layouts up to
+1.7. Before it can change a 1.8 layout, it must be given the outline's 1.8
+digests, and the rehearsal patches must be rebased onto the RTL of 1.8,
+which is still open.
+
+18.6 Figures
+------------
+
+The figures of the release layouts are listed below.
+
+.. figures of run 40

@@ -59,6 +59,7 @@ bench_runs = cd $(ROOT) && status=0; for run in $(5); do \
 bench_cells = mkdir -p $(1) && $(CELL_MODELS) $(1)/cells.v --liberty $(SYNTH_LIBS) --sources $(2) > /dev/null
 
 # Every case of design.json once, and the solve pace of the workload run
+# where BENCH_RUNS holds it
 BENCH_RUNS         = $(shell python3 -c 'import json; print(" ".join(dict.fromkeys(arg.split()[0].split("=")[1] \
                      for arg in json.load(open("$(ROOT)/design.json"))["bench"]["plusargs"])))')
 BENCH_SOLVE_CYCLES = 434
@@ -66,8 +67,8 @@ BENCH_DIR          = $(BUILD)/bench
 
 # $(call outline_bench,SOURCES,FOLDER)
 outline_bench = cd $(ROOT) && $(call bench_cells,$(2),$(1)) && \
-                ( $(call bench_runs,$(BENCH_TB),$(1),$(2),BENCH PASS,$(BENCH_RUNS)) ) && \
-                grep -x 'FIGURE solve_cycles $(BENCH_SOLVE_CYCLES)' $(2)/workload.log
+                ( $(call bench_runs,$(BENCH_TB),$(1),$(2),BENCH PASS,$(BENCH_RUNS)) ) \
+                $(if $(filter workload,$(BENCH_RUNS)),&& grep -x 'FIGURE solve_cycles $(BENCH_SOLVE_CYCLES)' $(2)/workload.log)
 
 bench: bench-src $(OUTLINE_SOURCES)
 	$(call outline_bench,$(RTL_FILES),$(BENCH_DIR))

@@ -133,28 +133,28 @@ Ports                Input (ps)    Output (ps)   Load, driver
 ===================  ============  ============  ==========================
 
 The chip's clock tree must meet the block's own insertion delay at ``clk``,
-which the timing models carry. The delay from ``clk`` to the 11,745
-register and 6 SRAM clock pins of the final layout of release 1.4 is given
-below, as the late arrivals on sign-off's extraction without derates
-(``make clock-tree``). The register mean stays within 10 ps of release
-1.2's (166.2 ps at SS, 107.9 ps at FF), to which a chip's tree may have been
-balanced, and the report fails outside that window.
+which the timing models carry. The delay from ``clk`` to the 11,746
+register and 6 SRAM clock pins of the full size's final layout of release
+1.8 is given below, as the late arrivals on sign-off's extraction without
+derates (``make clock-tree``, run 40). The register mean stays within 10 ps
+of release 1.2's (166.2 ps at SS, 107.9 ps at FF), to which a chip's tree
+may have been balanced, and the report fails outside that window.
 
 =======  ==========  ===========  ==========  ===========
 Corner   Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =======  ==========  ===========  ==========  ===========
-SS       153.1       170.5        182.8       29.6
-FF       98.2        112.2        122.6       24.4
+SS       154.1       173.1        182.1       28.0
+FF       101.0       112.3        120.0       19.0
 =======  ==========  ===========  ==========  ===========
 
-The tree has 881 buffers, all SLVT, and 152 clock gates, all LVT, and no
-inverter. The delays do not depend on the grade. 10,909 of the registers are behind a gate, and the 80 spare
-flops are on the ungated tree.
+The tree has 860 buffers, all SLVT, and 152 clock gates, all LVT, and no
+inverter. The delays do not depend on the grade. 10,909 of the registers
+are behind a gate, and the 80 spare flops are on the ungated tree.
 
-Hold at FF is met with +7.9 ps in the block at both grades. Flat
-timing of the block inside a chip loses 4 to 6 ps of this margin on the
-block's registers, so the chip's own flat timing must still show that hold
-met.
+Hold at FF is met with +9.5 ps in the full size at both grades, +9.3 ps in
+the compact and +9.8 ps in the 256 x 32 derivative (run 40). Flat timing
+of the block inside a chip loses 4 to 6 ps of this margin on the block's
+registers, so the chip's own flat timing must still show that hold met.
 
 ``rst_n`` is asynchronous to ``clk`` and is sampled at ``clk`` by the first
 flip-flop of the block's reset synchronizer alone, so no path from it reaches
@@ -204,45 +204,44 @@ the shift simulation of the same netlist and fails on any difference.
 =======
 
 The power of the workload run (bench ``test=workload``) at SS in the
-functional mode, as sign-off computes it for release 1.4 at both grades
-(run 19) and for release 1.3 (run 16), is broken down below. All figures
-are estimates, because the SRAMs have placeholder views.
+functional mode, as sign-off computes it for the full size of release 1.8
+at both grades (run 40), is broken down below. All figures are estimates,
+because the SRAMs have placeholder views.
 
-====================================================  =======  =======  ======  ===================================
-Part                                                  1.4 g1   1.4 g2   1.3     Source
-                                                      mW       mW       mW
-====================================================  =======  =======  ======  ===================================
-Clock tree and clock gates                            2.66     2.90     2.52    Sign-off, clock group
-Registers                                             5.47     5.98     5.52    Sign-off, sequential group
-Combinational logic                                   8.59     9.38     7.80    Sign-off, combinational group
-Logic in all                                          16.72    18.27    15.84   Sum of the three groups
-SRAMs, clock energy of their placeholder Liberty      20.63    22.62    20.63   Sign-off, macro group, less the row
-                                                                                below
-SRAMs at the specification's figures                  17.00    17.00    17.00   2 x 4.0 + 3 x 2.5 + 1.5, added by
-                                                                                sign-off for each macro
-Sign-off total                                        54.35    57.89    53.48   Sign-off power
-====================================================  =======  =======  ======  ===================================
+====================================================  =======  =======  ===================================
+Part                                                  Grade 1  Grade 2  Source
+                                                      mW       mW
+====================================================  =======  =======  ===================================
+Clock tree and clock gates                            2.73     2.98     Sign-off, clock group
+Registers                                             5.49     6.00     Sign-off, sequential group
+Combinational logic                                   8.82     9.64     Sign-off, combinational group
+Logic in all                                          17.04    18.61    Sum of the three groups
+SRAMs, clock energy of their placeholder Liberty      20.63    22.62    Sign-off, macro group, less the row
+                                                                        below
+SRAMs at the specification's figures                  17.00    17.00    2 x 4.0 + 3 x 2.5 + 1.5, added by
+                                                                        sign-off for each macro
+Sign-off total                                        54.67    58.23    Sign-off power
+====================================================  =======  =======  ===================================
 
 The placeholder SRAM Liberty charges clock energy on every edge, and
 sign-off adds the specification's figure of each macro on top of it, so the
 sign-off total counts the SRAMs about twice. The block's power with the
-SRAMs at the specification's figures alone is 16.72 + 17.00 = 33.72 mW in
-release 1.4 at grade 1 (32.84 mW in 1.3), and at grade 2 18.27 mW of logic
-and the SRAMs' figures at 1,351.68 MHz, which the specification does not
-give, which is the figure to budget on until the
-real memories' views replace the placeholders. The logic power by kind of
-cell (registers gated and not, clock trunk, trees below the gates, repair
-and hold buffers, leakage by Vt) is given by ``make power-breakdown`` and in
-the specification, section 12.1.
+SRAMs at the specification's figures alone is 17.04 + 17.00 = 34.04 mW at
+grade 1, and at grade 2 18.61 mW of logic and the SRAMs' figures at
+1,351.68 MHz, which the specification does not give, which is the figure to
+budget on until the real memories' views replace the placeholders. The
+logic power by kind of cell (registers gated and not, clock trunk, trees
+below the gates, repair and hold buffers, leakage by Vt) is given by ``make
+power-breakdown`` and in the specification, section 12.1.
 
-The static IR drop inside the block in release 1.4 is 1.30% of the 0.63 V
-supply on VDD and 1.33% on VSS at grade 1 and 1.43% and 1.45% at grade 2
-(1.05% and 1.32% in 1.3), against the specification's 2%. With the SRAMs
-10% above the specification's figures at grade 2 it is at most 1.57% and
-1.60% (an estimate). It is computed at SS with the sign-off total above
-as instance currents, SRAMs included with both of their parts, and with
-ideal supplies at the 21 M9 pin shapes of each rail. The chip's grid adds
-its own drop at those pins, and the chip sets its own budget for it.
+The static IR drop inside the block is 1.50 % of the 0.63 V supply on VDD
+and 1.48 % on VSS at grade 1 and 1.64 % and 1.63 % at grade 2, against the
+specification's 2 %. With the SRAMs 10 % above the specification's figures
+at grade 2 it is at most 1.81 % and 1.79 % (an estimate). It is computed
+at SS with the sign-off total above as instance currents, SRAMs included
+with both of their parts, and with ideal supplies at the 21 M9 pin shapes
+of each rail. The chip's grid adds its own drop at those pins, and the chip
+sets its own budget for it.
 
 7 SRAM views
 ============
@@ -287,7 +286,7 @@ digests, and the rehearsal patches must be rebased onto the RTL of 1.8
 (specification, section 18.5).
 
 The rehearsals of the flow and their figures are in the release notes,
-sections 1.4 and 2.4, and runs 17 and 21.
+sections 5.4 and 6.4, and runs 17 and 21.
 
 9 Speed grades
 ==============
@@ -298,8 +297,8 @@ chip carries one instance and runs it at one grade.
 =====  ============  =========  ==========================  ============
 Grade  Clock         Period     Constraints                 Logic power
 =====  ============  =========  ==========================  ============
-1      1,228.8 MHz   813.8 ps   ``ccal_func.sdc``           16.72 mW
-2      1,351.68 MHz  739.82 ps  ``ccal_func_grade2.sdc``    18.27 mW
+1      1,228.8 MHz   813.8 ps   ``ccal_func.sdc``           17.04 mW
+2      1,351.68 MHz  739.82 ps  ``ccal_func_grade2.sdc``    18.61 mW
 =====  ============  =========  ==========================  ============
 
 The two constraint files differ in the clock period and in the bound of
@@ -309,11 +308,12 @@ same margins and the block's side has 74 ps less. The shift constraints
 serve both grades and bound ``rst_n`` by grade 2's period. The timing
 models carry no period and serve both grades; the chip's timing applies
 the grade's clock. The insertion delay and the hold margin of section 4
-are the same at both grades. The block meets setup at grade 2 with
-+15.8 ps at SS and at grade 1 with +89.7 ps.
+are the same at both grades. The full size meets setup at grade 2 with
++10.7 ps at SS and at grade 1 with +84.6 ps, and its logic power is that of
+release 1.8 (run 40).
 
-The control, status and interrupt paths keep 57.8 ps of setup at grade 2
-(131.8 ps at grade 1), so that a later metal-only change of about release
+The control, status and interrupt paths keep 50.9 ps of setup at grade 2
+(124.9 ps at grade 1), so that a later metal-only change of about release
 1.1's size can still close at grade 2 (section 8).
 
 10 Compact derivative
@@ -339,10 +339,10 @@ Keep-out                   32.67 um square in the southeast corner
                            (155.52 to 193.59 um, 0 to 38.07 um): no cells and no
                            routing on M1 to M7; M8 and M9 may cross
 Supply straps              M9 VDD and VSS pairs every 10.8 um, 17 of each net
-Insertion delay            Register mean 168.0 ps at SS and 110.0 ps at FF,
-                           spread 25.4 and 28.8 ps
-Hold margin                +9.1 ps at FF on sign-off's extraction
-Setup margin               +18.1 ps at SS
+Insertion delay            Register mean 170.1 ps at SS and 111.7 ps at FF,
+                           spread 25.7 and 25.5 ps (release 1.8, run 40)
+Hold margin                +9.3 ps at FF on sign-off's extraction
+Setup margin               +25.1 ps at SS
 Constraints                ``views/compact/ccal_func.sdc`` and ``ccal_shift.sdc``
 =========================  ====================================================
 
@@ -350,7 +350,7 @@ The port budgets, drivers and loads of section 4 are the same, since the
 neighbours are as close as on the full size. The chip balances its tree to
 the insertion above, not to the full size's. The flat timing of a chip
 loses 4 to 6 ps of the block's hold margin (section 4), so the derivative
-keeps 3 ps or more. The drop inside the block is 1.24 % on VDD and 1.78 %
+keeps 3 ps or more. The drop inside the block is 1.43 % on VDD and 1.28 %
 on VSS with the SRAMs at the locked figures, and the chip's drop adds to
 it.
 
@@ -457,25 +457,25 @@ The chain description lists 11,746 scan flops, as on the full size: chains
 is the derivative's own, so the scan patterns must be generated from its own
 description.
 
-The delay from ``clk`` to the 11,747 registers of the final layout is
-listed below, as the late arrivals on sign-off's extraction without
-derates (``make OUTLINE=narrow clock-tree``). The register mean lies within
+The delay from ``clk`` to the 11,746 registers of the final layout of
+release 1.8 is listed below, as the late arrivals on sign-off's extraction
+without derates (``make OUTLINE=narrow clock-tree``, run 40). The register mean lies within
 10 ps of 166.2 ps at SS and 107.9 ps at FF, the window of section 4 to
 which a chip's tree may have been balanced.
 
 =======  ==========  ===========  ==========  ===========
 Corner   Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =======  ==========  ===========  ==========  ===========
-SS       156.8       168.7        181.2       24.4
-FF       105.4       115.2        126.6       21.2
+SS       158.5       171.3        183.6       25.1
+FF       99.3        112.1        124.6       25.3
 =======  ==========  ===========  ==========  ===========
 
-The tree has 797 buffers and 152 clock gates, and no inverter. The block
-meets setup with +92.4 ps at grade 1 and +18.4 ps at grade 2 at SS, and
-hold with +8.4 ps at FF at both grades, on sign-off's extraction. The flat
+The tree has 886 buffers and 152 clock gates, and no inverter. The block
+meets setup with +87.5 ps at grade 1 and +13.5 ps at grade 2 at SS, and
+hold with +9.8 ps at FF at both grades, on sign-off's extraction. The flat
 timing of a chip loses 4 to 6 ps of the hold margin (section 4), so the
-derivative keeps 2 ps or more. The control, status and interrupt cones keep
-68.5 ps of setup at grade 2 (142.5 ps at grade 1).
+derivative keeps 3 ps or more. The control, status and interrupt cones keep
+48.7 ps of setup at grade 2 (122.6 ps at grade 1).
 
 The derivative's power and drop at SS, from the configurations that stand
 in for sign-off's own checks, are listed below. Sign-off's own power and
@@ -488,14 +488,14 @@ the SRAMs about twice, as in section 6.
 ================================  ============  ============
 Figure                            Grade 1       Grade 2
 ================================  ============  ============
-Logic                             17.21 mW      18.81 mW
+Logic                             17.30 mW      18.90 mW
 SRAMs                             70.54 mW      75.50 mW
-Sign-off total                    87.75 mW      94.31 mW
-Static drop, VDD                  1.05 %        1.15 %
-Static drop, VSS                  1.04 %        1.10 %
+Sign-off total                    87.84 mW      94.41 mW
+Static drop, VDD                  1.24 %        1.36 %
+Static drop, VSS                  1.03 %        1.10 %
 ================================  ============  ============
 
 With the SRAMs at those 1.25 and 1.5 mW alone (19.00 mW) the block takes
-17.21 + 19.00 = 36.21 mW at grade 1. With the SRAMs 10 % higher at grade 2
-the drop is at most 1.26 % on VDD and 1.22 % on VSS (an estimate). The
+17.30 + 19.00 = 36.30 mW at grade 1. With the SRAMs 10 % higher at grade 2
+the drop is at most 1.50 % on VDD and 1.22 % on VSS (an estimate). The
 chip's grid adds its own drop at the M9 pins, which are the full size's.

@@ -2004,4 +2004,29 @@ which is still open.
 
 The figures of the release layouts are listed below.
 
-.. figures of run 40
+Where two figures are given, they are those of grade 1 and grade 2.
+
+=====================================  =================  =============  =================
+Figure                                 Full size          Compact        256 x 32
+=====================================  =================  =============  =================
+Setup, SS                              +84.6, +10.7 ps    +25.1 ps       +87.5, +13.5 ps
+Hold, FF                               +9.5 ps            +9.3 ps        +9.8 ps
+Hold, SS                               +22.5 ps           +26.6 ps       +27.1 ps
+Setup in shift mode, SS                +95.2, +21.2 ps    +74.1 ps       +94.1, +20.1 ps
+Cones of section 13.4                  124.9, 50.9 ps     70.3 ps        122.6, 48.7 ps
+Logic power at the workload            17.04, 18.61 mW    16.59 mW       17.30, 18.90 mW
+Static drop, worst rail                1.50, 1.64 %       1.43 %         1.24, 1.36 %
+Drop with the SRAMs 10 % higher        1.81 % (grade 2)   1.57 %         1.50 % (grade 2)
+Register mean insertion, SS and FF     173.1, 112.3 ps    170.1, 111.7   171.3, 112.1 ps
+                                                          ps
+Synthesized cells                      47,935             45,952         48,049
+Placed logic cells, SLVT share         52,997, 15.8 %     50,628,        52,840, 15.3 %
+                                                          10.0 %
+Utilization, placed and final          56.0, 57.1 %       67.5, 69.1 %   56.2, 57.3 %
+Farthest register from a spare island  24.2 um            22.3 um        23.8 um
+=====================================  =================  =============  =================
+
+The derivative's power and drop are those of its stand-in configurations
+(section 17.6). The cones of every layout keep the 40 ps of section 14.4
+at the grade that it is built for. The full size's grade 2 setup is 5.1 ps
+below that of the 1.7 layout and its hold at FF 2.1 ps above.

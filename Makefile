@@ -1317,14 +1317,14 @@ ci:
 
 ci-full:
 	$(MAKE) ci-flow
-	$(MAKE) place early-def
+	$(MAKE) place early-def design-files
 	$(MAKE) ci-early
 	$(MAKE) check-floorplan check-floorplan-bad check-lef-bad reset-paths-bad
 	$(MAKE) scan-sim scan-sim-bad reset-sim reset-sim-bad gating-sim gating-sim-bad
 	$(MAKE) equiv
 
 ci-compact:
-	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact synth floorplan place
+	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact synth floorplan place design-files
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact ci-early
 	env -u CCAL_PERIOD $(MAKE) OUTLINE=compact check-floorplan check-outline-bad
 

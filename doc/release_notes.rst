@@ -6,10 +6,131 @@
 Organettor-CCAL release notes
 ==============================
 
-1 Release 1.7
+1 Release 1.8
 =============
 
 1.1 Release
+-----------
+
+Organettor-CCAL 1.8 mends two defects of the released blocks and lays
+every block out anew. ``sts_busy`` fell for one cycle when the last
+result beat of one set and the coupler header of the next were
+transferred at one edge, and ``rst_n`` reached ``s_axis_tready`` and
+``m_axis_tvalid`` through the asynchronous set of the port hold pair, a
+path that neither the flow nor sign-off timed. The reset synchronizer is
+now three flip-flops that assert and release at edges, both handshake
+outputs are registers that close one edge before the logic takes the
+reset, and an accepted coupler header counts as busy from the cycle after
+its transfer (interface, sections 2, 5 and 6; specification, section 6.2).
+The function of 1.6 stands in the tree's RTL, and the full size, the
+compact derivative and the 256 x 32 derivative are each laid out from it
+with every spare island free. Their outlines, pins, pin order, supply
+straps and abstracts are unchanged. Release 1.8 is commit 77b6a16.
+``make signoff`` rebuilt the three layouts from an empty build folder,
+each against its digests, and ran the seven configurations on that build
+(run 40).
+
+1.2 Which views the chip takes
+------------------------------
+
+Every chip takes its block's views again, except the abstract and the pin
+table, which are unchanged. The views are listed below.
+
+==========================  =================================  ==========================================
+View                        Where                              Change
+==========================  =================================  ==========================================
+Abstract                    ``views/ccal.lef``,                byte-equal to 1.7's
+                            ``views/compact/``,
+                            ``views/narrow/``
+Timing models               ``views/*ccal_{ss,ff}_*.lib``      ``rst_n`` timed by the setup of the
+                                                               synchronizer's first flop; new layout
+Constraints                 ``views/*ccal_*.sdc``              port delays referred to another register
+Chain description           ``views/*ccal_chains.txt``         11,746 flops, 1,469 on chains 0 and 1
+                                                               and 1,468 on chains 2 to 7, new order
+GDS, netlist, parasitics    ``build/ccal*/views/``             new layout
+==========================  =================================  ==========================================
+
+A chip must also take the interface's new reset edges: the stream
+handshakes close at the third edge that samples ``rst_n`` low, not as it
+falls, so a stream neighbour can see a transfer at the first three edges
+of a reset, and at power-up the handshakes are known only after the
+clock has sampled ``rst_n`` low three times (integration notes, section
+5). The scan patterns are generated from the new chain descriptions.
+
+1.3 Figures
+-----------
+
+The figures of the three layouts, against the specification's targets,
+are in the specification, section 18.6, and in the README. Against 1.7,
+the full size's setup at grade 2 is +10.7 ps (+15.8 ps), its hold at FF
++9.5 ps (+7.4 ps), its cones at grade 2 50.9 ps (20.4 ps on the changed
+layout of 1.6), its logic power 17.04 and 18.61 mW (16.73 and 18.27 mW)
+and its drop at grade 2 1.64 % (1.45 %). The compact keeps +25.1 ps of
+setup and +9.3 ps of hold, and the 256 x 32 derivative +13.5 ps at grade 2
+and +9.8 ps.
+
+1.4 Changes
+-----------
+
+* ``rtl/`` and ``model/`` hold the function of 1.6, and the reset and
+  ``sts_busy`` mends of section 1.1. The reset synchronizer's three flops are
+  scan flops on the chains like every other flop.
+* The release's bench is the locked bench with ``eco/clear_bench.patch`` and
+  ``tb/busy_reset.patch`` applied to a copy (``make bench-src``). It judges
+  the reset by the interface's edges and checks ``sts_busy`` after every
+  edge, and its ``backpressure`` run plays a set hand-over at zero to three
+  edges apart. ``tests/reset/reset_tb.sv`` follows the new synchronizer.
+* ``make reset-paths`` times every path from ``rst_n`` with the set and
+  clear arcs enabled, in each mode and grade, and fails if ``rst_n``
+  reaches either handshake output; it failed on every layout of 1.6 and
+  1.7 (run 39). The floorplan check fails on a flop without scan.
+* ``make signoff`` builds the three layouts from the tree's RTL and holds
+  them to ``eco/full_1_8.sha256``, ``eco/compact_1_8.sha256`` and
+  ``eco/narrow_1_8.sha256``; ``make design-files``, ``bench``,
+  ``bench-netlist``, ``mutants-change`` and ``model-tests`` serve every
+  outline. The four mutants of 1.8 join the nine of 1.6.
+* The compact's tree balance speeds up clock cells 2 ps late against the
+  mean, where it took 5 ps, to keep its register mean insertion under
+  170.5 ps.
+* The metal-only flow, the patches of the 1.6 change and the rehearsals
+  stay in ``eco/`` and ``signoff/`` and run at commit f074712.
+
+1.5 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` at 8db37c3 from an empty build
+folder took 135.5 minutes (run 40). ``signoff/ccal_grade2.toml`` and
+``ccal_compact.toml`` ended in SIGNOFF PASS, and ``signoff/ccal.toml``
+failed only the fault on ``irq_clear_only``'s reset, whose command failed
+without the fault on a clean build; with the target mended at 77b6a16 the
+configuration, run again on that build, ended in SIGNOFF PASS (30
+passed, faults 14 of 14).
+``signoff/ccal_narrow.toml`` ended in SIGNOFF FAIL and
+``ccal_narrow_grade2.toml`` in SIGNOFF OPEN (section 1.6). Every own
+check passed but the derivative's own equivalence.
+
+1.6 Known limitations
+---------------------
+
+The limitations of 1.7 (section 2.7) stand, with the following changes.
+
+* The 256 x 32 derivative is not signed off: sign-off's power and drop
+  checks stop on the locked macro power table, as in 1.7, and the
+  project's own equivalence check gives no answer on its final netlist,
+  which fails that check and its fault. Sign-off's ``equiv`` and ``rtl``
+  pass on the same netlist.
+* The metal-only flow needs the 1.8 digests and rebased rehearsal patches
+  before it can change a 1.8 layout.
+* The 1.6 layouts' 40 M4.S.5 and M5.S.5 places are no longer delivered.
+* The compact's register mean insertion is 0.45 ps under its ceiling.
+* At power-up the stream handshakes are unknown until the third edge that
+  samples ``rst_n`` low.
+
+
+2 Release 1.7
+=============
+
+2.1 Release
 -----------
 
 Organettor-CCAL 1.7 adds a derivative of the full-size block for chips
@@ -28,7 +149,7 @@ own from an empty build folder, and ran the five configurations and the
 derivative's two stand-in configurations on that build (run 37). The
 derivative is described in the specification, section 17.
 
-1.2 Which views the chip takes
+2.2 Which views the chip takes
 ------------------------------
 
 The views of the derivative are listed below against those of the full
@@ -58,7 +179,7 @@ and in the register to which the port delays are referred. The chains hold
 so the scan patterns are generated from the derivative's own description.
 Chips of 1.6 need nothing new.
 
-1.3 Figures against the full size
+2.3 Figures against the full size
 ---------------------------------
 
 The derivative's figures are listed below against those of the full
@@ -88,7 +209,7 @@ counts about twice the full size's SRAM power on the derivative, yet its
 drop is lower, because every slice stands under a strap pair with stacks
 down to its supply pins.
 
-1.4 Changes
+2.4 Changes
 -----------
 
 * ``OUTLINE=narrow`` selects the derivative's settings for every stage,
@@ -123,9 +244,9 @@ down to its supply pins.
 * The mapper proves its edit list before it writes it, ``make
   metal-touched`` also times the untouched nets coupled to rerouted nets,
   and a change can route its nets again around new short parallel runs
-  (``METAL_SHORT_RUN_ROUNDS``), as section 1.5 describes.
+  (``METAL_SHORT_RUN_ROUNDS``), as section 2.5 describes.
 
-1.5 Evidence on release 1.6
+2.5 Evidence on release 1.6
 ---------------------------
 
 Three findings on release 1.6 were traced, as listed below. None of them
@@ -168,7 +289,7 @@ rounds, had no new marker in the deck's M4 section and kept sign-off's
 setup and hold. The released 1.6 layouts keep their markers, and the
 derivative's changes take the check.
 
-1.6 Sign-off
+2.6 Sign-off
 ------------
 
 ``make signoff`` ran ``signoff/ccal_clear.toml``,
@@ -183,10 +304,10 @@ macro power table and stand as tool rows in ``signoff/pending``. The
 stand-in configurations pass both checks and the goal at both grades. The
 configurations of 1.5 and the rehearsals are run by name.
 
-1.7 Known limitations
+2.7 Known limitations
 ---------------------
 
-The limitations of 1.6 (section 2.6) stand for the 1.6 blocks, with the
+The limitations of 1.6 (section 3.6) stand for the 1.6 blocks, with the
 following for the derivative.
 
 * The derivative is not signed off. Sign-off's power and drop checks
@@ -209,10 +330,10 @@ following for the derivative.
   or ``$``, which no 1.6 change used. The derivative's rehearsal avoids
   them, and they are not fixed (run 36).
 
-2 Release 1.6
+3 Release 1.6
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Organettor-CCAL 1.6 lets the radio controller clear error flags by name,
@@ -237,7 +358,7 @@ build folder, checked each against its digests, made both changes and
 signed them off in three configurations on that build (run 30). The
 change is described in the specification, section 16.
 
-2.2 Which views each chip takes again
+3.2 Which views each chip takes again
 -------------------------------------
 
 Each chip keeps its abstract, which is byte-equal to 1.5's, and its pin
@@ -261,7 +382,7 @@ hold the same flops in the same order, and only the netlist's digest in
 the description is new. The spare flops that the change takes were
 already on the chains.
 
-2.3 Spares and margins left
+3.3 Spares and margins left
 ---------------------------
 
 The two patched copies of the RTL differ only in the ``spare_used``
@@ -287,7 +408,7 @@ The next change on the flags' clear has about 20 ps at grade 2 on the full
 size. The path from ``sts_irq_clear`` to ``sts_irq`` took no new cell and
 keeps 48.8 ps at grade 2.
 
-2.4 Changes
+3.4 Changes
 -----------
 
 * The metal-only flow takes the change's settings (``METAL_CHANGE``,
@@ -303,7 +424,7 @@ keeps 48.8 ps at grade 2.
 * ``make ir-estimate`` serves the compact outline from its own sign-off,
   and ``make ci`` runs its three groups side by side.
 
-2.5 Sign-off
+3.5 Sign-off
 ------------
 
 ``make signoff`` ran ``signoff/ccal_clear.toml``,
@@ -312,10 +433,10 @@ on the changed layouts, each in its own folder, with every own check of
 both outlines on its changed layout (run 30). The configurations of 1.5
 and the rehearsals were not run in it; they are run by name.
 
-2.6 Known limitations
+3.6 Known limitations
 ---------------------
 
-The limitations of 1.5 (section 3.5) stand, with the following changes.
+The limitations of 1.5 (section 4.5) stand, with the following changes.
 
 * The cones keep 20.4 ps at grade 2 on the full size after the change,
   against the 40 ps bar of a base layout.
@@ -325,10 +446,10 @@ The limitations of 1.5 (section 3.5) stand, with the following changes.
   by the bench on the changed netlist and by the equivalence checks; the
   compact's first mapping missed one and the bench found it (run 28).
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Organettor-CCAL 1.5 adds a compact derivative of the ``ccal`` hard macro
@@ -341,7 +462,7 @@ its views are those of 1.4. Release 1.5 is commit b3cee06. It was built by
 in its three configurations on that build (run 24). The derivative is
 described in the specification, section 15.
 
-3.2 Which views each chip takes
+4.2 Which views each chip takes
 -------------------------------
 
 The two outlines are listed below with the views that each chip takes.
@@ -385,7 +506,7 @@ Placed logic cells, SLVT share             52,044,      50,326,
                                            15.2%        9.8%
 =========================================  ===========  ===========
 
-3.3 Changes
+4.3 Changes
 -----------
 
 * One make variable, ``OUTLINE`` (``full`` or ``compact``), selects the
@@ -405,7 +526,7 @@ Placed logic cells, SLVT share             52,044,      50,326,
   tree buffers move only to a strap wholly over their row piece. The
   full-size block rebuilds to the 1.4 digests.
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 ``make signoff`` built both outlines from an empty build folder and ran
@@ -414,10 +535,10 @@ Placed logic cells, SLVT share             52,044,      50,326,
 check of both outlines (run 24). The figures are in the README and in
 run 24.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
-The limitations of 1.4 (section 4.6) stand for both outlines, with the
+The limitations of 1.4 (section 5.6) stand for both outlines, with the
 following for the derivative.
 
 * Setup at SS is +18.1 ps, the Vt recovery's 20 ps on the flow's
@@ -430,10 +551,10 @@ following for the derivative.
 * The rehearsal of a metal-only change was made on the derivative's own
   grid; the full-size patch does not apply to it.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Organettor-CCAL 1.4 is a new layout of the ``ccal`` hard macro from
@@ -447,7 +568,7 @@ grades on that build, and the release runs of both sign-off configurations
 and the continuous-integration run passed at that commit (run 19). The
 changes are described in the specification, section 14.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 * The constraints take the clock period from ``CCAL_PERIOD`` (grade 1 by
@@ -465,7 +586,7 @@ changes are described in the specification, section 14.
   739.82 ps.
 * The RTL, the bench and the spare islands are those of 1.3.
 
-4.3 What the chip must take
+5.3 What the chip must take
 ---------------------------
 
 The views are listed below against those of 1.3.
@@ -516,7 +637,7 @@ Sign-off's static drop is 1.30 % on VDD and 1.33 % on VSS at grade 1 and
 figures for 1,228.8 MHz. With the SRAMs 10 % higher at grade 2 the drop is
 at most 1.57 % and 1.60 % (an estimate, specification, section 14.5).
 
-4.4 Slack kept for metal-only changes
+5.4 Slack kept for metal-only changes
 -------------------------------------
 
 The control, status and interrupt cones have 57.8 ps of setup at grade 2
@@ -531,7 +652,7 @@ The rehearsal of 1.3's change on the 1.4 layout and its figures are in run
 release, no cell added, removed, moved or resized, SIGNOFF PASS at both
 grades, and +74.1 ps of setup on the touched paths at grade 2.
 
-4.5 Sign-off
+5.5 Sign-off
 ------------
 
 The clean ``make signoff`` at 6f241d5 (same build inputs as a6813e5) ran
@@ -550,10 +671,10 @@ on that build. Grade 1's goal ``logic_power_mw`` reads 16.723 mW (at most
 17.4); grade 2's reads 18.269 mW (at most 19.1) with ``period_ns`` 0.73982.
 The other figures are in the README and in run 19.
 
-4.6 Known limitations
+5.6 Known limitations
 ---------------------
 
-The limitations of 1.3 (section 5.6) stand, with the following changes.
+The limitations of 1.3 (section 6.6) stand, with the following changes.
 
 * Setup at grade 2 is +15.8 ps at SS; at grade 1 it is +89.7 ps. Hold at
   FF is +7.9 ps at both grades.
@@ -565,10 +686,10 @@ The limitations of 1.3 (section 5.6) stand, with the following changes.
 * The whole-die DRC markers of LIG.LISD.S.7 and V0.S.1 in the spare
   islands lie in the islands' tie cells, as on every tie cell (run 20).
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Organettor-CCAL 1.3 is a new layout of the ``ccal`` hard macro from
@@ -582,7 +703,7 @@ signoff`` from an empty build folder, and the release run of the sign-off
 and the continuous-integration run passed at that commit (run 16). The
 changes are described in the specification, section 13.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 * 40 spare islands ``u_spare[0]`` to ``u_spare[39]``, 880 cells (1.7 % of
@@ -601,7 +722,7 @@ changes are described in the specification, section 13.
   1.2). Clock-tree buffers stand within half a strap pitch of an M9 ground
   strap.
 
-5.3 What the chip must take
+6.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -643,7 +764,7 @@ Block with the SRAMs at the                32.92 mW  32.84 mW
 specification's figures alone
 =========================================  ========  ========
 
-5.4 Metal-only changes
+6.4 Metal-only changes
 ----------------------
 
 A change after the chip's base layers are released is requested as a
@@ -679,7 +800,7 @@ Own checks                             bench, scan shift, reset and island-site
                                        check pass
 =====================================  ==============================================
 
-5.5 Sign-off
+6.5 Sign-off
 ------------
 
 The release run at d7a1628, on the build of the clean ``make signoff`` at
@@ -702,10 +823,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.844 mW. Setup is
 +14.7 ps at SS and hold +7.3 ps at FF. The other figures are given in the
 README and in run 16 (``runs/run16_release_1_3.rst``).
 
-5.6 Known limitations
+6.6 Known limitations
 ---------------------
 
-The limitations of 1.2 (section 6.5) stand, with the following changes.
+The limitations of 1.2 (section 7.5) stand, with the following changes.
 
 * Setup slack at SS is +14.7 ps (+17.7 ps in 1.2) and hold at FF +7.3 ps
   (+9.7 ps). The worst family loses its margin mostly in the gated tree
@@ -720,10 +841,10 @@ The limitations of 1.2 (section 6.5) stand, with the following changes.
   in the rules found on 1.1; LIG.LISD.S.7 and V0.S.1 have more, many of
   them in the spare islands, and none was fixed (run 16).
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Organettor-CCAL 1.2 is a new layout of the ``ccal`` hard macro from
@@ -737,7 +858,7 @@ from an empty build folder, and the release run of the sign-off and the
 continuous-integration run passed at that commit (run 14). The changes are
 described in the specification, section 12.
 
-6.2 Changes
+7.2 Changes
 -----------
 
 * 152 clock gates in place of 82. The lanes' product pipeline and read
@@ -756,7 +877,7 @@ described in the specification, section 12.
   registers of the lanes keep their names, and the slicing script is
   unchanged.
 
-6.3 What the chip must take
+7.3 What the chip must take
 ---------------------------
 
 =========================  ========================  ===============================================
@@ -796,7 +917,7 @@ Block with the SRAMs at the                37.55 mW  32.92 mW
 specification's figures alone
 =========================================  ========  ========
 
-6.4 Sign-off
+7.4 Sign-off
 ------------
 
 The release run at aa5823d, on the build of the clean ``make signoff`` at
@@ -819,10 +940,10 @@ The goal ``logic_power_mw`` (at most 17.4 mW) reads 15.921 mW. Setup is
 +17.7 ps at SS and hold +9.7 ps at FF. The other figures are given in the
 README and in run 14 (``runs/run14_release_1_2.rst``).
 
-6.5 Known limitations
+7.5 Known limitations
 ---------------------
 
-The limitations of 1.1 (section 7.6) stand, with the following changes.
+The limitations of 1.1 (section 8.6) stand, with the following changes.
 
 * Setup slack at SS is +17.7 ps (+28.6 ps in 1.1), because the Vt recovery
   spends the slack above 10 ps on paths through swapped cells. Hold at FF
@@ -834,10 +955,10 @@ The limitations of 1.1 (section 7.6) stand, with the following changes.
   gate monitor (``make gating-sim``), not by the bench. Mutants 96, 104 and
   108 survive as before (``tb/README.rst``).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Organettor-CCAL 1.1 adds one control field, ``irq_error_mask``, to the
@@ -851,7 +972,7 @@ sign-off and the continuous-integration run passed at 60d72c0 (run 11). The port
 in the Organettor-CCAL interface document, and the ECO in the
 specification, section 11.
 
-7.2 Change at the ports
+8.2 Change at the ports
 -----------------------
 
 Control packet bits 37:34 are ``irq_error_mask`` (reset 4'b0000). Bit i at 1
@@ -862,7 +983,7 @@ source that leaves them at 0 sees the block of 1.0, cycle for cycle. A
 source that wrote anything else there now masks those flags' interrupts,
 and must write 0 to keep the 1.0 behaviour.
 
-7.3 ECO
+8.3 ECO
 -------
 
 The 1.0 layout is rebuilt from its frozen RTL and scripts and must match
@@ -887,10 +1008,10 @@ Nets rerouted                288    The patch's nets and the neighbours that the
 Each mask register joins a different chain among 1 to 7, so chains 0 to 4
 now hold 1,458 flops and chains 5 to 7 hold 1,457.
 
-7.4 Hand-off views
+8.4 Hand-off views
 ------------------
 
-The views of 1.1 are built and checked as those of 1.0 (section 8.2). The
+The views of 1.1 are built and checked as those of 1.0 (section 9.2). The
 table below says which changed.
 
 =========================  ========================  ===============================================
@@ -909,7 +1030,7 @@ View                       Against 1.0               What the chip must do
                            inverting
 =========================  ========================  ===============================================
 
-7.5 Sign-off
+8.5 Sign-off
 ------------
 
 The sign-off of release 1.1 reads the ECO layout, the resynthesized netlist
@@ -930,10 +1051,10 @@ Setup (+28.6 ps at SS) and hold (+9.1 ps at FF, +27.0 ps at SS) equal those
 of 1.0. The other figures of both releases are given in the README and in
 run 11 (``runs/run11_release_1_1.rst``).
 
-7.6 Known limitations
+8.6 Known limitations
 ---------------------
 
-The limitations of 1.0 (section 8.4) stand, with the following changes.
+The limitations of 1.0 (section 9.4) stand, with the following changes.
 
 * The flow's KLayout deck was run over the whole die section by section,
   every section to its end, on the GDS of both releases (run 10). Its
@@ -948,10 +1069,10 @@ The limitations of 1.0 (section 8.4) stand, with the following changes.
   power with the SRAMs at the specification's figures alone is 37.55 mW
   (integration notes, section 6).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Organettor-CCAL 1.0 is the routed ``ccal`` hard macro, released at commit
@@ -964,7 +1085,7 @@ those recorded by run 8. The ports are defined in the
 Organettor-CCAL interface document, and the block's placement, timing,
 reset and power in the Organettor-CCAL integration notes.
 
-8.2 Hand-off views
+9.2 Hand-off views
 ------------------
 
 ``make views`` writes the views into ``build/ccal/views/``, and ``make
@@ -1001,7 +1122,7 @@ The abstract, the four timing models, both constraints files and the chain
 description are committed under ``views/``, and sign-off holds each
 committed copy to the one just built (Liberty within 1%).
 
-8.3 Sign-off
+9.3 Sign-off
 ------------
 
 Run 9 ended as follows, with every own check of the target passing on
@@ -1042,7 +1163,7 @@ Mutants caught, all and control    26/30, 14/20        29/30, 17/20
 Fault entries caught               each                11 of 11
 =================================  ==================  ================================================
 
-8.4 Known limitations
+9.4 Known limitations
 ---------------------
 
 The following items are open in 1.0.

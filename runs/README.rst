@@ -22,7 +22,9 @@ outlines' 1.5 layouts, makes both changes in metal and runs the three
 configurations of the change, two side by side on 7 threads each: 75.8
 minutes in run 30. From release 1.7 it builds the 256 x 32 derivative
 beside them and runs five configurations and the derivative's two
-stand-ins: 114.8 minutes in run 37.
+stand-ins: 114.8 minutes in run 37. From release 1.8 it lays the three
+outlines out side by side from the tree's RTL on 4 threads each (about
+six minutes, run 40) and runs the seven configurations two at a time.
 
 2 Runs
 ======
@@ -99,6 +101,16 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 37   1.7 compact          +18.1     0     +9.0     --          0 / 0      8,762         68.7
 37   1.7 narrow, g. 1     +92.4     0     +8.4     0 (1,123)   0 / 0      9,155         57.7
 37   1.7 narrow, g. 2     +18.4     0     +8.4     0 (1,123)   0 / 0      9,155         57.7
+39   1.8 trial full [#]_  +10.7     0     +9.5     --          0 / --     --            --
+39   1.8 trial compact    +25.4     0     +7.3     --          0 / --     --            --
+39   compact, 2 ps late   +25.1     0     +9.3     --          0 / --     --            --
+39   1.8 trial narrow     +13.5     0     +9.8     --          0 / --     --            --
+40   1.8 full, g. 1       +84.6     0     +9.5     0 (1,215)   0 / 0      9,032         57.1
+40   1.8 full, g. 2       +10.7     0     +9.5     0 (1,215)   0 / 0      9,032         57.1
+40   1.8 compact          +25.1     0     +9.3     0 (1,765)   0 / 0      8,844         69.1
+40   1.8 narrow, g. 1     +87.5     0     +9.8     0 (1,577)   0 / 0      9,047         57.3
+40   1.8 narrow, g. 2     +13.5     0     +9.8     0 (1,577)   0 / 0      9,047         57.3
+41   1.8 whole-die DRC    --        --    --       --          record     --            --
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -133,6 +145,9 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] The two arrangements of the 256 x 32 derivative, routed at grade 2
    on the flow's extraction; the record gives the first global route's
    count of tracks over capacity and the figures of both.
+.. [#] Grade 2 for the full size and the derivative; sign-off's slack and
+   electrical checks and then whole runs, whose other figures are in the
+   record.
 
 3 Records
 =========
@@ -218,4 +233,10 @@ run36_metal_narrow.rst          Metal-only change rehearsed on the narrow
 run37_release_1_7.rst           Release 1.7: clean build of the 1.6 blocks and the
                                 derivative, five sign-offs, release runs, CI time
 run38_drc_narrow.rst            Whole-die DRC of the derivative's release GDS
+run39_reset_busy.rst            Release 1.8 trials: the sts_busy hand-over, the
+                                paths from rst_n on 1.6 and 1.7, trial layouts,
+                                the stall bound
+run40_release_1_8.rst           Release 1.8: clean build of the three layouts,
+                                seven sign-offs, own checks, CI time
+run41_drc_1_8.rst               Whole-die DRC of the three 1.8 GDS files
 ==============================  ==================================================

@@ -1,19 +1,19 @@
 name,figure,value
 ccal,bench_solve_cycles,434
-ccal,cell_area_um2,8947.44
+ccal,cell_area_um2,9032.06
 ccal,core_area_um2,23223.7
 ccal,die_area_um2,30024.9
-ccal,excepted_endpoints,16
+ccal,excepted_endpoints,4
 ccal,exceptions,6
-ccal,hold_slack_ns,0.007852
-ccal,logic_power_mw,16.723
+ccal,hold_slack_ns,0.009501
+ccal,logic_power_mw,17.038
 ccal,max_delays_ns,0.8138
 ccal,period_ns,0.8138
-ccal,power_mw,54.3532
-ccal,setup_slack_ns,0.089733
-ccal,synth_cells,47245
-ccal,timed_endpoints,48354
-ccal,wire_length_um,437124
+ccal,power_mw,54.668
+ccal,setup_slack_ns,0.084643
+ccal,synth_cells,47935
+ccal,timed_endpoints,48362
+ccal,wire_length_um,442332
 ccal_clear,bench_solve_cycles,434
 ccal_clear,cell_area_um2,8947.44
 ccal_clear,core_area_um2,23223.7
@@ -45,20 +45,20 @@ ccal_clear_grade2,synth_cells,47504
 ccal_clear_grade2,timed_endpoints,48358
 ccal_clear_grade2,wire_length_um,437803
 ccal_compact,bench_solve_cycles,434
-ccal_compact,cell_area_um2,8761.5
+ccal_compact,cell_area_um2,8844.01
 ccal_compact,core_area_um2,21616.7
 ccal_compact,die_area_um2,24984.7
-ccal_compact,excepted_endpoints,16
+ccal_compact,excepted_endpoints,4
 ccal_compact,exceptions,6
-ccal_compact,hold_slack_ns,0.009059
-ccal_compact,logic_power_mw,16.1271
+ccal_compact,hold_slack_ns,0.00925
+ccal_compact,logic_power_mw,16.5927
 ccal_compact,max_delays_ns,0.8138
 ccal_compact,period_ns,0.8138
-ccal_compact,power_mw,53.7533
-ccal_compact,setup_slack_ns,0.018101
-ccal_compact,synth_cells,45550
-ccal_compact,timed_endpoints,48354
-ccal_compact,wire_length_um,419946
+ccal_compact,power_mw,54.224
+ccal_compact,setup_slack_ns,0.025093
+ccal_compact,synth_cells,45952
+ccal_compact,timed_endpoints,48362
+ccal_compact,wire_length_um,433884
 ccal_compact_clear,bench_solve_cycles,434
 ccal_compact_clear,cell_area_um2,8761.5
 ccal_compact_clear,core_area_um2,21616.7
@@ -90,46 +90,46 @@ ccal_compact_rehearsal,synth_cells,45967
 ccal_compact_rehearsal,timed_endpoints,48362
 ccal_compact_rehearsal,wire_length_um,420945
 ccal_grade2,bench_solve_cycles,434
-ccal_grade2,cell_area_um2,8947.44
+ccal_grade2,cell_area_um2,9032.06
 ccal_grade2,core_area_um2,23223.7
 ccal_grade2,die_area_um2,30024.9
-ccal_grade2,excepted_endpoints,16
+ccal_grade2,excepted_endpoints,4
 ccal_grade2,exceptions,6
-ccal_grade2,hold_slack_ns,0.007852
-ccal_grade2,logic_power_mw,18.2689
+ccal_grade2,hold_slack_ns,0.009501
+ccal_grade2,logic_power_mw,18.6149
 ccal_grade2,max_delays_ns,0.73982
 ccal_grade2,period_ns,0.73982
-ccal_grade2,power_mw,57.8848
-ccal_grade2,setup_slack_ns,0.015753
-ccal_grade2,synth_cells,47245
-ccal_grade2,timed_endpoints,48354
-ccal_grade2,wire_length_um,437124
+ccal_grade2,power_mw,58.2306
+ccal_grade2,setup_slack_ns,0.010663
+ccal_grade2,synth_cells,47935
+ccal_grade2,timed_endpoints,48362
+ccal_grade2,wire_length_um,442332
 ccal_narrow,bench_solve_cycles,434
-ccal_narrow,cell_area_um2,9155.04
+ccal_narrow,cell_area_um2,9047.31
 ccal_narrow,core_area_um2,26321.6
 ccal_narrow,die_area_um2,30024.9
-ccal_narrow,excepted_endpoints,16
+ccal_narrow,excepted_endpoints,4
 ccal_narrow,exceptions,6
-ccal_narrow,hold_slack_ns,0.008376
+ccal_narrow,hold_slack_ns,0.009803
 ccal_narrow,max_delays_ns,0.8138
 ccal_narrow,period_ns,0.8138
-ccal_narrow,setup_slack_ns,0.0924
-ccal_narrow,synth_cells,49583
+ccal_narrow,setup_slack_ns,0.08747
+ccal_narrow,synth_cells,48049
 ccal_narrow,timed_endpoints,48542
-ccal_narrow,wire_length_um,440332
+ccal_narrow,wire_length_um,441670
 ccal_narrow_grade2,bench_solve_cycles,434
-ccal_narrow_grade2,cell_area_um2,9155.04
+ccal_narrow_grade2,cell_area_um2,9047.31
 ccal_narrow_grade2,core_area_um2,26321.6
 ccal_narrow_grade2,die_area_um2,30024.9
-ccal_narrow_grade2,excepted_endpoints,16
+ccal_narrow_grade2,excepted_endpoints,4
 ccal_narrow_grade2,exceptions,6
-ccal_narrow_grade2,hold_slack_ns,0.008376
+ccal_narrow_grade2,hold_slack_ns,0.009803
 ccal_narrow_grade2,max_delays_ns,0.73982
 ccal_narrow_grade2,period_ns,0.73982
-ccal_narrow_grade2,setup_slack_ns,0.01842
-ccal_narrow_grade2,synth_cells,49583
+ccal_narrow_grade2,setup_slack_ns,0.01349
+ccal_narrow_grade2,synth_cells,48049
 ccal_narrow_grade2,timed_endpoints,48542
-ccal_narrow_grade2,wire_length_um,440332
+ccal_narrow_grade2,wire_length_um,441670
 ccal_narrow_rehearsal,bench_solve_cycles,434
 ccal_narrow_rehearsal,cell_area_um2,9155.04
 ccal_narrow_rehearsal,core_area_um2,26321.6

@@ -107,7 +107,9 @@ configuration, run again on that build, ended in SIGNOFF PASS (30
 passed, faults 14 of 14).
 ``signoff/ccal_narrow.toml`` ended in SIGNOFF FAIL and
 ``ccal_narrow_grade2.toml`` in SIGNOFF OPEN (section 1.6). Every own
-check passed but the derivative's own equivalence.
+check passed but the derivative's own equivalence. ``signoff run ...
+--release`` passed on that build for ``signoff/ccal.toml``,
+``ccal_grade2.toml`` and ``ccal_compact.toml``.
 
 1.6 Known limitations
 ---------------------

@@ -114,7 +114,17 @@ thirteen mutants of ``make mutants-change`` passed (the mutant of the
 reset synchronizer fails the reset simulation with "releases not at the
 edges").
 
-4 CI
+4 Release bars
+==============
+
+``signoff run ... --release`` ran at 77b6a16 on the same build, each with
+its own ``--out``, three side by side on 5 threads each, and passed:
+``signoff/ccal.toml`` SIGNOFF PASS with 31 passed, ``ccal_grade2.toml``
+with 29 and ``ccal_compact.toml`` with 31, the record compared with the
+figures that run 40 wrote. The derivative's configurations were not run
+with ``--release``, since their tool rows stand open.
+
+5 CI
 ====
 
 ``.ci/run`` at 773dce7 in a fresh clone with an empty HOME failed in the

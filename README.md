@@ -258,7 +258,9 @@ failed without the fault, since it read the workload run's log that a
 clean build lacks; commit 77b6a16 mends the target, and `signoff/ccal.toml`
 run again on the same build at 77b6a16 ended in SIGNOFF PASS (30 passed, faults 14 of 14). Every own check
 of the full size and the compact passed, and so did the model tests, the
-bench and the thirteen mutants of the function changes.
+bench and the thirteen mutants of the function changes. `signoff run ...
+--release` then passed on that build at 77b6a16 for `signoff/ccal.toml` (31
+passed), `ccal_grade2.toml` (29) and `ccal_compact.toml` (31).
 
 The 256 x 32 derivative is not signed off. Its configurations stop, as in
 1.7, on the locked macro power table, which names 256 x 64 and 256 x 128
@@ -339,7 +341,6 @@ Open or weak:
   of the RTL take any value, because about 10,000 datapath registers take
   no reset.
 - The design is flat, so flat timing across a hierarchy does not apply.
-- `signoff run ... --release` was not run on the 1.8 configurations.
 
 ## Building
 

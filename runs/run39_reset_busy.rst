@@ -47,20 +47,20 @@ of 1.6 and 1.7, rebuilt from commit f074712, every one of the 20 runs
 failed. The setup slack from ``rst_n`` to the two outputs, in ps
 (``s_axis_tready`` / ``m_axis_tvalid``), is listed below.
 
-=====================  ==========  ===================  ===================
-Layout                 Mode        SS                   FF
-=====================  ==========  ===================  ===================
-Full size, 1.6         func, g. 1  -384.87 / -441.71    -196.16 / -238.12
-Full size, 1.6         func, g. 2  -458.85 / -515.69    -270.14 / -312.10
-Full size, 1.6         shift, g. 1 -542.00 / -558.84    -356.43 / -358.39
-Full size, 1.6         shift, g. 2 -615.98 / -632.82    -430.41 / -432.37
-Compact, 1.6           func, g. 1  -377.96 / -563.19    -181.03 / -302.22
-Compact, 1.6           shift, g. 1 -539.46 / -684.69    -344.03 / -425.21
-256 x 32, 1.7          func, g. 1  -349.51 / -452.06    -182.09 / -246.90
-256 x 32, 1.7          func, g. 2  -423.49 / -526.04    -256.07 / -320.88
-256 x 32, 1.7          shift, g. 1 -510.89 / -573.43    -346.04 / -370.86
-256 x 32, 1.7          shift, g. 2 -584.87 / -647.41    -420.02 / -444.84
-=====================  ==========  ===================  ===================
+=====================  ===========  ===================  ===================
+Layout                 Mode         SS                   FF
+=====================  ===========  ===================  ===================
+Full size, 1.6         func, g. 1   -384.87 / -441.71    -196.16 / -238.12
+Full size, 1.6         func, g. 2   -458.85 / -515.69    -270.14 / -312.10
+Full size, 1.6         shift, g. 1  -542.00 / -558.84    -356.43 / -358.39
+Full size, 1.6         shift, g. 2  -615.98 / -632.82    -430.41 / -432.37
+Compact, 1.6           func, g. 1   -377.96 / -563.19    -181.03 / -302.22
+Compact, 1.6           shift, g. 1  -539.46 / -684.69    -344.03 / -425.21
+256 x 32, 1.7          func, g. 1   -349.51 / -452.06    -182.09 / -246.90
+256 x 32, 1.7          func, g. 2   -423.49 / -526.04    -256.07 / -320.88
+256 x 32, 1.7          shift, g. 1  -510.89 / -573.43    -346.04 / -370.86
+256 x 32, 1.7          shift, g. 2  -584.87 / -647.41    -420.02 / -444.84
+=====================  ===========  ===================  ===================
 
 In each run ``rst_n`` reached about 540 endpoints, through the port hold
 pair to both outputs and through the internal reset pair to the reset
@@ -82,14 +82,14 @@ timed by sign-off's slack and electrical checks, then signed off whole.
 The figures, on sign-off's extraction, are listed below against
 release 1.7.
 
-==========================  ==============  ==============  ==============
-Figure                      Full size, g. 2 Compact, g. 1   256 x 32, g. 2
-==========================  ==============  ==============  ==============
-Setup, SS, 1.7              +15.8 ps        +18.1 ps        +18.4 ps
-Setup, SS, trial            +10.7 ps        +25.4 ps        +13.5 ps
-Hold, FF, 1.7               +7.4 ps         +9.0 ps         +8.4 ps
-Hold, FF, trial             +9.5 ps         +7.3 ps         +9.8 ps
-==========================  ==============  ==============  ==============
+==========================  ================  ==============  ==============
+Figure                      Full size, g. 2   Compact, g. 1   256 x 32, g. 2
+==========================  ================  ==============  ==============
+Setup, SS, 1.7              +15.8 ps          +18.1 ps        +18.4 ps
+Setup, SS, trial            +10.7 ps          +25.4 ps        +13.5 ps
+Hold, FF, 1.7               +7.4 ps           +9.0 ps         +8.4 ps
+Hold, FF, trial             +9.5 ps           +7.3 ps         +9.8 ps
+==========================  ================  ==============  ==============
 
 The full size's sign-off at grade 1 failed three checks. The crossing
 entry of shift mode for ``rst_n`` matched nothing, since the

@@ -32,18 +32,18 @@ release-digests`` from builds at fcdfad0 (full size, derivative) and
 The seven configurations ran two at a time on 7 threads each. Their
 verdicts are listed below.
 
-=====================================  ======================  ===========================================
-Configuration                          Verdict                 Failed or open
-=====================================  ======================  ===========================================
-``signoff/ccal.toml``                  SIGNOFF FAIL, 29 passed ``faults`` 13 of 14 (see below)
-``signoff/ccal_grade2.toml``           SIGNOFF PASS, 28 passed --
-``signoff/ccal_compact.toml``          SIGNOFF PASS, 30 passed --
-``signoff/ccal_narrow.toml``           SIGNOFF FAIL, 26 passed ``faults`` 10 of 11; open ``power``,
-                                                               ``ir``, ``goals`` (tool rows)
-``signoff/ccal_narrow_grade2.toml``    SIGNOFF OPEN, 25 passed open ``power``, ``ir``, ``goals`` (tool rows)
-``signoff/ccal_narrow_supply.toml``    power, ir, goals pass    --
-``..._supply_grade2.toml``             power, ir, goals pass    --
-=====================================  ======================  ===========================================
+=====================================  ========================  ===========================================
+Configuration                          Verdict                   Failed or open
+=====================================  ========================  ===========================================
+``signoff/ccal.toml``                  SIGNOFF FAIL, 29 passed   ``faults`` 13 of 14 (see below)
+``signoff/ccal_grade2.toml``           SIGNOFF PASS, 28 passed   --
+``signoff/ccal_compact.toml``          SIGNOFF PASS, 30 passed   --
+``signoff/ccal_narrow.toml``           SIGNOFF FAIL, 26 passed   ``faults`` 10 of 11; open ``power``,
+                                                                 ``ir``, ``goals`` (tool rows)
+``signoff/ccal_narrow_grade2.toml``    SIGNOFF OPEN, 25 passed   open ``power``, ``ir``, ``goals`` (tool rows)
+``signoff/ccal_narrow_supply.toml``    power, ir, goals pass     --
+``..._supply_grade2.toml``             power, ir, goals pass     --
+=====================================  ========================  ===========================================
 
 The full size's grade 1 fault on ``irq_clear_only``'s reset failed
 without its fault::

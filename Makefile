@@ -1122,8 +1122,11 @@ reset-sim-bad: reset-cells
 	$(call reset_bad,bad_hold_beat,+fault=port_hold,[1-9][0-9]* mismatches)
 	$(call reset_bad,bad_store,+fault=store,stores: [1-9][0-9]* writes)
 
-equiv: $(NETLIST)
-	$(call equivalence,$(NETLIST),$(BUILD)/equiv)
+# The layout's netlist is proved against the synthesized netlist that
+# the layout started from, and that netlist against the RTL, because
+# the derivative's layout netlists get no answer against the RTL.
+equiv: $(NETLIST) $(SYNTH_NETLIST)
+	$(call equivalence,$(NETLIST),$(BUILD)/equiv,,,$(SYNTH_NETLIST))
 
 # The bench's workload run with a monitor bound into every clock gate:
 # each gate must close at least once. GATING_SRC names a copy of the

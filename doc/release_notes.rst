@@ -111,16 +111,24 @@ check passed but the derivative's own equivalence. ``signoff run ...
 --release`` passed on that build for ``signoff/ccal.toml``,
 ``ccal_grade2.toml`` and ``ccal_compact.toml``.
 
+From commit ec61646 the project's own equivalence check proves a layout's
+netlist against the synthesized netlist and that netlist against the RTL,
+and it proves the derivative's final netlist. ``make signoff`` at ec61646
+rebuilt the same three layouts and exited 0 (run 42):
+``signoff/ccal.toml``, ``ccal_grade2.toml`` and ``ccal_compact.toml``
+ended in SIGNOFF PASS, both configurations of the derivative in SIGNOFF
+OPEN on the macro power table alone (``signoff/ccal_narrow.toml`` with
+faults 11 of 11), and every own check passed.
+
 1.6 Known limitations
 ---------------------
 
 The limitations of 1.7 (section 2.7) stand, with the following changes.
 
 * The 256 x 32 derivative is not signed off: sign-off's power and drop
-  checks stop on the locked macro power table, as in 1.7, and the
-  project's own equivalence check gives no answer on its final netlist,
-  which fails that check and its fault. Sign-off's ``equiv`` and ``rtl``
-  pass on the same netlist.
+  checks stop on the locked macro power table, as in 1.7. The project's
+  own equivalence check proves its final netlist from commit ec61646 on
+  (section 1.5).
 * The metal-only flow needs the 1.8 digests and rebased rehearsal patches
   before it can change a 1.8 layout.
 * The 1.6 layouts' 40 M4.S.5 and M5.S.5 places are no longer delivered.

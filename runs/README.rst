@@ -111,6 +111,7 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 40   1.8 narrow, g. 1     +87.5     0     +9.8     0 (1,577)   0 / 0      9,047         57.3
 40   1.8 narrow, g. 2     +13.5     0     +9.8     0 (1,577)   0 / 0      9,047         57.3
 41   1.8 whole-die DRC    --        --    --       --          record     --            --
+42   1.8 again [#]_       +84.6     0     +9.5     0 (1,215)   0 / 0      9,032         57.1
 ===  ===================  ========  ====  =======  ==========  =========  ============  ========
 
 .. [#] Ideal clocks, before the tree; after two fixes that took WNS from
@@ -148,6 +149,9 @@ Run  Stage reached        WNS SS    TNS   Hold FF  Overflow    DRC        Area (
 .. [#] Grade 2 for the full size and the derivative; sign-off's slack and
    electrical checks and then whole runs, whose other figures are in the
    record.
+.. [#] The three 1.8 layouts rebuilt and signed off at ec61646, each on its
+   digests, with every figure as in run 40; the full size at grade 1 is
+   given.
 
 3 Records
 =========
@@ -239,4 +243,6 @@ run39_reset_busy.rst            Release 1.8 trials: the sts_busy hand-over, the
 run40_release_1_8.rst           Release 1.8: clean build of the three layouts,
                                 seven sign-offs, own checks, CI time
 run41_drc_1_8.rst               Whole-die DRC of the three 1.8 GDS files
+run42_narrow_equivalence.rst    The derivative's own equivalence check, proof
+                                through the synthesized netlist, clean sign-off
 ==============================  ==================================================

@@ -63,7 +63,8 @@ Building). The release notes are `doc/release_notes.rst`.
 
 The table below gives each target of the specification against the
 figures of the sign-off runs of release 1.8, built by `make signoff` from
-a clean build folder (run 40): the full size at both grades on one
+a clean build folder (run 40, and again at ec61646 in run 42 with the same
+layouts and figures): the full size at both grades on one
 layout, the compact derivative at grade 1 and the 256 x 32 derivative at
 both grades on one layout. A row that names another source takes its
 figure from there; where one figure serves both grades of a layout it
@@ -87,7 +88,7 @@ stands in the grade 1 column.
 | Static IR drop per rail | <= 2% | 1.50% VDD, 1.48% VSS | 1.64%, 1.63%; with the SRAMs 10% higher at most 1.81%, 1.79% (estimate) | 1.43%, 1.28%; with the SRAMs 10% higher 1.57%, 1.40% (estimate) | 1.24% VDD, 1.03% VSS (stand-in) | 1.36%, 1.10%; with the SRAMs 10% higher 1.50%, 1.22% (estimate) | sign-off ir; `make ir-estimate` |
 | DRC, LVS, routing, antennas | clean | clean on sign-off's windows (antennas: no ASAP7 rules) | same | same | clean on sign-off's windows | same | sign-off drc, lvs, routing |
 | Whole-die DRC, flow's deck | no marker | markers only in 16 of the 18 stock rule classes of run 20, none fixed (run 41) | same layout | the same 16 classes (run 41) | the same 16 classes (run 41) | same layout | `make drc-full` |
-| Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL | same | same | sign-off's: to the synthesized netlist and to the derivative's RTL; the project's own check gives no answer (open) | same | sign-off equiv, rtl; `make equiv-final` |
+| Equivalence of the final netlist | proved | to the synthesized netlist and to the RTL | same | same | to the synthesized netlist and to the derivative's RTL | same | sign-off equiv, rtl; `make equiv-final` |
 | Keep-out, pins, macros, chains, slices | as planned | pass | same | pass (121-row keep-out, section 15.2 rules) | pass, 15 macros judged one by one (section 17 rules) | same | `scripts/check_floorplan.tcl` |
 | Spare islands on their sites, registers near an island | every cell on its site; about 20 um (check at 25 um) | 880 cells of 40 islands, all free; farthest register 24.2 um | same | 880 cells; 22.3 um | 880 cells; 23.8 um | same | `scripts/check_floorplan.tcl` |
 | Abstract | keep-out free below M8; unchanged | pass, byte-equal to 1.7's | same | pass, byte-equal to 1.7's | byte-equal to the full size's | same | `make check-lef`, `check-abstract`, sign-off rebuilt |
@@ -101,7 +102,7 @@ stands in the grade 1 column.
 | Bench, coverage, mutants | all pass, 90%, 26/30, 14/20 | pass (12 runs), 99.2% lines and 97.1% branches, 29/30 and 17/20 | pass at 739.82 ps | pass, same figures | pass, same figures | pass at 739.82 ps | sign-off function checks |
 | Bench on the final netlist | every run passes | 11 of 11 runs | same netlist | 11 of 11 | 11 of 11 | same netlist | `make bench-netlist` |
 | Mutants of the function changes | each caught | 13 of 13 (nine of 1.6, four of 1.8) | | same RTL | 13 of 13 on the derivative's RTL | | `make mutants-change` |
-| Faults of the own checks | each caught | 14 of 14 (rerun at 77b6a16, run 40) | judged in grade 1's run | 11 of 11 | 10 of 11: the equivalence fault's command fails without the fault (open) | judged in grade 1's run | sign-off faults |
+| Faults of the own checks | each caught | 14 of 14 (run 42) | judged in grade 1's run | 11 of 11 | 11 of 11 (run 42) | judged in grade 1's run | sign-off faults |
 | Committed views | equal to the rebuilt ones | 9 of 9 (`views/`) | | 8 of 8 (`views/compact/`) | 9 of 9 (`views/narrow/`) |  | sign-off rebuilt |
 
 ## Release 1.8
@@ -249,46 +250,39 @@ Release 1.8 is commit 77b6a16. A clean `make signoff SIGNOFF_ARGS=--record`
 in a fresh clone at 8db37c3 wrote the bench copy, laid the three outlines
 out side by side from an empty build folder, matched each layout to its
 digests and ran the seven configurations two at a time and every own
-check in 135.5 minutes (run 40). `signoff/ccal_grade2.toml` and
-`ccal_compact.toml` ended in SIGNOFF PASS with their goals met and the
-lock passing, and the derivative's two stand-in configurations passed
-power, drop and goals. `signoff/ccal.toml` failed only its fault on
-`irq_clear_only`'s reset, whose command (`make bench BENCH_RUNS=reset_solve`)
-failed without the fault, since it read the workload run's log that a
-clean build lacks; commit 77b6a16 mends the target, and `signoff/ccal.toml`
-run again on the same build at 77b6a16 ended in SIGNOFF PASS (30 passed, faults 14 of 14). Every own check
-of the full size and the compact passed, and so did the model tests, the
-bench and the thirteen mutants of the function changes. `signoff run ...
---release` then passed on that build at 77b6a16 for `signoff/ccal.toml` (31
-passed), `ccal_grade2.toml` (29) and `ccal_compact.toml` (31).
+check (run 40). `signoff run ... --release` then passed on that build at
+77b6a16 for `signoff/ccal.toml` (31 passed), `ccal_grade2.toml` (29) and
+`ccal_compact.toml` (31).
 
-The 256 x 32 derivative is not signed off. Its configurations stop, as in
-1.7, on the locked macro power table, which names 256 x 64 and 256 x 128
-macros that it does not hold (`power.macro_mw: fakeram_256x128 must be a
-macro of the layout`); sign-off 1.6d, tried again in run 40, stops the same
-way. These items stand open as `tool:` rows in `signoff/pending`, and
+Later commits change no layout input. At ec61646, which proves a layout's
+netlist through the synthesized netlist in the project's own equivalence
+check, `make signoff SIGNOFF_ARGS=--record` ran again in a fresh clone from
+an empty build folder and exited 0 after 110.8 minutes (run 42). Each
+layout matched its digests, and `--record` wrote the same figures as run
+40. `signoff/ccal.toml` (30 passed, faults 14 of 14), `ccal_grade2.toml`
+(28) and `ccal_compact.toml` (30, faults 11 of 11) ended in SIGNOFF PASS
+with the lock passing. Every own check of the three outlines passed, and
+so did the model tests, the bench and the thirteen mutants of the
+function changes.
+
+The 256 x 32 derivative is not signed off. `signoff/ccal_narrow.toml`
+(27 passed, faults 11 of 11) and `ccal_narrow_grade2.toml` (25 passed)
+end in SIGNOFF OPEN on the locked macro power table alone, which names
+256 x 64 and 256 x 128 macros that the derivative does not hold
+(`power.macro_mw: fakeram_256x128 must be a macro of the layout`).
+Sign-off 1.6d, tried again in run 42, stops the same way. These items
+stand open as `tool:` rows in `signoff/pending`, and
 `signoff/ccal_narrow_supply.toml` and `ccal_narrow_supply_grade2.toml`
 stand in for them (drop at most 1.36 %, logic power 17.30 and 18.90 mW).
-In 1.8 the project's own equivalence check (`make OUTLINE=narrow
-equiv-final`) also gives no answer on the derivative's final netlist
-(exit 2: no relation between the registers found in 5 minutes, and with
-`rst_n` named as a reset of 8 edges the budget ran out after 48 minutes),
-so that own check fails and so does the fault that plants a changed gate
-for it; `signoff/ccal_narrow.toml` ends in SIGNOFF FAIL on that fault and
-`ccal_narrow_grade2.toml` in SIGNOFF OPEN. Sign-off's own `equiv` and
-`rtl` checks pass on the same netlist, and every bench run passes on it.
 
-`.ci/run` passed in a fresh clone at 19372ba with an empty HOME in 6.8
-minutes (406 s), alone on the machine; its first attempt, at 773dce7,
-failed in the compact's group, whose early sign-off lacked its design
-files, which 19372ba writes first (run 40).
+`.ci/run` passed in a fresh clone at ec61646 with an empty HOME in 10.5
+minutes (628 s), alone on the machine (run 42).
 
 Open or weak:
 
 - The 256 x 32 derivative: not signed off on the locked macro power table
-  (tool rows above), and the project's equivalence check undecided on its
-  final netlist (above). Its logic power at the workload is 17.30 mW of
-  17.4 and 18.90 mW of 19.1 on the stand-ins, within 0.2 mW of the bars.
+  (tool rows above). Its logic power at the workload is 17.30 mW of 17.4
+  and 18.90 mW of 19.1 on the stand-ins, within 0.2 mW of the bars.
 - The metal-only flow is not carried over to the 1.8 layouts: its base
   digests are those of 1.4, 1.5 and 1.7 and its rehearsal patches were
   written for the RTL before 1.8, so a change in metal on a 1.8 layout
@@ -321,8 +315,13 @@ Open or weak:
 - Hold at FF is +9.5 ps on the full size at both grades, and flat timing
   of the block in a chip loses 4 to 6 ps of it (integration notes,
   section 4).
-- The project's equivalence script decides a full build's final netlist on
-  8 threads; on 4 threads it gives no answer, which fails.
+- The project's equivalence check proves a layout's netlist against the
+  synthesized netlist and that netlist against the RTL. Against the RTL
+  directly, the checker gives no answer on the derivative's placed and
+  final netlists, or on its synthesized netlist once the scan flops stand
+  in for the plain ones, and why it does answer on the full size's and
+  the compact's is not known (run 42). On 4 threads it gives no answer on
+  the full size's final netlist either, so the check runs on 8.
 - The flow's KLayout deck over the whole die finds markers only in rule
   classes that sign-off counts as stock (kit cells, the supply stacks' via
   arrays, deck errors): 16 of the 18 classes on each 1.8 layout (run 41);

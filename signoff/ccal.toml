@@ -156,7 +156,7 @@ name    = "final_gate_changed"
 build   = "tclsh tests/faults/gate_swapped.tcl"
 command = "make equiv-final"
 says    = "equivalence: FAIL"
-needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v"]
+needs   = ["build/ccal/flow/results/asap7/ccal/base/6_final.v", "build/ccal/synth/ccal.v"]
 
 [[fault]]
 name    = "keepout_obstructed_in_abstract"

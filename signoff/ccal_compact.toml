@@ -141,7 +141,7 @@ name    = "final_gate_changed"
 build   = "tclsh tests/faults/gate_swapped.tcl build/ccal_compact"
 command = "make equiv-final OUTLINE=compact"
 says    = "equivalence: FAIL"
-needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.v"]
+needs   = ["build/ccal_compact/flow/results/asap7/ccal/base/6_final.v", "build/ccal_compact/synth/ccal.v"]
 
 [[fault]]
 name    = "keepout_obstructed_in_abstract"

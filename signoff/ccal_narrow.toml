@@ -135,7 +135,7 @@ name    = "final_gate_changed"
 build   = "tclsh tests/faults/gate_swapped.tcl build/ccal_narrow"
 command = "make equiv-final OUTLINE=narrow"
 says    = "equivalence: FAIL"
-needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.v"]
+needs   = ["build/ccal_narrow/flow/results/asap7/ccal/base/6_final.v", "build/ccal_narrow/synth/ccal.v"]
 
 [[fault]]
 name    = "keepout_obstructed_in_abstract"

@@ -8,8 +8,9 @@ usage() {
 usage: equiv.sh NETLIST FOLDER
 
 Proves NETLIST equal to the RTL of RTL_LIST with eqcheck, working in
-FOLDER. DESIGN_NAME, RTL_LIST, EQUIV_LIBS, NUM_CORES and EQUIV_BUDGET
-come from tools.mk.
+FOLDER. DESIGN_NAME, RTL_LIST, EQUIV_LIBS, NUM_CORES, EQUIV_BUDGET (the
+budget of one job) and EQUIV_TRIES (the runs of a job that ends
+undecided, 1 unless set) come from tools.mk.
 
 EQUIV_VIA may name the synthesized netlist that the layout started
 from. The proof then takes two jobs, each in a folder of its own: that
@@ -158,10 +159,22 @@ EOF
 }
 
 # Runs the job of folder $1 and prints its verdict as $2. A pass needs
-# the checker's word as well as its exit code.
+# the checker's word as well as its exit code. An undecided job is run
+# again, up to EQUIV_TRIES times in all, because the same job on the
+# same inputs once spent 40 minutes where it takes 9 s.
 run_job() {
-    job_status=0
-    (cd "$1" && eqcheck --config job.yaml > run.log 2>&1) || job_status=$?
+    attempt=1
+    while :; do
+        job_status=0
+        rm -rf "$1"/eqcheck.work.*
+        (cd "$1" && eqcheck --config job.yaml > run.log 2>&1) || job_status=$?
+        if [ "$job_status" -ne 2 ] || [ "$attempt" -ge "${EQUIV_TRIES:-1}" ]; then
+            break
+        fi
+        mv "$1/run.log" "$1/run_$attempt.log"
+        echo "$2: undecided in attempt $attempt, run again"
+        attempt=$((attempt + 1))
+    done
     grep 'Verdict' "$1/run.log" || tail -n 20 "$1/run.log"
     case $job_status in
         0) if grep -q 'Verdict: EQUIVALENT' "$1/run.log"; then

@@ -67,11 +67,12 @@ simulate = $(SIM_EXE) sim --top $(1) --threads $(SIM_THREADS) --timescale 1ps/1p
 
 EQUIV_SCRIPT  = $(ROOT)/tools/equiv.sh
 EQUIV_BUDGET ?= 3600
+EQUIV_TRIES  ?= 1
 
 # The checker proves the 1.3 final netlist on 8 threads and gives no
 # answer on 4, so the check runs with NUM_CORES of 8 or more. VIA names
 # the synthesized netlist that a layout's netlist is proved through.
 # $(call equivalence,NETLIST,FOLDER[,FILE_LIST[,RENAME[,VIA]]])
-equivalence = DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) EQUIV_BUDGET=$(EQUIV_BUDGET) \
+equivalence = DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_TRIES=$(EQUIV_TRIES) \
               RTL_LIST=$(or $(3),$(RTL_LIST)) EQUIV_RENAME=$(4) EQUIV_VIA=$(5) \
               EQUIV_LIBS="$(strip $(SYNTH_LIBS))" $(EQUIV_SCRIPT) $(1) $(2)

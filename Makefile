@@ -1124,7 +1124,11 @@ reset-sim-bad: reset-cells
 
 # The layout's netlist is proved against the synthesized netlist that
 # the layout started from, and that netlist against the RTL, because
-# the derivative's layout netlists get no answer against the RTL.
+# the derivative's layout netlists get no answer against the RTL. Each
+# job takes under a minute, so one still undecided after 15 minutes is
+# stopped and run once more.
+equiv: EQUIV_BUDGET = 900
+equiv: EQUIV_TRIES  = 2
 equiv: $(NETLIST) $(SYNTH_NETLIST)
 	$(call equivalence,$(NETLIST),$(BUILD)/equiv,,,$(SYNTH_NETLIST))
 

@@ -123,18 +123,45 @@ Compact             proved, 10.3 s                     proved, 39.0 s
 256 x 32            proved, 8.8 s                      proved, 38.6 s
 ==================  =================================  ==============================
 
-5 CI
+5 Fault runs after the sign-off
+===============================
+
+The equivalence check reads the synthesized netlist as well, and
+sign-off's copies of the project leave out built files over 1 MB unless a
+fault names them (122 files in these runs), so each outline's fault
+``final_gate_changed`` names ``build/<outline>/synth/ccal.v`` from
+eead13a. ``signoff run ... --only faults`` then ran on the run's build
+for the compact (11 of 11, 822 s) and the derivative side by side. In
+the derivative's clean run of ``final_gate_changed``, the synthesized
+netlist against the RTL, a job that took 8.8 s in section 4, was still
+searching after 40 minutes, and the run was stopped::
+
+    eqcheck: the search is at work, 2400 s of 3600
+
+Its inputs were byte-equal to those proved before, and twelve runs in a
+row of the same job took 8 to 10 s, and one with the stopped process's
+environment 7 s. The cause was not found. The derivative's faults run again passed 11 of 11
+in 647 s. From b814ae5 each job of ``make equiv`` has 900 s and is run
+once more if it ends undecided; a pass still needs the checker's
+accepted certificate. At b814ae5 the derivative's faults passed 11 of 11 again (671 s), the
+changed gate found by the second job::
+
+    layout netlist against the synthesized netlist: FAIL (not equivalent, exit 1)
+    equivalence: FAIL (not equivalent, exit 1)
+
+6 CI
 ====
 
-``.ci/run`` at ec61646 in a fresh clone with an empty HOME passed in 628 s
-(406 s in run 40), alone on the machine. Its full-size group proves the
+``.ci/run`` in a fresh clone with an empty HOME passed at ec61646 in 628 s
+and at 8fe297f in 594 s (406 s in run 40), alone on the machine each
+time. Its full-size group proves the
 placed netlist with both jobs::
 
     synthesized netlist against the RTL: PASS
     layout netlist against the synthesized netlist: PASS
     equivalence: PASS
 
-6 Not done
+7 Not done
 ==========
 
 The cause inside the checker, and why it keeps the relation on the other

@@ -275,8 +275,16 @@ stand open as `tool:` rows in `signoff/pending`, and
 `signoff/ccal_narrow_supply.toml` and `ccal_narrow_supply_grade2.toml`
 stand in for them (drop at most 1.36 %, logic power 17.30 and 18.90 mW).
 
-`.ci/run` passed in a fresh clone at ec61646 with an empty HOME in 10.5
-minutes (628 s), alone on the machine (run 42).
+After that run, each outline's fault on a changed final gate names the
+synthesized netlist among its needs (eead13a), since sign-off's copies of
+the project may leave it out, and each job of the equivalence check has
+15 minutes and is run once more if it ends undecided (b814ae5), since one
+job once searched for 40 minutes on inputs that it proves in 9 s (run
+42). The compact's faults (11 of 11) and the derivative's (11 of 11, again at
+b814ae5) passed on that build.
+
+`.ci/run` passed in a fresh clone at 8fe297f with an empty HOME in 9.9
+minutes (594 s), alone on the machine, and at ec61646 in 628 s (run 42).
 
 Open or weak:
 
@@ -320,8 +328,11 @@ Open or weak:
   directly, the checker gives no answer on the derivative's placed and
   final netlists, or on its synthesized netlist once the scan flops stand
   in for the plain ones, and why it does answer on the full size's and
-  the compact's is not known (run 42). On 4 threads it gives no answer on
-  the full size's final netlist either, so the check runs on 8.
+  the compact's is not known (run 42). On 4 threads it gave no answer on
+  the 1.3 final netlist, so the check runs on 8. The job of the
+  derivative's synthesized netlist, proved in 8 to 10 s in every other
+  run, once searched for 40 minutes on the same inputs, for a reason not
+  found; an undecided job is now run a second time.
 - The flow's KLayout deck over the whole die finds markers only in rule
   classes that sign-off counts as stock (kit cells, the supply stacks' via
   arrays, deck errors): 16 of the 18 classes on each 1.8 layout (run 41);

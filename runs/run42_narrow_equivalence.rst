@@ -149,6 +149,9 @@ changed gate found by the second job::
     layout netlist against the synthesized netlist: FAIL (not equivalent, exit 1)
     equivalence: FAIL (not equivalent, exit 1)
 
+The full size's faults passed 14 of 14 at 451186c (653 s) on the same
+build.
+
 6 CI
 ====
 

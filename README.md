@@ -280,8 +280,9 @@ synthesized netlist among its needs (eead13a), since sign-off's copies of
 the project may leave it out, and each job of the equivalence check has
 15 minutes and is run once more if it ends undecided (b814ae5), since one
 job once searched for 40 minutes on inputs that it proves in 9 s (run
-42). The compact's faults (11 of 11) and the derivative's (11 of 11, again at
-b814ae5) passed on that build.
+42). On that build the compact's faults (11 of 11) and the derivative's
+(11 of 11, again at b814ae5) passed, and the full size's (14 of 14) at
+451186c.
 
 `.ci/run` passed in a fresh clone at 8fe297f with an empty HOME in 9.9
 minutes (594 s), alone on the machine, and at ec61646 in 628 s (run 42).
